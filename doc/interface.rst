@@ -1,0 +1,413 @@
+Puppis-EVB interface
+====================
+
+This note specifies what is seen at the ports and registers of the top
+(``puppis_evb``) and of the beam partition (``evb_beam``). The testbench and the
+reference model are written from it. Timing budgets and floorplan are in the
+plan.
+
+Records and time
+----------------
+
+Every detector record and every list word is 64 bits wide.
+
+============  ======  ===================================================
+Field         Bits    Meaning
+============  ======  ===================================================
+timestamp     63:40   core clock cycles, wraps every 2^24 cycles
+channel       39:35   ``{beam[1:0], detector[2:0]}``
+peak          34:23   pulse height
+area          22:7    pulse integral
+width         6:0     pulse width in cycles
+============  ======  ===================================================
+
+The partition overwrites the detector bits of the channel with the number of
+the input that accepted the record, and leaves the beam bits zero. The top
+overwrites the beam bits with the partition's number. Peak, area and width pass
+unchanged.
+
+The acquisition time base enters on ``det_time``. The top registers it once and
+drives the result to every partition as ``ts_now``, so ``ts_now`` is
+``det_time`` delayed by one cycle. All time comparisons are made against
+``ts_now`` under the following rule. A stored time ``x`` is *ahead* of
+``ts_now`` while ``(x - ts_now) mod 2^24`` lies in 1 to 2^17. Otherwise it is
+*due*, and its age is ``(ts_now - x) mod 2^24``. Two stored times are ordered
+by the key ``(x - ts_now - 2^17 - 1) mod 2^24``, compared as unsigned numbers,
+so that a time that waited for longer than half the wrap still counts as old.
+A time is *earlier* than another when its key is smaller.
+
+Adjusted times
+~~~~~~~~~~~~~~
+
+A record of detector ``d`` in beam ``b`` gets the adjusted time
+
+``a = ts + FINE_OFFSET[d] + transit_offset(b)  (mod 2^24)``
+
+where the fine offset is added at the partition input and the transit offset
+in front of the partition's FIFO. Every later stage and every list word carries
+``a`` in the timestamp field.
+
+Beam partition ``evb_beam``
+---------------------------
+
+Ports
+~~~~~
+
+========================  =====  ===================================================
+Port                      Dir    Function
+========================  =====  ===================================================
+``clk``                   in     core clock, from the top's root clock gate
+``rst_n``                 in     core reset, active low, asynchronous assertion
+``det_valid[7:0]``        in     detector ``d`` offers a record
+``det_ready[7:0]``        out    detector ``d`` record is taken when valid and ready
+``det_data[511:0]``       in     record of detector ``d`` in bits ``64*d+63:64*d``
+``rec_valid``             out    a released record is offered
+``rec_ready``             in     the top takes it
+``rec_data[63:0]``        out    released record
+``cfg_req``               in     register request, held until ``cfg_ack``
+``cfg_we``                in     1 for a write
+``cfg_addr[5:0]``         in     word address
+``cfg_wdata[31:0]``       in     write data
+``cfg_ack``               out    one-cycle answer
+``cfg_rdata[31:0]``       out    read data, valid with ``cfg_ack``
+``ts_now[23:0]``          in     time base from the top
+``transit_offset[15:0]``  in     new transit offset
+``transit_load``          in     one-cycle strobe that loads ``transit_offset``
+``busy``                  out    the partition needs its clock
+``test_mode``             in     scan test, bypasses the reset synchronizer
+``scan_en``               in     scan shift enable
+``scan_in[7:0]``          in     scan chain inputs
+``scan_out[7:0]``         out    scan chain outputs
+``mbist_mode``            in     run the memory BIST after reset
+``mbist_done``            out    BIST finished
+``mbist_fail``            out    BIST found a fault
+========================  =====  ===================================================
+
+Valid/ready transfers follow the AXI4-Stream rule: a transfer happens at a
+rising edge where both are high, and a raised valid stays high with stable data
+until the transfer.
+
+Record path
+~~~~~~~~~~~
+
+Each detector input holds up to two records in a registered skid buffer, so
+``det_ready`` is a register output. An accepted record gets its fine offset
+added and its detector number written, and increments ``RECORD_COUNT[d]``.
+
+Eight inputs merge in a tree of three levels of two-way nodes: (0,1), (2,3),
+(4,5), (6,7), then pairs of those, then the last node. A node at level ``k``
+(1 to 3) forwards the earlier of its two heads when both inputs hold a record.
+On equal times the input with the lower detector numbers goes first. When only
+one input holds a record, the node forwards it only once its age is at least
+``HOLDOFF + k``. A record that leaves the merge earlier than the record that
+left before it is *late*. It keeps its time, increments ``LATE_COUNT[d]``, and
+passes on.
+
+The transit stage adds the transit offset. After the offset decreases, the
+adjusted time of a record that is not late is clamped to be no earlier than the
+adjusted time of the last record that was written before it, and
+``CLAMP_COUNT`` increments. That reference is dropped once the FIFO is empty and
+the reference is due, so a long idle gap never clamps to a stale time.
+
+The FIFO holds 1,024 records. When it is full, records stay in the merge and
+the skid buffers, and ``det_ready`` falls. The record at the FIFO head is
+released when ``a + RELEASE_LAG`` is due. Released records leave in FIFO
+order, one per cycle at most, on ``rec_valid``/``rec_data``. The stream never
+goes back in time except for late records.
+
+Transit offset
+~~~~~~~~~~~~~~
+
+When ``transit_load`` is high at a clock edge, ``transit_offset`` becomes the
+offset of every record that reaches the transit stage after that edge. The top
+keeps the partition's clock running in that cycle. ``TRANSIT_OFFSET`` reads the
+value in use.
+
+Clock stopping and ``busy``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``busy`` is a register output. It is high in reset, while any record is held
+anywhere in the partition, while BIST runs, while a ``cfg_`` request is being
+served, and in the cycle after any ``det_valid`` was high. The top stops the
+partition's clock only while ``busy``, every ``det_valid``, ``cfg_req`` and
+``transit_load`` of that partition are low. ``det_ready`` is low whenever
+``busy`` is low, so no record is accepted by a stopped partition. In the first
+cycle after its clock restarts, no merge node forwards a record, because the
+partition's copy of ``ts_now`` is then stale.
+
+Register bus
+~~~~~~~~~~~~
+
+The top raises ``cfg_req`` with stable ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata``. The partition performs the access and drives ``cfg_ack`` high
+for exactly one cycle, one or more cycles later, with ``cfg_rdata`` valid in
+that cycle. The top lowers ``cfg_req`` or presents the next request after that
+cycle. The partition ignores ``cfg_req`` in the cycle in which it drives
+``cfg_ack``. A read of an unused address returns zero, and a write there does
+nothing.
+
+Registers
+~~~~~~~~~
+
+=============  ==================  ====  =======  =============================================
+Word address   Name                Bits  Reset    Function
+=============  ==================  ====  =======  =============================================
+0x00           ``ID``              31:0  0x4245   read only, partition identity
+0x01           ``HOLDOFF``         11:0  32       merge hold-off ``H`` in cycles
+0x02           ``RELEASE_LAG``     15:0  64       release lag ``L`` in cycles
+0x03           ``TRANSIT_OFFSET``  15:0  0        read only, offset in use
+0x04           ``STATUS``          10:0  0        read only, FIFO fill level
+                                   16             read only, ``mbist_done``
+                                   17             read only, ``mbist_fail``
+0x05           ``CLAMP_COUNT``     31:0  0        records clamped, a write clears
+0x08-0x0F      ``FINE_OFFSET[d]``  7:0   0        fine offset of detector ``d``
+0x10-0x17      ``RECORD_COUNT[d]`` 31:0  0        records accepted, wraps, a write clears
+0x18-0x1F      ``LATE_COUNT[d]``   31:0  0        late records, wraps, a write clears
+=============  ==================  ====  =======  =============================================
+
+A write that clears a counter wins over an increment in the same cycle, and
+that increment is lost. ``RELEASE_LAG`` must be at least ``HOLDOFF + 8``.
+
+Top ``puppis_evb``
+------------------
+
+Ports
+~~~~~
+
+===========================  =====  ===================================================
+Port                         Dir    Function
+===========================  =====  ===================================================
+``clk``                      in     core clock, 115 MHz
+``rst_n``                    in     core reset, active low, asynchronous assertion
+``det_valid[31:0]``          in     detector ``8*b+d`` of beam ``b`` offers a record
+``det_ready[31:0]``          out    ready of that detector
+``det_data[2047:0]``         in     record of detector ``i`` in bits ``64*i+63:64*i``
+``det_time[23:0]``           in     acquisition time base
+``m_axis_tdata[63:0]``       out    list word
+``m_axis_tvalid``            out    list word valid
+``m_axis_tlast``             out    last word of an event
+``m_axis_tready``            in     DMA takes the word
+``axil_clk``                 in     AXI4-Lite clock, ``clk`` divided by two
+``axil_rst_n``               in     AXI4-Lite reset, active low, asynchronous assertion
+``s_axil_awaddr[11:0]``      in     write address
+``s_axil_awvalid``           in
+``s_axil_awready``           out
+``s_axil_wdata[31:0]``       in     write data
+``s_axil_wstrb[3:0]``        in     ignored, every write is a full word
+``s_axil_wvalid``            in
+``s_axil_wready``            out
+``s_axil_bresp[1:0]``        out    OKAY (0) or SLVERR (2)
+``s_axil_bvalid``            out
+``s_axil_bready``            in
+``s_axil_araddr[11:0]``      in     read address
+``s_axil_arvalid``           in
+``s_axil_arready``           out
+``s_axil_rdata[31:0]``       out    read data
+``s_axil_rresp[1:0]``        out    OKAY (0) or SLVERR (2)
+``s_axil_rvalid``            out
+``s_axil_rready``            in
+``test_mode``                in     scan test: ``scan_clk`` clocks every flop
+``scan_en``                  in     scan shift enable
+``scan_clk``                 in     scan clock, 25 MHz
+``scan_in[39:0]``            in     chains 7:0 of the top, then 8 per partition
+``scan_out[39:0]``           out    chain outputs, same order
+``mbist_mode``               in     run every memory BIST after reset
+``mbist_done``               out    every BIST controller finished
+``mbist_fail``               out    some BIST controller found a fault
+===========================  =====  ===================================================
+
+``axil_clk`` rises with every other rising edge of ``clk`` at the block's pins.
+Nothing in the block checks this.
+
+Merge
+~~~~~
+
+Each partition's records enter a register. Four inputs merge in two levels of
+two-way nodes, (0,1), (2,3) and then the last node, under the same rule as in
+the partition with ``TOP_HOLDOFF`` in place of ``HOLDOFF``. On equal times a
+record of the primary beam goes first, else the lower beam number. The merge
+writes the beam number into the channel. A record that leaves earlier than the
+one before it increments ``TOP_LATE_COUNT``.
+
+Coincidence window
+~~~~~~~~~~~~~~~~~~
+
+The primary beam ``P`` is a register. Records from the merge are taken one per
+cycle in order. With no window open, a primary record opens one at its time
+``t`` and takes slot 0. A secondary record that finds no open window is
+discarded and counted in ``UNMATCHED_COUNT``.
+
+With a window open at ``t``, a record at time ``x`` with ``d = x - t mod 2^24``
+is handled in the first matching row.
+
+================================================  ====================================================
+Case                                              Outcome
+================================================  ====================================================
+``x`` earlier than ``t`` (a late record)          discarded, ``UNMATCHED_COUNT``
+``d >= WINDOW``                                   window closes, the record is then taken as with no
+                                                  window open
+primary beam, ``d <= GUARD``                      joins the event
+primary beam, ``d > GUARD``                       window closes with the doublet flag, the record
+                                                  opens a new window
+secondary beam                                    joins the event, updates that beam's histogram at
+                                                  bin ``d``
+================================================  ====================================================
+
+A record joins the event in the next free slot. With all ``N_SLOTS`` slots
+taken it is dropped, the event's overflow flag and drop count are set, and
+``DROPPED_COUNT`` increments. A secondary record in the window updates the
+histogram whether or not it found a slot.
+
+An open window also closes without a record once ``ts_now - t`` reaches
+``WINDOW + TOP_RELEASE_LAG + TOP_HOLDOFF + 16`` while the top merge is empty and
+every partition's ``rec_valid`` is low. The last event before a pause then
+leaves without waiting for another record.
+
+Slots come in two banks. One fills while the other drains to the output. A
+closed event waits in its bank until the formatter has taken the event before
+it. While both banks are full, the merge output stalls, and back-pressure
+reaches the partitions and ``det_ready``.
+
+List output
+~~~~~~~~~~~
+
+Each event leaves as a header followed by its ``k`` records in slot order,
+``k + 1`` consecutive words with ``m_axis_tlast`` on the last. While
+``m_axis_tready`` stays high, no cycle inside an event has ``m_axis_tvalid``
+low. From the cycle in which a window closes to the cycle in which its header
+is on ``m_axis_tdata`` with ``m_axis_tvalid`` high takes at most 10 cycles when
+the output is idle and ``m_axis_tready`` is high.
+
+============  =====  ========================================================
+Header field  Bits   Meaning
+============  =====  ========================================================
+time          63:40  ``t``, adjusted time of the opening primary record
+channel       39:35  channel of the opening primary record
+count         34:30  ``k``, records in the event including the opening one
+doublet       29     closed by a primary record later than ``t + GUARD``
+overflow      28     some record was dropped for lack of a slot
+dropped       27:20  records dropped from this event, saturating at 255
+sequence      19:0   event number, 0 for the first event after reset, wraps
+============  =====  ========================================================
+
+The output FIFO holds 1,024 words. When it lacks room for a whole event, the
+formatter waits, and the slots and the merge behind it stall.
+
+Histograms and transit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the three secondary beams has a 256-bin histogram of 32-bit counts,
+which saturate. Histogram ``i`` (0 to 2) serves the ``i``-th beam other than
+``P`` in rising beam order. An update adds one to a bin in the cycle after it
+reads it. Back-to-back updates of one bin each count.
+
+When ``LOOP_CTRL.enable`` is set and a histogram has taken an update since its
+last scan, the loop scans it after ``LOOP_INTERVAL`` cycles. Only one
+histogram is scanned at a time, the others waiting their turn in rising order.
+A scan reads and clears all 256 bins. Updates to that histogram that arrive
+from the last update before the scan to its last clear are refused and counted
+in ``HIST_REFUSED_COUNT``. The scan finds the peak: the bin with the highest
+count, the lowest bin on ties. ``PEAK[i]`` records its bin and count.
+
+If the peak count is at least ``LOOP_MIN_COUNT`` and the beam is not waiting
+after a rewrite, the loop rewrites that beam's transit offset to
+``offset - clamp(peak_bin - LOOP_TARGET, -LOOP_STEP, +LOOP_STEP)``, saturating
+at 0 and 65,535, and increments ``LOOP_REWRITES``. A beam that was rewritten
+waits ``TOP_RELEASE_LAG + new offset + WINDOW`` cycles, and the first scan that
+ends after that wait only clears its histogram. An idle beam never reaches the
+minimum count, so its offset stays put.
+
+After every core reset, after BIST and after ``CTRL.primary`` changes, a
+clear-only pass writes zero to every bin of all three histograms. Updates that
+arrive during it are refused and counted.
+
+Control registers
+~~~~~~~~~~~~~~~~~
+
+AXI4-Lite carries one transaction at a time. A write is accepted when both
+address and data are valid, ``s_axil_awready`` and ``s_axil_wready`` rising
+together, and answered on B. A read is answered on R. When a write and a read
+wait in the same cycle, the write is served first. Addresses are byte
+addresses of 32-bit words, and the low two bits are ignored.
+
+============  ======================  =====  =======  ============================================
+Address       Name                    Bits   Reset    Function
+============  ======================  =====  =======  ============================================
+0x000         ``ID``                  31:0   0x50455642  read only
+0x004         ``CTRL``                1:0    0        primary beam ``P``
+                                      8      0        loop enable
+0x008         ``WINDOW``              7:0    64       window length ``W``, 1 to 255
+0x00C         ``GUARD``               7:0    4        guard ``G``
+0x010         ``TOP_HOLDOFF``         11:0   16       top merge hold-off
+0x014         ``TOP_RELEASE_LAG``     15:0   64       must equal the partitions' ``RELEASE_LAG``
+0x018         ``LOOP_TARGET``         7:0    16       target bin
+0x01C         ``LOOP_MIN_COUNT``      31:0   32       minimum peak count for a rewrite
+0x020         ``LOOP_STEP``           15:0   4        largest change of an offset
+0x024         ``LOOP_INTERVAL``       23:0   65536    cycles from the first update to a scan
+0x030-0x03C   ``TRANSIT_OFFSET[b]``   15:0   0        beam ``b``; a write loads the partition
+0x040         ``STATUS``              10:0   0        read only, output FIFO fill level
+                                      16             read only, a window is open
+                                      17             read only, a clear pass or scan runs
+                                      24             read only, ``mbist_done``
+                                      25             read only, ``mbist_fail``
+0x050         ``EVENT_COUNT``         31:0   0        events sent, a write clears
+0x054         ``DOUBLET_COUNT``       31:0   0        doublets, a write clears
+0x058         ``DROPPED_COUNT``       31:0   0        records dropped for lack of a slot
+0x05C         ``UNMATCHED_COUNT``     31:0   0        secondary or late records with no window
+0x060         ``TOP_LATE_COUNT``      31:0   0        late records at the top merge
+0x064         ``HIST_REFUSED_COUNT``  31:0   0        histogram updates refused
+0x068         ``LOOP_REWRITES``       31:0   0        transit offsets rewritten by the loop
+0x070-0x078   ``PEAK[i]``             7:0    0        bin of histogram ``i``'s last peak
+                                      31:8   0        its count, saturating
+0x400-0x7FC   partition registers            beam ``addr[9:8]``, word ``addr[7:2]``
+============  ======================  =====  =======  ============================================
+
+Counters wrap, and a write to one clears it. Reads of unused addresses below
+0x400 return zero with OKAY, and writes there do nothing. Addresses from 0x800
+up answer SLVERR. A partition access is answered when the partition's
+``cfg_ack`` comes back. A write to ``TRANSIT_OFFSET[b]`` in the cycle in which
+the loop rewrites beam ``b`` wins, and the loop's value is lost.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``axil_rst_n`` assert asynchronously and release through
+synchronizers, two edges of their own clock later. ``rst_n`` must be low for at
+least 4 ``clk`` cycles, and ``axil_rst_n`` for at least 2 ``axil_clk`` cycles.
+
+=================  =====================================================================
+Reset              Outcome
+=================  =====================================================================
+``rst_n``          Every ``clk`` register returns to its reset value. Records in the
+                   partitions, the merge, the slots and the output FIFO are lost, and
+                   ``m_axis_tvalid``, ``det_ready`` and every ``rec_valid`` stay low
+                   until it ends. ``s_axil_awready`` and ``s_axil_arready`` stay low,
+                   and a request already accepted is answered with SLVERR. The AXI4-Lite
+                   side keeps running. A clear-only histogram pass follows.
+``axil_rst_n``     The AXI4-Lite slave returns to idle with every valid and ready low.
+                   The ``clk`` side finishes a request that it had already taken and
+                   discards the answer, so the answer never completes a later request.
+                   A write caught by the reset may or may not take effect. Records keep
+                   flowing.
+both               Both of the above.
+=================  =====================================================================
+
+Memory BIST
+~~~~~~~~~~~
+
+When ``mbist_mode`` is high as ``rst_n`` releases, every BIST controller runs a
+march C- test over each of its SRAMs, one SRAM at a time. Each partition tests
+its two banks, and the top its five SRAMs, so five SRAMs are active at once.
+``mbist_done`` rises when all controllers have finished and stays high until the
+next reset. ``mbist_fail`` is high when any controller found a fault.
+``mbist_mode`` may change only while ``rst_n`` is low. While it is high,
+``det_ready``, ``m_axis_tvalid`` and ``rec_valid`` stay low. A reset with
+``mbist_mode`` low returns to normal operation.
+
+Scan
+~~~~
+
+With ``test_mode`` high, ``scan_clk`` replaces ``clk`` and ``axil_clk`` and the
+reset synchronizers pass their reset input straight through. With ``scan_en``
+also high, every flop shifts along its chain from ``scan_in`` to ``scan_out``.
+No chain holds more than 500 flops.
