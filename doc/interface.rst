@@ -224,7 +224,10 @@ Merge
 
 Each partition's records enter a register. Four inputs merge in two levels of
 two-way nodes, (0,1), (2,3) and then the last node, under the same rule as in
-the partition with ``TOP_HOLDOFF`` in place of ``HOLDOFF``. On equal times a
+the partition, except that a node at level ``k`` (1 or 2) forwards a lone
+record only once its age is at least ``TOP_RELEASE_LAG + TOP_HOLDOFF + k``.
+Records reach the top about ``RELEASE_LAG`` cycles after their adjusted time,
+so the top's hold-off counts from the release. On equal times a
 record of the primary beam goes first, else the lower beam number. The merge
 writes the beam number into the channel. A record that leaves earlier than the
 one before it increments ``TOP_LATE_COUNT``.
@@ -304,9 +307,10 @@ reads it. Back-to-back updates of one bin each count.
 When ``LOOP_CTRL.enable`` is set and a histogram has taken an update since its
 last scan, the loop scans it after ``LOOP_INTERVAL`` cycles. Only one
 histogram is scanned at a time, the others waiting their turn in rising order.
-A scan reads and clears all 256 bins. Updates to that histogram that arrive
-from the last update before the scan to its last clear are refused and counted
-in ``HIST_REFUSED_COUNT``. The scan finds the peak: the bin with the highest
+A scan reads and clears all 256 bins. The scan starts one cycle after the
+write of the last update that was accepted. Updates to that histogram that
+arrive after that update and before the scan's last clear are refused and
+counted in ``HIST_REFUSED_COUNT``. The scan finds the peak: the bin with the highest
 count, the lowest bin on ties. ``PEAK[i]`` records its bin and count.
 
 If the peak count is at least ``LOOP_MIN_COUNT`` and the beam is not waiting

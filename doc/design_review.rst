@@ -1,0 +1,216 @@
+Puppis-EVB design review
+========================
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each row below is a fault shown with its failing case, and the plan
+now carries the fix. Rows 1 to 17 come from the first review, and rows a to d
+from a second review of the fixed plan.
+
+The recomputed budgets closed: partition and die area, pin pitch on every edge
+(2.6 um on a partition's outer edge), the 512x64 read path (about 7.1 of
+8.45 ns), the histogram read, increment and write path (about 7.2 of 9.2 ns),
+the clock-gate enable paths, the IR split, and eight scan chains per
+partition.
+
+Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
+``tb_evb_beam`` for the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - One particle fires six primary detectors over two cycles. Each primary
+       record closes the window before it, so the particle gives five
+       one-record events and a sixth that holds the secondaries, timed from
+       the wrong primary.
+     - serious
+     - Primary records up to G after the window's time join the open event.
+       Only a later primary record closes it, with the doublet flag.
+     - ``tb_puppis_evb +test=review``
+   * - 2
+     - Detectors 1 to 3 silent, detector 0 at a, 4 and 5 at a+1, 6 and 7 at
+       a+2. The a+1 record waits alone at the last node, becomes eligible and
+       leaves ahead of the a record, which is still climbing the tree.
+     - serious
+     - A node at level k holds a lone head until its age reaches H + k, in
+       the partition and at the top.
+     - ``tb_evb_beam +test=order``, and the order check on each ``rec_``
+       stream and the top merge output in all bench runs
+   * - 3
+     - The primary beam has transit offset 0. Its records reach the top after
+       the top's hold-off has expired, so secondaries in bins 0 to 5 find no
+       window and are lost.
+     - serious
+     - Each partition releases a record L cycles after its adjusted time, with
+       L >= H + 8. The top's hold-off then covers only the path from release
+       to the top merge.
+     - ``tb_evb_beam +test=release``, ``tb_puppis_evb +test=review``
+   * - 4
+     - A one-cycle done strobe on ``clk`` falls between two ``axil_clk``
+       edges and the AXI4-Lite read never completes. About half of the
+       partition register reads hang, depending on the ``cfg_`` latency.
+     - serious
+     - Signals between the two clocks are levels held until the other side
+       answers.
+     - ``tb_puppis_evb +test=registers`` (``cfg_`` latencies of both
+       parities, back-to-back accesses), ``tb_evb_beam +test=registers``
+   * - 5
+     - A beam idle for more than half the time base wrap is clamped to a stale
+       reference and waits about 66 ms. With the output held for 80 ms, every
+       head reads as not yet due for another 66 ms.
+     - serious
+     - A head is not yet due only while its due time lies 1 to 2^17 cycles
+       ahead of ``ts_now``. The clamp reference is dropped once the FIFO is
+       empty and the reference is due.
+     - ``tb_puppis_evb +test=timebase`` (``det_time`` jumps by more than 2^23
+       cycles), ``tb_puppis_evb +test=backpressure`` (output held for longer),
+       ``tb_evb_beam +test=timebase``
+   * - 6
+     - The histogram SRAMs power up unknown. The first update writes X+1, a
+       scan finds an X peak, and X reaches ``transit_offset`` and the outputs.
+     - serious
+     - A clear-only pass writes zero to all bins after every core reset and
+       after BIST.
+     - ``tb_puppis_evb +test=resets`` in four-state simulation, on RTL and
+       netlist, and ``tb_puppis_evb +test=bist``
+   * - 7
+     - With one beam active, the idle beams' histograms are empty, the peak
+       search returns bin 0, and each scan steps their offsets until they can
+       no longer lock.
+     - serious
+     - An offset is rewritten only when the peak count reaches
+       ``LOOP_MIN_COUNT``.
+     - ``tb_puppis_evb +test=onebeam`` (the idle beams' offsets do not move)
+   * - 8
+     - ``rst_n`` alone while a partition read is outstanding leaves
+       ``s_axil_rvalid`` low for good. ``axil_rst_n`` alone for two cycles
+       lets a late answer complete the host's next read with wrong data.
+     - serious
+     - During a core reset the AXI4-Lite slave holds ``s_axil_awready`` and
+       ``s_axil_arready`` low and answers an accepted request with SLVERR.
+       After an AXI4-Lite reset alone, answers to older requests are
+       discarded.
+     - ``tb_puppis_evb +test=resets`` (each reset alone in mid-transfer, in
+       each cycle of a transfer between the clocks, and an access in the first
+       cycle after it ends), ``tb_evb_beam +test=resets``
+   * - 9
+     - With fine gates only, about 1,440 flops, 2,000 gate clock pins and
+       their tree toggle at idle. Idle comes to 40 to 57% of full-load cell
+       power and one beam to about 71%.
+     - serious
+     - Root clock gates for each partition and each top unit, enabled by
+       activity and forced on in ``shift`` and ``bist``.
+     - ``tb_puppis_evb +test=idle``, ``tb_puppis_evb +test=onebeam`` and
+       ``tb_puppis_evb +test=workload`` for the activity, then the placed
+       power estimate (runs table), which is not run yet
+   * - 10
+     - VDD and VSS buses run side by side on TopMetal2 along each edge, with
+       straps of both nets dropping from them on the same layer. Every VSS
+       strap crosses the VDD bus, a short.
+     - serious
+     - Alternating VDD and VSS segments along each edge, offset by one
+       segment between north and south, with straps that stop short of the
+       other net's segment.
+     - Top power grid and TopMetal2 spacing check, not run yet
+   * - 11
+     - A partition restarts after 100 ms idle. In its first cycle its copy of
+       ``ts_now`` is stale by more than half a wrap, so a node forwards
+       without waiting and a record of the same particle follows out of order.
+     - serious
+     - The partition makes no merge decision in the first cycle after its
+       clock restarts, and holds ``det_ready`` low while stopped.
+     - ``tb_evb_beam +test=restart``, under the order check of row 2
+   * - 12
+     - The primary is beam 2 and a beam-1 secondary has the same time. If
+       beam 1 wins the tie, the secondary lands in the previous window.
+     - minor
+     - On equal times the top merge forwards the primary beam first.
+     - ``tb_puppis_evb +test=review``
+   * - 13
+     - An update writes bin 0 on port B in the cycle in which the scan reads
+       bin 0 on port A. The macro has no conflict handling and returns
+       undefined data.
+     - minor
+     - One idle cycle between the last update and the scan, and after the
+       scan's last clear.
+     - Assertion in the two-port SRAM wrapper in all top runs, and
+       ``tb_puppis_evb +test=loop``
+   * - 14
+     - After an offset rewrite, records queued with the old offset keep
+       arriving for about one offset time. Back-to-back scans apply the same
+       correction several times and the loop overshoots.
+     - minor
+     - The next rewrite of a beam waits ``TOP_RELEASE_LAG`` plus the new
+       offset plus ``WINDOW`` cycles, and a cleared histogram.
+     - ``tb_puppis_evb +test=loop`` (the offset settles without overshooting
+       the target by more than one step)
+   * - 15
+     - ``mbist_mode`` falls in a cycle in which a port is enabled, against
+       the macro's rule on ``*_BIST_EN``. The FIFO pointers then no longer
+       match the SRAM after the march.
+     - minor
+     - ``mbist_mode`` is registered in the wrapper, both enables are held low
+       around the change, and it may change only while ``rst_n`` is low.
+     - Assertions in the SRAM wrappers, ``tb_puppis_evb +test=bist`` and
+       ``tb_evb_beam +test=bist`` (BIST, then traffic after a reset)
+   * - 16
+     - The sign-off figure ``utilisation_pct`` counts the macros and reads
+       70% for the planned partition, not 56%.
+     - minor
+     - The plan defines utilization as cells over the core less the macros,
+       measured by a script of the project.
+     - Floorplan check in CI, not run yet
+   * - 17
+     - All 13 SRAMs under BIST at once draw about twice full-load power, and
+       the grid drops about 3% in ``bist``.
+     - minor
+     - Partitions 0 and 1 were to run BIST first, then 2 and 3. Replaced by
+       the fix of row d.
+     - See row d
+   * - a
+     - Only a later primary record closed a window. A rule on ``ts_now``
+       would close it after back-pressure before the stalled records arrive,
+       and before a pause the last event would stay open.
+     - serious
+     - The window closes on the first merged record at or after t + W, or by
+       the timeout of the interface specification (section Coincidence
+       window) once nothing is in flight.
+     - ``tb_puppis_evb +test=backpressure``, ``tb_puppis_evb +test=review``
+   * - b
+     - A ``transit_load`` strobe falls in a cycle in which the partition's
+       clock is stopped, or a histogram pass or loop wait runs with its
+       unit's clock stopped. The new offset or the count is lost.
+     - serious
+     - ``transit_load`` is in the partition's root gate enable, and the
+       histogram and loop clock runs through passes, scans and waits.
+     - ``tb_evb_beam +test=transit``, ``tb_puppis_evb +test=loop``
+   * - c
+     - After a long output stall, old records compare as later than new ones,
+       block their beam, and the transit clamp holds new times to the stale
+       ones.
+     - serious
+     - All merges and the clamp order times by age relative to ``ts_now``,
+       with the key of the interface specification (section Records and
+       time).
+     - ``tb_puppis_evb +test=backpressure``, ``tb_evb_beam +test=fifo_full``,
+       ``tb_evb_beam +test=timebase``
+   * - d
+     - The stagger of row 17 could not be started, since all controllers
+       begin when the reset releases and nothing holds partitions 2 and 3
+       back. Even staggered, nine SRAMs run at once, about 9/13 of twice
+       full-load power, above the 1.25 times full load at which the grid is
+       checked.
+     - serious
+     - Each controller tests its SRAMs one at a time, so five of the 13 are
+       active at once, about 0.8 of full-load power, and the partitions need
+       no stagger.
+     - ``tb_puppis_evb +test=bist``, ``tb_evb_beam +test=bist``, and the
+       BIST run in the placed power estimate (runs table), not run yet

@@ -1,0 +1,668 @@
+Puppis-EVB plan
+===============
+
+Puppis-EVB builds coincidence events for a four-laser flow cytometer. It sits
+between 32 pulse processors, eight per laser beam, and the host DMA. Each pulse
+processor offers 64-bit records stamped with the acquisition time base. We
+align the records in time, gather the records of each particle around its
+record in the primary beam, and send each event as a header followed by its
+records on a 64-bit AXI4-Stream port. The core clock is 115 MHz in IHP SG13G2,
+and the host reaches the registers over AXI4-Lite at half that rate.
+
+The block is one hardened beam partition, ``evb_beam``, placed four times
+(``u_beam0`` to ``u_beam3``), and the top, ``puppis_evb``, which holds the
+logic common to all beams. The ports, registers and the behaviour seen at them
+are specified in the Puppis-EVB interface, and this plan uses its names
+without repeating its tables.
+
+Data flow
+---------
+
+Beam partition
+~~~~~~~~~~~~~~
+
+A partition turns the records of one beam's eight detectors into a single
+stream ordered by adjusted time, and holds each record back until a fixed lag
+after that time.
+
+=====  ================  =========================================================
+Stage  Unit              Work
+=====  ================  =========================================================
+1      ``beam_ingress``  skid buffer of two records per detector, fine offset,
+                         detector number, record counter
+2-4    ``beam_merge``    eight-way merge in three levels of registered two-way
+                         nodes
+5      ``beam_transit``  adds the beam's transit offset, clamps after a decrease
+6      ``beam_fifo``     1,024 records in two 512x64 banks (even and odd entries),
+                         write skid and read prefetch
+7      ``beam_release``  offers the head record once ``a + L`` is due
+\-     ``beam_regs``     register slave on the ``cfg_`` bus
+\-     ``beam_mbist``    march BIST of both banks
+=====  ================  =========================================================
+
+The merge nodes compare adjusted times by the ordering key of the interface
+specification (section Records and time). The key sorts by age relative to
+``ts_now``, so a record that waited through a long output stall still counts
+as older than a new one, and the transit clamp uses the same order. The FIFO
+absorbs the difference in transit offset between the beams. The release then
+offers each record L cycles after its adjusted time, whatever its beam's
+offset.
+
+Top
+~~~
+
+=====  ===========================  ==================================================
+Stage  Unit                         Work
+=====  ===========================  ==================================================
+1      ``evb_merge``                input register at each record port
+2-3    ``evb_merge``                four-way merge in two levels, beam number written,
+                                    primary beam first on equal times
+4      ``evb_coinc``                coincidence window, ``N_SLOTS`` slots in two banks
+4-6    ``evb_hist`` x3              read on port A, increment with forwarding, write
+                                    on port B
+\-     ``evb_loop``                 histogram scan, peak search, transit offset rewrite
+5-8    ``evb_format``,              header and records into a 1,024-word FIFO in two
+       ``evb_outfifo``              512x64 banks, AXI4-Stream master
+\-     ``evb_axil``                 AXI4-Lite slave on ``axil_clk``
+\-     ``evb_regs``                 registers, counters, ``cfg_`` master
+\-     ``evb_mbist``                march BIST of the five top SRAMs
+=====  ===========================  ==================================================
+
+The top registers ``det_time`` once and drives the result to the partitions and
+the top units as ``ts_now``. The window unit opens a window at a primary record
+that finds none open, collects the records that follow into slots and sends
+each secondary record to its beam's histogram. The formatter writes each closed
+event into the output FIFO, which drives the list stream. The loop scans the
+histograms and rewrites the secondary beams' transit offsets so that each peak
+settles on the target bin.
+
+Clocks and modes
+----------------
+
+============  =========  =============================================  ========================
+Clock         Period     Source                                         Clocks
+============  =========  =============================================  ========================
+``clk``       8.70 ns    port ``clk``                                   all units but the
+                                                                        AXI4-Lite slave
+``axil_clk``  17.40 ns   port ``axil_clk``, ``clk`` divided by two in   ``evb_axil``
+                         the chip's clock controller
+``scan_clk``  40 ns      port ``scan_clk``, a test pin                  all flops in ``shift``
+============  =========  =============================================  ========================
+
+The constraints declare ``axil_clk`` as a generated clock of ``clk`` on the
+``axil_clk`` port. Its rising edges coincide with every second ``clk`` edge,
+so a path between the two domains is timed as a synchronous path of one
+``clk`` period (8.70 ns) and has no synchronizer. The ``clk`` side cannot tell
+which of its edges is also an ``axil_clk`` edge. A signal between the domains
+is therefore a level held until the other side answers (``req`` stays high
+until ``ack`` rises, and ``ack`` until ``req`` falls) and not a one-cycle
+strobe.
+
+``scan_clk`` replaces both functional clocks through one clock mux per clock
+at the top (``evb_clock_mux``), selected by ``test_mode``. The root clock gates
+follow the muxes, so each partition has a single clock pin and no clock mux.
+
+=========  =============  ===========  ==============  ==================
+Mode       ``test_mode``  ``scan_en``  ``mbist_mode``  Clocks
+=========  =============  ===========  ==============  ==================
+``func``   0              0            0               ``clk``,
+                                                       ``axil_clk``
+``shift``  1              1            0               ``scan_clk``
+``bist``   0              0            1               ``clk``
+=========  =============  ===========  ==============  ==================
+
+Clock gating
+~~~~~~~~~~~~
+
+With fine gates alone, the clock tree and about 1,440 ungated flops (8% of
+about 18,000) keep toggling at idle, which the design review estimated at 40 to
+57% of full-load cell power. We gate at two levels.
+
+- Root gates sit at the top after the clock muxes. There is one per partition,
+  ahead of its clock pin, and one for each of four top units: the merge, the
+  window and slots, the histograms and loop, and the formatter and output FIFO.
+  The register block, the AXI4-Lite slave, the time base register and the
+  reset synchronizers run ungated.
+- Fine gates (``evb_clock_gate``, an ``sg13g2_slgcp_1`` with ``scan_en`` on its
+  test enable) sit in front of the register groups that load on an enable.
+  At least 92% of flops are behind one. State bits, valid bits, the time base
+  registers and synchronizers stay ungated.
+
+A root gate is enabled while any of its conditions holds.
+
+=========================  ==============================================================
+Root gate                  Enabled while
+=========================  ==============================================================
+Partition                  ``busy``, any of its eight ``det_valid``, ``cfg_req`` or
+                           ``transit_load`` is high
+Merge                      any ``rec_valid`` is high or a record is held in the merge
+Window and slots           the merge offers a record, a window is open, or a bank has
+                           not been drained
+Histograms and loop        an update arrives, a clear or scan pass runs, the loop
+                           counts towards a scan, or a beam waits after a rewrite
+Formatter and output FIFO  a closed event waits, or a word is in the FIFO or on the
+                           list output
+=========================  ==============================================================
+
+Each root gate is also enabled while the registered ``mbist_mode`` is high,
+and its test enable is ``scan_en``, so it passes the clock in ``bist`` and in
+``shift``.
+
+``transit_load`` is in the partition's enable because a load strobe in a cycle
+with the clock stopped would be lost. The histogram and loop clock runs through
+clear passes, scans and the loop's waits for the same reason, because their
+counters advance on it.
+
+Stopping a partition's clock has two consequences at its ports. ``det_ready``
+is low whenever ``busy`` is low, so a stopped partition takes no record. In the
+first cycle after its clock restarts, no merge node forwards a record, because
+the partition's copy of ``ts_now`` is stale.
+
+A root gate sits at the root of its tree, so its clock arrives earlier than the
+flops' clock by the insertion delay below it. An enable path therefore has the
+period less the uncertainty and that insertion delay. The partition enables
+are the longest, because ``det_valid`` enters on the north and south die edges
+(see Channels).
+
+Resets
+------
+
+``rst_n`` resets everything on ``clk`` and ``axil_rst_n`` the AXI4-Lite slave
+on ``axil_clk``. Both are active low, assert asynchronously and release through
+a two-stage synchronizer (``evb_reset_sync``) two edges of their clock
+later. Each partition has a synchronizer of its own on its gated clock, whose
+root gate is on during reset because ``busy`` is high in reset. ``test_mode``
+bypasses the synchronizers, and no scan chain ends on a synchronizer's first
+stage.
+
+The minimum lengths in the interface specification (section Resets) follow
+from the handshakes that a reset must clear.
+
+- ``rst_n`` low for 4 ``clk`` cycles spans two ``axil_clk`` rising edges in
+  either phase. The AXI4-Lite slave registers the core reset level on the first
+  and, by the second, holds its ready outputs low and answers a request that it
+  had accepted with SLVERR while the core is still in reset.
+- ``axil_rst_n`` low for 2 ``axil_clk`` cycles spans four ``clk`` edges. The
+  register block sees the AXI4-Lite reset level on at least two of them, which
+  is enough to mark a request it had taken so that its answer is discarded,
+  whatever the state of the level handshake.
+
+After ``rst_n`` releases, a clear-only pass writes zero to the 256 bins of all
+three histograms in parallel, which takes 256 cycles.
+
+Memories
+--------
+
+===================================  =====  ================  ==========  ============================
+Macro                                Count  Size (um)         Slow read   Use
+===================================  =====  ================  ==========  ============================
+``RM_IHPSG13_1P_512x64_c2_bm_bist``  10     784.48 x 191.34   6.4 ns      record FIFO banks (two per
+                                                                          partition), output FIFO
+                                                                          banks (two at the top)
+``RM_IHPSG13_2P_256x32_c2_bm_bist``  3      702.83 x 136.97   5.3 ns      histograms
+===================================  =====  ================  ==========  ============================
+
+Each SRAM sits in a wrapper, ``evb_sram_sp`` for the single-port macro and
+``evb_sram_dp`` for the two-port macro, which reads on port A and writes on
+port B.
+
+- ``*_DLY`` and the bit masks are tied high.
+- ``*_MEN`` is driven only in a cycle with a read or a write, so an SRAM is
+  selected only on access.
+- The BIST ports are selected by ``mbist_mode`` registered on ``clk``. The
+  macro allows no access in the cycle before or after ``*_BIST_EN`` changes,
+  so the wrapper holds both enables low around the change, and ``mbist_mode``
+  may change only while ``rst_n`` is low. An assertion in the wrapper checks it.
+- The two-port wrapper also asserts that no read meets a write to the same
+  address unless the user forwards around it.
+
+Read times and hold are from the kit's slow-corner Liberty models (1.08 V,
+125 C). The 512x64 read data goes straight into a register, which takes about
+7.1 ns of the 8.45 ns left after setup uncertainty. The histogram path reads
+port A, adds one with forwarding for back-to-back hits on one bin, and writes
+port B in the next cycle. It takes about 7.2 ns against 9.2 ns, because the
+write data setup of port B is negative by about 0.75 ns.
+
+The macros need up to 1.05 ns of input hold at the slow corner. We clock the
+SRAMs early from the tree, which adds to the input hold margin and shortens
+the read path, and we add delay cells on the inputs where the early tap is not
+enough.
+
+Floorplan
+---------
+
+Utilization
+~~~~~~~~~~~
+
+We define utilization as the standard-cell area, taps, buffers and clock tree
+included and fill excluded, over the core area less the macro area. The
+sign-off command's ``utilisation_pct`` counts the macros as cells and is not
+this figure. A script of the project measures ours on the placed design.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition holds about 16,000 cells, 3,500 of them scan flops, and two
+512x64 SRAMs. Its area follows from the cells at 56% utilization.
+
+=======================================================  =====================
+Item                                                     Area
+=======================================================  =====================
+3,500 scan flops at 68.9 um2 (``sg13g2_sdfrbp_1``,       241,000 um2
+18.24 x 3.78 um)
+12,500 other cells, mostly small gates and buffers of    109,000 um2
+7 to 15 um2
+Cells                                                    350,000 um2
+Cells at 56% utilization                                 625,000 um2
+Two SRAMs, 2 x 150,102 um2                               300,200 um2
+Core                                                     925,200 um2
+2:1 outline, 1,360 x 680 um                              924,800 um2
+=======================================================  =====================
+
+At that outline our utilization is 350,000 / 624,600 = 56.0%, while
+``utilisation_pct`` would read 650,200 / 924,800 = 70.3%.
+
+Inside the partition (seen at R0, with the outer edge to the north):
+
+- The two SRAMs sit at the west end, one above the other, with their pin edges
+  facing a 100 um channel between them that holds the FIFO bank logic. The stack is
+  2 x 191.34 + 100 = 482.7 um tall and 784.48 um wide, with the lower SRAM on
+  the inner edge.
+- The detector logic runs along the whole outer edge in the 197 um left above
+  the stack.
+- The merge fills the 575 um east of the SRAMs, and the release sits by the
+  record port at the east end of the inner edge.
+
+Die outline
+~~~~~~~~~~~
+
+The north partitions sit at R0 (``u_beam0``, west) and MY (``u_beam1``, east),
+the south ones at MX (``u_beam2``, west) and R180 (``u_beam3``, east). All four
+record ports then meet near the die centre, and the partitions' SRAMs lie at
+the west or east end of the die.
+
+=====================================================  ================
+Item                                                   Size
+=====================================================  ================
+Width, 2 x 1,360 um partitions and a 30 um channel     2,750 um
+Height, 2 x 680 um partitions, a 540 um middle strip   1,950 um
+and a 25 um margin at the north and south edges
+Die area                                               5.36 mm2
+=====================================================  ================
+
+The middle strip is as tall as the output FIFO pair, which is stacked like the
+partition's (482.7 um), plus a keep-out of about 28 um to the partitions above
+and below. The output FIFO SRAMs stand at the east end of the strip around the
+stream port, and the three histogram SRAMs stand in a column at the west end
+(3 x 136.97 = 410.9 um and gaps). The merge, window and slots fill the centre
+under the four record ports. The strip has 1,485,000 um2, of which the five
+macros take 589,000 um2. The top's cells, about 4,000 scan flops and 10,000
+other cells or 363,000 um2, fill about 40% of the rest, which leaves room for
+the four 64-bit record buses that converge on the merge.
+
+The 25 um margins hold the short wires from the die-edge detector pins to the
+partition pins.
+
+Channels
+~~~~~~~~
+
+The channel between the two partitions of a row is 30 um wide, under the 40 um
+limit. It carries the 16 ``det_valid`` wires of the two partitions, with their
+buffers, from the die edge down to the root gates in the middle strip. The
+``det_valid`` pins of each partition are placed at the end of its outer edge
+nearest the channel, so each wire runs about 50 um along the margin and 680 um
+down the channel. Nothing else crosses the channel.
+
+Pins
+~~~~
+
+==========================  ========================================  =====  ============  ========
+Edge                        Signals                                   Pins   Span          Pitch
+==========================  ========================================  =====  ============  ========
+Partition, outer            ``det_valid``, ``det_ready``,             528    1,360 um      2.58 um
+                            ``det_data``
+Partition, inner            ``rec_``, ``cfg_``, ``ts_now``,           204    575 um        2.8 um
+                            ``transit_``, clock, reset, ``busy``,
+                            scan, BIST
+Die, north and south        detector ports of two beams               1,056  2,720 um      2.58 um
+Die, east                   ``m_axis_``, ``s_axil_``, ``clk``,        177    540 um        3.05 um
+                            ``rst_n``, ``axil_clk``, ``axil_rst_n``
+Die, west                   ``det_time``, test and BIST pins          110    540 um        4.9 um
+==========================  ========================================  =====  ============  ========
+
+On the outer edge, 2.58 um is five tracks of Metal2 or Metal4 (0.48 um pitch)
+per pin, so the detector pins fit on one layer. The inner-edge pins sit east
+of the lower SRAM. The east and west die pins stay within the middle strip.
+
+Power grid and IR drop
+----------------------
+
+Partitions place and route their supply up to TopMetal1. They use Metal1 rails,
+Metal5 straps that also cross the SRAMs' Metal4 supply pins, and TopMetal1
+straps that form the supply pins. The straps are symmetric about the
+partition's vertical centre line, so all four orientations present VDD and
+VSS at the same x.
+
+The top owns TopMetal2. Six taps per rail enter along the north and south
+edges. Each edge carries six bus segments end to end, alternating VDD and VSS
+with one tap each, and the south edge is offset by one segment from the north.
+North-south TopMetal2 straps, drawn by script because the layer's preferred
+direction is horizontal, run from a segment of their net towards the other
+edge and stop short of the segment there. No TopMetal2 line crosses another
+net, and each x position gets VDD from one edge and VSS from the other.
+TopMetal2 lines wider than 5 um keep 5 um apart wherever they run side by side
+for over 50 um (the kit's TM2.bR), straps and buses included, and a project
+check measures it.
+
+Static drop is linear in current, and a partition's rails hang from the top's
+grid, so the drops of the two levels add.
+
+===========================================================  ===================
+Figure                                                       Value
+===========================================================  ===================
+Limit at 1.25 times full-load power, per rail                2.0%
+Same limit at full load, 2.0 / 1.25                          1.6%
+Top share, TopMetal2 grid carrying the die current           1.0% (12 mV)
+Partition share, Metal1 to TopMetal1                         0.6% (7.2 mV)
+===========================================================  ===================
+
+Millivolts are at the 1.20 V nominal supply. The top gets the larger share
+because its straps carry the current of all four partitions and of the top
+logic from the edge taps to the middle strip, about 975 um, while a
+partition's current spreads from TopMetal1 straps over a 680 um height. Each level is checked
+against its share with the full-load workload.
+
+Time alignment
+--------------
+
+Merge hold-off H
+~~~~~~~~~~~~~~~~
+
+A node at level k forwards a lone head once its age reaches H + k. By then,
+any record with an earlier adjusted time must have reached the node. A
+record stamped ``ts`` by detector d is offered at most P cycles later, where P
+is the pulse processors' longest latency from stamp to ``det_valid``. Its
+adjusted time is ``a = ts + f_d``, so it arrives no later than a + P - f_d.
+Fine offsets are not negative, so H >= P keeps the order, and the k covers
+the register of each level below.
+
+Fine offsets do not raise H, but they lengthen the wait of the early
+detectors' records, which stay at a node until their partners arrive. Each
+input buffers two records, so at the full-load rate of one record per 34 cycles
+per detector, a spread of fine offsets over more than about 64 cycles starts to
+hold ``det_ready`` low for the early detectors.
+
+The default H of 32 covers pulse processors that offer each record within 32
+cycles (278 ns) of its stamp, with any fine offsets. A pulse processor that
+stamps the start of a pulse and offers the record after its end needs H of at
+least its longest pulse (up to 127 cycles in the width field) plus its
+processing time, and L raised with it.
+
+Release lag L
+~~~~~~~~~~~~~
+
+A record that waits the full hold-off leaves the last merge level at age
+H + 3. The transit stage, the FIFO's write skid and SRAM write, and the read
+into the prefetch register add five cycles, so the record can be offered at
+age H + 8. L >= H + 8 therefore lets each record that was not late leave at
+a + L. The default L of 64 leaves 24 cycles over H + 8 at the default H, which
+allows H up to 56 without changing L.
+
+Top hold-off
+~~~~~~~~~~~~
+
+Each partition offers a record at a + L, so the top's hold-off only has to
+cover the time from that release to the last top merge node. It is counted
+from a + L, and a lone head at top level k waits until ``ts_now`` reaches
+a + L + ``TOP_HOLDOFF`` + k. The default of 16 covers the following.
+
+=====================================================================  ======
+Item                                                                   Cycles
+=====================================================================  ======
+Input register and two merge levels after the partition's output       3
+register
+A burst of eight records with one time from one partition, released    7
+one per cycle
+A FIFO bank conflict at the partition head                             1
+The first cycle after a partition's clock restarts                     1
+Spare                                                                  4
+Total                                                                  16
+=====================================================================  ======
+
+``TOP_RELEASE_LAG`` must equal the partitions' ``RELEASE_LAG`` for this count
+to hold.
+
+Guard G and window W
+~~~~~~~~~~~~~~~~~~~~
+
+One particle fires several detectors of the primary beam within a few cycles.
+Primary records up to G after the window's time t join the open event, and a
+later primary record closes it with the doublet flag. The default G of 4
+covers a spread of four cycles (35 ns) in one particle's primary records after
+fine alignment. It is also the doublet resolution, since two particles closer
+than G in the primary beam make one event without the flag. G must stay below
+W.
+
+W is up to 255 cycles because ``WINDOW`` has eight bits, and each offset
+d < W within the window then has a histogram bin. The default of 64 leaves
+room on both sides of the default target bin of 16 for the spread of the
+secondary beams.
+
+A window closes on the first merged record at or after t + W, or on a primary
+record after t + G. Both rules act on records in merge order, so a window
+closes correctly after any back-pressure. Before a pause, no further record
+may come, and the window closes by the timeout of the interface specification
+(section Coincidence window) once ``ts_now - t`` reaches
+``WINDOW + TOP_RELEASE_LAG + TOP_HOLDOFF + 16`` with the merge empty and all
+``rec_valid`` low. By then no record inside the window can still be on its
+way, because each reaches the top merge within L plus the top hold-off of its
+adjusted time, and the 16 cycles cover the path from the merge to the window.
+At the defaults the timeout is 160 cycles (1.39 us).
+
+Buffers and throughput
+----------------------
+
+Full load and list throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The list output moves one word per cycle. An event of k records leaves as a
+header and k records in k + 1 consecutive cycles, so the output carries at
+most k / (k + 1) records per cycle. Full load is the record rate that keeps
+the output busy in every cycle.
+
+We define the full-load workload with events of min(``N_SLOTS``, 16) records,
+16 at the planned ``N_SLOTS``, and all 32 detectors active. Each particle fires
+four detectors in each beam, detectors 0 to 3 and 4 to 7 on alternate
+particles.
+
+==========================================  =====================================
+Figure at full load, events of 16 records   Value
+==========================================  =====================================
+Events                                      one per 17 cycles, 6.76 M/s
+Records, whole block                        16/17 per cycle, 108 M/s
+Records per beam                            4/17 = 0.235 per cycle, 27.1 M/s
+Records per detector                        1/34 per cycle, 3.4 M/s
+==========================================  =====================================
+
+For any event size the per-beam rate stays below 1/4 per cycle.
+
+Record FIFO depth
+~~~~~~~~~~~~~~~~~
+
+A record is written into its partition's FIFO no earlier than F cycles before
+its adjusted time, where F is the largest fine offset (up to 255), and leaves
+at a + T + L, where T is the beam's transit offset. It stays at most T + L + F
+cycles. With the per-beam rate r, the FIFO holds r (T + L + F) records, which
+must stay within 1,024.
+
+At the full-load rate of 4/17 per cycle, 1,024 records cover 4,352 cycles.
+Less the default L and the largest F, the transit offset may reach 4,033 cycles
+(35 us). The full-load workload keeps all transit offsets at or below 4,000
+cycles. A larger offset at that rate fills the FIFO, and back-pressure then
+reaches ``det_ready`` without losing records.
+
+Output FIFO depth
+~~~~~~~~~~~~~~~~~
+
+The output FIFO holds 1,024 words in two 512x64 banks. That is at least 40
+events of the largest size (``N_SLOTS`` + 1 = 25 words at 24 slots). At full
+load the formatter writes one word per cycle, so the FIFO absorbs a DMA stall
+of 1,024 cycles (8.9 us) before the formatter waits. A longer stall is taken
+up by the slots and then by the partition FIFOs, as far as their transit
+offsets leave room, before ``det_ready`` falls.
+
+Consecutive words go to alternate banks. When the write and the read side
+meet in one bank, the read wins and the write waits one cycle, after which
+the two pointers differ in parity and stream without meeting again. The read
+side's prefetch queue holds enough words that no such cycle leaves a gap
+inside an event.
+
+Header latency
+~~~~~~~~~~~~~~
+
+From the cycle in which a window closes to its header on ``m_axis_tdata``
+takes at most 10 cycles when the output is idle and ``m_axis_tready`` is high.
+We budget it as follows.
+
+=====  ================================================================
+Cycle  Step
+=====  ================================================================
+0      window closes, on a record or on the timeout
+1      bank handed to the formatter, header registered
+2      sequence number added, header registered for the FIFO
+3      header in the write skid
+4      header written to its bank
+5      bank read
+6      read data registered
+7      header in the prefetch queue
+8      header in the output register, ``m_axis_tvalid`` high
+9-10   one bank conflict and one spare cycle
+=====  ================================================================
+
+Event slots
+~~~~~~~~~~~
+
+``N_SLOTS`` is planned at 16 and accepted from 8 to 24. Each slot holds a
+record in each of two banks, 128 flops or about 10,000 um2 with its share of
+the read multiplexer. At 16 the slots take about 160,000 um2, 44% of the top's
+cells, and at 24 the top would still fill under half of its strip. The longest
+event is ``N_SLOTS`` records, and the header's count field (five bits) holds
+any value in the range. The top's scan chains bound the count from above (see
+Scan chains).
+
+The trial synthesis of the top sets ``N_SLOTS`` from its measured area, and
+its value is recorded here: ``N_SLOTS`` = *to be filled from the trial
+synthesis*. Until then the package carries the planned 16.
+
+Test
+----
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop is on a chain, and no chain holds more than 500 flops. Each
+partition's chains run straight to top-level scan ports, so each level can be
+tested alone.
+
+===========  ===========  ======  =================
+Level        Scan flops   Chains  Flops per chain
+===========  ===========  ======  =================
+Partition    about 3,500  8       about 440
+Top          about 4,000  8       about 500
+===========  ===========  ======  =================
+
+The top's estimate is at ``N_SLOTS`` = 16, and each further slot adds 128
+flops. Eight top chains hold no more than 4,000 flops, so a larger ``N_SLOTS``,
+or a top that synthesizes to more flops, needs more top chains and a wider
+``scan_in`` and ``scan_out``. One load of the longest chain takes 500 cycles of
+``scan_clk``, 20 us.
+
+Memory BIST
+~~~~~~~~~~~
+
+When ``rst_n`` releases with ``mbist_mode`` high, each BIST controller runs
+march C- (ten operations per word, one per cycle) on its SRAMs one at a time.
+
+==========  =====================================  ================
+Controller  Order                                  Cycles
+==========  =====================================  ================
+Partition   bank 0, bank 1                         2 x 5,120 =
+                                                   10,240
+Top         histograms 0 to 2, output banks 0, 1   3 x 2,560 +
+                                                   2 x 5,120 =
+                                                   17,920
+==========  =====================================  ================
+
+All five controllers start together, so ``mbist_done`` rises about 17,920
+cycles (156 us) after the reset releases, plus the few cycles that each mode
+change costs in the wrappers. At most five SRAMs are active at once, one per
+controller, and only the top's after 10,240 cycles.
+
+Accessing all 13 SRAMs in every cycle would draw about twice full-load power.
+Five of them draw about 5/13 x 2 = 0.77, about 0.8 of full-load power, and
+counting the smaller 256x32 like the 512x64 errs high. The logic that runs in
+``bist`` adds to this, chiefly the clock tree under the forced root gates. The
+total must stay within the 1.25 times full load at which the grid is checked,
+and the 0.8 leaves room for that logic, so the partitions need no stagger. The
+BIST run's power is measured and reported beside the functional modes.
+
+Timing budgets at partition ports
+---------------------------------
+
+The top's port budgets are fixed targets. Detector ports have
+3.5 ns of external delay, the list stream 4.35 ns and AXI4-Lite 7.8 ns of its
+17.4 ns period, with 0.25 ns setup and 50 ps hold uncertainty on all clocks.
+A partition port gets what the top leaves of the 8.45 ns after the top's wire,
+buffers and register, measured on the top's placed database at the slow
+corner. Each port path inside the top starts or ends at a register next to
+the port, except the detector ports, which pass straight from the die pins,
+and ``busy``, which ends on a root gate.
+
+==================================================  ====  ====================================
+Partition ports                                     Dir   Budget at the partition pin
+==================================================  ====  ====================================
+``det_valid``, ``det_data``                         in    *to be filled from the constraints*
+``det_ready``                                       out   *to be filled from the constraints*
+``rec_valid``, ``rec_data``                         out   *to be filled from the constraints*
+``rec_ready``                                       in    *to be filled from the constraints*
+``cfg_req``, ``cfg_we``, ``cfg_addr``,              in    *to be filled from the constraints*
+``cfg_wdata``, ``ts_now``, ``transit_offset``,
+``transit_load``
+``cfg_ack``, ``cfg_rdata``                          out   *to be filled from the constraints*
+``busy``                                            out   *to be filled from the constraints*
+``scan_in``, ``scan_out`` in ``shift``              both  *to be filled from the constraints*
+==================================================  ====  ====================================
+
+Power budgets
+-------------
+
+Standard-cell power is measured from testbench activity, first on the placed
+netlist and then on the routed one, in three states.
+
+- Full load is the workload defined under Full load and list throughput.
+- Idle has the clocks running, no records, and the host reading ``STATUS``
+  back to back over AXI4-Lite.
+- One beam has beam 0, the primary, at its full-load rate with the loop
+  enabled, and the other three beams idle.
+
+========================================  ==========================
+Budget                                    Limit
+========================================  ==========================
+Idle cell power                           at most 15% of full load
+One-beam cell power                       at most 40% of full load
+Flops behind clock gates                  at least 92%
+SRAM selects                              only in access cycles
+========================================  ==========================
+
+Each partition holds about a fifth of the cells and the top a little less.
+With one beam active, its partition and the top's path from merge to output
+take most of the 40%, so the three idle partitions and the histograms must sit
+at the idle floor, which only the root gates reach.
+
+RTL freeze
+----------
+
+The partition and die outlines above are planning figures. At RTL freeze we
+synthesize the frozen RTL, measure each level's cell area and fix both outlines
+from it at 56% utilization as defined here. The outlines then join the
+sign-off limits. RTL freeze has not been declared yet.
