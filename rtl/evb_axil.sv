@@ -31,4 +31,134 @@ module evb_axil (
   input  logic [31:0]    ack_rdata,
   input  logic           ack_error
 );
+
+  logic        write_ready;
+  logic        read_ready;
+  logic        ready_rst_n;
+  logic        idle;
+  logic        write_waiting;
+  logic        take_write;
+  logic        take_read;
+  logic        finish;
+  logic        error;
+  logic [9:0]  word_addr;
+  logic        addr_clk;
+  logic        wdata_clk;
+  logic        rdata_clk;
+
+  // HANDSHAKE DECODE
+  assign idle          = !write_ready && !read_ready && !req && !s_axil_bvalid && !s_axil_rvalid;
+  assign write_waiting = s_axil_awvalid && s_axil_wvalid;
+  assign take_write    = write_ready && write_waiting;
+  assign take_read     = read_ready && s_axil_arvalid;
+  assign finish        = req && (ack || core_in_reset);
+
+  // READIES
+  // The readies clear the moment the core reset asserts, so no address is
+  // taken while the register side cannot answer it.
+  assign ready_rst_n = axil_rst_n && !core_in_reset;
+
+  always_ff @(posedge axil_clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      write_ready <= 1'b0;
+      read_ready  <= 1'b0;
+    end else begin
+      if (write_ready)
+        write_ready <= !take_write;
+      else
+        write_ready <= idle && !ack && write_waiting;
+
+      if (read_ready)
+        read_ready <= !take_read;
+      else
+        read_ready <= idle && !ack && !write_waiting && s_axil_arvalid;
+    end
+  end
+
+  assign s_axil_awready = write_ready;
+  assign s_axil_wready  = write_ready;
+  assign s_axil_arready = read_ready;
+
+  // REQUEST PAYLOAD
+  // No reset here, so an AXI reset racing the core clock edge can never
+  // present a half-cleared address or data with req still high.
+  evb_clock_gate u_gate_addr (
+    .clk         (axil_clk),
+    .enable      (write_ready || read_ready),
+    .test_enable (scan_en),
+    .gated_clk   (addr_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
+    if (write_ready)
+      word_addr <= s_axil_awaddr[11:2];
+    else
+      word_addr <= s_axil_araddr[11:2];
+    req_write <= write_ready;
+  end
+
+  evb_clock_gate u_gate_wdata (
+    .clk         (axil_clk),
+    .enable      (write_ready),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    req_wdata <= s_axil_wdata;
+  end
+
+  assign req_addr = {word_addr, 2'b00};
+
+  // REQUEST LEVEL
+  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n)
+      req <= 1'b0;
+    else if (take_write || take_read)
+      req <= 1'b1;
+    else if (finish)
+      req <= 1'b0;
+  end
+
+  // RESPONSES
+  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
+      s_axil_bvalid <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+      error         <= 1'b0;
+    end else begin
+      if (finish) begin
+        s_axil_bvalid <= req_write;
+        s_axil_rvalid <= !req_write;
+        error         <= core_in_reset || ack_error;
+      end else begin
+        if (s_axil_bready)
+          s_axil_bvalid <= 1'b0;
+        if (s_axil_rready)
+          s_axil_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  assign s_axil_bresp = {error, 1'b0};
+  assign s_axil_rresp = {error, 1'b0};
+
+  // Read data follows the core side while a read waits. The core side holds
+  // it at zero during its reset, so a read cut off by that reset returns zero.
+  // The gate also opens during the AXI reset to clear the register from any
+  // start state.
+  evb_clock_gate u_gate_rdata (
+    .clk         (axil_clk),
+    .enable      ((req && !req_write) || !axil_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n)
+      s_axil_rdata <= '0;
+    else
+      s_axil_rdata <= ack_rdata;
+  end
+
 endmodule
