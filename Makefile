@@ -1,0 +1,157 @@
+include tools/tools.mk
+
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_SP := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_DP := RM_IHPSG13_2P_256x32_c2_bm_bist
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+BEAM_DIR := $(BUILD)/evb_beam
+
+# RTL
+BEAM_RTL ?= rtl/evb_pkg.sv rtl/evb_clock_gate.sv rtl/evb_reset_sync.sv rtl/evb_sync.sv rtl/evb_sram_sp.sv \
+  $(sort $(wildcard rtl/beam_*.sv)) rtl/evb_beam.sv
+TOP_RTL ?= rtl/evb_pkg.sv $(filter-out rtl/evb_pkg.sv rtl/beam_%,$(sort $(wildcard rtl/*.sv)))
+
+# LIBRARIES
+# $(call corner_libs,CELL_CORNER,SRAM_CORNER,SRAMS)
+corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(foreach sram,$(3),$(SRAM_DIR)/lib/$(sram)_$(2).lib)
+
+# STAGE STAMPS
+# A stamp holds the hashes of a step's inputs and its settings. It is rewritten only when
+# that text changes, so a step reruns on new content and never on a newer date alone.
+.PHONY: FORCE
+FORCE:
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); printf '%s\n' '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A step's log keeps its output; on failure the log's end is shown.
+# $(call logged,LOG,COMMAND)
+define logged
+	@mkdir -p $(dir $(1))
+	@echo "$(notdir $(1:.log=)): see $(1)"
+	@$(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }
+endef
+
+# SYNTHESIS
+.PHONY: synth synth-beam synth-top
+synth: synth-beam synth-top
+synth-beam: $(SYNTH_DIR)/evb_beam/evb_beam.v
+synth-top: $(SYNTH_DIR)/puppis_evb/puppis_evb.v
+
+$(SYNTH_DIR)/evb_beam/inputs.sha: $(BEAM_RTL) constraints/evb_beam_func.sdc constraints/evb_beam_io.sdc tools/synth.tcl FORCE
+	$(call stamp,$(BEAM_RTL))
+$(SYNTH_DIR)/evb_beam/evb_beam.v: $(SYNTH_DIR)/evb_beam/inputs.sha
+	$(call logged,$(@D)/synth.log,$(SYNTH_RUN) evb_beam $(@D) constraints $(BEAM_RTL))
+	@cat $(@D)/summary.txt
+
+$(SYNTH_DIR)/puppis_evb/inputs.sha: $(TOP_RTL) constraints/puppis_evb_func.sdc constraints/puppis_evb_io.sdc tools/synth.tcl FORCE
+	$(call stamp,$(TOP_RTL))
+$(SYNTH_DIR)/puppis_evb/puppis_evb.v: $(SYNTH_DIR)/puppis_evb/inputs.sha
+	$(call logged,$(@D)/synth.log,$(SYNTH_RUN) puppis_evb $(@D) constraints $(TOP_RTL) -blackbox evb_beam)
+	@cat $(@D)/summary.txt
+
+# PARTITION LAYOUT
+BEAM_SDC := constraints/evb_beam_func.sdc constraints/evb_beam_shift.sdc constraints/evb_beam_bist.sdc constraints/evb_beam_io.sdc
+BEAM_VIEWS := PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  ADDITIONAL_LEFS=$(SRAM_DIR)/lef/$(SRAM_SP).lef \
+  SLOW_LIB_FILES="$(call corner_libs,slow_1p08V_125C,slow_1p08V_125C,$(SRAM_SP))" \
+  TYP_LIB_FILES="$(call corner_libs,typ_1p20V_25C,typ_1p20V_25C,$(SRAM_SP))" \
+  FAST_LIB_FILES="$(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C,$(SRAM_SP))"
+BEAM_FLOORPLAN := CORE_UTILIZATION=56 CELL_AREA_ALLOWANCE=1.05 SRAM_CHANNEL=100 MACRO_HALO=10
+BEAM_PLACE := PLACE_DENSITY=0.68 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+  SCAN_CHAINS=8 SCAN_FIRST_STAGE=*.stage1* \
+  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*"
+BEAM_ENV := DESIGN_NAME=evb_beam NETLIST=$(SYNTH_DIR)/evb_beam/evb_beam.v SDC_FILE=constraints/evb_beam_func.sdc \
+  RESULTS_DIR=$(BEAM_DIR) REPORTS_DIR=$(BEAM_DIR)/reports $(BEAM_VIEWS) $(BEAM_FLOORPLAN) $(BEAM_PLACE)
+BEAM_COMMON := flow/common/views.tcl $(BEAM_SDC)
+
+.PHONY: floorplan pdn place
+floorplan: $(BEAM_DIR)/1_floorplan.odb
+pdn: $(BEAM_DIR)/2_pdn.odb
+place: $(BEAM_DIR)/3_place.odb
+
+$(BEAM_DIR)/1_floorplan.sha: flow/evb_beam/floorplan.tcl flow/common/scan.tcl $(BEAM_COMMON) $(SYNTH_DIR)/evb_beam/evb_beam.v FORCE
+	$(call stamp,$(BEAM_ENV))
+$(BEAM_DIR)/2_pdn.sha: flow/evb_beam/pdn.tcl $(BEAM_COMMON) $(BEAM_DIR)/1_floorplan.odb FORCE
+	$(call stamp,$(BEAM_ENV))
+$(BEAM_DIR)/3_place.sha: flow/evb_beam/place.tcl flow/common/scan.tcl $(BEAM_COMMON) $(BEAM_DIR)/2_pdn.odb FORCE
+	$(call stamp,$(BEAM_ENV))
+
+$(BEAM_DIR)/1_floorplan.odb: $(BEAM_DIR)/1_floorplan.sha
+	$(call logged,$(BEAM_DIR)/logs/1_floorplan.log,$(BEAM_ENV) $(PNR_RUN) flow/evb_beam/floorplan.tcl)
+$(BEAM_DIR)/2_pdn.odb: $(BEAM_DIR)/2_pdn.sha
+	$(call logged,$(BEAM_DIR)/logs/2_pdn.log,$(BEAM_ENV) $(PNR_RUN) flow/evb_beam/pdn.tcl)
+$(BEAM_DIR)/3_place.odb: $(BEAM_DIR)/3_place.sha
+	$(call logged,$(BEAM_DIR)/logs/3_place.log,$(BEAM_ENV) $(PNR_RUN) flow/evb_beam/place.tcl)
+$(BEAM_DIR)/3_place.def $(BEAM_DIR)/3_place.v: $(BEAM_DIR)/3_place.odb
+
+# TIMING
+# Each mode in a session of its own at the slow corner.
+MODES := func shift bist
+.PHONY: timing
+timing: $(foreach mode,$(MODES),$(BEAM_DIR)/reports/3_place_timing_$(mode).txt)
+	@cat $^
+$(BEAM_DIR)/reports/3_place_timing_%.txt: $(BEAM_DIR)/3_place.odb constraints/evb_beam_%.sdc constraints/evb_beam_io.sdc flow/common/timing.tcl
+	$(call logged,$(BEAM_DIR)/logs/3_place_timing_$*.log,$(BEAM_ENV) SDC_FILE=constraints/evb_beam_$*.sdc MODE=$* STAGE=3_place $(PNR_RUN) flow/common/timing.tcl)
+
+# EQUIVALENCE
+# The placed netlist, scan chains stitched, against the RTL with scan_en held low, and the
+# synthesized netlist alone.
+BEAM_SLOW_LIBS := $(call corner_libs,slow_1p08V_125C,slow_1p08V_125C,$(SRAM_SP))
+.PHONY: equivalence equivalence-synth
+equivalence: $(BEAM_DIR)/3_place.odb
+	$(call EQUIV_RUN,evb_beam,$(BEAM_DIR)/3_place.v,$(BEAM_DIR)/equivalence,$(SYNTH_DIR)/evb_beam/stages,\
+	  $(BEAM_SLOW_LIBS),$(BEAM_RTL),stitched)
+equivalence-synth: $(SYNTH_DIR)/evb_beam/evb_beam.v
+	$(call EQUIV_RUN,evb_beam,$<,$(SYNTH_DIR)/evb_beam/equivalence,$(SYNTH_DIR)/evb_beam/stages,\
+	  $(BEAM_SLOW_LIBS),$(BEAM_RTL))
+
+# PARTITION VIEWS
+# LEF of the placed partition and one Liberty view per corner, each in its own session.
+CORNERS := slow typ fast
+.PHONY: abstract
+abstract: $(foreach corner,$(CORNERS),$(BEAM_DIR)/views/evb_beam_$(corner).lib)
+$(BEAM_DIR)/views/evb_beam_%.lib: $(BEAM_DIR)/3_place.odb flow/evb_beam/abstract.tcl $(BEAM_SDC)
+	$(call logged,$(BEAM_DIR)/logs/abstract_$*.log,$(BEAM_ENV) CORNER=$* STAGE=3_place $(PNR_RUN) flow/evb_beam/abstract.tcl)
+$(BEAM_DIR)/views/evb_beam.lef: $(BEAM_DIR)/views/evb_beam_slow.lib
+
+# FLOORPLAN CHECK
+# The placed partition and the flow's settings against the floorplan and scan targets.
+BEAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_SP).lef
+CHECK_FLOORPLAN = $(BEAM_ENV) python3 scripts/check_floorplan.py $(foreach lef,$(BEAM_LEFS),--lef $(lef))
+.PHONY: check-floorplan check-floorplan-case
+check-floorplan: $(BEAM_DIR)/3_place.odb scripts/check_floorplan.py
+	@$(CHECK_FLOORPLAN) $(BEAM_DIR)/3_place.def
+
+# The check must run through and fail on a floorplan that breaks its targets.
+check-floorplan-case: scripts/check_floorplan.py tests/cases/floorplan_bad.def
+	@mkdir -p $(BEAM_DIR)/reports
+	@$(CHECK_FLOORPLAN) tests/cases/floorplan_bad.def > $(BEAM_DIR)/reports/floorplan_bad.txt 2>&1; \
+	status=$$?; cat $(BEAM_DIR)/reports/floorplan_bad.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: [0-9]* faults' $(BEAM_DIR)/reports/floorplan_bad.txt; then \
+	  echo "the check failed on tests/cases/floorplan_bad.def, as it must"; \
+	else echo "the check did not fail on tests/cases/floorplan_bad.def"; exit 1; fi
+
+# CI
+# Synthesis and placement of the partition stop on an unconstrained endpoint, a
+# constraint that names nothing, an illegal macro or an unconnected supply pin.
+.PHONY: all ci-flow clean
+all: synth place timing abstract check-floorplan
+ci-flow: check-floorplan-case place check-floorplan equivalence
+
+clean:
+	rm -rf $(SYNTH_DIR) $(BEAM_DIR)
+
+-include flow/puppis_evb/rules.mk

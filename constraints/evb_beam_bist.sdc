@@ -1,0 +1,12 @@
+# CLOCK
+create_clock -name clk -period 8.70 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# MODE
+# Memory BIST runs on the core clock with the BIST ports of both SRAMs selected.
+set_case_analysis 1 [get_ports mbist_mode]
+# Scan stays off while the BIST controller runs.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+source [file join [file dirname [info script]] evb_beam_io.sdc]

@@ -1,0 +1,10 @@
+# CLOCK
+create_clock -name clk -period 8.70 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# MODE
+# Outside test the top holds scan and memory BIST off, so their pins are constant here.
+set_case_analysis 0 [get_ports {test_mode scan_en mbist_mode}]
+
+source [file join [file dirname [info script]] evb_beam_io.sdc]

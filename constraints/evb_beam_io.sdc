@@ -1,0 +1,55 @@
+set period [get_property [get_clocks clk] period]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+# The clock pin is driven by the partition's root clock gate at the top.
+set_driving_cell -lib_cell sg13g2_slgcp_1 -pin GCLK [get_ports clk]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {det_valid* det_data*}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n rec_ready cfg_req cfg_we cfg_addr* cfg_wdata* ts_now* transit_* test_mode scan_en scan_in* mbist_mode}]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# DETECTORS
+# The top wires these pins straight to its own detector pins, so they keep the 3.5 ns
+# that the pulse processors leave at the die edge.
+set detector_budget 3.5
+set_input_delay {*}$outside -max $detector_budget [get_ports {det_valid* det_data*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {det_valid* det_data*}]
+set_output_delay {*}$outside -max $detector_budget [get_ports det_ready*]
+set_output_delay {*}$outside -min 0.0 [get_ports det_ready*]
+
+# RECORDS, REGISTERS AND TIME BASE
+# The top registers these signals at its merge inputs and in its register slave, so each
+# path is split evenly between the two levels, half the period on each side of the pin.
+set inner_budget [expr {0.5 * $period}]
+set inner_inputs [get_ports {rec_ready cfg_req cfg_we cfg_addr* cfg_wdata* ts_now* transit_offset* transit_load}]
+set inner_outputs [get_ports {rec_valid rec_data* cfg_ack cfg_rdata* busy}]
+set_input_delay {*}$outside -max $inner_budget $inner_inputs
+set_input_delay {*}$outside -min 0.0 $inner_inputs
+set_output_delay {*}$outside -max $inner_budget $inner_outputs
+set_output_delay {*}$outside -min 0.0 $inner_outputs
+
+# TEST
+# Scan and BIST pins run to the top's test ports, which keep a fifth of the period. The
+# half given here leaves the rest to the top's wire from the inner edge to the west edge.
+set test_inputs [get_ports {scan_in* test_mode scan_en mbist_mode}]
+set test_outputs [get_ports {scan_out* mbist_done mbist_fail}]
+set_input_delay {*}$outside -max $inner_budget $test_inputs
+set_input_delay {*}$outside -min 0.0 $test_inputs
+set_output_delay {*}$outside -max $inner_budget $test_outputs
+set_output_delay {*}$outside -min 0.0 $test_outputs
+
+# RESET
+# rst_n asserts asynchronously and releases through the partition's synchronizer, so its
+# paths are bounded to one period from the pin instead of being timed against clk, and
+# need no hold.
+set_input_delay {*}$outside 0.0 [get_ports rst_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

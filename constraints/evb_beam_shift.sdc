@@ -1,0 +1,11 @@
+# CLOCK
+# In shift the top's clock mux hands scan_clk to the partition's only clock pin.
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# MODE
+# Scan shift: the reset synchronizer is bypassed and every flop takes its scan input.
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+
+source [file join [file dirname [info script]] evb_beam_io.sdc]

@@ -1,0 +1,104 @@
+# Each sg13g2_dfrbp(q)_N becomes sg13g2_sdfrbp(q)_N with the same name, nets and place.
+# The scan enable goes to every swapped flop, and the scan data pins stay open until
+# stitching.
+proc swap_scan_flops {scan_enable} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_dfrbp(q?_\d+)$} $master_name -> suffix]} {
+      continue
+    }
+    set scan_master [$db findMaster sg13g2_sdfrbp$suffix]
+    set name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] $net
+      }
+    }
+    set dont_touch [$inst isDoNotTouch]
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $pins {
+      [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SCE] connect $enable_net
+    $scan_inst setDoNotTouch $dont_touch
+    incr swapped
+  }
+  puts "Swapped $swapped flops for scan flops"
+  return $swapped
+}
+
+# Splits the scan flops into equal bands across the block, one a chain. Each band is cut
+# into an even number of columns, and the chain runs up one column and down the next, so
+# both of its ends come back to the south edge, where the scan pins are. A chain must not
+# end on the first stage of a synchronizer: the last two flops of such a chain change
+# places.
+proc stitch_scan_chains {chains scan_in scan_out first_stage_pattern} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_sdfrbpq?_\d+$} [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      lappend flops [list $inst $x $y]
+    }
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set count [llength $flops]
+  set columns 4
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set band [lrange $flops [expr {($chain * $count) / $chains}] [expr {(($chain + 1) * $count) / $chains - 1}]]
+    set order {}
+    for {set column 0} {$column < $columns} {incr column} {
+      set first [expr {($column * [llength $band]) / $columns}]
+      set last [expr {(($column + 1) * [llength $band]) / $columns - 1}]
+      set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+      foreach flop [lsort -integer $direction -index 2 [lrange $band $first $last]] {
+        lappend order [lindex $flop 0]
+      }
+    }
+
+    if {[string match $first_stage_pattern [[lindex $order end] getName]]} {
+      set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    }
+
+    set previous [[$block findBTerm "${scan_in}\[$chain\]"] getNet]
+    foreach inst $order {
+      [$inst findITerm SCD] connect $previous
+      set previous [[$inst findITerm Q] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_${chain}_[$inst getName]"]
+        [$inst findITerm Q] connect $previous
+      }
+    }
+    connect_scan_output $block "${scan_out}\[$chain\]" $previous
+    lappend lengths [llength $order]
+  }
+  puts "Stitched $count scan flops into chains of [join $lengths {, }]"
+  return $lengths
+}
+
+# The scan output port takes the last flop's net. The tie cell that held the port low in
+# the RTL goes with its net.
+proc connect_scan_output {block port net} {
+  set bterm [$block findBTerm $port]
+  set old_net [$bterm getNet]
+  if {$old_net ne "NULL"} {
+    $bterm disconnect
+    set iterms [$old_net getITerms]
+    if {[llength $iterms] == 1 && [llength [$old_net getBTerms]] == 0} {
+      set driver [[lindex $iterms 0] getInst]
+      if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+      }
+    }
+  }
+  $bterm connect $net
+}
