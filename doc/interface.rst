@@ -311,7 +311,8 @@ A scan reads and clears all 256 bins. The scan starts one cycle after the
 write of the last update that was accepted. Updates to that histogram that
 arrive after that update and before the scan's last clear are refused and
 counted in ``HIST_REFUSED_COUNT``. The scan finds the peak: the bin with the highest
-count, the lowest bin on ties. ``PEAK[i]`` records its bin and count.
+count, the lowest bin on ties. ``PEAK[i]`` records its bin and count after
+every scan, the clear-only scan after a wait included.
 
 If the peak count is at least ``LOOP_MIN_COUNT`` and the beam is not waiting
 after a rewrite, the loop rewrites that beam's transit offset to
@@ -354,7 +355,7 @@ Address       Name                    Bits   Reset    Function
                                       17             read only, a clear pass or scan runs
                                       24             read only, ``mbist_done``
                                       25             read only, ``mbist_fail``
-0x050         ``EVENT_COUNT``         31:0   0        events sent, a write clears
+0x050         ``EVENT_COUNT``         31:0   0        events written to the output FIFO
 0x054         ``DOUBLET_COUNT``       31:0   0        doublets, a write clears
 0x058         ``DROPPED_COUNT``       31:0   0        records dropped for lack of a slot
 0x05C         ``UNMATCHED_COUNT``     31:0   0        secondary or late records with no window

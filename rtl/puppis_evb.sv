@@ -400,6 +400,7 @@ module puppis_evb
     .ts_now    (ts_now),
     .primary   (primary),
     .holdoff   (top_holdoff),
+    .release_lag (top_release_lag),
     .out_valid (merge_valid),
     .out_ready (merge_ready),
     .out_data  (merge_data),
