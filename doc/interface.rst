@@ -209,8 +209,8 @@ Port                         Dir    Function
 ``test_mode``                in     scan test: ``scan_clk`` clocks every flop
 ``scan_en``                  in     scan shift enable
 ``scan_clk``                 in     scan clock, 25 MHz
-``scan_in[39:0]``            in     chains 7:0 of the top, then 8 per partition
-``scan_out[39:0]``           out    chain outputs, same order
+``scan_in[41:0]``            in     chains 9:0 of the top, then 8 per partition
+``scan_out[41:0]``           out    chain outputs, same order
 ``mbist_mode``               in     run every memory BIST after reset
 ``mbist_done``               out    every BIST controller finished
 ``mbist_fail``               out    some BIST controller found a fault

@@ -470,18 +470,17 @@ header and k records in k + 1 consecutive cycles, so the output carries at
 most k / (k + 1) records per cycle. Full load is the record rate that keeps
 the output busy in every cycle.
 
-We define the full-load workload with events of min(``N_SLOTS``, 16) records,
-16 at the planned ``N_SLOTS``, and all 32 detectors active. Each particle fires
-four detectors in each beam, detectors 0 to 3 and 4 to 7 on alternate
-particles.
+We define the full-load workload with events of ``N_SLOTS`` = 8 records and
+all 32 detectors active. Each particle fires two detectors in each beam, a
+different pair on successive particles.
 
 ==========================================  =====================================
-Figure at full load, events of 16 records   Value
+Figure at full load, events of 8 records    Value
 ==========================================  =====================================
-Events                                      one per 17 cycles, 6.76 M/s
-Records, whole block                        16/17 per cycle, 108 M/s
-Records per beam                            4/17 = 0.235 per cycle, 27.1 M/s
-Records per detector                        1/34 per cycle, 3.4 M/s
+Events                                      one per 9 cycles, 12.8 M/s
+Records, whole block                        8/9 per cycle, 102 M/s
+Records per beam                            2/9 = 0.222 per cycle, 25.6 M/s
+Records per detector                        1/36 per cycle, 3.2 M/s
 ==========================================  =====================================
 
 For any event size the per-beam rate stays below 1/4 per cycle.
@@ -495,27 +494,29 @@ at a + T + L, where T is the beam's transit offset. It stays at most T + L + F
 cycles. With the per-beam rate r, the FIFO holds r (T + L + F) records, which
 must stay within 1,024.
 
-At the full-load rate of 4/17 per cycle, 1,024 records cover 4,352 cycles.
-Less the default L and the largest F, the transit offset may reach 4,033 cycles
-(35 us). The full-load workload keeps all transit offsets at or below 4,000
+At the full-load rate of 2/9 per cycle, 1,024 records cover 4,608 cycles.
+Less the default L and the largest F, the transit offset may reach 4,289 cycles
+(37 us). The full-load workload keeps all transit offsets at or below 4,000
 cycles. A larger offset at that rate fills the FIFO, and back-pressure then
 reaches ``det_ready`` without losing records.
 
 Output FIFO depth
 ~~~~~~~~~~~~~~~~~
 
-The output FIFO holds 1,024 words in two 512x64 banks. That is at least 40
-events of the largest size (``N_SLOTS`` + 1 = 25 words at 24 slots). At full
+The output FIFO holds 1,024 words in two 512x64 banks. That is at least 113
+events of the largest size (``N_SLOTS`` + 1 = 9 words). At full
 load the formatter writes one word per cycle, so the FIFO absorbs a DMA stall
 of 1,024 cycles (8.9 us) before the formatter waits. A longer stall is taken
 up by the slots and then by the partition FIFOs, as far as their transit
 offsets leave room, before ``det_ready`` falls.
 
-Consecutive words go to alternate banks. When the write and the read side
-meet in one bank, the read wins and the write waits one cycle, after which
-the two pointers differ in parity and stream without meeting again. The read
-side's prefetch queue holds enough words that no such cycle leaves a gap
-inside an event.
+Consecutive words go to alternate banks. Each bank takes writes only in
+cycles of its own phase and reads in the others, so the writer and the reader
+never meet on a bank. A word that arrives out of its bank's phase waits one
+cycle in a holding register. Every word of an event therefore takes the same
+number of cycles, and a prefetch queue of four words on the read side absorbs
+the one-cycle phase slip after a stall, so no cycle inside an event is empty.
+Three words were seen to leave gaps in the unit bench.
 
 Header latency
 ~~~~~~~~~~~~~~
@@ -524,35 +525,46 @@ From the cycle in which a window closes to its header on ``m_axis_tdata``
 takes at most 10 cycles when the output is idle and ``m_axis_tready`` is high.
 We budget it as follows.
 
-=====  ================================================================
-Cycle  Step
-=====  ================================================================
-0      window closes, on a record or on the timeout
-1      bank handed to the formatter, header registered
-2      sequence number added, header registered for the FIFO
-3      header in the write skid
-4      header written to its bank
-5      bank read
-6      read data registered
-7      header in the prefetch queue
-8      header in the output register, ``m_axis_tvalid`` high
-9-10   one bank conflict and one spare cycle
-=====  ================================================================
+=======  ================================================================
+Cycle    Step
+=======  ================================================================
+0        window closes, on a record or on the timeout
+1        bank handed to the formatter, which checks for room and starts
+2        header in the formatter's output register
+2 or 3   header written to its bank, or held one cycle for the bank's phase
+3 or 4   header read back
+4 or 5   read data captured
+5 or 6   header in the output stage
+6 or 7   header on ``m_axis_tdata``, ``m_axis_tvalid`` high
+=======  ================================================================
+
+This leaves three cycles of the ten to spare. The unit bench of the window,
+formatter and output FIFO measured 6 or 7 cycles over about 370 events.
 
 Event slots
 ~~~~~~~~~~~
 
 ``N_SLOTS`` is planned at 16 and accepted from 8 to 24. Each slot holds a
-record in each of two banks, 128 flops or about 10,000 um2 with its share of
-the read multiplexer. At 16 the slots take about 160,000 um2, 44% of the top's
-cells, and at 24 the top would still fill under half of its strip. The longest
+record in each of two banks, 128 flops or about 7,600 um2 with its share of
+the read multiplexer. The longest
 event is ``N_SLOTS`` records, and the header's count field (five bits) holds
 any value in the range. The top's scan chains bound the count from above (see
 Scan chains).
 
-The trial synthesis of the top sets ``N_SLOTS`` from its measured area, and
-its value is recorded here: ``N_SLOTS`` = *to be filled from the trial
-synthesis*. Until then the package carries the planned 16.
+The trial synthesis of the top set ``N_SLOTS`` from its measured area. The
+top's own cells, partitions apart, came to the following at the slow corner.
+
+=========  ======  =======================  =====  ==============
+N_SLOTS    Cells   Cells without buffers    Flops  Area (um2)
+=========  ======  =======================  =====  ==============
+8          14,769  14,031                   4,078  301,697
+12         15,758  14,935                   4,590  332,058
+16         16,713  15,858                   5,102  361,728
+=========  ======  =======================  =====  ==============
+
+Eight slots come nearest the 14,000 cells of the plan, so ``N_SLOTS`` is 8.
+An event then holds at most eight records, the opening primary record
+included, and further records of the window are dropped and counted.
 
 Test
 ----
@@ -567,15 +579,14 @@ tested alone.
 ===========  ===========  ======  =================
 Level        Scan flops   Chains  Flops per chain
 ===========  ===========  ======  =================
-Partition    about 3,500  8       about 440
-Top          about 4,000  8       about 500
+Partition    2,977        8       373
+Top          4,078        10      408
 ===========  ===========  ======  =================
 
-The top's estimate is at ``N_SLOTS`` = 16, and each further slot adds 128
-flops. Eight top chains hold no more than 4,000 flops, so a larger ``N_SLOTS``,
-or a top that synthesizes to more flops, needs more top chains and a wider
-``scan_in`` and ``scan_out``. One load of the longest chain takes 500 cycles of
-``scan_clk``, 20 us.
+The counts are those of the trial synthesis at ``N_SLOTS`` = 8. Eight top
+chains would have held 510 flops each, so the top has ten, and ``scan_in`` and
+``scan_out`` are 42 bits wide. One load of the longest chain takes 408 cycles
+of ``scan_clk``, 16 us.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -621,16 +632,16 @@ and ``busy``, which ends on a root gate.
 ==================================================  ====  ====================================
 Partition ports                                     Dir   Budget at the partition pin
 ==================================================  ====  ====================================
-``det_valid``, ``det_data``                         in    *to be filled from the constraints*
-``det_ready``                                       out   *to be filled from the constraints*
-``rec_valid``, ``rec_data``                         out   *to be filled from the constraints*
-``rec_ready``                                       in    *to be filled from the constraints*
-``cfg_req``, ``cfg_we``, ``cfg_addr``,              in    *to be filled from the constraints*
+``det_valid``, ``det_data``                         in    3.5 ns, the top's own budget
+``det_ready``                                       out   3.5 ns, the top's own budget
+``rec_valid``, ``rec_data``                         out   4.35 ns, half the period
+``rec_ready``                                       in    4.35 ns
+``cfg_req``, ``cfg_we``, ``cfg_addr``,              in    4.35 ns
 ``cfg_wdata``, ``ts_now``, ``transit_offset``,
 ``transit_load``
-``cfg_ack``, ``cfg_rdata``                          out   *to be filled from the constraints*
-``busy``                                            out   *to be filled from the constraints*
-``scan_in``, ``scan_out`` in ``shift``              both  *to be filled from the constraints*
+``cfg_ack``, ``cfg_rdata``                          out   4.35 ns
+``busy``                                            out   4.35 ns
+``scan_in``, ``scan_out`` in ``shift``              both  20 ns, half the scan period
 ==================================================  ====  ====================================
 
 Power budgets

@@ -4,13 +4,13 @@ package evb_pkg;
   // SIZES
   localparam int N_BEAMS        = 4;
   localparam int N_DET          = 8;
-  localparam int N_SLOTS        = 16;   // event slots, 8 to 24
+  localparam int N_SLOTS        = 8;    // event slots, 8 to 24
   localparam int TS_W           = 24;
   localparam int REC_W          = 64;
   localparam int CFG_ADDR_W     = 6;
   localparam int OFFSET_W       = 16;
   localparam int SCAN_BEAM      = 8;    // chains per partition
-  localparam int SCAN_TOP       = 8;    // chains of the top's own logic
+  localparam int SCAN_TOP       = 10;   // chains of the top's own logic
   localparam int SCAN_ALL       = SCAN_TOP + N_BEAMS * SCAN_BEAM;
   localparam int FUTURE_SPAN    = 1 << 17;
 

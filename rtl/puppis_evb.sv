@@ -42,8 +42,8 @@ module puppis_evb
   input  logic           test_mode,
   input  logic           scan_en,
   input  logic           scan_clk,
-  input  logic [39:0]    scan_in,
-  output logic [39:0]    scan_out,
+  input  logic [41:0]    scan_in,
+  output logic [41:0]    scan_out,
   input  logic           mbist_mode,
   output logic           mbist_done,
   output logic           mbist_fail
@@ -295,8 +295,8 @@ module puppis_evb
     .busy           (beam_busy[0]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:8]),
-    .scan_out       (scan_out[15:8]),
+    .scan_in        (scan_in[17:10]),
+    .scan_out       (scan_out[17:10]),
     .mbist_mode     (mbist_mode),
     .mbist_done     (beam_mbist_done[0]),
     .mbist_fail     (beam_mbist_fail[0])
@@ -323,8 +323,8 @@ module puppis_evb
     .busy           (beam_busy[1]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[23:16]),
-    .scan_out       (scan_out[23:16]),
+    .scan_in        (scan_in[25:18]),
+    .scan_out       (scan_out[25:18]),
     .mbist_mode     (mbist_mode),
     .mbist_done     (beam_mbist_done[1]),
     .mbist_fail     (beam_mbist_fail[1])
@@ -351,8 +351,8 @@ module puppis_evb
     .busy           (beam_busy[2]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[31:24]),
-    .scan_out       (scan_out[31:24]),
+    .scan_in        (scan_in[33:26]),
+    .scan_out       (scan_out[33:26]),
     .mbist_mode     (mbist_mode),
     .mbist_done     (beam_mbist_done[2]),
     .mbist_fail     (beam_mbist_fail[2])
@@ -379,15 +379,15 @@ module puppis_evb
     .busy           (beam_busy[3]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[39:32]),
-    .scan_out       (scan_out[39:32]),
+    .scan_in        (scan_in[41:34]),
+    .scan_out       (scan_out[41:34]),
     .mbist_mode     (mbist_mode),
     .mbist_done     (beam_mbist_done[3]),
     .mbist_fail     (beam_mbist_fail[3])
   );
 
   // The top's own chains are stitched in layout.
-  assign scan_out[7:0] = '0;
+  assign scan_out[9:0] = '0;
 
   // MERGE
   evb_merge u_merge (
