@@ -19,7 +19,13 @@ module evb_reset_sync (
     end
   end
 
-  // Scan needs the reset pin under direct control of the test pin.
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // Scan needs every reset pin under direct control of the test pin. A kit mux keeps
+  // the bypass free of the glitch that a gate-level mux can give when both inputs move.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
