@@ -155,3 +155,11 @@ clean:
 	rm -rf $(SYNTH_DIR) $(BEAM_DIR)
 
 -include flow/puppis_evb/rules.mk
+
+# CONTINUOUS INTEGRATION
+# The test command of the README: benches, the partition flow through placement, the
+# equivalence check, early sign-off of both levels and the project's own checks.
+.PHONY: ci
+ci:
+	JOBS=$(JOBS) scripts/ci.sh
+JOBS ?= 8

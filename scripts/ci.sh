@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Every step of the continuous integration; the run fails if any step fails.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs="${JOBS:-8}"
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name="$1"
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+  fi
+  tail -n 25 "$log"
+}
+
+for command in signoff make python3 verilator openroad; do
+  command -v "$command" > /dev/null || { echo "missing command: $command"; exit 1; }
+done
+
+# BENCHES AND SIGN-OFF OF THE SOURCES
+step signoff_evb_beam signoff run signoff/evb_beam.toml -j "$jobs" --only lock,design,bench --out build/signoff/ci/evb_beam
+step signoff_puppis_evb signoff run signoff/puppis_evb.toml -j "$jobs" --only lock,design,bench --out build/signoff/ci/puppis_evb
+
+# PARTITION FLOW TO GLOBAL PLACEMENT, FLOORPLAN CHECK, EQUIVALENCE
+step flow_evb_beam make ci-flow
+step early_evb_beam signoff run signoff/evb_beam.toml -j "$jobs" --early build/evb_beam/3_place.def --out build/signoff/ci/evb_beam.early
+
+# TOP: SYNTHESIS, PARTITION VIEWS, CONSTRAINTS, TOPMETAL2 CHECK
+step views_evb_beam make synth-top abstract
+step early_puppis_evb signoff run signoff/puppis_evb.toml -j "$jobs" --early build/synth/puppis_evb/puppis_evb.v --out build/signoff/ci/puppis_evb.early
+step tm2_check_cases make test-tm2-check
+
+echo
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
