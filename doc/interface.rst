@@ -101,7 +101,9 @@ On equal times the input with the lower detector numbers goes first. When only
 one input holds a record, the node forwards it only once its age is at least
 ``HOLDOFF + k``. A record that leaves the merge earlier than the record that
 left before it is *late*. It keeps its time, increments ``LATE_COUNT[d]``, and
-passes on.
+passes on. The merge forgets the record that left before once that record is
+2^23 cycles old, because its time would soon read as ahead of ``ts_now``, so
+the first record after such a gap is never late.
 
 The transit stage adds the transit offset. After the offset decreases, the
 adjusted time of a record that is not late is clamped to be no earlier than the
@@ -113,7 +115,8 @@ The FIFO holds 1,024 records. When it is full, records stay in the merge and
 the skid buffers, and ``det_ready`` falls. The record at the FIFO head is
 released when ``a + RELEASE_LAG`` is due. Released records leave in FIFO
 order, one per cycle at most, on ``rec_valid``/``rec_data``. The stream never
-goes back in time except for late records.
+goes back in time except for late records and for the first record written
+after the clamp reference was dropped.
 
 Transit offset
 ~~~~~~~~~~~~~~
