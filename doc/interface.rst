@@ -146,7 +146,8 @@ The top raises ``cfg_req`` with stable ``cfg_we``, ``cfg_addr`` and
 for exactly one cycle, one or more cycles later, with ``cfg_rdata`` valid in
 that cycle. The top lowers ``cfg_req`` or presents the next request after that
 cycle. The partition ignores ``cfg_req`` in the cycle in which it drives
-``cfg_ack``. A read of an unused address returns zero, and a write there does
+``cfg_ack``. A write answer repeats the ``cfg_rdata`` of the last read answer,
+or zero if there was none since reset. A read of an unused address returns zero, and a write there does
 nothing.
 
 Registers

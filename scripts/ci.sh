@@ -32,7 +32,7 @@ for command in signoff make python3 verilator openroad; do
 done
 
 # BENCHES AND SIGN-OFF OF THE SOURCES
-step signoff_evb_beam signoff run signoff/evb_beam.toml -j "$jobs" --only lock,design,bench --out build/signoff/ci/evb_beam
+step signoff_evb_beam signoff run signoff/evb_beam.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/ci/evb_beam
 step signoff_puppis_evb signoff run signoff/puppis_evb.toml -j "$jobs" --only lock,design,bench --out build/signoff/ci/puppis_evb
 
 # PARTITION FLOW TO GLOBAL PLACEMENT, FLOORPLAN CHECK, EQUIVALENCE

@@ -145,6 +145,7 @@ package tb_evb_beam_env_pkg;
     int         cfg_mode;
     bit         cfg_done;
     bit [31:0]  cfg_result;
+    bit [31:0]  last_read_rdata;      // a write answer repeats it
     longint     cfg_first_sample;
     bit [31:0]  cfg_snapshots[$];
     bit         ack_prev;
@@ -226,6 +227,7 @@ package tb_evb_beam_env_pkg;
           fail("rec_valid high during reset");
         if (bus.cfg_ack !== 1'b0)
           fail("cfg_ack high during reset");
+        last_read_rdata = '0;
         if (bus.busy !== 1'b1)
           fail("busy low during reset");
         if (bus.mbist_done !== 1'b0 || bus.mbist_fail !== 1'b0)
@@ -311,10 +313,14 @@ package tb_evb_beam_env_pkg;
           cfg_result = bus.cfg_rdata;
           cfg_done = 1'b1;
           cfg_pending = 1'b0;
-          if (cfg_is_write)
+          if (cfg_is_write) begin
+            if (bus.cfg_rdata !== last_read_rdata)
+              fail($sformatf("cfg_rdata %08h on a write answer, last read answer %08h", bus.cfg_rdata, last_read_rdata));
             model.write(cfg_pending_addr, cfg_pending_wdata);
-          else
+          end else begin
+            last_read_rdata = bus.cfg_rdata;
             check_read_value();
+          end
         end
       end else if (cfg_pending) begin
         cfg_snapshots.push_back(model.read(cfg_pending_addr, bus.mbist_done, bus.mbist_fail));
