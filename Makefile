@@ -118,15 +118,6 @@ equivalence-synth: $(SYNTH_DIR)/evb_beam/evb_beam.v
 	$(call EQUIV_RUN,evb_beam,$<,$(SYNTH_DIR)/evb_beam/equivalence,$(SYNTH_DIR)/evb_beam/stages,\
 	  $(BEAM_SLOW_LIBS),$(BEAM_RTL))
 
-# PARTITION VIEWS
-# LEF of the placed partition and one Liberty view per corner, each in its own session.
-CORNERS := slow typ fast
-.PHONY: abstract
-abstract: $(foreach corner,$(CORNERS),$(BEAM_DIR)/views/evb_beam_$(corner).lib)
-$(BEAM_DIR)/views/evb_beam_%.lib: $(BEAM_DIR)/3_place.odb flow/evb_beam/abstract.tcl $(BEAM_SDC)
-	$(call logged,$(BEAM_DIR)/logs/abstract_$*.log,$(BEAM_ENV) CORNER=$* STAGE=3_place $(PNR_RUN) flow/evb_beam/abstract.tcl)
-$(BEAM_DIR)/views/evb_beam.lef: $(BEAM_DIR)/views/evb_beam_slow.lib
-
 # FLOORPLAN CHECK
 # The placed partition and the flow's settings against the floorplan and scan targets.
 BEAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_SP).lef
@@ -143,6 +134,72 @@ check-floorplan-case: scripts/check_floorplan.py tests/cases/floorplan_bad.def
 	if [ $$status -eq 1 ] && grep -q '^FAIL: [0-9]* faults' $(BEAM_DIR)/reports/floorplan_bad.txt; then \
 	  echo "the check failed on tests/cases/floorplan_bad.def, as it must"; \
 	else echo "the check did not fail on tests/cases/floorplan_bad.def"; exit 1; fi
+
+# PARTITION CLOCK TREE, ROUTING AND FINISH
+# Settings by stage. The tree keeps to the Liberty fanout limit of 8, and hold is repaired
+# with 0.1 ns in hand, which the SRAM inputs need at the slow corner.
+BEAM_CTS := PORT_BUFFER=sg13g2_buf_2 CTS_CLUSTER_SIZE=8 CTS_MAX_SKEW=0.15 CTS_ROOT_BUFFER=sg13g2_buf_16 \
+  CTS_BUFFERS="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" SRAM_CLOCK_BUFFER=sg13g2_buf_8 \
+  SETUP_SLACK_MARGIN=0.05 HOLD_SLACK_MARGIN=0.1 HOLD_CELLS="sg13g2_dlygate*"
+BEAM_ROUTE := ROUTING_LAYER_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15" \
+  DIODE_CELL=sg13g2_antennanp ANTENNA_RATIO_MARGIN=30
+BEAM_FINISH := FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
+BEAM_LATE_ENV := $(BEAM_ENV) $(BEAM_CTS) $(BEAM_ROUTE) $(BEAM_FINISH)
+
+.PHONY: cts route finish gds layout-timing
+cts: $(BEAM_DIR)/4_cts.odb
+route: $(BEAM_DIR)/5_route.odb
+finish: $(BEAM_DIR)/6_final.odb
+gds: $(BEAM_DIR)/final.def $(BEAM_DIR)/final.gds
+
+$(BEAM_DIR)/4_cts.sha: flow/evb_beam/cts.tcl $(BEAM_COMMON) $(BEAM_DIR)/3_place.odb FORCE
+	$(call stamp,$(BEAM_ENV) $(BEAM_CTS))
+$(BEAM_DIR)/5_route.sha: flow/evb_beam/route.tcl $(BEAM_COMMON) $(BEAM_DIR)/4_cts.odb FORCE
+	$(call stamp,$(BEAM_ENV) $(BEAM_CTS) $(BEAM_ROUTE))
+$(BEAM_DIR)/6_final.sha: flow/evb_beam/finish.tcl $(BEAM_COMMON) $(BEAM_DIR)/5_route.odb FORCE
+	$(call stamp,$(BEAM_LATE_ENV))
+
+$(BEAM_DIR)/4_cts.odb: $(BEAM_DIR)/4_cts.sha
+	$(call logged,$(BEAM_DIR)/logs/4_cts.log,$(BEAM_LATE_ENV) $(PNR_RUN) flow/evb_beam/cts.tcl)
+$(BEAM_DIR)/5_route.odb: $(BEAM_DIR)/5_route.sha
+	$(call logged,$(BEAM_DIR)/logs/5_route.log,$(BEAM_LATE_ENV) $(PNR_RUN) flow/evb_beam/route.tcl)
+$(BEAM_DIR)/6_final.odb: $(BEAM_DIR)/6_final.sha
+	$(call logged,$(BEAM_DIR)/logs/6_final.log,$(BEAM_LATE_ENV) $(PNR_RUN) flow/evb_beam/finish.tcl)
+$(BEAM_DIR)/6_final.def $(BEAM_DIR)/6_final.v: $(BEAM_DIR)/6_final.odb
+
+# Setup and hold of every mode at the slow and fast corners: after the tree, on global
+# routes before and after their repair, and on extracted wires.
+layout-timing: $(BEAM_DIR)/6_final.odb
+	@for stage in 4_cts 5_1_grt 5_2_grt 6_final; do echo "$$stage"; cat $(BEAM_DIR)/reports/$${stage}_timing.txt; done
+
+# GDS
+# The kit's cell and SRAM layouts go into the routed DEF. The SRAM's bit-cell kit has
+# cells that are empty in the kit's own GDS.
+BEAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_SP).gds
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+MERGE_GDS = $(PYTHON) scripts/merge_gds.py --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map
+
+$(BEAM_DIR)/6_final_gds.sha: scripts/merge_gds.py $(BEAM_DIR)/6_final.def $(BEAM_LEFS) $(BEAM_GDS) FORCE
+	$(call stamp,$(SRAM_EMPTY_CELLS))
+$(BEAM_DIR)/6_final.gds: $(BEAM_DIR)/6_final_gds.sha
+	$(call logged,$(BEAM_DIR)/logs/6_final_gds.log,$(MERGE_GDS) $(BEAM_DIR)/6_final.def --top evb_beam \
+	  $(foreach lef,$(BEAM_LEFS),--lef $(lef)) $(foreach gds,$(BEAM_GDS),--gds $(gds)) \
+	  --allow-empty '$(SRAM_EMPTY_CELLS)' --out $@)
+
+# Sign-off reads the final layout under these names.
+$(BEAM_DIR)/final.def: $(BEAM_DIR)/6_final.odb
+	cp $(BEAM_DIR)/6_final.def $@
+$(BEAM_DIR)/final.gds: $(BEAM_DIR)/6_final.gds
+	cp $< $@
+
+# PARTITION VIEWS
+# LEF of the routed partition and one Liberty view per corner, each in its own session.
+CORNERS := slow typ fast
+.PHONY: abstract
+abstract: $(foreach corner,$(CORNERS),$(BEAM_DIR)/views/evb_beam_$(corner).lib)
+$(BEAM_DIR)/views/evb_beam_%.lib: $(BEAM_DIR)/6_final.odb flow/evb_beam/abstract.tcl $(BEAM_SDC)
+	$(call logged,$(BEAM_DIR)/logs/abstract_$*.log,$(BEAM_ENV) CORNER=$* STAGE=6_final $(PNR_RUN) flow/evb_beam/abstract.tcl)
+$(BEAM_DIR)/views/evb_beam.lef: $(BEAM_DIR)/views/evb_beam_slow.lib
 
 # CI
 # Synthesis and placement of the partition stop on an unconstrained endpoint, a

@@ -24,11 +24,12 @@ foreach sdc [glob constraints/$::env(DESIGN_NAME)_*.sdc] {
 # Each corner is written in a session of its own, because with several corners loaded
 # every view gets the slow clock-to-output. The top derates the partition's arcs as those
 # of any cell, so the view leaves the partition's own derates out.
+set ::clock_tree_built 1
 read_libraries $corner
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 read_constraints $constraints/[file tail $::env(SDC_FILE)]
 unset_timing_derate
-estimate_parasitics -placement
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $views/$::env(DESIGN_NAME)_$corner.lib
 
