@@ -52,3 +52,6 @@ define EQUIV_RUN
 	  echo "budget_wall_s: 1200"; } > $(3)/job.yaml
 	cd "$$(realpath $(3))" && $(EQUIV) --config job.yaml
 endef
+
+# gate-level netlist simulation without timing: $(call NETLIST_SIM,FILE_LIST,TOP,THREADS) +PLUSARGS..
+NETLIST_SIM = $(SIM) -f $(1) --top $(2) --seed 1 --threads $(3) -nospecify
