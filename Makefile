@@ -212,6 +212,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(BEAM_DIR)
 
 -include flow/puppis_evb/rules.mk
+include flow/checks.mk
 
 # CONTINUOUS INTEGRATION
 # The test command of the README: benches, the partition flow through placement, the
