@@ -4,3 +4,9 @@ s1,before ae89d9c,puppis_evb,synthesis,,,,,,332058,15758,N_SLOTS 12
 s1,before ae89d9c,puppis_evb,synthesis,,,,,,301697,14769,N_SLOTS 8; chosen
 p1,3558da5,evb_beam,3_place,0.000,0.000,-0.691,,,247385,13623,slow corner func; worst setup slack +0.783 ns; utilization 55.8%
 p1,3558da5,puppis_evb,3_place,0.000,0.000,-0.426,,,306960,15323,slow corner func; worst setup slack +0.202 ns; own cells only
+r1,22f791a,evb_beam,4_cts,0.569,0.000,0.228,,,326913,16876,slow func setup and hold; clock tree with the SRAMs clocked early
+r1,22f791a,evb_beam,5_1_grt,0.676,0.000,0.171,0,,,,global route before repair; overflow cleared in extra rounds
+r1,22f791a,evb_beam,6_final,0.576,0.000,0.259,0,0,326610,16933,extracted; 0 router violations; utilization 59.9% as the plan defines it
+b1,22f791a,evb_beam,signoff,0.542,0.000,0.094,0,0,326610,16933,SIGNOFF FAIL on structure (2 constant outputs and 56 unread inputs not listed) and record (no row yet)
+b2,8fc645b,evb_beam,signoff,0.542,0.000,0.094,0,0,326610,16933,SIGNOFF PASS; hold 0.094 ns at the fast corner; IR drop 0.047%
+p2,1247836,both,3_place power,,,,,,,,idle 5.1% and one beam 35.7% of full-load cell power (22.884 mW) from bench activity on the placed netlists
