@@ -35,15 +35,6 @@ package evb_model_pkg;
     return int'(w[39:38]);
   endfunction
 
-  function automatic int rec_det(word_t w);
-    return int'(w[37:35]);
-  endfunction
-
-  function automatic word_t make_record(stamp_t ts, logic [4:0] channel, logic [11:0] peak,
-                                        logic [15:0] area, logic [6:0] width);
-    return {ts, channel, peak, area, width};
-  endfunction
-
   function automatic string record_text(word_t w);
     return $sformatf("t=%06h b%0d d%0d peak=%03h area=%04h width=%02h", w[63:40], w[39:38],
                      w[37:35], w[34:23], w[22:7], w[6:0]);
@@ -76,10 +67,6 @@ package evb_model_pkg;
   // Histogram i serves the i-th beam other than the primary, in rising beam order.
   function automatic int hist_index(int beam, int primary);
     return (beam > primary) ? beam - 1 : beam;
-  endfunction
-
-  function automatic int hist_beam(int index, int primary);
-    return (index >= primary) ? index + 1 : index;
   endfunction
 
   function automatic int unsigned next_offset(int unsigned offset, int peak_bin, int target,
@@ -162,9 +149,6 @@ package evb_model_pkg;
       return make_header(t, channel, records.size(), doublet, overflow, dropped, number);
     endfunction
 
-    function int words();
-      return records.size() + 1;
-    endfunction
   endclass
 
   // RECORD IN FLIGHT
@@ -208,7 +192,6 @@ package evb_model_pkg;
     longint      dropped_count;
     longint      unmatched_count;
     longint      refused_count;
-    longint      hist_updates;
 
     longint unsigned hist[3][HIST_BINS];
     bit          refuse_updates;
@@ -244,7 +227,6 @@ package evb_model_pkg;
       dropped_count   = 0;
       unmatched_count = 0;
       refused_count   = 0;
-      hist_updates    = 0;
       refuse_updates  = 0;
       clear_histograms();
     endfunction
@@ -343,14 +325,6 @@ package evb_model_pkg;
         take(top_queue.pop_front().rec);
     endfunction
 
-    function int pending();
-      int total;
-      total = top_queue.size();
-      for (int b = 0; b < N_BEAMS; b++)
-        total += partition_queue[b].size();
-      return total;
-    endfunction
-
     // COINCIDENCE WINDOW
     function void take(word_t rec);
       stamp_t x;
@@ -447,7 +421,6 @@ package evb_model_pkg;
         refused_count++;
         return;
       end
-      hist_updates++;
       if (hist[index][bin] != 64'(32'hFFFF_FFFF))
         hist[index][bin]++;
     endfunction
@@ -474,12 +447,6 @@ package evb_model_pkg;
       return {24'(count), 8'(peak_bin(index))};
     endfunction
 
-    function bit hist_empty(int index);
-      for (int bin = 0; bin < HIST_BINS; bin++)
-        if (hist[index][bin] != 0)
-          return 0;
-      return 1;
-    endfunction
   endclass
 
 endpackage

@@ -181,6 +181,8 @@ module tb_puppis_evb;
   int         core_reset_tail;      // samples still inside the core reset
   int         axil_reset_tail;
   longint     core_release_cycle;
+  bit         in_core_reset;
+  bit         in_axil_reset;
   bit         bist_run;
   bit         bist_done_seen;
 
@@ -188,7 +190,6 @@ module tb_puppis_evb;
   offer_t     det_queue[32][$];
   offer_t     det_current[32];
   bit         det_offering[32];
-  bit         det_pause;
   stamp_t     det_last_ts[32];
   bit         det_has_last[32];
   int         beam_delay[N_BEAMS];
@@ -198,7 +199,6 @@ module tb_puppis_evb;
   longint     list_quiet_from;
   stamp_t     last_adjusted;
   bit         have_adjusted;
-  longint     records_accepted;
 
   // list output
   int         ready_permille;
@@ -212,6 +212,7 @@ module tb_puppis_evb;
   int         words_left;
   bit         header_waiting;
   longint     header_seen_cycle;
+  longint     header_ready_low;
   bit         stall_prev;
   word_t      stall_data;
   bit         stall_last;
@@ -228,17 +229,13 @@ module tb_puppis_evb;
 
   // control bus
   bit         part_busy[N_BEAMS];
-  longint     ar_cycle;
   longint     r_cycle;
   longint     b_cycle;
-  int         loop_rewrites;
   int         rready_delay_max;
   int         bready_delay_max;
   int         writes_pending;
   int         reads_pending;
-  bit         in_core_reset;
-  bit         in_axil_reset;
-  longint     header_ready_low;
+  int         loop_rewrites;        // expected LOOP_REWRITES
 
   // REPORTING
   // A failure is queued and printed by the sampling process, which keeps the
@@ -450,7 +447,6 @@ module tb_puppis_evb;
     end else begin
       model.push(beam, det, offer.data);
     end
-    records_accepted++;
     output_quiet = 1'b0;
 
     if (!have_adjusted || ahead_of(adjusted_time, last_adjusted) > 0)
@@ -614,7 +610,7 @@ module tb_puppis_evb;
     det_time  = next_time;
 
     for (int i = 0; i < 32; i++) begin
-      if (!det_offering[i] && !det_pause && det_queue[i].size() > 0 &&
+      if (!det_offering[i] && det_queue[i].size() > 0 &&
           !is_ahead(det_queue[i][0].at, next_time)) begin
         det_current[i]          = det_queue[i].pop_front();
         det_offering[i]         = 1'b1;
@@ -720,7 +716,6 @@ module tb_puppis_evb;
       if (s_axil_arready === 1'b1)
         break;
     end
-    ar_cycle = cycle;
     @(negedge clk);
     s_axil_arvalid = 1'b0;
     if (waited == AXIL_TIMEOUT)
@@ -980,7 +975,6 @@ module tb_puppis_evb;
     repeat (count) @(posedge clk);
   endtask
 
-  // Waits until ts_now reaches the given time.
   task automatic wait_until(input stamp_t when);
     while (ahead_of(when, ts_now_cur) > 0)
       @(posedge clk);
@@ -1804,6 +1798,24 @@ module tb_puppis_evb;
     end
     drain("after the held jump");
 
+    // A jump just short of a wrap leaves the last records reading as ahead
+    // of ts_now. The partition merge has forgotten them, as they are older
+    // than 2^23 cycles, so no new record is late there. Whether the top merge
+    // forgets its own last record as well is not stated, so the first record
+    // there may count in TOP_LATE_COUNT or not.
+    reg_read(R_TOP_LATE_COUNT, top_late);
+    jump_time(NEAR_WRAP);
+    for (int i = 0; i < 4; i++) begin
+      void'(particle(ts_now_cur + 24'd8, 400, 1'b1));
+      wait_cycles(model.cfg.timeout_span() + 80);
+    end
+    drain("jump to just short of a wrap");
+    reg_read(R_TOP_LATE_COUNT, top_late_after);
+    check(top_late_after == top_late || top_late_after == top_late + 1, "stale reference",
+          $sformatf("TOP_LATE_COUNT went from %0d to %0d", top_late, top_late_after));
+    $display("jump to just short of a wrap: TOP_LATE_COUNT went from %0d to %0d", top_late,
+             top_late_after);
+    model.top_late_count += top_late_after - top_late;
     check_counters("timejump");
     check_partition_counters("timejump");
   endtask
@@ -2379,23 +2391,27 @@ module tb_puppis_evb;
           $sformatf("LOOP_REWRITES %0d after %0d changes", offset, changes));
   endtask
 
-  // One bin counted past 256, seven records at a time, so that the count
-  // carries through the groups of the increment.
+  // One bin of each histogram counted past 256, so that the counts carry
+  // through the groups of the increment. Each particle fires one primary and
+  // two detectors of each secondary beam, a different pair each time.
   task automatic loop_high_count();
     stamp_t t;
     configure(R_WINDOW, 8);
-    configure(R_LOOP_INTERVAL, 800);
+    configure(R_LOOP_INTERVAL, 2_000);
     t = ts_now_cur + 24'd40;
-    for (int n = 0; n < 38; n++) begin
+    for (int n = 0; n < 130; n++) begin
       void'(offer(0, n % N_DET, t));
-      for (int d = 0; d < 7; d++)
-        void'(offer(1, d, t + 24'd5));
+      for (int b = 1; b < N_BEAMS; b++)
+        for (int k = 0; k < 2; k++)
+          void'(offer(b, 2 * (n % 4) + k, t + stamp_t'(4 + b)));
       t += 24'd12;
     end
     drain("high count");
     wait_scans("high count");
-    check(model.peak_count(0) == 266, "high count", "model count");
-    reg_expect(R_PEAK, model.peak_word(0), "high count: PEAK[0]");
+    for (int i = 0; i < 3; i++) begin
+      check(model.peak_count(i) == 260, "high count", "model count");
+      reg_expect(R_PEAK + 12'(4 * i), model.peak_word(i), $sformatf("high count: PEAK[%0d]", i));
+    end
     model.clear_histograms();
     configure(R_WINDOW, 64);
   endtask
@@ -2521,7 +2537,6 @@ module tb_puppis_evb;
       det_last_ts[i]  = '0;
       det_queue[i].delete();
     end
-    det_pause        = 1'b0;
     active_beams     = 4'b1111;
     jitter           = 1;
     for (int b = 0; b < N_BEAMS; b++) begin
@@ -2532,7 +2547,6 @@ module tb_puppis_evb;
     list_quiet_from  = 0;
     last_adjusted    = '0;
     have_adjusted    = 1'b0;
-    records_accepted = 0;
 
     ready_permille       = 1000;
     ready_hold_low       = 1'b0;
@@ -2564,7 +2578,6 @@ module tb_puppis_evb;
     bready_delay_max = 1;
     writes_pending   = 0;
     reads_pending    = 0;
-    ar_cycle         = 0;
     r_cycle          = 0;
     b_cycle          = 0;
     loop_rewrites    = 0;
