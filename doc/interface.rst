@@ -102,8 +102,10 @@ one input holds a record, the node forwards it only once its age is at least
 ``HOLDOFF + k``. A record that leaves the merge earlier than the record that
 left before it is *late*. It keeps its time, increments ``LATE_COUNT[d]``, and
 passes on. The merge forgets the record that left before once that record is
-2^23 cycles old, because its time would soon read as ahead of ``ts_now``, so
-the first record after such a gap is never late.
+2^23 cycles old, because its time would soon read as ahead of ``ts_now``, and
+once it reads as more than 512 cycles ahead, which only a gap across the wrap
+can cause. The first record after such a gap is never late. The top merge
+forgets its reference alike.
 
 The transit stage adds the transit offset. After the offset decreases, the
 adjusted time of a record that is not late is clamped to be no earlier than the

@@ -182,6 +182,8 @@ package beam_model_pkg;
           ref_valid = 0;
         if (last_valid && ts_due(last_time, now) && ts_age(last_time, now) >= ts_t'(1 << 23))
           last_valid = 0;
+        if (last_valid && !ts_due(last_time, now) && ts_t'(last_time - now) > ts_t'(512))
+          last_valid = 0;
         if (pool.size() == 0)
           break;
         index = earliest_in_pool(now);

@@ -29,6 +29,7 @@ module beam_merge
 );
 
   localparam ts_t HALF_WRAP = ts_t'(1 << 23);
+  localparam ts_t AHEAD_LIMIT = ts_t'(512);
 
   logic [3:0]         level1_valid;
   ts_t [3:0]          level1_ts;
@@ -133,8 +134,11 @@ module beam_merge
   assign leave         = out_valid && out_ready;
 
   // A reference older than half the wrap is dropped, because it would soon
-  // look like a future time and flag the next record as late.
-  assign last_stale = !last_not_past && (last_ahead <= HALF_WRAP);
+  // look like a future time and flag the next record as late. One that reads
+  // further ahead than any fine offset can put a record lies across the wrap
+  // after a gap, with the clock stopped or the time base jumping, so it goes too.
+  assign last_stale = (!last_not_past && (last_ahead <= HALF_WRAP)) ||
+                      (last_not_past && (last_ahead > AHEAD_LIMIT));
 
   evb_clock_gate u_last_gate (
     .clk         (clk),
