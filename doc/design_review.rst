@@ -34,7 +34,7 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - serious
      - Primary records up to G after the window's time join the open event.
        Only a later primary record closes it, with the doublet flag.
-     - ``tb_puppis_evb +test=review``
+     - ``tb_puppis_evb +test=cases``
    * - 2
      - Detectors 1 to 3 silent, detector 0 at a, 4 and 5 at a+1, 6 and 7 at
        a+2. The a+1 record waits alone at the last node, becomes eligible and
@@ -42,7 +42,7 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - serious
      - A node at level k holds a lone head until its age reaches H + k, in
        the partition and at the top.
-     - ``tb_evb_beam +test=order``, and the order check on each ``rec_``
+     - ``tb_evb_beam +test=merge``, and the order check on each ``rec_``
        stream and the top merge output in all bench runs
    * - 3
      - The primary beam has transit offset 0. Its records reach the top after
@@ -52,7 +52,7 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - Each partition releases a record L cycles after its adjusted time, with
        L >= H + 8. The top's hold-off then covers only the path from release
        to the top merge.
-     - ``tb_evb_beam +test=release``, ``tb_puppis_evb +test=review``
+     - ``tb_evb_beam +test=release``, ``tb_puppis_evb +test=cases``
    * - 4
      - A one-cycle done strobe on ``clk`` falls between two ``axil_clk``
        edges and the AXI4-Lite read never completes. About half of the
@@ -70,9 +70,9 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - A head is not yet due only while its due time lies 1 to 2^17 cycles
        ahead of ``ts_now``. The clamp reference is dropped once the FIFO is
        empty and the reference is due.
-     - ``tb_puppis_evb +test=timebase`` (``det_time`` jumps by more than 2^23
-       cycles), ``tb_puppis_evb +test=backpressure`` (output held for longer),
-       ``tb_evb_beam +test=timebase``
+     - ``tb_puppis_evb +test=timejump`` (``det_time`` jumps by more than 2^23
+       cycles), ``tb_puppis_evb +test=stall`` (output held for longer),
+       ``tb_evb_beam +test=alias``
    * - 6
      - The histogram SRAMs power up unknown. The first update writes X+1, a
        scan finds an X peak, and X reaches ``transit_offset`` and the outputs.
@@ -100,7 +100,7 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
        discarded.
      - ``tb_puppis_evb +test=resets`` (each reset alone in mid-transfer, in
        each cycle of a transfer between the clocks, and an access in the first
-       cycle after it ends), ``tb_evb_beam +test=resets``
+       cycle after it ends), ``tb_evb_beam +test=reset``
    * - 9
      - With fine gates only, about 1,440 flops, 2,000 gate clock pins and
        their tree toggle at idle. Idle comes to 40 to 57% of full-load cell
@@ -109,8 +109,9 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - Root clock gates for each partition and each top unit, enabled by
        activity and forced on in ``shift`` and ``bist``.
      - ``tb_puppis_evb +test=idle``, ``tb_puppis_evb +test=onebeam`` and
-       ``tb_puppis_evb +test=workload`` for the activity, then the placed
-       power estimate (runs table), which is not run yet
+       ``tb_puppis_evb +test=workload`` on the placed netlists (``make
+       check-power``), run p2: idle 5.1% and one beam 35.7% of full load.
+       The routed netlists are not measured yet.
    * - 10
      - VDD and VSS buses run side by side on TopMetal2 along each edge, with
        straps of both nets dropping from them on the same layer. Every VSS
@@ -119,7 +120,9 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - Alternating VDD and VSS segments along each edge, offset by one
        segment between north and south, with straps that stop short of the
        other net's segment.
-     - Top power grid and TopMetal2 spacing check, not run yet
+     - TopMetal2 spacing check on the placed top (``make top-tm2-check``,
+       run p1, no violation; it fails on its bad case). The top's routing
+       and LVS checks are not run yet.
    * - 11
      - A partition restarts after 100 ms idle. In its first cycle its copy of
        ``ts_now`` is stale by more than half a wrap, so a node forwards
@@ -127,13 +130,13 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - serious
      - The partition makes no merge decision in the first cycle after its
        clock restarts, and holds ``det_ready`` low while stopped.
-     - ``tb_evb_beam +test=restart``, under the order check of row 2
+     - ``tb_evb_beam +test=clock_stop``, under the order check of row 2
    * - 12
      - The primary is beam 2 and a beam-1 secondary has the same time. If
        beam 1 wins the tie, the secondary lands in the previous window.
      - minor
      - On equal times the top merge forwards the primary beam first.
-     - ``tb_puppis_evb +test=review``
+     - ``tb_puppis_evb +test=cases``
    * - 13
      - An update writes bin 0 on port B in the cycle in which the scan reads
        bin 0 on port A. The macro has no conflict handling and returns
@@ -167,7 +170,8 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - minor
      - The plan defines utilization as cells over the core less the macros,
        measured by a script of the project.
-     - Floorplan check in CI, not run yet
+     - Floorplan check in CI (``make check-floorplan``), run p1: 55.8% at
+       placement
    * - 17
      - All 13 SRAMs under BIST at once draw about twice full-load power, and
        the grid drops about 3% in ``bist``.
@@ -183,7 +187,7 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - The window closes on the first merged record at or after t + W, or by
        the timeout of the interface specification (section Coincidence
        window) once nothing is in flight.
-     - ``tb_puppis_evb +test=backpressure``, ``tb_puppis_evb +test=review``
+     - ``tb_puppis_evb +test=stall``, ``tb_puppis_evb +test=cases``
    * - b
      - A ``transit_load`` strobe falls in a cycle in which the partition's
        clock is stopped, or a histogram pass or loop wait runs with its
@@ -200,8 +204,8 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - All merges and the clamp order times by age relative to ``ts_now``,
        with the key of the interface specification (section Records and
        time).
-     - ``tb_puppis_evb +test=backpressure``, ``tb_evb_beam +test=fifo_full``,
-       ``tb_evb_beam +test=timebase``
+     - ``tb_puppis_evb +test=stall``, ``tb_evb_beam +test=fifo_full``,
+       ``tb_evb_beam +test=alias``
    * - d
      - The stagger of row 17 could not be started, since all controllers
        begin when the reset releases and nothing holds partitions 2 and 3
@@ -212,5 +216,5 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - Each controller tests its SRAMs one at a time, so five of the 13 are
        active at once, about 0.8 of full-load power, and the partitions need
        no stagger.
-     - ``tb_puppis_evb +test=bist``, ``tb_evb_beam +test=bist``, and the
-       BIST run in the placed power estimate (runs table), not run yet
+     - ``tb_puppis_evb +test=bist``, ``tb_evb_beam +test=bist``. The power
+       of the BIST run is not measured yet.
