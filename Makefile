@@ -221,3 +221,10 @@ include flow/checks.mk
 ci:
 	JOBS=$(JOBS) scripts/ci.sh
 JOBS ?= 8
+
+# README PICTURE
+# The small picture of the placed top that the README shows.
+.PHONY: doc-image
+doc-image: $(TOP_DIR)/3_place.def flow/puppis_evb/image.tcl
+	@mkdir -p doc/images
+	$(call logged,$(TOP_DIR)/logs/doc_image.log,QT_QPA_PLATFORM=offscreen $(TOP_VIEWS) IMAGE_WIDTH=800 IMAGE_DEF=$< IMAGE_FILE=doc/images/puppis_evb_placed.png $(OPENROAD) -exit flow/puppis_evb/image.tcl)

@@ -57,3 +57,13 @@ The partition's outline was sized at placement with a 5% allowance, and the
 clock tree and repair added 7.5% of cell area, so the routed partition sits at
 59.9% against the plan's 56%. The outline is set again at RTL freeze from the
 routed area.
+
+Run b3 (commit 222a02e) repeated the whole sign-off after the partition merge
+learned to forget a reference that reads far ahead of ``ts_now``. The layout
+was rebuilt from the changed RTL (run r2) and passed again::
+
+    SIGNOFF PASS evb_beam: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+with 0.494 ns of setup slack at the slow corner, 0.074 ns of hold slack at
+the fast corner and 0.042% of static drop. Its figures replace run b2's in
+``runs/signoff.csv``.

@@ -10,3 +10,5 @@ r1,22f791a,evb_beam,6_final,0.576,0.000,0.259,0,0,326610,16933,extracted; 0 rout
 b1,22f791a,evb_beam,signoff,0.542,0.000,0.094,0,0,326610,16933,SIGNOFF FAIL on structure (2 constant outputs and 56 unread inputs not listed) and record (no row yet)
 b2,8fc645b,evb_beam,signoff,0.542,0.000,0.094,0,0,326610,16933,SIGNOFF PASS; hold 0.094 ns at the fast corner; IR drop 0.047%
 p2,1247836,both,3_place power,,,,,,,,idle 5.1% and one beam 35.7% of full-load cell power (22.884 mW) from bench activity on the placed netlists
+r2,222a02e,evb_beam,6_final,0.548,0.000,0.215,0,0,327666,17193,relaid out after the merge's late-reference change; extracted
+b3,222a02e,evb_beam,signoff,0.494,0.000,0.074,0,0,327666,17193,SIGNOFF PASS; recorded in runs/signoff.csv; IR drop 0.042%

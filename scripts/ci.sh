@@ -33,7 +33,7 @@ done
 
 # BENCHES AND SIGN-OFF OF THE SOURCES
 step signoff_evb_beam signoff run signoff/evb_beam.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/ci/evb_beam
-step signoff_puppis_evb signoff run signoff/puppis_evb.toml -j "$jobs" --only lock,design,bench --out build/signoff/ci/puppis_evb
+step signoff_puppis_evb signoff run signoff/puppis_evb.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/ci/puppis_evb
 
 # PARTITION FLOW TO GLOBAL PLACEMENT, FLOORPLAN CHECK, EQUIVALENCE
 step flow_evb_beam make ci-flow
@@ -43,6 +43,7 @@ step early_evb_beam signoff run signoff/evb_beam.toml -j "$jobs" --early build/e
 step views_evb_beam make synth-top abstract
 step early_puppis_evb signoff run signoff/puppis_evb.toml -j "$jobs" --early build/synth/puppis_evb/puppis_evb.v --out build/signoff/ci/puppis_evb.early
 step tm2_check_cases make test-tm2-check
+step own_check_cases make check-cases
 
 echo
 echo "failed steps:${failures:- none}"

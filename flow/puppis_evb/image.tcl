@@ -6,4 +6,4 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(IMAGE_DEF)
 
 # The supply nets are left out, so that the cells of the middle strip show.
-save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
+save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 900}] -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
