@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Every step of the continuous integration; the run fails if any step fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
