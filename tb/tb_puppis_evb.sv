@@ -285,6 +285,15 @@ module tb_puppis_evb;
     return int'(signed'(stamp_t'(x - now)));
   endfunction
 
+  // A wait of at most the given cycles that ends 600 cycles before the end.
+  function automatic int stretch_before(int cycles, stamp_t finish);
+    int room;
+    room = ahead_of(finish, ts_now_cur) - 600;
+    if (room < 1)
+      return 1;
+    return (cycles < room) ? cycles : room;
+  endfunction
+
   function automatic longint max_cycle(longint a, longint b);
     return (a > b) ? a : b;
   endfunction
@@ -1443,11 +1452,13 @@ module tb_puppis_evb;
     start  = ts_now_cur + 24'd16;
     finish = particle_train(start, 5_000, 20, 200);
     ready_permille = 800;
+    // Each stretch ends by 600 cycles before the train's end, so the final
+    // hold always catches the last events.
     while (ahead_of(finish, ts_now_cur) > 600) begin
       ready_hold_low = 1'b1;
-      wait_cycles($urandom_range(300, 1_000));
+      wait_cycles(stretch_before($urandom_range(300, 1_000), finish));
       ready_hold_low = 1'b0;
-      wait_cycles($urandom_range(300, 700));
+      wait_cycles(stretch_before($urandom_range(300, 700), finish));
     end
     ready_hold_low = 1'b1;
     wait_until(finish + 24'd400);
