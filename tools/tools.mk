@@ -55,3 +55,6 @@ endef
 
 # gate-level netlist simulation without timing: $(call NETLIST_SIM,FILE_LIST,TOP,THREADS) +PLUSARGS..
 NETLIST_SIM = $(SIM) -f $(1) --top $(2) --seed 1 --threads $(3) -nospecify
+
+# RTL simulation, four-state: $(call RTL_SIM,FILE_LIST,TOP,THREADS) +PLUSARGS..
+RTL_SIM = $(SIM) -f $(1) --top $(2) --seed 1 --threads $(3)
