@@ -18,7 +18,7 @@ require_simulator = $(if $(NETLIST_SIM),,$(error NETLIST_SIM is not defined, see
 .PHONY: checks check-cases check-power check-power-case check-clock-gating check-clock-gating-case \
   check-scan check-scan-case
 checks: check-clock-gating check-scan check-power
-check-cases: check-clock-gating-case check-scan-case check-power-case
+check-cases: check-clock-gating-case check-scan-case check-power-case check-xprop-case
 
 # POWER
 # Each run's window starts after the histogram clear pass (idle) or once the records
@@ -100,3 +100,209 @@ check-scan-case: scripts/scan_shift/scan_chains.py scripts/scan_shift/scan_shift
 	  grep -q '^chain 1: 3 flops, [0-9]* bits compared, [1-9]' $(CHECKS_DIR)/scan/case/result.txt; then \
 	  echo "the scan shift check failed on tests/cases/scan_chain_broken.v, as it must"; \
 	else echo "the scan shift check did not fail on tests/cases/scan_chain_broken.v"; exit 1; fi
+
+# FLAT TIMING
+# The top's netlist with the partition's under its four instances, in one session for each
+# mode and corner. A level's wires come from its latest sign-off extraction when the stage
+# is its final one, else from its own layout here: extracted once routed, estimated from
+# placement before that. Wires extracted here are nominal at both corners.
+
+# $(call latest_stage,LEVEL,STAGES): the first of the stages whose netlist exists
+latest_stage = $(firstword $(foreach stage,$(2),$(if $(wildcard $(BUILD)/$(1)/$(stage).v),$(stage))))
+TOP_STAGES := final 5_route 4_cts 3_place
+BEAM_STAGES := 6_final 5_route 4_cts 3_place
+FLAT_STAGE ?= $(call latest_stage,puppis_evb,$(TOP_STAGES))
+FLAT_BEAM_STAGE ?= $(call latest_stage,evb_beam,$(BEAM_STAGES))
+CHECKS2_DIR := $(BUILD)/checks2
+FLAT_DIR := $(CHECKS2_DIR)/flat/$(FLAT_STAGE)
+FLAT_TOP := $(BUILD)/puppis_evb/$(FLAT_STAGE)
+FLAT_BEAM := $(BUILD)/evb_beam/$(FLAT_BEAM_STAGE)
+FLAT_ROUTED := 5_route 6_final final
+FLAT_TREE := 4_cts $(FLAT_ROUTED)
+FLAT_CORNERS := slow fast
+FLAT_INSTANCES := u_beam0 u_beam1 u_beam2 u_beam3
+STA ?= sta
+
+SPEF_slow := slow_1p08V_125C.spef
+SPEF_fast := fast_1p32V_m40C.spef
+FLAT_LIBS_slow := $(call corner_libs,slow_1p08V_125C,slow_1p08V_125C,$(SRAM_SP) $(SRAM_DP))
+FLAT_LIBS_fast := $(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C,$(SRAM_SP) $(SRAM_DP))
+
+# $(call signoff_spef_dir,NAME,NETLIST): the newest sign-off run of a level with extracted
+# wires, if it is newer than the netlist. Its wires are read with the netlist that it
+# exported, because the layout can be rewritten while this check runs.
+signoff_spef_dir = $(patsubst %/$(SPEF_slow),%,$(firstword $(shell for spef in $$(ls -t $(BUILD)/signoff/$(1)*/parasitics/$(SPEF_slow) \
+  2>/dev/null); do [ $$spef -nt $(2) ] && echo $$spef; done)))
+ifeq ($(origin FLAT_TOP_SPEF_DIR),undefined)
+FLAT_TOP_SPEF_DIR := $(if $(filter final,$(FLAT_STAGE)),$(call signoff_spef_dir,puppis_evb,$(FLAT_TOP).v))
+endif
+ifeq ($(origin FLAT_BEAM_SPEF_DIR),undefined)
+FLAT_BEAM_SPEF_DIR := $(if $(filter 6_final,$(FLAT_BEAM_STAGE)),$(call signoff_spef_dir,evb_beam,$(FLAT_BEAM).v))
+endif
+FLAT_TOP_NETLIST := $(if $(FLAT_TOP_SPEF_DIR),$(patsubst %/parasitics,%/layout,$(FLAT_TOP_SPEF_DIR))/final.v,$(FLAT_TOP).v)
+FLAT_BEAM_NETLIST := $(if $(FLAT_BEAM_SPEF_DIR),$(patsubst %/parasitics,%/layout,$(FLAT_BEAM_SPEF_DIR))/final.v,$(FLAT_BEAM).v)
+
+# $(call flat_source,STAGE,SIGNOFF_DIR,ODB): how a level's wires were found
+flat_source = $(if $(2),sign-off extraction $(2)/<corner>.spef,$(if $(filter $(FLAT_ROUTED),$(1)),extracted here from $(3) with \
+  the flow's rules$(comma) nominal at both corners,estimated from the placement in $(3)$(comma) not extracted))
+# $(call flat_wires,LEVEL,CORNER): LEVEL is TOP or BEAM
+flat_wires = $(if $(FLAT_$(1)_SPEF_DIR),$(FLAT_$(1)_SPEF_DIR)/$(SPEF_$(2)),$(FLAT_DIR)/$(FLAT_$(1)_NAME).spef)
+FLAT_TOP_NAME := puppis_evb
+FLAT_BEAM_NAME := evb_beam
+
+# The layouts are read as they stand, and never rebuilt from here, because the later stages
+# of both levels are run apart from these checks. Every file made from them is made afresh.
+# $(call require_files,FILES)
+require_files = @for file in $(1); do [ -s $$file ] || { echo "missing $$file"; exit 1; }; done
+
+# A level's own wires, when sign-off has none.
+# $(call flat_own_wires,NAME,STAGE,ODB,LIBERTY)
+define flat_own_wires
+$(FLAT_DIR)/$(1).spef: scripts/flat_parasitics.tcl FORCE
+	$$(call require_files,$(3))
+	$$(call logged,$(FLAT_DIR)/$(1)_wires.log,ODB_FILE=$(3) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(4)" \
+	  PARASITICS=$(if $(filter $(FLAT_ROUTED),$(2)),extracted,estimated) SPEF_FILE=$$@ $$(PNR_RUN) scripts/flat_parasitics.tcl)
+endef
+$(eval $(call flat_own_wires,puppis_evb,$(FLAT_STAGE),$(FLAT_TOP).odb,$(FLAT_LIBS_slow) $(BEAM_SLOW_LIB)))
+$(eval $(call flat_own_wires,evb_beam,$(FLAT_BEAM_STAGE),$(FLAT_BEAM).odb,$(call corner_libs,slow_1p08V_125C,slow_1p08V_125C,$(SRAM_SP))))
+
+# One flat file of both levels per corner, and one session per mode at that corner.
+FLAT_SESSION = MODE=$(1) CORNER=$(2) LIB_FILES="$(FLAT_LIBS_$(2))" BEAM_NETLIST=$(FLAT_BEAM_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+  SPEF_FILE=$(FLAT_DIR)/flat_$(2).spef CLOCK_TREE_BUILT=$(if $(filter $(FLAT_TREE),$(FLAT_STAGE)),1,0) \
+  $(STA) -no_splash -exit scripts/flat_timing.tcl
+define flat_corner
+$(FLAT_DIR)/flat_$(1).spef: $(filter $(FLAT_DIR)/%,$(call flat_wires,TOP,$(1)) $(call flat_wires,BEAM,$(1))) \
+    scripts/flat_spef.py FORCE
+	$$(call require_files,$(call flat_wires,TOP,$(1)) $(call flat_wires,BEAM,$(1)))
+	$$(call logged,$(FLAT_DIR)/flat_$(1).log,$(PYTHON) scripts/flat_spef.py --top $(call flat_wires,TOP,$(1)) \
+	  --block $(call flat_wires,BEAM,$(1)) $(foreach instance,$(FLAT_INSTANCES),--instance $(instance)) --out $$@)
+$(FLAT_DIR)/%_$(1).txt: $(FLAT_DIR)/flat_$(1).spef constraints/puppis_evb_%.sdc constraints/puppis_evb_io.sdc \
+    scripts/flat_timing.tcl
+	$$(call require_files,$(FLAT_TOP_NETLIST) $(FLAT_BEAM_NETLIST))
+	$$(call logged,$(FLAT_DIR)/$$*_$(1).log,SDC_FILE=constraints/puppis_evb_$$*.sdc REPORT_FILE=$(FLAT_DIR)/$$*_$(1).rpt \
+	  SUMMARY_FILE=$$@ $$(call FLAT_SESSION,$$*,$(1)))
+endef
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_corner,$(corner))))
+
+# $(call flat_judge,REPORT,SUMMARIES): slack rows, one per session, and the verdict
+define flat_judge
+	@for row in $(2); do if [ -s $$row ]; then cat $$row; else echo "$$(basename $$row .txt) not run, see $${row%.txt}.log"; fi; \
+	  done >> $(1)
+	@awk '/not run/ { faults[++count] = $$0 } \
+	  / setup_wns_ns / { if ($$4 < 0) faults[++count] = $$1 " " $$2 ": setup WNS " $$4 " ns, TNS " $$6 " ns"; \
+	    if ($$8 < 0) faults[++count] = $$1 " " $$2 ": hold WNS " $$8 " ns, TNS " $$10 " ns" } \
+	  END { print ""; print count ? "FAIL: " count " faults" : "PASS"; for (i = 1; i <= count; i++) print "  " faults[i] }' $(1) > $(1).verdict
+	@cat $(1).verdict >> $(1); rm $(1).verdict; cat $(1)
+	@grep -q '^PASS$$' $(1)
+endef
+
+FLAT_REPORT := $(CHECKS2_DIR)/flat_timing_$(FLAT_STAGE).txt
+# The inner make must take the same inputs, whatever appears meanwhile.
+FLAT_PASS_DOWN := THREADS=$(CHECK_THREADS) FLAT_STAGE=$(FLAT_STAGE) FLAT_BEAM_STAGE=$(FLAT_BEAM_STAGE) \
+  FLAT_TOP_SPEF_DIR=$(FLAT_TOP_SPEF_DIR) FLAT_BEAM_SPEF_DIR=$(FLAT_BEAM_SPEF_DIR)
+FLAT_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
+.PHONY: check-flat-timing check-flat-timing-case
+check-flat-timing: scripts/flat_timing.tcl scripts/flat_spef.py scripts/flat_parasitics.tcl
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_REPORT) $(FLAT_SESSIONS)
+	-@$(MAKE) --no-print-directory -k -j $(CHECK_THREADS) $(FLAT_PASS_DOWN) $(FLAT_SESSIONS)
+	@{ echo "Flat timing of puppis_evb at stage $(FLAT_STAGE), partition at stage $(FLAT_BEAM_STAGE)"; \
+	  echo "netlists: $(FLAT_TOP_NETLIST), with $(FLAT_BEAM_NETLIST) under $(FLAT_INSTANCES)"; \
+	  echo "top wires: $(call flat_source,$(FLAT_STAGE),$(FLAT_TOP_SPEF_DIR),$(FLAT_TOP).odb)"; \
+	  echo "partition wires: $(call flat_source,$(FLAT_BEAM_STAGE),$(FLAT_BEAM_SPEF_DIR),$(FLAT_BEAM).odb)"; \
+	  echo "clocks: $(if $(filter $(FLAT_TREE),$(FLAT_STAGE)),propagated through both levels' trees,ideal$(comma) the top has no tree yet)"; \
+	  echo "constraints: constraints/puppis_evb_<mode>.sdc"; echo ""; } > $(FLAT_REPORT)
+	$(call flat_judge,$(FLAT_REPORT),$(FLAT_SESSIONS))
+
+# The check must fail on the functional constraints with the core clock period cut.
+FLAT_CASE_DIR := $(CHECKS2_DIR)/flat/case
+check-flat-timing-case: tests/cases/flat_timing_short_period.sdc scripts/flat_timing.tcl scripts/flat_spef.py
+	@mkdir -p $(FLAT_CASE_DIR)
+	@rm -f $(FLAT_CASE_DIR)/func_slow.txt
+	@$(MAKE) --no-print-directory $(FLAT_PASS_DOWN) $(FLAT_DIR)/flat_slow.spef
+	$(call logged,$(FLAT_CASE_DIR)/func_slow.log,SDC_FILE=tests/cases/flat_timing_short_period.sdc \
+	  REPORT_FILE=$(FLAT_CASE_DIR)/func_slow.rpt SUMMARY_FILE=$(FLAT_CASE_DIR)/func_slow.txt $(call FLAT_SESSION,func,slow))
+	@echo "Flat timing of $(FLAT_TOP_NETLIST) on tests/cases/flat_timing_short_period.sdc" > $(CHECKS2_DIR)/flat_timing_case.txt
+	@if $(MAKE) --no-print-directory flat-judge-case; then \
+	  echo "the flat timing check passed tests/cases/flat_timing_short_period.sdc"; exit 1; \
+	elif grep -q '^  func slow: setup WNS -' $(CHECKS2_DIR)/flat_timing_case.txt; then \
+	  echo "the flat timing check failed on tests/cases/flat_timing_short_period.sdc, as it must"; \
+	else echo "the flat timing check did not run on tests/cases/flat_timing_short_period.sdc"; exit 1; fi
+.PHONY: flat-judge-case
+flat-judge-case:
+	$(call flat_judge,$(CHECKS2_DIR)/flat_timing_case.txt,$(FLAT_CASE_DIR)/func_slow.txt)
+
+# FOUR-STATE CONTROL OUTPUTS
+# The top's RTL from an unknown state, through both resets, traffic and each reset alone:
+# no control output may be unknown once the reset has been low for its minimum length.
+XCHECK_DIR := $(CHECKS2_DIR)/xcheck
+XCHECK_RTL := $(BEAM_RTL) $(filter-out $(BEAM_RTL),$(TOP_RTL))
+require_rtl_simulator = $(if $(RTL_SIM),,$(error RTL_SIM is not defined, see tools/tools.mk))
+
+# $(call xcheck,WORK_DIR,SEQUENCE)
+define xcheck
+	$(require_rtl_simulator)
+	@mkdir -p $(1)
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(XCHECK_RTL) scripts/xcheck/xcheck_tb.sv > $(1)/files.f
+	@$(call RTL_SIM,$(1)/files.f,xcheck_tb,$(CHECK_THREADS)) +sequence=$(2) > $(1)/xcheck.log 2>&1; \
+	  status=$$?; { echo "Four-state simulation of the puppis_evb RTL on $(2)"; \
+	  grep -E '^(ERROR cycle|ERROR sequence|ERROR the|step |XCHECK )' $(1)/xcheck.log; \
+	  echo "simulator exit status $$status, see $(1)/xcheck.log"; } > $(1)/result.txt
+endef
+
+.PHONY: check-xprop check-xprop-case
+check-xprop: scripts/xcheck/xcheck_tb.sv scripts/xcheck/sequence.txt $(XCHECK_RTL)
+	$(call xcheck,$(XCHECK_DIR)/rtl,scripts/xcheck/sequence.txt)
+	@cp $(XCHECK_DIR)/rtl/result.txt $(CHECKS2_DIR)/xcheck.txt
+	@cat $(CHECKS2_DIR)/xcheck.txt
+	@grep -q '^XCHECK PASS' $(CHECKS2_DIR)/xcheck.txt && grep -q '^simulator exit status 0,' $(CHECKS2_DIR)/xcheck.txt
+
+# The check must fail on a sequence without the opening reset.
+check-xprop-case: scripts/xcheck/xcheck_tb.sv tests/cases/xcheck_no_reset.txt $(XCHECK_RTL)
+	$(call xcheck,$(XCHECK_DIR)/case,tests/cases/xcheck_no_reset.txt)
+	@cp $(XCHECK_DIR)/case/result.txt $(CHECKS2_DIR)/xcheck_case.txt
+	@head -12 $(CHECKS2_DIR)/xcheck_case.txt; tail -3 $(CHECKS2_DIR)/xcheck_case.txt
+	@if grep -q '^XCHECK FAIL: [1-9][0-9]* unknown' $(CHECKS2_DIR)/xcheck_case.txt && \
+	  grep -q '^ERROR cycle 1, step traffic: det_ready' $(CHECKS2_DIR)/xcheck_case.txt && \
+	  ! grep -q '^simulator exit status 0,' $(CHECKS2_DIR)/xcheck_case.txt; then \
+	  echo "the four-state check failed on tests/cases/xcheck_no_reset.txt, as it must"; \
+	else echo "the four-state check did not fail on tests/cases/xcheck_no_reset.txt"; exit 1; fi
+
+# BIST ON THE NETLISTS
+# Both levels' netlists of one stage run every BIST from reset. Each SRAM macro's BIST
+# pins are watched, so every word of every macro must be written and read.
+BIST_STAGE ?= $(call latest_stage,puppis_evb,$(TOP_STAGES))
+BIST_BEAM_STAGE ?= $(call latest_stage,evb_beam,$(BEAM_STAGES))
+BIST_DIR := $(CHECKS2_DIR)/bist
+BIST_NETLISTS := $(BUILD)/evb_beam/$(BIST_BEAM_STAGE).v $(BUILD)/puppis_evb/$(BIST_STAGE).v
+BIST_BENCH := scripts/bist_netlist/sram_access.sv scripts/bist_netlist/bist_tb.sv
+
+# $(call bist_netlist,WORK_DIR,EXTRA_FILES)
+define bist_netlist
+	$(require_simulator)
+	$(call require_files,$(BIST_NETLISTS))
+	@mkdir -p $(1)
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(BIST_NETLISTS) $(BIST_BENCH) $(2) > $(1)/files.f
+	@$(call NETLIST_SIM,$(1)/files.f,bist_tb,$(CHECK_THREADS)) > $(1)/bist.log 2>&1; \
+	  status=$$?; { echo "BIST of the netlists $(BIST_NETLISTS)$(if $(2), with $(2))"; \
+	  grep -E '^(ERROR|BIST |SRAM )' $(1)/bist.log; echo "simulator exit status $$status, see $(1)/bist.log"; } > $(1)/result.txt
+endef
+
+.PHONY: check-bist-netlist check-bist-netlist-case
+check-bist-netlist: $(BIST_BENCH)
+	$(call bist_netlist,$(BIST_DIR)/$(BIST_STAGE))
+	@cp $(BIST_DIR)/$(BIST_STAGE)/result.txt $(CHECKS2_DIR)/bist_netlist_$(BIST_STAGE).txt
+	@cat $(CHECKS2_DIR)/bist_netlist_$(BIST_STAGE).txt
+	@grep -q '^BIST PASS' $(CHECKS2_DIR)/bist_netlist_$(BIST_STAGE).txt && \
+	  grep -q '^simulator exit status 0,' $(CHECKS2_DIR)/bist_netlist_$(BIST_STAGE).txt
+
+# The check must fail when one histogram SRAM is never selected.
+check-bist-netlist-case: $(BIST_BENCH) tests/cases/bist_sram_disabled.sv
+	$(call bist_netlist,$(BIST_DIR)/case,tests/cases/bist_sram_disabled.sv)
+	@cp $(BIST_DIR)/case/result.txt $(CHECKS2_DIR)/bist_netlist_case.txt
+	@cat $(CHECKS2_DIR)/bist_netlist_case.txt
+	@if grep -q '^BIST FAIL' $(CHECKS2_DIR)/bist_netlist_case.txt && \
+	  grep -q '^ERROR bist_tb.dut.gen_hist\[1\].u_hist.u_sram.u_macro: BIST wrote 0 and read 0' $(CHECKS2_DIR)/bist_netlist_case.txt && \
+	  ! grep -q '^simulator exit status 0,' $(CHECKS2_DIR)/bist_netlist_case.txt; then \
+	  echo "the BIST check failed on tests/cases/bist_sram_disabled.sv, as it must"; \
+	else echo "the BIST check did not fail on tests/cases/bist_sram_disabled.sv"; exit 1; fi

@@ -1,0 +1,85 @@
+set mode $::env(MODE)
+set corner $::env(CORNER)
+
+# NETLISTS
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $::env(BEAM_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design puppis_evb
+
+set partitions [lsort [lmap cell [get_cells * -filter "ref_name == evb_beam"] {get_full_name $cell}]]
+if {[llength $partitions] != 4} {
+  error "the top holds [llength $partitions] partition instances, not 4"
+}
+
+# PARASITICS
+# One flat file, so that a net across a partition pin is a single network. A warning here
+# means a file of another layout.
+sta::with_output_to_variable messages { read_spef $::env(SPEF_FILE) }
+puts -nonewline $messages
+if {[regexp -nocase {warning|error} $messages]} {
+  error "reading $::env(SPEF_FILE) gave warnings"
+}
+
+# CONSTRAINTS
+# The port budgets count from the mean clock arrival, which needs propagated clocks once
+# the top has its tree.
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+if {![file readable $::env(SDC_FILE)]} {
+  error "$::env(SDC_FILE) cannot be read"
+}
+sta::with_output_to_variable messages { read_sdc $::env(SDC_FILE) }
+puts -nonewline $messages
+# axil_clk is generated outside on a port of its own, so no path joins it to clk.
+regsub -all -line {^Warning 1062: generated clock axil_clk .*$} $messages {} messages
+if {[regexp -nocase {warning|error} $messages]} {
+  error "reading $::env(SDC_FILE) gave warnings"
+}
+# The SDC sets the port loads after the wires were read, and the timer takes a later load
+# only once the wires are read again.
+read_spef $::env(SPEF_FILE)
+
+# ANNOTATION
+# A driver with loads and no wires would mean parasitics of another layout, and one with
+# some loads outside its network a net not joined across a partition pin.
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially} $annotation -> count listed partial
+set loaded {}
+foreach name [split [string trim $listed] "\n"] {
+  set name [string trim $name]
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects $driver]
+  }
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend loaded $name
+  }
+}
+puts "$count drivers without wires, [llength $loaded] of them with loads; $partial partly annotated"
+if {[llength $loaded] > 0 || $partial > 0} {
+  puts $annotation
+  error "parasitics are missing for [llength $loaded] drivers with loads and partly missing for $partial"
+}
+
+# RESULTS
+set report $::env(REPORT_FILE)
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 3 > $report
+report_checks -path_delay min -group_path_count 10 -digits 3 >> $report
+report_tns -max -digits 3 >> $report
+report_tns -min -digits 3 >> $report
+
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+if {abs($setup) > 1e6 || abs($hold) > 1e6} {
+  error "no path is timed"
+}
+set line [format "%-5s %-4s setup_wns_ns %7.3f setup_tns_ns %9.3f hold_wns_ns %7.3f hold_tns_ns %9.3f" $mode $corner \
+  $setup [total_negative_slack -max] $hold [total_negative_slack -min]]
+set summary [open $::env(SUMMARY_FILE) w]
+puts $summary $line
+close $summary
+puts $line
