@@ -49,6 +49,9 @@ output_pct = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/puppis_evb_func.sdc"]
@@ -66,6 +69,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, whose low bits are both zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "registers are 32-bit words, so the byte offset is ignored, and every write is a full word whatever its strobes"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_beam0.rst_n", "u_beam1.rst_n", "u_beam2.rst_n", "u_beam3.rst_n"]
+reason = "each partition releases the core reset through a synchronizer of its own, which the partition's own sign-off checks"
 
 [[crossing]]
 scheme = "reset"
