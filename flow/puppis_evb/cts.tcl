@@ -1,0 +1,360 @@
+source flow/common/views.tcl
+
+# SCENES
+# Every mode at the slow and the fast corner, so that the tree and the repairs
+# see shift and bist, and hold at the fast corner, in one session.
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# Behind the tree, axil_clk warns that no path joins it to clk: it is
+# generated outside on a port of its own, in phase with clk at the pins.
+proc read_modes {} {
+  foreach sdc $::env(MODE_SDC_FILES) {
+    regexp {_([a-z]+)\.sdc$} $sdc -> mode
+    with_output_to_variable messages { read_sdc -mode $mode $sdc }
+    puts -nonewline $messages
+    regsub -all -line {^\[WARNING STA-1062\] generated clock axil_clk .*$} $messages {} messages
+    if {[regexp {WARNING|ERROR} $messages]} {
+      error "reading $sdc gave warnings"
+    }
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+foreach sdc $::env(MODE_SDC_FILES) {
+  regexp {_([a-z]+)\.sdc$} $sdc -> mode
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
+  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+}
+
+# A command that names no scene takes its mode's first, the slow corner.
+suppress_message STA 1556
+
+read_modes
+set_mode func
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Arrival midway between early and late, as sign-off measures it.
+proc arrival {pin clock {scene func_slow}} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 5 $pin }
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising $clock at [get_full_name $pin] in $scene"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc flop_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins clock {scene func_slow}} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin $clock $scene]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc mean_flop_arrival {clock} {
+  return [mean_arrival [flop_clock_pins $clock] $clock]
+}
+
+# PORT BUFFERS
+# Every port but the clocks meets a buffer of its own. The detector ports are
+# the exception: each stands on the die edge right over its partition pin,
+# where there are no rows, so a buffer on such a net would land in the middle
+# strip and send the partition's wire there and back. buffer_ports leaves out
+# the inputs held by case analysis in this mode, so those are buffered one by
+# one.
+set detector_nets {}
+foreach bterm [$block getBTerms] {
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "evb_beam"} {
+      [$bterm getNet] setDoNotTouch 1
+      lappend detector_nets [$bterm getNet]
+    }
+  }
+}
+set clock_ports {}
+foreach mode [lmap sdc $::env(MODE_SDC_FILES) { regsub {.*_([a-z]+)\.sdc$} $sdc {\1} }] {
+  set_mode $mode
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+  }
+}
+set_mode func
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+foreach port [get_ports -filter "direction == input"] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  if {[$bterm getName] in $clock_ports || [$net isDoNotTouch] || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] \
+      -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]
+  }
+}
+
+# A det_valid net also runs down the channel to the root gates, so it is
+# freed again for the repairs and for antenna repair. The stubs that join a
+# port to partition pins alone stay as they are.
+foreach net [lsort -unique $detector_nets] {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "evb_beam"} {
+      $net setDoNotTouch 0
+    }
+  }
+}
+detailed_placement
+
+# SRAM CLOCK PINS
+# The SRAMs leave the tree while it is built, and are clocked afterwards from
+# their root gate through buffers of their own, ahead of the registers below
+# that gate. That early edge takes part of their input hold (up to 1.05 ns at
+# the slow corner) off the data paths, hold repair adds delay cells for the
+# rest, and the read paths gain as much.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match *_CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      dict lappend sram_pins [[$iterm getNet] getName] $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# TREE
+# The cells' fanout limit of 8 binds the clock nets too.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+
+# The tree builder treats the two mux inputs on scan_clk as sinks of a tree
+# of their own and reaches them about 1.4 ns apart. That tree is taken out,
+# and the net is buffered again as a plain wire, so that both muxes switch
+# together in shift.
+set scan_net [[$block findBTerm scan_clk] getNet]
+set tree_cells {}
+set tree_nets {}
+set sinks {}
+set nets [list $scan_net]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      lappend tree_cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+          lappend tree_nets [$output getNet]
+        }
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $scan_net
+}
+foreach inst $tree_cells {
+  odb::dbInst_destroy $inst
+}
+foreach net $tree_nets {
+  odb::dbNet_destroy $net
+}
+set_mode shift
+repair_clock_nets
+set_mode func
+
+proc pins_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc add_buffer {name master input output location} {
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+}
+
+# A strong buffer beside each root gate feeds one buffer beside each of its
+# SRAMs, so the gate's own load grows by a single pin.
+set index 0
+dict for {net_name iterms} $sram_pins {
+  set gate_net [$block findNet $net_name]
+  set gate [[$gate_net getFirstOutput] getInst]
+  set trunk [odb::dbNet_create $block sram_clock_trunk_$index]
+  $trunk setSigType CLOCK
+  add_buffer sram_clock_root_$index sg13g2_buf_8 $gate_net $trunk [$gate getLocation]
+  set groups {}
+  foreach iterm $iterms {
+    dict lappend groups [[$iterm getInst] getName] $iterm
+  }
+  set branch 0
+  dict for {inst_name pins} $groups {
+    set clock_net [odb::dbNet_create $block sram_clock_${index}_$branch]
+    $clock_net setSigType CLOCK
+    foreach iterm $pins {
+      $iterm connect $clock_net
+    }
+    add_buffer sram_clock_buffer_${index}_$branch sg13g2_buf_4 $trunk $clock_net [pins_centre $pins]
+    incr branch
+  }
+  incr index
+}
+global_connect
+detailed_placement
+
+# BALANCE
+# Port budgets now count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+set tolerance 0.04
+set delay_buffer sg13g2_buf_2
+
+# The bus clock has a tree of its own under its mux. It is delayed at its root
+# to the core registers' mean, because paths between the two are timed as
+# synchronous, and the scan chains join both trees in shift.
+set core_mean [mean_flop_arrival clk]
+set bus_root [[[$block findInst u_axil_clock_mux.u_cell] findITerm X] getNet]
+set bus_mean [mean_flop_arrival axil_clk]
+for {set step 0} {$core_mean - $bus_mean > $tolerance} {incr step} {
+  if {$step == 30} {
+    error "the axil_clk registers stay [expr {$core_mean - $bus_mean}] ns early"
+  }
+  insert_buffer -buffer_cell $delay_buffer -net [$bus_root getName] \
+    -buffer_name axil_clock_delay -net_name axil_clock_delay
+  estimate_parasitics -placement
+  set bus_mean [mean_flop_arrival axil_clk]
+}
+
+# A partition's clock pin leads the core registers by the insertion delay
+# that its slow view states for the slew at the pin.
+proc view_insertion {view slew} {
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  if {![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $text -> template values]} {
+    error "no max_clock_tree_path arc in $view"
+  }
+  set values [split $values ,]
+  if {$template eq "scalar"} {
+    return [lindex $values 0]
+  }
+  set pattern {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]+)"\)}
+  regexp [string map [list TEMPLATE $template] $pattern] $text -> index
+  set index [split $index ,]
+  for {set k 0} {$k < [llength $index] - 2 && [lindex $index $k+1] < $slew} {incr k} {}
+  lassign [lrange $index $k $k+1] x0 x1
+  lassign [lrange $values $k $k+1] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *evb_beam*]
+set core_mean [mean_flop_arrival clk]
+# Delay goes in ahead of the partition's root gate, so that the pin keeps the
+# driver that the tree sized for it.
+foreach inst [get_cells -filter "ref_name == evb_beam"] {
+  set name [get_full_name $inst]
+  set pin [get_pins $name/clk]
+  set driver [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
+  while {[regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  set gate_clock [get_pins -of_objects [get_cells [[$driver getInst] getName]] -filter "name == CLK"]
+  set insertion [view_insertion $view [get_property $pin slew_max]]
+  set target [expr {$core_mean - $insertion}]
+  for {set step 0} {$target - [arrival $pin clk] > $tolerance} {incr step} {
+    if {$step == 30} {
+      error "$name/clk stays [expr {$target - [arrival $pin clk]}] ns early"
+    }
+    insert_buffer -buffer_cell $delay_buffer -load_pins $gate_clock \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    estimate_parasitics -placement
+  }
+}
+detailed_placement
+
+# REPAIR
+# Hold repair may also use the delay cells, which placement and setup
+# repair leave alone.
+estimate_parasitics -placement
+repair_timing -setup
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+write_stage 4_cts
+estimate_parasitics -placement
+
+# CLOCK REPORT
+set report [open $::env(REPORTS_DIR)/4_cts_clocks.rpt w]
+set core_mean [mean_flop_arrival clk]
+puts $report [format "clk registers, mean arrival %.3f ns" $core_mean]
+puts $report [format "axil_clk registers, mean arrival %.3f ns" [mean_flop_arrival axil_clk]]
+set core_pins [flop_clock_pins clk]
+set bus_pins [flop_clock_pins axil_clk]
+puts $report [format "in shift, scan_clk at the clk registers %.3f ns, at the axil_clk registers %.3f ns" \
+  [mean_arrival $core_pins scan_clk shift_slow] [mean_arrival $bus_pins scan_clk shift_slow]]
+foreach inst [get_cells -filter "ref_name == evb_beam"] {
+  set pin [get_pins [get_full_name $inst]/clk]
+  set pin_arrival [arrival $pin clk]
+  set insertion [view_insertion $view [get_property $pin slew_max]]
+  puts $report [format "%s/clk %.3f ns, insertion %.3f ns, registers inside %+.3f ns from the mean" \
+    [get_full_name $inst] $pin_arrival $insertion [expr {$pin_arrival + $insertion - $core_mean}]]
+}
+foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+  set pin [lindex [get_pins -of_objects $inst -filter "name =~ A_CLK"] 0]
+  puts $report [format "%s/A_CLK %.3f ns, %.3f ns ahead of the mean" [get_full_name $inst] \
+    [arrival $pin clk] [expr {$core_mean - [arrival $pin clk]}]]
+}
+close $report
+
+report_design_area
+set summary [open $::env(REPORTS_DIR)/4_cts_timing.txt w]
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
+  set line [format "%-11s setup_slack_ns %7.3f setup_tns_ns %9.3f hold_slack_ns %7.3f hold_tns_ns %9.3f" $scene \
+    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  puts $summary $line
+  puts $line
+}
+close $summary

@@ -1,0 +1,98 @@
+source flow/common/views.tcl
+
+# SCENES
+# Every mode at the slow and the fast corner, behind the tree.
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+
+foreach sdc $::env(MODE_SDC_FILES) {
+  regexp {_([a-z]+)\.sdc$} $sdc -> mode
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
+  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+}
+
+# A command that names no scene takes its mode's first, the slow corner.
+suppress_message STA 1556
+
+# axil_clk warns that no path joins it to clk: it is generated outside on a
+# port of its own, in phase with clk at the pins.
+foreach sdc $::env(MODE_SDC_FILES) {
+  regexp {_([a-z]+)\.sdc$} $sdc -> mode
+  with_output_to_variable messages { read_sdc -mode $mode $sdc }
+  puts -nonewline $messages
+  regsub -all -line {^\[WARNING STA-1062\] generated clock axil_clk .*$} $messages {} messages
+  if {[regexp {WARNING|ERROR} $messages]} {
+    error "reading $sdc gave warnings"
+  }
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_mode func
+
+set block [ord::get_db_block]
+
+# FILL
+# Plain fill cells alone, because the decap cells break the kit's rule M1.b.
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# CHECKS
+set faults {}
+if {[catch {check_placement -verbose} message]} {
+  lappend faults "placement: $message"
+}
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/final_antenna.rpt]
+if {$antennas > 0} {
+  lappend faults "$antennas antenna violations"
+}
+drt::check_drc -output_file $::env(REPORTS_DIR)/final_drc.rpt
+set category [$block findMarkerCategory DRC]
+set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+puts "Router DRC markers: $markers"
+if {$markers > 0} {
+  lappend faults "$markers router DRC markers, see $::env(REPORTS_DIR)/final_drc.rpt"
+}
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  lappend faults "$unplaced instances not placed"
+}
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name -error_file $::env(REPORTS_DIR)/final_grid_$net_name.rpt} message]} {
+    lappend faults "$net_name grid: $message"
+  }
+}
+if {[llength $faults]} {
+  error "final checks failed: [join $faults {; }]"
+}
+
+# RESULTS
+# The DEF is written ahead of extraction, which drops the router's patches.
+write_db $::env(RESULTS_DIR)/final.odb
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/final.v
+report_design_area
+report_cell_usage
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+set summary [open $::env(REPORTS_DIR)/final_timing.txt w]
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
+  set line [format "%-11s setup_slack_ns %7.3f setup_tns_ns %9.3f hold_slack_ns %7.3f hold_tns_ns %9.3f" $scene \
+    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  puts $summary $line
+  puts $line
+  report_checks -path_delay max -scenes $scene -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
+    > $::env(REPORTS_DIR)/final_timing_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 5 -digits 3 >> $::env(REPORTS_DIR)/final_timing_$scene.rpt
+}
+close $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/final_limits.rpt

@@ -1,0 +1,235 @@
+source flow/common/views.tcl
+
+# SCENES
+# Every mode at the slow and the fast corner, behind the tree.
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/4_cts.odb
+set ::clock_tree_built 1
+
+foreach sdc $::env(MODE_SDC_FILES) {
+  regexp {_([a-z]+)\.sdc$} $sdc -> mode
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
+  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+}
+
+# A command that names no scene takes its mode's first, the slow corner.
+suppress_message STA 1556
+
+# axil_clk warns that no path joins it to clk: it is generated outside on a
+# port of its own, in phase with clk at the pins.
+foreach sdc $::env(MODE_SDC_FILES) {
+  regexp {_([a-z]+)\.sdc$} $sdc -> mode
+  with_output_to_variable messages { read_sdc -mode $mode $sdc }
+  puts -nonewline $messages
+  regsub -all -line {^\[WARNING STA-1062\] generated clock axil_clk .*$} $messages {} messages
+  if {[regexp {WARNING|ERROR} $messages]} {
+    error "reading $sdc gave warnings"
+  }
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_mode func
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use $::env(HOLD_CELLS)
+
+proc report_scenes {stage} {
+  set report [open $::env(REPORTS_DIR)/${stage}_timing.txt w]
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    set line [format "%-11s setup_slack_ns %7.3f setup_tns_ns %9.3f hold_slack_ns %7.3f hold_tns_ns %9.3f" $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    puts $report $line
+    puts $line
+  }
+  close $report
+}
+
+# PARTITION DIODES
+# The router can't see every gate behind a partition's pins, so each
+# partition input that a top cell drives gets a diode beside its pin, and
+# each top gate that a partition drives gets one beside it. A det_valid pin
+# on the die edge has no rows near it, and its diode goes beside the top gate
+# on the net that lies nearest to the pin, in the middle strip. Detector
+# inputs fed straight from a port over a stub of a few microns get none.
+set diode_master [$db findMaster $::env(DIODE_CELL)]
+set diodes 0
+proc add_diode {net location} {
+  global diode_master diodes
+  set diode [odb::dbInst_create [ord::get_db_block] $diode_master partition_diode_$diodes]
+  [$diode findITerm A] connect $net
+  $diode setLocation {*}$location
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "evb_beam"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set top_drivers {}
+    set top_loads {}
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq "evb_beam"} {
+        continue
+      }
+      if {[$other isOutputSignal]} {
+        lappend top_drivers $other
+      } elseif {[$other isInputSignal]} {
+        lappend top_loads $other
+      }
+    }
+    if {[$iterm isInputSignal] && [llength $top_drivers]} {
+      add_diode $net [lrange [$iterm getAvgXY] 1 2]
+    } elseif {[$iterm isInputSignal] && [llength $top_loads]} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set nearest {}
+      foreach load $top_loads {
+        lassign [[$load getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $x $y]
+        }
+      }
+      add_diode $net [lrange $nearest 1 2]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load $top_loads {
+        add_diode $net [[$load getInst] getLocation]
+      }
+    }
+  }
+}
+puts "Placed $diodes partition diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# TOPMETAL2
+# Signals may use TopMetal2 between the supply straps, but a blockage from 2
+# to 5 um beside every strap and bus keeps them clear by the kit's TM2.bR
+# space. The 2 um left free is the layer's own spacing, which holds no wire.
+proc subtract {rect cutters} {
+  set pieces [list $rect]
+  foreach cut $cutters {
+    lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+    set remaining {}
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      if {$cut_x0 >= $x1 || $cut_x1 <= $x0 || $cut_y0 >= $y1 || $cut_y1 <= $y0} {
+        lappend remaining $piece
+        continue
+      }
+      if {$cut_y0 > $y0} {
+        lappend remaining [list $x0 $y0 $x1 $cut_y0]
+      }
+      if {$cut_y1 < $y1} {
+        lappend remaining [list $x0 $cut_y1 $x1 $y1]
+      }
+      set middle_y0 [expr {max($y0, $cut_y0)}]
+      set middle_y1 [expr {min($y1, $cut_y1)}]
+      if {$cut_x0 > $x0} {
+        lappend remaining [list $x0 $middle_y0 $cut_x0 $middle_y1]
+      }
+      if {$cut_x1 < $x1} {
+        lappend remaining [list $cut_x1 $middle_y0 $x1 $middle_y1]
+      }
+    }
+    set pieces $remaining
+  }
+  return $pieces
+}
+
+proc grown {rect margin} {
+  set die [[ord::get_db_block] getDieArea]
+  lassign $rect x0 y0 x1 y1
+  return [list [expr {max($x0 - $margin, [$die xMin])}] [expr {max($y0 - $margin, [$die yMin])}] \
+    [expr {min($x1 + $margin, [$die xMax])}] [expr {min($y1 + $margin, [$die yMax])}]]
+}
+
+set top_metal2 [[ord::get_db_tech] findLayer TopMetal2]
+set supply {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $top_metal2} {
+        lappend supply [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set clear [lmap rect $supply { grown $rect [ord::microns_to_dbu 2] }]
+foreach rect $supply {
+  foreach piece [subtract [grown $rect [ord::microns_to_dbu 5]] $clear] {
+    odb::dbObstruction_create $block $top_metal2 {*}$piece
+  }
+}
+
+# GLOBAL ROUTE
+# Metal2 and Metal3 keep most of their room for pin access, which shortens
+# detailed routing.
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_scenes 5_1_grt
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_2_congestion.rpt
+estimate_parasitics -global_routing
+report_scenes 5_2_grt
+
+# ANTENNAS
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_placement -verbose
+check_antennas
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+
+# DETECTOR ANTENNAS
+# A det_valid wire runs from its partition pin along the die edge to the
+# channel, where there are no rows for a diode, and down to the root gates.
+# Where the edge run lies on a lower layer than the climb down, the
+# partition's gate sees it alone while it is etched. Such nets are routed
+# again from Metal4 up, which puts the edge run on Metal5 above the climb
+# down, so the diode in the middle strip joins it first.
+check_antennas -report_file $::env(REPORTS_DIR)/5_route_antenna.rpt
+set channel [open $::env(REPORTS_DIR)/5_route_antenna.rpt]
+set failing {}
+foreach {line name} [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {
+  lappend failing $name
+}
+close $channel
+if {[llength $failing]} {
+  puts "Routing again from $::env(ANTENNA_SAFE_LAYER) up: $failing"
+  global_route -start_incremental
+  foreach name $failing {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  set_routing_layers -signal $::env(ANTENNA_SAFE_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(ANTENNA_SAFE_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  check_antennas -report_file $::env(REPORTS_DIR)/5_route_antenna.rpt
+}
+write_stage 5_route
