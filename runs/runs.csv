@@ -12,3 +12,6 @@ b2,8fc645b,evb_beam,signoff,0.542,0.000,0.094,0,0,326610,16933,SIGNOFF PASS; hol
 p2,1247836,both,3_place power,,,,,,,,idle 5.1% and one beam 35.7% of full-load cell power (22.884 mW) from bench activity on the placed netlists
 r2,222a02e,evb_beam,6_final,0.548,0.000,0.215,0,0,327666,17193,relaid out after the merge's late-reference change; extracted
 b3,222a02e,evb_beam,signoff,0.494,0.000,0.074,0,0,327666,17193,SIGNOFF PASS; recorded in runs/signoff.csv; IR drop 0.042%
+t1,49aa584,puppis_evb,final,0.143,0.000,0.060,0,0,427316,22672,routed top; own timing at extraction; TopMetal2 check clean
+c1,49aa584,puppis_evb,signoff,0.105,0.000,0.053,0,0,427316,22672,run 1 on the 20:14 layout: structure, crossings, LVS (diodes), gatesim (bench stall run) and port buffers failed
+c2,49aa584,puppis_evb,signoff,0.105,0.000,0.053,0,0,427316,22672,SIGNOFF FAIL on electrical:port_buffers alone (2112 detector ports); LVS and DRC clean; IR drop 0.222%
