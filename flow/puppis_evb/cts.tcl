@@ -73,21 +73,10 @@ proc mean_flop_arrival {clock} {
 }
 
 # PORT BUFFERS
-# Every port but the clocks meets a buffer of its own. The detector ports are
-# the exception: each stands on the die edge right over its partition pin,
-# where there are no rows, so a buffer on such a net would land in the middle
-# strip and send the partition's wire there and back. buffer_ports leaves out
-# the inputs held by case analysis in this mode, so those are buffered one by
-# one.
-set detector_nets {}
-foreach bterm [$block getBTerms] {
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "evb_beam"} {
-      [$bterm getNet] setDoNotTouch 1
-      lappend detector_nets [$bterm getNet]
-    }
-  }
-}
+# Every port but the clocks meets a buffer of its own; the detector ports'
+# buffers take the rows between the die edge and the partitions. buffer_ports
+# leaves out the inputs held by case analysis in this mode, so those are
+# buffered one by one.
 set clock_ports {}
 foreach mode [lmap sdc $::env(MODE_SDC_FILES) { regsub {.*_([a-z]+)\.sdc$} $sdc {\1} }] {
   set_mode $mode
@@ -115,16 +104,6 @@ foreach port [get_ports -filter "direction == input"] {
   }
 }
 
-# A det_valid net also runs down the channel to the root gates, so it is
-# freed again for the repairs and for antenna repair. The stubs that join a
-# port to partition pins alone stay as they are.
-foreach net [lsort -unique $detector_nets] {
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] ne "evb_beam"} {
-      $net setDoNotTouch 0
-    }
-  }
-}
 detailed_placement
 
 # SRAM CLOCK PINS

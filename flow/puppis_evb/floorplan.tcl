@@ -32,15 +32,16 @@ proc snap {value step} {
 }
 
 # DIE
-# The die follows the partition's abstract: two partitions a row, 4.8 um
+# The die follows the partition's abstract: two partitions a row, 24.96 um
 # from the die edge, about 30 um apart, and a middle strip of about 590 um
-# between the rows. Both sizes round up to whole sites and rows.
+# between the rows. The margin at the north and south edges holds rows for
+# the detector ports' buffers. Both sizes round up to whole sites and rows.
 set beam_master [$db findMaster evb_beam]
 set beam_width [um [$beam_master getWidth]]
 set beam_height [um [$beam_master getHeight]]
 set site_width 0.48
 set row_height 3.78
-set edge_gap 4.8
+set edge_gap 24.96
 set die_width [expr {ceil((2 * $edge_gap + 2 * $beam_width + 30) / $site_width) * $site_width}]
 set die_height [expr {ceil((2 * $edge_gap + 2 * $beam_height + 590) / $row_height) * $row_height}]
 set row_channel [expr {$die_width - 2 * $edge_gap - 2 * $beam_width}]
