@@ -120,9 +120,9 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - Alternating VDD and VSS segments along each edge, offset by one
        segment between north and south, with straps that stop short of the
        other net's segment.
-     - TopMetal2 spacing check on the placed top (``make top-tm2-check``,
-       run p1, no violation; it fails on its bad case). The top's routing
-       and LVS checks are not run yet.
+     - TopMetal2 spacing check on the routed top (``make top-tm2-check``,
+       no violation; it fails on its bad case), and the top's routing, LVS
+       and DRC checks in sign-off run c3, all passed.
    * - 11
      - A partition restarts after 100 ms idle. In its first cycle its copy of
        ``ts_now`` is stale by more than half a wrap, so a node forwards

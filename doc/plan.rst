@@ -300,8 +300,13 @@ macros take 589,000 um2. The top's cells, about 4,000 scan flops and 10,000
 other cells or 363,000 um2, fill about 40% of the rest, which leaves room for
 the four 64-bit record buses that converge on the merge.
 
-The 25 um margins hold the short wires from the die-edge detector pins to the
-partition pins.
+The 25 um margins hold three rows for the detector ports' buffers, which sign-off
+asks for at every port, and their short wires to the partition pins.
+
+As built, the die follows the partition's outline, which the flow sizes from
+the measured cell area. With partitions of 1,312.32 x 665.28 um the die is
+2,704.80 x 1,973.16 um, with a 30.24 um channel in each row, a 592.68 um middle
+strip and 24.96 um margins (``make top``, commit fd80bb8).
 
 Channels
 ~~~~~~~~

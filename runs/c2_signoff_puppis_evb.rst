@@ -47,3 +47,31 @@ Power (bench workload, all levels)  62.1 mW
 Cells in all levels                 67,033
 Header latency, gap cycles          7, 0
 ==================================  ===========
+
+Commit fd80bb8 moved the partitions 24.96 um in from the north and south die
+edges, which leaves three rows under the TopMetal2 edge segments, and buffered
+the detector ports there like every other port (run t2). A first try at
+28.8 um put a rail at the segments' edge, where the grid found no via, and
+the power grid stage stopped on it. Run c3 then passed::
+
+    PASS  electrical   28 of 28 items passed, 156 s
+    PASS  lvs          12 of 12 items passed, 469 s
+    PASS  drc          3 of 3 items passed, 492 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS puppis_evb: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+==================================  ===========  ===========
+Figure                              Run c2       Run c3
+==================================  ===========  ===========
+Setup slack, slow corner            0.105 ns     0.560 ns
+Hold slack, fast corner             0.053 ns     0.078 ns
+Static IR drop                      0.222%       0.336%
+Top cells placed                    22,672       27,837
+Die                                 2,664.48 x   2,704.80 x
+                                    1,931.58 um  1,973.16 um
+==================================  ===========  ===========
+
+The top's DRC ran the kit's main rules without the extra ones, as sign-off
+does at a release of a block over 10,000 cells (``[decks] extra_rules =
+false``). The extra rules were not run on the top.

@@ -15,3 +15,5 @@ b3,222a02e,evb_beam,signoff,0.494,0.000,0.074,0,0,327666,17193,SIGNOFF PASS; rec
 t1,49aa584,puppis_evb,final,0.143,0.000,0.060,0,0,427316,22672,routed top; own timing at extraction; TopMetal2 check clean
 c1,49aa584,puppis_evb,signoff,0.105,0.000,0.053,0,0,427316,22672,run 1 on the 20:14 layout: structure, crossings, LVS (diodes), gatesim (bench stall run) and port buffers failed
 c2,49aa584,puppis_evb,signoff,0.105,0.000,0.053,0,0,427316,22672,SIGNOFF FAIL on electrical:port_buffers alone (2112 detector ports); LVS and DRC clean; IR drop 0.222%
+t2,fd80bb8,puppis_evb,final,0.565,0.000,0.081,0,0,461046,27837,24.96 um edge margins with rows; every detector port buffered
+c3,fd80bb8,puppis_evb,signoff,0.560,0.000,0.078,0,0,461046,27837,SIGNOFF PASS; recorded in runs/signoff.csv; IR drop 0.336%; levels passed on run b3's GDS

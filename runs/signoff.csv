@@ -19,16 +19,16 @@ puppis_evb,bench_cycles,12890
 puppis_evb,bench_header_latency_cycles,7
 puppis_evb,bench_list_gap_cycles,0
 puppis_evb,bench_list_throughput_permille,986
-puppis_evb,cell_area_um2,427317
-puppis_evb,core_area_um2,1.51535e+06
-puppis_evb,die_area_um2,5.14666e+06
+puppis_evb,cell_area_um2,461046
+puppis_evb,core_area_um2,5.21843e+06
+puppis_evb,die_area_um2,5.337e+06
 puppis_evb,excepted_endpoints,2626
 puppis_evb,exceptions,8
-puppis_evb,hold_slack_ns,0.053363
+puppis_evb,hold_slack_ns,0.078324
 puppis_evb,max_delays_ns,66.1
 puppis_evb,period_ns,8.7
-puppis_evb,power_mw,62.1032
-puppis_evb,setup_slack_ns,0.105395
+puppis_evb,power_mw,62.0738
+puppis_evb,setup_slack_ns,0.560036
 puppis_evb,synth_cells,15323
-puppis_evb,timed_endpoints,36905
-puppis_evb,wire_length_um,2.02857e+06
+puppis_evb,timed_endpoints,36899
+puppis_evb,wire_length_um,2.06883e+06

@@ -9,56 +9,69 @@ four times, and a top, `puppis_evb`.
 
 ![Placed top: four partitions, the histogram SRAMs at the west end and the output FIFO SRAMs at the east end of the middle strip](doc/images/puppis_evb_placed.png)
 
-The picture shows the placed top of run p1 (commit 3558da5); `make top-image`
-draws it.
+The picture shows the placed top of commit fd80bb8; `make doc-image` draws it.
 
 ## Targets and results
+
+Both levels are signed off: the sign-off command gave SIGNOFF PASS for
+`evb_beam` in run b3 (commit 222a02e) and for `puppis_evb` in run c3 (commit
+fd80bb8), in all three modes at the slow and fast corners. The top's DRC ran
+the kit's main rules without the extra ones, as the command does at a release
+of a block over 10,000 cells. RTL freeze is not declared yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | `evb_beam` sign-off | SIGNOFF PASS | SIGNOFF PASS | b3, 222a02e |
-| `puppis_evb` sign-off | SIGNOFF PASS | not run | open |
+| `puppis_evb` sign-off | SIGNOFF PASS | SIGNOFF PASS | c3, fd80bb8 |
 | Partition setup slack, slow corner, 8.70 ns | >= 0 | +0.494 ns | b3, 222a02e |
 | Partition hold slack, fast corner | >= 0 | +0.074 ns | b3, 222a02e |
+| Top setup slack, slow corner | >= 0 | +0.560 ns | c3, fd80bb8 |
+| Top hold slack, fast corner | >= 0 | +0.078 ns | c3, fd80bb8 |
+| Flat setup and hold across the levels, all modes and corners | >= 0 | +0.105 ns, +0.012 ns | flat timing of the top of run c2 |
 | Partition static IR drop | <= 0.6% | 0.042% | b3, 222a02e |
+| Top static IR drop | <= 1.0% | 0.336% | c3, fd80bb8 |
+| Both levels at 1.25 times full load | <= 2% | 0.47%, added by hand | b3 and c3 |
 | Partition utilization (cells over core less macros) | 56% | 55.8% placed, 59.9% routed | p1 3558da5, b3 222a02e |
-| Top setup slack after placement, slow corner | >= 0 | +0.202 ns | p1, 3558da5 |
-| Top static IR drop, grid estimate | <= 1.0% | 0.39% | p1, 3558da5 (power from the plan's estimate) |
-| Header latency from window close | <= 10 cycles | 7 cycles | top bench, 2461fad |
-| Gap cycles inside an event | 0 | 0 | top bench, 2461fad |
-| Idle cell power / full load | <= 15% | 5.1% | p2, placed netlists, 1247836 |
-| One-beam cell power / full load | <= 40% | 35.7% | p2, placed netlists, 1247836 |
-| Flops behind clock gates | >= 92% | 96.5% partition, 96.4% top | p2, 1247836 |
-| Cells, partition (synthesized) | about 16,000 | 13,623 | p1, 3558da5 |
-| Cells, top's own (synthesized) | about 14,000 | 15,323 | p1, 3558da5 |
+| Header latency from window close | <= 10 cycles | 7 cycles | c3 (bench) |
+| Gap cycles inside an event | 0 | 0 | c3 (bench) |
+| List throughput at full load | one word per cycle | 0.986 | c3 (bench) |
+| Idle cell power / full load | <= 15% | 5.1% | p2, placed netlists |
+| One-beam cell power / full load | <= 40% | 35.7% | p2, placed netlists |
+| Flops behind clock gates | >= 92% | 96.5% partition, 96.4% top | p2 |
+| BIST on all 13 SRAMs, final netlists | passes | passes | `make check-bist-netlist` on run c2's layout |
+| Cells, partition (synthesized) | about 16,000 | 13,697 | b3 |
+| Cells, top's own (synthesized) | about 14,000 | 15,323 | c3 |
+| Cells in all levels, placed | about 78,000 | 67,033 | c3 |
 | `N_SLOTS` | 8 to 24 | 8 | s1 |
+| Die, top | about 2,750 x 1,950 um | 2,704.80 x 1,973.16 um | c3 |
 
 Figures come from the runs in `runs/` (table `runs/runs.csv`, one record for
 each run that decided something) and, for sign-off, from `runs/signoff.csv`.
+The SRAM power figures rest on the kit's typical Liberty model and are
+estimates.
 
 ## What is closed and what is open
 
 Closed:
 
-- The RTL of both levels, the reference models and both testbenches. Both
-  benches pass under the sign-off command; the partition's bench reaches 98.6%
-  of lines and 98.8% of branches and catches 29 of 30 and 18 of 20 mutants.
-- The partition from synthesis to GDS, signed off by the sign-off command
-  (runs b2 and b3).
-- The top from synthesis through detailed placement with the power grid of the
-  plan and the TopMetal2 spacing check.
-- Power at placement from bench activity, the clock-gated share and a scan
-  shift through every chain of both levels.
+- The RTL of both levels, the reference models and both testbenches. The
+  benches cover 98.6% and 99.2% of lines and 98.8% of branches at the two
+  levels, and catch 29 of 30 and 26 of 30 mutants.
+- Both levels from synthesis to GDS, with scan chains, clock trees, power
+  grids and hand-off views, signed off by the sign-off command.
+- The project's own checks: floorplan, TopMetal2 spacing, power from bench
+  activity at placement, clock-gated share, scan shift through every chain,
+  flat timing, four-state control outputs and BIST on the final netlists.
 
-Open:
+Open (each in `signoff/pending`):
 
-- The top's clock tree, routing, GDS and sign-off run.
 - RTL freeze and the outlines it fixes. The routed partition sits at 59.9% of
   its core less macros, against the plan's 56%.
-- Flat timing across the hierarchy, four-state control-output and BIST
-  simulations on the final netlists, and the added IR drop of both levels.
-- Three partition mutants survive that no port shows with the kit's SRAM model
-  (see `doc/design_review.rst` and the runs).
+- Power of the routed netlists and of the BIST run, a script that adds the IR
+  drop of both levels, and one that measures skew at the port registers
+  across the levels.
+- Surviving mutants: three in the partition and seven at the top, each
+  needing a better test.
 
 ## Building and testing
 
@@ -79,8 +92,9 @@ Other targets:
 | `make synth` | netlists of both levels |
 | `make place timing` | the partition to detailed placement, timing per mode |
 | `make cts route finish gds abstract` | the partition to GDS and its LEF and Liberty views |
-| `make top` | the top to detailed placement, its IR estimate, picture and TopMetal2 check |
+| `make top` | the top to GDS, its IR estimate, picture and TopMetal2 check |
 | `make checks` | power from bench activity, clock-gated share, scan shift |
+| `make check-flat-timing check-xprop check-bist-netlist` | flat timing, four-state control outputs, BIST on the final netlists |
 
 Sign-off of a level: `signoff run signoff/evb_beam.toml` (then
 `signoff/puppis_evb.toml`).
