@@ -17,3 +17,4 @@ c1,49aa584,puppis_evb,signoff,0.105,0.000,0.053,0,0,427316,22672,run 1 on the 20
 c2,49aa584,puppis_evb,signoff,0.105,0.000,0.053,0,0,427316,22672,SIGNOFF FAIL on electrical:port_buffers alone (2112 detector ports); LVS and DRC clean; IR drop 0.222%
 t2,fd80bb8,puppis_evb,final,0.565,0.000,0.081,0,0,461046,27837,24.96 um edge margins with rows; every detector port buffered
 c3,fd80bb8,puppis_evb,signoff,0.560,0.000,0.078,0,0,461046,27837,SIGNOFF PASS; recorded in runs/signoff.csv; IR drop 0.336%; levels passed on run b3's GDS
+f1,fd80bb8,both,flat timing,0.374,0.000,0.074,,,,,flat across the top of c3 and four partitions of b3 with both sign-off extractions; worst hold in shift at the fast corner

@@ -27,7 +27,7 @@ of a block over 10,000 cells. RTL freeze is not declared yet.
 | Partition hold slack, fast corner | >= 0 | +0.074 ns | b3, 222a02e |
 | Top setup slack, slow corner | >= 0 | +0.560 ns | c3, fd80bb8 |
 | Top hold slack, fast corner | >= 0 | +0.078 ns | c3, fd80bb8 |
-| Flat setup and hold across the levels, all modes and corners | >= 0 | +0.105 ns, +0.012 ns | flat timing of the top of run c2 |
+| Flat setup and hold across the levels, all modes and corners | >= 0 | +0.374 ns, +0.074 ns | `make check-flat-timing` on runs c3 and b3 |
 | Partition static IR drop | <= 0.6% | 0.042% | b3, 222a02e |
 | Top static IR drop | <= 1.0% | 0.336% | c3, fd80bb8 |
 | Both levels at 1.25 times full load | <= 2% | 0.47%, added by hand | b3 and c3 |
@@ -38,7 +38,7 @@ of a block over 10,000 cells. RTL freeze is not declared yet.
 | Idle cell power / full load | <= 15% | 5.1% | p2, placed netlists |
 | One-beam cell power / full load | <= 40% | 35.7% | p2, placed netlists |
 | Flops behind clock gates | >= 92% | 96.5% partition, 96.4% top | p2 |
-| BIST on all 13 SRAMs, final netlists | passes | passes | `make check-bist-netlist` on run c2's layout |
+| BIST on all 13 SRAMs, final netlists | passes | passes | `make check-bist-netlist` on the layouts of c3 and b3 |
 | Cells, partition (synthesized) | about 16,000 | 13,697 | b3 |
 | Cells, top's own (synthesized) | about 14,000 | 15,323 | c3 |
 | Cells in all levels, placed | about 78,000 | 67,033 | c3 |
