@@ -228,3 +228,20 @@ JOBS ?= 8
 doc-image: $(TOP_DIR)/3_place.def flow/puppis_evb/image.tcl
 	@mkdir -p doc/images
 	$(call logged,$(TOP_DIR)/logs/doc_image.log,QT_QPA_PLATFORM=offscreen $(TOP_VIEWS) IMAGE_WIDTH=800 IMAGE_DEF=$< IMAGE_FILE=doc/images/puppis_evb_placed.png $(OPENROAD) -exit flow/puppis_evb/image.tcl)
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty, netlists, parasitics and constraints of both levels in one folder.
+HANDOFF_DIR := $(BUILD)/handoff
+.PHONY: handoff
+handoff: gds abstract top-gds $(BEAM_DIR)/6_final.spef $(TOP_DIR)/final.spef
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/evb_beam $(HANDOFF_DIR)/puppis_evb
+	cp $(BEAM_DIR)/final.gds $(BEAM_DIR)/6_final.v $(BEAM_DIR)/6_final.spef $(BEAM_DIR)/views/evb_beam.lef \
+	  $(foreach corner,$(CORNERS),$(BEAM_DIR)/views/evb_beam_$(corner).lib) constraints/evb_beam_*.sdc $(HANDOFF_DIR)/evb_beam/
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef constraints/puppis_evb_*.sdc $(HANDOFF_DIR)/puppis_evb/
+	@ls $(HANDOFF_DIR)/*
+
+$(BEAM_DIR)/6_final.spef: $(BEAM_DIR)/6_final.odb flow/common/spef.tcl
+	$(call logged,$(BEAM_DIR)/logs/spef.log,$(BEAM_ENV) STAGE_ODB=$< SPEF_FILE=$@ $(PNR_RUN) flow/common/spef.tcl)
+$(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb flow/common/spef.tcl
+	$(call logged,$(TOP_DIR)/logs/spef.log,$(TOP_ENV) STAGE_ODB=$< SPEF_FILE=$@ $(PNR_RUN) flow/common/spef.tcl)

@@ -117,17 +117,19 @@ The Func column gives the tie-off in functional operation.
 Hand-off views
 --------------
 
-``make handoff`` builds the views below for ``puppis_evb`` and for
-``evb_beam``. None of them is built in this release.
+``make handoff`` builds the views below and gathers them in
+``build/handoff``, one folder a level. The partition's LEF and Liberty come
+from its routed layout, one corner a session. The top has no LEF or Liberty
+view of its own in this release.
 
 ==============  ===========================================================
 View            Content
 ==============  ===========================================================
 GDS             layout, partitions merged into the top
 LEF             abstract with pins, blockages and supply taps
-Liberty         timing model at the slow and fast corners
+Liberty         timing model at the slow, typical and fast corners
 Netlists        final Verilog netlists
-SPEF            extracted parasitics
+SPEF            extracted parasitics at the slow corner's rules
 SDC             constraints for the ``func``, ``shift`` and ``bist`` modes
 ==============  ===========================================================
 
