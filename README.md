@@ -95,6 +95,7 @@ Other targets:
 | `make top` | the top to GDS, its IR estimate, picture and TopMetal2 check |
 | `make checks` | power from bench activity, clock-gated share, scan shift |
 | `make check-flat-timing check-xprop check-bist-netlist` | flat timing, four-state control outputs, BIST on the final netlists |
+| `make handoff` | GDS, LEF, Liberty, netlists, parasitics and constraints of both levels in `build/handoff` |
 
 Sign-off of a level: `signoff run signoff/evb_beam.toml` (then
 `signoff/puppis_evb.toml`).
