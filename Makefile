@@ -69,7 +69,7 @@ BEAM_VIEWS := PLATFORM_DIR=$(PLATFORM_DIR) \
   SLOW_LIB_FILES="$(call corner_libs,slow_1p08V_125C,slow_1p08V_125C,$(SRAM_SP))" \
   TYP_LIB_FILES="$(call corner_libs,typ_1p20V_25C,typ_1p20V_25C,$(SRAM_SP))" \
   FAST_LIB_FILES="$(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C,$(SRAM_SP))"
-BEAM_FLOORPLAN := CORE_UTILIZATION=56 CELL_AREA_ALLOWANCE=1.05 SRAM_CHANNEL=100 MACRO_HALO=10
+BEAM_FLOORPLAN := CORE_WIDTH=1330.56 CORE_HEIGHT=665.28 SRAM_CHANNEL=100 MACRO_HALO=10
 BEAM_PLACE := PLACE_DENSITY=0.68 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
   SCAN_CHAINS=8 SCAN_FIRST_STAGE=*.stage1* \
   DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*"
@@ -125,6 +125,11 @@ CHECK_FLOORPLAN = $(BEAM_ENV) python3 scripts/check_floorplan.py $(foreach lef,$
 .PHONY: check-floorplan check-floorplan-case
 check-floorplan: $(BEAM_DIR)/3_place.odb scripts/check_floorplan.py
 	@$(CHECK_FLOORPLAN) $(BEAM_DIR)/3_place.def
+
+# The routed partition against the utilization that the frozen outline was chosen for.
+.PHONY: check-floorplan-routed
+check-floorplan-routed: $(BEAM_DIR)/6_final.odb scripts/check_floorplan.py
+	@$(CHECK_FLOORPLAN) --routed $(BEAM_DIR)/6_final.def
 
 # The check must run through and fail on a floorplan that breaks its targets.
 check-floorplan-case: scripts/check_floorplan.py tests/cases/floorplan_bad.def

@@ -6,14 +6,17 @@ import os
 import re
 import sys
 
-UTILIZATION = (54.0, 58.0)     # percent, standard cells over core less macros
+# Standard cells over the core less macros, in percent. The clock tree and timing repair
+# add 7 to 9% of cell area after placement, so a placed partition sits near 52%.
+UTILIZATION = {"placed": (50.0, 54.0), "routed": (55.0, 57.0)}
+OUTLINE = (1330.56, 665.28)    # um, core fixed at RTL freeze
 CHANNEL = (90.0, 110.0)        # um between the SRAMs' pin edges
 LEAST_HALO = 5.0               # um kept free of cells around a macro
 CHAINS = 8
 LONGEST_CHAIN = 500
 RECORD_SHARE = 0.75            # rec_ pins lie in the east quarter of the south edge
 SIGNAL_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
-SETTINGS = {"CORE_UTILIZATION": "56", "SCAN_CHAINS": str(CHAINS),
+SETTINGS = {"CORE_WIDTH": f"{OUTLINE[0]:.2f}", "CORE_HEIGHT": f"{OUTLINE[1]:.2f}", "SCAN_CHAINS": str(CHAINS),
             "MIN_ROUTING_LAYER": "Metal2", "MAX_ROUTING_LAYER": "TopMetal1"}
 EXCLUDED_CELLS = re.compile(r"sg13g2_(fill|decap)_")
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d+$")
@@ -83,7 +86,7 @@ def read_def(path):
             "special_layers": special_layers}
 
 
-def check_utilization(design, sizes, faults):
+def check_utilization(design, sizes, stage, faults):
     rows = design["rows"]
     core_x0 = min(x for x, _, _, _ in rows)
     core_y0 = min(y for _, y, _, _ in rows)
@@ -100,8 +103,12 @@ def check_utilization(design, sizes, faults):
     utilization = 100.0 * cell_area / (core_area - macro_area)
     print(f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2, core {core_x1 - core_x0:.2f} x "
           f"{core_y1 - core_y0:.2f} um, macros {macro_area:.0f} um2)")
-    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-        faults.append(f"utilization {utilization:.1f}% lies outside {UTILIZATION[0]:g} to {UTILIZATION[1]:g}%")
+    low, high = UTILIZATION[stage]
+    if not low <= utilization <= high:
+        faults.append(f"{stage} utilization {utilization:.1f}% lies outside {low:g} to {high:g}%")
+    core_size = (core_x1 - core_x0, core_y1 - core_y0)
+    if any(abs(size - frozen) > 0.005 for size, frozen in zip(core_size, OUTLINE)):
+        faults.append(f"core {core_size[0]:.2f} x {core_size[1]:.2f} um is not the frozen {OUTLINE[0]:.2f} x {OUTLINE[1]:.2f} um")
     return core_x0, core_y0, core_x1, core_y1
 
 
@@ -253,6 +260,7 @@ def main():
                                      "to the floorplan and scan targets.")
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--routed", action="store_true", help="hold a routed DEF to the final utilization")
     parser.add_argument("--halo", type=float, default=float(os.environ.get("MACRO_HALO", "0")))
     parser.add_argument("--first-stage", default=os.environ.get("SCAN_FIRST_STAGE", "*.stage1*"),
                         help="name pattern of a synchronizer's first stage")
@@ -265,7 +273,7 @@ def main():
         sys.exit(f"FAIL: no LEF for {sorted(unknown)[:3]}")
     faults = []
     check_settings(faults)
-    core = check_utilization(design, sizes, faults)
+    core = check_utilization(design, sizes, "routed" if args.routed else "placed", faults)
     check_macros(design, sizes, core, args.halo, faults)
     check_pins(design, faults)
     check_supply_symmetry(design, faults)

@@ -11,10 +11,23 @@ require_constrained
 swap_scan_flops scan_en
 
 # OUTLINE
-# The core is sized so that the cells, with scan flops in and an allowance for what
-# placement repair adds, take 56% of the core less the SRAMs, in a 2:1 rectangle.
+# The outline is fixed at RTL freeze. The routed cells of the frozen RTL take 56% of
+# the core less the SRAMs in it, as the plan derives.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set row_height 3.78
+set site_width 0.48
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 0.001 || abs($sites * $site_width - $core_width) > 0.001} {
+  error "core $core_width x $core_height um is not a whole number of sites and rows"
+}
+set margin_x 4.80
+set margin_y 7.56
+initialize_floorplan -site CoreSite -rows $rows -sites $sites -core_space [list $margin_y $margin_y $margin_x $margin_x]
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,28 +39,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization $::env(CORE_UTILIZATION)
-set core_area [expr {$cell_area * $::env(CELL_AREA_ALLOWANCE) / ($utilization / 100.0) + $macro_area}]
-set row_height 3.78
-set site_width 0.48
-set rows [expr {round(sqrt($core_area / 2.0) / $row_height)}]
-set sites [expr {2 * round($core_area / ($rows * $row_height) / (2 * $site_width))}]
-set margin_x 4.80
-set margin_y 7.56
-initialize_floorplan -site CoreSite -rows $rows -sites $sites -core_space [list $margin_y $margin_y $margin_x $margin_x]
-
 set core [$block getCoreArea]
-set die [$block getDieArea]
 set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
-set core_width [expr {double([$core dx]) / $dbu}]
-set core_height [expr {double([$core dy]) / $dbu}]
+set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
-puts [format "Outline: die %.2f x %.2f um, core %.2f x %.2f um" $die_width [expr {double([$die dy]) / $dbu}] $core_width $core_height]
 set free_area [expr {$core_width * $core_height - $macro_area}]
-puts [format "Cells %.0f um2 with scan flops (%.1f%%, %.1f%% with the allowance), SRAMs %.0f um2" \
-  $cell_area [expr {100.0 * $cell_area / $free_area}] \
-  [expr {100.0 * $cell_area * $::env(CELL_AREA_ALLOWANCE) / $free_area}] $macro_area]
+puts [format "Outline: die %.2f x %.2f um, core %.2f x %.2f um" \
+  $die_width [expr {double([$die dy]) / $dbu}] $core_width $core_height]
+puts [format "Cells %.0f um2 with scan flops (%.1f%% of the core less the SRAMs), SRAMs %.0f um2" \
+  $cell_area [expr {100.0 * $cell_area / $free_area}] $macro_area]
 
 # TRACKS
 # Metal1 to Metal5 on the cells' own grid (0.48 um across, 0.42 um along the rows), as the

@@ -32,20 +32,23 @@ proc snap {value step} {
 }
 
 # DIE
-# The die follows the partition's abstract: two partitions a row, 24.96 um
-# from the die edge, about 30 um apart, and a middle strip of about 590 um
-# between the rows. The margin at the north and south edges holds rows for
-# the detector ports' buffers. Both sizes round up to whole sites and rows.
+# The die is fixed at RTL freeze around the frozen partition outline: two partitions
+# a row, 24.96 um from the die edge and about 30 um apart, and a middle strip of about
+# 590 um between the rows. The margin at the north and south edges holds rows for the
+# detector ports' buffers.
 set beam_master [$db findMaster evb_beam]
 set beam_width [um [$beam_master getWidth]]
 set beam_height [um [$beam_master getHeight]]
-set site_width 0.48
 set row_height 3.78
 set edge_gap 24.96
-set die_width [expr {ceil((2 * $edge_gap + 2 * $beam_width + 30) / $site_width) * $site_width}]
-set die_height [expr {ceil((2 * $edge_gap + 2 * $beam_height + 590) / $row_height) * $row_height}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set row_channel [expr {$die_width - 2 * $edge_gap - 2 * $beam_width}]
 set strip_height [expr {$die_height - 2 * $edge_gap - 2 * $beam_height}]
+if {$row_channel <= 0 || $row_channel >= 40 || $strip_height < 540} {
+  error [format "a partition of %.2f x %.2f um leaves a row channel of %.2f um and a strip of %.2f um" \
+    $beam_width $beam_height $row_channel $strip_height]
+}
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $edge_gap $row_height [expr {$die_width - $edge_gap}] [expr {$die_height - $row_height}]]

@@ -14,11 +14,12 @@ TOP_VIEWS := PLATFORM_DIR=$(PLATFORM_DIR) \
   SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   ADDITIONAL_LEFS="$(BEAM_LEF) $(SRAM_DIR)/lef/$(SRAM_SP).lef $(SRAM_DIR)/lef/$(SRAM_DP).lef" \
   SLOW_LIB_FILES="$(call corner_libs,slow_1p08V_125C,slow_1p08V_125C,$(SRAM_SP) $(SRAM_DP)) $(BEAM_SLOW_LIB)"
+TOP_FLOORPLAN := DIE_WIDTH=2760.48 DIE_HEIGHT=2003.40
 TOP_PLACE := PLACE_DENSITY=0.55 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 \
   SCAN_CHAINS=10 SCAN_FIRST_STAGE=*.stage1* \
   DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*"
 TOP_ENV := DESIGN_NAME=puppis_evb NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_FUNC_SDC) \
-  RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports $(TOP_VIEWS) $(TOP_PLACE)
+  RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports $(TOP_VIEWS) $(TOP_FLOORPLAN) $(TOP_PLACE)
 TOP_COMMON := flow/common/views.tcl flow/common/scan.tcl $(TOP_SDC) $(BEAM_LEF) $(BEAM_SLOW_LIB)
 
 .PHONY: top top-floorplan top-pdn top-place top-cts top-route top-finish top-gds top-layout-timing \
