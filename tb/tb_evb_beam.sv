@@ -780,6 +780,30 @@ package tb_evb_beam_env_pkg;
       ->bus.commit;
     endtask
 
+    // A scan test may hold its clock while it pulses rst_n. With test_mode high
+    // the synchronizer is bypassed, so every register must clear with no edge.
+    task reset_clock_held(int periods);
+      if (bus.test_mode !== 1'b1)
+        fail("reset with the clock held needs test_mode");
+      bus.clock_enable = 1'b0;
+      #(bus.period_ns);
+      bus.rst_n = 1'b0;
+      ->bus.commit;
+      reset_bench();
+      #(0.01);
+      if (bus.det_ready !== 8'h00 || bus.rec_valid !== 1'b0 || bus.cfg_ack !== 1'b0)
+        fail("outputs did not fall when rst_n was asserted with the clock held");
+      if (bus.busy !== 1'b1)
+        fail("busy did not rise when rst_n was asserted with the clock held");
+      #(bus.period_ns * periods);
+      bus.rst_n = 1'b1;
+      ->bus.commit;
+      #(bus.period_ns);
+      if (bus.det_ready !== 8'h00 || bus.rec_valid !== 1'b0 || bus.busy !== 1'b1)
+        fail("outputs left their reset values with the clock held");
+      bus.clock_enable = 1'b1;
+    endtask
+
     task start(bit with_bist);
       bus.rst_n = 1'b1;
       bus.det_valid = '0;
@@ -1547,6 +1571,22 @@ package tb_evb_beam_env_pkg;
       wait_cycles(120);
       traffic_off();
       wait_drain();
+      check_counters();
+
+      // clock held through the reset, at each cycle of a burst entering the
+      // FIFO, then an access in the first cycle after it
+      for (int offset = 0; offset < 12; offset++) begin
+        for (int d = 0; d < N_DET; d++)
+          push_now(d, bus.ts_now + 24'd1);
+        wait_merged(offset);
+        reset_clock_held(4);
+        cfg_start(1'b0, ADDR_STATUS, 32'd0, CHECK_EXACT);
+        push_now(offset % N_DET, bus.ts_now + 24'd1);
+        cfg_finish(value);
+        wait_drain();
+        wait_cycles(int'(model.release_lag));
+        check_reg(ADDR_STATUS);
+      end
       check_counters();
       @(negedge bus.clk);
       drive();
