@@ -15,44 +15,104 @@ SRAM_MODELS := $(SRAM_DIR)/verilog/$(SRAM_SP).v $(SRAM_DIR)/verilog/RM_IHPSG13_1
 # The simulator command comes from tools/tools.mk; without it every check here fails.
 require_simulator = $(if $(NETLIST_SIM),,$(error NETLIST_SIM is not defined, see tools/tools.mk))
 
-.PHONY: checks check-cases check-power check-power-case check-clock-gating check-clock-gating-case \
+.PHONY: checks check-cases check-power check-power-final check-power-case check-clock-gating check-clock-gating-case \
   check-scan check-scan-case
 checks: check-clock-gating check-scan check-power
 check-cases: check-clock-gating-case check-scan-case check-power-case check-xprop-case
 
 # POWER
-# Each run's window starts after the histogram clear pass (idle) or once the records
-# have filled the pipeline (one beam, full load), and stays inside the run.
-POWER_DIR := $(CHECKS_DIR)/power/$(CHECK_STAGE)
-POWER_RUNS := --window 3000 --run idle reset 1200 --run onebeam records 500 --run workload records 500
+# Each level's netlist comes from a stage of its own. Each run's window starts after the
+# histogram clear pass (idle), once the records have filled the pipeline (one beam, full
+# load) or early in the BIST run, while every controller tests its first SRAM, and stays
+# inside the run.
+CHECK_BEAM_STAGE ?= $(CHECK_STAGE)
+CHECK_TOP_STAGE ?= $(CHECK_STAGE)
+POWER_NAME ?= $(if $(filter $(CHECK_BEAM_STAGE),$(CHECK_TOP_STAGE)),$(CHECK_TOP_STAGE),$(CHECK_BEAM_STAGE)_$(CHECK_TOP_STAGE))
+POWER_DIR := $(CHECKS_DIR)/power/$(POWER_NAME)
+POWER_BEAM := $(BUILD)/evb_beam/$(CHECK_BEAM_STAGE)
+POWER_TOP := $(BUILD)/puppis_evb/$(CHECK_TOP_STAGE)
+POWER_INSTANCES := u_beam0 u_beam1 u_beam2 u_beam3
+POWER_RUNS := --window 3000 --run idle reset 1200 --run onebeam records 500 --run workload records 500 \
+  --run bist bist 200 2000
+
+# WIRES
+# With both levels routed, each level's extracted wires are its own SPEF when that is newer
+# than its netlist, else extracted here from its database, and the two are joined into one
+# flat file under the four instances. The timer links the levels flat, so it cannot place
+# the partition's file under an instance path itself. Routed layouts are read as they
+# stand, as for flat timing. Otherwise the wires are estimated from the placement in the
+# DEF files of both levels.
+POWER_ROUTED := 5_route 6_final final
+POWER_EXTRACTED := $(and $(filter $(POWER_ROUTED),$(CHECK_BEAM_STAGE)),$(filter $(POWER_ROUTED),$(CHECK_TOP_STAGE)))
+# $(call power_spef,LAYOUT,NAME)
+power_spef = $(if $(shell [ $(1).spef -nt $(1).v ] && echo newer),$(1).spef,$(POWER_DIR)/$(2).spef)
+# $(call power_source,SPEF,LAYOUT)
+power_source = $(1)$(if $(filter $(POWER_DIR)/%,$(1)), extracted here from $(2).odb)
+ifneq ($(POWER_EXTRACTED),)
+POWER_BEAM_SPEF := $(call power_spef,$(POWER_BEAM),evb_beam)
+POWER_TOP_SPEF := $(call power_spef,$(POWER_TOP),puppis_evb)
+POWER_WIRES := extracted, partition $(call power_source,$(POWER_BEAM_SPEF),$(POWER_BEAM)) under each instance, \
+  top $(call power_source,$(POWER_TOP_SPEF),$(POWER_TOP))
+POWER_LAYOUT := $(POWER_DIR)/flat.spef
+else
+POWER_WIRES := estimated from the placement in $(POWER_BEAM).def and $(POWER_TOP).def
+POWER_LAYOUT := $(POWER_BEAM).v $(POWER_BEAM).def $(POWER_TOP).v $(POWER_TOP).def $(BUILD)/evb_beam/views/evb_beam.lef
+endif
+
+# $(call power_extract,NAME,LAYOUT)
+define power_extract
+$(POWER_DIR)/$(1).spef: THREADS = $(CHECK_THREADS)
+$(POWER_DIR)/$(1).spef: scripts/flat_parasitics.tcl FORCE
+	$$(call require_files,$(2).odb)
+	$$(call logged,$(POWER_DIR)/$(1)_wires.log,ODB_FILE=$(2).odb PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=extracted \
+	  SPEF_FILE=$$@ $$(PNR_RUN) scripts/flat_parasitics.tcl)
+endef
+$(eval $(call power_extract,evb_beam,$(POWER_BEAM)))
+$(eval $(call power_extract,puppis_evb,$(POWER_TOP)))
+
+$(POWER_DIR)/flat.spef: $(filter $(POWER_DIR)/%,$(POWER_BEAM_SPEF) $(POWER_TOP_SPEF)) scripts/flat_spef.py FORCE
+	$(call require_files,$(POWER_BEAM_SPEF) $(POWER_TOP_SPEF) $(POWER_BEAM).v $(POWER_TOP).v)
+	$(call logged,$(POWER_DIR)/flat.log,$(PYTHON) scripts/flat_spef.py --top $(POWER_TOP_SPEF) --block $(POWER_BEAM_SPEF) \
+	  $(foreach instance,$(POWER_INSTANCES),--instance $(instance)) --out $@)
+
 POWER_ENV := PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   MACRO_LEFS="$(SRAM_DIR)/lef/$(SRAM_SP).lef $(SRAM_DIR)/lef/$(SRAM_DP).lef" \
-  PARTITION_LEF=$(BUILD)/evb_beam/views/evb_beam.lef \
   TYP_LIB_FILES="$(call corner_libs,typ_1p20V_25C,typ_1p20V_25C,$(SRAM_SP) $(SRAM_DP))" \
-  BEAM_NETLIST=$(CHECK_BEAM).v BEAM_DEF=$(CHECK_BEAM).def \
-  TOP_NETLIST=$(CHECK_TOP).v TOP_DEF=$(CHECK_TOP).def \
+  BEAM_NETLIST=$(POWER_BEAM).v TOP_NETLIST=$(POWER_TOP).v \
+  $(if $(POWER_EXTRACTED),WIRES_SPEF=$(POWER_DIR)/flat.spef,PARTITION_LEF=$(BUILD)/evb_beam/views/evb_beam.lef \
+    BEAM_DEF=$(POWER_BEAM).def TOP_DEF=$(POWER_TOP).def) \
   SDC_FILE=constraints/puppis_evb_func.sdc
 
-check-power: $(CHECK_BEAM).v $(CHECK_BEAM).def $(CHECK_TOP).v $(CHECK_TOP).def $(BUILD)/evb_beam/views/evb_beam.lef \
-    scripts/power/run_power.py scripts/power/power.tcl scripts/power/activity_window.sv tb/tb_puppis_evb.f
+check-power: $(POWER_LAYOUT) scripts/power/run_power.py scripts/power/power.tcl scripts/power/activity_window.sv \
+    tb/tb_puppis_evb.f
 	$(require_simulator)
-	$(POWER_ENV) $(PYTHON) scripts/power/run_power.py --stage $(CHECK_STAGE) --directory $(POWER_DIR) \
-	  --bench-list tb/tb_puppis_evb.f --netlist $(CHECK_BEAM).v --netlist $(CHECK_TOP).v \
+	$(POWER_ENV) $(PYTHON) scripts/power/run_power.py --stage $(POWER_NAME) --directory $(POWER_DIR) \
+	  --bench-list tb/tb_puppis_evb.f --netlist $(POWER_BEAM).v --netlist $(POWER_TOP).v \
 	  --file-list $(POWER_DIR)/files.f \
 	  --simulator '$(call NETLIST_SIM,$(POWER_DIR)/files.f,tb_puppis_evb,$(CHECK_THREADS))' \
-	  --openroad '$(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit' $(POWER_RUNS) \
-	  --results $(POWER_DIR)/results.txt --report $(CHECKS_DIR)/power_$(CHECK_STAGE).txt
+	  --openroad '$(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit' $(POWER_RUNS) --wires '$(POWER_WIRES)' \
+	  --results $(POWER_DIR)/results.txt --report $(CHECKS_DIR)/power_$(POWER_NAME).txt
 
-# The report must fail on figures with an idle power over its limit.
-check-power-case: scripts/power/run_power.py tests/cases/power_over_limit.txt
+# The final netlists of both levels, under the stage name final.
+check-power-final:
+	@$(MAKE) --no-print-directory check-power CHECK_BEAM_STAGE=6_final CHECK_TOP_STAGE=final POWER_NAME=final
+
+# The report must fail on figures with an idle power over its limit, and on a BIST window
+# that opened after the BIST had ended.
+check-power-case: scripts/power/run_power.py tests/cases/power_over_limit.txt tests/cases/power_bist_outside.txt
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON) scripts/power/run_power.py --report-only --stage case --results tests/cases/power_over_limit.txt \
 	  --report $(CHECKS_DIR)/power_case.txt > /dev/null; status=$$?; cat $(CHECKS_DIR)/power_case.txt; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL idle / full load' $(CHECKS_DIR)/power_case.txt; then \
 	  echo "the power check failed on tests/cases/power_over_limit.txt, as it must"; \
 	else echo "the power check did not fail on tests/cases/power_over_limit.txt"; exit 1; fi
+	@$(PYTHON) scripts/power/run_power.py --report-only --stage case --results tests/cases/power_bist_outside.txt \
+	  --report $(CHECKS_DIR)/power_bist_case.txt > /dev/null; status=$$?; tail -4 $(CHECKS_DIR)/power_bist_case.txt; \
+	if [ $$status -eq 1 ] && grep -q '^  bist: the window is not inside the BIST run' $(CHECKS_DIR)/power_bist_case.txt; then \
+	  echo "the power check failed on tests/cases/power_bist_outside.txt, as it must"; \
+	else echo "the power check did not fail on tests/cases/power_bist_outside.txt"; exit 1; fi
 
 # CLOCK GATES
 check-clock-gating: $(CHECK_BEAM).v $(CHECK_TOP).v scripts/check_clock_gating.py

@@ -16,78 +16,112 @@ read_verilog $::env(TOP_NETLIST)
 link_design puppis_evb
 set block [ord::get_db_block]
 
-# PLACEMENT
-# The router's databases do not load here, so each level's placement is read from its
-# DEF into a database of its own. A partition cell lands at its place in the partition
-# seen through the transform of the partition instance at the top.
-proc read_layout {def lefs} {
-  set db [odb::dbDatabase_create]
-  foreach lef $lefs {
-    odb::read_lef $db $lef
+# WIRES
+# Extracted wires come as one flat file of both levels, in which a net across a partition
+# pin is one network. A loaded driver without wires would mean a file of another layout.
+# The file can hold nets that the flat netlist merged away, such as a partition output
+# driven by a tie cell and left open at the top, so these are only counted.
+if {[info exists ::env(WIRES_SPEF)]} {
+  read_sdc $::env(SDC_FILE)
+  sta::redirect_string_begin
+  read_spef $::env(WIRES_SPEF)
+  set messages [sta::redirect_string_end]
+  set missing_nets [regexp -all -line {^\[WARNING STA-1650\]} $messages]
+  regsub -all -line {^\[WARNING STA-1650\] .*$} $messages {} others
+  if {[regexp -nocase {warning|error} $others]} {
+    puts $messages
+    error "reading $::env(WIRES_SPEF) gave warnings"
   }
-  return [[odb::read_def [$db getTech] $def] getBlock]
-}
-
-set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEFS)]
-set beam_layout [read_layout $::env(BEAM_DEF) $lefs]
-set top_layout [read_layout $::env(TOP_DEF) [concat $lefs $::env(PARTITION_LEF)]]
-$block setDieArea [$top_layout getDieArea]
-
-proc place_copy {flat_name transform} {
-  set flat [[ord::get_db_block] findInst $flat_name]
-  if {$flat eq "NULL"} {
-    error "$flat_name is placed but not in the netlists"
-  }
-  $flat setTransform $transform
-  $flat setPlacementStatus PLACED
-}
-
-set partitions 0
-foreach inst [$top_layout getInsts] {
-  if {[[$inst getMaster] getName] ne "evb_beam"} {
-    place_copy [$inst getName] [$inst getTransform]
-    continue
-  }
-  incr partitions
-  set partition [$inst getTransform]
-  foreach cell [$beam_layout getInsts] {
-    set transform [$cell getTransform]
-    $transform concat $partition
-    place_copy [$inst getName]/[$cell getName] $transform
-  }
-}
-set unplaced {}
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} {
-    lappend unplaced [$inst getName]
-  }
-}
-if {$partitions != 4 || [llength $unplaced] > 0} {
-  error "$partitions partitions placed, [llength $unplaced] cells without a place, first [lindex $unplaced 0]"
-}
-
-# Port pins, so that the nets to the die edge get their length.
-set tech [ord::get_db_tech]
-foreach bterm [$top_layout getBTerms] {
-  set flat [$block findBTerm [$bterm getName]]
-  if {$flat eq "NULL"} {
-    continue
-  }
-  foreach bpin [$bterm getBPins] {
-    set pin [odb::dbBPin_create $flat]
-    foreach box [$bpin getBoxes] {
-      odb::dbBox_create $pin [$tech findLayer [[$box getTechLayer] getName]] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially} $annotation -> count listed partial
+  set loaded 0
+  foreach name [split [string trim $listed] "\n"] {
+    set driver [get_pins -quiet [string trim $name]]
+    if {$driver ne "" && [llength [get_pins -quiet -of_objects [get_nets -of_objects $driver] \
+                                     -filter "direction == input"]] > 0} {
+      incr loaded
     }
-    $pin setPlacementStatus PLACED
   }
-}
-puts "placed [llength [$block getInsts]] cells of both levels"
+  if {$loaded > 0 || $partial > 0} {
+    puts $annotation
+    error "wires are missing for $loaded drivers with loads and partly missing for $partial"
+  }
+  set wires "wires extracted drivers_without_wires $count with_loads $loaded nets_not_in_netlists $missing_nets"
+} else {
+  # PLACEMENT
+  # The router's databases do not load here, so each level's placement is read from its
+  # DEF into a database of its own. A partition cell lands at its place in the partition
+  # seen through the transform of the partition instance at the top.
+  proc read_layout {def lefs} {
+    set db [odb::dbDatabase_create]
+    foreach lef $lefs {
+      odb::read_lef $db $lef
+    }
+    return [[odb::read_def [$db getTech] $def] getBlock]
+  }
 
-# PARASITICS
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-read_sdc $::env(SDC_FILE)
+  set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEFS)]
+  set beam_layout [read_layout $::env(BEAM_DEF) $lefs]
+  set top_layout [read_layout $::env(TOP_DEF) [concat $lefs $::env(PARTITION_LEF)]]
+  $block setDieArea [$top_layout getDieArea]
+
+  proc place_copy {flat_name transform} {
+    set flat [[ord::get_db_block] findInst $flat_name]
+    if {$flat eq "NULL"} {
+      error "$flat_name is placed but not in the netlists"
+    }
+    $flat setTransform $transform
+    $flat setPlacementStatus PLACED
+  }
+
+  set partitions 0
+  foreach inst [$top_layout getInsts] {
+    if {[[$inst getMaster] getName] ne "evb_beam"} {
+      place_copy [$inst getName] [$inst getTransform]
+      continue
+    }
+    incr partitions
+    set partition [$inst getTransform]
+    foreach cell [$beam_layout getInsts] {
+      set transform [$cell getTransform]
+      $transform concat $partition
+      place_copy [$inst getName]/[$cell getName] $transform
+    }
+  }
+  set unplaced {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      lappend unplaced [$inst getName]
+    }
+  }
+  if {$partitions != 4 || [llength $unplaced] > 0} {
+    error "$partitions partitions placed, [llength $unplaced] cells without a place, first [lindex $unplaced 0]"
+  }
+
+  # Port pins, so that the nets to the die edge get their length.
+  set tech [ord::get_db_tech]
+  foreach bterm [$top_layout getBTerms] {
+    set flat [$block findBTerm [$bterm getName]]
+    if {$flat eq "NULL"} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set pin [odb::dbBPin_create $flat]
+      foreach box [$bpin getBoxes] {
+        odb::dbBox_create $pin [$tech findLayer [[$box getTechLayer] getName]] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+      $pin setPlacementStatus PLACED
+    }
+  }
+  puts "placed [llength [$block getInsts]] cells of both levels"
+  set wires "wires estimated placed_cells [llength [$block getInsts]]"
+
+  # PARASITICS
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  read_sdc $::env(SDC_FILE)
+}
 
 # POWER BY LEVEL AND GROUP
 # The groups follow the timer's own: memories, then cells whose outputs all lie in the
@@ -154,6 +188,8 @@ report_clock_properties
 
 set scene [sta::cmd_scene]
 set table [open $::env(POWER_TABLE) w]
+puts $wires
+puts $table $wires
 foreach {run vcd} $::env(ACTIVITY) {
   sta::redirect_string_begin
   set failed [catch {read_vcd -scope tb_puppis_evb/dut $vcd} failure]

@@ -10,6 +10,8 @@ import sys
 RUNS = ("idle", "onebeam", "workload")
 LIMITS = {"idle": 15.0, "onebeam": 40.0}   # percent of full-load cell power
 LIST_BUSY = 0.9                            # list words per cycle in the full-load window
+BIST_SRAMS = 5                             # one per controller, out of 13
+GRID_LOAD = 125.0                          # percent of full load at which the grids are checked
 GROUPS = ("clock", "sequential", "combinational", "macro")
 LEVELS = ("puppis_evb", "u_beam0", "u_beam1", "u_beam2", "u_beam3")
 
@@ -82,7 +84,7 @@ def simulate(run, start, skip, cycles, simulator, directory):
         errors = [line for line in text.splitlines() if re.match(r"(ERROR|%Error|Error|.*: error:)", line)]
         lines = [f"bench {run} fail {errors[0] if errors else f'exit status {status} without BENCH PASS'} (see {log})"]
     window = re.search(r"^ACTIVITY window cycles (\d+) from_ns \S+ to_ns \S+ records (\d+) (\d+) (\d+) (\d+) "
-                       r"list_words (\d+)", text, re.M)
+                       r"list_words (\d+) after_reset (\d+) mbist_mode (\d+) mbist_done (\d+)", text, re.M)
     if not window:
         incomplete = re.findall(r"^ACTIVITY incomplete.*$", text, re.M)
         lines.append(f"window {run} fail {incomplete[0] if incomplete else 'no window was dumped'}")
@@ -94,24 +96,34 @@ def simulate(run, start, skip, cycles, simulator, directory):
         lines.append(f"window {run} fail the dump cannot be cut to its window, {error}")
         return lines, None
     lines.append(f"window {run} pass cycles {' '.join(window.groups())}")
+    srams = re.findall(r"^ACTIVITY sram tb_puppis_evb\.dut\.(\S+)\.u_power_window accesses (\d+)", text, re.M)
+    accessed = [name for name, count in srams if int(count) > 0]
+    lines.append(f"srams {run} {len(accessed)} {len(srams)} {' '.join(accessed)}".rstrip())
     return lines, vcd
 
 
 # REPORT
 def read_results(path):
-    steps, benches, windows, runs = {}, {}, {}, {}
+    inputs, steps, benches, windows, srams, runs = [], {}, {}, {}, {}, {}
+    wires = None
     current = None
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if not words:
                 continue
-            if words[0] == "step":
+            if words[0] == "input":
+                inputs.append(line.split(None, 1)[1].rstrip("\n"))
+            elif words[0] == "wires":
+                wires = words[1:]
+            elif words[0] == "step":
                 steps[words[1]] = words[2:]
             elif words[0] == "bench":
                 benches[words[1]] = words[2:]
             elif words[0] == "window":
                 windows[words[1]] = words[2:]
+            elif words[0] == "srams":
+                srams[words[1]] = (int(words[2]), int(words[3]), words[4:])
             elif words[0] == "run":
                 current = runs.setdefault(words[1], {"levels": {}})
                 current["annotated"], current["unannotated"], current["stale"] = map(int, words[3:8:2])
@@ -119,16 +131,20 @@ def read_results(path):
                 current["design"] = [float(value) for value in words[1:]]
             elif words[0] == "level":
                 current["levels"][(words[1], words[2])] = [float(value) for value in words[3:7]]
-    return steps, benches, windows, runs
+    return inputs, wires, steps, benches, windows, srams, runs
 
 
-def check_window(run, words, faults):
+def check_window(run, words, srams, faults):
     """Whether the window shows the state that its run stands for."""
     if words[0] != "pass":
         faults.append(f"{run}: not run, {' '.join(words[1:])}")
         return None
-    cycles, records, list_words = int(words[2]), [int(value) for value in words[3:7]], int(words[7])
+    values = [int(value) for value in words[2:]]
+    cycles, records, list_words = values[0], values[1:5], values[5]
     text = f"{cycles} cycles, records per beam {'/'.join(map(str, records))}, {list_words} list words"
+    bist = values[6:9]
+    if srams:
+        text += f", {srams[0]} of {srams[1]} SRAMs accessed"
     if run == "idle" and (any(records) or list_words):
         faults.append(f"idle: the window is not idle ({text})")
     if run == "onebeam" and (records[0] == 0 or any(records[1:])):
@@ -136,28 +152,58 @@ def check_window(run, words, faults):
     if run == "workload" and (not all(records) or list_words < LIST_BUSY * cycles):
         faults.append(f"workload: the window is not at full load ({text}), "
                       f"the list must carry a word in {LIST_BUSY:.0%} of its cycles")
+    if run in RUNS and bist and bist[1]:
+        faults.append(f"{run}: mbist_mode is high in {bist[1]} cycles of the window")
+    if run == "bist":
+        if not bist or not srams:
+            faults.append("bist: the window does not record the BIST state")
+            return text
+        text += f", from cycle {bist[0]} after the reset"
+        if bist[1] != cycles or bist[2] or any(records) or list_words:
+            faults.append(f"bist: the window is not inside the BIST run ({text}, mbist_mode high in {bist[1]} "
+                          f"cycles, mbist_done in {bist[2]})")
+        if srams[0] != BIST_SRAMS:
+            faults.append(f"bist: {srams[0]} SRAMs accessed in the window, not one per controller "
+                          f"({BIST_SRAMS})")
     return text
 
 
-def report(stage, results, path):
-    steps, benches, windows, runs = read_results(results)
+def wires_text(wires):
+    """The wire source as the power session found it."""
+    if not wires:
+        return "wires: not recorded"
+    fields = dict(zip(wires[1::2], wires[2::2]))
+    if wires[0] == "extracted":
+        return (f"  {fields.get('drivers_without_wires', '?')} drivers without wires, none of them with loads, "
+                f"and {fields.get('nets_not_in_netlists', '?')} nets of the file not in the netlists")
+    return f"  {fields.get('placed_cells', '?')} cells placed; the wire load is estimated, not extracted"
+
+
+def report(stage, results, path, extra_runs=()):
+    inputs, wires, steps, benches, windows, srams, runs = read_results(results)
+    wanted = RUNS + tuple(run for run in extra_runs if run not in RUNS)
+    if "bist" in benches and "bist" not in wanted:
+        wanted += ("bist",)
     faults = []
-    lines = [f"Standard-cell power of the {stage} netlists of both levels, from the activity of the top",
-             "testbench run on them, at the typical corner with parasitics estimated from placement.",
-             "A net that crosses a partition boundary counts at the level of its driver, so each",
-             "partition's clock net counts at the top, under the root gate that drives it. The ratios",
-             "leave out the SRAMs (macro), whose figures rest on the kit's typical Liberty model.", ""]
-    cell_power = {}
+    lines = [f"Cell power of the {stage} netlists of both levels, from the activity of the top testbench",
+             "run on them, at the typical corner."]
+    lines += inputs
+    lines.append(wires_text(wires))
+    lines += ["A net that crosses a partition boundary counts at the level of its driver, so each",
+              "partition's clock net counts at the top, under the root gate that drives it. The limits",
+              "leave out the SRAMs (macro), whose figures rest on the kit's typical Liberty model and",
+              "are estimates.", ""]
+    cell_power, sram_power = {}, {}
     for step, words in steps.items():
         if words[0] != "pass":
             faults.append(f"{step}: {' '.join(words[1:])}")
-    for run in RUNS:
+    for run in wanted:
         if run not in benches:
             faults.append(f"{run}: not simulated")
             continue
         if benches[run][0] != "pass":
             faults.append(f"{run}: the bench failed on the netlists, {' '.join(benches[run][1:])}")
-        text = check_window(run, windows.get(run, ["fail", "no window"]), faults)
+        text = check_window(run, windows.get(run, ["fail", "no window"]), srams.get(run), faults)
         if text is None:
             continue
         if run not in runs or "design" not in runs[run]:
@@ -177,8 +223,11 @@ def report(stage, results, path):
                 faults.append(f"{run}: {group} power of the levels sums to {level_sum * 1e3:.3f} mW, "
                               f"the design's is {design[group] * 1e3:.3f} mW")
         cell_power[run] = sum(values[3] for (level, group), values in result["levels"].items() if group != "macro")
+        sram_power[run] = sum(values[3] for (level, group), values in result["levels"].items() if group == "macro")
 
         lines.append(f"{run}: {text}, {result['annotated']} pins annotated from the dump")
+        if run == "bist" and run in srams:
+            lines.append(f"  SRAMs accessed: {', '.join(srams[run][2])}")
         lines.append(f"  {'level':12s}" + "".join(f"{group:>15s}" for group in GROUPS) + f"{'cells':>15s}")
         for level in LEVELS:
             values = [result["levels"].get((level, group), [0.0] * 4)[3] for group in GROUPS]
@@ -189,16 +238,32 @@ def report(stage, results, path):
                      + f"{cell_power[run] * 1e3:12.3f} mW")
         lines.append("")
 
-    if "workload" in cell_power and cell_power["workload"] > 0:
+    full = cell_power.get("workload", 0.0)
+    if full > 0:
         for run, limit in LIMITS.items():
             if run not in cell_power:
                 continue
-            ratio = 100.0 * cell_power[run] / cell_power["workload"]
+            ratio = 100.0 * cell_power[run] / full
             verdict = "PASS" if ratio <= limit else "FAIL"
             if verdict == "FAIL":
                 faults.append(f"{run}: {ratio:.1f}% of full-load cell power, over {limit:.0f}%")
-            lines.append(f"{verdict} {run} / full load: {cell_power[run] * 1e3:.3f} / "
-                         f"{cell_power['workload'] * 1e3:.3f} mW = {ratio:.1f}% (limit {limit:.0f}%)")
+            lines.append(f"{verdict} {run} / full load: {cell_power[run] * 1e3:.3f} / {full * 1e3:.3f} mW = "
+                         f"{ratio:.1f}% (limit {limit:.0f}%)")
+
+        # The BIST run has no limit of its own. With the SRAMs it is held against the load
+        # at which the grids are checked, for the record only.
+        if "bist" in cell_power:
+            ratio = 100.0 * cell_power["bist"] / full
+            lines.append(f"FIGURE bist / full load, cells: {cell_power['bist'] * 1e3:.3f} / {full * 1e3:.3f} mW = "
+                         f"{ratio:.1f}% (no limit)")
+            bist_total = cell_power["bist"] + sram_power["bist"]
+            full_total = full + sram_power["workload"]
+            ratio = 100.0 * bist_total / full_total
+            lines.append(f"FIGURE bist / full load, cells and SRAMs: {bist_total * 1e3:.3f} / {full_total * 1e3:.3f} mW "
+                         f"= {ratio:.1f}% (no limit), {'within' if ratio <= GRID_LOAD else 'over'} the "
+                         f"{GRID_LOAD:.0f}% at which the grids are checked")
+            lines.append(f"  SRAMs {sram_power['bist'] * 1e3:.3f} mW in bist and {sram_power['workload'] * 1e3:.3f} mW "
+                         f"at full load, estimates from the kit's typical Liberty model")
     else:
         faults.append("no full-load figure, so no ratio")
     lines.append("")
@@ -212,7 +277,7 @@ def report(stage, results, path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Idle, one-beam and full-load cell power of the netlists.")
+    parser = argparse.ArgumentParser(description="Idle, one-beam, full-load and BIST cell power of the netlists.")
     parser.add_argument("--stage", required=True)
     parser.add_argument("--report", required=True, help="report file to write")
     parser.add_argument("--results", required=True, help="figures of every run, written unless --report-only")
@@ -223,16 +288,22 @@ def main():
     parser.add_argument("--file-list", help="file list to write, which --simulator reads")
     parser.add_argument("--simulator", help="command that runs the bench from --file-list")
     parser.add_argument("--openroad", help="command that runs an OpenROAD script")
-    parser.add_argument("--run", nargs=3, action="append", default=[], metavar=("TEST", "START", "SKIP"),
-                        help="bench test and where its window starts: after reset or after the first record")
+    parser.add_argument("--run", nargs="+", action="append", default=[], metavar="TEST START SKIP [CYCLES]",
+                        help="bench test, where its window starts (after the first reset, the first record or "
+                             "a reset into BIST) and how many cycles later, and the window's length")
     parser.add_argument("--window", type=int, default=3000, help="window length in core clock cycles")
+    parser.add_argument("--wires", default="", help="where the wires come from, for the report")
     args = parser.parse_args()
 
     if args.report_only:
         return report(args.stage, args.results, args.report)
+    for run in args.run:
+        if len(run) not in (3, 4):
+            parser.error(f"--run takes a test, a start and a skip, and a window length if not --window, "
+                         f"not {' '.join(run)}")
 
     os.makedirs(args.directory, exist_ok=True)
-    lines = []
+    lines = [f"input netlists: {', '.join(args.netlist)}", f"input wires: {args.wires}"]
     activity = []
     monitor = os.path.join(os.path.dirname(os.path.abspath(__file__)), "activity_window.sv")
     try:
@@ -240,9 +311,10 @@ def main():
     except (OSError, RuntimeError) as error:
         lines.append(f"step file_list fail {error}")
     else:
-        for test, start, skip in args.run:
+        for test, start, skip, *cycles in args.run:
             print(f"simulating {test}", flush=True)
-            results, vcd = simulate(test, start, skip, args.window, args.simulator, args.directory)
+            results, vcd = simulate(test, start, skip, int(cycles[0]) if cycles else args.window, args.simulator,
+                                    args.directory)
             print("\n".join(results), flush=True)
             lines += results
             if vcd:
@@ -269,7 +341,7 @@ def main():
             lines.append(f"step power fail the dump does not match the clocks, {clock_warnings[0]}")
     with open(args.results, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    return report(args.stage, args.results, args.report)
+    return report(args.stage, args.results, args.report, [run[0] for run in args.run])
 
 
 if __name__ == "__main__":
