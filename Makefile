@@ -218,6 +218,7 @@ clean:
 
 -include flow/puppis_evb/rules.mk
 include flow/checks.mk
+-include flow/levels.mk
 
 # CONTINUOUS INTEGRATION
 # The test command of the README: benches, the partition flow through placement, the

@@ -1,0 +1,132 @@
+# CHECKS ACROSS THE LEVELS
+# The static drop of both levels added, clock skew at the partitions' port registers in a
+# flat session of both levels, and the top's floorplan. The first two read the sign-off
+# runs named here, so they can be pointed at the runs of a new layout.
+LEVELS_DIR := $(BUILD)/levels
+LEVELS_THREADS := 3
+LEVELS_TOP_RUN ?= $(BUILD)/signoff/puppis_evb_run3
+LEVELS_BEAM_RUN ?= $(BUILD)/signoff/evb_beam_run3
+
+.PHONY: check-levels check-levels-cases check-ir-levels check-ir-levels-case check-port-skew check-port-skew-case \
+  check-top-floorplan check-top-floorplan-case
+check-levels: check-ir-levels check-port-skew check-top-floorplan
+check-levels-cases: check-ir-levels-case check-port-skew-case check-top-floorplan-case
+
+# STATIC DROP OF BOTH LEVELS
+# The worst node of each level's run, scaled to 1.25 times full-load power and added.
+check-ir-levels: scripts/levels/ir_levels.py
+	@mkdir -p $(LEVELS_DIR)
+	$(PYTHON) scripts/levels/ir_levels.py --level evb_beam $(LEVELS_BEAM_RUN) --level puppis_evb $(LEVELS_TOP_RUN) \
+	  --report $(LEVELS_DIR)/ir_levels.txt
+
+# The check must fail on two runs that each meet their own share, where the top's run
+# carries fewer records than full load.
+IR_CASE := tests/cases/ir_drop_over_limit
+check-ir-levels-case: scripts/levels/ir_levels.py $(shell find $(IR_CASE) -type f)
+	@mkdir -p $(LEVELS_DIR)
+	@$(PYTHON) scripts/levels/ir_levels.py --level evb_beam $(IR_CASE)/evb_beam --level puppis_evb $(IR_CASE)/puppis_evb \
+	  --report $(LEVELS_DIR)/ir_levels_case.txt > /dev/null; status=$$?; cat $(LEVELS_DIR)/ir_levels_case.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: VDD over 2%' $(LEVELS_DIR)/ir_levels_case.txt; then \
+	  echo "the IR drop check failed on $(IR_CASE), as it must"; \
+	else echo "the IR drop check did not fail on $(IR_CASE)"; exit 1; fi
+
+# SKEW AT THE PORT REGISTERS
+# The netlists that each sign-off run exported and its extracted wires, joined into one
+# flat file per corner, then one session per mode and corner through the flat timing
+# check's own reading.
+SKEW_DIR := $(LEVELS_DIR)/port_skew
+SKEW_GROUPS := rec det cfg
+SKEW_CORNERS := slow fast
+SKEW_TOP_NETLIST = $(LEVELS_TOP_RUN)/layout/final.v
+SKEW_BEAM_NETLIST = $(LEVELS_BEAM_RUN)/layout/final.v
+
+# $(call skew_session,MODE,CORNER,SDC,OUTPUT_STEM)
+skew_session = MODE=$(1) CORNER=$(2) LIB_FILES="$(FLAT_LIBS_$(2))" BEAM_NETLIST=$(SKEW_BEAM_NETLIST) \
+  TOP_NETLIST=$(SKEW_TOP_NETLIST) SPEF_FILE=$(SKEW_DIR)/flat_$(2).spef CLOCK_TREE_BUILT=1 SDC_FILE=$(3) \
+  REPORT_FILE=$(4).rpt SUMMARY_FILE=$(4).slack REGISTERS_FILE=$(4).tsv PORT_GROUPS="$(addsuffix _*,$(SKEW_GROUPS))" \
+  $(STA) -no_splash -exit scripts/levels/port_registers.tcl
+
+define skew_corner
+$(SKEW_DIR)/flat_$(1).sha: $(LEVELS_TOP_RUN)/parasitics/$(SPEF_$(1)) $(LEVELS_BEAM_RUN)/parasitics/$(SPEF_$(1)) \
+    scripts/flat_spef.py FORCE
+	$$(call stamp,$(FLAT_INSTANCES))
+$(SKEW_DIR)/flat_$(1).spef: $(SKEW_DIR)/flat_$(1).sha
+	$$(call logged,$(SKEW_DIR)/flat_$(1).log,$(PYTHON) scripts/flat_spef.py \
+	  --top $(LEVELS_TOP_RUN)/parasitics/$(SPEF_$(1)) --block $(LEVELS_BEAM_RUN)/parasitics/$(SPEF_$(1)) \
+	  $(foreach instance,$(FLAT_INSTANCES),--instance $(instance)) --out $$@)
+$(SKEW_DIR)/%_$(1).tsv: $(SKEW_DIR)/flat_$(1).spef constraints/puppis_evb_%.sdc constraints/puppis_evb_io.sdc \
+    scripts/levels/port_registers.tcl scripts/flat_timing.tcl FORCE
+	$$(call require_files,$(SKEW_TOP_NETLIST) $(SKEW_BEAM_NETLIST))
+	$$(call logged,$(SKEW_DIR)/$$*_$(1).log,$$(call skew_session,$$*,$(1),constraints/puppis_evb_$$*.sdc,$(SKEW_DIR)/$$*_$(1)))
+endef
+$(foreach corner,$(SKEW_CORNERS),$(eval $(call skew_corner,$(corner))))
+
+# $(call skew_judge,SESSIONS,SDC_FILES,REPORT,DETAIL): SESSIONS as MODE:CORNER:FILE
+skew_judge = $(PYTHON) scripts/levels/port_skew.py \
+  $(foreach session,$(1),--session $(subst :, ,$(session))) \
+  --top-signoff $(LEVELS_TOP_RUN)/report.json --partition-signoff $(LEVELS_BEAM_RUN)/report.json \
+  $(foreach instance,$(FLAT_INSTANCES),--instance $(instance)) $(foreach group,$(SKEW_GROUPS),--group $(group)) \
+  $(foreach sdc,$(2),--sdc $(sdc)) --report $(3) --detail $(4) \
+  --source "netlists $(SKEW_TOP_NETLIST) and $(SKEW_BEAM_NETLIST), wires from $(LEVELS_TOP_RUN)/parasitics and \
+$(LEVELS_BEAM_RUN)/parasitics, clocks propagated through both levels' trees"
+
+SKEW_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,$(SKEW_CORNERS),$(mode):$(corner):$(SKEW_DIR)/$(mode)_$(corner).tsv))
+SKEW_FILES := $(foreach session,$(SKEW_SESSIONS),$(lastword $(subst :, ,$(session))))
+# The inner make must read the same runs.
+SKEW_PASS_DOWN := LEVELS_TOP_RUN=$(LEVELS_TOP_RUN) LEVELS_BEAM_RUN=$(LEVELS_BEAM_RUN)
+check-port-skew: scripts/levels/port_skew.py
+	@mkdir -p $(SKEW_DIR)
+	@rm -f $(SKEW_FILES)
+	-@$(MAKE) --no-print-directory -k -j $(LEVELS_THREADS) $(SKEW_PASS_DOWN) $(SKEW_FILES)
+	@$(call skew_judge,$(SKEW_SESSIONS),$(wildcard constraints/*.sdc),$(LEVELS_DIR)/port_skew.txt,$(SKEW_DIR)/pairs.tsv)
+
+# The check must fail on the functional constraints with the clock tree of u_beam1 slowed,
+# and on their limit for the slew on clock paths.
+SKEW_CASE := tests/cases/port_skew_late_partition.sdc
+SKEW_CASE_DIR := $(SKEW_DIR)/case
+check-port-skew-case: $(SKEW_CASE) scripts/levels/port_skew.py scripts/levels/port_registers.tcl scripts/flat_timing.tcl
+	@mkdir -p $(SKEW_CASE_DIR)
+	@rm -f $(SKEW_CASE_DIR)/func_slow.tsv
+	@$(MAKE) --no-print-directory $(SKEW_PASS_DOWN) $(SKEW_DIR)/flat_slow.spef
+	$(call require_files,$(SKEW_TOP_NETLIST) $(SKEW_BEAM_NETLIST))
+	$(call logged,$(SKEW_CASE_DIR)/func_slow.log,$(call skew_session,func,slow,$(SKEW_CASE),$(SKEW_CASE_DIR)/func_slow))
+	@$(call skew_judge,func:slow:$(SKEW_CASE_DIR)/func_slow.tsv,$(SKEW_CASE),$(LEVELS_DIR)/port_skew_case.txt,\
+	  $(SKEW_CASE_DIR)/pairs.tsv) > /dev/null; status=$$?; cat $(LEVELS_DIR)/port_skew_case.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: 4 faults' $(LEVELS_DIR)/port_skew_case.txt && \
+	  grep -q '^  func slow u_beam1 rec_: [0-9]* of [0-9]* over the bar' $(LEVELS_DIR)/port_skew_case.txt && \
+	  grep -q '^  $(SKEW_CASE):[0-9]* limits the slew on clock paths' $(LEVELS_DIR)/port_skew_case.txt; then \
+	  echo "the port skew check failed on $(SKEW_CASE), as it must"; \
+	else echo "the port skew check did not fail on $(SKEW_CASE) as it must"; exit 1; fi
+
+# TOP FLOORPLAN
+# The placed top for a quick run and the routed one, each with the flow's settings. The
+# routed run also reads the partition's routed DEF for the layers it uses.
+TOP_FLOORPLAN_STAGES ?= 3_place final
+TOP_FLOORPLAN_SRAM_LEFS := $(SRAM_DIR)/lef/$(SRAM_SP).lef $(SRAM_DIR)/lef/$(SRAM_DP).lef
+# $(call check_top_floorplan,PARTITION_LEF)
+check_top_floorplan = $(TOP_ENV) $(PYTHON) scripts/check_top_floorplan.py \
+  $(foreach lef,$(TOP_TECH_LEF) $(1) $(TOP_FLOORPLAN_SRAM_LEFS),--lef $(lef)) \
+  --partition-setting $(filter MAX_ROUTING_LAYER=%,$(BEAM_PLACE))
+
+check-top-floorplan: scripts/check_top_floorplan.py
+	$(call require_files,$(foreach stage,$(TOP_FLOORPLAN_STAGES),$(TOP_DIR)/$(stage).def) $(BEAM_LEF) \
+	  $(if $(filter final,$(TOP_FLOORPLAN_STAGES)),$(BEAM_DIR)/6_final.def))
+	@mkdir -p $(LEVELS_DIR)
+	@status=0; for stage in $(TOP_FLOORPLAN_STAGES); do \
+	  partition=; [ $$stage = final ] && partition="--partition-def $(BEAM_DIR)/6_final.def"; \
+	  $(call check_top_floorplan,$(BEAM_LEF)) $(TOP_DIR)/$$stage.def $$partition \
+	    > $(LEVELS_DIR)/top_floorplan_$$stage.txt 2>&1 || status=1; \
+	  cat $(LEVELS_DIR)/top_floorplan_$$stage.txt; done; exit $$status
+
+# The check must fail on a floorplan with a 60 um channel in the north row and u_beam3
+# unrotated. The case brings its own small partition abstract.
+TOP_FLOORPLAN_CASE := tests/cases/top_floorplan_bad.def
+TOP_FLOORPLAN_CASE_LEF := tests/cases/top_floorplan_partition.lef
+check-top-floorplan-case: scripts/check_top_floorplan.py $(TOP_FLOORPLAN_CASE) $(TOP_FLOORPLAN_CASE_LEF)
+	@mkdir -p $(LEVELS_DIR)
+	@$(call check_top_floorplan,$(TOP_FLOORPLAN_CASE_LEF)) $(TOP_FLOORPLAN_CASE) > $(LEVELS_DIR)/top_floorplan_case.txt 2>&1; \
+	status=$$?; cat $(LEVELS_DIR)/top_floorplan_case.txt; \
+	if [ $$status -eq 1 ] && grep -q '^fault: north row channel is 60.00 um' $(LEVELS_DIR)/top_floorplan_case.txt && \
+	  grep -q '^fault: u_beam3 is placed R0, the plan wants R180' $(LEVELS_DIR)/top_floorplan_case.txt; then \
+	  echo "the top floorplan check failed on $(TOP_FLOORPLAN_CASE), as it must"; \
+	else echo "the top floorplan check did not fail on $(TOP_FLOORPLAN_CASE) as it must"; exit 1; fi
