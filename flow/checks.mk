@@ -261,7 +261,7 @@ FLAT_REPORT := $(CHECKS2_DIR)/flat_timing_$(FLAT_STAGE).txt
 FLAT_PASS_DOWN := THREADS=$(CHECK_THREADS) FLAT_STAGE=$(FLAT_STAGE) FLAT_BEAM_STAGE=$(FLAT_BEAM_STAGE) \
   FLAT_TOP_SPEF_DIR=$(FLAT_TOP_SPEF_DIR) FLAT_BEAM_SPEF_DIR=$(FLAT_BEAM_SPEF_DIR)
 FLAT_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
-.PHONY: check-flat-timing check-flat-timing-case
+.PHONY: check-flat-timing check-flat-timing-case check-flat-timing-sdc-case
 check-flat-timing: scripts/flat_timing.tcl scripts/flat_spef.py scripts/flat_parasitics.tcl
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_REPORT) $(FLAT_SESSIONS)
@@ -288,6 +288,16 @@ check-flat-timing-case: tests/cases/flat_timing_short_period.sdc scripts/flat_ti
 	elif grep -q '^  func slow: setup WNS -' $(CHECKS2_DIR)/flat_timing_case.txt; then \
 	  echo "the flat timing check failed on tests/cases/flat_timing_short_period.sdc, as it must"; \
 	else echo "the flat timing check did not run on tests/cases/flat_timing_short_period.sdc"; exit 1; fi
+# A session must stop on an SDC line that the timer cannot read.
+check-flat-timing-sdc-case: tests/cases/flat_timing_bad_command.sdc scripts/flat_timing.tcl scripts/flat_spef.py
+	@mkdir -p $(FLAT_CASE_DIR)
+	@$(MAKE) --no-print-directory $(FLAT_PASS_DOWN) $(FLAT_DIR)/flat_slow.spef
+	@if SDC_FILE=tests/cases/flat_timing_bad_command.sdc REPORT_FILE=$(FLAT_CASE_DIR)/bad_command.rpt \
+	    SUMMARY_FILE=$(FLAT_CASE_DIR)/bad_command.txt $(call FLAT_SESSION,func,slow) > $(FLAT_CASE_DIR)/bad_command.log 2>&1; then \
+	  echo "the flat timing session read tests/cases/flat_timing_bad_command.sdc without an error"; exit 1; \
+	elif grep -q 'set_no_such_constraint' $(FLAT_CASE_DIR)/bad_command.log; then \
+	  echo "the flat timing session stopped on tests/cases/flat_timing_bad_command.sdc, as it must"; \
+	else tail -5 $(FLAT_CASE_DIR)/bad_command.log; echo "the flat timing session did not run"; exit 1; fi
 .PHONY: flat-judge-case
 flat-judge-case:
 	$(call flat_judge,$(CHECKS2_DIR)/flat_timing_case.txt,$(FLAT_CASE_DIR)/func_slow.txt)

@@ -1,6 +1,20 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
 
+# SESSION
+# The timer's with_output_to_variable returns an error of its body as its value, so a
+# failing SDC or SPEF line would end the reading unseen. Here the error is raised instead.
+proc sta::with_output_to_variable {name body} {
+  upvar 1 $name output
+  sta::redirect_string_begin
+  set code [catch {uplevel 1 $body} result]
+  set output [sta::redirect_string_end]
+  if {$code == 1} {
+    error $result
+  }
+  return $result
+}
+
 # NETLISTS
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib

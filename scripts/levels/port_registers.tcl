@@ -1,17 +1,3 @@
-# SESSION
-# The timer's with_output_to_variable returns an error of its body as its value, and the
-# flat session reads the SDC and the wires through it, so a failing line would end the
-# reading unseen. Here the error is raised instead.
-proc sta::with_output_to_variable {name body} {
-  upvar 1 $name output
-  sta::redirect_string_begin
-  set code [catch {uplevel 1 $body} result]
-  set output [sta::redirect_string_end]
-  if {$code == 1} {
-    error $result
-  }
-  return $result
-}
 source [file join [file dirname [info script]] .. flat_timing.tcl]
 
 set groups $::env(PORT_GROUPS)
