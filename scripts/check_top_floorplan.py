@@ -5,6 +5,7 @@ import re
 import sys
 import time
 
+DIE = (2760.48, 2003.40)        # um, fixed at RTL freeze
 CHANNEL_LIMIT = 40.0            # um between the two partitions of a row
 PARTITIONS = {                  # instance: row, end, DEF orientation
     "u_beam0": ("north", "west", "N"),
@@ -225,6 +226,10 @@ def overlaps(a, b):
 def check_partitions(design, masters, faults):
     """{instance: box} of the partitions, held to their rows, ends, orientations and channels."""
     die_x0, die_y0, die_x1, die_y1 = design["die"]
+    die_size = (die_x1 - die_x0, die_y1 - die_y0)
+    print(f"die {die_size[0]:.2f} x {die_size[1]:.2f} um")
+    if any(abs(size - frozen) > 0.005 for size, frozen in zip(die_size, DIE)):
+        faults.append(f"die {die_size[0]:.2f} x {die_size[1]:.2f} um is not the frozen {DIE[0]:.2f} x {DIE[1]:.2f} um")
     centre_x, centre_y = (die_x0 + die_x1) / 2, (die_y0 + die_y1) / 2
     master = masters[PARTITION_MASTER]
     boxes = {}

@@ -38,10 +38,12 @@ step signoff_puppis_evb signoff run signoff/puppis_evb.toml -j "$jobs" --only lo
 step flow_evb_beam make ci-flow
 step early_evb_beam signoff run signoff/evb_beam.toml -j "$jobs" --early build/evb_beam/3_place.def --out build/signoff/ci/evb_beam.early
 
-# TOP: SYNTHESIS, PARTITION VIEWS, CONSTRAINTS, TOPMETAL2 CHECK
+# TOP: SYNTHESIS, PARTITION VIEWS, CONSTRAINTS, PLACEMENT AND FLOORPLAN, OWN CHECKS
 step views_evb_beam make synth-top abstract
 step early_puppis_evb signoff run signoff/puppis_evb.toml -j "$jobs" --early build/synth/puppis_evb/puppis_evb.v --out build/signoff/ci/puppis_evb.early
+step floorplan_puppis_evb make top-place check-top-floorplan TOP_FLOORPLAN_STAGES=3_place
 step tm2_check_cases make test-tm2-check
+step level_check_cases make check-ir-levels-case check-top-floorplan-case
 step own_check_cases make check-cases
 
 echo
