@@ -73,7 +73,8 @@
    "+test=registers",
    "+test=resets",
    "+test=loop",
-   "+test=bist"
+   "+test=bist",
+   "+test=bist_done"
   ]
  },
  "spec": "doc/interface.rst",

@@ -1764,6 +1764,7 @@ module tb_puppis_evb;
   endtask
 
   task automatic test_timejump();
+    stamp_t      t;
     stamp_t      finish;
     logic [31:0] top_late;
     logic [31:0] top_late_after;
@@ -1827,6 +1828,24 @@ module tb_puppis_evb;
     $display("jump to just short of a wrap: TOP_LATE_COUNT went from %0d to %0d", top_late,
              top_late_after);
     model.top_late_count += top_late_after - top_late;
+
+    // The partition merge forgets its last record once that record is 2^23
+    // cycles old. A register access lets each partition see the time base
+    // after a first jump, while its last record is that old. A second jump
+    // then brings ts_now to 400 cycles short of that record, which would read
+    // as ahead of ts_now had it been kept, and flag the next record as late.
+    t = ts_now_cur + 24'd8;
+    void'(particle(t, 1000, 1'b1));
+    drain("before the old reference");
+    jump_time(JUMP);
+    for (int b = 0; b < N_BEAMS; b++)
+      part_expect(b, P_ID, PART_ID, "old reference: partition ID after the jump");
+    jump_time(int'(stamp_t'(t - 24'd400 - ts_now_cur)));
+    for (int i = 0; i < 4; i++) begin
+      void'(particle(ts_now_cur + 24'd8, 400, 1'b1));
+      wait_cycles(model.cfg.timeout_span() + 80);
+    end
+    drain("old reference");
     check_counters("timejump");
     check_partition_counters("timejump");
   endtask
@@ -2428,25 +2447,45 @@ module tb_puppis_evb;
   endtask
 
   // With the loop disabled no histogram is scanned, so PEAK keeps its value
-  // and nothing is refused.
+  // and nothing is refused, however long updates keep coming. Once the loop
+  // is enabled again, the interval starts from the enabling write.
+  localparam int ENABLE_INTERVAL = 100;
+
   task automatic loop_disabled();
     stamp_t      t;
     logic [31:0] peak;
+    logic [31:0] status;
+    longint      enabled;
+    longint      scanned;
     reg_read(R_PEAK, peak);
     configure(R_CTRL, 32'h0);
-    configure(R_LOOP_INTERVAL, 50);
+    configure(R_LOOP_INTERVAL, ENABLE_INTERVAL);
     t = ts_now_cur + 24'd40;
-    void'(offer(0, 0, t));
-    void'(offer(2, 0, t + 24'd3));
-    void'(offer(3, 0, t + 24'd4));
+    for (int n = 0; n < 64; n++) begin
+      void'(offer(0, n % N_DET, t));
+      void'(offer(2, n % N_DET, t + 24'd3));
+      void'(offer(3, n % N_DET, t + 24'd4));
+      t += 24'd24;
+    end
     drain("loop disabled");
     wait_scans("loop disabled");
     reg_expect(R_PEAK, peak, "loop disabled: PEAK[0] unchanged");
     reg_expect(R_STATUS, 32'h0, "loop disabled: no scan");
     reg_expect(R_REFUSED_COUNT, 32'(model.refused_count), "loop disabled: HIST_REFUSED_COUNT");
+
+    enabled = cycle;
     configure(R_CTRL, 32'h100);
-    configure(R_LOOP_INTERVAL, 100);
-    wait_scans("loop disabled");
+    scanned = 0;
+    while (scanned == 0 && cycle - enabled < ENABLE_INTERVAL + 3 * SCAN_CYCLES) begin
+      reg_read(R_STATUS, status);
+      if (status[17])
+        scanned = cycle;
+    end
+    check(scanned != 0, "loop enabled again", "no scan after the interval");
+    check(scanned == 0 || scanned - enabled >= ENABLE_INTERVAL, "loop enabled again",
+          $sformatf("scan seen %0d cycles after the enabling write, interval %0d",
+                    scanned - enabled, ENABLE_INTERVAL));
+    wait_scans("loop enabled again");
     reg_expect(R_PEAK + 12'h4, model.peak_word(1), "loop enabled again: PEAK[1]");
     reg_expect(R_PEAK + 12'h8, model.peak_word(2), "loop enabled again: PEAK[2]");
     model.clear_histograms();
@@ -2504,6 +2543,81 @@ module tb_puppis_evb;
     drain("finding 15");
     check_counters("finding 15");
     check_partition_counters("finding 15");
+  endtask
+
+  // PARTITION BIST DONE
+  // The four partitions are one design that starts its march on the same
+  // reset edge, so every partition shows mbist_done in STATUS from the same
+  // cycle on. Partition 0 gives that cycle. One BIST run polls its STATUS, and
+  // each further run reads it once at a chosen offset from the reset release,
+  // halving the bracket. Every other partition is then read at both ends.
+  localparam int PARTITION_MARCH = 2 * 10 * 512;
+
+  // The release always falls at the same axil_clk phase, so a read started a
+  // given number of cycles after it samples STATUS in the same cycle each time.
+  task automatic bist_restart();
+    @(negedge clk);
+    while (axil_clk !== 1'b0)
+      @(negedge clk);
+    core_reset(CORE_RESET_MIN, 1'b0, 1'b1);
+    wait_cycles(4);
+  endtask
+
+  task automatic partition_done_at(input int beam, input int offset, output bit done);
+    logic [31:0] status;
+    bist_restart();
+    while (cycle - core_release_cycle < offset)
+      @(posedge clk);
+    reg_read(part_address(beam, P_STATUS), status);
+    done = status[16];
+  endtask
+
+  task automatic test_bist_done();
+    logic [31:0] status;
+    int          offset;
+    int          low;
+    int          high;
+    int          middle;
+    bit          done;
+    rready_delay_max = 0;
+    bist_restart();
+    wait_cycles(PARTITION_MARCH - 200);
+    low  = -1;
+    high = -1;
+    while (high < 0 && cycle - core_release_cycle < BIST_TIMEOUT) begin
+      offset = int'(cycle - core_release_cycle);
+      reg_read(part_address(0, P_STATUS), status);
+      if (status[16])
+        high = offset;
+      else
+        low = offset;
+    end
+    check(low >= 0 && high > low, "partition BIST done",
+          $sformatf("no bracket, reads at %0d and %0d", low, high));
+
+    while (low >= 0 && high - low > 1) begin
+      middle = (low + high) / 2;
+      partition_done_at(0, middle, done);
+      if (done)
+        high = middle;
+      else
+        low = middle;
+    end
+    $display("bist_done: partition 0 done for a read started %0d cycles after the release", high);
+    for (int b = 1; b < N_BEAMS; b++) begin
+      partition_done_at(b, low, done);
+      check(!done, "partition BIST done",
+            $sformatf("partition %0d done one cycle before partition 0", b));
+      partition_done_at(b, high, done);
+      check(done, "partition BIST done",
+            $sformatf("partition %0d not done in the cycle of partition 0", b));
+    end
+
+    @(negedge clk);
+    core_reset(CORE_RESET_MIN, 1'b0, 1'b0);
+    wait_clear_pass("partition BIST done");
+    for (int b = 0; b < N_BEAMS; b++)
+      part_expect(b, P_STATUS, 32'h0, "partition STATUS after the functional reset");
   endtask
 
   // MAIN
@@ -2620,8 +2734,8 @@ module tb_puppis_evb;
 
   // Each test runs in a process of its own, which keeps every process's
   // code a manageable size for the compiler.
-  localparam string TESTS [10] = '{"workload", "idle", "onebeam", "stall", "cases", "timejump",
-                                   "registers", "resets", "loop", "bist"};
+  localparam string TESTS [11] = '{"workload", "idle", "onebeam", "stall", "cases", "timejump",
+                                   "registers", "resets", "loop", "bist", "bist_done"};
 
   initial begin
     init_bench();
@@ -2660,5 +2774,6 @@ module tb_puppis_evb;
   initial begin @(posedge clk); wait (test_index == 7); test_resets();    test_done = 1'b1; end
   initial begin @(posedge clk); wait (test_index == 8); test_loop();      test_done = 1'b1; end
   initial begin @(posedge clk); wait (test_index == 9); test_bist();      test_done = 1'b1; end
+  initial begin @(posedge clk); wait (test_index == 10); test_bist_done(); test_done = 1'b1; end
 
 endmodule
