@@ -1,11 +1,13 @@
 # PROJECT CHECKS
 # Cell power from testbench activity, flops behind clock gates and scan shift, on the
-# netlists of one stage of both levels (CHECK_STAGE=5_route for the routed ones).
+# netlists of one stage of both levels (make checks-final for the final netlists).
 CHECK_STAGE ?= 3_place
+CHECK_BEAM_STAGE ?= $(CHECK_STAGE)
+CHECK_TOP_STAGE ?= $(CHECK_STAGE)
 CHECK_THREADS := 3
 CHECKS_DIR := $(BUILD)/checks
-CHECK_BEAM := $(BUILD)/evb_beam/$(CHECK_STAGE)
-CHECK_TOP := $(BUILD)/puppis_evb/$(CHECK_STAGE)
+CHECK_BEAM := $(BUILD)/evb_beam/$(CHECK_BEAM_STAGE)
+CHECK_TOP := $(BUILD)/puppis_evb/$(CHECK_TOP_STAGE)
 
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -15,9 +17,13 @@ SRAM_MODELS := $(SRAM_DIR)/verilog/$(SRAM_SP).v $(SRAM_DIR)/verilog/RM_IHPSG13_1
 # The simulator command comes from tools/tools.mk; without it every check here fails.
 require_simulator = $(if $(NETLIST_SIM),,$(error NETLIST_SIM is not defined, see tools/tools.mk))
 
-.PHONY: checks check-cases check-power check-power-final check-power-case check-clock-gating check-clock-gating-case \
+.PHONY: checks checks-final check-cases check-power check-power-final check-power-case check-clock-gating check-clock-gating-case \
   check-scan check-scan-case
 checks: check-clock-gating check-scan check-power
+
+# The same checks on the final netlists of both levels, under the stage name final.
+checks-final:
+	@$(MAKE) --no-print-directory checks CHECK_STAGE=final CHECK_BEAM_STAGE=6_final CHECK_TOP_STAGE=final POWER_NAME=final
 check-cases: check-clock-gating-case check-scan-case check-power-case check-xprop-case
 
 # POWER
@@ -25,8 +31,6 @@ check-cases: check-clock-gating-case check-scan-case check-power-case check-xpro
 # histogram clear pass (idle), once the records have filled the pipeline (one beam, full
 # load) or early in the BIST run, while every controller tests its first SRAM, and stays
 # inside the run.
-CHECK_BEAM_STAGE ?= $(CHECK_STAGE)
-CHECK_TOP_STAGE ?= $(CHECK_STAGE)
 POWER_NAME ?= $(if $(filter $(CHECK_BEAM_STAGE),$(CHECK_TOP_STAGE)),$(CHECK_TOP_STAGE),$(CHECK_BEAM_STAGE)_$(CHECK_TOP_STAGE))
 POWER_DIR := $(CHECKS_DIR)/power/$(POWER_NAME)
 POWER_BEAM := $(BUILD)/evb_beam/$(CHECK_BEAM_STAGE)
