@@ -105,7 +105,10 @@ passes on. The merge forgets the record that left before once that record is
 2^23 cycles old, because its time would soon read as ahead of ``ts_now``, and
 once it reads as more than 512 cycles ahead, which only a gap across the wrap
 can cause. The first record after such a gap is never late. The top merge
-forgets its reference alike.
+forgets its reference alike. A merge applies both rules only while its clock
+runs. A partition whose clock stays stopped while ``ts_now`` moves on by
+2^24 - 512 to 2^24 cycles (modulo 2^24) sees its reference read up to 512
+cycles ahead, and counts the first record after the gap as late.
 
 The transit stage adds the transit offset. After the offset decreases, the
 adjusted time of a record that is not late is clamped to be no earlier than the
@@ -310,8 +313,10 @@ which saturate. Histogram ``i`` (0 to 2) serves the ``i``-th beam other than
 ``P`` in rising beam order. An update adds one to a bin in the cycle after it
 reads it. Back-to-back updates of one bin each count.
 
-When ``LOOP_CTRL.enable`` is set and a histogram has taken an update since its
-last scan, the loop scans it after ``LOOP_INTERVAL`` cycles. Only one
+When the loop is enabled (``CTRL`` bit 8) and a histogram has taken an update
+since its last scan, the loop scans it ``LOOP_INTERVAL`` cycles after that
+update, or after the write that enabled the loop if that came later. Clearing
+the enable restarts the count. Only one
 histogram is scanned at a time, the others waiting their turn in rising order.
 A scan reads and clears all 256 bins. The scan starts one cycle after the
 write of the last update that was accepted. Updates to that histogram that
@@ -354,7 +359,7 @@ Address       Name                    Bits   Reset    Function
 0x018         ``LOOP_TARGET``         7:0    16       target bin
 0x01C         ``LOOP_MIN_COUNT``      31:0   32       minimum peak count for a rewrite
 0x020         ``LOOP_STEP``           15:0   4        largest change of an offset
-0x024         ``LOOP_INTERVAL``       23:0   65536    cycles from the first update to a scan
+0x024         ``LOOP_INTERVAL``       23:0   65536    cycles to a scan, see the loop rules
 0x030-0x03C   ``TRANSIT_OFFSET[b]``   15:0   0        beam ``b``; a write loads the partition
 0x040         ``STATUS``              10:0   0        read only, output FIFO fill level
                                       16             read only, a window is open
