@@ -228,6 +228,19 @@ ci:
 	JOBS=$(JOBS) scripts/ci.sh
 JOBS ?= 8
 
+# SIGN-OFF
+# Both levels to GDS, the sign-off command on the partition and then the top, and the
+# project's own checks on the final layouts and those two runs. Each run compares its
+# figures with runs/signoff.csv.
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: signoff
+signoff: gds abstract top
+	signoff run signoff/evb_beam.toml -j $(JOBS) --out $(SIGNOFF_OUT)/evb_beam
+	signoff run signoff/puppis_evb.toml -j $(JOBS) --out $(SIGNOFF_OUT)/puppis_evb
+	$(MAKE) --no-print-directory -k check-floorplan-routed check-top-floorplan checks-final check-flat-timing \
+	  check-xprop check-bist-netlist check-ir-levels check-port-skew \
+	  LEVELS_BEAM_RUN=$(SIGNOFF_OUT)/evb_beam LEVELS_TOP_RUN=$(SIGNOFF_OUT)/puppis_evb
+
 # README PICTURE
 # The small picture of the placed top that the README shows.
 .PHONY: doc-image
