@@ -416,6 +416,12 @@ march C- test over each of its SRAMs, one SRAM at a time. Each partition tests
 its two banks, and the top its five SRAMs, so five SRAMs are active at once.
 ``mbist_done`` rises when all controllers have finished and stays high until the
 next reset. ``mbist_fail`` is high when any controller found a fault.
+
+The test time is fixed, as production test needs it. Counting the first
+rising ``clk`` edge at which ``rst_n`` is sampled high as cycle 0,
+``mbist_done`` is first sampled high at cycle 10,247 of a partition with
+``test_mode`` low (10,245 with it high, since the reset synchronizer is then
+bypassed) and at cycle 17,927 of the top.
 ``mbist_mode`` may change only while ``rst_n`` is low. While it is high,
 ``det_ready``, ``m_axis_tvalid`` and ``rec_valid`` stay low. A reset with
 ``mbist_mode`` low returns to normal operation.

@@ -82,6 +82,7 @@ package tb_evb_beam_env_pkg;
   localparam int ERROR_LIMIT     = 20;
   localparam int BIST_TIMEOUT    = 80_000;
   localparam int BIST_MIN_CYCLES = 10 * 512 * 2;    // march C- on two 512-word banks, one at a time
+  localparam int BIST_DONE_CYCLES = 10_247;          // specified test time, in cycles from the first edge with rst_n high
   localparam int CHECK_NONE  = 0;
   localparam int CHECK_EXACT = 1;
   localparam int CHECK_RANGE = 2;
@@ -102,6 +103,7 @@ package tb_evb_beam_env_pkg;
     bit         bist_active;
     bit         bist_done_seen;
     longint     reset_end_sample;
+    longint     release_sample;       // first edge with rst_n high
 
     // detector side
     typedef struct {
@@ -197,6 +199,7 @@ package tb_evb_beam_env_pkg;
       int  held_now;
       bit  active;
       bit  bist_running;
+      int  bist_done_at;
 
       sample++;
       now = bus.ts_now;
@@ -211,6 +214,8 @@ package tb_evb_beam_env_pkg;
       end else if (reset_age < 1000) begin
         reset_age++;
       end
+      if (reset_age == 1)
+        release_sample = sample;
       window = reset_bypass ? 1 : 3;
       if (reset_age == window)
         reset_end_sample = sample;
@@ -218,6 +223,17 @@ package tb_evb_beam_env_pkg;
       if ($isunknown({bus.det_ready, bus.rec_valid, bus.cfg_ack, bus.busy, bus.mbist_done, bus.mbist_fail}))
         fail($sformatf("control output unknown: det_ready %b rec_valid %b cfg_ack %b busy %b mbist_done %b mbist_fail %b",
                        bus.det_ready, bus.rec_valid, bus.cfg_ack, bus.busy, bus.mbist_done, bus.mbist_fail));
+
+      // BIST TEST TIME
+      // The synchronizer bypass in test_mode takes its two edges off the count.
+      if (bus.rst_n && bist_active) begin
+        bist_done_at = reset_bypass ? BIST_DONE_CYCLES - 2 : BIST_DONE_CYCLES;
+        if (sample - release_sample < bist_done_at && bus.mbist_done === 1'b1)
+          fail($sformatf("mbist_done high %0d cycles after rst_n released, the test time is %0d",
+                         sample - release_sample, bist_done_at));
+        if (sample - release_sample == bist_done_at && bus.mbist_done !== 1'b1)
+          fail($sformatf("mbist_done still low at the test time of %0d cycles", bist_done_at));
+      end
 
       // RESET
       if (!bus.rst_n || reset_age <= window) begin
@@ -256,7 +272,7 @@ package tb_evb_beam_env_pkg;
         fail("mbist_done fell before the next reset");
       if (bist_active && bus.mbist_done === 1'b1 && !bist_done_seen) begin
         bist_done_seen = 1'b1;
-        $display("[%0s] mbist_done rose %0d cycles after reset", test_name, sample - reset_end_sample);
+        $display("[%0s] mbist_done rose %0d cycles after rst_n released", test_name, sample - release_sample);
         if (sample - reset_end_sample < BIST_MIN_CYCLES)
           fail($sformatf("mbist_done rose %0d cycles after reset, a march C- of both banks needs %0d",
                          sample - reset_end_sample, BIST_MIN_CYCLES));
@@ -1712,6 +1728,7 @@ package tb_evb_beam_env_pkg;
       bist_active = 1'b0;
       bist_done_seen = 1'b0;
       reset_end_sample = 0;
+      release_sample = 0;
       for (int d = 0; d < N_DET; d++) begin
         det_taken[d] = 1'b0;
         acc_total[d] = 0;

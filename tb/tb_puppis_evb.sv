@@ -23,6 +23,7 @@ module tb_puppis_evb;
   // The top tests its five SRAMs one after another, so done cannot come sooner.
   localparam int     BIST_MIN_CYCLES    = 2 * 10 * 512 + 3 * 6 * 256;
   localparam int     BIST_TIMEOUT       = 200_000;
+  localparam int     BIST_DONE_CYCLES   = 17_927;    // specified test time, in cycles from the first edge with rst_n high
 
   // TOP REGISTERS
   localparam logic [11:0] R_ID              = 12'h000;
@@ -181,6 +182,7 @@ module tb_puppis_evb;
   int         core_reset_tail;      // samples still inside the core reset
   int         axil_reset_tail;
   longint     core_release_cycle;
+  longint     core_high_cycle;      // first sample with rst_n high
   bit         in_core_reset;
   bit         in_axil_reset;
   bit         bist_run;
@@ -343,6 +345,8 @@ module tb_puppis_evb;
       in_core_reset   = 1'b1;
       core_reset_tail = 2;
     end else begin
+      if (core_reset_tail == 2)
+        core_high_cycle = cycle;
       in_core_reset = (core_reset_tail > 0);
       if (core_reset_tail > 0) begin
         core_reset_tail--;
@@ -402,6 +406,13 @@ module tb_puppis_evb;
   function automatic void check_bist_outputs();
     if (mbist_fail !== 1'b0)
       fail("mbist_fail high");
+    if (bist_run && rst_n) begin
+      if (cycle - core_high_cycle < BIST_DONE_CYCLES && mbist_done === 1'b1)
+        fail($sformatf("mbist_done high %0d cycles after rst_n released, the test time is %0d",
+                       cycle - core_high_cycle, BIST_DONE_CYCLES));
+      if (cycle - core_high_cycle == BIST_DONE_CYCLES && mbist_done !== 1'b1)
+        fail($sformatf("mbist_done still low at the test time of %0d cycles", BIST_DONE_CYCLES));
+    end
     if (in_core_reset)
       return;
     if (bist_run) begin
@@ -2652,6 +2663,7 @@ module tb_puppis_evb;
     core_reset_tail    = 0;
     axil_reset_tail    = 0;
     core_release_cycle = 0;
+    core_high_cycle    = 0;
     in_core_reset      = 1'b1;
     in_axil_reset      = 1'b1;
     bist_run           = 1'b0;
