@@ -111,7 +111,8 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - ``tb_puppis_evb +test=idle``, ``tb_puppis_evb +test=onebeam`` and
        ``tb_puppis_evb +test=workload`` on the placed netlists (``make
        check-power``), run p2: idle 5.1% and one beam 35.7% of full load.
-       The routed netlists are not measured yet.
+       On the final netlists of the frozen layouts with their extracted wires
+       (``make check-power-final``, run p3): idle 7.8% and one beam 37.5%.
    * - 10
      - VDD and VSS buses run side by side on TopMetal2 along each edge, with
        straps of both nets dropping from them on the same layer. Every VSS
@@ -122,7 +123,7 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
        other net's segment.
      - TopMetal2 spacing check on the routed top (``make top-tm2-check``,
        no violation; it fails on its bad case), and the top's routing, LVS
-       and DRC checks in sign-off run c3, all passed.
+       and DRC checks in sign-off runs c3 and c5, all passed.
    * - 11
      - A partition restarts after 100 ms idle. In its first cycle its copy of
        ``ts_now`` is stale by more than half a wrap, so a node forwards
@@ -170,8 +171,9 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - minor
      - The plan defines utilization as cells over the core less the macros,
        measured by a script of the project.
-     - Floorplan check in CI (``make check-floorplan``), run p1: 55.8% at
-       placement
+     - Floorplan check in CI (``make check-floorplan``) at placement, and
+       ``make check-floorplan-routed`` on the frozen outline: 51.8% placed,
+       56.0% routed (commit 505b0c1)
    * - 17
      - All 13 SRAMs under BIST at once draw about twice full-load power, and
        the grid drops about 3% in ``bist``.

@@ -10,8 +10,7 @@ Puppis-EVB plan gives its floorplan, budgets and derivations.
 Macro
 -----
 
-- The planned outline is 2,750 x 1,950 um. It is fixed at RTL freeze, which
-  has not been declared yet.
+- The outline is 2,760.48 x 2,003.40 um, fixed at RTL freeze.
 - The macro routes on all layers up to TopMetal2, so no chip signal may run
   over it.
 - Supply enters through six taps per rail on TopMetal2, along the north and
@@ -112,7 +111,7 @@ The Func column gives the tie-off in functional operation.
   chip raises ``mbist_mode`` during a core reset, releases ``rst_n`` with
   ``clk`` running at its functional rate, and waits for ``mbist_done``. A
   later reset with ``mbist_mode`` low returns the block to normal operation.
-  The run time is given in the plan, section Memory BIST.
+  The run time is 17,927 ``clk`` cycles, as the interface specification gives it.
 
 Hand-off views
 --------------

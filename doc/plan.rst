@@ -237,7 +237,8 @@ Utilization
 We define utilization as the standard-cell area, taps, buffers and clock tree
 included and fill excluded, over the core area less the macro area. The
 sign-off command's ``utilisation_pct`` counts the macros as cells and is not
-this figure. A script of the project measures ours on the placed design.
+this figure. A script of the project measures ours on the placed and the
+routed partition.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -303,10 +304,9 @@ the four 64-bit record buses that converge on the merge.
 The 25 um margins hold three rows for the detector ports' buffers, which sign-off
 asks for at every port, and their short wires to the partition pins.
 
-As built, the die follows the partition's outline, which the flow sizes from
-the measured cell area. With partitions of 1,312.32 x 665.28 um the die is
-2,704.80 x 1,973.16 um, with a 30.24 um channel in each row, a 592.68 um middle
-strip and 24.96 um margins (``make top``, commit fd80bb8).
+The die is fixed at RTL freeze around the frozen partition outline (see RTL
+freeze below): 2,760.48 x 2,003.40 um, with a 30.24 um channel in each row, a
+592.68 um middle strip and 24.96 um margins.
 
 Channels
 ~~~~~~~~
@@ -609,9 +609,10 @@ Top         histograms 0 to 2, output banks 0, 1   3 x 2,560 +
                                                    17,920
 ==========  =====================================  ================
 
-All five controllers start together, so ``mbist_done`` rises about 17,920
-cycles (156 us) after the reset releases, plus the few cycles that each mode
-change costs in the wrappers. At most five SRAMs are active at once, one per
+All five controllers start together, so ``mbist_done`` rises 17,927 cycles
+(156 us) after the reset releases. The seven cycles beyond the march are the
+reset synchronizer, the mode change in the wrappers and the final reads, and
+the interface specification fixes the test time of each level. At most five SRAMs are active at once, one per
 controller, and only the top's after 10,240 cycles.
 
 Accessing all 13 SRAMs in every cycle would draw about twice full-load power.
@@ -620,7 +621,10 @@ counting the smaller 256x32 like the 512x64 errs high. The logic that runs in
 ``bist`` adds to this, chiefly the clock tree under the forced root gates. The
 total must stay within the 1.25 times full load at which the grid is checked,
 and the 0.8 leaves room for that logic, so the partitions need no stagger. The
-BIST run's power is measured and reported beside the functional modes.
+BIST run's power is measured and reported beside the functional modes. On the
+final netlists (run p3) it came to 42.3% of full-load cell power, and to
+71.5% of full load with the SRAMs' power from their typical Liberty model,
+which is an estimate.
 
 Timing budgets at partition ports
 ---------------------------------
@@ -678,7 +682,31 @@ at the idle floor, which only the root gates reach.
 RTL freeze
 ----------
 
-The partition and die outlines above are planning figures. At RTL freeze we
-synthesize the frozen RTL, measure each level's cell area and fix both outlines
-from it at 56% utilization as defined here. The outlines then join the
-sign-off limits. RTL freeze has not been declared yet.
+RTL freeze is declared on the RTL of commit 8c3ed34. From then on an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit gives that reason.
+
+The outlines above were planning figures. At freeze we measured the cell area
+of the frozen RTL through routing and fixed both outlines from it. The
+partition's cells grow from 302,769 um2 at placement to 327,806 um2 after the
+clock tree, hold repair and routing (8.3%), so the outline is chosen for the
+routed figure.
+
+=====================================================  =====================
+Item                                                   Frozen value
+=====================================================  =====================
+Partition cells after routing                          327,806 um2
+Two SRAMs                                              300,205 um2
+Partition core, 176 rows by 2,772 sites                1,330.56 x 665.28 um
+Partition die, 4.80 um and 7.56 um margins             1,340.16 x 680.40 um
+Utilization after routing                              56.0%
+Utilization at placement                               51.8%
+Top die                                                2,760.48 x 2,003.40 um
+Top core, 24.96 um and one row from the edges          2,710.56 x 1,995.84 um
+=====================================================  =====================
+
+The flow takes the outlines as fixed settings (``CORE_WIDTH``,
+``CORE_HEIGHT``, ``DIE_WIDTH``, ``DIE_HEIGHT``). The top's floorplan stops on
+a partition that no longer fits with a row channel under 40 um, and the
+partition's floorplan check holds the core to the frozen outline, at 50 to 54%
+utilization placed and 55 to 57% routed.

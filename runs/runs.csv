@@ -18,3 +18,13 @@ c2,49aa584,puppis_evb,signoff,0.105,0.000,0.053,0,0,427316,22672,SIGNOFF FAIL on
 t2,fd80bb8,puppis_evb,final,0.565,0.000,0.081,0,0,461046,27837,24.96 um edge margins with rows; every detector port buffered
 c3,fd80bb8,puppis_evb,signoff,0.560,0.000,0.078,0,0,461046,27837,SIGNOFF PASS; recorded in runs/signoff.csv; IR drop 0.336%; levels passed on run b3's GDS
 f1,fd80bb8,both,flat timing,0.374,0.000,0.074,,,,,flat across the top of c3 and four partitions of b3 with both sign-off extractions; worst hold in shift at the fast corner
+r3,505b0c1,evb_beam,6_final,0.691,0.000,0.077,0,0,327806,17129,frozen outline 1330.56 x 665.28 um core; utilization 56.0% routed and 51.8% placed
+t3,505b0c1,puppis_evb,final,0.720,0.000,0.070,0,0,460607,26990,frozen die 2760.48 x 2003.40 um; TopMetal2 check clean
+b4,505b0c1,evb_beam,signoff,0.661,0.000,0.076,0,0,327806,17129,SIGNOFF FAIL on record alone (core and die areas changed with the outline)
+b5,fc174b9,evb_beam,signoff,0.661,0.000,0.076,0,0,327806,17129,SIGNOFF PASS; recorded; IR drop 0.046%
+c4,fc174b9,puppis_evb,signoff,0.642,0.000,0.067,0,0,460607,26990,SIGNOFF PASS; recorded; IR drop 0.341%
+b6,79655f4,evb_beam,signoff,0.661,0.000,0.076,0,0,327806,17129,SIGNOFF PASS at RTL freeze; recorded; mutants 30 of 30 and 19 of 20
+c5,79655f4,puppis_evb,signoff,0.642,0.000,0.067,0,0,460607,26990,SIGNOFF PASS at RTL freeze; recorded; IR drop 0.341%; mutants 27 of 30 and 19 of 20
+f2,79655f4,both,flat timing,0.443,0.000,0.055,,,,,flat across the top of c5 and four partitions of b6 with their extractions; worst hold in shift at the fast corner
+l1,79655f4,both,levels,,,,,,,,on runs b6 and c5: added IR drop VDD 0.726% and VSS 0.633% at 1.25 times full load; worst port-register skew 0.104 ns
+p3,31a2ce5,both,final power,,,,,,,,make checks-final on the layouts of r3 and t3: idle 7.8% and one beam 37.5% of full-load cell power (30.257 mW); BIST run 42.3%
