@@ -218,5 +218,6 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - Each controller tests its SRAMs one at a time, so five of the 13 are
        active at once, about 0.8 of full-load power, and the partitions need
        no stagger.
-     - ``tb_puppis_evb +test=bist``, ``tb_evb_beam +test=bist``. The power
-       of the BIST run is not measured yet.
+     - ``tb_puppis_evb +test=bist``, ``tb_evb_beam +test=bist``, and the
+       BIST window of ``make check-power-final`` (run p3): five SRAMs active,
+       42.3% of full-load cell power, 71.5% with the SRAMs (an estimate).

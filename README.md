@@ -89,8 +89,9 @@ Closed:
 
 Open, each in `signoff/pending`:
 
-- Surviving mutants that no test catches yet (one in the partition, four at the top). Each row gives the
-  reason that no port shows it and what a test would need.
+- Surviving mutants that no test catches yet, one in the partition and four
+  at the top. Each row gives the reason that no port shows it and what a test
+  would need.
 
 Known weaknesses:
 
