@@ -28,3 +28,4 @@ c5,79655f4,puppis_evb,signoff,0.642,0.000,0.067,0,0,460607,26990,SIGNOFF PASS at
 f2,79655f4,both,flat timing,0.443,0.000,0.055,,,,,flat across the top of c5 and four partitions of b6 with their extractions; worst hold in shift at the fast corner
 l1,79655f4,both,levels,,,,,,,,on runs b6 and c5: added IR drop VDD 0.726% and VSS 0.633% at 1.25 times full load; worst port-register skew 0.104 ns
 p3,31a2ce5,both,final power,,,,,,,,make checks-final on the layouts of r3 and t3: idle 7.8% and one beam 37.5% of full-load cell power (30.257 mW); BIST run 42.3%
+a1,244a94d,puppis_evb,antenna,,,,,0,,,one-off run of a stricter copy of the kit antenna deck (no diode counted as protection) in KLayout on the merged final.gds of c5: 0 items in 11 minutes; not a project check and not in make

@@ -86,6 +86,9 @@ Closed:
   added IR drop, four-state control outputs and BIST on the final netlists.
   No SDC limits the slew on clock paths, so the slew at every clock-tree pin
   is not measured; `make check-port-skew` fails if one does.
+- A one-off run of a stricter copy of the kit's antenna deck, which counts no
+  diode as protection, found nothing on the top's merged GDS (run a1). It is
+  not part of `make`.
 
 Open, each in `signoff/pending`:
 
