@@ -19,7 +19,7 @@ PASS for `evb_beam` in run b6 and for `puppis_evb` in run c5 (commit
 79655f4), in all three modes at the slow and fast corners, and the project's
 own checks pass on the same layouts. `make signoff` on a clean clone of
 commit 244a94d rebuilt both levels from synthesis, gave SIGNOFF PASS for both
-with their figures equal to the recorded ones, and passed every project check
+with their figures within 2% of the recorded ones, and passed every project check
 (run m1, 29 minutes). The top's DRC ran the kit's main rules
 without the extra ones, as the command does at a release of a block over
 10,000 cells.
