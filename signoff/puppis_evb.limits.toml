@@ -58,3 +58,7 @@ max = 10
 [[goal]]
 figure = "bench_max_list_gap_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5530400
