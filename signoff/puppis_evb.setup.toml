@@ -1,0 +1,95 @@
+design = "designs/puppis_evb.json"
+
+[files]
+synth = "build/synth/puppis_evb/puppis_evb.v"
+def = "build/puppis_evb/final.def"
+gds = "build/puppis_evb/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "evb_beam"
+lef = "build/evb_beam/views/evb_beam.lef"
+gds = "build/evb_beam/final.gds"
+lib = { slow = "build/evb_beam/views/evb_beam_slow.lib", typical = "build/evb_beam/views/evb_beam_typ.lib", fast = "build/evb_beam/views/evb_beam_fast.lib" }
+
+[[timing.port]]
+name = "det_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 7.8]
+output_ns = [0.0, 7.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/puppis_evb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/puppis_evb_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/puppis_evb_bist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, whose low bits are both zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "registers are 32-bit words, so the byte offset is ignored, and every write is a full word whatever its strobes"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_beam0.rst_n", "u_beam1.rst_n", "u_beam2.rst_n", "u_beam3.rst_n"]
+reason = "each partition releases the core reset through a synchronizer of its own, which the partition's own sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func", "bist"]
+reason = "both resets are asynchronous and released through synchronizers of their own clocks"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls every reset pin"

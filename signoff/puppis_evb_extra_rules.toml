@@ -1,0 +1,4 @@
+include = ["signoff/puppis_evb.limits.toml", "signoff/puppis_evb.setup.toml"]
+
+[decks]
+extra_rules = true
