@@ -241,12 +241,9 @@ signoff: gds abstract top
 	  check-xprop check-bist-netlist check-ir-levels check-port-skew \
 	  LEVELS_BEAM_RUN=$(SIGNOFF_OUT)/evb_beam LEVELS_TOP_RUN=$(SIGNOFF_OUT)/puppis_evb
 
-# README PICTURE
-# The small picture of the placed top that the README shows.
-.PHONY: doc-image
-doc-image: $(TOP_DIR)/3_place.def flow/puppis_evb/image.tcl
-	@mkdir -p doc/images
-	$(call logged,$(TOP_DIR)/logs/doc_image.log,QT_QPA_PLATFORM=offscreen $(TOP_VIEWS) IMAGE_WIDTH=800 IMAGE_DEF=$< IMAGE_FILE=doc/images/puppis_evb_placed.png $(OPENROAD) -exit flow/puppis_evb/image.tcl)
+# DOCUMENT FIGURES
+# Placed cells by class, and the pictures of the routed layouts.
+include flow/doc.mk
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlists, parasitics and constraints of both levels in one folder.

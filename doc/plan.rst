@@ -243,8 +243,11 @@ routed partition.
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The partition holds about 16,000 cells, 3,500 of them scan flops, and two
-512x64 SRAMs. Its area follows from the cells at 56% utilization.
+We planned the partition at about 16,000 cells, 3,500 of them scan flops, and
+two 512x64 SRAMs, and the area in the table below follows from those cells at 56%
+utilization. The routed partition holds 17,128 cells, 2,976 of them scan flops
+(run b6/c5 layouts, commit 79655f4, see Placed cells by class under RTL
+freeze). ``N_SLOTS`` sizes only the top, so it does not change this count.
 
 =======================================================  =====================
 Item                                                     Area
@@ -273,6 +276,11 @@ Inside the partition (seen at R0, with the outer edge to the north):
   the stack.
 - The merge fills the 575 um east of the SRAMs, and the release sits by the
   record port at the east end of the inner edge.
+
+.. figure:: images/evb_beam_routed.png
+
+   The routed partition at R0, outer edge to the north, SRAMs outlined
+   (run b6/c5 layouts, commit 79655f4).
 
 Die outline
 ~~~~~~~~~~~
@@ -710,3 +718,51 @@ The flow takes the outlines as fixed settings (``CORE_WIDTH``,
 a partition that no longer fits with a row channel under 40 um, and the
 partition's floorplan check holds the core to the frozen outline, at 50 to 54%
 utilization placed and 55 to 57% routed.
+
+Placed cells by class
+~~~~~~~~~~~~~~~~~~~~~
+
+The final layouts of both levels (run b6/c5 layouts, commit 79655f4) hold the
+following instances. The partition is placed four times, so the last column
+counts it four times. ``make cell-count`` reads each level's final DEF and
+writes the same table with the instances per pattern to
+``build/docs/cell_classes.txt``.
+
+==================================  =========  ======  ===================
+Class                               Partition  Top     4 x partition + top
+==================================  =========  ======  ===================
+Logic, clock gates included         10,005     10,512  50,532
+Scan flops                          2,976      4,095   15,999
+Clock tree buffers                  664        943     3,599
+Timing, electrical and hold repair  2,545      5,106   15,286
+Port buffers                        672        2,286   4,974
+Tie cells                           266        870     1,934
+Cells                               17,128     23,812  92,324
+Fill                                23,371     44,217  137,701
+Tap                                 0          0       0
+Decap                               0          0       0
+Antenna diodes                      1          3,178   3,182
+SRAM macros                         2          5       13
+==================================  =========  ======  ===================
+
+Cells counts the first six classes, which is the count that the partition
+outline plans. The top's DEF also holds the four partition instances.
+
+The master decides fill, decap, diodes, ties, flops and SRAMs. Every other cell
+is classed by the name that synthesis or the flow gave it, and the count stops
+on a master or a name that no class takes.
+
+- Logic has the synthesized gates, the RTL's own instances and the gates of the
+  cones that setup repair rebuilt. Clock gates stay in logic because the tree
+  builder inserts none.
+- The clock tree has the tree builder's buffers, the SRAM clock buffers and the
+  delay buffers that balance the bus clock and the partition clock pins. A
+  long-wire buffer counts in the tree when it drives a clock net, as the two on
+  ``scan_clk`` do. Every buffer on a clock net must fall in this class.
+- Repair has the buffers and delay cells of setup, electrical and hold repair.
+- Port buffers keep their class after hold repair swaps some of them for delay
+  cells.
+
+No tap cells are placed because the platform's tap step only cuts rows, and the
+finish step places fill cells alone. Of the top's diodes, 3,172 sit at
+partition pins and six come from antenna repair.

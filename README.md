@@ -7,10 +7,11 @@ streams the events on a 64-bit AXI4-Stream port, with control over AXI4-Lite.
 It is built in IHP SG13G2 at 115 MHz as one beam partition, `evb_beam`, placed
 four times, and a top, `puppis_evb`.
 
-![Placed top: four partitions, the histogram SRAMs at the west end and the output FIFO SRAMs at the east end of the middle strip](doc/images/puppis_evb_placed.png)
+![Routed top: four partitions and their SRAMs outlined, the histogram SRAMs at the west end and the output FIFO SRAMs at the east end of the middle strip](doc/images/puppis_evb_routed.png)
 
-The picture shows the placed top at the frozen outline (commit 505b0c1);
-`make doc-image` draws it.
+The picture shows the routed top with its four partitions merged in, drawn
+from the final GDS of the layouts of runs b6 and c5 (commit 79655f4);
+`make doc-image` draws it and the routed partition that the plan shows.
 
 ## Targets and results
 
