@@ -240,24 +240,14 @@ signoff: gds abstract top
 	$(MAKE) --no-print-directory -k check-floorplan-routed check-top-floorplan checks-final check-flat-timing \
 	  check-xprop check-bist-netlist check-ir-levels check-port-skew \
 	  LEVELS_BEAM_RUN=$(SIGNOFF_OUT)/evb_beam LEVELS_TOP_RUN=$(SIGNOFF_OUT)/puppis_evb
+	$(MAKE) --no-print-directory handoff HANDOFF_BEAM_RUN=$(SIGNOFF_OUT)/evb_beam HANDOFF_TOP_RUN=$(SIGNOFF_OUT)/puppis_evb
 
 # DOCUMENT FIGURES
 # Placed cells by class, and the pictures of the routed layouts.
 include flow/doc.mk
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty, netlists, parasitics and constraints of both levels in one folder.
-HANDOFF_DIR := $(BUILD)/handoff
-.PHONY: handoff
-handoff: gds abstract top-gds $(BEAM_DIR)/6_final.spef $(TOP_DIR)/final.spef
-	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)/evb_beam $(HANDOFF_DIR)/puppis_evb
-	cp $(BEAM_DIR)/final.gds $(BEAM_DIR)/6_final.v $(BEAM_DIR)/6_final.spef $(BEAM_DIR)/views/evb_beam.lef \
-	  $(foreach corner,$(CORNERS),$(BEAM_DIR)/views/evb_beam_$(corner).lib) constraints/evb_beam_*.sdc $(HANDOFF_DIR)/evb_beam/
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef constraints/puppis_evb_*.sdc $(HANDOFF_DIR)/puppis_evb/
-	@ls $(HANDOFF_DIR)/*
-
-$(BEAM_DIR)/6_final.spef: $(BEAM_DIR)/6_final.odb flow/common/spef.tcl
-	$(call logged,$(BEAM_DIR)/logs/spef.log,$(BEAM_ENV) STAGE_ODB=$< SPEF_FILE=$@ $(PNR_RUN) flow/common/spef.tcl)
-$(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb flow/common/spef.tcl
-	$(call logged,$(TOP_DIR)/logs/spef.log,$(TOP_ENV) STAGE_ODB=$< SPEF_FILE=$@ $(PNR_RUN) flow/common/spef.tcl)
+# GDS, LEF, Liberty, netlists, parasitics, constraints and the power and IR reports of
+# both levels, one folder a level in build/handoff. make handoff reads the sign-off runs
+# named by HANDOFF_BEAM_RUN and HANDOFF_TOP_RUN, by default those of make signoff.
+include flow/handoff.mk
