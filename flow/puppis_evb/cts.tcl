@@ -86,21 +86,48 @@ foreach mode [lmap sdc $::env(MODE_SDC_FILES) { regsub {.*_([a-z]+)\.sdc$} $sdc 
 }
 set_mode func
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# Setup repair at placement may already have buffered an input's wire next to its loads,
+# far from the pin, and buffer_ports then leaves that input alone. Such an input gets a
+# buffer of its own at the pin too.
+set near [expr {30 * [$block getDbUnitsPerMicron]}]
 foreach port [get_ports -filter "direction == input"] {
   set bterm [$block findBTerm [get_full_name $port]]
   set net [$bterm getNet]
   if {[$bterm getName] in $clock_ports || [$net isDoNotTouch] || [llength [$net getITerms]] == 0} {
     continue
   }
-  set bare 0
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set bare [expr {[llength [$net getITerms]] > 1}]
   foreach iterm [$net getITerms] {
-    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || abs($x - $pin_x) + abs($y - $pin_y) > $near} {
       set bare 1
     }
   }
   if {$bare} {
-    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] \
+    set location [list [expr {$pin_x / double([$block getDbUnitsPerMicron])}] \
+      [expr {$pin_y / double([$block getDbUnitsPerMicron])}]]
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -location $location \
       -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]
+  }
+}
+
+# Repair leaves the port buffers where they are. Setup repair took some out and left
+# up to 1.6 mm of unbuffered wire on a pin, whose load the chip's driver then sees.
+foreach port [get_ports -filter "direction == input || direction == output"] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  if {[$bterm getName] in $clock_ports} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
   }
 }
 
