@@ -189,7 +189,10 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - The window closes on the first merged record at or after t + W, or by
        the timeout of the interface specification (section Coincidence
        window) once nothing is in flight.
-     - ``tb_puppis_evb +test=stall``, ``tb_puppis_evb +test=cases``
+     - ``tb_puppis_evb +test=stall``, ``tb_puppis_evb +test=cases``, and the
+       header latency in every top run that forms events, counted from the
+       close cycle that the bench predicts (interface specification, section
+       Record timing) for windows closed either way
    * - b
      - A ``transit_load`` strobe falls in a cycle in which the partition's
        clock is stopped, or a histogram pass or loop wait runs with its

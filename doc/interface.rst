@@ -28,13 +28,16 @@ unchanged.
 
 The acquisition time base enters on ``det_time``. The top registers it once and
 drives the result to every partition as ``ts_now``, so ``ts_now`` is
-``det_time`` delayed by one cycle. All time comparisons are made against
-``ts_now`` under the following rule. A stored time ``x`` is *ahead* of
-``ts_now`` while ``(x - ts_now) mod 2^24`` lies in 1 to 2^17. Otherwise it is
-*due*, and its age is ``(ts_now - x) mod 2^24``. Two stored times are ordered
-by the key ``(x - ts_now - 2^17 - 1) mod 2^24``, compared as unsigned numbers,
-so that a time that waited for longer than half the wrap still counts as old.
-A time is *earlier* than another when its key is smaller.
+``det_time`` delayed by one cycle. Each partition registers ``ts_now`` again,
+and its merge, transit stage and release use that copy, which is ``det_time``
+delayed by two cycles. All time comparisons are made against ``ts_now``, or
+against the partition's copy inside a partition, under the following rule. A
+stored time ``x`` is *ahead* of ``ts_now`` while ``(x - ts_now) mod 2^24``
+lies in 1 to 2^17. Otherwise it is *due*, and its age is
+``(ts_now - x) mod 2^24``. Two stored times are ordered by the key
+``(x - ts_now - 2^17 - 1) mod 2^24``, compared as unsigned numbers, so that a
+time that waited for longer than half the wrap still counts as old. A time is
+*earlier* than another when its key is smaller.
 
 Adjusted times
 ~~~~~~~~~~~~~~
@@ -117,11 +120,16 @@ adjusted time of the last record that was written before it, and
 the reference is due, so a long idle gap never clamps to a stale time.
 
 The FIFO holds 1,024 records. When it is full, records stay in the merge and
-the skid buffers, and ``det_ready`` falls. The record at the FIFO head is
-released when ``a + RELEASE_LAG`` is due. Released records leave in FIFO
-order, one per cycle at most, on ``rec_valid``/``rec_data``. The stream never
-goes back in time except for late records and for the first record written
-after the clamp reference was dropped.
+the skid buffers, and ``det_ready`` falls. Records leave in FIFO order. The
+record at the FIFO head is released in the first cycle in which
+``a + RELEASE_LAG`` is due against the partition's copy of ``ts_now`` and the
+output register is free, that is, ``rec_valid`` is low or ``rec_ready`` is
+high. From the next cycle ``rec_valid`` is high with the record on
+``rec_data``, so at most one record leaves per cycle. A record that is not late
+and was accepted no more than ``RELEASE_LAG - 8`` cycles after its timestamp
+is at the FIFO head by the time it is due. The stream never goes back in time
+except for late records and for the first record written after the clamp
+reference was dropped.
 
 Transit offset
 ~~~~~~~~~~~~~~
@@ -280,6 +288,49 @@ closed event waits in its bank until the formatter has taken the event before
 it. While both banks are full, the merge output stalls, and back-pressure
 reaches the partitions and ``det_ready``.
 
+Record timing
+~~~~~~~~~~~~~
+
+The cycle in which a window closes follows from the partitions' released
+streams and from ``det_time``. On its way from a partition's FIFO to the
+window, a record passes the registers below.
+
+====================  ==========================================================
+Register              Holds the record from
+====================  ==========================================================
+partition output      the cycle after the FIFO head is released, with
+                      ``rec_valid`` high
+top input register    the cycle after the transfer on ``rec_valid`` and
+                      ``rec_ready``
+node output           the cycle after the node decides
+decision stage        the cycle after it takes the record from the last node
+====================  ==========================================================
+
+A record that arrives while its input register stays occupied waits in a skid
+register behind it. ``rec_ready`` is a register output, low in every cycle in
+which the skid register holds a record.
+
+A node decides in every cycle in which its output register is empty or passes
+its record on in that cycle. It looks at the heads of its two inputs, which
+are the input registers at level 1 and the output registers of the level-1
+nodes at level 2. It takes the earlier head when both hold a record, and a
+lone head only once its age, ``ts_now - a`` with the top's ``ts_now``, is at
+least ``TOP_RELEASE_LAG + TOP_HOLDOFF + k``. A node forwards at most one record
+per cycle.
+
+The decision stage takes the last node's record in a cycle in which the stage
+is empty or its record is decided and leaves, unless both banks hold a closed
+event. A record taken in one cycle is decided in the next. A primary record
+that is to open a window while the bank it needs still holds a closed event
+stays in the stage until that bank is free.
+
+A window closed by a record closes in the cycle in which that record is
+decided. The timeout closes a window in the first cycle in which
+``ts_now - t`` has reached ``WINDOW + TOP_RELEASE_LAG + TOP_HOLDOFF + 16``
+while the decision stage, the node output registers, the input and skid
+registers are empty and every ``rec_valid`` is low. The header latency under
+List output counts from this close cycle.
+
 List output
 ~~~~~~~~~~~
 
@@ -288,7 +339,8 @@ Each event leaves as a header followed by its ``k`` records in slot order,
 ``m_axis_tready`` stays high, no cycle inside an event has ``m_axis_tvalid``
 low. From the cycle in which a window closes to the cycle in which its header
 is on ``m_axis_tdata`` with ``m_axis_tvalid`` high takes at most 10 cycles when
-the output is idle and ``m_axis_tready`` is high.
+the output is idle and ``m_axis_tready`` is high. For the first event after a
+core reset it takes exactly 7 cycles.
 
 ============  =====  ========================================================
 Header field  Bits   Meaning

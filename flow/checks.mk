@@ -24,7 +24,7 @@ checks: check-clock-gating check-scan check-power
 # The same checks on the final netlists of both levels, under the stage name final.
 checks-final:
 	@$(MAKE) --no-print-directory checks CHECK_STAGE=final CHECK_BEAM_STAGE=6_final CHECK_TOP_STAGE=final POWER_NAME=final
-check-cases: check-clock-gating-case check-scan-case check-power-case check-xprop-case
+check-cases: check-clock-gating-case check-scan-case check-power-case check-xprop-case check-bench-cases
 
 # POWER
 # Each level's netlist comes from a stage of its own. Each run's window starts after the
@@ -380,3 +380,26 @@ check-bist-netlist-case: $(BIST_BENCH) tests/cases/bist_sram_disabled.sv
 	  ! grep -q '^simulator exit status 0,' $(CHECKS2_DIR)/bist_netlist_case.txt; then \
 	  echo "the BIST check failed on tests/cases/bist_sram_disabled.sv, as it must"; \
 	else echo "the BIST check did not fail on tests/cases/bist_sram_disabled.sv"; exit 1; fi
+
+# BENCH CASES
+# The top bench must fail on faults bound into it from tests/cases: a formatter that
+# takes each closed event five cycles late, a timeout that closes windows early, and a
+# list output whose ready drops around every header.
+BENCH_CASE_DIR := $(CHECKS2_DIR)/bench_cases
+.PHONY: check-bench-cases
+check-bench-cases: check-bench-case-top_format_start_late check-bench-case-top_timeout_early \
+  check-bench-case-top_ready_chopped
+check-bench-case-top_format_start_late: BENCH_CASE = workload
+check-bench-case-top_format_start_late: BENCH_CASE_SAYS = first event after reset: header 12 cycles after its close
+check-bench-case-top_timeout_early: BENCH_CASE = workload
+check-bench-case-top_timeout_early: BENCH_CASE_SAYS = not after its predicted close
+check-bench-case-top_ready_chopped: BENCH_CASE = cases
+check-bench-case-top_ready_chopped: BENCH_CASE_SAYS = events on the list, but no header latency measured
+check-bench-case-%: tests/cases/%.sv tb/tb_puppis_evb.f tb/tb_puppis_evb.sv model/evb_model.sv
+	$(require_rtl_simulator)
+	@mkdir -p $(BENCH_CASE_DIR)
+	@$(call RTL_SIM,tb/tb_puppis_evb.f $<,tb_puppis_evb,$(CHECK_THREADS)) +test=$(BENCH_CASE) \
+	  > $(BENCH_CASE_DIR)/$*.log 2>&1; \
+	if grep -q '^BENCH FAIL' $(BENCH_CASE_DIR)/$*.log && grep -q '$(BENCH_CASE_SAYS)' $(BENCH_CASE_DIR)/$*.log; then \
+	  echo "the top bench failed on $<, as it must: $$(grep -m1 '$(BENCH_CASE_SAYS)' $(BENCH_CASE_DIR)/$*.log)"; \
+	else echo "the top bench did not fail on $< (see $(BENCH_CASE_DIR)/$*.log)"; exit 1; fi

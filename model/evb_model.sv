@@ -172,6 +172,7 @@ package evb_model_pkg;
 
     evb_entry    partition_queue[N_BEAMS][$];
     evb_entry    top_queue[$];
+    evb_entry    stream[N_BEAMS][$];    // records in partition FIFO order, until the bench takes them
     int          accepted;
     int          written;
 
@@ -206,6 +207,7 @@ package evb_model_pkg;
       cfg.reset();
       for (int b = 0; b < N_BEAMS; b++) begin
         partition_queue[b].delete();
+        stream[b].delete();
         ref_valid[b]   = 0;
         ref_time[b]    = '0;
         clamp_count[b] = 0;
@@ -301,6 +303,7 @@ package evb_model_pkg;
       ref_time[e.beam]  = a;
       e.rec[63:40]      = a;
       e.written         = written++;
+      stream[e.beam].push_back(e);
 
       pos = top_queue.size();
       while (pos > 0 && top_before(e, top_queue[pos-1]))

@@ -8,6 +8,7 @@ module tb_puppis_evb;
 
   // BENCH LIMITS
   localparam int     HEADER_LATENCY_MAX = 10;
+  localparam int     FIRST_LATENCY      = 7;         // header after the first close after reset
   localparam int     ERROR_LIMIT        = 20;
   localparam int     AXIL_TIMEOUT       = 3_000;     // axil_clk cycles
   localparam int     DRAIN_TIMEOUT      = 40_000;    // clk cycles
@@ -149,8 +150,10 @@ module tb_puppis_evb;
     word_t  header;
     word_t  records[$];
     longint header_cycle;      // first cycle with the header valid
+    longint last_cycle;        // cycle of its tlast
     longint previous_last;     // cycle of the previous event's tlast
     longint ready_low;         // last cycle before the header with tready low
+    bit     matched;           // equal to the model's event
   endclass
 
   typedef struct {
@@ -160,6 +163,54 @@ module tb_puppis_evb;
     bit     partition_late;
     bit     merge_late;
   } offer_t;
+
+  // PHASE TRACE
+  typedef struct packed {
+    logic [3:0][15:0] release_lag;
+    logic [15:0]      top_release_lag;
+    logic [11:0]      top_holdoff;
+    logic [7:0]       window;
+    logic [7:0]       guard;
+    logic [1:0]       primary;
+  } timing_t;
+
+  typedef struct {
+    longint  from;             // the write started
+    longint  to;               // the write was answered, and the model follows
+    timing_t settings;
+  } timing_change_t;
+
+  typedef struct {
+    longint at;
+    int     beam;
+  } unsure_mark_t;
+
+  typedef struct {
+    bit     valid;
+    stamp_t a;
+    int     beam;
+    int     det;
+    int     order;
+  } held_t;
+
+  typedef struct {
+    stamp_t     t;
+    logic [4:0] channel;
+    longint     close;
+    bit         exact;
+    bit         by_timeout;
+    int         span;
+    int         event_index;   // in dut_events, -1 if none has its time and channel
+  } close_t;
+
+  longint         trace_start;        // cycle of ts_trace[0]
+  stamp_t         trace_before;       // ts_now of the cycle before it
+  stamp_t         ts_trace[$];        // ts_now of every cycle since
+  timing_t        trace_settings;     // settings in force at trace_start
+  timing_change_t timing_changes[$];
+  unsure_mark_t   unsure_marks[$];    // late records, and records accepted long after their stamp
+  longint         accept_cycles[$];   // by the model's acceptance order
+  close_t         predicted[$];
 
   // BENCH STATE
   evb_builder model;
@@ -225,6 +276,12 @@ module tb_puppis_evb;
   longint     gap_cycles;
   int         latency_max;
   int         latency_count;
+  int         latency_by_record;
+  int         latency_low [2];      // by a record, by the timeout
+  int         latency_high [2];
+  int         latency_busy;         // windows that closed with the output busy
+  int         latency_excluded;     // close cycle not known exactly
+  int         first_checked;
   longint     words_sent;
   longint     events_sent;
   bit         output_quiet;
@@ -339,6 +396,7 @@ module tb_puppis_evb;
     ts_now_cur  = ts_now_next;
     ts_now_next = det_time;
     cycle_of_ts[int'(ts_now_cur)] = cycle;
+    ts_trace.push_back(ts_now_cur);
 
     // reset windows, counting the two synchronizer edges after release
     if (!rst_n) begin
@@ -461,6 +519,14 @@ module tb_puppis_evb;
     adjusted_time   = offer.data[63:40] + stamp_t'(model.cfg.fine[beam][det]) +
                       stamp_t'(model.cfg.transit[beam]);
     model.now = ts_now_cur;
+
+    // A late record, or one accepted more than RELEASE_LAG - 8 cycles after
+    // its stamp, may reach its FIFO head after it is due, so the close
+    // prediction cannot place it.
+    accept_cycles.push_back(cycle);
+    if (offer.late || ahead_of(ts_now_next, offer.data[63:40]) > model.cfg.release_lag[beam] - 8)
+      unsure_marks.push_back('{cycle, beam});
+
     if (offer.late) begin
       model.flush(ts_now_cur, 1);
       model.take_late(beam, det, offer.data, adjusted_time, offer.partition_late, offer.merge_late);
@@ -559,8 +625,9 @@ module tb_puppis_evb;
   endfunction
 
   function automatic void finish_event();
-    in_event         = 1'b0;
-    last_tlast_cycle = cycle;
+    in_event                 = 1'b0;
+    last_tlast_cycle         = cycle;
+    current_event.last_cycle = cycle;
     events_sent++;
     check_structure(current_event);
     dut_events.push_back(current_event);
@@ -909,8 +976,14 @@ module tb_puppis_evb;
 
   // Writes a setting and keeps the model's copy in step.
   task automatic configure(input logic [11:0] address, input logic [31:0] value);
+    longint  start;
+    timing_t previous;
+    start    = cycle;
+    previous = timing_now();
     reg_write(address, value);
     mirror(address, value);
+    if (timing_now() != previous)
+      timing_changes.push_back('{start, cycle, timing_now()});
   endtask
 
   function automatic void mirror(logic [11:0] address, logic [31:0] value);
@@ -968,6 +1041,8 @@ module tb_puppis_evb;
     drop_detectors();
     compare_events("before reset", 1'b1);
     model.reset();
+    accept_cycles.delete();
+    restart_trace();
     have_adjusted  = 1'b0;
     bist_done_seen = 1'b0;
     bist_run       = 1'b0;
@@ -1096,6 +1171,7 @@ module tb_puppis_evb;
     $display("%0s: %0d events checked for structure only", phase, dut_events.size());
     model.events.delete();
     dut_events.delete();
+    restart_trace();
     output_quiet = 1'b1;
   endtask
 
@@ -1136,10 +1212,9 @@ module tb_puppis_evb;
       fail($sformatf("%0s: %0d events on the list, model has %0d", phase, actual_count,
                      expected_count));
     for (int i = 0; i < count; i++) begin
-      if (!same_event(model.events[i], dut_events[i], mismatches < 3, phase))
+      dut_events[i].matched = same_event(model.events[i], dut_events[i], mismatches < 3, phase);
+      if (!dut_events[i].matched)
         mismatches++;
-      else if (!prefix)
-        measure_latency(model.events[i], dut_events[i]);
     end
     if (mismatches > 0)
       fail($sformatf("%0s: %0d of %0d events differ from the model", phase, mismatches, count));
@@ -1148,8 +1223,11 @@ module tb_puppis_evb;
     if (!prefix)
       $display("%0s: %0d events, %0d records match the model", phase, count,
                count_records(dut_events));
+    predict_closes();
+    measure_latency();
     model.events.delete();
     dut_events.delete();
+    restart_trace();
     if (!prefix)
       output_quiet = 1'b1;
   endfunction
@@ -1182,45 +1260,443 @@ module tb_puppis_evb;
     return same;
   endfunction
 
-  // Header latency of an event closed by the timeout. The close cycle is the
-  // one in which ts_now - t reaches the timeout span, which the bench knows
-  // from det_time. Events closed by a record are not measured, because the
-  // bench cannot see when that record reached the window.
-  function automatic void measure_latency(evb_event expected, list_event actual);
-    int     span;
-    int     lag;
-    stamp_t close_time;
-    longint close_cycle;
-    int     latency;
-    span = model.cfg.timeout_span();
-    lag  = model.cfg.release_lag[0];
-    for (int b = 1; b < N_BEAMS; b++)
-      if (model.cfg.release_lag[b] < lag)
-        lag = model.cfg.release_lag[b];
-    if (expected.closed_by_record && int'(stamp_t'(expected.closer - expected.t)) <= span - lag + 4)
-      return;
-    close_time = expected.t + stamp_t'(span);
-    if (!cycle_of_ts.exists(int'(close_time)))
-      return;
-    close_cycle = cycle_of_ts[int'(close_time)];
-    if (actual.previous_last >= close_cycle || actual.ready_low >= close_cycle)
-      return;
-    latency = int'(actual.header_cycle - close_cycle);
-    if (latency < 0)
-      fail($sformatf("event %0d: header %0d cycles before the timeout close", expected.number,
-                     -latency));
+  // CLOSE PREDICTION
+  // The close cycle of every window is rebuilt after each phase from the
+  // record timing at the ports. The partition streams come from the model in
+  // FIFO order, with their adjusted times, and the release cycles from
+  // det_time. A shadow of the top merge, the decision stage and the two banks
+  // then steps through the phase cycle by cycle.
+  function automatic timing_t timing_now();
+    timing_t settings;
+    for (int b = 0; b < N_BEAMS; b++)
+      settings.release_lag[b] = 16'(model.cfg.release_lag[b]);
+    settings.top_release_lag = 16'(model.cfg.top_release_lag);
+    settings.top_holdoff     = 12'(model.cfg.top_holdoff);
+    settings.window          = 8'(model.cfg.window);
+    settings.guard           = 8'(model.cfg.guard);
+    settings.primary         = 2'(model.cfg.primary);
+    return settings;
+  endfunction
 
-    // An event that overflowed its slots had more records than the top merge
-    // passes in its window, so the merge may still hold some at t + span and
-    // the timeout waits for it to empty. Only its lower bound is checked.
-    if (expected.overflow)
-      return;
-    latency_count++;
-    if (latency > latency_max)
-      latency_max = latency;
-    if (latency > HEADER_LATENCY_MAX)
-      fail($sformatf("event %0d: header %0d cycles after the timeout close", expected.number,
-                     latency));
+  function automatic void restart_trace();
+    trace_start    = cycle + 1;
+    trace_before   = ts_now_cur;
+    trace_settings = timing_now();
+    ts_trace.delete();
+    timing_changes.delete();
+    unsure_marks.delete();
+    for (int b = 0; b < N_BEAMS; b++)
+      model.stream[b].delete();
+  endfunction
+
+  // SHADOW STATE
+  held_t      part_out [N_BEAMS];         // partition output registers
+  int         next_entry [N_BEAMS];       // next record of each stream to be released
+  held_t      input_main [N_BEAMS];
+  held_t      input_skid [N_BEAMS];
+  bit         rec_ready_shadow [N_BEAMS];
+  held_t      node_out [3];               // (0,1), (2,3), last
+  held_t      stage;
+  bit         window_open;
+  stamp_t     window_time;
+  logic [4:0] window_channel;
+  int         window_count;
+  int         fill_bank;
+  bit         bank_closed [2];
+  longint     bank_free_early [2];        // the formatter cannot have taken it sooner
+  longint     bank_free_late [2];         // its last word has left, so it was taken
+  bit         bank_freed_late;            // the pass frees every bank as late as it can
+  bit         bank_closing;               // closed in this cycle, shown from the next
+  int         closing_bank;
+  longint     closing_early;
+  longint     closing_late;
+  bit         shadow_exact;
+  longint     unsure_until;
+  longint     late_cutoff [N_BEAMS];      // records accepted by then may queue behind one
+  int         match_next;
+
+  function automatic bit first_of(held_t x, held_t y, stamp_t now, int primary);
+    if (order_key(x.a, now) != order_key(y.a, now))
+      return order_key(x.a, now) < order_key(y.a, now);
+    return y.beam != primary;
+  endfunction
+
+  function automatic bit lone_due(held_t x, stamp_t now, timing_t settings, int level);
+    return !is_ahead(x.a, now) &&
+           int'(stamp_t'(now - x.a)) >= int'(settings.top_release_lag) +
+                                        int'(settings.top_holdoff) + level;
+  endfunction
+
+  // 0 forwards nothing, 1 input A (the lower beams), 2 input B.
+  function automatic int node_pick(held_t x, held_t y, stamp_t now, timing_t settings, int level);
+    if (x.valid && y.valid)
+      return first_of(x, y, now, settings.primary) ? 1 : 2;
+    if (x.valid && lone_due(x, now, settings, level))
+      return 1;
+    if (y.valid && lone_due(y, now, settings, level))
+      return 2;
+    return 0;
+  endfunction
+
+  // A bank holds its closed event at least until the formatter could have
+  // written it all, and at most until the event's last word has left. In
+  // between, the pass decides by its own assumption.
+  function automatic bit bank_full(int bank, longint at);
+    if (!bank_closed[bank])
+      return 1'b0;
+    if (at >= bank_free_late[bank]) begin
+      bank_closed[bank] = 1'b0;
+      return 1'b0;
+    end
+    return at < bank_free_early[bank] || bank_freed_late;
+  endfunction
+
+  function automatic bit shadow_quiet(stamp_t now, timing_t settings);
+    if (stage.valid || node_out[0].valid || node_out[1].valid || node_out[2].valid)
+      return 1'b0;
+    for (int b = 0; b < N_BEAMS; b++) begin
+      if (part_out[b].valid || input_main[b].valid || input_skid[b].valid)
+        return 1'b0;
+      if (next_entry[b] < model.stream[b].size() &&
+          !is_ahead(rec_time(model.stream[b][next_entry[b]].rec) +
+                    stamp_t'(settings.release_lag[b]), now))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void register_close(longint at, bit by_timeout, timing_t settings);
+    close_t prediction;
+    int     records;
+    prediction.t           = window_time;
+    prediction.channel     = window_channel;
+    prediction.close       = at;
+    prediction.exact       = shadow_exact;
+    prediction.by_timeout  = by_timeout;
+    prediction.span        = int'(settings.window) + int'(settings.top_release_lag) +
+                             int'(settings.top_holdoff) + 16;
+    prediction.event_index = -1;
+    for (int j = match_next; j < dut_events.size(); j++)
+      if (dut_events[j].header[63:35] == {window_time, window_channel}) begin
+        prediction.event_index = j;
+        match_next = j + 1;
+        break;
+      end
+    records       = (window_count < N_SLOTS) ? window_count : N_SLOTS;
+    bank_closing  = 1'b1;
+    closing_bank  = fill_bank;
+    closing_early = at + records + 2;
+    closing_late  = (prediction.event_index < 0) ? 64'h7FFF_FFFF_FFFF_FFFF :
+                    dut_events[prediction.event_index].last_cycle;
+    fill_bank   = 1 - fill_bank;
+    window_open = 1'b0;
+    predicted.push_back(prediction);
+  endfunction
+
+  function automatic void predict_pass(bit late_banks);
+    timing_t settings;
+    int      change;
+    int      mark;
+    longint  at;
+    stamp_t  now;
+    stamp_t  partition_now;
+    bit      decide_free;
+    bit      consume;
+    bit      in_ready;
+    bit      pop_last;
+    bit      pop_node [2];
+    bit      pop_main [N_BEAMS];
+    bit      can_load;
+    int      pick;
+    bit      timeout;
+    bit      upstream_empty;
+    bit      transfer;
+    held_t   released;
+    held_t   empty;
+    held_t   head;
+    stamp_t  x;
+    int      distance;
+    bit      primary;
+    bit      late;
+    bit      joins;
+
+    empty = '{1'b0, '0, 0, 0, 0};
+    for (int b = 0; b < N_BEAMS; b++) begin
+      part_out[b]         = empty;
+      next_entry[b]       = 0;
+      input_main[b]       = empty;
+      input_skid[b]       = empty;
+      rec_ready_shadow[b] = 1'b1;
+      late_cutoff[b]      = -1;
+    end
+    for (int n = 0; n < 3; n++)
+      node_out[n] = empty;
+    stage           = empty;
+    window_open     = 1'b0;
+    window_count    = 0;
+    fill_bank       = 0;
+    bank_closed     = '{1'b0, 1'b0};
+    bank_closing    = 1'b0;
+    bank_freed_late = late_banks;
+    shadow_exact    = 1'b1;
+    unsure_until    = 0;
+    match_next      = 0;
+    settings        = trace_settings;
+    change          = 0;
+    mark            = 0;
+    predicted.delete();
+
+    foreach (ts_trace[i]) begin
+      at            = trace_start + i;
+      now           = ts_trace[i];
+      partition_now = (i == 0) ? trace_before : ts_trace[i - 1];
+
+      // settings written during the phase, records it cannot place, time jumps
+      while (change < timing_changes.size() && timing_changes[change].to < at) begin
+        settings = timing_changes[change].settings;
+        change++;
+      end
+      if (change < timing_changes.size() && timing_changes[change].from <= at &&
+          !(shadow_quiet(partition_now, settings) && !window_open))
+        shadow_exact = 1'b0;
+      while (mark < unsure_marks.size() && unsure_marks[mark].at <= at) begin
+        shadow_exact = 1'b0;
+        unsure_until = max_cycle(unsure_until, at + 128);
+        late_cutoff[unsure_marks[mark].beam] = at + 16;
+        mark++;
+      end
+      if (i > 0 && now != partition_now + 24'd1 && !shadow_quiet(partition_now, settings))
+        shadow_exact = 1'b0;
+
+      // decision stage
+      consume = 1'b0;
+      if (stage.valid) begin
+        x        = stage.a;
+        primary  = (stage.beam == int'(settings.primary));
+        distance = int'(stamp_t'(x - window_time));
+        late     = window_open && order_key(x, now) < order_key(window_time, now);
+        joins    = window_open && !late && distance < int'(settings.window) &&
+                   (!primary || distance <= int'(settings.guard));
+        consume  = 1'b1;
+        if (joins)
+          window_count++;
+        if (!late && !joins) begin
+          if (window_open)
+            register_close(at, 1'b0, settings);
+          if (primary && bank_full(fill_bank, at)) begin
+            consume = 1'b0;
+          end else if (primary) begin
+            window_open    = 1'b1;
+            window_time    = x;
+            window_channel = 5'({stage.beam[1:0], stage.det[2:0]});
+            window_count   = 1;
+          end
+        end
+      end
+
+      // merge output into the stage, unless both banks hold a closed event
+      decide_free = !stage.valid || consume;
+      in_ready    = decide_free;
+      if (node_out[2].valid && decide_free)
+        in_ready = !(bank_full(0, at) && bank_full(1, at));
+      pop_last = node_out[2].valid && in_ready;
+
+      // timeout, on the state at the start of the cycle
+      upstream_empty = !node_out[0].valid && !node_out[1].valid && !node_out[2].valid;
+      for (int b = 0; b < N_BEAMS; b++)
+        if (part_out[b].valid || input_main[b].valid || input_skid[b].valid)
+          upstream_empty = 1'b0;
+      timeout = window_open && !stage.valid && upstream_empty &&
+                int'(stamp_t'(now - window_time)) >= int'(settings.window) +
+                int'(settings.top_release_lag) + int'(settings.top_holdoff) + 16;
+
+      // nodes, from the last one back
+      pop_node = '{1'b0, 1'b0};
+      can_load = !node_out[2].valid || pop_last;
+      if (can_load) begin
+        pick = node_pick(node_out[0], node_out[1], now, settings, 2);
+        if (pick == 1)
+          pop_node[0] = 1'b1;
+        if (pick == 2)
+          pop_node[1] = 1'b1;
+      end
+      if (decide_free)
+        stage = pop_last ? node_out[2] : empty;
+      if (can_load)
+        node_out[2] = pop_node[0] ? node_out[0] : (pop_node[1] ? node_out[1] : empty);
+      for (int n = 0; n < 2; n++) begin
+        pop_main[2 * n]     = 1'b0;
+        pop_main[2 * n + 1] = 1'b0;
+        can_load = !node_out[n].valid || pop_node[n];
+        if (!can_load)
+          continue;
+        pick = node_pick(input_main[2 * n], input_main[2 * n + 1], now, settings, 1);
+        if (pick == 1)
+          pop_main[2 * n] = 1'b1;
+        if (pick == 2)
+          pop_main[2 * n + 1] = 1'b1;
+        node_out[n] = pop_main[2 * n] ? input_main[2 * n] :
+                      (pop_main[2 * n + 1] ? input_main[2 * n + 1] : empty);
+      end
+
+      // input registers, partition release
+      for (int b = 0; b < N_BEAMS; b++) begin
+        transfer = part_out[b].valid && rec_ready_shadow[b];
+        released = empty;
+        if (next_entry[b] < model.stream[b].size() &&
+            (!part_out[b].valid || rec_ready_shadow[b])) begin
+          head = '{1'b1, rec_time(model.stream[b][next_entry[b]].rec), b,
+                   int'(model.stream[b][next_entry[b]].det), model.stream[b][next_entry[b]].order};
+          // nothing leaves before it was accepted, whatever det_time did before a reset
+          if (head.order < accept_cycles.size() && accept_cycles[head.order] < at &&
+              !is_ahead(head.a + stamp_t'(settings.release_lag[b]), partition_now)) begin
+            released = head;
+            next_entry[b]++;
+            if (accept_cycles[head.order] <= late_cutoff[b]) begin
+              shadow_exact = 1'b0;
+              unsure_until = max_cycle(unsure_until, at + 64);
+            end
+            if (change < timing_changes.size() && timing_changes[change].from <= at)
+              shadow_exact = 1'b0;
+          end
+        end
+        if (!input_main[b].valid || pop_main[b]) begin
+          input_main[b] = input_skid[b].valid ? input_skid[b] : (transfer ? part_out[b] : empty);
+          input_skid[b] = empty;
+        end else if (transfer) begin
+          input_skid[b] = part_out[b];
+        end
+        rec_ready_shadow[b] = !input_skid[b].valid;
+        if (released.valid)
+          part_out[b] = released;
+        else if (transfer)
+          part_out[b] = empty;
+      end
+
+      if (timeout)
+        register_close(at, 1'b1, settings);
+      if (bank_closing) begin
+        bank_closed[closing_bank]     = 1'b1;
+        bank_free_early[closing_bank] = closing_early;
+        bank_free_late[closing_bank]  = closing_late;
+        bank_closing                  = 1'b0;
+      end
+
+      if (!shadow_exact && at >= unsure_until && !window_open && shadow_quiet(now, settings) &&
+          !(change < timing_changes.size() && timing_changes[change].from <= at + 1))
+        shadow_exact = 1'b1;
+    end
+  endfunction
+
+  // A later free bank never makes a window close sooner, so a close cycle is
+  // known where both passes give the same one.
+  function automatic void predict_closes();
+    close_t late_pass[$];
+    int     other;
+    predict_pass(1'b1);
+    late_pass = predicted;
+    predict_pass(1'b0);
+    other = 0;
+    foreach (predicted[i]) begin
+      if (predicted[i].event_index < 0) begin
+        predicted[i].exact = 1'b0;
+        continue;
+      end
+      while (other < late_pass.size() && late_pass[other].event_index < predicted[i].event_index)
+        other++;
+      if (other >= late_pass.size() || late_pass[other].event_index != predicted[i].event_index ||
+          late_pass[other].close != predicted[i].close || !late_pass[other].exact)
+        predicted[i].exact = 1'b0;
+    end
+  endfunction
+
+  // HEADER LATENCY
+  // Every event whose window closed with the output idle (the previous event
+  // had left, and m_axis_tready stayed high from the close to the header) is
+  // measured from its predicted close cycle, whatever closed it. Where the
+  // shadow cannot know that cycle exactly, the event is counted as excluded.
+  // The first event after a core reset must take exactly FIRST_LATENCY.
+  function automatic void measure_latency();
+    int        latency;
+    longint    old_close;
+    list_event actual;
+    evb_event  expected;
+    int        lag_min;
+    lag_min = model.cfg.release_lag[0];
+    for (int b = 1; b < N_BEAMS; b++)
+      if (model.cfg.release_lag[b] < lag_min)
+        lag_min = model.cfg.release_lag[b];
+    foreach (predicted[i]) begin
+      if (predicted[i].event_index < 0)
+        continue;
+      actual = dut_events[predicted[i].event_index];
+      if (!actual.matched)
+        continue;
+      if (actual.previous_last >= predicted[i].close || actual.ready_low >= predicted[i].close)
+        latency_busy++;
+      else if (!predicted[i].exact)
+        latency_excluded++;
+      if (!predicted[i].exact)
+        continue;
+      latency = int'(actual.header_cycle - predicted[i].close);
+      if (latency <= 0)
+        fail($sformatf("event %0d: header in cycle %0d, not after its predicted close in cycle %0d",
+                       actual.header[19:0], actual.header_cycle, predicted[i].close));
+
+      // det_time alone places a timeout close in the first cycle of the age,
+      // for events that no record could have held open
+      expected = model.events[predicted[i].event_index];
+      if (predicted[i].by_timeout && !expected.overflow &&
+          !(expected.closed_by_record && int'(stamp_t'(expected.closer - expected.t)) <=
+            predicted[i].span - lag_min + 4)) begin
+        old_close = predicted[i].close;
+        while (old_close > trace_start &&
+               int'(stamp_t'(ts_trace[old_close - 1 - trace_start] - predicted[i].t)) >=
+               predicted[i].span)
+          old_close--;
+        if (old_close != predicted[i].close)
+          fail($sformatf("event %0d: timeout close predicted in cycle %0d, det_time gives %0d",
+                         actual.header[19:0], predicted[i].close, old_close));
+      end
+
+      if (actual.previous_last >= predicted[i].close || actual.ready_low >= predicted[i].close)
+        continue;
+      latency_count++;
+      if (!predicted[i].by_timeout)
+        latency_by_record++;
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency < latency_low[predicted[i].by_timeout])
+        latency_low[predicted[i].by_timeout] = latency;
+      if (latency > latency_high[predicted[i].by_timeout])
+        latency_high[predicted[i].by_timeout] = latency;
+      if (latency > HEADER_LATENCY_MAX)
+        fail($sformatf({"event %0d (t=%06h): header in cycle %0d, %0d cycles after the close ",
+                        "predicted in cycle %0d by %0s"}, actual.header[19:0], predicted[i].t,
+                       actual.header_cycle, latency, predicted[i].close,
+                       predicted[i].by_timeout ? "the timeout" : "a record"));
+      if (actual.header[19:0] == 20'd0) begin
+        first_checked++;
+        if (latency != FIRST_LATENCY)
+          fail($sformatf({"first event after reset: header %0d cycles after its close in ",
+                          "cycle %0d, specified %0d"},
+                         latency, predicted[i].close, FIRST_LATENCY));
+      end
+    end
+  endfunction
+
+  function automatic void latency_summary();
+    $display("%0s: header latency measured on %0d windows, %0d excluded, %0d closed with %0s",
+             test_name, latency_count, latency_excluded, latency_busy, "the output busy");
+    if (latency_by_record > 0)
+      $display("%0s: %0d windows closed by a record, %0d to %0d cycles", test_name,
+               latency_by_record, latency_low[0], latency_high[0]);
+    if (latency_count > latency_by_record)
+      $display("%0s: %0d windows closed by the timeout, %0d to %0d cycles", test_name,
+               latency_count - latency_by_record, latency_low[1], latency_high[1]);
+    $display("%0s: first event after reset checked %0d times", test_name, first_checked);
+    if (events_sent > 0 && latency_count == 0)
+      fail("events on the list, but no header latency measured");
   endfunction
 
   // COMMON STEPS
@@ -1328,8 +1804,9 @@ module tb_puppis_evb;
   endfunction
 
   // WORKLOAD
-  // All 32 detectors at the rate that keeps the list busy, then isolated
-  // particles with the output idle, whose headers give the latency.
+  // All 32 detectors at the rate that keeps the list busy, then a medium load
+  // and isolated particles with the output idle, whose headers give the
+  // latency.
   task automatic test_workload();
     stamp_t start;
     stamp_t finish;
@@ -1363,9 +1840,15 @@ module tb_puppis_evb;
              words_load, cycles_load, real'(words_load) / real'(cycles_load),
              real'(words_load) / real'(cycles_load) * 1000.0 / period_ns);
 
-    // sparse phase
+    // Medium load: each event has left before the next particle's records
+    // close its window.
     ready_permille  = 1000;
     ready_burst_max = 0;
+    wait_until(finish + 24'd400);
+    finish = particle_train(ts_now_cur + 24'd16, 1_500, 28, 500);
+    wait_until(finish);
+
+    // sparse phase
     span = model.cfg.timeout_span();
     for (int i = 0; i < 16; i++) begin
       void'(full_load_train(ts_now_cur + 24'd8, 1));
@@ -1445,8 +1928,8 @@ module tb_puppis_evb;
   // BACK-PRESSURE
   // Random m_axis_tready with long low stretches, the last of them over the
   // end of the particle train, so that primaries queue behind a stall and the
-  // last event leaves by the timeout. Then one detector fills its partition
-  // FIFO until det_ready falls.
+  // last event leaves by the timeout. A short train then runs with the list
+  // idle, and one detector fills its partition FIFO until det_ready falls.
   task automatic test_stall();
     stamp_t      start;
     stamp_t      finish;
@@ -1481,6 +1964,10 @@ module tb_puppis_evb;
     drain("stall");
     reg_expect(R_STATUS, 32'h0, "stall: STATUS after the drain");
     check_counters("stall");
+
+    // the list idle again, events closed by the next particle
+    finish = particle_train(ts_now_cur + 24'd16, 800, 60, 200);
+    drain("after the stall");
 
     // one detector against a full partition FIFO
     configure(R_GUARD, 4);
@@ -2707,6 +3194,12 @@ module tb_puppis_evb;
     gap_cycles           = 0;
     latency_max          = 0;
     latency_count        = 0;
+    latency_by_record    = 0;
+    latency_low          = '{1_000, 1_000};
+    latency_high         = '{0, 0};
+    latency_busy         = 0;
+    latency_excluded     = 0;
+    first_checked        = 0;
     words_sent           = 0;
     events_sent          = 0;
     output_quiet         = 1'b1;
@@ -2754,6 +3247,7 @@ module tb_puppis_evb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     model = new();
+    restart_trace();
     power_on();
     foreach (TESTS[i])
       if (test_name == TESTS[i])
@@ -2765,6 +3259,7 @@ module tb_puppis_evb;
     wait (test_done);
 
     wait_cycles(8);
+    latency_summary();
     print_figures();
     report_failures();
     $display("%0s: %0d checks passed, %0d errors, %0d events and %0d words on the list",
