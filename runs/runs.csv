@@ -30,3 +30,4 @@ l1,79655f4,both,levels,,,,,,,,on runs b6 and c5: added IR drop VDD 0.726% and VS
 p3,31a2ce5,both,final power,,,,,,,,make checks-final on the layouts of r3 and t3: idle 7.8% and one beam 37.5% of full-load cell power (30.257 mW); BIST run 42.3%
 a1,244a94d,puppis_evb,antenna,,,,,0,,,one-off run of a stricter copy of the kit antenna deck (no diode counted as protection) in KLayout on the merged final.gds of c5: 0 items in 11 minutes; not a project check and not in make
 m1,244a94d,both,make signoff,0.642,0.000,0.055,,0,,,make signoff from a clean clone: synthesis to GDS of both levels, SIGNOFF PASS for both with the record compared, every project check passed; 29 minutes at 8 jobs
+t4,8986f76,puppis_evb,bench and mutants,,,,,,,,signoff --only bench coverage mutants with the header-latency predictor: latency at most 7 cycles on every measured window of 9 runs (closed by a record or the timeout); mutants 27 of 30 and 20 of 20 (107 caught); coverage 99.2% lines and 98.8% branches
