@@ -86,6 +86,27 @@ report_checks -path_delay min -group_path_count 10 -digits 3 >> $report
 report_tns -max -digits 3 >> $report
 report_tns -min -digits 3 >> $report
 
+# CLOCK PAIRS
+# A skew between the clk and axil_clk pins comes out of these margins.
+foreach {from to} {clk axil_clk axil_clk clk} {
+  if {[llength [get_clocks -quiet $from]] == 0 || [llength [get_clocks -quiet $to]] == 0} {
+    continue
+  }
+  set pair_line [format "clock pair %s to %s:" $from $to]
+  foreach delay {max min} {
+    set path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay]
+    if {[llength $path] == 0} {
+      error "no path from $from to $to"
+    }
+    append pair_line [format " %s slack %.3f ns" [expr {$delay eq "max" ? "setup" : "hold"}] \
+      [get_property [lindex $path 0] slack]]
+  }
+  set pairs [open $report a]
+  puts $pairs $pair_line
+  close $pairs
+  puts $pair_line
+}
+
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 if {abs($setup) > 1e6 || abs($hold) > 1e6} {
