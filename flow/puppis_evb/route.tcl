@@ -189,6 +189,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# The wire estimate here reads long nets about 30% lighter than the sign-off
+# extraction: a clock gate's enable on 1.2 mm of wire from an o21ai_1 read 1.74 ns
+# here and 2.56 ns at sign-off, over the 2.51 ns limit. Slew is repaired once more
+# after hold repair, with a margin that covers that difference.
+repair_design -slew_margin 40
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_2_congestion.rpt
