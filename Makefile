@@ -232,15 +232,23 @@ JOBS ?= 8
 # Both levels to GDS, the sign-off command on the partition and then the top, and the
 # project's own checks on the final layouts and those two runs. Each run compares its
 # figures with runs/signoff.csv.
+# SIGNOFF_FLAGS passes --release or --record to both runs.
 SIGNOFF_OUT := $(BUILD)/signoff
-.PHONY: signoff
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-extra-rules
 signoff: gds abstract top
-	signoff run signoff/evb_beam.toml -j $(JOBS) --out $(SIGNOFF_OUT)/evb_beam
-	signoff run signoff/puppis_evb.toml -j $(JOBS) --out $(SIGNOFF_OUT)/puppis_evb
+	signoff run signoff/evb_beam.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/evb_beam
+	signoff run signoff/puppis_evb.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/puppis_evb
 	$(MAKE) --no-print-directory -k check-floorplan-routed check-top-floorplan checks-final check-flat-timing \
-	  check-xprop check-bist-netlist check-ir-levels check-port-skew \
+	  check-xprop check-bist-netlist check-ir-levels check-port-skew cell-count \
 	  LEVELS_BEAM_RUN=$(SIGNOFF_OUT)/evb_beam LEVELS_TOP_RUN=$(SIGNOFF_OUT)/puppis_evb
 	$(MAKE) --no-print-directory handoff HANDOFF_BEAM_RUN=$(SIGNOFF_OUT)/evb_beam HANDOFF_TOP_RUN=$(SIGNOFF_OUT)/puppis_evb
+
+# The kit's extra DRC rules on the top's merged GDS, which the top's own run leaves out to
+# save an hour. A normal run of the partition includes them; a release run of either
+# level leaves them out.
+signoff-extra-rules: top-gds
+	signoff run signoff/puppis_evb_extra_rules.toml -j $(JOBS) --only drc --out $(SIGNOFF_OUT)/puppis_evb_extra_rules
 
 # DOCUMENT FIGURES
 # Placed cells by class, and the pictures of the routed layouts.

@@ -43,7 +43,7 @@ step views_evb_beam make synth-top abstract
 step early_puppis_evb signoff run signoff/puppis_evb.toml -j "$jobs" --early build/synth/puppis_evb/puppis_evb.v --out build/signoff/ci/puppis_evb.early
 step floorplan_puppis_evb make top-place check-top-floorplan TOP_FLOORPLAN_STAGES=3_place
 step tm2_check_cases make test-tm2-check
-step level_check_cases make check-ir-levels-case check-top-floorplan-case
+step level_check_cases make check-ir-levels-case check-top-floorplan-case check-handoff-lef-case cell-count-case
 step own_check_cases make check-cases
 
 echo
