@@ -111,8 +111,9 @@ foreach port [get_ports -filter "direction == input"] {
   if {$bare} {
     set location [list [expr {$pin_x / double([$block getDbUnitsPerMicron])}] \
       [expr {$pin_y / double([$block getDbUnitsPerMicron])}]]
+    set name input_[regsub -all {[][]} [$bterm getName] _]
     insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -location $location \
-      -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]
+      -buffer_name $name -net_name $name
   }
 }
 
