@@ -6,7 +6,9 @@ it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row below is a fault shown with its failing case, and the plan
 now carries the fix. Rows 1 to 17 come from the first review, and rows a to d
-from a second review of the fixed plan.
+from a second review of the fixed plan. Rows e to i come from a review of the
+layouts, reports and documents at RTL freeze, and rows j and k from the
+hand-off view checks that followed it.
 
 The recomputed budgets closed: partition and die area, pin pitch on every edge
 (2.6 um on a partition's outer edge), the 512x64 read path (about 7.1 of
@@ -224,3 +226,63 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - ``tb_puppis_evb +test=bist``, ``tb_evb_beam +test=bist``, and the
        BIST window of ``make check-power-final`` (run p3): five SRAMs active,
        42.3% of full-load cell power, 71.5% with the SRAMs (an estimate).
+   * - e
+     - Under load most windows close on the first merged record at or after
+       t + W, but the top bench measured the header latency only on windows
+       closed by the timeout. The case that the 10-cycle bound is for was not
+       measured.
+     - serious
+     - The interface specification (section Record timing) states the cycle
+       in which each record reaches the window. The bench replays every phase
+       through that path from ``det_time`` and places the close of every
+       window, by a record or by the timeout. No RTL change was needed: the
+       latency is at most 7 cycles.
+     - header latency in every ``tb_puppis_evb`` run that forms events (runs
+       t4 and c6), ``make check-bench-cases``
+   * - f
+     - The README gave 67,033 placed cells in all levels from a run before the
+       detector ports were buffered, and the plan still planned the partition
+       at about 16,000 cells.
+     - minor
+     - ``make cell-count`` classes every instance of both final layouts, and
+       the plan (section RTL freeze) gives the table and the measured
+       partition size.
+     - ``make cell-count``, ``make cell-count-case`` (run m2)
+   * - g
+     - The top's DRC had never run the kit's extra rules, which a release of
+       over 10,000 cells leaves out.
+     - minor
+     - A configuration of its own runs them on the merged top GDS.
+     - ``make signoff-extra-rules`` (run x1)
+   * - h
+     - Five mutants survived, none shown at any port.
+     - minor
+     - The interface specification states that the first event after a core
+       reset has a header latency of exactly 7 cycles, and the bench checks it,
+       which catches mutant 107. The other four stay in ``signoff/pending``
+       with the reason that no port shows them. The design was not changed.
+     - ``tb_puppis_evb +test=cases`` and every run after a reset (run t4)
+   * - i
+     - The README showed the placed top with the partitions as boxes, not the
+       final layout.
+     - minor
+     - ``make doc-image`` draws the routed top and the routed partition from
+       their GDS.
+     - ``make doc-image``
+   * - j
+     - The top's timing view was 10 to 18 ps optimistic at eight
+       ``s_axil_wdata`` inputs. Setup repair at placement had buffered their
+       wires next to the loads, and port buffering then skipped them, which left
+       up to 1.6 mm of bare wire on a pin.
+     - serious
+     - Every input keeps a buffer at its pin, and repair leaves port buffers
+       alone. The longest pin wire is now 220 um, where SRAMs take the rows at
+       the edge.
+     - ``make check-views`` (run m2)
+   * - k
+     - After that change a clock gate's enable sat on 1.2 mm of wire from an
+       o21ai_1, 2% over its slew limit with the sign-off extraction, while the
+       routing stage's wire estimate read it 30% lighter.
+     - serious
+     - Slew is repaired again after hold repair with a 40% margin.
+     - sign-off electrical check (run c6)

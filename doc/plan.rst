@@ -552,7 +552,11 @@ Cycle    Step
 =======  ================================================================
 
 This leaves three cycles of the ten to spare. The unit bench of the window,
-formatter and output FIFO measured 6 or 7 cycles over about 370 events.
+formatter and output FIFO measured 6 or 7 cycles over about 370 events. The top
+bench now places the close of every window from the record timing of the
+interface specification, whether a record or the timeout closed it, and
+measures 6 or 7 cycles on every window that closes with the output idle, 7 on
+the first event after a reset (run t4).
 
 Event slots
 ~~~~~~~~~~~
@@ -717,7 +721,9 @@ The flow takes the outlines as fixed settings (``CORE_WIDTH``,
 ``CORE_HEIGHT``, ``DIE_WIDTH``, ``DIE_HEIGHT``). The top's floorplan stops on
 a partition that no longer fits with a row channel under 40 um, and the
 partition's floorplan check holds the core to the frozen outline, at 50 to 54%
-utilization placed and 55 to 57% routed.
+utilization placed and 55 to 57% routed. The sign-off limits hold both outlines
+too, with a goal on die area of at most 911,900 um2 for the partition (911,845
+um2 drawn) and 5,530,400 um2 for the top (5,530,346 um2 drawn).
 
 Placed cells by class
 ~~~~~~~~~~~~~~~~~~~~~

@@ -31,3 +31,6 @@ p3,31a2ce5,both,final power,,,,,,,,make checks-final on the layouts of r3 and t3
 a1,244a94d,puppis_evb,antenna,,,,,0,,,one-off run of a stricter copy of the kit antenna deck (no diode counted as protection) in KLayout on the merged final.gds of c5: 0 items in 11 minutes; not a project check and not in make
 m1,244a94d,both,make signoff,0.642,0.000,0.055,,0,,,make signoff from a clean clone: synthesis to GDS of both levels, SIGNOFF PASS for both with the record compared, every project check passed; 29 minutes at 8 jobs
 t4,8986f76,puppis_evb,bench and mutants,,,,,,,,signoff --only bench coverage mutants with the header-latency predictor: latency at most 7 cycles on every measured window of 9 runs (closed by a record or the timeout); mutants 27 of 30 and 20 of 20 (107 caught); coverage 99.2% lines and 98.8% branches
+b7,f958fc0,evb_beam,signoff,0.661,0.000,0.076,,0,327806,17129,SIGNOFF PASS with --record; IR 0.046%; die area goal 911845 of 911900 um2; mutants 30 of 30 and 19 of 20; coverage 98.6% and 98.8%
+c6,f958fc0,puppis_evb,signoff,0.578,0.000,0.078,,0,480979,,SIGNOFF PASS with --record after the port-buffer and slew-repair changes; IR 0.336%; die area goal 5530346 of 5530400 um2; header latency 7; mutants 27 of 30 and 20 of 20; power 61.7 mW
+x1,f958fc0,puppis_evb,drc extra rules,,,,,0,,,make signoff-extra-rules: the kit's main and extra DRC rules on the merged final.gds of c6 passed with no marker (partition GDS judged by its own earlier pass) in 17 minutes
