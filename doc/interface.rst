@@ -166,21 +166,21 @@ nothing.
 Registers
 ~~~~~~~~~
 
-=============  ==================  ====  =======  =============================================
-Word address   Name                Bits  Reset    Function
-=============  ==================  ====  =======  =============================================
-0x00           ``ID``              31:0  0x4245   read only, partition identity
-0x01           ``HOLDOFF``         11:0  32       merge hold-off ``H`` in cycles
-0x02           ``RELEASE_LAG``     15:0  64       release lag ``L`` in cycles
-0x03           ``TRANSIT_OFFSET``  15:0  0        read only, offset in use
-0x04           ``STATUS``          10:0  0        read only, FIFO fill level
-                                   16             read only, ``mbist_done``
-                                   17             read only, ``mbist_fail``
-0x05           ``CLAMP_COUNT``     31:0  0        records clamped, a write clears
-0x08-0x0F      ``FINE_OFFSET[d]``  7:0   0        fine offset of detector ``d``
-0x10-0x17      ``RECORD_COUNT[d]`` 31:0  0        records accepted, wraps, a write clears
-0x18-0x1F      ``LATE_COUNT[d]``   31:0  0        late records, wraps, a write clears
-=============  ==================  ====  =======  =============================================
+=============  ====================  ====  =======  =============================================
+Word address   Name                  Bits  Reset    Function
+=============  ====================  ====  =======  =============================================
+0x00           ``ID``                31:0  0x4245   read only, partition identity
+0x01           ``HOLDOFF``           11:0  32       merge hold-off ``H`` in cycles
+0x02           ``RELEASE_LAG``       15:0  64       release lag ``L`` in cycles
+0x03           ``TRANSIT_OFFSET``    15:0  0        read only, offset in use
+0x04           ``STATUS``            10:0  0        read only, FIFO fill level
+                                     16             read only, ``mbist_done``
+                                     17             read only, ``mbist_fail``
+0x05           ``CLAMP_COUNT``       31:0  0        records clamped, a write clears
+0x08-0x0F      ``FINE_OFFSET[d]``    7:0   0        fine offset of detector ``d``
+0x10-0x17      ``RECORD_COUNT[d]``   31:0  0        records accepted, wraps, a write clears
+0x18-0x1F      ``LATE_COUNT[d]``     31:0  0        late records, wraps, a write clears
+=============  ====================  ====  =======  =============================================
 
 A write that clears a counter wins over an increment in the same cycle, and
 that increment is lost. ``RELEASE_LAG`` must be at least ``HOLDOFF + 8``.
@@ -398,37 +398,37 @@ together, and answered on B. A read is answered on R. When a write and a read
 wait in the same cycle, the write is served first. Addresses are byte
 addresses of 32-bit words, and the low two bits are ignored.
 
-============  ======================  =====  =======  ============================================
-Address       Name                    Bits   Reset    Function
-============  ======================  =====  =======  ============================================
-0x000         ``ID``                  31:0   0x50455642  read only
-0x004         ``CTRL``                1:0    0        primary beam ``P``
-                                      8      0        loop enable
-0x008         ``WINDOW``              7:0    64       window length ``W``, 1 to 255
-0x00C         ``GUARD``               7:0    4        guard ``G``
-0x010         ``TOP_HOLDOFF``         11:0   16       top merge hold-off
-0x014         ``TOP_RELEASE_LAG``     15:0   64       must equal the partitions' ``RELEASE_LAG``
-0x018         ``LOOP_TARGET``         7:0    16       target bin
-0x01C         ``LOOP_MIN_COUNT``      31:0   32       minimum peak count for a rewrite
-0x020         ``LOOP_STEP``           15:0   4        largest change of an offset
-0x024         ``LOOP_INTERVAL``       23:0   65536    cycles to a scan, see the loop rules
-0x030-0x03C   ``TRANSIT_OFFSET[b]``   15:0   0        beam ``b``; a write loads the partition
-0x040         ``STATUS``              10:0   0        read only, output FIFO fill level
-                                      16             read only, a window is open
-                                      17             read only, a clear pass or scan runs
-                                      24             read only, ``mbist_done``
-                                      25             read only, ``mbist_fail``
-0x050         ``EVENT_COUNT``         31:0   0        events written to the output FIFO
-0x054         ``DOUBLET_COUNT``       31:0   0        doublets, a write clears
-0x058         ``DROPPED_COUNT``       31:0   0        records dropped for lack of a slot
-0x05C         ``UNMATCHED_COUNT``     31:0   0        secondary or late records with no window
-0x060         ``TOP_LATE_COUNT``      31:0   0        late records at the top merge
-0x064         ``HIST_REFUSED_COUNT``  31:0   0        histogram updates refused
-0x068         ``LOOP_REWRITES``       31:0   0        transit offsets rewritten by the loop
-0x070-0x078   ``PEAK[i]``             7:0    0        bin of histogram ``i``'s last peak
-                                      31:8   0        its count, saturating
-0x400-0x7FC   partition registers            beam ``addr[9:8]``, word ``addr[7:2]``
-============  ======================  =====  =======  ============================================
+============  ======================  =====  ===========  ============================================
+Address       Name                    Bits   Reset        Function
+============  ======================  =====  ===========  ============================================
+0x000         ``ID``                  31:0   0x50455642   read only
+0x004         ``CTRL``                1:0    0            primary beam ``P``
+                                      8      0            loop enable
+0x008         ``WINDOW``              7:0    64           window length ``W``, 1 to 255
+0x00C         ``GUARD``               7:0    4            guard ``G``
+0x010         ``TOP_HOLDOFF``         11:0   16           top merge hold-off
+0x014         ``TOP_RELEASE_LAG``     15:0   64           must equal the partitions' ``RELEASE_LAG``
+0x018         ``LOOP_TARGET``         7:0    16           target bin
+0x01C         ``LOOP_MIN_COUNT``      31:0   32           minimum peak count for a rewrite
+0x020         ``LOOP_STEP``           15:0   4            largest change of an offset
+0x024         ``LOOP_INTERVAL``       23:0   65536        cycles to a scan, see the loop rules
+0x030-0x03C   ``TRANSIT_OFFSET[b]``   15:0   0            beam ``b``; a write loads the partition
+0x040         ``STATUS``              10:0   0            read only, output FIFO fill level
+                                      16                  read only, a window is open
+                                      17                  read only, a clear pass or scan runs
+                                      24                  read only, ``mbist_done``
+                                      25                  read only, ``mbist_fail``
+0x050         ``EVENT_COUNT``         31:0   0            events written to the output FIFO
+0x054         ``DOUBLET_COUNT``       31:0   0            doublets, a write clears
+0x058         ``DROPPED_COUNT``       31:0   0            records dropped for lack of a slot
+0x05C         ``UNMATCHED_COUNT``     31:0   0            secondary or late records with no window
+0x060         ``TOP_LATE_COUNT``      31:0   0            late records at the top merge
+0x064         ``HIST_REFUSED_COUNT``  31:0   0            histogram updates refused
+0x068         ``LOOP_REWRITES``       31:0   0            transit offsets rewritten by the loop
+0x070-0x078   ``PEAK[i]``             7:0    0            bin of histogram ``i``'s last peak
+                                      31:8   0            its count, saturating
+0x400-0x7FC   partition registers                               beam ``addr[9:8]``, word ``addr[7:2]``
+============  ======================  =====  ===========  ============================================
 
 Counters wrap, and a write to one clears it. Reads of unused addresses below
 0x400 return zero with OKAY, and writes there do nothing. Addresses from 0x800

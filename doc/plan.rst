@@ -246,7 +246,7 @@ Partition outline
 We planned the partition at about 16,000 cells, 3,500 of them scan flops, and
 two 512x64 SRAMs, and the area in the table below follows from those cells at 56%
 utilization. The routed partition holds 17,128 cells, 2,976 of them scan flops
-(run b6/c5 layouts, commit 79655f4, see Placed cells by class under RTL
+(run m2, commit ff2f3cd, see Placed cells by class under RTL
 freeze). ``N_SLOTS`` sizes only the top, so it does not change this count.
 
 =======================================================  =====================
@@ -280,7 +280,7 @@ Inside the partition (seen at R0, with the outer edge to the north):
 .. figure:: images/evb_beam_routed.png
 
    The routed partition at R0, outer edge to the north, SRAMs outlined
-   (run b6/c5 layouts, commit 79655f4).
+   (run m2, commit ff2f3cd).
 
 Die outline
 ~~~~~~~~~~~
@@ -728,7 +728,7 @@ um2 drawn) and 5,530,400 um2 for the top (5,530,346 um2 drawn).
 Placed cells by class
 ~~~~~~~~~~~~~~~~~~~~~
 
-The final layouts of both levels (run b6/c5 layouts, commit 79655f4) hold the
+The final layouts of both levels (run m2, commit ff2f3cd) hold the
 following instances. The partition is placed four times, so the last column
 counts it four times. ``make cell-count`` reads each level's final DEF and
 writes the same table with the instances per pattern to
@@ -737,17 +737,17 @@ writes the same table with the instances per pattern to
 ==================================  =========  ======  ===================
 Class                               Partition  Top     4 x partition + top
 ==================================  =========  ======  ===================
-Logic, clock gates included         10,005     10,512  50,532
+Logic, clock gates included         10,005     10,536  50,556
 Scan flops                          2,976      4,095   15,999
-Clock tree buffers                  664        943     3,599
-Timing, electrical and hold repair  2,545      5,106   15,286
-Port buffers                        672        2,286   4,974
+Clock tree buffers                  664        931     3,587
+Timing, electrical and hold repair  2,545      5,765   15,945
+Port buffers                        672        2,387   5,075
 Tie cells                           266        870     1,934
-Cells                               17,128     23,812  92,324
-Fill                                23,371     44,217  137,701
+Cells                               17,128     24,584  93,096
+Fill                                23,371     41,853  135,337
 Tap                                 0          0       0
 Decap                               0          0       0
-Antenna diodes                      1          3,178   3,182
+Antenna diodes                      1          3,172   3,176
 SRAM macros                         2          5       13
 ==================================  =========  ======  ===================
 
@@ -770,5 +770,5 @@ on a master or a name that no class takes.
   cells.
 
 No tap cells are placed because the platform's tap step only cuts rows, and the
-finish step places fill cells alone. Of the top's diodes, 3,172 sit at
-partition pins and six come from antenna repair.
+finish step places fill cells alone. Of the top's diodes, 3,168 sit at
+partition pins and four come from antenna repair.

@@ -34,3 +34,7 @@ t4,8986f76,puppis_evb,bench and mutants,,,,,,,,signoff --only bench coverage mut
 b7,f958fc0,evb_beam,signoff,0.661,0.000,0.076,,0,327806,17129,SIGNOFF PASS with --record; IR 0.046%; die area goal 911845 of 911900 um2; mutants 30 of 30 and 19 of 20; coverage 98.6% and 98.8%
 c6,f958fc0,puppis_evb,signoff,0.578,0.000,0.078,,0,480979,,SIGNOFF PASS with --record after the port-buffer and slew-repair changes; IR 0.336%; die area goal 5530346 of 5530400 um2; header latency 7; mutants 27 of 30 and 20 of 20; power 61.7 mW
 x1,f958fc0,puppis_evb,drc extra rules,,,,,0,,,make signoff-extra-rules: the kit's main and extra DRC rules on the merged final.gds of c6 passed with no marker (partition GDS judged by its own earlier pass) in 17 minutes
+b8,ff2f3cd,evb_beam,signoff release,0.661,0.000,0.076,,0,327806,17129,run m2: signoff --release; SIGNOFF PASS with every figure within 2% of b7; extra DRC rules left out as at every release over 10000 cells
+c7,ff2f3cd,puppis_evb,signoff release,0.578,0.000,0.078,,0,480979,,run m2: signoff --release; SIGNOFF PASS with every figure within 2% of c6; extra DRC rules left out (run x1 ran them)
+m2,ff2f3cd,both,make signoff release,0.418,0.000,0.055,,0,,93096,make signoff SIGNOFF_FLAGS=--release on a clean clone with build/ empty in 30 minutes at 8 jobs: b8 and c7 pass; every project check passed (flat timing +0.418/+0.055 ns; port skew 0.113 ns; added IR VDD 0.763% VSS 0.651%; idle 7.6% one beam 37.3% BIST 42.4%; gated 96.5%/96.4%; scan; xprop; BIST netlist; views within 5.1 ps); hand-off built; 93096 placed cells
+a2,ff2f3cd,puppis_evb,antenna,,,,,0,,,one-off run of the stricter copy of the kit antenna deck (no diode counted as protection) on the merged final.gds of m2 (same file as c6): 0 items in 14 minutes; not part of make
