@@ -37,7 +37,8 @@ no port shows, and the known weaknesses.
 The table is the one place where figures stand. Sign-off figures come from
 runs b7 and c6 (commit f958fc0), which the release run m2 (commit ff2f3cd)
 repeated within 2% on the same layouts. The project's checks are those of
-run m2.
+run m2. The outlines are fixed at RTL freeze (the plan, section RTL freeze),
+and the sign-off limits hold them by goals on die area.
 
 | Level | Die | Core |
 |---|---|---|
