@@ -1,5 +1,7 @@
+source [file join [file dirname [info script]] speed_grade.sdc]
+
 # CLOCK
-create_clock -name clk -period 8.70 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

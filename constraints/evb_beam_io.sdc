@@ -17,24 +17,47 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # DETECTORS
-# The top wires these pins straight to its own detector pins, so they keep the 3.5 ns
+# The top wires these pins straight to its own detector pins, so they keep the budget
 # that the pulse processors leave at the die edge.
-set detector_budget 3.5
 set_input_delay {*}$outside -max $detector_budget [get_ports {det_valid* det_data*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {det_valid* det_data*}]
 set_output_delay {*}$outside -max $detector_budget [get_ports det_ready*]
 set_output_delay {*}$outside -min 0.0 [get_ports det_ready*]
 
 # RECORDS, REGISTERS AND TIME BASE
-# The top registers these signals at its merge inputs and in its register slave, so each
-# path is split evenly between the two levels, half the period on each side of the pin.
+# The top registers these signals at its merge inputs and in its register slave. At 115 MHz,
+# and in shift, each path is split evenly, half the period on each side of the pin. At
+# 125 MHz each group keeps the top's share of its worst path in flat timing at the slow
+# corner (make boundary-budgets), with 0.25 ns for the spread between top layouts.
+set boundary_ports {
+  record_ready {input rec_ready}
+  records {output {rec_valid rec_data*}}
+  register_request {input {cfg_req cfg_we cfg_addr* cfg_wdata*}}
+  register_answer {output {cfg_ack cfg_rdata*}}
+  time_base {input ts_now*}
+  transit {input {transit_offset* transit_load}}
+  busy {output busy}
+}
+set flat_share {
+  record_ready 1.00
+  records 2.90
+  register_request 3.50
+  register_answer 3.60
+  time_base 3.70
+  transit 2.50
+  busy 2.50
+}
+dict for {group entry} $boundary_ports {
+  lassign $entry direction names
+  if {$speed_grade == 125 && $period == $clk_period} {
+    set budget [dict get $flat_share $group]
+  } else {
+    set budget [expr {0.5 * $period}]
+  }
+  set_${direction}_delay {*}$outside -max $budget [get_ports $names]
+  set_${direction}_delay {*}$outside -min 0.0 [get_ports $names]
+}
 set inner_budget [expr {0.5 * $period}]
-set inner_inputs [get_ports {rec_ready cfg_req cfg_we cfg_addr* cfg_wdata* ts_now* transit_offset* transit_load}]
-set inner_outputs [get_ports {rec_valid rec_data* cfg_ack cfg_rdata* busy}]
-set_input_delay {*}$outside -max $inner_budget $inner_inputs
-set_input_delay {*}$outside -min 0.0 $inner_inputs
-set_output_delay {*}$outside -max $inner_budget $inner_outputs
-set_output_delay {*}$outside -min 0.0 $inner_outputs
 
 # TEST
 # Scan and BIST pins run to the top's test ports, which keep a fifth of the period. The

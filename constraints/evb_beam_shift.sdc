@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] speed_grade.sdc]
+
 # CLOCK
 # In shift the top's clock mux hands scan_clk to the partition's only clock pin.
 create_clock -name clk -period 40.0 [get_ports clk]

@@ -1,5 +1,7 @@
+source [file join [file dirname [info script]] speed_grade.sdc]
+
 # CLOCKS
-create_clock -name clk -period 8.70 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 # The chip's clock controller divides axil_clk from clk, so every path between the two
 # domains is synchronous and timed, with no synchronizer between them.
 create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 2 [get_ports axil_clk]

@@ -23,24 +23,25 @@ set core_outside [at_mean_arrival $core_clock]
 set bus_outside [at_mean_arrival $bus_clock]
 
 # DETECTORS AND TIME BASE
-# The pulse processors abut the die and leave 3.5 ns of the period. The time base comes
+# The pulse processors abut the die and leave 40% of the period. The time base comes
 # from the same acquisition logic and gets the same budget.
-set_input_delay {*}$core_outside -max 3.5 $detector_ports
+set_input_delay {*}$core_outside -max $detector_budget $detector_ports
 set_input_delay {*}$core_outside -min 0.0 $detector_ports
-set_output_delay {*}$core_outside -max 3.5 [get_ports det_ready*]
+set_output_delay {*}$core_outside -max $detector_budget [get_ports det_ready*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports det_ready*]
 
 # LIST STREAM
-set_input_delay {*}$core_outside -max 4.35 [get_ports m_axis_tready]
+# The DMA sits across the die, and its wire takes the same time at either grade.
+set_input_delay {*}$core_outside -max $stream_budget [get_ports m_axis_tready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports m_axis_tready]
-set_output_delay {*}$core_outside -max 4.35 $stream_ports
+set_output_delay {*}$core_outside -max $stream_budget $stream_ports
 set_output_delay {*}$core_outside -min 0.0 $stream_ports
 
 # CONTROL
 set control_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
-set_input_delay {*}$bus_outside -max 7.8 $control_ports
+set_input_delay {*}$bus_outside -max $control_budget $control_ports
 set_input_delay {*}$bus_outside -min 0.0 $control_ports
-set_output_delay {*}$bus_outside -max 7.8 $control_outputs
+set_output_delay {*}$bus_outside -max $control_budget $control_outputs
 set_output_delay {*}$bus_outside -min 0.0 $control_outputs
 
 # TEST

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] speed_grade.sdc]
+
 # CLOCKS
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks scan_clk]

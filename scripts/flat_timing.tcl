@@ -118,3 +118,8 @@ set summary [open $::env(SUMMARY_FILE) w]
 puts $summary $line
 close $summary
 puts $line
+
+# BOUNDARY BUDGETS
+if {[info exists ::env(BUDGETS_FILE)]} {
+  source [file join [file dirname [info script]] boundary_budgets.tcl]
+}

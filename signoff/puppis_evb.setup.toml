@@ -1,5 +1,3 @@
-design = "designs/puppis_evb.json"
-
 [files]
 synth = "build/synth/puppis_evb/puppis_evb.v"
 def = "build/puppis_evb/final.def"
@@ -16,49 +14,6 @@ name = "evb_beam"
 lef = "build/evb_beam/views/evb_beam.lef"
 gds = "build/evb_beam/final.gds"
 lib = { slow = "build/evb_beam/views/evb_beam_slow.lib", typical = "build/evb_beam/views/evb_beam_typ.lib", fast = "build/evb_beam/views/evb_beam_fast.lib" }
-
-[[timing.port]]
-name = "det_*"
-modes = ["shift"]
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.5]
-driver = "sg13g2_buf_2"
-load_ff = 10
-
-[[timing.port]]
-name = "m_axis_*"
-modes = ["shift"]
-input_ns = [0.0, 4.35]
-output_ns = [0.0, 4.35]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "s_axil_*"
-modes = ["shift"]
-input_ns = [0.0, 7.8]
-output_ns = [0.0, 7.8]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-input_pct = [0.0, 20.0]
-output_pct = [0.0, 20.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[mode]]
-name = "func"
-sdc = ["constraints/puppis_evb_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/puppis_evb_shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/puppis_evb_bist.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,4 +1,49 @@
 include = ["signoff/puppis_evb.limits.toml", "signoff/puppis_evb.setup.toml"]
+design = "designs/puppis_evb.json"
 
 [decks]
 extra_rules = false
+
+# Port budgets in shift, at the grade's values
+[[timing.port]]
+name = "det_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 7.8]
+output_ns = [0.0, 7.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/puppis_evb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/puppis_evb_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/puppis_evb_bist.sdc"]

@@ -1,4 +1,5 @@
 include = ["signoff/puppis_evb.limits.toml", "signoff/puppis_evb.setup.toml"]
+design = "designs/puppis_evb.json"
 
 [decks]
 extra_rules = true

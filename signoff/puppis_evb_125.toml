@@ -1,0 +1,52 @@
+include = ["signoff/puppis_evb_125.limits.toml", "signoff/puppis_evb.setup.toml"]
+design = "designs/puppis_evb_125.json"
+
+[decks]
+extra_rules = false
+
+# Port budgets in shift, at the grade's values
+[[timing.port]]
+name = "det_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 7.2]
+output_ns = [0.0, 7.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/puppis_evb_func.sdc"]
+vars = { SPEED_GRADE = "125" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/puppis_evb_shift.sdc"]
+vars = { SPEED_GRADE = "125" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/puppis_evb_bist.sdc"]
+vars = { SPEED_GRADE = "125" }
