@@ -11,6 +11,13 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_SP := RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_DP := RM_IHPSG13_2P_256x32_c2_bm_bist
 BUILD := build
+
+# SPEED GRADES
+# One layout serves both grades. The flow closes it at 125 MHz, and the project checks run
+# at the grade in GRADE (make checks-grades runs them at both).
+FLOW_GRADE := 125
+GRADE ?= 125
+GRADES := 115 125
 SYNTH_DIR := $(BUILD)/synth
 BEAM_DIR := $(BUILD)/evb_beam
 
@@ -48,20 +55,23 @@ synth: synth-beam synth-top
 synth-beam: $(SYNTH_DIR)/evb_beam/evb_beam.v
 synth-top: $(SYNTH_DIR)/puppis_evb/puppis_evb.v
 
-$(SYNTH_DIR)/evb_beam/inputs.sha: $(BEAM_RTL) constraints/evb_beam_func.sdc constraints/evb_beam_io.sdc tools/synth.tcl FORCE
-	$(call stamp,$(BEAM_RTL))
+$(SYNTH_DIR)/evb_beam/inputs.sha: $(BEAM_RTL) constraints/evb_beam_func.sdc constraints/evb_beam_io.sdc constraints/speed_grade.sdc \
+    tools/synth.tcl FORCE
+	$(call stamp,$(BEAM_RTL) SPEED_GRADE=$(FLOW_GRADE))
 $(SYNTH_DIR)/evb_beam/evb_beam.v: $(SYNTH_DIR)/evb_beam/inputs.sha
-	$(call logged,$(@D)/synth.log,$(SYNTH_RUN) evb_beam $(@D) constraints $(BEAM_RTL))
+	$(call logged,$(@D)/synth.log,SPEED_GRADE=$(FLOW_GRADE) $(SYNTH_RUN) evb_beam $(@D) constraints $(BEAM_RTL))
 	@cat $(@D)/summary.txt
 
-$(SYNTH_DIR)/puppis_evb/inputs.sha: $(TOP_RTL) constraints/puppis_evb_func.sdc constraints/puppis_evb_io.sdc tools/synth.tcl FORCE
-	$(call stamp,$(TOP_RTL))
+$(SYNTH_DIR)/puppis_evb/inputs.sha: $(TOP_RTL) constraints/puppis_evb_func.sdc constraints/puppis_evb_io.sdc \
+    constraints/speed_grade.sdc tools/synth.tcl FORCE
+	$(call stamp,$(TOP_RTL) SPEED_GRADE=$(FLOW_GRADE))
 $(SYNTH_DIR)/puppis_evb/puppis_evb.v: $(SYNTH_DIR)/puppis_evb/inputs.sha
-	$(call logged,$(@D)/synth.log,$(SYNTH_RUN) puppis_evb $(@D) constraints $(TOP_RTL) -blackbox evb_beam)
+	$(call logged,$(@D)/synth.log,SPEED_GRADE=$(FLOW_GRADE) $(SYNTH_RUN) puppis_evb $(@D) constraints $(TOP_RTL) -blackbox evb_beam)
 	@cat $(@D)/summary.txt
 
 # PARTITION LAYOUT
-BEAM_SDC := constraints/evb_beam_func.sdc constraints/evb_beam_shift.sdc constraints/evb_beam_bist.sdc constraints/evb_beam_io.sdc
+BEAM_SDC := constraints/evb_beam_func.sdc constraints/evb_beam_shift.sdc constraints/evb_beam_bist.sdc constraints/evb_beam_io.sdc \
+  constraints/speed_grade.sdc
 BEAM_VIEWS := PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -73,9 +83,9 @@ BEAM_FLOORPLAN := CORE_WIDTH=1330.56 CORE_HEIGHT=665.28 SRAM_CHANNEL=100 MACRO_H
 BEAM_PLACE := PLACE_DENSITY=0.68 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
   SCAN_CHAINS=8 SCAN_FIRST_STAGE=*.stage1* \
   DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*"
-BEAM_ENV := DESIGN_NAME=evb_beam NETLIST=$(SYNTH_DIR)/evb_beam/evb_beam.v SDC_FILE=constraints/evb_beam_func.sdc \
+BEAM_ENV := SPEED_GRADE=$(FLOW_GRADE) DESIGN_NAME=evb_beam NETLIST=$(SYNTH_DIR)/evb_beam/evb_beam.v SDC_FILE=constraints/evb_beam_func.sdc \
   RESULTS_DIR=$(BEAM_DIR) REPORTS_DIR=$(BEAM_DIR)/reports $(BEAM_VIEWS) $(BEAM_FLOORPLAN) $(BEAM_PLACE)
-BEAM_COMMON := flow/common/views.tcl $(BEAM_SDC)
+BEAM_COMMON := flow/common/views.tcl flow/common/repair_log.tcl flow/common/reset_tree.tcl $(BEAM_SDC)
 
 .PHONY: floorplan pdn place
 floorplan: $(BEAM_DIR)/1_floorplan.odb
@@ -218,6 +228,7 @@ clean:
 
 -include flow/puppis_evb/rules.mk
 include flow/checks.mk
+include flow/budgets.mk
 -include flow/levels.mk
 
 # CONTINUOUS INTEGRATION

@@ -3,7 +3,7 @@ DOCS_THREADS := 4
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 SRAM_CELLS := RM_IHPSG13_*_bm_bist
 
-.PHONY: cell-count cell-count-case doc-image
+.PHONY: cell-count cell-count-case repair-breakdown repair-breakdown-case reset-tree-report doc-image
 
 # CELL COUNT
 cell-count: $(BEAM_DIR)/final.def $(TOP_DIR)/final.def scripts/cell_classes.py
@@ -18,6 +18,41 @@ cell-count-case: scripts/cell_classes.py tests/cases/cell_classes_unknown.def
 	if [ $$status -eq 1 ] && grep -q '^FAIL: .*: 3 instances fall in no single class' $(DOCS_DIR)/cell_classes_unknown.txt; then \
 	  echo "the count failed on tests/cases/cell_classes_unknown.def, as it must"; \
 	else echo "the count did not fail on tests/cases/cell_classes_unknown.def"; exit 1; fi
+
+# REPAIR BREAKDOWN
+# Each level's repair cells and diodes by the step that added them and by region, from
+# the lists that the layout scripts write into the reports folder.
+repair-breakdown: $(BEAM_DIR)/final.def $(TOP_DIR)/final.def scripts/repair_breakdown.py scripts/cell_classes.py
+	@mkdir -p $(DOCS_DIR)
+	$(PYTHON) scripts/repair_breakdown.py $(BEAM_DIR)/final.def --lists $(BEAM_DIR)/reports \
+	  $(foreach lef,$(BEAM_LEFS),--lef $(lef)) --out $(DOCS_DIR)/repair_breakdown_evb_beam.txt
+	$(PYTHON) scripts/repair_breakdown.py $(TOP_DIR)/final.def --lists $(TOP_DIR)/reports \
+	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) --out $(DOCS_DIR)/repair_breakdown_puppis_evb.txt
+
+# The breakdown must stop on a repair cell that no list accounts for.
+repair-breakdown-case: scripts/repair_breakdown.py tests/cases/repair_unlisted.def tests/cases/repair_unlisted.lef
+	@mkdir -p $(DOCS_DIR)
+	@$(PYTHON) scripts/repair_breakdown.py tests/cases/repair_unlisted.def --lists tests/cases/repair_unlisted \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef tests/cases/repair_unlisted.lef \
+	  > $(DOCS_DIR)/repair_unlisted.txt 2>&1; \
+	status=$$?; cat $(DOCS_DIR)/repair_unlisted.txt; \
+	if [ $$status -eq 1 ] && grep -q '^  rebuffer9 (sg13g2_buf_2, repair): no list accounts for it' $(DOCS_DIR)/repair_unlisted.txt; then \
+	  echo "the breakdown failed on tests/cases/repair_unlisted.def, as it must"; \
+	else echo "the breakdown did not fail on tests/cases/repair_unlisted.def"; exit 1; fi
+
+# RESET TREES
+# Loads, levels, buffers, insertion delay and recovery and removal slack of each planned
+# reset tree in the final layouts, at the grade that the flow closes.
+RESET_REPORT_evb_beam := $(BEAM_ENV) ODB_FILE=$(BEAM_DIR)/6_final.odb RESET_DRIVERS=u_reset_sync.u_bypass/X
+RESET_REPORT_puppis_evb := $(TOP_ENV) ODB_FILE=$(TOP_DIR)/final.odb \
+  RESET_DRIVERS="u_core_reset_sync.u_bypass/X u_axil_reset_sync.u_bypass/X"
+reset-tree-report: $(BEAM_DIR)/6_final.odb $(TOP_DIR)/final.odb scripts/reset_tree_report.tcl flow/common/reset_tree.tcl
+	@mkdir -p $(DOCS_DIR)
+	$(call logged,$(DOCS_DIR)/reset_tree_evb_beam.log,$(RESET_REPORT_evb_beam) REPORT_FILE=$(DOCS_DIR)/reset_tree_evb_beam.txt \
+	  $(PNR_RUN) scripts/reset_tree_report.tcl)
+	$(call logged,$(DOCS_DIR)/reset_tree_puppis_evb.log,$(RESET_REPORT_puppis_evb) REPORT_FILE=$(DOCS_DIR)/reset_tree_puppis_evb.txt \
+	  $(PNR_RUN) scripts/reset_tree_report.tcl)
+	@cat $(DOCS_DIR)/reset_tree_evb_beam.txt $(DOCS_DIR)/reset_tree_puppis_evb.txt
 
 # PICTURES
 # The README shows the routed top and the plan the routed partition, each 800 pixels

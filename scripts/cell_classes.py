@@ -34,6 +34,7 @@ GATE_CLASSES = [
     ("port buffer", r"input\d+"),
     ("port buffer", r"input_\w+\d+"),
     ("port buffer", r"output\d+"),
+    ("reset tree", r"reset_tree(_core|_axil)?_level\d+_\d+"),
     ("repair", r"rebuffer\d+"),
     ("repair", r"fanout\d+"),
     ("repair", r"load_slew\d+"),
@@ -52,6 +53,7 @@ ROWS = [
     ("logic", "Logic, clock gates included"),
     ("flop", "Scan flops"),
     ("clock tree", "Clock tree buffers"),
+    ("reset tree", "Reset tree buffers"),
     ("repair", "Timing, electrical and hold repair"),
     ("port buffer", "Port buffers"),
     ("tie", "Tie cells"),
@@ -63,7 +65,7 @@ ROWS = [
     ("sram", "SRAM macros"),
     ("partition", "Partitions"),
 ]
-CELL_CLASSES = ("logic", "flop", "clock tree", "repair", "port buffer", "tie")
+CELL_CLASSES = ("logic", "flop", "clock tree", "reset tree", "repair", "port buffer", "tie")
 
 
 class CountError(Exception):

@@ -8,7 +8,7 @@ file mkdir $constraints
 # CONSTRAINTS
 # The timing model would count the clock pin's driving cell into every arc, so the views
 # are written from copies of the SDC files without set_driving_cell.
-foreach sdc [glob constraints/$::env(DESIGN_NAME)_*.sdc] {
+foreach sdc [concat [glob constraints/$::env(DESIGN_NAME)_*.sdc] constraints/speed_grade.sdc] {
   set source_file [open $sdc]
   set copy [open $constraints/[file tail $sdc] w]
   foreach line [split [read $source_file] \n] {

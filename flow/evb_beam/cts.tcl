@@ -1,5 +1,6 @@
 source flow/common/views.tcl
 open_stage $::env(RESULTS_DIR)/3_place.odb
+source flow/common/repair_log.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -21,6 +22,7 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] -buffer_name input_[$bterm getName]
   }
 }
+log_new_cells 4_cts ports
 detailed_placement
 
 # SRAM CLOCK PINS
@@ -43,6 +45,7 @@ foreach inst [$block getInsts] {
 # The Liberty fanout limit of 8 holds on clock nets too.
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
+log_new_cells 4_cts clock_tree
 
 set clock_net [[$block findBTerm clk] getNet]
 foreach iterm $sram_pins {
@@ -51,6 +54,7 @@ foreach iterm $sram_pins {
 set tap_pins [lmap iterm $sram_pins { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
 set tap [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins $tap_pins] \
   -buffer_name sram_clock -net_name sram_clock]
+log_new_cells 4_cts sram_clock
 set_dont_touch $tap
 detailed_placement
 
@@ -70,13 +74,17 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_design
+log_new_cells 4_cts design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+log_new_cells 4_cts setup
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+log_new_cells 4_cts hold
 detailed_placement
 check_placement -verbose
 
 write_stage 4_cts
+write_verilog $::env(RESULTS_DIR)/4_cts.v
 report_design_area
 
 set report [open $::env(REPORTS_DIR)/4_cts_timing.txt w]

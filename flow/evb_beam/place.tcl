@@ -1,6 +1,7 @@
 source flow/common/views.tcl
 source flow/common/scan.tcl
 open_stage $::env(RESULTS_DIR)/2_pdn.odb
+source flow/common/repair_log.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -13,10 +14,19 @@ stitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out $::env(SCAN_FIRST_STAGE)
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 require_constrained
 write_def $::env(RESULTS_DIR)/3_1_global.def
+log_new_cells 3_place placement
+
+# RESET TREES
+# A planned tree from each reset synchronizer, in place of the chains that repair
+# would build. Its buffers are kept from later repair.
+source flow/common/reset_tree.tcl
+build_reset_tree u_reset_sync.u_bypass/X reset_tree
+log_new_cells 3_place reset_tree
 
 # REPAIR
 estimate_parasitics -placement
 repair_design -case_ports
+log_new_cells 3_place design
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 read_libraries slow
 read_libraries fast
 read_db $::env(RESULTS_DIR)/4_cts.odb
+source flow/common/repair_log.tcl
 foreach mode {func shift bist} {
   read_sdc -mode $mode constraints/$::env(DESIGN_NAME)_$mode.sdc
   foreach corner {slow fast} {
@@ -40,7 +41,11 @@ report_scenes 5_1_grt
 
 # REPAIR ON GLOBAL ROUTES
 repair_design
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+log_new_cells 5_route design
+repair_timing -setup -setup_margin 0
+log_new_cells 5_route setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+log_new_cells 5_route hold
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_2_congestion.rpt -verbose
@@ -49,6 +54,7 @@ report_scenes 5_2_grt
 
 # ANTENNAS
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+log_new_cells 5_route antennas
 check_placement -verbose
 check_antennas
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
@@ -56,4 +62,5 @@ write_db $::env(RESULTS_DIR)/5_1_grt.odb
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+log_new_cells 5_route route_antennas
 write_stage 5_route

@@ -7,6 +7,7 @@ foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
+source flow/common/repair_log.tcl
 
 # Behind the tree, axil_clk warns that no path joins it to clk: it is
 # generated outside on a port of its own, in phase with clk at the pins.
@@ -116,6 +117,7 @@ foreach port [get_ports -filter "direction == input"] {
       -buffer_name $name -net_name $name
   }
 }
+log_new_cells 4_cts ports
 
 # Repair leaves the port buffers where they are. Setup repair took some out and left
 # up to 1.6 mm of unbuffered wire on a pin, whose load the chip's driver then sees.
@@ -157,6 +159,7 @@ foreach inst [$block getInsts] {
 # The cells' fanout limit of 8 binds the clock nets too.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+log_new_cells 4_cts clock_tree
 
 # The tree builder treats the two mux inputs on scan_clk as sinks of a tree
 # of their own and reaches them about 1.4 ns apart. That tree is taken out,
@@ -199,6 +202,7 @@ foreach net $tree_nets {
 }
 set_mode shift
 repair_clock_nets
+log_new_cells 4_cts scan_clock
 set_mode func
 
 proc pins_centre {iterms} {
@@ -245,6 +249,7 @@ dict for {net_name iterms} $sram_pins {
   }
   incr index
 }
+log_new_cells 4_cts sram_clock
 global_connect
 detailed_placement
 
@@ -317,6 +322,7 @@ foreach inst [get_cells -filter "ref_name == evb_beam"] {
     estimate_parasitics -placement
   }
 }
+log_new_cells 4_cts clock_balance
 detailed_placement
 
 # REPAIR
@@ -324,12 +330,15 @@ detailed_placement
 # repair leave alone.
 estimate_parasitics -placement
 repair_timing -setup
+log_new_cells 4_cts setup
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+log_new_cells 4_cts hold
 detailed_placement
 check_placement -verbose
 
 write_stage 4_cts
+write_verilog $::env(RESULTS_DIR)/4_cts.v
 estimate_parasitics -placement
 
 # CLOCK REPORT

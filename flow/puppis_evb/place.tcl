@@ -2,6 +2,7 @@ source flow/common/views.tcl
 source flow/common/scan.tcl
 
 open_stage $::env(RESULTS_DIR)/2_pdn.odb
+source flow/common/repair_log.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -17,20 +18,32 @@ stitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out $::env(SCAN_FIRST_STAGE)
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 write_def $::env(RESULTS_DIR)/3_1_global.def
+log_new_cells 3_place placement
+
+# RESET TREES
+# A planned tree from each reset synchronizer, in place of the chains that repair
+# would build. Its buffers are kept from later repair.
+source flow/common/reset_tree.tcl
+build_reset_tree u_core_reset_sync.u_bypass/X reset_tree_core
+build_reset_tree u_axil_reset_sync.u_bypass/X reset_tree_axil
+log_new_cells 3_place reset_tree
 
 # REPAIR
 # Tie cells are spread one to a load before legalization, so that no
 # constant net runs across the strip.
 estimate_parasitics -placement
 repair_design
+log_new_cells 3_place design
 repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+log_new_cells 3_place ties
 
 # Setup repair comes ahead of the tree here, because SRAM read data (5.5 ns
 # at the slow corner) runs from both ends of the strip to the BIST and loop
 # logic in its centre, and those wires need sized repeaters.
 estimate_parasitics -placement
 repair_timing -setup
+log_new_cells 3_place setup
 
 # DETAILED PLACEMENT
 detailed_placement

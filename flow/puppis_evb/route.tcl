@@ -6,6 +6,7 @@ foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/4_cts.odb
+source flow/common/repair_log.tcl
 set ::clock_tree_built 1
 
 foreach sdc $::env(MODE_SDC_FILES) {
@@ -110,6 +111,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Placed $diodes partition diodes"
+log_new_cells 5_route partition_diodes
 global_connect
 detailed_placement
 check_placement -verbose
@@ -187,14 +189,18 @@ report_scenes 5_1_grt
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
+log_new_cells 5_route design
 repair_timing -setup
+log_new_cells 5_route setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+log_new_cells 5_route hold
 
 # The wire estimate here reads long nets about 30% lighter than the sign-off
 # extraction: a clock gate's enable on 1.2 mm of wire from an o21ai_1 read 1.74 ns
 # here and 2.56 ns at sign-off, over the 2.51 ns limit. Slew is repaired once more
 # after hold repair, with a margin that covers that difference.
 repair_design -slew_margin 40
+log_new_cells 5_route slew_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_2_congestion.rpt
@@ -203,6 +209,7 @@ report_scenes 5_2_grt
 
 # ANTENNAS
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+log_new_cells 5_route antennas
 check_placement -verbose
 check_antennas
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
@@ -210,6 +217,7 @@ write_db $::env(RESULTS_DIR)/5_1_grt.odb
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+log_new_cells 5_route route_antennas
 
 # DETECTOR ANTENNAS
 # A det_valid wire runs from its partition pin along the die edge to the
@@ -238,4 +246,5 @@ if {[llength $failing]} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   check_antennas -report_file $::env(REPORTS_DIR)/5_route_antenna.rpt
 }
+log_new_cells 5_route route_antennas
 write_stage 5_route

@@ -3,7 +3,7 @@ TOP_DIR := $(BUILD)/puppis_evb
 TOP_NETLIST := $(SYNTH_DIR)/puppis_evb/puppis_evb.v
 TOP_FUNC_SDC := constraints/puppis_evb_func.sdc
 TOP_SDC := $(TOP_FUNC_SDC) constraints/puppis_evb_shift.sdc constraints/puppis_evb_bist.sdc \
-  constraints/puppis_evb_io.sdc
+  constraints/puppis_evb_io.sdc constraints/speed_grade.sdc
 BEAM_LEF := $(BEAM_DIR)/views/evb_beam.lef
 BEAM_SLOW_LIB := $(BEAM_DIR)/views/evb_beam_slow.lib
 BEAM_FAST_LIB := $(BEAM_DIR)/views/evb_beam_fast.lib
@@ -18,9 +18,9 @@ TOP_FLOORPLAN := DIE_WIDTH=2760.48 DIE_HEIGHT=2003.40
 TOP_PLACE := PLACE_DENSITY=0.55 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 \
   SCAN_CHAINS=10 SCAN_FIRST_STAGE=*.stage1* \
   DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*"
-TOP_ENV := DESIGN_NAME=puppis_evb NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_FUNC_SDC) \
+TOP_ENV := SPEED_GRADE=$(FLOW_GRADE) DESIGN_NAME=puppis_evb NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_FUNC_SDC) \
   RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports $(TOP_VIEWS) $(TOP_FLOORPLAN) $(TOP_PLACE)
-TOP_COMMON := flow/common/views.tcl flow/common/scan.tcl $(TOP_SDC) $(BEAM_LEF) $(BEAM_SLOW_LIB)
+TOP_COMMON := flow/common/views.tcl flow/common/scan.tcl flow/common/repair_log.tcl flow/common/reset_tree.tcl $(TOP_SDC) $(BEAM_LEF) $(BEAM_SLOW_LIB)
 
 .PHONY: top top-floorplan top-pdn top-place top-cts top-route top-finish top-gds top-layout-timing \
   top-timing top-ir top-image top-tm2-check test-tm2-check
