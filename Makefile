@@ -136,7 +136,7 @@ CHECK_FLOORPLAN = $(BEAM_ENV) python3 scripts/check_floorplan.py $(foreach lef,$
 check-floorplan: $(BEAM_DIR)/3_place.odb scripts/check_floorplan.py
 	@$(CHECK_FLOORPLAN) $(BEAM_DIR)/3_place.def
 
-# The routed partition against the utilization that the frozen outline was chosen for.
+# The routed partition against the frozen outline, with its utilization reported.
 .PHONY: check-floorplan-routed
 check-floorplan-routed: $(BEAM_DIR)/6_final.odb scripts/check_floorplan.py
 	@$(CHECK_FLOORPLAN) --routed $(BEAM_DIR)/6_final.def
@@ -146,7 +146,8 @@ check-floorplan-case: scripts/check_floorplan.py tests/cases/floorplan_bad.def
 	@mkdir -p $(BEAM_DIR)/reports
 	@$(CHECK_FLOORPLAN) tests/cases/floorplan_bad.def > $(BEAM_DIR)/reports/floorplan_bad.txt 2>&1; \
 	status=$$?; cat $(BEAM_DIR)/reports/floorplan_bad.txt; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL: [0-9]* faults' $(BEAM_DIR)/reports/floorplan_bad.txt; then \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: [0-9]* faults' $(BEAM_DIR)/reports/floorplan_bad.txt && \
+	  grep -q '^fault: core [0-9.]* x [0-9.]* um is not the frozen' $(BEAM_DIR)/reports/floorplan_bad.txt; then \
 	  echo "the check failed on tests/cases/floorplan_bad.def, as it must"; \
 	else echo "the check did not fail on tests/cases/floorplan_bad.def"; exit 1; fi
 
@@ -240,20 +241,23 @@ ci:
 JOBS ?= 8
 
 # SIGN-OFF
-# Both levels to GDS, the sign-off command on the partition and then the top, and the
-# project's own checks on the final layouts and those two runs. Each run compares its
-# figures with runs/signoff.csv.
-# SIGNOFF_FLAGS passes --release or --record to both runs.
+# Both levels to GDS, the sign-off command on the partition and then the top at each speed
+# grade, and the project's own checks on the final layouts and those runs at both grades.
+# Each run compares its figures with runs/signoff.csv.
+# SIGNOFF_FLAGS passes --release or --record to every run.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-extra-rules
 signoff: gds abstract top
 	signoff run signoff/evb_beam.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/evb_beam
 	signoff run signoff/puppis_evb.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/puppis_evb
-	$(MAKE) --no-print-directory -k check-floorplan-routed check-top-floorplan checks-final check-flat-timing \
-	  check-xprop check-bist-netlist check-ir-levels check-port-skew cell-count \
-	  LEVELS_BEAM_RUN=$(SIGNOFF_OUT)/evb_beam LEVELS_TOP_RUN=$(SIGNOFF_OUT)/puppis_evb
-	$(MAKE) --no-print-directory handoff HANDOFF_BEAM_RUN=$(SIGNOFF_OUT)/evb_beam HANDOFF_TOP_RUN=$(SIGNOFF_OUT)/puppis_evb
+	signoff run signoff/evb_beam_125.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/evb_beam_125
+	signoff run signoff/puppis_evb_125.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/puppis_evb_125
+	$(MAKE) --no-print-directory -k checks-grades boundary-budgets repair-breakdown reset-tree-report \
+	  LEVELS_BEAM_RUN_115=$(SIGNOFF_OUT)/evb_beam LEVELS_TOP_RUN_115=$(SIGNOFF_OUT)/puppis_evb \
+	  LEVELS_BEAM_RUN_125=$(SIGNOFF_OUT)/evb_beam_125 LEVELS_TOP_RUN_125=$(SIGNOFF_OUT)/puppis_evb_125
+	$(MAKE) --no-print-directory handoff HANDOFF_BEAM_RUN=$(SIGNOFF_OUT)/evb_beam HANDOFF_TOP_RUN=$(SIGNOFF_OUT)/puppis_evb \
+	  HANDOFF_BEAM_RUN_125=$(SIGNOFF_OUT)/evb_beam_125 HANDOFF_TOP_RUN_125=$(SIGNOFF_OUT)/puppis_evb_125
 
 # The kit's extra DRC rules on the top's merged GDS, which the top's own run leaves out to
 # save an hour. A normal run of the partition includes them; a release run of either

@@ -17,22 +17,35 @@ SRAM_MODELS := $(SRAM_DIR)/verilog/$(SRAM_SP).v $(SRAM_DIR)/verilog/RM_IHPSG13_1
 # The simulator command comes from tools/tools.mk; without it every check here fails.
 require_simulator = $(if $(NETLIST_SIM),,$(error NETLIST_SIM is not defined, see tools/tools.mk))
 
+# SPEED GRADE OF A CHECK
+# Benches that run at the core clock take the grade's clk period, axil_clk at twice it.
+# Scan shift runs at 40 ns at both grades.
+GRADE_PERIOD_115 := 8.70
+GRADE_PERIOD_125 := 8.00
+GRADE_PERIOD = $(GRADE_PERIOD_$(GRADE))
+OTHER_GRADE = $(filter-out $(GRADE),$(GRADES))
+require_grade = $(if $(GRADE_PERIOD),,$(error GRADE is '$(GRADE)', not one of $(GRADES)))
+
 .PHONY: checks checks-final check-cases check-power check-power-final check-power-case check-clock-gating check-clock-gating-case \
   check-scan check-scan-case
 checks: check-clock-gating check-scan check-power
 
 # The same checks on the final netlists of both levels, under the stage name final.
+FINAL_STAGES := CHECK_STAGE=final CHECK_BEAM_STAGE=6_final CHECK_TOP_STAGE=final POWER_NAME=final
 checks-final:
-	@$(MAKE) --no-print-directory checks CHECK_STAGE=final CHECK_BEAM_STAGE=6_final CHECK_TOP_STAGE=final POWER_NAME=final
+	@$(MAKE) --no-print-directory checks $(FINAL_STAGES)
 check-cases: check-clock-gating-case check-scan-case check-power-case check-xprop-case check-bench-cases
 
 # POWER
 # Each level's netlist comes from a stage of its own. Each run's window starts after the
 # histogram clear pass (idle), once the records have filled the pipeline (one beam, full
 # load) or early in the BIST run, while every controller tests its first SRAM, and stays
-# inside the run.
+# inside the run. The wires serve both grades, and the benches and the power session run
+# at the grade's clock.
 POWER_NAME ?= $(if $(filter $(CHECK_BEAM_STAGE),$(CHECK_TOP_STAGE)),$(CHECK_TOP_STAGE),$(CHECK_BEAM_STAGE)_$(CHECK_TOP_STAGE))
 POWER_DIR := $(CHECKS_DIR)/power/$(POWER_NAME)
+POWER_RUN_DIR := $(POWER_DIR)/$(GRADE)
+POWER_REPORT := $(CHECKS_DIR)/power_$(POWER_NAME)_$(GRADE).txt
 POWER_BEAM := $(BUILD)/evb_beam/$(CHECK_BEAM_STAGE)
 POWER_TOP := $(BUILD)/puppis_evb/$(CHECK_TOP_STAGE)
 POWER_INSTANCES := u_beam0 u_beam1 u_beam2 u_beam3
@@ -87,39 +100,54 @@ POWER_ENV := PLATFORM_DIR=$(PLATFORM_DIR) \
   BEAM_NETLIST=$(POWER_BEAM).v TOP_NETLIST=$(POWER_TOP).v \
   $(if $(POWER_EXTRACTED),WIRES_SPEF=$(POWER_DIR)/flat.spef,PARTITION_LEF=$(BUILD)/evb_beam/views/evb_beam.lef \
     BEAM_DEF=$(POWER_BEAM).def TOP_DEF=$(POWER_TOP).def) \
-  SDC_FILE=constraints/puppis_evb_func.sdc
+  SDC_FILE=constraints/puppis_evb_func.sdc SPEED_GRADE=$(GRADE)
 
 check-power: $(POWER_LAYOUT) scripts/power/run_power.py scripts/power/power.tcl scripts/power/activity_window.sv \
     tb/tb_puppis_evb.f
 	$(require_simulator)
-	$(POWER_ENV) $(PYTHON) scripts/power/run_power.py --stage $(POWER_NAME) --directory $(POWER_DIR) \
-	  --bench-list tb/tb_puppis_evb.f --netlist $(POWER_BEAM).v --netlist $(POWER_TOP).v \
-	  --file-list $(POWER_DIR)/files.f \
-	  --simulator '$(call NETLIST_SIM,$(POWER_DIR)/files.f,tb_puppis_evb,$(CHECK_THREADS))' \
+	$(require_grade)
+	$(POWER_ENV) $(PYTHON) scripts/power/run_power.py --stage $(POWER_NAME) --grade $(GRADE) --period-ns $(GRADE_PERIOD) \
+	  --directory $(POWER_RUN_DIR) --bench-list tb/tb_puppis_evb.f --netlist $(POWER_BEAM).v --netlist $(POWER_TOP).v \
+	  --file-list $(POWER_RUN_DIR)/files.f \
+	  --simulator '$(call NETLIST_SIM,$(POWER_RUN_DIR)/files.f,tb_puppis_evb,$(CHECK_THREADS))' \
 	  --openroad '$(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit' $(POWER_RUNS) --wires '$(POWER_WIRES)' \
-	  --results $(POWER_DIR)/results.txt --report $(CHECKS_DIR)/power_$(POWER_NAME).txt
+	  --results $(POWER_RUN_DIR)/results.txt --report $(POWER_REPORT)
 
 # The final netlists of both levels, under the stage name final.
 check-power-final:
-	@$(MAKE) --no-print-directory check-power CHECK_BEAM_STAGE=6_final CHECK_TOP_STAGE=final POWER_NAME=final
+	@$(MAKE) --no-print-directory check-power $(FINAL_STAGES)
 
-# The report must fail on figures with an idle power over its limit, and on a BIST window
-# that opened after the BIST had ended.
-check-power-case: scripts/power/run_power.py tests/cases/power_over_limit.txt tests/cases/power_bist_outside.txt
+# The report must fail on figures with an idle power over its limit, on a BIST window that
+# opened after the BIST had ended, and on benches run at the 115 MHz clock when judged at
+# 125 MHz. The windows of the cases are timed at 8.70 ns, so the cases are judged at
+# 115 MHz whatever GRADE says.
+# $(call power_case,RESULTS,REPORT,GRADE,PERIOD,EXPECTED_LINE)
+define power_case
+	@$(PYTHON) scripts/power/run_power.py --report-only --stage case --grade $(3) --period-ns $(4) --results $(1) \
+	  --report $(2) > /dev/null; status=$$?; sed -n '/^FAIL: /,$$p' $(2); \
+	if [ $$status -eq 1 ] && grep -q '$(5)' $(2); then \
+	  echo "the power check failed on $(1) at $(3) MHz, as it must"; \
+	else echo "the power check did not fail on $(1) at $(3) MHz"; exit 1; fi
+endef
+
+POWER_PERIOD_CASE := tests/cases/power_period_115.txt
+POWER_IDLE_SAYS := ^FAIL idle / full load
+POWER_BIST_SAYS := ^  bist: the window is not inside the BIST run
+POWER_PERIOD_SAYS := ^  workload: the bench ran clk at 8.700 ns, the 125 MHz grade is 8.00 ns
+check-power-case: scripts/power/run_power.py tests/cases/power_over_limit.txt tests/cases/power_bist_outside.txt \
+    $(POWER_PERIOD_CASE)
 	@mkdir -p $(CHECKS_DIR)
-	@$(PYTHON) scripts/power/run_power.py --report-only --stage case --results tests/cases/power_over_limit.txt \
-	  --report $(CHECKS_DIR)/power_case.txt > /dev/null; status=$$?; cat $(CHECKS_DIR)/power_case.txt; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL idle / full load' $(CHECKS_DIR)/power_case.txt; then \
-	  echo "the power check failed on tests/cases/power_over_limit.txt, as it must"; \
-	else echo "the power check did not fail on tests/cases/power_over_limit.txt"; exit 1; fi
-	@$(PYTHON) scripts/power/run_power.py --report-only --stage case --results tests/cases/power_bist_outside.txt \
-	  --report $(CHECKS_DIR)/power_bist_case.txt > /dev/null; status=$$?; tail -4 $(CHECKS_DIR)/power_bist_case.txt; \
-	if [ $$status -eq 1 ] && grep -q '^  bist: the window is not inside the BIST run' $(CHECKS_DIR)/power_bist_case.txt; then \
-	  echo "the power check failed on tests/cases/power_bist_outside.txt, as it must"; \
-	else echo "the power check did not fail on tests/cases/power_bist_outside.txt"; exit 1; fi
+	$(call power_case,tests/cases/power_over_limit.txt,$(CHECKS_DIR)/power_case.txt,115,8.70,$(POWER_IDLE_SAYS))
+	$(call power_case,tests/cases/power_bist_outside.txt,$(CHECKS_DIR)/power_bist_case.txt,115,8.70,$(POWER_BIST_SAYS))
+	@$(PYTHON) scripts/power/run_power.py --report-only --stage case --grade 115 --period-ns 8.70 \
+	  --results $(POWER_PERIOD_CASE) --report $(CHECKS_DIR)/power_period_115_case.txt > /dev/null || \
+	  { tail -4 $(CHECKS_DIR)/power_period_115_case.txt; echo "$(POWER_PERIOD_CASE) must pass at 115 MHz"; exit 1; }
+	$(call power_case,$(POWER_PERIOD_CASE),$(CHECKS_DIR)/power_period_125_case.txt,125,8.00,$(POWER_PERIOD_SAYS))
 
 # CLOCK GATES
-check-clock-gating: $(CHECK_BEAM).v $(CHECK_TOP).v scripts/check_clock_gating.py
+# This check and scan shift read the netlists as they stand and never rebuild a layout.
+check-clock-gating: scripts/check_clock_gating.py
+	$(call require_files,$(CHECK_BEAM).v $(CHECK_TOP).v)
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/check_clock_gating.py --level evb_beam $(CHECK_BEAM).v --level puppis_evb $(CHECK_TOP).v \
 	  --report $(CHECKS_DIR)/clock_gating_$(CHECK_STAGE).txt
@@ -150,7 +178,8 @@ endef
 
 SCAN_DIR := $(CHECKS_DIR)/scan/$(CHECK_STAGE)
 SCAN_LOWER := --block evb_beam $(CHECK_BEAM).v
-check-scan: $(CHECK_BEAM).v $(CHECK_TOP).v scripts/scan_shift/scan_chains.py scripts/scan_shift/scan_shift_tb.sv
+check-scan: scripts/scan_shift/scan_chains.py scripts/scan_shift/scan_shift_tb.sv
+	$(call require_files,$(CHECK_BEAM).v $(CHECK_TOP).v)
 	$(call scan_shift,$(SCAN_DIR)/evb_beam,evb_beam,$(CHECK_BEAM).v,,$(CHECK_BEAM).v)
 	$(call scan_shift,$(SCAN_DIR)/puppis_evb,puppis_evb,$(CHECK_TOP).v,$(SCAN_LOWER),$(CHECK_BEAM).v $(CHECK_TOP).v,+define+SCAN_TOP)
 	@cat $(SCAN_DIR)/evb_beam/chains.txt $(SCAN_DIR)/evb_beam/result.txt \
@@ -179,6 +208,7 @@ FLAT_STAGE ?= $(call latest_stage,puppis_evb,$(TOP_STAGES))
 FLAT_BEAM_STAGE ?= $(call latest_stage,evb_beam,$(BEAM_STAGES))
 CHECKS2_DIR := $(BUILD)/checks2
 FLAT_DIR := $(CHECKS2_DIR)/flat/$(FLAT_STAGE)
+FLAT_GRADE_DIR := $(FLAT_DIR)/$(GRADE)
 FLAT_TOP := $(BUILD)/puppis_evb/$(FLAT_STAGE)
 FLAT_BEAM := $(BUILD)/evb_beam/$(FLAT_BEAM_STAGE)
 FLAT_ROUTED := 5_route 6_final final
@@ -232,7 +262,7 @@ $(eval $(call flat_own_wires,evb_beam,$(FLAT_BEAM_STAGE),$(FLAT_BEAM).odb,$(call
 
 # One flat file of both levels per corner, and one session per mode at that corner.
 FLAT_SESSION = MODE=$(1) CORNER=$(2) LIB_FILES="$(FLAT_LIBS_$(2))" BEAM_NETLIST=$(FLAT_BEAM_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-  SPEF_FILE=$(FLAT_DIR)/flat_$(2).spef CLOCK_TREE_BUILT=$(if $(filter $(FLAT_TREE),$(FLAT_STAGE)),1,0) \
+  SPEF_FILE=$(FLAT_DIR)/flat_$(2).spef SPEED_GRADE=$(GRADE) CLOCK_TREE_BUILT=$(if $(filter $(FLAT_TREE),$(FLAT_STAGE)),1,0) \
   $(STA) -no_splash -exit scripts/flat_timing.tcl
 define flat_corner
 $(FLAT_DIR)/flat_$(1).spef: $(filter $(FLAT_DIR)/%,$(call flat_wires,TOP,$(1)) $(call flat_wires,BEAM,$(1))) \
@@ -240,10 +270,10 @@ $(FLAT_DIR)/flat_$(1).spef: $(filter $(FLAT_DIR)/%,$(call flat_wires,TOP,$(1)) $
 	$$(call require_files,$(call flat_wires,TOP,$(1)) $(call flat_wires,BEAM,$(1)))
 	$$(call logged,$(FLAT_DIR)/flat_$(1).log,$(PYTHON) scripts/flat_spef.py --top $(call flat_wires,TOP,$(1)) \
 	  --block $(call flat_wires,BEAM,$(1)) $(foreach instance,$(FLAT_INSTANCES),--instance $(instance)) --out $$@)
-$(FLAT_DIR)/%_$(1).txt: $(FLAT_DIR)/flat_$(1).spef constraints/puppis_evb_%.sdc constraints/puppis_evb_io.sdc \
-    scripts/flat_timing.tcl
+$(FLAT_GRADE_DIR)/%_$(1).txt: $(FLAT_DIR)/flat_$(1).spef constraints/puppis_evb_%.sdc constraints/puppis_evb_io.sdc \
+    constraints/speed_grade.sdc scripts/flat_timing.tcl
 	$$(call require_files,$(FLAT_TOP_NETLIST) $(FLAT_BEAM_NETLIST))
-	$$(call logged,$(FLAT_DIR)/$$*_$(1).log,SDC_FILE=constraints/puppis_evb_$$*.sdc REPORT_FILE=$(FLAT_DIR)/$$*_$(1).rpt \
+	$$(call logged,$(FLAT_GRADE_DIR)/$$*_$(1).log,SDC_FILE=constraints/puppis_evb_$$*.sdc REPORT_FILE=$(FLAT_GRADE_DIR)/$$*_$(1).rpt \
 	  SUMMARY_FILE=$$@ $$(call FLAT_SESSION,$$*,$(1)))
 endef
 $(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_corner,$(corner))))
@@ -260,14 +290,14 @@ define flat_judge
 	@grep -q '^PASS$$' $(1)
 endef
 
-FLAT_REPORT := $(CHECKS2_DIR)/flat_timing_$(FLAT_STAGE).txt
+FLAT_REPORT := $(CHECKS2_DIR)/flat_timing_$(FLAT_STAGE)_$(GRADE).txt
 # The inner make must take the same inputs, whatever appears meanwhile.
-FLAT_PASS_DOWN := THREADS=$(CHECK_THREADS) FLAT_STAGE=$(FLAT_STAGE) FLAT_BEAM_STAGE=$(FLAT_BEAM_STAGE) \
+FLAT_PASS_DOWN := THREADS=$(CHECK_THREADS) GRADE=$(GRADE) FLAT_STAGE=$(FLAT_STAGE) FLAT_BEAM_STAGE=$(FLAT_BEAM_STAGE) \
   FLAT_TOP_SPEF_DIR=$(FLAT_TOP_SPEF_DIR) FLAT_BEAM_SPEF_DIR=$(FLAT_BEAM_SPEF_DIR)
-FLAT_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
+FLAT_SESSIONS := $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_GRADE_DIR)/$(mode)_$(corner).txt))
 .PHONY: check-flat-timing check-flat-timing-case check-flat-timing-sdc-case
 check-flat-timing: scripts/flat_timing.tcl scripts/flat_spef.py scripts/flat_parasitics.tcl
-	@mkdir -p $(FLAT_DIR)
+	@mkdir -p $(FLAT_GRADE_DIR)
 	@rm -f $(FLAT_REPORT) $(FLAT_SESSIONS)
 	-@$(MAKE) --no-print-directory -k -j $(CHECK_THREADS) $(FLAT_PASS_DOWN) $(FLAT_SESSIONS)
 	@{ echo "Flat timing of puppis_evb at stage $(FLAT_STAGE), partition at stage $(FLAT_BEAM_STAGE)"; \
@@ -275,7 +305,7 @@ check-flat-timing: scripts/flat_timing.tcl scripts/flat_spef.py scripts/flat_par
 	  echo "top wires: $(call flat_source,$(FLAT_STAGE),$(FLAT_TOP_SPEF_DIR),$(FLAT_TOP).odb)"; \
 	  echo "partition wires: $(call flat_source,$(FLAT_BEAM_STAGE),$(FLAT_BEAM_SPEF_DIR),$(FLAT_BEAM).odb)"; \
 	  echo "clocks: $(if $(filter $(FLAT_TREE),$(FLAT_STAGE)),propagated through both levels' trees,ideal$(comma) the top has no tree yet)"; \
-	  echo "constraints: constraints/puppis_evb_<mode>.sdc"; echo ""; } > $(FLAT_REPORT)
+	  echo "constraints: constraints/puppis_evb_<mode>.sdc at the $(GRADE) MHz grade"; echo ""; } > $(FLAT_REPORT)
 	$(call flat_judge,$(FLAT_REPORT),$(FLAT_SESSIONS))
 
 # The check must fail on the functional constraints with the core clock period cut.
@@ -343,43 +373,49 @@ check-xprop-case: scripts/xcheck/xcheck_tb.sv tests/cases/xcheck_no_reset.txt $(
 	else echo "the four-state check did not fail on tests/cases/xcheck_no_reset.txt"; exit 1; fi
 
 # BIST ON THE NETLISTS
-# Both levels' netlists of one stage run every BIST from reset. Each SRAM macro's BIST
-# pins are watched, so every word of every macro must be written and read.
+# Both levels' netlists of one stage run every BIST from reset at the grade's clock. Each
+# SRAM macro's BIST pins are watched, so every word of every macro must be written and read.
 BIST_STAGE ?= $(call latest_stage,puppis_evb,$(TOP_STAGES))
 BIST_BEAM_STAGE ?= $(call latest_stage,evb_beam,$(BEAM_STAGES))
 BIST_DIR := $(CHECKS2_DIR)/bist
 BIST_NETLISTS := $(BUILD)/evb_beam/$(BIST_BEAM_STAGE).v $(BUILD)/puppis_evb/$(BIST_STAGE).v
 BIST_BENCH := scripts/bist_netlist/sram_access.sv scripts/bist_netlist/bist_tb.sv
+BIST_REPORT := $(CHECKS2_DIR)/bist_netlist_$(BIST_STAGE)_$(GRADE).txt
+BIST_CASE_REPORT := $(CHECKS2_DIR)/bist_netlist_case_$(GRADE).txt
 
 # $(call bist_netlist,WORK_DIR,EXTRA_FILES)
 define bist_netlist
 	$(require_simulator)
+	$(require_grade)
 	$(call require_files,$(BIST_NETLISTS))
 	@mkdir -p $(1)
 	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(BIST_NETLISTS) $(BIST_BENCH) $(2) > $(1)/files.f
-	@$(call NETLIST_SIM,$(1)/files.f,bist_tb,$(CHECK_THREADS)) > $(1)/bist.log 2>&1; \
-	  status=$$?; { echo "BIST of the netlists $(BIST_NETLISTS)$(if $(2), with $(2))"; \
+	@$(call NETLIST_SIM,$(1)/files.f,bist_tb,$(CHECK_THREADS)) +period_ns=$(GRADE_PERIOD) > $(1)/bist.log 2>&1; \
+	  status=$$?; { echo "BIST of the netlists $(BIST_NETLISTS)$(if $(2), with $(2)), at the $(GRADE) MHz grade"; \
 	  grep -E '^(ERROR|BIST |SRAM )' $(1)/bist.log; echo "simulator exit status $$status, see $(1)/bist.log"; } > $(1)/result.txt
 endef
 
+# The bench states the period it ran at, which must be the grade's.
+BIST_PERIOD_SAYS = ^BIST clk period $(GRADE_PERIOD) ns,
+
 .PHONY: check-bist-netlist check-bist-netlist-case
 check-bist-netlist: $(BIST_BENCH)
-	$(call bist_netlist,$(BIST_DIR)/$(BIST_STAGE))
-	@cp $(BIST_DIR)/$(BIST_STAGE)/result.txt $(CHECKS2_DIR)/bist_netlist_$(BIST_STAGE).txt
-	@cat $(CHECKS2_DIR)/bist_netlist_$(BIST_STAGE).txt
-	@grep -q '^BIST PASS' $(CHECKS2_DIR)/bist_netlist_$(BIST_STAGE).txt && \
-	  grep -q '^simulator exit status 0,' $(CHECKS2_DIR)/bist_netlist_$(BIST_STAGE).txt
+	$(call bist_netlist,$(BIST_DIR)/$(BIST_STAGE)/$(GRADE))
+	@cp $(BIST_DIR)/$(BIST_STAGE)/$(GRADE)/result.txt $(BIST_REPORT)
+	@cat $(BIST_REPORT)
+	@grep -q '$(BIST_PERIOD_SAYS)' $(BIST_REPORT) && grep -q '^BIST PASS' $(BIST_REPORT) && \
+	  grep -q '^simulator exit status 0,' $(BIST_REPORT)
 
 # The check must fail when one histogram SRAM is never selected.
 check-bist-netlist-case: $(BIST_BENCH) tests/cases/bist_sram_disabled.sv
-	$(call bist_netlist,$(BIST_DIR)/case,tests/cases/bist_sram_disabled.sv)
-	@cp $(BIST_DIR)/case/result.txt $(CHECKS2_DIR)/bist_netlist_case.txt
-	@cat $(CHECKS2_DIR)/bist_netlist_case.txt
-	@if grep -q '^BIST FAIL' $(CHECKS2_DIR)/bist_netlist_case.txt && \
-	  grep -q '^ERROR bist_tb.dut.gen_hist\[1\].u_hist.u_sram.u_macro: BIST wrote 0 and read 0' $(CHECKS2_DIR)/bist_netlist_case.txt && \
-	  ! grep -q '^simulator exit status 0,' $(CHECKS2_DIR)/bist_netlist_case.txt; then \
-	  echo "the BIST check failed on tests/cases/bist_sram_disabled.sv, as it must"; \
-	else echo "the BIST check did not fail on tests/cases/bist_sram_disabled.sv"; exit 1; fi
+	$(call bist_netlist,$(BIST_DIR)/case/$(GRADE),tests/cases/bist_sram_disabled.sv)
+	@cp $(BIST_DIR)/case/$(GRADE)/result.txt $(BIST_CASE_REPORT)
+	@cat $(BIST_CASE_REPORT)
+	@if grep -q '^BIST FAIL' $(BIST_CASE_REPORT) && grep -q '$(BIST_PERIOD_SAYS)' $(BIST_CASE_REPORT) && \
+	  grep -q '^ERROR bist_tb.dut.gen_hist\[1\].u_hist.u_sram.u_macro: BIST wrote 0 and read 0' $(BIST_CASE_REPORT) && \
+	  ! grep -q '^simulator exit status 0,' $(BIST_CASE_REPORT); then \
+	  echo "the BIST check failed on tests/cases/bist_sram_disabled.sv at $(GRADE) MHz, as it must"; \
+	else echo "the BIST check did not fail on tests/cases/bist_sram_disabled.sv at $(GRADE) MHz"; exit 1; fi
 
 # BENCH CASES
 # The top bench must fail on faults bound into it from tests/cases: a formatter that
@@ -403,3 +439,28 @@ check-bench-case-%: tests/cases/%.sv tb/tb_puppis_evb.f tb/tb_puppis_evb.sv mode
 	if grep -q '^BENCH FAIL' $(BENCH_CASE_DIR)/$*.log && grep -q '$(BENCH_CASE_SAYS)' $(BENCH_CASE_DIR)/$*.log; then \
 	  echo "the top bench failed on $<, as it must: $$(grep -m1 '$(BENCH_CASE_SAYS)' $(BENCH_CASE_DIR)/$*.log)"; \
 	else echo "the top bench did not fail on $< (see $(BENCH_CASE_DIR)/$*.log)"; exit 1; fi
+
+# BOTH SPEED GRADES
+# One layout serves both grades, so the final checks that depend on the clock run once for
+# each grade, and the others once. Each check is a make of its own, so one that fails
+# leaves the rest to run, and the table at the end gives every verdict.
+CHECKS_ONCE ?= check-floorplan-routed check-top-floorplan check-clock-gating check-scan check-xprop cell-count
+CHECKS_EACH_GRADE ?= check-power check-bist-netlist check-ir-levels check-port-skew check-flat-timing
+GRADES_DIR := $(CHECKS_DIR)/grades
+GRADES_REPORT := $(CHECKS_DIR)/grades.txt
+
+# $(call grade_verdict,NAME): after a make of the shell's $$check, logs it as NAME and adds its verdict
+grade_verdict = > $(GRADES_DIR)/$${check}_$(1).log 2>&1; \
+  if [ $$? -eq 0 ]; then verdict=PASS; else verdict=FAIL; tail -15 $(GRADES_DIR)/$${check}_$(1).log; fi; \
+  printf '%-22s %-5s %-7s %s\n' $$check $(1) $$verdict $(GRADES_DIR)/$${check}_$(1).log | tee -a $(GRADES_REPORT)
+
+.PHONY: checks-grades
+checks-grades:
+	@rm -rf $(GRADES_DIR) $(GRADES_REPORT)
+	@mkdir -p $(GRADES_DIR)
+	@printf '%-22s %-5s %-7s %s\n' check grade verdict log > $(GRADES_REPORT)
+	@for check in $(CHECKS_ONCE); do $(MAKE) --no-print-directory $(FINAL_STAGES) $$check $(call grade_verdict,both); done
+	@for grade in $(GRADES); do for check in $(CHECKS_EACH_GRADE); do \
+	  $(MAKE) --no-print-directory $(FINAL_STAGES) GRADE=$$grade $$check $(call grade_verdict,$$grade); done; done
+	@echo; cat $(GRADES_REPORT)
+	@! grep -q ' FAIL ' $(GRADES_REPORT)

@@ -6,10 +6,10 @@ import os
 import re
 import sys
 
-# Standard cells over the core less macros, in percent. The clock tree and timing repair
-# add 7 to 9% of cell area after placement, so a placed partition sits near 52%.
-UTILIZATION = {"placed": (50.0, 54.0), "routed": (55.0, 57.0)}
+# The outline is fixed and timing closure may add cells, so utilization is reported and
+# only the outline is held.
 OUTLINE = (1330.56, 665.28)    # um, core fixed at RTL freeze
+DIE = (1340.16, 680.40)        # um, die around that core
 CHANNEL = (90.0, 110.0)        # um between the SRAMs' pin edges
 LEAST_HALO = 5.0               # um kept free of cells around a macro
 CHAINS = 8
@@ -86,7 +86,7 @@ def read_def(path):
             "special_layers": special_layers}
 
 
-def check_utilization(design, sizes, stage, faults):
+def check_outline(design, sizes, stage, faults):
     rows = design["rows"]
     core_x0 = min(x for x, _, _, _ in rows)
     core_y0 = min(y for _, y, _, _ in rows)
@@ -101,14 +101,17 @@ def check_utilization(design, sizes, stage, faults):
         elif not EXCLUDED_CELLS.match(master):
             cell_area += width * height
     utilization = 100.0 * cell_area / (core_area - macro_area)
-    print(f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2, core {core_x1 - core_x0:.2f} x "
-          f"{core_y1 - core_y0:.2f} um, macros {macro_area:.0f} um2)")
-    low, high = UTILIZATION[stage]
-    if not low <= utilization <= high:
-        faults.append(f"{stage} utilization {utilization:.1f}% lies outside {low:g} to {high:g}%")
+    print(f"{stage} utilization {utilization:.1f}%, reported and not held (cells {cell_area:.0f} um2, "
+          f"core less macros {core_area - macro_area:.0f} um2)")
+
     core_size = (core_x1 - core_x0, core_y1 - core_y0)
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    die_size = (die_x1 - die_x0, die_y1 - die_y0)
+    print(f"core {core_size[0]:.2f} x {core_size[1]:.2f} um, die {die_size[0]:.2f} x {die_size[1]:.2f} um")
     if any(abs(size - frozen) > 0.005 for size, frozen in zip(core_size, OUTLINE)):
         faults.append(f"core {core_size[0]:.2f} x {core_size[1]:.2f} um is not the frozen {OUTLINE[0]:.2f} x {OUTLINE[1]:.2f} um")
+    if any(abs(size - frozen) > 0.005 for size, frozen in zip(die_size, DIE)):
+        faults.append(f"die {die_size[0]:.2f} x {die_size[1]:.2f} um is not the frozen {DIE[0]:.2f} x {DIE[1]:.2f} um")
     return core_x0, core_y0, core_x1, core_y1
 
 
@@ -256,11 +259,12 @@ def check_settings(faults):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds a placed partition (DEF) and the flow's settings "
-                                     "to the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Holds a placed or routed partition (DEF) and the flow's "
+                                     "settings to the frozen outline and the scan targets, and reports its "
+                                     "utilization.")
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--routed", action="store_true", help="hold a routed DEF to the final utilization")
+    parser.add_argument("--routed", action="store_true", help="the DEF is the routed partition")
     parser.add_argument("--halo", type=float, default=float(os.environ.get("MACRO_HALO", "0")))
     parser.add_argument("--first-stage", default=os.environ.get("SCAN_FIRST_STAGE", "*.stage1*"),
                         help="name pattern of a synchronizer's first stage")
@@ -273,7 +277,7 @@ def main():
         sys.exit(f"FAIL: no LEF for {sorted(unknown)[:3]}")
     faults = []
     check_settings(faults)
-    core = check_utilization(design, sizes, "routed" if args.routed else "placed", faults)
+    core = check_outline(design, sizes, "routed" if args.routed else "placed", faults)
     check_macros(design, sizes, core, args.halo, faults)
     check_pins(design, faults)
     check_supply_symmetry(design, faults)

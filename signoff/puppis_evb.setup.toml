@@ -9,12 +9,6 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-[[macro]]
-name = "evb_beam"
-lef = "build/evb_beam/views/evb_beam.lef"
-gds = "build/evb_beam/final.gds"
-lib = { slow = "build/evb_beam/views/evb_beam_slow.lib", typical = "build/evb_beam/views/evb_beam_typ.lib", fast = "build/evb_beam/views/evb_beam_fast.lib" }
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

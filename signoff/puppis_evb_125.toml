@@ -4,6 +4,13 @@ design = "designs/puppis_evb_125.json"
 [decks]
 extra_rules = false
 
+[[macro]]
+name = "evb_beam"
+lef = "build/evb_beam/views/evb_beam.lef"
+gds = "build/evb_beam/final.gds"
+lib = { slow = "build/evb_beam/views/evb_beam_slow.lib", typical = "build/evb_beam/views/evb_beam_typ.lib", fast = "build/evb_beam/views/evb_beam_fast.lib" }
+report = "build/signoff/evb_beam_125/report.json"
+
 # Port budgets in shift, at the grade's values
 [[timing.port]]
 name = "det_*"

@@ -1,7 +1,6 @@
 `timescale 1ns/1ps
 
 module bist_tb;
-  localparam real PERIOD_NS    = 8.7;
   localparam int  SRAMS        = 13;
   localparam int  RESET_CYCLES = 8;
   // March C- takes 10 operations per word, and the top tests its three 256-word and two
@@ -75,14 +74,21 @@ module bist_tb;
   );
 
   // CLOCKS
+  // The clk period is the speed grade's and has no default, so that a run always names
+  // the grade it stands for. axil_clk runs at half the rate of clk.
+  real period_ns;
+
   initial begin
     clk      = 1'b0;
     axil_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "BIST needs +period_ns, the clk period of the speed grade");
+    $display("BIST clk period %0.2f ns, axil_clk period %0.2f ns", period_ns, 2.0 * period_ns);
     forever begin
-      #(PERIOD_NS / 2.0);
+      #(period_ns / 2.0);
       axil_clk = !axil_clk;
       clk      = 1'b1;
-      #(PERIOD_NS / 2.0);
+      #(period_ns / 2.0);
       clk      = 1'b0;
     end
   end

@@ -7,6 +7,8 @@ import sys
 
 BAR_TEXT = re.compile(r"\(at most ([0-9.]+)\)")
 CLOCK_PATH_LIMIT = re.compile(r"\bclock_path\b")
+PERIOD_TOLERANCE = 0.005   # ns between a run's clk period and the grade's
+BENCH_PERIOD = re.compile(r"runs clk at ([0-9.]+) ns")
 
 
 def read_bars(path):
@@ -25,7 +27,20 @@ def read_bars(path):
         bars[(words[1], words[2].split("_")[0], words[3])] = float(found.group(1))
     if not bars:
         sys.exit(f"FAIL: {path} has no port_skew items")
-    return report["name"], report["figures"], bars
+    return report.get("top", report["name"]), report["figures"], bars, run_period(report)
+
+
+def run_period(report):
+    """The clk period of a sign-off run: its figure, or else the one that its power check
+    says the bench ran at, since a run of some checks alone gives no period figure."""
+    figures = report.get("figures", {})
+    for key in ("period_clk_ns", "period_ns"):
+        if key in figures:
+            return figures[key]
+    items = report.get("checks", {}).get("power", {}).get("items", [])
+    bench = next((item["text"] for item in items if item["name"] == "period/clk"), "")
+    found = BENCH_PERIOD.search(bench)
+    return float(found.group(1)) if found else None
 
 
 def read_session(path):
@@ -70,6 +85,8 @@ def main():
     parser.add_argument("--group", action="append", required=True, help="port name prefix, such as rec")
     parser.add_argument("--sdc", action="append", default=[], help="constraint file searched for clock-path slew limits")
     parser.add_argument("--source", default="", help="line on the netlists and wires, for the report")
+    parser.add_argument("--grade", required=True, choices=("115", "125"), help="speed grade in MHz")
+    parser.add_argument("--period-ns", required=True, type=float, help="the grade's clk period")
     parser.add_argument("--report", required=True)
     parser.add_argument("--detail", required=True, help="every register and pair, tab separated")
     args = parser.parse_args()
@@ -77,10 +94,18 @@ def main():
     for path in [args.top_signoff, args.partition_signoff] + [session[2] for session in args.session] + args.sdc:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             sys.exit(f"FAIL: missing {path}")
-    top_name, top_figures, top_bars = read_bars(args.top_signoff)
-    partition_name, _, partition_bars = read_bars(args.partition_signoff)
+    top_name, top_figures, top_bars, top_period = read_bars(args.top_signoff)
+    partition_name, _, partition_bars, partition_period = read_bars(args.partition_signoff)
     faults = []
     lines = []
+
+    # The bars and the wires come from the grade's own sign-off runs.
+    for path, period in ((args.top_signoff, top_period), (args.partition_signoff, partition_period)):
+        if period is None:
+            faults.append(f"the sign-off run {os.path.dirname(path)} gives no clk period")
+        elif abs(period - args.period_ns) > PERIOD_TOLERANCE:
+            faults.append(f"the sign-off run {os.path.dirname(path)} has clk at {period:g} ns, the {args.grade} MHz "
+                          f"grade is {args.period_ns:.2f} ns")
 
     # CLOCK-PATH SLEW
     # Where an SDC limits the slew on clock paths, the slew at every clock-tree pin must be
@@ -222,7 +247,8 @@ def main():
     bar_text = ", ".join(f"{key[0]} {key[2]} {min(bar, partition_bars.get((key[0], key[1], 'clk'), bar)):.3f} ns"
                          for key, bar in sorted(top_bars.items()) if key[1] == "slow")
     with open(args.report, "w") as out:
-        out.write(f"Clock insertion delay and skew at the port registers of {partition_name} in {top_name}\n")
+        out.write(f"Clock insertion delay and skew at the port registers of {partition_name} in {top_name}, at the "
+                  f"{args.grade} MHz grade (clk {args.period_ns:.2f} ns)\n")
         if args.source:
             out.write(args.source + "\n")
         out.write(f"ports: {', '.join(group + '_*' for group in args.group)} of {' '.join(args.instance)}\n")

@@ -13,6 +13,7 @@ LIST_BUSY = 0.9                            # list words per cycle in the full-lo
 BIST_SRAMS = 5                             # one per controller, out of 13
 GRID_LOAD = 125.0                          # percent of full load at which the grids are checked
 GROUPS = ("clock", "sequential", "combinational", "macro")
+PERIOD_TOLERANCE = 0.005                   # ns between the measured and the grade's clk period
 LEVELS = ("puppis_evb", "u_beam0", "u_beam1", "u_beam2", "u_beam3")
 
 
@@ -59,8 +60,9 @@ def window_vcd(raw, path):
     raise RuntimeError(f"{raw} ends before its window closes")
 
 
-def simulate(run, start, skip, cycles, simulator, directory):
-    """Runs the bench on the netlists; returns the result lines and the window's dump."""
+def simulate(run, start, skip, cycles, simulator, period, directory):
+    """Runs the bench on the netlists at the grade's clk period; returns the result lines and
+    the window's dump."""
     log = os.path.join(directory, f"{run}.log")
     raw = os.path.join(directory, f"{run}.raw.vcd")
     vcd = os.path.join(directory, f"{run}.vcd.gz")
@@ -68,7 +70,8 @@ def simulate(run, start, skip, cycles, simulator, directory):
         if os.path.exists(stale):
             os.remove(stale)
     command = shlex.split(simulator) + [f"+test={run}", f"+activity_vcd={raw}", f"+activity_start={start}",
-                                         f"+activity_skip={skip}", f"+activity_cycles={cycles}"]
+                                         f"+activity_skip={skip}", f"+activity_cycles={cycles}",
+                                         f"+period_ns={period:.2f}"]
     with open(log, "w") as handle:
         handle.write(" ".join(command) + "\n")
         handle.flush()
@@ -83,7 +86,7 @@ def simulate(run, start, skip, cycles, simulator, directory):
     else:
         errors = [line for line in text.splitlines() if re.match(r"(ERROR|%Error|Error|.*: error:)", line)]
         lines = [f"bench {run} fail {errors[0] if errors else f'exit status {status} without BENCH PASS'} (see {log})"]
-    window = re.search(r"^ACTIVITY window cycles (\d+) from_ns \S+ to_ns \S+ records (\d+) (\d+) (\d+) (\d+) "
+    window = re.search(r"^ACTIVITY window cycles (\d+) from_ns (\S+) to_ns (\S+) records (\d+) (\d+) (\d+) (\d+) "
                        r"list_words (\d+) after_reset (\d+) mbist_mode (\d+) mbist_done (\d+)", text, re.M)
     if not window:
         incomplete = re.findall(r"^ACTIVITY incomplete.*$", text, re.M)
@@ -95,7 +98,10 @@ def simulate(run, start, skip, cycles, simulator, directory):
     except (OSError, RuntimeError, ValueError) as error:
         lines.append(f"window {run} fail the dump cannot be cut to its window, {error}")
         return lines, None
-    lines.append(f"window {run} pass cycles {' '.join(window.groups())}")
+    counts = window.groups()[:1] + window.groups()[3:]
+    lines.append(f"window {run} pass cycles {' '.join(counts)}")
+    measured = (float(window.group(3)) - float(window.group(2))) / int(window.group(1))
+    lines.append(f"period {run} {measured:.4f}")
     srams = re.findall(r"^ACTIVITY sram tb_puppis_evb\.dut\.(\S+)\.u_power_window accesses (\d+)", text, re.M)
     accessed = [name for name, count in srams if int(count) > 0]
     lines.append(f"srams {run} {len(accessed)} {len(srams)} {' '.join(accessed)}".rstrip())
@@ -104,7 +110,7 @@ def simulate(run, start, skip, cycles, simulator, directory):
 
 # REPORT
 def read_results(path):
-    inputs, steps, benches, windows, srams, runs = [], {}, {}, {}, {}, {}
+    inputs, steps, benches, windows, srams, runs, periods = [], {}, {}, {}, {}, {}, {}
     wires = None
     current = None
     with open(path) as handle:
@@ -122,6 +128,8 @@ def read_results(path):
                 benches[words[1]] = words[2:]
             elif words[0] == "window":
                 windows[words[1]] = words[2:]
+            elif words[0] == "period":
+                periods[words[1]] = float(words[2])
             elif words[0] == "srams":
                 srams[words[1]] = (int(words[2]), int(words[3]), words[4:])
             elif words[0] == "run":
@@ -131,7 +139,9 @@ def read_results(path):
                 current["design"] = [float(value) for value in words[1:]]
             elif words[0] == "level":
                 current["levels"][(words[1], words[2])] = [float(value) for value in words[3:7]]
-    return inputs, wires, steps, benches, windows, srams, runs
+            else:
+                raise ValueError(f"{path}: cannot read the line {line.strip()}")
+    return inputs, wires, steps, benches, windows, srams, runs, periods
 
 
 def check_window(run, words, srams, faults):
@@ -179,14 +189,18 @@ def wires_text(wires):
     return f"  {fields.get('placed_cells', '?')} cells placed; the wire load is estimated, not extracted"
 
 
-def report(stage, results, path, extra_runs=()):
-    inputs, wires, steps, benches, windows, srams, runs = read_results(results)
+def report(stage, grade, period, results, path, extra_runs=()):
+    lines = [f"Cell power of the {stage} netlists of both levels, from the activity of the top testbench",
+             f"run on them at the {grade} MHz grade (clk {period:.2f} ns, axil_clk {2 * period:.2f} ns), at the "
+             f"typical corner."]
+    try:
+        inputs, wires, steps, benches, windows, srams, runs, periods = read_results(results)
+    except (OSError, ValueError) as error:
+        return write_report(lines + ["", "FAIL: 1 faults", f"  the figures cannot be read, {error}"], path, 1)
     wanted = RUNS + tuple(run for run in extra_runs if run not in RUNS)
     if "bist" in benches and "bist" not in wanted:
         wanted += ("bist",)
     faults = []
-    lines = [f"Cell power of the {stage} netlists of both levels, from the activity of the top testbench",
-             "run on them, at the typical corner."]
     lines += inputs
     lines.append(wires_text(wires))
     lines += ["A net that crosses a partition boundary counts at the level of its driver, so each",
@@ -206,6 +220,16 @@ def report(stage, results, path, extra_runs=()):
         text = check_window(run, windows.get(run, ["fail", "no window"]), srams.get(run), faults)
         if text is None:
             continue
+
+        # A bench left at its default period, or a dump of the other grade, would give the
+        # power of the wrong clock, so the window's own period is held to the grade's.
+        if run not in periods:
+            faults.append(f"{run}: no clk period measured in the window")
+        else:
+            text += f", clk {periods[run]:.3f} ns"
+            if abs(periods[run] - period) > PERIOD_TOLERANCE:
+                faults.append(f"{run}: the bench ran clk at {periods[run]:.3f} ns, the {grade} MHz grade is "
+                              f"{period:.2f} ns")
         if run not in runs or "design" not in runs[run]:
             faults.append(f"{run}: no power figures")
             continue
@@ -269,16 +293,22 @@ def report(stage, results, path, extra_runs=()):
     lines.append("")
     lines.append(f"FAIL: {len(faults)} faults" if faults else "PASS")
     lines.extend(f"  {fault}" for fault in faults)
+    return write_report(lines, path, 1 if faults else 0)
+
+
+def write_report(lines, path, status):
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     with open(path, "w") as handle:
         handle.write(text)
-    return 1 if faults else 0
+    return status
 
 
 def main():
     parser = argparse.ArgumentParser(description="Idle, one-beam, full-load and BIST cell power of the netlists.")
     parser.add_argument("--stage", required=True)
+    parser.add_argument("--grade", required=True, choices=("115", "125"), help="speed grade in MHz")
+    parser.add_argument("--period-ns", required=True, type=float, help="the grade's clk period, given to the bench")
     parser.add_argument("--report", required=True, help="report file to write")
     parser.add_argument("--results", required=True, help="figures of every run, written unless --report-only")
     parser.add_argument("--report-only", action="store_true", help="report on existing figures")
@@ -296,7 +326,7 @@ def main():
     args = parser.parse_args()
 
     if args.report_only:
-        return report(args.stage, args.results, args.report)
+        return report(args.stage, args.grade, args.period_ns, args.results, args.report)
     for run in args.run:
         if len(run) not in (3, 4):
             parser.error(f"--run takes a test, a start and a skip, and a window length if not --window, "
@@ -314,7 +344,7 @@ def main():
         for test, start, skip, *cycles in args.run:
             print(f"simulating {test}", flush=True)
             results, vcd = simulate(test, start, skip, int(cycles[0]) if cycles else args.window, args.simulator,
-                                    args.directory)
+                                    args.period_ns, args.directory)
             print("\n".join(results), flush=True)
             lines += results
             if vcd:
@@ -341,7 +371,7 @@ def main():
             lines.append(f"step power fail the dump does not match the clocks, {clock_warnings[0]}")
     with open(args.results, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    return report(args.stage, args.results, args.report, [run[0] for run in args.run])
+    return report(args.stage, args.grade, args.period_ns, args.results, args.report, [run[0] for run in args.run])
 
 
 if __name__ == "__main__":
