@@ -23,7 +23,7 @@ proc finish {faults} {
   exit [expr {[llength $faults] > 0}]
 }
 
-say "Timing view $view read back in $::env(VIEW_READER), against the layout, corner $::env(CORNER)"
+say "Timing view $view read back in $::env(VIEW_READER), against the layout, mode $::env(VIEW_MODE), corner $::env(CORNER)"
 say "layout: $::env(LAYOUT_SOURCE)"
 say "bar: [format %.0f [expr {$bar * 1000}]] ps on every arc"
 say ""

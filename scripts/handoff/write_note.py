@@ -100,8 +100,10 @@ def main():
     parser.add_argument("--layers", required=True, help="the layers that the level routes, lowest first")
     parser.add_argument("--rules", required=True, help="the extraction rules of the SPEF files")
     parser.add_argument("--kit-rules", required=True, help="the kit's own file of those rules")
-    parser.add_argument("--power", required=True, help="the power report of the final netlists")
+    parser.add_argument("--power", action="append", required=True,
+                        help="a power report of the final netlists, one for each speed grade")
     parser.add_argument("--sdc", action="append", default=[], help="a committed SDC file of the level")
+    parser.add_argument("--grade", action="append", default=[], help="a speed grade in MHz that sdc/written/ holds")
     parser.add_argument("--macro", action="append", default=[], help="NAME=GDS, a macro and the kit's GDS of it")
     parser.add_argument("--block", action="append", default=[], help="NAME=GDS, a hardened block merged in")
     parser.add_argument("--check", action="append", default=[], help="a check's report, one or more sessions")
@@ -177,15 +179,20 @@ def main():
     sections = [
         (None, f"The views of {level} were built by make handoff from {args.database}. The IR reports "
                f"come from the sign-off runs {' and '.join(args.run)}, which read these layouts, and the power "
-               f"reports from {args.power}."),
+               f"reports from {' and '.join(args.power)}."),
         ("GDS", " ".join([f"{level}.gds is the final layout with the kit's cell layouts.", verdict] + sentences)),
         ("LEF", f"{level}.lef is the abstract of the routed layout. It has a pin for every port, VDD and VSS "
                 f"pins, and obstructions over the whole block on {layers[0]} to {layers[-1]} "
                 "(checks/lef_check.txt)."),
-        ("Liberty", f"{level}_slow.lib, {level}_typ.lib and {level}_fast.lib were each written in a session of "
-                    "their own from the layout's extracted wires and the functional mode's SDC without its "
-                    "driving cells. They model the functional mode alone and leave out the SDC's derates, which "
-                    "the chip applies. checks/view_check.txt compares port arcs of each view with the layout."),
+        ("Liberty", f"{level}_slow.lib, {level}_typ.lib and {level}_fast.lib model the functional mode, and "
+                    f"{level}_shift_slow.lib, {level}_shift_typ.lib and {level}_shift_fast.lib model scan shift. "
+                    "Each was written in a session of its own from the layout's extracted wires and the mode's SDC "
+                    "without its driving cells, and leaves out the SDC's derates, which the chip applies. "
+                    "The shift views leave test_mode and scan_en free, because a pin held constant gets no arcs, "
+                    "so the chip's shift SDC must hold both at 1 as the level's own does. "
+                    "The same views serve every speed grade, because an arc does not depend on the clock "
+                    "period. checks/view_check.txt compares port arcs of each view with the layout timed in "
+                    "the view's mode."),
         ("Netlists", f"{level}.v is the final netlist and {level}.pg.v the same with supply pins. Fill cells "
                      "are left out of both."),
         ("Parasitics", f"{level}_slow.spef, {level}_typ.spef and {level}_fast.spef carry the same RC, because "
@@ -196,16 +203,20 @@ def main():
                        "files are nominal at every corner, and a timer that wants corner RC must scale them."
                        + (f" The wires inside {', '.join(entry.split('=', 1)[0] for entry in args.block)} are in "
                           "the partition's own files." if args.block else "")),
-        ("Constraints", "sdc/ holds the committed SDC of each mode and the file that they source."
+        ("Constraints", "sdc/ holds the committed SDC of each mode and the files that they source."
                         + (f" They also source {', '.join(sourced)}, which a timer outside this project lacks."
                            if sourced else "")
                         + " sdc/written/ holds each mode as the timer read it on the final layout behind the"
-                          " clock tree, with every variable resolved, and stands alone."),
+                          " clock tree, with every variable resolved, and stands alone."
+                        + (f" It has one file for each mode and speed grade ({level}_MODE_GRADE.sdc, grades "
+                           f"{' and '.join(args.grade)} MHz), because the clock period and the port budgets "
+                           "follow the grade." if args.grade else "")),
         ("Checks", " ".join(verdicts) if verdicts else "No check was run on these views."),
-        ("Reports", "power/ holds the cell power of the final netlists of both levels from the top testbench, "
-                    "idle, with one beam, at full load and in the BIST run, with the figures and the bench log "
-                    "of each run. ir/ holds the static IR drop of this level's sign-off run on each rail and "
-                    "ir_levels.txt, the drop of both levels added at 1.25 times full-load power."),
+        ("Reports", "power/GRADE/ holds the cell power of the final netlists of both levels from the top "
+                    "testbench at that speed grade's clock, idle, with one beam, at full load and in the BIST run, "
+                    "with the figures and the bench log of each run. ir/GRADE/ holds the static IR drop of this "
+                    "level's sign-off run of that grade on each rail and ir_levels_GRADE.txt, the drop of both "
+                    "levels added at 1.25 times full-load power."),
     ]
     lines = [f"{level} hand-off views", ""]
     for title, text in sections:
