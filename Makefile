@@ -158,7 +158,7 @@ BEAM_CTS := PORT_BUFFER=sg13g2_buf_2 CTS_CLUSTER_SIZE=8 CTS_MAX_SKEW=0.15 CTS_RO
   CTS_BUFFERS="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" SRAM_CLOCK_BUFFER=sg13g2_buf_8 \
   SETUP_SLACK_MARGIN=0.05 HOLD_SLACK_MARGIN=0.1 HOLD_CELLS="sg13g2_dlygate*"
 BEAM_ROUTE := ROUTING_LAYER_ADJUSTMENTS="Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15" \
-  DIODE_CELL=sg13g2_antennanp ANTENNA_RATIO_MARGIN=30
+  DIODE_CELL=sg13g2_antennanp ANTENNA_RATIO_MARGIN=30 DECAP_CELLS="sg13g2_decap_8 sg13g2_decap_4"
 BEAM_FINISH := FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 BEAM_LATE_ENV := $(BEAM_ENV) $(BEAM_CTS) $(BEAM_ROUTE) $(BEAM_FINISH)
 
@@ -170,8 +170,8 @@ gds: $(BEAM_DIR)/final.def $(BEAM_DIR)/final.gds
 
 $(BEAM_DIR)/4_cts.sha: flow/evb_beam/cts.tcl $(BEAM_COMMON) $(BEAM_DIR)/3_place.odb FORCE
 	$(call stamp,$(BEAM_ENV) $(BEAM_CTS))
-$(BEAM_DIR)/5_route.sha: flow/evb_beam/route.tcl $(BEAM_COMMON) $(BEAM_DIR)/4_cts.odb FORCE
-	$(call stamp,$(BEAM_ENV) $(BEAM_CTS) $(BEAM_ROUTE))
+$(BEAM_DIR)/5_route.sha: flow/evb_beam/route.tcl flow/common/decap.tcl $(BEAM_COMMON) $(BEAM_DIR)/4_cts.odb FORCE
+	$(call stamp,$(BEAM_ENV) $(BEAM_CTS) $(BEAM_ROUTE) $(BEAM_FINISH))
 $(BEAM_DIR)/6_final.sha: flow/evb_beam/finish.tcl $(BEAM_COMMON) $(BEAM_DIR)/5_route.odb FORCE
 	$(call stamp,$(BEAM_LATE_ENV))
 

@@ -17,14 +17,14 @@ STEPS = {
         ("4_cts", "ports"), ("4_cts", "clock_tree"), ("4_cts", "scan_clock"), ("4_cts", "sram_clock"),
         ("4_cts", "clock_balance"), ("4_cts", "setup"), ("4_cts", "hold"),
         ("5_route", "partition_diodes"), ("5_route", "design"), ("5_route", "setup"), ("5_route", "hold"),
-        ("5_route", "slew_margin"), ("5_route", "antennas"), ("5_route", "route_antennas"),
+        ("5_route", "slew_margin"), ("5_route", "antennas"), ("5_route", "decap"), ("5_route", "route_antennas"),
     ],
     "evb_beam": [
         ("3_place", "placement"), ("3_place", "reset_tree"), ("3_place", "design"),
         ("4_cts", "ports"), ("4_cts", "clock_tree"), ("4_cts", "sram_clock"), ("4_cts", "design"),
         ("4_cts", "setup"), ("4_cts", "hold"),
         ("5_route", "design"), ("5_route", "setup"), ("5_route", "hold"), ("5_route", "antennas"),
-        ("5_route", "route_antennas"),
+        ("5_route", "decap"), ("5_route", "route_antennas"),
     ],
 }
 
@@ -45,6 +45,7 @@ NEEDED_BY = {
     "clock_balance": "clocks",
     "partition_diodes": "none shown (precaution at partition pins)",
     "antennas": "antenna",
+    "decap": "none (decap and gap fill ahead of detailed routing)",
     "route_antennas": "antenna",
 }
 

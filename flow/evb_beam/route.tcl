@@ -58,6 +58,8 @@ log_new_cells 5_route antennas
 check_placement -verbose
 check_antennas
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
+source flow/common/decap.tcl
+log_new_cells 5_route decap
 
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \

@@ -35,7 +35,7 @@ set_mode func
 set block [ord::get_db_block]
 
 # FILL
-# Plain fill cells alone, because the decap cells break the kit's rule M1.b.
+# Decap cells went in ahead of detailed routing, so plain fill takes what they left.
 filler_placement $::env(FILL_CELLS)
 global_connect
 
@@ -77,7 +77,7 @@ if {[llength $faults]} {
 # The DEF is written ahead of extraction, which drops the router's patches.
 write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
-write_verilog -remove_cells $::env(FILL_CELLS) $::env(RESULTS_DIR)/final.v
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(DECAP_CELLS)] $::env(RESULTS_DIR)/final.v
 report_design_area
 report_cell_usage
 

@@ -61,15 +61,16 @@ TOP_CTS := FAST_LIB_FILES="$(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C,$(
   MODE_SDC_FILES="$(TOP_MODE_SDC)" PORT_BUFFER=sg13g2_buf_2 CTS_CLUSTER_SIZE=8 HOLD_SLACK_MARGIN=0.1 \
   HOLD_CELLS="sg13g2_dlygate*"
 TOP_ROUTE := ROUTING_LAYER_ADJUSTMENTS="Metal2 0.55 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.05 TopMetal2 0.05" \
-  DIODE_CELL=sg13g2_antennanp ANTENNA_RATIO_MARGIN=30 ANTENNA_SAFE_LAYER=Metal4
+  DIODE_CELL=sg13g2_antennanp ANTENNA_RATIO_MARGIN=30 ANTENNA_SAFE_LAYER=Metal4 \
+  DECAP_CELLS="sg13g2_decap_8 sg13g2_decap_4"
 TOP_FINISH := FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 TOP_LATE_ENV := $(TOP_ENV) $(TOP_CTS) $(TOP_ROUTE) $(TOP_FINISH)
 TOP_LATE_COMMON := $(TOP_COMMON) $(BEAM_FAST_LIB)
 
 $(TOP_DIR)/4_cts.sha: flow/puppis_evb/cts.tcl $(TOP_LATE_COMMON) $(TOP_DIR)/3_place.odb FORCE
 	$(call stamp,$(TOP_ENV) $(TOP_CTS))
-$(TOP_DIR)/5_route.sha: flow/puppis_evb/route.tcl $(TOP_LATE_COMMON) $(TOP_DIR)/4_cts.odb FORCE
-	$(call stamp,$(TOP_ENV) $(TOP_CTS) $(TOP_ROUTE))
+$(TOP_DIR)/5_route.sha: flow/puppis_evb/route.tcl flow/common/decap.tcl $(TOP_LATE_COMMON) $(TOP_DIR)/4_cts.odb FORCE
+	$(call stamp,$(TOP_ENV) $(TOP_CTS) $(TOP_ROUTE) $(TOP_FINISH))
 $(TOP_DIR)/final.sha: flow/puppis_evb/finish.tcl $(TOP_LATE_COMMON) $(TOP_DIR)/5_route.odb FORCE
 	$(call stamp,$(TOP_LATE_ENV))
 
