@@ -262,7 +262,8 @@ $(eval $(call flat_own_wires,evb_beam,$(FLAT_BEAM_STAGE),$(FLAT_BEAM).odb,$(call
 
 # One flat file of both levels per corner, and one session per mode at that corner.
 FLAT_SESSION = MODE=$(1) CORNER=$(2) LIB_FILES="$(FLAT_LIBS_$(2))" BEAM_NETLIST=$(FLAT_BEAM_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-  SPEF_FILE=$(FLAT_DIR)/flat_$(2).spef SPEED_GRADE=$(GRADE) CLOCK_TREE_BUILT=$(if $(filter $(FLAT_TREE),$(FLAT_STAGE)),1,0) \
+  SPEF_FILE=$(FLAT_DIR)/flat_$(2).spef SPEED_GRADE=$(GRADE) WIRES_ESTIMATED=$(if $(filter $(FLAT_ROUTED),$(FLAT_STAGE)),0,1) \
+  CLOCK_TREE_BUILT=$(if $(filter $(FLAT_TREE),$(FLAT_STAGE)),1,0) \
   $(STA) -no_splash -exit scripts/flat_timing.tcl
 define flat_corner
 $(FLAT_DIR)/flat_$(1).spef: $(filter $(FLAT_DIR)/%,$(call flat_wires,TOP,$(1)) $(call flat_wires,BEAM,$(1))) \

@@ -73,7 +73,34 @@ foreach name [split [string trim $listed] "\n"] {
     lappend loaded $name
   }
 }
-puts "$count drivers without wires, [llength $loaded] of them with loads; $partial partly annotated"
+# Wires estimated from placement leave out the constant nets of the tie cells and of the
+# buffers that repair put on them, which carry no timing. Any other loaded driver without
+# wires stops the check.
+proc constant_driver {pin {depth 0}} {
+  set cell [get_cells -of_objects $pin]
+  set ref [get_property $cell ref_name]
+  if {[string match sg13g2_tie* $ref]} {
+    return 1
+  }
+  if {$depth > 32 || ![string match sg13g2_buf_* $ref]} {
+    return 0
+  }
+  set input [get_pins -of_objects $cell -filter "direction == input"]
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  return [expr {[llength $drivers] == 1 && [constant_driver $drivers [expr {$depth + 1}]]}]
+}
+set constant 0
+if {[info exists ::env(WIRES_ESTIMATED)] && $::env(WIRES_ESTIMATED)} {
+  set loaded [lmap name $loaded {
+    set driver [get_pins -quiet $name]
+    if {$driver ne "" && [constant_driver $driver]} {
+      incr constant
+      continue
+    }
+    set name
+  }]
+}
+puts "$count drivers without wires, [llength $loaded] of them with loads and not constant, $constant constant; $partial partly annotated"
 if {[llength $loaded] > 0 || $partial > 0} {
   puts $annotation
   error "parasitics are missing for [llength $loaded] drivers with loads and partly missing for $partial"
