@@ -38,3 +38,13 @@ b8,ff2f3cd,evb_beam,signoff release,0.661,0.000,0.076,,0,327806,17129,run m2: si
 c7,ff2f3cd,puppis_evb,signoff release,0.578,0.000,0.078,,0,480979,,run m2: signoff --release; SIGNOFF PASS with every figure within 2% of c6; extra DRC rules left out (run x1 ran them)
 m2,ff2f3cd,both,make signoff release,0.418,0.000,0.055,,0,,93096,make signoff SIGNOFF_FLAGS=--release on a clean clone with build/ empty in 30 minutes at 8 jobs: b8 and c7 pass; every project check passed (flat timing +0.418/+0.055 ns; port skew 0.113 ns; added IR VDD 0.763% VSS 0.651%; idle 7.6% one beam 37.3% BIST 42.4%; gated 96.5%/96.4%; scan; xprop; BIST netlist; views within 5.1 ps); hand-off built; 93096 placed cells
 a2,ff2f3cd,puppis_evb,antenna,,,,,0,,,one-off run of the stricter copy of the kit antenna deck (no diode counted as protection) on the merged final.gds of m2 (same file as c6): 0 items in 14 minutes; not part of make
+k1,f558577,both,signoff timing at 125 MHz,-0.070,-0.151,,,,,,release 1.0 layouts timed against the 125 MHz configurations: partition -0.039 ns (now[1] to the enable of u_merge.g_level2[0].u_node.u_main_gate; 1 endpoint) and top -0.070 ns (m_axis_tready to u_outfifo.free_words[10]; 3 endpoints); flat timing -0.065 ns (u_regs.primary[0] to u_coinc.stage_place[9])
+k2,before 12bc317,both,route at 125 MHz,0.409,0.000,0.088,0,0,,,first layout closed at 8.00 ns with half-period partition budgets: flow timing partition +0.48 ns and top +0.41 ns; flat +0.159 ns; boundary shares (share 1) 0.697 2.648 3.211 3.349 3.174 2.210 2.250 ns
+k3,before 12bc317,both,route at 125 MHz,0.312,0.000,0.044,0,0,,,partition closed at the share-1 budgets rounded to 50 ps: flat +0.261 ns; shares (share 2) 0.752 2.600 2.998 2.639 3.424 1.780 1.962 ns, two groups over those budgets, so each budget was set 0.25 ns above the larger share
+k4,2f62fcc,both,route at 125 MHz,0.414,0.000,0.069,0,0,,,planned reset trees and the final budgets: flow timing partition +0.652 ns and top +0.414 ns; every group within its budget; partition reset insertion 1.09 to 1.55 ns against up to 5.3 ns of chains
+d1,2f62fcc,evb_beam,drc with decap,,,,,0,,,one-off kit DRC (main rules) of the partition with sg13g2_decap_8 and _4 placed as fill after routing and again before detailed routing: no M1.b marker either way (2048 metal1_pin_Offgrid markers on the SRAM macros' pin rows and the density rules of an unfilled block in both, as without decap); 16770 decap cells (198563 um2); routing unchanged
+f3,a8d495b,both,flat timing at placement,0.156,0.000,0.057,,,,,flat timing at 125 MHz on the placed databases of both levels (stage 4_cts) with wires estimated from placement: func and bist slow +0.156 ns; hold +0.057 ns (shift fast); 2502 constant nets without estimated wires accepted
+b9,a8d495b,evb_beam,signoff,0.645,0.000,0.059,,0,332852,17430,SIGNOFF PASS with --record at 115 MHz on the release 1.1 layout; IR 0.045%; power 11.1 mW; mutants 30 of 30 and 19 of 20
+g1,a8d495b,evb_beam,signoff 125,0.580,0.000,0.059,,0,332852,17430,SIGNOFF PASS with --record at 125 MHz (evb_beam_125.toml) on the same layout; IR 0.049%; power 12.1 mW at the 8.00 ns bench; mutants 30 of 30 and 19 of 20
+c8,a8d495b,puppis_evb,signoff,1.020,0.000,0.084,,0,461739,,SIGNOFF PASS with --record at 115 MHz on the release 1.1 layout; IR 0.353%; power 61.9 mW; header latency 7; mutants 27 of 30 and 20 of 20
+h1,a8d495b,puppis_evb,signoff 125,0.320,0.000,0.084,,0,461739,,SIGNOFF PASS with --record at 125 MHz (puppis_evb_125.toml) on the same layout; IR 0.384%; power 67.3 mW at the 8.00 ns bench; header latency 7; mutants 27 of 30 and 20 of 20
