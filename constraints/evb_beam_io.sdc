@@ -28,7 +28,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports det_ready*]
 # The top registers these signals at its merge inputs and in its register slave. At 115 MHz,
 # and in shift, each path is split evenly, half the period on each side of the pin. At
 # 125 MHz each group keeps the top's share of its worst path in flat timing at the slow
-# corner (make boundary-budgets), with 0.25 ns for the spread between top layouts.
+# corner (make boundary-budgets), with 0.5 ns for the spread between top layouts.
 set boundary_ports {
   record_ready {input rec_ready}
   records {output {rec_valid rec_data*}}
@@ -39,13 +39,13 @@ set boundary_ports {
   busy {output busy}
 }
 set flat_share {
-  record_ready 1.00
-  records 2.90
-  register_request 3.50
-  register_answer 3.60
-  time_base 3.70
-  transit 2.50
-  busy 2.50
+  record_ready 1.35
+  records 3.15
+  register_request 3.85
+  register_answer 4.10
+  time_base 4.65
+  transit 2.75
+  busy 2.80
 }
 dict for {group entry} $boundary_ports {
   lassign $entry direction names

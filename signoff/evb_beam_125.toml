@@ -17,43 +17,43 @@ load_ff = 10
 [[timing.port]]
 name = "rec_ready"
 modes = ["func", "bist"]
-input_ns = [0.0, 1.00]
+input_ns = [0.0, 1.35]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "rec_*"
 modes = ["func", "bist"]
-output_ns = [0.0, 2.90]
+output_ns = [0.0, 3.15]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func", "bist"]
-input_ns = [0.0, 3.50]
-output_ns = [0.0, 3.60]
+input_ns = [0.0, 3.85]
+output_ns = [0.0, 4.10]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "ts_now*"
 modes = ["func", "bist"]
-input_ns = [0.0, 3.70]
+input_ns = [0.0, 4.65]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "transit_*"
 modes = ["func", "bist"]
-input_ns = [0.0, 2.50]
+input_ns = [0.0, 2.75]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "busy"
 modes = ["func", "bist"]
-output_ns = [0.0, 2.50]
+output_ns = [0.0, 2.80]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
