@@ -39,7 +39,7 @@ c7,ff2f3cd,puppis_evb,signoff release,0.578,0.000,0.078,,0,480979,,run m2: signo
 m2,ff2f3cd,both,make signoff release,0.418,0.000,0.055,,0,,93096,make signoff SIGNOFF_FLAGS=--release on a clean clone with build/ empty in 30 minutes at 8 jobs: b8 and c7 pass; every project check passed (flat timing +0.418/+0.055 ns; port skew 0.113 ns; added IR VDD 0.763% VSS 0.651%; idle 7.6% one beam 37.3% BIST 42.4%; gated 96.5%/96.4%; scan; xprop; BIST netlist; views within 5.1 ps); hand-off built; 93096 placed cells
 a2,ff2f3cd,puppis_evb,antenna,,,,,0,,,one-off run of the stricter copy of the kit antenna deck (no diode counted as protection) on the merged final.gds of m2 (same file as c6): 0 items in 14 minutes; not part of make
 k1,f558577,both,signoff timing at 125 MHz,-0.070,-0.151,,,,,,release 1.0 layouts timed against the 125 MHz configurations: partition -0.039 ns (now[1] to the enable of u_merge.g_level2[0].u_node.u_main_gate; 1 endpoint) and top -0.070 ns (m_axis_tready to u_outfifo.free_words[10]; 3 endpoints); flat timing -0.065 ns (u_regs.primary[0] to u_coinc.stage_place[9])
-k2,before 12bc317,both,route at 125 MHz,0.409,0.000,0.088,0,0,,,first layout closed at 8.00 ns with half-period partition budgets: flow timing partition +0.48 ns and top +0.41 ns; flat +0.159 ns; boundary shares (share 1) 0.697 2.648 3.211 3.349 3.174 2.210 2.250 ns
+k2,before 12bc317,both,route at 125 MHz,0.409,0.000,0.088,0,0,,,first layout closed at 8.00 ns with half-period partition budgets: flow timing partition +0.47 ns and top +0.41 ns; flat +0.159 ns; boundary shares (share 1) 0.697 2.648 3.211 3.349 3.174 2.210 2.250 ns
 k3,before 12bc317,both,route at 125 MHz,0.312,0.000,0.044,0,0,,,partition closed at the share-1 budgets rounded to 50 ps: flat +0.261 ns; shares (share 2) 0.752 2.600 2.998 2.639 3.424 1.780 1.962 ns, two groups over those budgets, so each budget was set 0.25 ns above the larger share
 k4,2f62fcc,both,route at 125 MHz,0.414,0.000,0.069,0,0,,,planned reset trees and the final budgets: flow timing partition +0.652 ns and top +0.414 ns; every group within its budget; partition reset insertion 1.09 to 1.55 ns against up to 5.3 ns of chains
 d1,2f62fcc,evb_beam,drc with decap,,,,,0,,,one-off kit DRC (main rules) of the partition with sg13g2_decap_8 and _4 placed as fill after routing and again before detailed routing: no M1.b marker either way (2048 metal1_pin_Offgrid markers on the SRAM macros' pin rows and the density rules of an unfilled block in both, as without decap); 16770 decap cells (198563 um2); routing unchanged
@@ -49,3 +49,9 @@ g1,a8d495b,evb_beam,signoff 125,0.580,0.000,0.059,,0,332852,17430,SIGNOFF PASS w
 c8,a8d495b,puppis_evb,signoff,1.020,0.000,0.084,,0,461739,,SIGNOFF PASS with --record at 115 MHz on the release 1.1 layout; IR 0.353%; power 61.9 mW; header latency 7; mutants 27 of 30 and 20 of 20
 h1,a8d495b,puppis_evb,signoff 125,0.320,0.000,0.084,,0,461739,,SIGNOFF PASS with --record at 125 MHz (puppis_evb_125.toml) on the same layout; IR 0.384%; power 67.3 mW at the 8.00 ns bench; header latency 7; mutants 27 of 30 and 20 of 20
 k5,96bfa5a,both,boundary budgets,0.330,0.000,0.068,,,,,flat timing of the b9 and c8 layouts at 125 MHz passed (+0.330/+0.068 ns) but make boundary-budgets failed: the top took 4.145 ns of ts_now into u_beam3 against the partition's 3.70 ns budget (shares 0.695 2.419 3.077 3.587 4.145 1.981 2.216 ns); every budget was then set 0.5 ns above the largest share of k2 to k5, and the layout and its sign-off were redone
+b10,4941b60,evb_beam,signoff,0.686,0.000,0.083,,0,330243,17100,SIGNOFF PASS with --record at 115 MHz on the release 1.1 layout; IR 0.047%; power 11.15 mW; mutants 30 of 30 and 19 of 20; coverage 98.6% and 98.8%
+g2,4941b60,evb_beam,signoff 125,0.201,0.000,0.083,,0,330243,17100,SIGNOFF PASS with --record at 125 MHz on the same layout; worst setup path on a boundary group at its flat budget; IR 0.051%; power 12.13 mW at the 8.00 ns bench; mutants 30 of 30 and 19 of 20
+c9,4941b60,puppis_evb,signoff,0.645,0.000,0.082,,0,469200,,SIGNOFF PASS with --record at 115 MHz on the release 1.1 layout; IR 0.345%; power 62.3 mW; header latency 7; mutants 27 of 30 and 20 of 20; coverage 99.2% and 98.8%
+h2,4941b60,puppis_evb,signoff 125,0.230,0.000,0.082,,0,469200,,SIGNOFF PASS with --record at 125 MHz on the same layout; IR 0.375%; power 67.75 mW at the 8.00 ns bench; header latency 7; mutants 27 of 30 and 20 of 20
+b11,4941b60,evb_beam,signoff release,0.686,0.000,0.083,,0,330243,17100,signoff run --release with its own --out on the layout of b10: SIGNOFF PASS (record within 2%)
+g3,4941b60,evb_beam,signoff release 125,0.201,0.000,0.083,,0,330243,17100,signoff run --release of evb_beam_125.toml with its own --out on the layout of g2: SIGNOFF PASS (record within 2%)
