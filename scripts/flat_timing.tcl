@@ -74,7 +74,7 @@ foreach name [split [string trim $listed] "\n"] {
   }
 }
 # Wires estimated from placement leave out the constant nets of the tie cells and of the
-# buffers that repair put on them, which carry no timing. Any other loaded driver without
+# buffers, inverters and delay cells that repair put on them, which carry no timing. Any other loaded driver without
 # wires stops the check.
 proc constant_driver {pin {depth 0}} {
   set cell [get_cells -of_objects $pin]
@@ -82,7 +82,7 @@ proc constant_driver {pin {depth 0}} {
   if {[string match sg13g2_tie* $ref]} {
     return 1
   }
-  if {$depth > 32 || ![string match sg13g2_buf_* $ref]} {
+  if {$depth > 32 || ![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} $ref]} {
     return 0
   }
   set input [get_pins -of_objects $cell -filter "direction == input"]
