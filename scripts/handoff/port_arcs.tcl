@@ -13,9 +13,9 @@ proc in_ns {value} {
 }
 
 # As a timing model counts it, a check at an input is the largest margin over the
-# registers that the input reaches, for an arrival at 0 on the port against the clock edge
-# at the clock port. Derates and uncertainty stay out, as they do in the model. $check is
-# setup or hold, $edge the data edge at the port.
+# registers and clock gates that the input reaches, for an arrival at 0 on the port
+# against the clock edge at the clock port. Derates and uncertainty stay out, as they do
+# in the model. $check is setup or hold, $edge the data edge at the port.
 proc input_margin {port clock check edge} {
   if {[llength [get_ports -quiet $port]] == 0} {
     return ""
@@ -25,7 +25,7 @@ proc input_margin {port clock check edge} {
     -group_path_count 50 -endpoint_path_count 1]
   set worst ""
   foreach end $ends {
-    if {![$end is_check]} {
+    if {![$end is_check] && ![$end is_gated_clock]} {
       continue
     }
     set data [$end data_arrival_time]
