@@ -8,13 +8,17 @@ hazards. Each row below is a fault shown with its failing case, and the plan
 now carries the fix. Rows 1 to 17 come from the first review, and rows a to d
 from a second review of the fixed plan. Rows e to i come from a review of the
 layouts, reports and documents at RTL freeze, and rows j and k from the
-hand-off view checks that followed it.
+hand-off view checks that followed it. Rows 18 to 25 come from a review of
+the plan's 125 MHz speed grade, and rows l to o from the review of release
+1.0.
 
 The recomputed budgets closed: partition and die area, pin pitch on every edge
 (2.6 um on a partition's outer edge), the 512x64 read path (about 7.1 of
 8.45 ns), the histogram read, increment and write path (about 7.2 of 9.2 ns),
 the clock-gate enable paths, the IR split, and eight scan chains per
-partition.
+partition. At 125 MHz the 512x64 read path takes about 6.9 of 8.00 ns, and the
+port delays, the paths between ``clk`` and ``axil_clk``, scan shift at 40 ns,
+the time spans of the register fields and the IR split closed as well.
 
 Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
 ``tb_evb_beam`` for the partition.
@@ -286,3 +290,97 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - serious
      - Slew is repaired again after hold repair with a 40% margin.
      - sign-off electrical check (run c6)
+   * - 18
+     - Release 1.0's flat path crosses a partition boundary and is worse than
+       either level's own. With boundary budgets scaled to half of 8.00 ns,
+       both levels close and the flat path still fails.
+     - serious
+     - The partition's 125 MHz boundary budgets are the top's share of each
+       group's worst flat path (plan, section Speed grade at 125 MHz), and
+       flat timing runs at 125 MHz on the placed databases as well as the
+       final ones.
+     - ``make boundary-budgets`` (runs k2, k3, k4 and m3), flat timing at
+       125 MHz at placement (run f3) and on the final layouts (m3)
+   * - 19
+     - A bench at 8.70 ns gives 115 MHz toggle rates, so power and IR at
+       125 MHz read 8.7% low, and no SRAM is shown passing BIST at 8.00 ns.
+     - serious
+     - Every power, added-IR and netlist BIST run of the 125 MHz grade runs
+       the bench at 8.00 ns and names its period, and each check fails when
+       given the other grade's benches or runs.
+     - ``make checks-grades`` (m3), ``check-power-case``,
+       ``check-ir-levels-case``, ``check-port-skew-case``
+   * - 20
+     - A carry-select increment added for speed would use its upper half only
+       after 65,535 hits on one bin, which the held bench never reaches.
+     - serious
+     - No RTL changed: synthesis and layout closed 125 MHz alone.
+     - coverage and mutants of all four configurations (runs b10, c9, g2,
+       h2)
+   * - 21
+     - A moved register for an early root-gate enable cannot be matched
+       against release 1.0 by an equivalence proof, and a missed case loses a
+       clock edge unseen.
+     - minor
+     - No register moved, so neither the bounded sequential check nor the
+       port-by-port comparison was needed.
+     - ``git diff`` of ``rtl/`` against release 1.0 is empty
+   * - 22
+     - Closure adds cell area, and a check that holds 56% utilization fails
+       both grades on the one layout.
+     - minor
+     - The floorplan checks hold the outline and report the utilization (52.6%
+       placed, 56.9% routed).
+     - ``make check-floorplan``, ``make check-floorplan-routed``, and their bad
+       case, which must fail on the outline
+   * - 23
+     - A DMA path that needs 4.2 ns of wire fails if the list stream's budget
+       scales to 4.0 ns at 125 MHz.
+     - minor
+     - ``m_axis_`` keeps 4.35 ns, which leaves the block 3.40 ns.
+     - sign-off of ``puppis_evb_125`` (run h2)
+   * - 24
+     - The record FIFO bounds transit time times record rate, which does not
+       depend on the clock, so the 9% gain is lost for long transits.
+     - minor
+     - The integration notes give the longest transit covered at full load at
+       each grade (37.3 us and 34.3 us), with its derivation.
+     - integration notes, section Time base and detectors
+   * - 25
+     - A ``transit_load`` pulse while a partition's clock is stopped would be
+       lost.
+     - no fault
+     - The interface specification (section Transit offset) keeps the
+       partition's clock running in the load cycle.
+     - ``tb_puppis_evb +test=loop`` (runs c9 and h2)
+   * - l
+     - The Liberty views covered the functional mode only, so a chip team
+       could not time scan shift across the macro.
+     - minor
+     - ``make handoff`` also writes views of scan shift for both levels at
+       three corners, with ``scan_in``, ``scan_en``, ``test_mode`` and
+       ``scan_out`` arcs, and compares them with their layouts.
+     - ``make check-views`` (run m4), ``make check-views-shift-case``
+   * - m
+     - The fill held no decap cells, on a claim that they break rule M1.b
+       that no run had shown.
+     - minor
+     - The kit's DRC found no M1.b marker with decap cells placed as fill
+       after routing or before detailed routing. Both levels now place decap
+       cells before detailed routing.
+     - DRC experiment (run d1), sign-off DRC of both levels (runs b10 and c9)
+   * - n
+     - The top's repair class was 23% of its cells beside 3,172 antenna
+       diodes, and no record said which repair added them or where.
+     - minor
+     - Every repair step writes the cells it added, and ``make
+       repair-breakdown`` tables them by step and region with the check that
+       needs each group (run record r5).
+     - ``make repair-breakdown``, ``make repair-breakdown-case``
+   * - o
+     - The reset release in both levels was a chain of single-drive buffers
+       built by repair, 4.5 ns in the partition.
+     - minor
+     - A planned buffer tree from each synchronizer, clustered by location
+       and sized for its loads.
+     - ``make reset-tree-report`` (m3)

@@ -6,8 +6,14 @@ four beam partitions. It takes the records of 32 pulse processors on its north
 and south edges and sends the event list to the host DMA from its east edge.
 Its ports and behaviour are specified in the Puppis-EVB interface
 specification, and the Puppis-EVB plan gives its floorplan, budgets and
-derivations. Figures below come from the release run m2 (``make signoff`` on a
-clean clone, with the sign-off runs b7 and c6), unless a row names another run.
+derivations.
+
+The macro has two speed grades, 115 MHz and 125 MHz, in one layout. It was
+closed at 125 MHz and signed off at both, so the GDS, LEF, Liberty views and
+netlists are the same for both grades, and the chip chooses the grade by the
+clock that it drives. Figures below come from the release run m3 (``make
+signoff`` on a clean clone, with the sign-off runs b10 and c9 at 115 MHz and
+g2 and h2 at 125 MHz), unless a row names another run.
 
 Macro
 -----
@@ -29,7 +35,7 @@ Pins by edge
 ------------
 
 The table is printed by ``scripts/handoff/pin_map.py`` from the macro's LEF of
-run m2. Positions are pin centres along the edge, from its west or south end.
+run m3. Positions are pin centres along the edge, from its west or south end.
 
 =====  =====================  =========  =========  =====  =========  =======
 Edge   Pins                   Direction  Layer      Count  From (um)  To (um)
@@ -37,46 +43,46 @@ Edge   Pins                   Direction  Layer      Count  From (um)  To (um)
 north  ``det_data``           input      Metal2     1024   45.60      2714.88
 north  ``VDD (supply taps)``  inout      TopMetal2  3      235.02     2065.44
 north  ``VSS (supply taps)``  inout      TopMetal2  3      695.04     2525.46
-north  ``det_ready``          output     Metal2     16     875.04     1885.44
-north  ``det_valid``          input      Metal2     16     895.20     1865.28
-east   ``s_axil_araddr``      input      Metal3     12     725.76     1268.40
-east   ``s_axil_awaddr``      input      Metal3     12     727.44     1269.24
-east   ``s_axil_wstrb``       input      Metal3     4      729.12     731.64
-east   ``s_axil_wdata``       input      Metal3     32     850.92     1134.00
+north  ``det_valid``          input      Metal2     16     974.88     1785.60
+north  ``det_ready``          output     Metal2     16     979.68     1780.80
+east   ``s_axil_araddr``      input      Metal3     12     725.76     1159.20
+east   ``s_axil_awaddr``      input      Metal3     12     727.44     1160.88
+east   ``s_axil_wstrb``       input      Metal3     4      729.12     1268.40
 east   ``m_axis_tdata``       output     Metal3     64     851.76     1151.64
+east   ``s_axil_wdata``       input      Metal3     32     868.56     1126.44
 east   ``rst_n``              input      Metal3     1      874.44     874.44
-east   ``s_axil_bresp``       output     Metal3     2      970.20     1275.12
-east   ``m_axis_tlast``       output     Metal3     1      983.64     983.64
-east   ``m_axis_tready``      input      Metal3     1      1029.84    1029.84
-east   ``m_axis_tvalid``      output     Metal3     1      1032.36    1032.36
-east   ``s_axil_rdata``       output     Metal3     32     1098.72    1186.92
-east   ``s_axil_rvalid``      output     Metal3     1      1248.24    1248.24
+east   ``m_axis_tvalid``      output     Metal3     1      1008.00    1008.00
+east   ``m_axis_tready``      input      Metal3     1      1008.84    1008.84
+east   ``s_axil_bresp``       output     Metal3     2      1031.52    1265.04
+east   ``s_axil_rresp``       output     Metal3     2      1034.04    1262.52
+east   ``s_axil_rdata``       output     Metal3     32     1063.44    1188.60
+east   ``m_axis_tlast``       output     Metal3     1      1146.60    1146.60
+east   ``s_axil_awvalid``     input      Metal3     1      1254.12    1254.12
+east   ``s_axil_wvalid``      input      Metal3     1      1254.96    1254.96
 east   ``clk``                input      Metal3     1      1255.80    1255.80
-east   ``axil_clk``           input      Metal3     1      1259.16    1259.16
-east   ``s_axil_rready``      input      Metal3     1      1260.84    1260.84
-east   ``s_axil_bvalid``      output     Metal3     1      1261.68    1261.68
-east   ``s_axil_awready``     output     Metal3     1      1262.52    1262.52
-east   ``s_axil_bready``      input      Metal3     1      1270.08    1270.08
-east   ``s_axil_arvalid``     input      Metal3     1      1270.92    1270.92
-east   ``s_axil_wready``      output     Metal3     1      1271.76    1271.76
-east   ``s_axil_arready``     output     Metal3     1      1272.60    1272.60
-east   ``s_axil_awvalid``     input      Metal3     1      1273.44    1273.44
-east   ``s_axil_wvalid``      input      Metal3     1      1274.28    1274.28
-east   ``s_axil_rresp``       output     Metal3     2      1275.96    1276.80
+east   ``axil_clk``           input      Metal3     1      1258.32    1258.32
+east   ``s_axil_awready``     output     Metal3     1      1259.16    1259.16
+east   ``s_axil_wready``      output     Metal3     1      1260.00    1260.00
+east   ``s_axil_arvalid``     input      Metal3     1      1260.84    1260.84
+east   ``s_axil_rready``      input      Metal3     1      1261.68    1261.68
+east   ``s_axil_rvalid``      output     Metal3     1      1263.36    1263.36
+east   ``s_axil_bready``      input      Metal3     1      1264.20    1264.20
+east   ``s_axil_bvalid``      output     Metal3     1      1265.88    1265.88
+east   ``s_axil_arready``     output     Metal3     1      1266.72    1266.72
 east   ``axil_rst_n``         input      Metal3     1      1277.64    1277.64
 south  ``det_data``           input      Metal2     1024   45.60      2714.88
 south  ``VSS (supply taps)``  inout      TopMetal2  3      235.02     2065.44
 south  ``VDD (supply taps)``  inout      TopMetal2  3      695.04     2525.46
-south  ``det_ready``          output     Metal2     16     875.04     1885.44
-south  ``det_valid``          input      Metal2     16     895.20     1865.28
+south  ``det_valid``          input      Metal2     16     974.88     1785.60
+south  ``det_ready``          output     Metal2     16     979.68     1780.80
 west   ``scan_in``            input      Metal3     42     725.76     1277.64
 west   ``scan_out``           output     Metal3     42     739.20     1264.20
-west   ``det_time``           input      Metal3     24     851.76     1152.48
-west   ``mbist_mode``         input      Metal3     1      997.92     997.92
-west   ``scan_en``            input      Metal3     1      1007.16    1007.16
-west   ``test_mode``          input      Metal3     1      1104.60    1104.60
-west   ``mbist_fail``         output     Metal3     1      1120.56    1120.56
-west   ``mbist_done``         output     Metal3     1      1128.12    1128.12
+west   ``det_time``           input      Metal3     24     861.84     1229.76
+west   ``mbist_mode``         input      Metal3     1      975.24     975.24
+west   ``scan_en``            input      Metal3     1      1002.12    1002.12
+west   ``mbist_fail``         output     Metal3     1      1070.16    1070.16
+west   ``test_mode``          input      Metal3     1      1097.88    1097.88
+west   ``mbist_done``         output     Metal3     1      1136.52    1136.52
 west   ``scan_clk``           input      Metal3     1      1250.76    1250.76
 =====  =====================  =========  =========  =====  =========  =======
 
@@ -90,34 +96,42 @@ Port budgets and loads
 ----------------------
 
 The block was signed off with the external delays and drivers below. The
-chip must keep its own delay to and from each pin within them.
+chip must keep its own delay to and from each pin within them at the grade
+that it runs.
 
-==================  ==================  ================  ==============  ========
-Ports               Modes               External delay    Driver          Load
-==================  ==================  ================  ==============  ========
-``det_*``           func, bist, shift   3.5 ns            sg13g2_buf_2    10 fF
-``m_axis_*``        func, bist, shift   4.35 ns           sg13g2_buf_4    20 fF
-``s_axil_*``        func, bist, shift   7.8 ns            sg13g2_buf_4    10 fF
-other ports         func, bist          20% of 8.70 ns    sg13g2_buf_4    10 fF
-other ports         shift               20% of 40 ns      sg13g2_buf_4    10 fF
-==================  ==================  ================  ==============  ========
+==================  ==================  ================  ================  ==============  ========
+Ports               Modes               Delay, 115 MHz    Delay, 125 MHz    Driver          Load
+==================  ==================  ================  ================  ==============  ========
+``det_*``           func, bist, shift   3.5 ns            3.2 ns            sg13g2_buf_2    10 fF
+``m_axis_*``        func, bist, shift   4.35 ns           4.35 ns           sg13g2_buf_4    20 fF
+``s_axil_*``        func, bist, shift   7.8 ns            7.2 ns            sg13g2_buf_4    10 fF
+other ports         func, bist          20% of 8.70 ns    20% of 8.00 ns    sg13g2_buf_4    10 fF
+other ports         shift               20% of 40 ns      20% of 40 ns      sg13g2_buf_4    10 fF
+==================  ==================  ================  ================  ==============  ========
+
+The list stream keeps 4.35 ns at 125 MHz, because the DMA sits across the die
+and its wire does not shrink with the clock.
 
 ``det_*`` and ``m_axis_*`` are timed against ``clk`` and ``s_axil_*`` against
-``axil_clk``. Input pins load the chip with 0.003 to 0.043 pF at data inputs (``scan_in`` the most), 0.015 pF at ``clk``, 0.012 pF at ``axil_clk`` and 0.062 pF at ``scan_clk`` (typical corner, from
-the Liberty view), each through one buffer at the pin. The longest wire from a
-pin to its buffer is 220 um, on the west and east edges where SRAMs fill the
-rows next to the outline.
+``axil_clk``. Input pins load the chip with 0.003 to 0.041 pF at data inputs
+(``scan_in`` the most), 0.012 pF at ``clk``, 0.013 pF at ``axil_clk`` and
+0.053 pF at ``scan_clk`` (typical corner, from the Liberty view of run m3),
+each through one buffer at the pin. The unread address and strobe bits
+(``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``, ``s_axil_wstrb``) load it
+with 0.1 fF of pin alone. In release 1.0 the longest wire from a pin to its
+buffer was 220 um, on the west and east edges where SRAMs fill the rows next
+to the outline. It was not measured again on this layout.
 
 Clocks
 ------
 
-============  =========  ===================================================
-Clock         Rate       Source in the chip
-============  =========  ===================================================
-``clk``       115 MHz    core clock
-``axil_clk``  57.5 MHz   ``clk`` divided by two in the chip's clock controller
-``scan_clk``  25 MHz     test pin, used only with ``test_mode`` high
-============  =========  ===================================================
+============  =========  =========  ===================================================
+Clock         115 MHz    125 MHz    Source in the chip
+============  =========  =========  ===================================================
+``clk``       8.70 ns    8.00 ns    core clock
+``axil_clk``  17.40 ns   16.00 ns   ``clk`` divided by two in the chip's clock controller
+``scan_clk``  40 ns      40 ns      test pin, used only with ``test_mode`` high
+============  =========  =========  ===================================================
 
 ``axil_clk`` must come from the chip's clock controller as ``clk`` divided by
 two. At the block's pins its rising edges coincide with every other rising
@@ -125,23 +139,23 @@ edge of ``clk``. The block times all paths between the two clocks as
 synchronous paths of one ``clk`` period and has no synchronizer between them.
 Nothing in the block checks the phase.
 
-Inside the block both trees reach their registers about 2.9 ns after the pin
-at the slow corner, within 0.04 ns of each other, so the chip must balance
-the two pins, not the registers. Any skew between the pins comes out of the
-margins of the paths between the two clocks, which flat timing of both levels
-gives as follows (run m2, worst of the slow and fast corners).
+Inside the block both trees reach their registers about 2.4 ns after the pin
+at the slow corner, so the chip must balance the two pins, not the registers.
+Any skew between the pins comes out of the margins of the paths between the
+two clocks, which flat timing of both levels gives as follows (run m3,
+worst of the slow and fast corners).
 
-==========================  ===============  ===============
-Paths                       Setup slack      Hold slack
-==========================  ===============  ===============
-``clk`` to ``axil_clk``     3.332 ns         1.473 ns
-``axil_clk`` to ``clk``     1.756 ns         0.222 ns
-==========================  ===============  ===============
+==========================  ===============  ===============  ===============  ===============
+Paths                       Setup, 115 MHz   Hold, 115 MHz    Setup, 125 MHz   Hold, 125 MHz
+==========================  ===============  ===============  ===============  ===============
+``clk`` to ``axil_clk``     5.503 ns         0.705 ns         4.803 ns         0.705 ns
+``axil_clk`` to ``clk``     2.099 ns         0.159 ns         1.399 ns         0.159 ns
+==========================  ===============  ===============  ===============  ===============
 
-So ``axil_clk`` may reach its pin at most 0.22 ns before ``clk`` and at
-most 1.47 ns after it. The clock uncertainties of the sign-off
-(0.25 ns for setup, 0.05 ns for hold) already hold jitter and are not part of
-this skew.
+So ``axil_clk`` may reach its pin at most 0.15 ns before ``clk`` and at
+most 0.70 ns after it, at either grade. The clock uncertainties of the
+sign-off (0.25 ns for setup, 0.05 ns for hold) already hold jitter and are
+not part of this skew.
 
 Time base and detectors
 -----------------------
@@ -149,8 +163,7 @@ Time base and detectors
 ``det_time[23:0]`` is the acquisition time base. It counts ``clk`` cycles,
 increments by one in each cycle and wraps at 2^24. The pulse processors must
 stamp their records from the same counter, and the chip drives ``det_time``
-from a ``clk`` register with the same 3.5 ns input budget as the detector
-ports.
+from a ``clk`` register with the same input budget as the detector ports.
 
 - Each pulse processor must offer a record within ``HOLDOFF`` cycles of its
   stamp (32 by default). Slower pulse processors need ``HOLDOFF`` raised, and
@@ -164,10 +177,50 @@ ports.
   under back-pressure and while a partition's clock is stopped, and the pulse
   processor then holds its record.
 
+Every register field and record field counted in cycles spans less time at
+125 MHz, by 8%.
+
+======================================  ================  ==========  ==========
+Field                                   Cycles            115 MHz     125 MHz
+======================================  ================  ==========  ==========
+Timestamp and ``det_time``, wrap        2^24              145.96 ms   134.22 ms
+Histogram bin                           1                 8.70 ns     8.00 ns
+``WINDOW``, largest                     255               2.22 us     2.04 us
+``HOLDOFF``, ``TOP_HOLDOFF``, largest   4,095             35.6 us     32.8 us
+``TRANSIT_OFFSET``, largest             65,535            570.2 us    524.3 us
+``RELEASE_LAG``, largest                65,535            570.2 us    524.3 us
+``LOOP_INTERVAL``, largest              2^24 - 1          145.96 ms   134.22 ms
+``LOOP_INTERVAL``, reset value          65,536            570.2 us    524.3 us
+Record width field, largest             127               1.10 us     1.02 us
+======================================  ================  ==========  ==========
+
+Each partition's record FIFO holds 1,024 records. A record waits in it for
+its beam's transit offset T, the release lag L and up to the largest fine
+offset F, so at a beam's record rate r the FIFO holds r (T + L + F). At full
+load a beam carries 2/9 records per cycle, 25.6 M records/s at 115 MHz and
+27.8 M records/s at 125 MHz, and 1,024 records last 4,608 cycles. With the
+default L of 64 cycles and the largest F of 255, the longest transit covered
+at full load is 4,289 cycles.
+
+=========================================  ==========  ==========
+At full load                               115 MHz     125 MHz
+=========================================  ==========  ==========
+Records per beam                           25.6 M/s    27.8 M/s
+List words                                 115 M/s     125 M/s
+Longest transit offset, 4,289 cycles       37.3 us     34.3 us
+=========================================  ==========  ==========
+
+The transit time is set by the flow cell, not by the clock, so the faster grade
+covers 3.0 us less of it. A beam whose transit lies between 34.3 and 37.3 us
+runs full load at 115 MHz but fills its FIFO at 125 MHz, and back-pressure
+then reaches ``det_ready``. The 9% of extra list throughput holds only for
+transits of 34.3 us and less. A longer transit needs a lower record rate,
+since no register setting enlarges the FIFO.
+
 The list stream's format, a header and the event's records in consecutive
 words, is given in the interface specification, section List output. The
 header leaves at most 10 cycles after its window closes when the output is
-idle (7 measured, run t4).
+idle (7 measured at both grades, runs c9 and h2).
 
 Resets
 ------
@@ -197,23 +250,25 @@ feed every tap, since the block's own grid assumes all twelve.
 
 The requirements allow 2% of the supply per rail at 1.25 times full-load
 power, from the taps to the cells of both levels. Measured with ideal supplies
-at the taps, the block drops as follows.
+at the taps, the block drops as follows at each grade, each from the sign-off
+run of that grade with the bench at its clock.
 
-============================================  ==========  ==========
-Static IR drop                                VDD         VSS
-============================================  ==========  ==========
-Top, at its bench workload (run c6)           0.336%      0.280%
-Partition, at its bench workload (run b7)     0.040%      0.046%
-Both levels added, at 1.25 times full load    0.763%      0.651%
-Left of the 2% for the chip's grid            1.237%      1.349%
-============================================  ==========  ==========
+============================================  ==========  ==========  ==========  ==========
+Static IR drop                                VDD, 115    VSS, 115    VDD, 125    VSS, 125
+============================================  ==========  ==========  ==========  ==========
+Top, at its bench workload (c9, h2)           0.345%      0.280%      0.375%      0.304%
+Partition, at its bench workload (b10, g2)    0.047%      0.028%      0.051%      0.030%
+Both levels added, at 1.25 times full load    0.791%      0.628%      0.860%      0.683%
+Left of the 2% for the chip's grid            1.209%      1.372%      1.140%      1.317%
+============================================  ==========  ==========  ==========  ==========
 
 The added figure takes the worst node of each level and scales it to 1.25
-times full load, so it errs high. Full-load power is 61.7 mW at the
-typical corner (run c6), idle 7.6% of it, one beam 37.3%, and the
-BIST run 42.4% of the cell power (71.5% with the SRAMs, an
-estimate from their typical model), from bench activity on the routed
-netlists with their parasitics.
+times full load, so it errs high. Full-load power at the typical corner is
+62.3 mW at 115 MHz and 67.7 mW at 125 MHz (runs c9 and h2). Idle is
+7.4% and 7.4% of the full-load cell power, one beam 37.2% and 37.2%,
+and the BIST run 43.9% and 43.9% (72.1% and 72.1% with the SRAMs,
+an estimate from their typical model), from bench activity on the routed
+netlists with their parasitics at each grade's clock.
 
 Test pins
 ---------
@@ -224,7 +279,7 @@ Pin                  Func      Function
 ``test_mode``        0         ``scan_clk`` replaces ``clk`` and ``axil_clk``,
                                reset synchronizers bypassed
 ``scan_en``          0         scan shift
-``scan_clk``         0         scan clock, 25 MHz
+``scan_clk``         0         scan clock, 25 MHz at both grades
 ``scan_in[41:0]``    0         chains 9:0 of the top, then eight per partition
 ``scan_out[41:0]``   open      chain outputs, same order
 ``mbist_mode``       0         run the memory BIST after ``rst_n`` releases
@@ -241,7 +296,8 @@ The Func column gives the tie-off in functional operation.
   chip raises ``mbist_mode`` during a core reset, releases ``rst_n`` with
   ``clk`` running at its functional rate, and waits for ``mbist_done``.
   ``mbist_done`` is first sampled high at ``clk`` cycle 17,927 after the reset
-  is sampled released, and ``mbist_fail`` is then valid. Both hold until the
+  is sampled released (156.0 us at 115 MHz, 143.4 us at 125 MHz), and
+  ``mbist_fail`` is then valid. Both hold until the
   next reset. A later reset with ``mbist_mode`` low returns the block to normal
   operation.
 
@@ -250,7 +306,8 @@ Hand-off views
 
 ``make handoff`` builds the views below from the final databases into
 ``build/handoff``, one folder a level, and ``make signoff`` builds them last.
-Each level's folder also holds a note that lists its files.
+Each level's folder also holds a note that lists its files. The views serve
+both grades, because a Liberty arc does not depend on the clock period.
 
 ==============  ===========================================================
 View            Content
@@ -258,18 +315,23 @@ View            Content
 GDS             layout, with the partitions and the SRAMs in the top's file
 LEF             abstract with pins, obstructions on every routed layer and
                 the supply taps
-Liberty         timing model of the functional mode at the slow, typical and
-                fast corners, each written in a session of its own
+Liberty         timing models of the functional mode and of scan shift at the
+                slow, typical and fast corners, each written in a session of
+                its own
 Netlists        final Verilog, with and without supply pins
 SPEF            parasitics of the final layout, one file a corner
-SDC             constraints of the ``func``, ``shift`` and ``bist`` modes
+SDC             constraints of the ``func``, ``shift`` and ``bist`` modes,
+                and each mode as read at 115 and at 125 MHz
 Reports         power at idle, one beam, full load and the BIST run, and the
-                static IR drop of each level and of both added
+                static IR drop of each level and of both added, at each grade
 ==============  ===========================================================
 
+The shift views leave ``test_mode`` and ``scan_en`` free, because a pin held
+constant gets no arcs, so the chip's shift constraints must hold both at 1.
 Each Liberty view is read back in two timers and compared with the timing of
-its own layout at six ports. The largest difference in run m2 was
-5.1 ps for the top and 0.9 ps for the partition.
+its own layout at six ports in its mode. The largest difference in run m4
+was 1.3 ps in the partition, and 5.1 ps (functional) and 7.7 ps (shift) at the
+top.
 
 Known weaknesses
 ----------------
@@ -278,9 +340,9 @@ Known weaknesses
   same nominal RC. The sign-off command raises and lowers capacitance at the
   slow and fast corners itself, and the Liberty views are written from the
   nominal RC.
-- The Liberty views model the functional mode only. Scan shift and BIST are
-  timed at the block's sign-off, and the chip's own runs of those modes use
-  the netlist.
+- The Liberty views model the functional mode and scan shift. BIST is timed at
+  the block's sign-off only, and the chip's own runs of that mode use the
+  netlist.
 - The committed constraints call a helper of the sign-off command. The hand-off
   carries each mode written out by the timer with every helper resolved, which
   refers to internal register pins of this netlist.

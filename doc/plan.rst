@@ -7,7 +7,9 @@ processor offers 64-bit records stamped with the acquisition time base. We
 align the records in time, gather the records of each particle around its
 record in the primary beam, and send each event as a header followed by its
 records on a 64-bit AXI4-Stream port. The core clock is 115 MHz in IHP SG13G2,
-and the host reaches the registers over AXI4-Lite at half that rate.
+and the host reaches the registers over AXI4-Lite at half that rate. Release
+1.1 signs the same layout off at 125 MHz as well (section Speed grade at
+125 MHz).
 
 The block is one hardened beam partition, ``evb_beam``, placed four times
 (``u_beam0`` to ``u_beam3``), and the top, ``puppis_evb``, which holds the
@@ -78,6 +80,9 @@ settles on the target bin.
 
 Clocks and modes
 ----------------
+
+The periods below are those of the 115 MHz grade. The 125 MHz grade runs
+``clk`` at 8.00 ns and ``axil_clk`` at 16.00 ns with the same structure.
 
 ============  =========  =============================================  ========================
 Clock         Period     Source                                         Clocks
@@ -280,7 +285,7 @@ Inside the partition (seen at R0, with the outer edge to the north):
 .. figure:: images/evb_beam_routed.png
 
    The routed partition at R0, outer edge to the north, SRAMs outlined
-   (run m2, commit ff2f3cd).
+   (run m3, commit fc99563).
 
 Die outline
 ~~~~~~~~~~~
@@ -691,6 +696,113 @@ With one beam active, its partition and the top's path from merge to output
 take most of the 40%, so the three idle partitions and the histograms must sit
 at the idle floor, which only the root gates reach.
 
+Speed grade at 125 MHz
+----------------------
+
+Release 1.1 adds a faster grade of the same hard macro, with ``clk`` at
+8.00 ns and ``axil_clk`` at 16.00 ns, still divided by two from ``clk``.
+``scan_clk`` stays at 40 ns. We close one layout at 8.00 ns and sign it off
+twice, against the 115 MHz limits and against the 125 MHz limits
+(``signoff/evb_beam_125.toml`` and ``signoff/puppis_evb_125.toml``). A Liberty
+arc does not depend on the clock period, so one set of hand-off views serves
+both grades, and the chip chooses the grade by the clock that it drives.
+
+==========================================  ==============  ==============
+Budget                                      115 MHz         125 MHz
+==========================================  ==============  ==============
+``clk`` period                              8.70 ns         8.00 ns
+``axil_clk`` period                         17.40 ns        16.00 ns
+Setup and hold uncertainty, every clock     0.25 ns, 50 ps  0.25 ns, 50 ps
+``det_`` input and output delay (40%)       3.5 ns          3.2 ns
+``m_axis_`` input and output delay          4.35 ns         4.35 ns
+``s_axil_`` input and output delay (45%)    7.8 ns          7.2 ns
+Partition ``rec_``, ``cfg_``, ``ts_now``,   half the        from flat
+``transit_``, ``busy``                      period          timing, below
+``scan_clk`` period, shift budgets          40 ns           40 ns
+==========================================  ==============  ==============
+
+The list stream's budget stays at 4.35 ns, because the DMA sits across the
+die and its wire takes the same time at either grade. That leaves the block
+3.40 ns after setup uncertainty at 125 MHz.
+
+Constraints of both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mode of each level has one SDC. It sources ``constraints/speed_grade.sdc``,
+which takes the grade from ``SPEED_GRADE`` (115 when unset) and sets the
+period and the budgets above. The 125 MHz configurations pass
+``SPEED_GRADE=125`` to every mode, and synthesis and layout run at 125 MHz.
+The 115 MHz configurations keep their limits.
+
+Partition boundary budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 115 MHz a partition's inner ports keep half the period. At 125 MHz each
+boundary group keeps the top's share of its worst path in flat timing at the
+slow corner, which ``make boundary-budgets`` measures on the routed layouts
+of both levels. For an input the share is the arrival at the partition's port
+buffer after the mean clock arrival at that partition's registers. For an
+output it is the time from its port buffer to the end of the period at that
+mean arrival, less the setup uncertainty. The largest share over the four
+partition instances counts.
+
+The shares move with each top layout, by up to 1.0 ns for the time base, so
+we set each budget 0.5 ns above the largest share of the four 125 MHz layouts
+before the final one and round it up to 50 ps. The partition registers
+``ts_now``, ``cfg_ack``, ``cfg_rdata`` and ``busy`` at its pins, so the
+largest budgets cost it little. The same make target compares the shares of the
+final layouts with these budgets and fails on any group that the top has taken
+more of.
+
+========================================  ====  =====  =====  =====  =====  =======  ======
+Group                                     Dir   k2     k3     k4     k5     Final    Budget
+========================================  ====  =====  =====  =====  =====  =======  ======
+``rec_ready``                             in    0.697  0.752  0.822  0.695  0.793    1.35
+``rec_valid``, ``rec_data``               out   2.648  2.600  2.435  2.419  1.969    3.15
+``cfg_req``, ``cfg_we``, ``cfg_addr``,    in    3.211  2.998  3.316  3.077  3.044    3.85
+``cfg_wdata``
+``cfg_ack``, ``cfg_rdata``                out   3.349  2.639  2.722  3.587  2.796    4.10
+``ts_now``                                in    3.174  3.424  3.585  4.145  3.377    4.65
+``transit_offset``, ``transit_load``      in    2.210  1.780  2.119  1.981  1.922    2.75
+``busy``                                  out   2.250  1.962  2.293  2.216  2.366    2.80
+========================================  ====  =====  =====  =====  =====  =======  ======
+
+Shares are in ns, from the runs named in the header (``runs/runs.csv``). In
+run k2 the partition had half the period on every group, in k3 the shares of
+k2 rounded up, and in k4 and k5 those of k2 and k3 with 0.25 ns added. Run k5
+took 4.145 ns for the time base against its budget of 3.70 ns, which led to
+the 0.5 ns margin. The final column comes from run m3.
+
+Closure
+~~~~~~~
+
+The release 1.0 layouts, timed at 125 MHz, missed in three places.
+
+- In the partition, by 0.039 ns, from ``now[1]`` to the enable of
+  ``u_merge.g_level2[0].u_node.u_main_gate``. That clock gate sees its clock
+  0.80 ns before the launching flop, and the last gate of the cone drives
+  59 fF at 0.78 ns of slew.
+- At the top, by 0.070 ns, from ``m_axis_tready`` to the output FIFO's fill
+  count, in the 3.40 ns that the list stream leaves.
+- In flat timing, by 0.065 ns, from the primary beam register to the window's
+  slot placement, a path of 7.3 ns of logic that starts 0.30 ns later in the
+  tree than it ends.
+
+Synthesis and layout at 8.00 ns closed all three with no RTL change. The
+partition, the top and flat timing then met 125 MHz on the placed databases
+and on the final ones (figures in the targets table of the README). The RTL
+is still that of RTL freeze, so release 1.0's equivalence and bench results
+carry over, and no register moved.
+
+Two changes of the flow came with closure. Each reset synchronizer now drives
+a planned buffer tree, clustered by location under the fanout limit of 8 and
+sized for its loads, where repair had built chains of single-drive buffers.
+Decap cells go in ahead of detailed routing, since a run of the kit's DRC
+found no M1.b marker with them, placed either way.
+
+The outline is fixed and closure may add cells, so the floorplan checks hold
+the outline and report the utilization of the one layout.
+
 RTL freeze
 ----------
 
@@ -720,15 +832,17 @@ Top core, 24.96 um and one row from the edges          2,710.56 x 1,995.84 um
 The flow takes the outlines as fixed settings (``CORE_WIDTH``,
 ``CORE_HEIGHT``, ``DIE_WIDTH``, ``DIE_HEIGHT``). The top's floorplan stops on
 a partition that no longer fits with a row channel under 40 um, and the
-partition's floorplan check holds the core to the frozen outline, at 50 to 54%
-utilization placed and 55 to 57% routed. The sign-off limits hold both outlines
+partition's floorplan check holds the core to the frozen outline. Since
+closure at 125 MHz added cells to the fixed outline, the check reports the
+utilization and no longer bounds it. The release 1.1 partition reads 52.6%
+placed and 56.5% routed (run m3). The sign-off limits hold both outlines
 too, with a goal on die area of at most 911,900 um2 for the partition (911,845
 um2 drawn) and 5,530,400 um2 for the top (5,530,346 um2 drawn).
 
 Placed cells by class
 ~~~~~~~~~~~~~~~~~~~~~
 
-The final layouts of both levels (run m2, commit ff2f3cd) hold the
+The final layouts of both levels (run m3, commit fc99563) hold the
 following instances. The partition is placed four times, so the last column
 counts it four times. ``make cell-count`` reads each level's final DEF and
 writes the same table with the instances per pattern to
@@ -737,21 +851,22 @@ writes the same table with the instances per pattern to
 ==================================  =========  ======  ===================
 Class                               Partition  Top     4 x partition + top
 ==================================  =========  ======  ===================
-Logic, clock gates included         10,005     10,536  50,556
+Logic, clock gates included         10,068     10,495  50,767
 Scan flops                          2,976      4,095   15,999
-Clock tree buffers                  664        931     3,587
-Timing, electrical and hold repair  2,545      5,765   15,945
-Port buffers                        672        2,387   5,075
-Tie cells                           266        870     1,934
-Cells                               17,128     24,584  93,096
-Fill                                23,371     41,853  135,337
+Clock tree buffers                  629        893     3,409
+Reset tree buffers                  426        183     1,887
+Timing, electrical and hold repair  2,061      5,087   13,331
+Port buffers                        673        2,386   5,078
+Tie cells                           266        872     1,936
+Cells                               17,099     24,011  92,407
+Fill                                7,451      11,528  41,332
 Tap                                 0          0       0
-Decap                               0          0       0
-Antenna diodes                      1          3,172   3,176
+Decap                               16,987     33,102  101,050
+Antenna diodes                      1          3,175   3,179
 SRAM macros                         2          5       13
 ==================================  =========  ======  ===================
 
-Cells counts the first six classes, which is the count that the partition
+Cells counts the first seven classes, which is the count that the partition
 outline plans. The top's DEF also holds the four partition instances.
 
 The master decides fill, decap, diodes, ties, flops and SRAMs. Every other cell
@@ -765,10 +880,12 @@ on a master or a name that no class takes.
   delay buffers that balance the bus clock and the partition clock pins. A
   long-wire buffer counts in the tree when it drives a clock net, as the two on
   ``scan_clk`` do. Every buffer on a clock net must fall in this class.
+- The reset trees are the planned buffer trees below the reset synchronizers
+  (section Speed grade at 125 MHz).
 - Repair has the buffers and delay cells of setup, electrical and hold repair.
 - Port buffers keep their class after hold repair swaps some of them for delay
   cells.
 
-No tap cells are placed because the platform's tap step only cuts rows, and the
-finish step places fill cells alone. Of the top's diodes, 3,168 sit at
-partition pins and four come from antenna repair.
+No tap cells are placed because the platform's tap step only cuts rows. Decap
+cells go in ahead of detailed routing and fill cells take what they leave. All
+3,175 of the top's diodes sit at partition pins, and antenna repair added none.

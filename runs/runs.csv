@@ -55,3 +55,9 @@ c9,4941b60,puppis_evb,signoff,0.645,0.000,0.082,,0,469200,,SIGNOFF PASS with --r
 h2,4941b60,puppis_evb,signoff 125,0.230,0.000,0.082,,0,469200,,SIGNOFF PASS with --record at 125 MHz on the same layout; IR 0.375%; power 67.75 mW at the 8.00 ns bench; header latency 7; mutants 27 of 30 and 20 of 20
 b11,4941b60,evb_beam,signoff release,0.686,0.000,0.083,,0,330243,17100,signoff run --release with its own --out on the layout of b10: SIGNOFF PASS (record within 2%)
 g3,4941b60,evb_beam,signoff release 125,0.201,0.000,0.083,,0,330243,17100,signoff run --release of evb_beam_125.toml with its own --out on the layout of g2: SIGNOFF PASS (record within 2%)
+c10,fc99563,puppis_evb,signoff release,0.645,0.000,0.082,,0,469200,,signoff run --release with its own --out on the layout of c9: SIGNOFF PASS (record within 2%)
+h3,fc99563,puppis_evb,signoff release 125,0.230,0.000,0.082,,0,469200,,signoff run --release of puppis_evb_125.toml with its own --out on the layout of h2: SIGNOFF PASS (record within 2%)
+x2,fc99563,puppis_evb,drc extra rules,,,,,0,,,make signoff-extra-rules on the merged final.gds of c9: the kit's main and extra DRC rules passed with no marker (47 minutes beside other runs)
+f4,fc99563,both,flat timing at placement,0.026,0.000,0.033,,,,,flat timing on the placed databases of the release 1.1 layout (stage 4_cts) with estimated wires: +0.026/+0.033 ns at 125 MHz and +0.473/+0.033 ns at 115 MHz; passes once inverters and delay cells on tie nets count as constant (0a1d202)
+m3,fc99563,both,make signoff release,0.090,0.000,0.053,,0,,92407,make signoff SIGNOFF_FLAGS=--release on a clean clone with build/ empty in 67 minutes at 8 jobs: layouts byte for byte those of b10 and c9; all four configurations SIGNOFF PASS at the release bars; every project check passed at both grades (flat +0.490/+0.053 ns at 115 MHz and +0.090/+0.053 ns at 125 MHz; port skew 0.129 ns; added IR VDD 0.791/0.860% VSS 0.628/0.683%; idle 7.4% one beam 37.2% BIST 43.9% at both grades; boundary groups within budget by 0.43 ns or more); the hand-off's view check failed on the top's shift views at test_mode (0.34 to 0.56 ns), a fault of the check
+m4,f2c1107,both,handoff,,,,,,,,make handoff in the clone of m3 after the view check counted clock-gating checks: every view within 10 ps (1.3 ps partition; top 5.1 ps functional and 7.7 ps shift); hand-off built
