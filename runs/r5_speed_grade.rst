@@ -144,6 +144,27 @@ route stage's own at the partition pins, put in because the partitions'
 abstract carries no antenna values, and antenna repair added none. No check
 has yet been shown to need them.
 
+Release runs
+------------
+
+Each configuration ran ``signoff run --release`` with an output folder of its
+own on the layout of the recording runs (b11, c10, g3, h3)::
+
+    SIGNOFF PASS evb_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS puppis_evb: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS evb_beam_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS puppis_evb_125: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of fc99563 (run m3)
+rebuilt layouts identical to those, gave the same four verdicts and passed
+every project check at both grades, and then failed its hand-off's view check
+at the top's shift views (``test_mode`` setup 0.34 to 0.56 ns off). The
+layout side of the check took register checks only, while the timing model
+also counts the clock-gating check at each clock mux that ``test_mode``
+selects. Once the check counted them (commit f2c1107), ``make handoff`` in the
+same clone passed (run m4), every view within 7.7 ps of its layout. The kit's
+extra DRC rules passed on the merged top GDS (run x2).
+
 What was not run
 ----------------
 
@@ -151,4 +172,7 @@ What was not run
   bounded sequential check and no port-by-port comparison were needed.
 - The kit's DRC with decap cells ran on the partition only (run d1). The top
   and the partition are judged with decap by their sign-off runs.
-- Flat timing at placement ran at 125 MHz only.
+- No extra bench was written beside the held benches: both ran at 8.00 ns in
+  the 125 MHz configurations and passed, and no test was found missing.
+- ``make signoff`` was not repeated whole on the head after the view check's
+  fix; the fix touches only the hand-off's check, which m4 ran.
