@@ -155,7 +155,8 @@ Closed:
 - The hand-off views of both levels (`make handoff`, part of `make signoff`)
   and the integration notes.
 - A one-off run of a stricter copy of the kit's antenna deck, which counts no
-  diode as protection, found nothing on the final top's merged GDS (run a2). It is not part of `make`.
+  diode as protection, found nothing on release 1.0's merged top GDS (run a2).
+  It is not part of `make` and was not repeated on release 1.1.
 
 Open, each in `signoff/pending`:
 
