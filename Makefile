@@ -80,8 +80,10 @@ BEAM_VIEWS := PLATFORM_DIR=$(PLATFORM_DIR) \
   TYP_LIB_FILES="$(call corner_libs,typ_1p20V_25C,typ_1p20V_25C,$(SRAM_SP))" \
   FAST_LIB_FILES="$(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C,$(SRAM_SP))"
 BEAM_FLOORPLAN := CORE_WIDTH=1330.56 CORE_HEIGHT=665.28 SRAM_CHANNEL=100 MACRO_HALO=10
+SPARE_RADIUS := 150
+SPARE_DENSE_RADIUS := 140
 BEAM_PLACE := PLACE_DENSITY=0.68 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
-  SCAN_CHAINS=8 SCAN_FIRST_STAGE=*.stage1* \
+  SCAN_CHAINS=8 SCAN_FIRST_STAGE=*.stage1* SPARE_RADIUS=$(SPARE_RADIUS) SPARE_DENSE_RADIUS=$(SPARE_DENSE_RADIUS) \
   DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*"
 BEAM_ENV := SPEED_GRADE=$(FLOW_GRADE) DESIGN_NAME=evb_beam NETLIST=$(SYNTH_DIR)/evb_beam/evb_beam.v SDC_FILE=constraints/evb_beam_func.sdc \
   RESULTS_DIR=$(BEAM_DIR) REPORTS_DIR=$(BEAM_DIR)/reports $(BEAM_VIEWS) $(BEAM_FLOORPLAN) $(BEAM_PLACE)
@@ -96,7 +98,7 @@ $(BEAM_DIR)/1_floorplan.sha: flow/evb_beam/floorplan.tcl flow/common/scan.tcl $(
 	$(call stamp,$(BEAM_ENV))
 $(BEAM_DIR)/2_pdn.sha: flow/evb_beam/pdn.tcl $(BEAM_COMMON) $(BEAM_DIR)/1_floorplan.odb FORCE
 	$(call stamp,$(BEAM_ENV))
-$(BEAM_DIR)/3_place.sha: flow/evb_beam/place.tcl flow/common/scan.tcl $(BEAM_COMMON) $(BEAM_DIR)/2_pdn.odb FORCE
+$(BEAM_DIR)/3_place.sha: flow/evb_beam/place.tcl flow/common/scan.tcl flow/common/spares.tcl $(BEAM_COMMON) $(BEAM_DIR)/2_pdn.odb FORCE
 	$(call stamp,$(BEAM_ENV))
 
 $(BEAM_DIR)/1_floorplan.odb: $(BEAM_DIR)/1_floorplan.sha
@@ -230,6 +232,7 @@ clean:
 -include flow/puppis_evb/rules.mk
 include flow/checks.mk
 include flow/budgets.mk
+include flow/spares.mk
 -include flow/levels.mk
 
 # CONTINUOUS INTEGRATION
@@ -253,7 +256,7 @@ signoff: gds abstract top
 	signoff run signoff/puppis_evb.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/puppis_evb
 	signoff run signoff/evb_beam_125.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/evb_beam_125
 	signoff run signoff/puppis_evb_125.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/puppis_evb_125
-	$(MAKE) --no-print-directory -k checks-grades boundary-budgets repair-breakdown reset-tree-report \
+	$(MAKE) --no-print-directory -k checks-grades boundary-budgets repair-breakdown reset-tree-report check-spares \
 	  LEVELS_BEAM_RUN_115=$(SIGNOFF_OUT)/evb_beam LEVELS_TOP_RUN_115=$(SIGNOFF_OUT)/puppis_evb \
 	  LEVELS_BEAM_RUN_125=$(SIGNOFF_OUT)/evb_beam_125 LEVELS_TOP_RUN_125=$(SIGNOFF_OUT)/puppis_evb_125
 	$(MAKE) --no-print-directory handoff HANDOFF_BEAM_RUN=$(SIGNOFF_OUT)/evb_beam HANDOFF_TOP_RUN=$(SIGNOFF_OUT)/puppis_evb \

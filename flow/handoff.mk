@@ -279,6 +279,7 @@ handoff-folder-$(1):
 	  cp $(HANDOFF_RUN_$(1)_$(grade))/ir/$$$$rail.log $(HANDOFF_DIR)/$(1)/ir/$(grade)/$(1)_$$$$rail.log && \
 	  cp $(HANDOFF_RUN_$(1)_$(grade))/ir/$$$$rail.voltage.csv $(HANDOFF_DIR)/$(1)/ir/$(grade)/$(1)_$$$$rail.voltage.csv || exit 1; done;)
 	@cp $(HANDOFF_WORK_$(1))/lef_check.txt $(HANDOFF_WORK_$(1))/view_check.txt $(HANDOFF_DIR)/$(1)/checks/
+	@cp $(CHECKS_DIR)/spares_$(1).csv $(HANDOFF_DIR)/$(1)/$(1)_spares.csv
 	$$(PYTHON) scripts/handoff/write_note.py --level $(1) --gds $(HANDOFF_DIR)/$(1)/$(1).gds --database $(HANDOFF_DB_$(1)) \
 	  $(foreach grade,$(GRADES),$(foreach level,$(HANDOFF_LEVELS),--run $(HANDOFF_RUN_$(level)_$(grade)))) \
 	  --layers "$(HANDOFF_LAYERS_$(1))" --rules $(PLATFORM_DIR)/rcx_patterns.rules --kit-rules $(KIT_RCX_RULES) \
@@ -298,7 +299,8 @@ HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),check-handoff-lef-$(level) c
 check-views: $(foreach level,$(HANDOFF_LEVELS),check-views-$(level))
 check-handoff-lef: $(foreach level,$(HANDOFF_LEVELS),check-handoff-lef-$(level))
 handoff: THREADS = $(HANDOFF_THREADS)
-handoff: handoff-inputs $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_MADE_$(level))) $(TOP_VIEWS_DIR)/puppis_evb.lef
+handoff: handoff-inputs $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_MADE_$(level)) $(CHECKS_DIR)/spares_$(level).csv) \
+    $(TOP_VIEWS_DIR)/puppis_evb.lef
 	@status=0; $(MAKE) --no-print-directory -k THREADS=$(HANDOFF_THREADS) $(HANDOFF_CHECKS) || status=1; \
 	rm -rf $(HANDOFF_DIR); \
 	$(MAKE) --no-print-directory $(foreach level,$(HANDOFF_LEVELS),handoff-folder-$(level)) || exit 1; \

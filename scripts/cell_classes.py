@@ -44,6 +44,11 @@ GATE_CLASSES = [
     ("wire", r"wire\d+"),
 ]
 
+# SPARE CELLS
+# The spare clusters and groups of the flow are named spare_<cluster>_<role>, whatever
+# their master, and form a class of their own, tie cells included.
+SPARE = r"spare_[csn]\d{2,}_\w+"
+
 # Repair names a buffer on a long wire "wire", on clock nets and on signal nets alike,
 # so the net decides for that name. A buffer or delay cell is in the clock tree exactly
 # when it sits on a clock net, and a count that breaks this stops.
@@ -57,6 +62,7 @@ ROWS = [
     ("repair", "Timing, electrical and hold repair"),
     ("port buffer", "Port buffers"),
     ("tie", "Tie cells"),
+    ("spare", "Spare cells"),
     (None, "Cells"),
     ("fill", "Fill"),
     ("tap", "Tap"),
@@ -65,7 +71,7 @@ ROWS = [
     ("sram", "SRAM macros"),
     ("partition", "Partitions"),
 ]
-CELL_CLASSES = ("logic", "flop", "clock tree", "reset tree", "repair", "port buffer", "tie")
+CELL_CLASSES = ("logic", "flop", "clock tree", "reset tree", "repair", "port buffer", "tie", "spare")
 
 
 class CountError(Exception):
@@ -111,6 +117,10 @@ def classify(name, master, blocks, on_clock):
     kinds = [kind for kind, pattern in MASTER_CLASSES if pattern and re.fullmatch(pattern, master)]
     if len(kinds) != 1:
         raise CountError(f"{name}: master {master} matches {len(kinds)} master classes")
+    if re.fullmatch(SPARE, name):
+        if kinds[0] not in ("tie", "diode", "flop", "gate"):
+            raise CountError(f"{name}: spare of master {master}, class {kinds[0]}")
+        return "spare", "name " + SPARE
     if kinds[0] != "gate":
         return kinds[0], "master " + dict(MASTER_CLASSES)[kinds[0]]
     found = [(kind, pattern) for kind, pattern in GATE_CLASSES if re.fullmatch(pattern, name)]

@@ -48,7 +48,7 @@ step early_puppis_evb_125 signoff run signoff/puppis_evb_125.toml -j "$jobs" --e
 step floorplan_puppis_evb make top-place check-top-floorplan TOP_FLOORPLAN_STAGES=3_place
 step tm2_check_cases make test-tm2-check
 step level_check_cases make check-ir-levels-case check-top-floorplan-case check-handoff-lef-case cell-count-case \
-  repair-breakdown-case
+  repair-breakdown-case check-spares-case
 step own_check_cases make check-cases
 
 echo

@@ -37,8 +37,7 @@ proc swap_scan_flops {scan_enable} {
 # Splits the scan flops into equal bands across the block, one a chain. Each band is cut
 # into an even number of columns, and the chain runs up one column and down the next, so
 # both of its ends come back to the south edge, where the scan pins are. A chain must not
-# end on the first stage of a synchronizer: the last two flops of such a chain change
-# places.
+# end on the first stage of a synchronizer: the last flop that may end it moves to the end.
 proc stitch_scan_chains {chains scan_in scan_out first_stage_pattern} {
   set block [ord::get_db_block]
   set flops {}
@@ -64,9 +63,18 @@ proc stitch_scan_chains {chains scan_in scan_out first_stage_pattern} {
       }
     }
 
-    if {[string match $first_stage_pattern [[lindex $order end] getName]]} {
-      set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    # A spare flop takes no clock in function, so it must not drive the scan output either.
+    set last [llength $order]
+    while {[incr last -1] >= 0} {
+      set name [[lindex $order $last] getName]
+      if {![string match $first_stage_pattern $name] && ![string match spare_* $name]} {
+        break
+      }
     }
+    if {$last < 0} {
+      error "chain $chain has no flop that may end it"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
     set previous [[$block findBTerm "${scan_in}\[$chain\]"] getNet]
     foreach inst $order {

@@ -7,6 +7,26 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+log_new_cells 3_place placement
+
+# SPARE CELLS
+# Clusters go in fixed, before the chains are stitched, so that their flops join the
+# chains and their resets join the reset tree. The merge and release logic gets the
+# closer grid.
+source flow/common/spares.tcl
+set block [ord::get_db_block]
+set reset_net [[[$block findInst u_reset_sync.u_bypass] findITerm X] getNet]
+set clock_net [[$block findBTerm clk] getNet]
+set flops [spares::read_flops [list [$clock_net getName]] [list [$reset_net getName]]]
+set rows [spares::read_rows]
+set obstacles [spares::read_obstacles $::env(MACRO_HALO)]
+set core [$block getCoreArea]
+set core_box [list [spares::um [$core xMin]] [spares::um [$core yMin]] [spares::um [$core xMax]] [spares::um [$core yMax]]]
+set scan_enable [[$block findBTerm scan_en] getNet]
+spares::cover spare_c cluster [list $core_box] $::env(SPARE_RADIUS) $rows obstacles $flops $scan_enable \
+  [list [spares::cell_box {u_merge.* u_release.*}]] $::env(SPARE_DENSE_RADIUS)
+spares::report $::env(REPORTS_DIR)/3_place_spares.txt
+log_new_cells 3_place spares
 
 # SCAN CHAINS
 # Stitched once the flops have places, then placed again so the new nets count.

@@ -51,10 +51,12 @@ proc arrival {pin clock {scene func_slow}} {
   return [expr {($early + $late) / 2}]
 }
 
+# Spare flops take no clock in function and are left out.
 proc flop_clock_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set cell [get_cells -of_objects $pin]
+    if {[string match sg13g2_sdf* [get_property $cell ref_name]] && ![string match spare_* [get_full_name $cell]]} {
       lappend pins $pin
     }
   }

@@ -7,16 +7,75 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # FIRST PLACEMENT
-# A quick placement gives the pins on the east and west edges, and the scan
-# chains, their order.
+# A quick placement gives the pins on the east and west edges.
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84
 
-# SCAN CHAINS
-stitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out $::env(SCAN_FIRST_STAGE)
-
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+log_new_cells 3_place placement
+
+# SPARE CELLS
+# Full clusters cover the middle strip, closer in the coincidence window, the formatter
+# and the register block. The edge margins, whose rows hold the detector port buffers,
+# get small groups for hold and slew repair on the port paths. Each cluster's clock is
+# the root-gated clock of the unit around it, and the clusters over the bus slave
+# take axil_clk.
+source flow/common/spares.tcl
+set block [ord::get_db_block]
+set root_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_gate_* $name] && [string match *lgcp* [[$inst getMaster] getName]]} {
+    lappend root_nets [[[$inst findITerm GCLK] getNet] getName]
+  } elseif {[string match u_*_clock_mux* $name]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend root_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+set reset_nets [lmap sync {u_core_reset_sync u_axil_reset_sync} {
+  [[[$block findInst $sync.u_bypass] findITerm X] getNet] getName
+}]
+set flops [spares::read_flops $root_nets $reset_nets]
+
+set rows [spares::read_rows]
+set obstacles [spares::read_obstacles 9.6]
+set beam_edges {}
+set beam_high {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "evb_beam"} {
+    set box [$inst getBBox]
+    lappend beam_edges [spares::um [$box yMin]] [spares::um [$box yMax]]
+  }
+}
+set beam_edges [lsort -real $beam_edges]
+set core [$block getCoreArea]
+set core_left [spares::um [$core xMin]]
+set core_right [spares::um [$core xMax]]
+set strip_box [list $core_left [lindex $beam_edges 3] $core_right [lindex $beam_edges 4]]
+set south_box [list $core_left [spares::um [$core yMin]] $core_right [lindex $beam_edges 0]]
+set north_box [list $core_left [lindex $beam_edges end] $core_right [spares::um [$core yMax]]]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set bus_clock [[[$block findInst u_axil_clock_mux.u_cell] findITerm X] getNet]
+set bus_flops [lmap flop $flops { if {[lindex $flop 2] ne [$bus_clock getName]} continue; set flop }]
+set bus_x [expr {[tcl::mathop::+ {*}[lmap flop $bus_flops { lindex $flop 0 }]] / [llength $bus_flops]}]
+set bus_y [expr {[tcl::mathop::+ {*}[lmap flop $bus_flops { lindex $flop 1 }]] / [llength $bus_flops]}]
+spares::cover spare_c cluster [list [list [expr {$bus_x - 10}] [expr {$bus_y - 10}] [expr {$bus_x + 10}] [expr {$bus_y + 10}]]] \
+  $::env(SPARE_RADIUS) $rows obstacles $flops $scan_enable {} 0 [$bus_clock getName] [lindex $reset_nets 1]
+spares::cover spare_c cluster [list $strip_box] $::env(SPARE_RADIUS) $rows obstacles $flops $scan_enable \
+  [lmap unit {u_coinc.* u_format.* u_regs.*} { spares::cell_box [list $unit] }] $::env(SPARE_DENSE_RADIUS)
+spares::cover spare_s group [list $south_box] $::env(SPARE_RADIUS) $rows obstacles $flops $scan_enable
+spares::cover spare_n group [list $north_box] $::env(SPARE_RADIUS) $rows obstacles $flops $scan_enable
+spares::report $::env(REPORTS_DIR)/3_place_spares.txt
+log_new_cells 3_place spares
+
+# SCAN CHAINS
+# Stitched once every flop has a place, then placed again so the new nets count.
+stitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out $::env(SCAN_FIRST_STAGE)
+global_placement -timing_driven -routability_driven -incremental -density $::env(PLACE_DENSITY)
 write_def $::env(RESULTS_DIR)/3_1_global.def
 log_new_cells 3_place placement
 

@@ -16,7 +16,7 @@ TOP_VIEWS := PLATFORM_DIR=$(PLATFORM_DIR) \
   SLOW_LIB_FILES="$(call corner_libs,slow_1p08V_125C,slow_1p08V_125C,$(SRAM_SP) $(SRAM_DP)) $(BEAM_SLOW_LIB)"
 TOP_FLOORPLAN := DIE_WIDTH=2760.48 DIE_HEIGHT=2003.40
 TOP_PLACE := PLACE_DENSITY=0.55 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 \
-  SCAN_CHAINS=10 SCAN_FIRST_STAGE=*.stage1* \
+  SCAN_CHAINS=10 SCAN_FIRST_STAGE=*.stage1* SPARE_RADIUS=$(SPARE_RADIUS) SPARE_DENSE_RADIUS=$(SPARE_DENSE_RADIUS) \
   DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*"
 TOP_ENV := SPEED_GRADE=$(FLOW_GRADE) DESIGN_NAME=puppis_evb NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_FUNC_SDC) \
   RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports $(TOP_VIEWS) $(TOP_FLOORPLAN) $(TOP_PLACE)
@@ -38,7 +38,7 @@ $(TOP_DIR)/1_floorplan.sha: flow/puppis_evb/floorplan.tcl $(TOP_COMMON) $(TOP_NE
 	$(call stamp,$(TOP_ENV))
 $(TOP_DIR)/2_pdn.sha: flow/puppis_evb/pdn.tcl flow/common/views.tcl $(TOP_DIR)/1_floorplan.odb FORCE
 	$(call stamp,$(TOP_ENV))
-$(TOP_DIR)/3_place.sha: flow/puppis_evb/place.tcl $(TOP_COMMON) $(TOP_DIR)/2_pdn.odb FORCE
+$(TOP_DIR)/3_place.sha: flow/puppis_evb/place.tcl flow/common/spares.tcl $(TOP_COMMON) $(TOP_DIR)/2_pdn.odb FORCE
 	$(call stamp,$(TOP_ENV))
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.sha
