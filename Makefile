@@ -215,7 +215,7 @@ $(BEAM_DIR)/final.gds: $(BEAM_DIR)/6_final.gds
 CORNERS := slow typ fast
 .PHONY: abstract
 abstract: $(foreach corner,$(CORNERS),$(BEAM_DIR)/views/evb_beam_$(corner).lib)
-$(BEAM_DIR)/views/evb_beam_%.lib: $(BEAM_DIR)/6_final.odb flow/evb_beam/abstract.tcl $(BEAM_SDC)
+$(BEAM_DIR)/views/evb_beam_%.lib: $(BEAM_DIR)/6_final.odb flow/evb_beam/abstract.tcl flow/common/antenna_lef.tcl $(BEAM_SDC)
 	$(call logged,$(BEAM_DIR)/logs/abstract_$*.log,$(BEAM_ENV) CORNER=$* STAGE=6_final $(PNR_RUN) flow/evb_beam/abstract.tcl)
 $(BEAM_DIR)/views/evb_beam.lef: $(BEAM_DIR)/views/evb_beam_slow.lib
 
@@ -233,6 +233,7 @@ clean:
 include flow/checks.mk
 include flow/budgets.mk
 include flow/spares.mk
+include flow/antenna.mk
 -include flow/levels.mk
 
 # CONTINUOUS INTEGRATION

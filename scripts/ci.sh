@@ -42,13 +42,13 @@ step early_evb_beam signoff run signoff/evb_beam.toml -j "$jobs" --early build/e
 step early_evb_beam_125 signoff run signoff/evb_beam_125.toml -j "$jobs" --early build/evb_beam/3_place.def --out build/signoff/ci/evb_beam_125.early
 
 # TOP: SYNTHESIS, PARTITION VIEWS, CONSTRAINTS, PLACEMENT AND FLOORPLAN, OWN CHECKS
-step views_evb_beam make synth-top abstract
+step views_evb_beam make synth-top abstract antenna-lef-case
 step early_puppis_evb signoff run signoff/puppis_evb.toml -j "$jobs" --early build/synth/puppis_evb/puppis_evb.v --out build/signoff/ci/puppis_evb.early
 step early_puppis_evb_125 signoff run signoff/puppis_evb_125.toml -j "$jobs" --early build/synth/puppis_evb/puppis_evb.v --out build/signoff/ci/puppis_evb_125.early
 step floorplan_puppis_evb make top-place check-top-floorplan TOP_FLOORPLAN_STAGES=3_place
 step tm2_check_cases make test-tm2-check
 step level_check_cases make check-ir-levels-case check-top-floorplan-case check-handoff-lef-case cell-count-case \
-  repair-breakdown-case check-spares-case
+  repair-breakdown-case check-spares-case antenna-strict-case repair-breakdown-antenna-case
 step own_check_cases make check-cases
 
 echo

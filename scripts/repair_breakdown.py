@@ -13,14 +13,15 @@ from cell_classes import MASTER_CLASSES, CountError, classify, read_layout  # no
 # repair_<stage>_<cause>.txt, and a level's breakdown needs all of its files.
 STEPS = {
     "puppis_evb": [
-        ("3_place", "placement"), ("3_place", "reset_tree"), ("3_place", "design"), ("3_place", "ties"), ("3_place", "setup"),
+        ("3_place", "placement"), ("3_place", "spares"), ("3_place", "reset_tree"), ("3_place", "design"),
+        ("3_place", "ties"), ("3_place", "setup"),
         ("4_cts", "ports"), ("4_cts", "clock_tree"), ("4_cts", "scan_clock"), ("4_cts", "sram_clock"),
         ("4_cts", "clock_balance"), ("4_cts", "setup"), ("4_cts", "hold"),
-        ("5_route", "partition_diodes"), ("5_route", "design"), ("5_route", "setup"), ("5_route", "hold"),
+        ("5_route", "design"), ("5_route", "setup"), ("5_route", "hold"),
         ("5_route", "slew_margin"), ("5_route", "antennas"), ("5_route", "decap"), ("5_route", "route_antennas"),
     ],
     "evb_beam": [
-        ("3_place", "placement"), ("3_place", "reset_tree"), ("3_place", "design"),
+        ("3_place", "placement"), ("3_place", "spares"), ("3_place", "reset_tree"), ("3_place", "design"),
         ("4_cts", "ports"), ("4_cts", "clock_tree"), ("4_cts", "sram_clock"), ("4_cts", "design"),
         ("4_cts", "setup"), ("4_cts", "hold"),
         ("5_route", "design"), ("5_route", "setup"), ("5_route", "hold"), ("5_route", "antennas"),
@@ -28,8 +29,7 @@ STEPS = {
     ],
 }
 
-# The sign-off check that each cause answers to. The partition diodes go in ahead of
-# routing as a precaution, and no check has yet been seen to need them.
+# The sign-off check that each cause answers to.
 NEEDED_BY = {
     "design": "electrical (slew, capacitance, fanout)",
     "ties": "none (one tie per load)",
@@ -37,13 +37,13 @@ NEEDED_BY = {
     "hold": "slack (hold)",
     "reset_tree": "none (planned reset tree, not repair)",
     "placement": "slack (timing-driven placement buffers) and scan stitching",
+    "spares": "none (spare cells for metal-only changes)",
     "slew_margin": "electrical (slew on extracted wires)",
     "ports": "electrical (port buffers)",
     "clock_tree": "clocks",
     "scan_clock": "clocks",
     "sram_clock": "clocks",
     "clock_balance": "clocks",
-    "partition_diodes": "none shown (precaution at partition pins)",
     "antennas": "antenna",
     "decap": "none (decap and gap fill ahead of detailed routing)",
     "route_antennas": "antenna",
@@ -213,6 +213,85 @@ def replay(blocks):
     return owner, resized
 
 
+# ANTENNA REPORTS
+# The router's antenna check ahead of each antenna repair, on the global and on the
+# detailed routes: a block a net, with each gate pin's ratios layer by layer, and the kind
+# of each ratio in brackets on its limit's line. Only the top writes them; a level missing
+# here has its diodes listed without a rule.
+ANTENNA_REPORTS = {"puppis_evb": {"antennas": "5_2_grt_antenna.rpt", "route_antennas": "5_3_drt_antenna.rpt"}}
+RATIO_KINDS = {"gate area": "PAR", "cumulative area": "CAR", "side area": "PSR", "cumulative side area": "CSR"}
+
+
+def read_antenna_report(path):
+    violations = {}
+    errors = []
+    net = pin = layer = ratio = None
+    for number, line in enumerate(open(path), 1):
+        text = line.strip()
+        if not text:
+            continue
+        net_line = re.fullmatch(r"Net: (\S+)", text)
+        pin_line = re.fullmatch(r"Pin: +(\S+) \((\S+)\)", text)
+        layer_line = re.fullmatch(r"Layer: (\S+)", text)
+        ratio_line = re.fullmatch(r"(?:Partial|Cumulative) area ratio: +(-?[\d.]+)", text)
+        limit_line = re.fullmatch(r"Required ratio: +(-?[\d.]+) \(([A-Za-z ]+)\)( \(VIOLATED\))?", text)
+        if net_line:
+            net = net_line.group(1).replace("\\", "")
+            violations.setdefault(net, [])
+            pin = layer = ratio = None
+        elif pin_line and net:
+            pin = pin_line.group(1).replace("\\", "")
+            layer = ratio = None
+        elif layer_line and pin:
+            layer = layer_line.group(1)
+            ratio = None
+        elif ratio_line and layer:
+            ratio = float(ratio_line.group(1))
+        elif limit_line and ratio is not None and limit_line.group(2).lower() in RATIO_KINDS:
+            if limit_line.group(3):
+                kind = RATIO_KINDS[limit_line.group(2).lower()]
+                violations[net].append({"layer": layer, "kind": kind, "ratio": ratio,
+                                        "limit": float(limit_line.group(1)), "pin": pin})
+            ratio = None
+        else:
+            errors.append(f"{path}:{number}: unparsed line '{text[:80]}'")
+    return violations, errors
+
+
+def keep_worst(entry, broken):
+    for found in broken:
+        if entry["worst"] is None or found["ratio"] / found["limit"] > entry["worst"][0] / entry["worst"][1]:
+            entry["worst"] = (found["ratio"], found["limit"])
+
+
+def diode_rules(rows, connections, reports):
+    nets = {}
+    for net, pins in connections.items():
+        for inst, _ in pins:
+            nets.setdefault(inst.replace("\\", ""), set()).add(net.replace("\\", ""))
+    groups = {}
+    fixed = set()
+    for step, _, _, _, name in rows:
+        violations = reports[step[1]]
+        broken = [found for net in nets.get(name, ()) for found in violations.get(net, ())]
+        fixed.update((step[1], net) for net in nets.get(name, ()) if net in violations)
+        rules = list(dict.fromkeys(f"{found['layer']} {found['kind']}" for found in broken))
+        rule = ", ".join(rules) if rules else "none in the check before repair"
+        entry = groups.setdefault((step, rule), {"nets": set(), "diodes": 0, "worst": None})
+        entry["nets"].update(nets.get(name, ()))
+        entry["diodes"] += 1
+        keep_worst(entry, broken)
+    for cause, violations in reports.items():
+        for net, broken in violations.items():
+            if (cause, net) in fixed:
+                continue
+            rule = ", ".join(dict.fromkeys(f"{found['layer']} {found['kind']}" for found in broken)) or "listed, none over"
+            entry = groups.setdefault((("no diode", cause), rule), {"nets": set(), "diodes": 0, "worst": None})
+            entry["nets"].add(net)
+            keep_worst(entry, broken)
+    return groups
+
+
 def rst_table(header, rows):
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -261,6 +340,8 @@ def main():
     parser.add_argument("--lists", required=True, help="folder with the level's repair_<stage>_<cause>.txt files")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the masters' sizes, once a file")
     parser.add_argument("--near", type=float, default=40.0, help="reach of the edge and macro regions, in um")
+    parser.add_argument("--antenna-report", help="one antenna check for every antenna repair, in place of the "
+                        "level's own reports in the lists folder")
     parser.add_argument("--out", help="report file, else standard output")
     args = parser.parse_args()
 
@@ -286,6 +367,17 @@ def main():
 
     lists, errors = read_lists(args.lists, STEPS[design])
     owner, resized = replay(lists)
+
+    antenna_reports = {cause: os.path.join(args.lists, name) for cause, name in ANTENNA_REPORTS.get(design, {}).items()}
+    if args.antenna_report:
+        antenna_reports = {cause: args.antenna_report for cause in ("antennas", "route_antennas")}
+    reports = {}
+    for cause, path in antenna_reports.items():
+        if not os.path.exists(path):
+            errors.append(f"{path}: missing antenna report")
+            continue
+        reports[cause], antenna_errors = read_antenna_report(path)
+        errors += antenna_errors
 
     # ATTRIBUTION
     rows = []
@@ -364,6 +456,30 @@ def main():
         table.append([joins, driver, f"{entry['nets']:,}", f"{entry['diodes']:,}",
                       f"{statistics.median(entry['spans']):,.0f}", f"{max(entry['spans']):,.0f}"])
     report.append(rst_table(["Net joins", "Driver", "Nets", "Diodes", "Median span um", "Largest span um"], table))
+
+    # RULES
+    # Each diode of antenna repair against the violations that the check found on its net
+    # before repair: layer and ratio (PAR and CAR of metal or cut area, PSR and CSR of side
+    # area). Nets that broke a rule and got no diode were cured without one.
+    repair_diodes = [row for row in counted if row[1] == "diode" and row[0][1] in antenna_reports]
+    unmatched = [row for row in counted if row[1] == "diode" and row[0][1] not in antenna_reports
+                 and "antennas" in row[0][1]]
+    if unmatched:
+        report += ["", f"Antenna diodes by rule: {design} writes no antenna report ahead of its repairs, so "
+                   f"{len(unmatched):,} diodes of antenna repair are not matched to a rule"]
+    if antenna_reports:
+        groups = diode_rules(repair_diodes, connections, reports)
+        report += ["", "Antenna diodes by the rule that their net broke in the check ahead of the repair ("
+                   + ", ".join(f"{os.path.basename(path)}: {len(reports[cause]):,} nets"
+                               for cause, path in antenna_reports.items()) + ")"]
+        table = []
+        order = {step: index for index, step in enumerate(STEPS[design])}
+        for (step, rule), entry in sorted(groups.items(), key=lambda item: (item[0][0][0] == "no diode",
+                                                                            order.get(item[0][0], 0), item[0][1])):
+            worst = f"{entry['worst'][0]:,.1f} / {entry['worst'][1]:,.0f}" if entry["worst"] else ""
+            label = f"{step[1]}: no diode" if step[0] == "no diode" else f"{step[0]} {step[1]}"
+            table.append([label, rule, f"{len(entry['nets']):,}", f"{entry['diodes']:,}", worst])
+        report.append(rst_table(["Step", "Rule", "Nets", "Diodes", "Worst ratio / limit"], table))
 
     # The resizer names a cell after the repair that made it only in part: setup repair
     # also writes hold* buffers, for one.

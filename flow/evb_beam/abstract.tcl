@@ -34,6 +34,11 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(D
   $views/$::env(DESIGN_NAME)_$corner.lib
 
 # LAYOUT VIEW
+# The top's antenna repair relies on the gate area, driver diffusion and inner wire that
+# the LEF gives each pin, so these figures are checked against the cells that each pin
+# reaches in the routed layout.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+  set lef_file $views/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  source flow/common/antenna_lef.tcl
 }

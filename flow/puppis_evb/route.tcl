@@ -34,7 +34,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_mode func
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use $::env(HOLD_CELLS)
@@ -50,71 +49,6 @@ proc report_scenes {stage} {
   }
   close $report
 }
-
-# PARTITION DIODES
-# The router can't see every gate behind a partition's pins, so each
-# partition input that a top cell drives gets a diode beside its pin, and
-# each top gate that a partition drives gets one beside it. A det_valid pin
-# on the die edge has no rows near it, and its diode goes beside the top gate
-# on the net that lies nearest to the pin, in the middle strip. Detector
-# inputs fed straight from a port over a stub of a few microns get none.
-set diode_master [$db findMaster $::env(DIODE_CELL)]
-set diodes 0
-proc add_diode {net location} {
-  global diode_master diodes
-  set diode [odb::dbInst_create [ord::get_db_block] $diode_master partition_diode_$diodes]
-  [$diode findITerm A] connect $net
-  $diode setLocation {*}$location
-  $diode setPlacementStatus PLACED
-  incr diodes
-}
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "evb_beam"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    set top_drivers {}
-    set top_loads {}
-    foreach other [$net getITerms] {
-      if {[[[$other getInst] getMaster] getName] eq "evb_beam"} {
-        continue
-      }
-      if {[$other isOutputSignal]} {
-        lappend top_drivers $other
-      } elseif {[$other isInputSignal]} {
-        lappend top_loads $other
-      }
-    }
-    if {[$iterm isInputSignal] && [llength $top_drivers]} {
-      add_diode $net [lrange [$iterm getAvgXY] 1 2]
-    } elseif {[$iterm isInputSignal] && [llength $top_loads]} {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      set nearest {}
-      foreach load $top_loads {
-        lassign [[$load getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-          set nearest [list $distance $x $y]
-        }
-      }
-      add_diode $net [lrange $nearest 1 2]
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load $top_loads {
-        add_diode $net [[$load getInst] getLocation]
-      }
-    }
-  }
-}
-puts "Placed $diodes partition diodes"
-log_new_cells 5_route partition_diodes
-global_connect
-detailed_placement
-check_placement -verbose
 
 # TOPMETAL2
 # Signals may use TopMetal2 between the supply straps, but a blockage from 2
@@ -208,6 +142,12 @@ estimate_parasitics -global_routing
 report_scenes 5_2_grt
 
 # ANTENNAS
+# The partition's LEF gives the gate area behind each of its inputs and the driver's
+# diffusion behind each output, so the check sees both sides of a net that crosses a
+# partition pin, and a diode goes in only where a net breaks the kit's ratios. Each
+# repair follows a report of the violations, from which the repair breakdown names the
+# rule behind every diode. On global routes the check lists only what bridges can't cure.
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_grt_antenna.rpt
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 log_new_cells 5_route antennas
 check_placement -verbose
@@ -217,6 +157,15 @@ source flow/common/decap.tcl
 log_new_cells 5_route decap
 
 # DETAILED ROUTE
+# The router would cure antenna violations at the end of its run without telling which,
+# so it routes without the cure first. The check then reports every violation on the
+# detailed wires, and the repair adds bridges and, where they can't help, diodes, which
+# the second call joins.
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 -skip_antennas
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_drt_antenna.rpt
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+log_new_cells 5_route route_antennas
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 log_new_cells 5_route route_antennas
@@ -227,7 +176,7 @@ log_new_cells 5_route route_antennas
 # Where the edge run lies on a lower layer than the climb down, the
 # partition's gate sees it alone while it is etched. Such nets are routed
 # again from Metal4 up, which puts the edge run on Metal5 above the climb
-# down, so the diode in the middle strip joins it first.
+# down, so the root gates are joined before it is etched.
 check_antennas -report_file $::env(REPORTS_DIR)/5_route_antenna.rpt
 set channel [open $::env(REPORTS_DIR)/5_route_antenna.rpt]
 set failing {}

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN puppis_evb ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 400000 300000 ) ;
-COMPONENTS 14 ;
+COMPONENTS 13 ;
     - u_beam0 evb_beam + FIXED ( 20000 180000 ) N ;
     - u_beam1 evb_beam + FIXED ( 230000 180000 ) FN ;
     - u_beam2 evb_beam + FIXED ( 20000 20000 ) FS ;
@@ -15,7 +15,6 @@ COMPONENTS 14 ;
     - rebuffer1 sg13g2_buf_2 + PLACED ( 190000 150000 ) N ;
     - hold2 sg13g2_dlygate4sd3_1 + PLACED ( 280000 140000 ) FS ;
     - fanout3 sg13g2_buf_4 + PLACED ( 120000 170000 ) N ;
-    - partition_diode_0 sg13g2_antennanp + PLACED ( 100000 171000 ) N ;
     - ANTENNA_1 sg13g2_antennanp + PLACED ( 200000 150000 ) N ;
     - rebuffer9 sg13g2_buf_2 + PLACED ( 150000 150000 ) N ;
     - FILLER_0_1 sg13g2_fill_2 + PLACED ( 160000 150000 ) N ;
@@ -31,6 +30,6 @@ NETS 7 ;
     - net2 ( rebuffer9 X ) ( rebuffer1 A ) ( ANTENNA_1 A ) + USE SIGNAL ;
     - net3 ( rebuffer1 X ) ( _101_ A ) ( hold2 A ) + USE SIGNAL ;
     - net4 ( hold2 X ) ( u_outfifo.u_macro A_DIN[0] ) + USE SIGNAL ;
-    - net5 ( u_beam0 rec_valid ) ( fanout3 A ) ( partition_diode_0 A ) + USE SIGNAL ;
+    - net5 ( u_beam0 rec_valid ) ( fanout3 A ) + USE SIGNAL ;
 END NETS
 END DESIGN
