@@ -17,7 +17,7 @@ STEPS = {
         ("3_place", "ties"), ("3_place", "setup"),
         ("4_cts", "ports"), ("4_cts", "clock_tree"), ("4_cts", "scan_clock"), ("4_cts", "sram_clock"),
         ("4_cts", "clock_balance"), ("4_cts", "setup"), ("4_cts", "hold"),
-        ("5_route", "design"), ("5_route", "setup"), ("5_route", "hold"),
+        ("5_route", "partition_pins"), ("5_route", "design"), ("5_route", "setup"), ("5_route", "hold"),
         ("5_route", "slew_margin"), ("5_route", "antennas"), ("5_route", "decap"), ("5_route", "route_antennas"),
     ],
     "evb_beam": [
@@ -45,6 +45,7 @@ NEEDED_BY = {
     "sram_clock": "clocks",
     "clock_balance": "clocks",
     "antennas": "antenna",
+    "partition_pins": "antenna (partition pin wire, at every layer)",
     "decap": "none (decap and gap fill ahead of detailed routing)",
     "route_antennas": "antenna",
 }
@@ -218,7 +219,8 @@ def replay(blocks):
 # detailed routes: a block a net, with each gate pin's ratios layer by layer, and the kind
 # of each ratio in brackets on its limit's line. Only the top writes them; a level missing
 # here has its diodes listed without a rule.
-ANTENNA_REPORTS = {"puppis_evb": {"antennas": "5_2_grt_antenna.rpt", "route_antennas": "5_3_drt_antenna.rpt"}}
+ANTENNA_REPORTS = {"puppis_evb": {"partition_pins": "5_1_pin_antenna.rpt", "antennas": "5_2_grt_antenna.rpt",
+                                  "route_antennas": "5_3_drt_antenna.rpt"}}
 RATIO_KINDS = {"gate area": "PAR", "cumulative area": "CAR", "side area": "PSR", "cumulative side area": "CSR"}
 
 
@@ -370,7 +372,7 @@ def main():
 
     antenna_reports = {cause: os.path.join(args.lists, name) for cause, name in ANTENNA_REPORTS.get(design, {}).items()}
     if args.antenna_report:
-        antenna_reports = {cause: args.antenna_report for cause in ("antennas", "route_antennas")}
+        antenna_reports = {cause: args.antenna_report for cause in ANTENNA_REPORTS.get(design, {})}
     reports = {}
     for cause, path in antenna_reports.items():
         if not os.path.exists(path):

@@ -50,6 +50,77 @@ proc report_scenes {stage} {
   close $report
 }
 
+# PARTITION PINS
+# The router reads a partition pin's gate area as joined on the layer that the LEF names,
+# while sign-off counts it on every layer. A pin whose wire inside the partition alone
+# reaches 70% of the kit's ratio, the margin that antenna repair keeps, gets a diode
+# beside it, so that sign-off's reading holds as well. The screen is written in the
+# router's report form, for the repair breakdown.
+proc partition_pin_ratios {lef_file} {
+  set ratios {}
+  set channel [open $lef_file]
+  set text [read $channel]
+  close $channel
+  foreach {whole name body} [regexp -all -inline {PIN (\S+)\n(.*?)END \1} $text] {
+    if {![string match "*DIRECTION INPUT*" $body]} {
+      continue
+    }
+    set gates [lmap {line value} [regexp -all -inline {ANTENNAGATEAREA ([0-9.]+)} $body] { set value }]
+    if {![llength $gates]} {
+      continue
+    }
+    set gate [tcl::mathfunc::max {*}$gates]
+    set cumulative 0.0
+    set worst {0.0 none}
+    foreach {line area layer} [regexp -all -inline {ANTENNAPARTIALMETALAREA ([0-9.]+) LAYER (\S+)} $body] {
+      set cumulative [expr {$cumulative + $area / $gate}]
+      if {$cumulative > [lindex $worst 0]} {
+        set worst [list $cumulative $layer]
+      }
+    }
+    dict set ratios $name $worst
+  }
+  return $ratios
+}
+
+set pin_limit [expr {200.0 * (1 - $::env(ANTENNA_RATIO_MARGIN) / 100.0)}]
+set beam_lef [lsearch -inline $::env(ADDITIONAL_LEFS) */evb_beam.lef]
+set pin_ratios [partition_pin_ratios $beam_lef]
+set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+set screen [open $::env(REPORTS_DIR)/5_1_pin_antenna.rpt w]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "evb_beam"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $pin_ratios $pin]} {
+      continue
+    }
+    lassign [dict get $pin_ratios $pin] ratio layer
+    if {$ratio <= $pin_limit} {
+      continue
+    }
+    puts $screen "Net: [$net getName]"
+    puts $screen "  Pin: [$inst getName]/$pin (evb_beam)"
+    puts $screen "    Layer: $layer"
+    puts $screen [format "      Cumulative area ratio: %.2f" $ratio]
+    puts $screen [format "      Required ratio: %.2f (Cumulative area) (VIOLATED)" $pin_limit]
+    set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation {*}[lrange [$iterm getAvgXY] 1 2]
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+close $screen
+puts "Placed $diodes diodes at partition pins over [format %.0f $pin_limit] in the partition"
+log_new_cells 5_route partition_pins
+detailed_placement
+check_placement -verbose
+
 # TOPMETAL2
 # Signals may use TopMetal2 between the supply straps, but a blockage from 2
 # to 5 um beside every strap and bus keeps them clear by the kit's TM2.bR
