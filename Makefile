@@ -257,7 +257,7 @@ signoff: gds abstract top
 	signoff run signoff/puppis_evb.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/puppis_evb
 	signoff run signoff/evb_beam_125.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/evb_beam_125
 	signoff run signoff/puppis_evb_125.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/puppis_evb_125
-	$(MAKE) --no-print-directory -k checks-grades boundary-budgets repair-breakdown reset-tree-report check-spares \
+	$(MAKE) --no-print-directory -k checks-grades boundary-budgets repair-breakdown reset-tree-report clock-tree-report check-spares \
 	  LEVELS_BEAM_RUN_115=$(SIGNOFF_OUT)/evb_beam LEVELS_TOP_RUN_115=$(SIGNOFF_OUT)/puppis_evb \
 	  LEVELS_BEAM_RUN_125=$(SIGNOFF_OUT)/evb_beam_125 LEVELS_TOP_RUN_125=$(SIGNOFF_OUT)/puppis_evb_125
 	$(MAKE) --no-print-directory handoff HANDOFF_BEAM_RUN=$(SIGNOFF_OUT)/evb_beam HANDOFF_TOP_RUN=$(SIGNOFF_OUT)/puppis_evb \

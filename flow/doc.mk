@@ -3,7 +3,7 @@ DOCS_THREADS := 4
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 SRAM_CELLS := RM_IHPSG13_*_bm_bist
 
-.PHONY: cell-count cell-count-case repair-breakdown repair-breakdown-case reset-tree-report doc-image
+.PHONY: cell-count cell-count-case repair-breakdown repair-breakdown-case reset-tree-report clock-tree-report doc-image
 
 # CELL COUNT
 cell-count: $(BEAM_DIR)/final.def $(TOP_DIR)/final.def scripts/cell_classes.py
@@ -53,6 +53,21 @@ reset-tree-report: $(BEAM_DIR)/6_final.odb $(TOP_DIR)/final.odb scripts/reset_tr
 	$(call logged,$(DOCS_DIR)/reset_tree_puppis_evb.log,$(RESET_REPORT_puppis_evb) REPORT_FILE=$(DOCS_DIR)/reset_tree_puppis_evb.txt \
 	  $(PNR_RUN) scripts/reset_tree_report.tcl)
 	@cat $(DOCS_DIR)/reset_tree_evb_beam.txt $(DOCS_DIR)/reset_tree_puppis_evb.txt
+
+# CLOCK TREES
+# Sinks, insertion delay and skew of each tree in the final layouts, by root: the
+# partition's clock pin, and at the top each root gate and clock mux. Spare flops and
+# spare clock gates are counted apart and included in the figures.
+CLOCK_REPORT_evb_beam := $(BEAM_ENV) ODB_FILE=$(BEAM_DIR)/6_final.odb CLOCK_PORTS=clk CLOCK_ROOTS=
+CLOCK_REPORT_puppis_evb := $(TOP_ENV) ODB_FILE=$(TOP_DIR)/final.odb CLOCK_PORTS= \
+  CLOCK_ROOTS="u_gate_merge.* u_gate_coinc.* u_gate_hist.* u_gate_format.* u_core_clock_mux.* u_axil_clock_mux.*"
+clock-tree-report: $(BEAM_DIR)/6_final.odb $(TOP_DIR)/final.odb scripts/clock_tree_report.tcl
+	@mkdir -p $(DOCS_DIR)
+	$(call logged,$(DOCS_DIR)/clock_tree_evb_beam.log,$(CLOCK_REPORT_evb_beam) REPORT_FILE=$(DOCS_DIR)/clock_tree_evb_beam.txt \
+	  $(PNR_RUN) scripts/clock_tree_report.tcl)
+	$(call logged,$(DOCS_DIR)/clock_tree_puppis_evb.log,$(CLOCK_REPORT_puppis_evb) REPORT_FILE=$(DOCS_DIR)/clock_tree_puppis_evb.txt \
+	  $(PNR_RUN) scripts/clock_tree_report.tcl)
+	@cat $(DOCS_DIR)/clock_tree_evb_beam.txt $(DOCS_DIR)/clock_tree_puppis_evb.txt
 
 # PICTURES
 # The README shows the routed top and the plan the routed partition, each 800 pixels
