@@ -1,0 +1,5 @@
+# ECO COMMANDS
+# A cone of the functional ECO mapped onto the cells that spares provide, by the
+# synthesis tool with every other cell barred and tie cells for constants:
+# $(call ECO_MAP_RUN,CONE,NETLIST,LIBERTY,CELLS)
+ECO_MAP_RUN = $(SYNTH) tools/eco_map.tcl $(1) $(2) $(3) $(4)
