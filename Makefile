@@ -278,3 +278,7 @@ include flow/doc.mk
 # both levels, one folder a level in build/handoff. make handoff reads the sign-off runs
 # named by HANDOFF_BEAM_RUN and HANDOFF_TOP_RUN, by default those of make signoff.
 include flow/handoff.mk
+
+# ECO STAGE
+# Metal-only changes on the released layouts (make eco ECO_CASE=tests/cases/eco_NAME).
+include flow/eco.mk
