@@ -10,7 +10,7 @@ ANTENNA_DIR := $(BUILD)/checks
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 1
 KLAYOUT ?= klayout
-ANTENNA_STRICT = $(KLAYOUT) -b -r $(ANTENNA_DIR)/antenna_strict.drc -rd threads=$(ANTENNA_THREADS)
+ANTENNA_STRICT = $(KLAYOUT) -b -r $(abspath $(ANTENNA_DIR))/antenna_strict.drc -rd threads=$(ANTENNA_THREADS)
 ANTENNA_GDS_evb_beam = $(BEAM_DIR)/final.gds
 ANTENNA_GDS_puppis_evb = $(TOP_DIR)/final.gds
 
@@ -29,14 +29,16 @@ $(ANTENNA_DIR)/antenna_strict.drc: $(ANTENNA_DECKS)/antenna.drc flow/antenna.mk
 	  { echo "the kit's antenna deck no longer takes the strict edit: $<"; rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The deck opens a relative report path from the input's folder, so every path is
+# absolute.
 $(ANTENNA_DIR)/antenna_strict_evb_beam.lyrdb: $(ANTENNA_DIR)/antenna_strict.drc $(ANTENNA_GDS_evb_beam)
-	$(call logged,$(ANTENNA_DIR)/antenna_strict_evb_beam.log,$(ANTENNA_STRICT) -rd input=$(ANTENNA_GDS_evb_beam) \
-	  -rd topcell=evb_beam -rd report=$@)
+	$(call logged,$(ANTENNA_DIR)/antenna_strict_evb_beam.log,$(ANTENNA_STRICT) -rd input=$(abspath $(ANTENNA_GDS_evb_beam)) \
+	  -rd topcell=evb_beam -rd report=$(abspath $@))
 
 $(ANTENNA_DIR)/antenna_strict_puppis_evb.lyrdb: $(ANTENNA_DIR)/antenna_strict.drc $(ANTENNA_GDS_puppis_evb) \
     | $(ANTENNA_DIR)/antenna_strict_evb_beam.txt
-	$(call logged,$(ANTENNA_DIR)/antenna_strict_puppis_evb.log,$(ANTENNA_STRICT) -rd input=$(ANTENNA_GDS_puppis_evb) \
-	  -rd topcell=puppis_evb -rd report=$@)
+	$(call logged,$(ANTENNA_DIR)/antenna_strict_puppis_evb.log,$(ANTENNA_STRICT) -rd input=$(abspath $(ANTENNA_GDS_puppis_evb)) \
+	  -rd topcell=puppis_evb -rd report=$(abspath $@))
 
 $(ANTENNA_DIR)/antenna_strict_%.txt: $(ANTENNA_DIR)/antenna_strict_%.lyrdb scripts/antenna_strict.py
 	$(PYTHON) scripts/antenna_strict.py $< --level $* --gds $(ANTENNA_GDS_$*) --log $(ANTENNA_DIR)/antenna_strict_$*.log \
