@@ -32,6 +32,9 @@ class Level:
             elif (BUFFER_CELL.match(cell) or DELAY_CELL.match(cell) or INVERTER_CELL.match(cell)) and "A" in pins:
                 kind = "inverter" if INVERTER_CELL.match(cell) else "buffer"
                 output = pins.get("X", pins.get("Y"))
+                # A spare cell's output is open, so it continues no chain.
+                if output is None:
+                    continue
                 self.add_load(net_name(pins["A"]), (kind, name, net_name(output)))
             elif cell in blocks:
                 block = blocks[cell]
