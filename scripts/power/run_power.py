@@ -45,12 +45,16 @@ def file_list(bench_list, netlists, monitor, path):
 
 
 def window_vcd(raw, path):
-    """Cuts the dump at the end of the window and starts its time at zero."""
+    """Cuts the dump at the end of the window and starts its time at zero. Real variables
+    (the SRAM models' timing checks) carry no power and are left out, because the timer's
+    reader takes a real's identifier that starts with '#' for a time step and stops."""
     start = None
     with open(raw) as source, gzip.open(path, "wt", compresslevel=1) as target:
         for line in source:
             if line.startswith("$dumpoff"):
                 return
+            if line.startswith("$var real ") or line.startswith("r"):
+                continue
             if line.startswith("#"):
                 time = int(line[1:])
                 start = time if start is None else start
