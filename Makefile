@@ -282,3 +282,4 @@ include flow/handoff.mk
 # ECO STAGE
 # Metal-only changes on the released layouts (make eco ECO_CASE=tests/cases/eco_NAME).
 include flow/eco.mk
+include flow/eco_signoff.mk

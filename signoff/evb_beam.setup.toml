@@ -1,8 +1,3 @@
-[files]
-synth = "build/synth/evb_beam/evb_beam.v"
-def = "build/evb_beam/final.def"
-gds = "build/evb_beam/final.gds"
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

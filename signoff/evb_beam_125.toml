@@ -1,6 +1,11 @@
 include = ["signoff/evb_beam_125.limits.toml", "signoff/evb_beam.setup.toml"]
 design = "designs/evb_beam_125.json"
 
+[files]
+synth = "build/synth/evb_beam/evb_beam.v"
+def = "build/evb_beam/final.def"
+gds = "build/evb_beam/final.gds"
+
 [[timing.port]]
 name = "det_*"
 input_ns = [0.0, 3.2]

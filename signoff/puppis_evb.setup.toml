@@ -1,8 +1,3 @@
-[files]
-synth = "build/synth/puppis_evb/puppis_evb.v"
-def = "build/puppis_evb/final.def"
-gds = "build/puppis_evb/final.gds"
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -1,6 +1,11 @@
 include = ["signoff/puppis_evb.limits.toml", "signoff/puppis_evb.setup.toml"]
 design = "designs/puppis_evb.json"
 
+[files]
+synth = "build/synth/puppis_evb/puppis_evb.v"
+def = "build/puppis_evb/final.def"
+gds = "build/puppis_evb/final.gds"
+
 [decks]
 extra_rules = false
 

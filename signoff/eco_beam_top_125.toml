@@ -1,0 +1,76 @@
+include = ["signoff/puppis_evb_125.limits.toml", "signoff/puppis_evb.setup.toml"]
+design = "designs/eco_beam_top_125.json"
+
+[vars]
+build = "build"
+eco = "$build/eco/beam"
+
+[files]
+synth = "$eco/synth/puppis_evb/puppis_evb.v"
+def = "$eco/puppis_evb/final.def"
+gds = "$eco/puppis_evb/final.gds"
+
+# Sign-off refuses a layout as its own start, so the released top is held to its routed
+# netlist. The partition's change is judged by its own run, which the levels check ties
+# to the views below.
+[frozen]
+start = "$build/puppis_evb/final.v"
+keep = ["ports", "netlist"]
+reason = "the top is the released one, and only the partition inside it changes"
+
+[decks]
+extra_rules = false
+
+[[macro]]
+name = "evb_beam"
+lef = "$eco/evb_beam/views/evb_beam.lef"
+gds = "$eco/evb_beam/final.gds"
+lib = { slow = "$eco/evb_beam/views/evb_beam_slow.lib", typical = "$eco/evb_beam/views/evb_beam_typ.lib", fast = "$eco/evb_beam/views/evb_beam_fast.lib" }
+report = "$build/signoff/eco_beam_125/report.json"
+
+# Port budgets in shift, at the grade's values
+[[timing.port]]
+name = "det_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 7.2]
+output_ns = [0.0, 7.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/puppis_evb_func.sdc"]
+vars = { SPEED_GRADE = "125" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/puppis_evb_shift.sdc"]
+vars = { SPEED_GRADE = "125" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/puppis_evb_bist.sdc"]
+vars = { SPEED_GRADE = "125" }
