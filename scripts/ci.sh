@@ -51,6 +51,9 @@ step level_check_cases make check-ir-levels-case check-top-floorplan-case check-
   repair-breakdown-case check-spares-case antenna-strict-case repair-breakdown-antenna-case
 step own_check_cases make check-cases
 
+# ECO STAGE: THE PARTITION ROUTED, AND BOTH KINDS ON THEIR BAD CASES
+step eco_cases make finish eco-case-bad eco-hold-case-bad
+
 echo
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
