@@ -59,27 +59,38 @@ proc report_scenes {stage} {
 proc partition_pin_ratios {lef_file} {
   set ratios {}
   set channel [open $lef_file]
-  set text [read $channel]
-  close $channel
-  foreach {whole name body} [regexp -all -inline {PIN (\S+)\n(.*?)END \1} $text] {
-    if {![string match "*DIRECTION INPUT*" $body]} {
+  set pin ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> name]} {
+      set pin $name
+      set input 0
+      set gates {}
+      set areas {}
+    } elseif {$pin eq ""} {
       continue
-    }
-    set gates [lmap {line value} [regexp -all -inline {ANTENNAGATEAREA ([0-9.]+)} $body] { set value }]
-    if {![llength $gates]} {
-      continue
-    }
-    set gate [tcl::mathfunc::max {*}$gates]
-    set cumulative 0.0
-    set worst {0.0 none}
-    foreach {line area layer} [regexp -all -inline {ANTENNAPARTIALMETALAREA ([0-9.]+) LAYER (\S+)} $body] {
-      set cumulative [expr {$cumulative + $area / $gate}]
-      if {$cumulative > [lindex $worst 0]} {
-        set worst [list $cumulative $layer]
+    } elseif {[regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
+      set input 1
+    } elseif {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> value]} {
+      lappend gates $value
+    } elseif {[regexp {^\s*ANTENNAPARTIALMETALAREA\s+([0-9.]+)\s+LAYER\s+(\S+)} $line -> area layer]} {
+      lappend areas $area $layer
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} {
+      if {$input && [llength $gates]} {
+        set gate [tcl::mathfunc::max {*}$gates]
+        set cumulative 0.0
+        set worst {0.0 none}
+        foreach {area layer} $areas {
+          set cumulative [expr {$cumulative + $area / $gate}]
+          if {$cumulative > [lindex $worst 0]} {
+            set worst [list $cumulative $layer]
+          }
+        }
+        dict set ratios $pin $worst
       }
+      set pin ""
     }
-    dict set ratios $name $worst
   }
+  close $channel
   return $ratios
 }
 
