@@ -459,7 +459,11 @@ proc leaf_loads {leaf} {
   return $found
 }
 
+# A leaf whose net would pass the Liberty fanout limit of 8 with its new loads takes a
+# buffer wherever they lie, and where its released loads already fill the limit, the
+# ones nearest the buffer move behind it as well.
 set leaf_buffers [dict create]
+set shifted_loads [dict create]
 set unbuffered {}
 dict for {leaf net} $leaf_nets {
   set driver [lindex [dict get $places $leaf] 0]
@@ -467,13 +471,15 @@ dict for {leaf net} $leaf_nets {
   if {![llength $loads]} {
     continue
   }
+  set released [llength [eco::loads $net]]
+  set crowded [expr {$released + [llength $loads] > $eco::tie_fanout}]
   set distances [lmap load $loads { eco::distance $driver $load }]
   set nearest_load [tcl::mathfunc::min {*}$distances]
-  if {[tcl::mathfunc::max {*}$distances] <= $leaf_wire} {
+  if {!$crowded && [tcl::mathfunc::max {*}$distances] <= $leaf_wire} {
     continue
   }
   set best ""
-  set best_distance $nearest_load
+  set best_distance [expr {$crowded ? $reach : $nearest_load}]
   foreach inst [expr {[dict exists $free sg13g2_buf_4] ? [dict get $free sg13g2_buf_4] : {}}] {
     set distance [eco::distance [eco::inst_xy $inst] $driver]
     if {$distance < $best_distance} {
@@ -481,9 +487,16 @@ dict for {leaf net} $leaf_nets {
       set best_distance $distance
     }
   }
+  if {$best eq "" && $crowded} {
+    error "missing: a free sg13g2_buf_4 within $reach um of the driver of [$net getName], whose\
+      [expr {$released + [llength $loads]}] loads would pass the fanout limit of $eco::tie_fanout"
+  }
   if {$best eq ""} {
     lappend unbuffered $leaf
     continue
+  }
+  if {$released + 1 > $eco::tie_fanout} {
+    dict set shifted_loads $leaf [expr {$released + 1 - $eco::tie_fanout}]
   }
   dict set free sg13g2_buf_4 [lsearch -all -inline -not -exact [dict get $free sg13g2_buf_4] $best]
   dict set leaf_buffers $leaf $best
@@ -498,8 +511,17 @@ puts "Leaf buffers: [dict size $leaf_buffers], leaves with far loads and no spar
 set signal_nets $leaf_nets
 dict for {leaf buffer} $leaf_buffers {
   set buffered [new_net ${prefix}_${leaf}_buffered]
-  move_pin [$buffer findITerm A] [dict get $leaf_nets $leaf] "buffer of $leaf"
+  set leaf_net [dict get $leaf_nets $leaf]
+  set released [lmap iterm [eco::loads $leaf_net] {
+    list [eco::distance [eco::inst_xy [$iterm getInst]] [eco::inst_xy $buffer]] $iterm
+  }]
+  move_pin [$buffer findITerm A] $leaf_net "buffer of $leaf"
   move_pin [$buffer findITerm X] $buffered "buffer of $leaf"
+  if {[dict exists $shifted_loads $leaf]} {
+    foreach entry [lrange [lsort -real -index 0 $released] 0 [dict get $shifted_loads $leaf]-1] {
+      move_pin [lindex $entry 1] $buffered "load of $leaf moved behind its buffer for fanout"
+    }
+  }
   dict set signal_nets $leaf $buffered
 }
 proc signal_net {signal cluster} {
