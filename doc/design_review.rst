@@ -9,8 +9,9 @@ now carries the fix. Rows 1 to 17 come from the first review, and rows a to d
 from a second review of the fixed plan. Rows e to i come from a review of the
 layouts, reports and documents at RTL freeze, and rows j and k from the
 hand-off view checks that followed it. Rows 18 to 25 come from a review of
-the plan's 125 MHz speed grade, and rows l to o from the review of release
-1.0.
+the plan's 125 MHz speed grade, rows l to o from the review of release 1.0,
+and rows 26 to 32 from a review of the plan's spare cells and ECO stage for
+release 1.2.
 
 The recomputed budgets closed: partition and die area, pin pitch on every edge
 (2.6 um on a partition's outer edge), the 512x64 read path (about 7.1 of
@@ -353,6 +354,84 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - The interface specification (section Transit offset) keeps the
        partition's clock running in the load cycle.
      - ``tb_puppis_evb +test=loop`` (runs c9 and h2)
+   * - 26
+     - A hold fix puts a spare buffer on a net: its netlist equals the
+       released RTL, so a check that needs a proof against changed RTL
+       rejects it. A functional change run under the release configurations
+       fails their equivalence and bench checks wherever the change shows.
+     - serious
+     - Every ECO has its own configuration for each grade, with the changed
+       RTL and bench (the released ones for a timing fix) and a ``[frozen]``
+       table that starts from the released layout and keeps base layers,
+       ports, pins and outline, so the sign-off command judges the metal-only
+       rule.
+     - Sign-off of each test ECO at both grades through its own
+       configurations, with the frozen figures recorded (runs e1 to e8)
+   * - 27
+     - The flat worst path at 125 MHz ends where the spare grid is densest. A
+       spare input and 150 um of wire add about 30 fF, 0.1 to 0.2 ns at the
+       slow corner, and the router also moves neighbouring wires. The top
+       still passes alone while flat timing fails unseen.
+     - serious
+     - Changed nets are routed with every other net held as special wiring
+       and spliced back, a net that gains far loads gets a spare buffer at
+       its driver, and every ECO reruns flat timing at both grades, the
+       boundary budgets, the port-register skew, the added IR drop and the
+       power figures.
+     - ``make eco-signoff`` (run e9), and the nets-rerouted figure of each
+       test ECO against the nets that the change touches (run e0)
+   * - 28
+     - A fix in the AXI4-Lite slave needs one more state bit on ``axil_clk``,
+       but every spare gate hangs from ``clk``: the bit lands on a ``clk``
+       flop that loads twice per ``axil_clk`` cycle. A spare on the ungated
+       tree also toggles while its unit's root gate is off.
+     - serious
+     - Each spare clock gate takes the root-gated clock of the unit around
+       it, one cluster sits on ``axil_clk`` at the centre of the bus slave's
+       registers, and the mapper matches each new register's clock root,
+       naming a mismatch as missing.
+     - ``make check-spares`` lists every spare flop's domain, root and reset
+       (run n1). The top test ECO's two registers land on spare flops under
+       their own root, the core clock mux (run e0). No case yet asks for an
+       ``axil_clk`` register, so the mapper's refusal of a wrong root is
+       untested.
+   * - 29
+     - At the top the rows are the middle strip and the edge margins, and the
+       margins hold the 2,112 detector port buffers. A 150 um rule over all
+       sites either stops placement or leaves every margin site about 700 um
+       from a spare, with no hold fix in reach on the port paths.
+     - serious
+     - The rule is set per region: full clusters within 150 um in the
+       partition and the middle strip, small groups (buffer, inverters, delay
+       cell) at most 300 um apart along each edge margin.
+     - ``make check-spares`` per region (run n1) and its bad case
+       ``make check-spares-case``
+   * - 30
+     - The partition's reset tree drives groups of 8, the Liberty fanout
+       limit. Wiring a used spare flop's reset to a leaf makes 9 loads, and
+       no new buffer is allowed.
+     - minor
+     - Spare flops' reset pins are loads of the reset tree, which is built
+       with them. A new register without reset moves its reset pin to the
+       cluster's tie-high cell.
+     - ``make reset-tree-report`` on the release 1.2 layouts (run n1)
+   * - 31
+     - The top stitched its scan chains after a quick placement, before
+       global placement, so spares inserted after global placement would miss
+       the chains.
+     - minor
+     - The top now stitches after global placement, and spares go in before
+       stitching at both levels. No chain ends on a spare flop.
+     - ``make check-scan``: every flop of both levels, spares included, on a
+       chain and shifting clean (run n1)
+   * - 32
+     - Rerouted long nets break antenna rules again, and a diode is a new
+       cell that the metal-only rule forbids.
+     - minor
+     - One antenna diode in each cluster, and an antenna check and repair
+       inside the stage.
+     - The antenna and route DRC checks of each test ECO (run e0) and their
+       sign-off (runs e1 to e8)
    * - l
      - The Liberty views covered the functional mode only, so a chip team
        could not time scan shift across the macro.

@@ -324,14 +324,74 @@ SDC             constraints of the ``func``, ``shift`` and ``bist`` modes,
                 and each mode as read at 115 and at 125 MHz
 Reports         power at idle, one beam, full load and the BIST run, and the
                 static IR drop of each level and of both added, at each grade
+Spares          inventory of the level's spare cells (section Spare cells
+                and ECOs)
 ==============  ===========================================================
 
 The shift views leave ``test_mode`` and ``scan_en`` free, because a pin held
 constant gets no arcs, so the chip's shift constraints must hold both at 1.
 Each Liberty view is read back in two timers and compared with the timing of
-its own layout at six ports in its mode. The largest difference in run m4
-was 1.3 ps in the partition, and 5.1 ps (functional) and 7.7 ps (shift) at the
-top.
+its own layout at six ports in its mode. The largest difference on the
+release 1.2 layouts (run n1) was 8.8 ps.
+
+Spare cells and ECOs
+--------------------
+
+Both levels carry spare cells in their base layers (release 1.2), so that a
+later fix or small feature can be taken in the metal and via layers alone.
+The hand-off gives each level's inventory as ``LEVEL_spares.csv``: every
+spare cell with its cluster, role, cell, place, and for flops and clock gates
+the clock root and reset.
+
+=========================================  ==========  ==================
+Spares                                     Partition   Top
+=========================================  ==========  ==================
+Full clusters (15 spares, 4 tie cells)     30          57 (one on
+                                                       ``axil_clk``)
+Small groups at the edge margins           \-          30 (15 a margin)
+Spare cells, ties included                 570         1,233
+Largest distance from a row site           143.4 um    145.0 um (strip),
+                                                       140.1 um (margins)
+=========================================  ==========  ==================
+
+A full cluster holds two each of ``nand2_2``, ``nor2_2`` and ``inv_2``, one
+each of ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``buf_4`` and
+``dlygate4sd3_1``, a scan flop with asynchronous reset and its clock gate,
+and an antenna diode. The spare flops are on the scan chains and the reset
+trees, and take no clock edge in function. The plan (section Spare cells and
+the ECO stage) gives the placement rule and the clock roots.
+
+An ECO is made on a released routed database, with the project's own stage:
+
+1. Put the change in a case folder under ``tests/cases`` with a ``case.mk``
+   (level, kind, changed RTL and bench, or the case constraint of a timing
+   fix).
+2. Run ``make eco ECO_CASE=tests/cases/eco_NAME``. The stage maps the change
+   onto spares within 300 um, routes only the changed nets with the rest held,
+   and writes the layout, GDS, netlist, SPEF and views in ``build/eco/NAME``.
+   It stops and names what is missing when no spare fits.
+3. Sign it off with a configuration of its own for each grade, like
+   ``signoff/eco_beam.toml``, whose ``[frozen]`` table holds base layers,
+   ports, pins and outline, and run the layout checks on the ECO's folder
+   (``make eco-signoff`` does both for the test cases).
+
+The test ECOs of release 1.2 (the plan, section Test ECOs) took:
+
+==================  ==================  ===========  =====  ====================
+Change              Spares used         Nets         Stage  Slack after, 115 /
+                                        rerouted     time   125 MHz setup, hold
+==================  ==================  ===========  =====  ====================
+Partition flag      2 flops, 8 gates    19           106 s  +0.858 / +0.355,
+                                                            +0.079 ns
+Top flag            2 flops, 9 gates,   36           78 s   +0.810 / +0.410,
+                    5 buffers                               +0.069 ns
+Hold fix            3 delay cells       11           67 s   +0.852 / +0.355,
+                                                            +0.079 ns
+==================  ==================  ===========  =====  ====================
+
+Slack before the change was +0.852 / +0.355 ns in the partition and +0.811 /
++0.411 ns at the top, with hold at +0.079 and +0.069 ns. Every run is named in
+``runs/runs.csv`` (e0 to e9).
 
 Known weaknesses
 ----------------

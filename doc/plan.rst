@@ -285,7 +285,7 @@ Inside the partition (seen at R0, with the outer edge to the north):
 .. figure:: images/evb_beam_routed.png
 
    The routed partition at R0, outer edge to the north, SRAMs outlined
-   (run m3, commit fc99563).
+   (run n1, commit 4a19120).
 
 Die outline
 ~~~~~~~~~~~
@@ -802,6 +802,299 @@ found no M1.b marker with them, placed either way.
 
 The outline is fixed and closure may add cells, so the floorplan checks hold
 the outline and report the utilization of the one layout.
+
+Spare cells and the ECO stage (release 1.2)
+-------------------------------------------
+
+Release 1.2 gives both levels base layers that a later metal-only change can
+build on, and the scripted stage that makes such a change. The function, RTL,
+benches, outlines, limits and targets are those of release 1.1, at both
+grades.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A full cluster holds 15 spare cells and four tie cells in two rows of about
+37 um (274 um2):
+
+==========================  =====  ==========================================
+Cell                        Count  Use
+==========================  =====  ==========================================
+``sg13g2_nand2_2``          2      logic
+``sg13g2_nor2_2``           2      logic
+``sg13g2_inv_2``            2      logic, polarity
+``sg13g2_mux2_1``           1      logic
+``sg13g2_a21oi_1``          1      logic
+``sg13g2_o21ai_1``          1      logic
+``sg13g2_xor2_1``           1      logic
+``sg13g2_buf_4``            1      slew and long-wire repair
+``sg13g2_dlygate4sd3_1``    1      hold repair
+``sg13g2_sdfrbp_1``         1      register
+``sg13g2_slgcp_1``          1      the register's clock gate
+``sg13g2_antennanp``        1      antenna repair inside the ECO stage
+``sg13g2_tielo``            3      low level for 24 inputs
+``sg13g2_tiehi``            1      high level for one input, and for an ECO
+==========================  =====  ==========================================
+
+Each tie cell drives at most eight inputs, the Liberty fanout limit, and the
+outputs of the logic spares stay open. A small group at the top's edge
+margins holds one ``buf_4``, two ``inv_2``, one delay cell and a tie cell.
+Spares are named ``spare_cNN_ROLE`` (clusters) and ``spare_sNN_ROLE`` or
+``spare_nNN_ROLE`` (south and north groups), which the checks and the ECO
+stage rely on.
+
+The spare flop is clocked through its cluster's clock gate. The gate's test
+enable is ``scan_en``, and its clock input is a sink of the tree of the unit
+around it. Its functional enable is the spare flop's own output, which the
+reset holds low and which the flop's tied-low data keeps low, so in function
+the flop takes no clock edge. We do not tie the enable to a tie cell because
+the timing analysis then reads the gate's output as a stopped clock in every
+mode, test enable or not, and the scan data pin of the next flop on the chain
+is left untimed (sign-off's ``constrained`` check failed on 29 such pins of
+the partition before this change). An ECO that uses the flop moves the
+enable to the tie-high net or to its own enable logic.
+
+Spares go in fixed after global placement and before scan stitching, so the
+spare flops join the chains, which are stitched by location, and their reset
+pins join the planned reset trees, which are built afterwards. No chain ends
+on a spare flop, since its output would then drive ``scan_out`` untimed in
+function. The logic spares and tie cells are ``dont_touch``; the flops and
+clock gates are not, because the tree builder must connect them, and the
+spare check confirms that no later step resized or moved any spare.
+
+Placement by region
+~~~~~~~~~~~~~~~~~~~
+
+The rule is a distance from every standard-cell site to the nearest spare of
+each type, set by region and found by query in ``flow/common/spares.tcl``:
+
+- Partition, and the top's middle strip between the partition rows: full
+  clusters within 150 um (straight line, centre to centre). Over the
+  partition's merge and release logic and the top's coincidence window,
+  formatter and register block the radius is 140 um, on the box that holds the
+  middle four fifths of those units' cells after global placement.
+- The top's north and south edge margins, whose rows hold the detector port
+  buffers: small groups within 150 um of every margin site, which puts them at
+  most 300 um apart along each edge.
+
+Sample points lie every 4.8 um along each row. Candidate centres lie on a
+20 um grid, each moved to the nearest free place (two stacked rows clear of
+macros, halos, blockages and fixed cells), and the candidate that serves the
+most open sample points goes in first, until none is open. A centre serves a
+point within the radius less half a cluster's width. One extra cluster sits
+at the centre of the ``axil_clk`` registers and takes that clock.
+
+``make check-spares`` measures the final layouts (run n1):
+
+============================  =========  ==========  ======================
+Figure                        Partition  Top         Limit
+============================  =========  ==========  ======================
+Full clusters                 30         57          \-
+Small groups                  0          30          \-
+Spare cells, ties included    570        1,233       about 1.5% planned
+Share of placed cells         3.22%      4.91%       reported
+Worst distance, clusters      143.4 um   145.0 um    150 um
+Worst distance, margins       \-         140.1 um    150 um
+============================  =========  ==========  ======================
+
+The share is about twice the planned 1.5%, because the distance rule covers
+every row, including the partition's channel between its SRAMs and the ends
+of the top's strip where little logic stands, and because each cluster adds
+its four tie cells. The partition's routed utilization rises from 56.5% to 58.1% (``make
+check-floorplan-routed``, run n1); it is reported, not held.
+
+Clocks, resets and scan of the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each cluster's clock gate takes the root-gated clock that most of its 16
+nearest registers reach, traced up through buffers and fine clock gates. In
+the partition that is ``clk`` for all 30. At the top (``make
+clock-tree-report``, run n1):
+
+=============================  =========  ===========  =========  ========
+Root                           Registers  Spare flops  Insertion  Skew
+=============================  =========  ===========  =========  ========
+``u_gate_merge``               763        6            1.65-2.00  0.35
+``u_gate_coinc``               1,272      13           1.74-2.06  0.32
+``u_gate_hist``                668        17           1.75-2.01  0.26
+``u_gate_format``              683        13           1.85-2.09  0.24
+core clock mux (ungated)       626        7            1.65-1.91  0.26
+``axil_clk`` mux               83         1            2.50-2.72  0.22
+partition ``clk``              2,976      30           1.06-1.32  0.26
+=============================  =========  ===========  =========  ========
+
+Insertion delays are late arrivals in ns at the slow corner in function at
+125 MHz, spare flops and spare clock gates included. Spare flops take the
+reset of their domain: the core or bus reset synchronizer at the top, the
+partition's own synchronizer below. They shift with the chains, which hold
+375 to 376 flops in the partition and 415 or 416 at the top, and every flop
+of both levels, spares included, shifts clean (``make check-scan``, run n1).
+
+Antenna diodes by need
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's abstract gives each pin the gate area that it reaches, its
+driver's diffusion and the partial metal area of its wire inside the
+partition, and the views step checks the gate and diffusion figures against
+the routed layout. Release 1.1 still put a diode beside every partition pin
+at the top, 3,175 in all. Release 1.2 drops them: the top's repair adds a
+diode only where the antenna check finds a ratio over the kit's rule less a
+30% margin, on the global routes and again on the detailed routes, which are
+first routed without the router's own cure so that its report exists.
+
+One case needs more. The router reads a partition pin's gate area from the
+layer that the LEF names for it, while sign-off counts it on every layer.
+Without the blanket diodes, sign-off failed the top on ``u_beam0/rst_n``
+(Metal4, a ratio of 337 against 200), whose wire inside the partition runs
+43 um2 of Metal4 before it reaches its gate on Metal5. The top now puts a
+diode beside every partition pin whose inner wire alone reaches 140 against
+the pin's own gates: ``rst_n`` (245) and ``clk`` (150) of each partition.
+
+==========================  ===========================  ====  ======
+Step                        Rule broken before repair    Nets  Diodes
+==========================  ===========================  ====  ======
+Partition pins              Metal5 CAR (``rst_n``)       3     4
+Partition pins              TopMetal1 CAR (``clk``)      4     4
+Detailed routes             Metal4 and Metal5 CAR        1     1
+Detailed routes             Metal5 CAR                   1     1
+Detailed routes             TopMetal1 CAR                1     1
+Detailed routes             within the 30% margin        10    10
+==========================  ===========================  ====  ======
+
+The top holds 21 diodes and the partition one (``make repair-breakdown``,
+run n1), where release 1.1 had 3,175 and one. Another 178 nets over the rule
+on the detailed routes were cured by the router with metal bridges alone.
+The stricter copy of the kit's antenna deck, which counts no diode as
+protection, found nothing on either level's final GDS (``make
+antenna-strict``, run a3: 5.4 minutes for the partition, 17.2 for the top).
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``make eco ECO_CASE=tests/cases/eco_NAME`` takes the released routed database
+of one level and a change, and writes a new routed database, DEF, GDS,
+netlist, SPEF and, for the partition, LEF and Liberty views in
+``build/eco/NAME``. That folder mirrors the build folder, with the released
+files of the other level, so the project's checks run there with ``BUILD``
+pointed at it. A case's ``case.mk`` names its level, its kind, its changed
+RTL and bench, and for a timing fix its case constraint. The stage never
+adds, moves, resizes or removes a cell, and its report fails the run if one
+was.
+
+- A functional change is synthesized as the release is, and compared point
+  by point with the released netlist (simulation, structural matching, and a
+  proof where those disagree). The cones of the registers and outputs that
+  differ are cut at the first nets that the released layout already carries,
+  mapped onto the spare cell types alone by synthesis with every other cell
+  barred, and placed on the free spares nearest to the pins they join,
+  within 300 um. A new register takes a spare flop whose clock gate hangs
+  from the same root as the register's clock; its enable moves to the
+  cluster's tie-high net or to the new enable, its reset stays on the reset
+  tree, or moves to tie-high where the register has none. A net that gains
+  loads more than 100 um away gets a spare ``buf_4`` beside its driver. The
+  stage stops, naming the cell type, count, clock root or distance that is
+  missing, when no spare in reach fits.
+- A timing fix reads the case constraint, finds the failing hold endpoints
+  and splits each net with the nearest free spare delay cell (or buffer), in
+  up to three rounds. It stops naming the endpoint when none is left in
+  reach.
+
+The changed nets are routed in a scratch session read from the DEF, with
+every other net held as special wiring, and their wiring is spliced back into
+the patched layout, so the router moves no neighbour and no clock trunk.
+The antenna check and the router's DRC check then run on the result, and a
+violation on a changed net takes the spare diode of the nearest cluster. A
+last check compares the changed layout's netlist with the changed RTL's
+netlist, the used spares renamed to the registers they stand for.
+
+Each ECO has a sign-off configuration per grade (``signoff/eco_*.toml``): the
+locked limits, the changed RTL and bench through a design file of its own
+(the released ones for a timing fix), and a ``[frozen]`` table that starts
+from the released layout and keeps base layers, ports, pins and outline. A
+partition change is also signed off inside the released top, whose
+configuration freezes the top's ports and netlist and reads the changed
+partition's views. ``make eco-signoff`` makes every test ECO, signs each off
+at both grades with its own output folder, and runs flat timing, the
+boundary budgets, the skew at the port registers, the added IR drop and the
+power figures on it.
+
+Test ECOs
+~~~~~~~~~
+
+Three test changes are kept in ``tests/cases`` with their RTL and bench
+changes. They are not released.
+
+- ``eco_beam``: the partition gains a sticky flag, set while its record FIFO
+  is full and cleared by a write to STATUS, read as STATUS bit 18 through a
+  register of its own that is ORed into ``cfg_rdata``.
+- ``eco_top``: the top gains a sticky flag, set by an access answered with
+  SLVERR and cleared by a write to STATUS, read as STATUS bit 18 in the same
+  way.
+- ``eco_hold``: a case constraint asks 0.35 ns of hold on three body bits
+  from the partition's last merge stage to its transit stage, which fail by
+  about 0.2 ns at the fast corner on the released layout.
+
+The stage ran each case on the release 1.2 layouts (run e0), and sign-off
+judged each at both grades with its own configuration (runs e1 to e8). The
+frozen figures are sign-off's own; it found no cell added, removed, resized
+or moved in any case.
+
+==========================  ==================  ==================  ==============
+Figure                      ``eco_beam``        ``eco_top``         ``eco_hold``
+==========================  ==================  ==================  ==============
+Spares used                 2 flops, 8 gates    2 flops, 9 gates,   3 delay cells
+                                                5 buffers
+Nets the change touches     11 released, 8 new  22 released, 14     6 released, 3
+                                                new                 new
+Nets rerouted (sign-off)    19                  36                  11
+Cells added, removed,       0                   0                   0
+resized, moved
+Setup, 115 / 125 MHz (ns)   +0.858 / +0.355     +0.810 / +0.410     +0.852 / +0.355
+Hold, fast corner (ns)      +0.079              +0.069              +0.079
+Stage run time              106 s               78 s                67 s
+==========================  ==================  ==================  ==============
+
+Each spare flop comes with its own cluster's clock gate, which the table does
+not count. The hold case's three endpoints failed by 0.178, 0.109 and
+0.087 ns on the released layout and pass by 0.094 ns or more after the fix
+(sign-off's fast corner with the case constraint). Two nets beside the hold
+case's new delay cells were rerouted because their wires shut in the new
+pins; no other net moved. The partition change signed off inside the
+released top too (runs e3 and e4), with hold at +0.055 ns at 115 MHz against
++0.069 ns for the released top. The top change first failed sign-off's
+fanout limit (a ninth load on a net), so the stage now buffers a leaf that
+would pass the limit and moves the nearest released loads behind the buffer.
+
+Cell counts against the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's two cell estimates count different things. The partition's
+16,000 cells (section Partition outline) are placed cells: flops, logic and
+the buffers and repair cells that layout adds, priced at 56% utilization.
+The top's 14,000 (section Event slots) are synthesized cells, from the trial
+synthesis, without port buffers, trees, repair or ties. Their sum, about
+78,000 for four partitions and the top, therefore compares with neither the
+synthesized nor the placed count. Like with like, on the release 1.2 layouts
+(``make cell-count``, run n1):
+
+=========================================  ============  =========  ==========
+Count                                      Plan          Partition  Top
+=========================================  ============  =========  ==========
+Synthesized cells                          14,000 (top)  13,755     15,412
+Placed, logic to ties (seven classes)      16,000        17,128     23,752
+                                           (partition)
+Port buffers in the placed count           \-            672        2,386
+Clock and reset tree buffers               \-            1,063      1,138
+Repair cells                               \-            2,099      4,633
+Tie cells                                  \-            266        870
+Spare cells, ties included                 1.5%          570        1,233
+Antenna diodes, decap and fill             excluded      23,306     44,067
+=========================================  ============  =========  ==========
+
+The placed count of all levels is 4 x 17,128 + 23,752 = 92,264 cells
+without spares and 95,777 with them. The plan has no placed estimate for the
+top, whose port buffers (2,386), repair (4,633) and trees (1,138) make most
+of the difference to its synthesized count.
 
 RTL freeze
 ----------

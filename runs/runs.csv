@@ -61,3 +61,21 @@ x2,fc99563,puppis_evb,drc extra rules,,,,,0,,,make signoff-extra-rules on the me
 f4,fc99563,both,flat timing at placement,0.026,0.000,0.033,,,,,flat timing on the placed databases of the release 1.1 layout (stage 4_cts) with estimated wires: +0.026/+0.033 ns at 125 MHz and +0.473/+0.033 ns at 115 MHz; passes once inverters and delay cells on tie nets count as constant (0a1d202)
 m3,fc99563,both,make signoff release,0.090,0.000,0.053,,0,,92407,make signoff SIGNOFF_FLAGS=--release on a clean clone with build/ empty in 67 minutes at 8 jobs: layouts byte for byte those of b10 and c9; all four configurations SIGNOFF PASS at the release bars; every project check passed at both grades (flat +0.490/+0.053 ns at 115 MHz and +0.090/+0.053 ns at 125 MHz; port skew 0.129 ns; added IR VDD 0.791/0.860% VSS 0.628/0.683%; idle 7.4% one beam 37.2% BIST 43.9% at both grades; boundary groups within budget by 0.43 ns or more); the hand-off's view check failed on the top's shift views at test_mode (0.34 to 0.56 ns), a fault of the check
 m4,f2c1107,both,handoff,,,,,,,,make handoff in the clone of m3 after the view check counted clock-gating checks: every view within 10 ps (1.3 ps partition; top 5.1 ps functional and 7.7 ps shift); hand-off built
+n1,4a19120,both,layout with spares and checks,0.291,0.000,0.047,,0,,95777,layouts with spare clusters (30 partition; 57 and 30 margin groups top) and top diodes by need (21) built by make top gds abstract; make signoff SIGNOFF_FLAGS=--record then the project checks: flat +0.691/+0.047 ns at 115 MHz and +0.291/+0.047 ns at 125 MHz; port skew 0.211 ns; added IR VDD 0.823/0.895% VSS 0.676/0.735%; idle 7.8% one beam 37.8% BIST 46.5% at both grades; boundary groups within budget by 0.136 ns or more; spares within 143.4 um (partition) 145.0 um (strip) 140.1 um (margins); check-scan and check-power failed first on the spares and passed after their fixes (14141df and 357c0d1; see r6); handoff views within 8.8 ps
+b12,4a19120,evb_beam,signoff record 115,0.852,0.000,0.079,,0,339598,,signoff run --record of evb_beam.toml on the layout of n1: SIGNOFF PASS
+c11,4a19120,puppis_evb,signoff record 115,0.811,0.000,0.069,,0,467297,,signoff run --record of puppis_evb.toml on the layout of n1: SIGNOFF PASS (a first run on the layout without the partition-pin diodes failed antenna on u_beam0/rst_n)
+g4,4a19120,evb_beam,signoff record 125,0.355,0.000,0.079,,0,339598,,signoff run --record of evb_beam_125.toml on the layout of n1: SIGNOFF PASS
+h4,4a19120,puppis_evb,signoff record 125,0.411,0.000,0.069,,0,467297,,signoff run --record of puppis_evb_125.toml on the layout of n1: SIGNOFF PASS
+a3,4a19120,both,antenna strict,,,,,0,,,make antenna-strict on the release 1.2 GDS of both levels: 31 rules and no finding on either level (5.4 minutes partition; 17.2 minutes top; one thread each)
+e0,4a19120,both,eco stage,,,,,0,,,make eco-tests on the release 1.2 layouts: beam 10 spares and 19 nets rerouted (11 released; 8 new) in 106 s; top 16 spares and 36 nets (22; 14) in 104 s; hold 3 delay cells and 11 nets (8; 3) in 67 s; every case 0 cells added removed resized or moved; 0 antenna violations and 0 route DRC markers; the changed netlists equal the changed RTL's; the top case was made again after the fanout fix (78 s)
+e1,4a19120,evb_beam,eco signoff 115,0.858,0.000,0.079,,0,,,signoff run --record of eco_beam.toml on build/eco/beam: SIGNOFF PASS; frozen base layers ports pins outline unchanged; cells added removed resized moved 0; nets rerouted 19
+e2,4a19120,evb_beam,eco signoff 125,0.355,0.000,0.079,,0,,,signoff run --record of eco_beam_125.toml: SIGNOFF PASS; frozen figures as e1
+e3,4a19120,puppis_evb,eco signoff 115,0.849,0.000,0.055,,0,,,signoff run --record of eco_beam_top.toml (released top with the changed partition's views and GDS; frozen ports and netlist): SIGNOFF PASS
+e4,4a19120,puppis_evb,eco signoff 125,0.413,0.000,0.055,,0,,,signoff run --record of eco_beam_top_125.toml: SIGNOFF PASS
+e5,87ab553,puppis_evb,eco signoff 115,0.810,0.000,0.069,,0,,,signoff run --record of eco_top.toml on build/eco/top made again after the fanout fix: SIGNOFF PASS; cells added removed resized moved 0; nets rerouted 36 (a first run on the stage's earlier result failed electrical: fanout 9 at _14338_/Y)
+e6,87ab553,puppis_evb,eco signoff 125,0.410,0.000,0.069,,0,,,signoff run --record of eco_top_125.toml: SIGNOFF PASS; frozen figures as e5
+e7,4a19120,evb_beam,eco signoff 115,0.852,0.000,0.079,,0,,,signoff run --record of eco_hold.toml with the case constraint: SIGNOFF PASS; the three case endpoints +0.094/+0.159/+0.230 ns at the fast corner (-0.178/-0.109/-0.087 ns on the released layout); nets rerouted 11
+e8,4a19120,evb_beam,eco signoff 125,0.355,0.000,0.079,,0,,,signoff run --record of eco_hold_125.toml: SIGNOFF PASS
+e9,87ab553,both,eco layout checks,0.291,0.000,0.047,,,,,make eco-signoff layout checks on each test ECO: hold case all passed at both grades (flat +0.691/+0.291 ns setup and +0.047 ns hold; port skew 0.211 ns; added IR VDD 0.823/0.895% VSS 0.676/0.735%; power; boundary budgets at 125 MHz); partition case flat timing port skew and IR passed at both grades and power at 115 MHz; top case flat timing (+0.691/+0.047 ns) port skew (0.224 ns) and IR passed at 115 MHz; the remaining checks were still running when this row was written
+e10,d43ea4c,both,eco benches,,,,,,,,simulator runs (seed 1) of each test change's bench: eco_beam 12 of 12 on the changed RTL and fails fifo_full on the released RTL; eco_top 11 of 11 and fails registers on the released RTL; the released top bench fails stall on the changed partition, so eco_beam carries its own copy of the top bench
+m5,e2b38bb,both,make signoff release,0.291,0.000,0.047,,0,,95777,make signoff SIGNOFF_FLAGS=--release on a clean clone of e2b38bb with build/ empty and an empty HOME in 100 minutes at 8 jobs (beside the ECO sign-offs and CI): layouts byte for byte those of n1; all four configurations SIGNOFF PASS at the release bars with every record within 2%; every project check passed at both grades; spare check passed; hand-off built with every view within 8.8 ps

@@ -1,4 +1,136 @@
 name,figure,value
+eco_beam,bench_cycles,5143
+eco_beam,bench_records,1140
+eco_beam,cell_area_um2,339598
+eco_beam,core_area_um2,885195
+eco_beam,die_area_um2,911845
+eco_beam,excepted_endpoints,6024
+eco_beam,exceptions,6
+eco_beam,hold_slack_ns,0.078547
+eco_beam,max_delays_ns,48.7
+eco_beam,period_ns,8.7
+eco_beam,power_mw,11.4002
+eco_beam,setup_slack_ns,0.857709
+eco_beam,synth_cells,13699
+eco_beam,timed_endpoints,27895
+eco_beam,wire_length_um,916962
+eco_beam_125,bench_cycles,5143
+eco_beam_125,bench_records,1140
+eco_beam_125,cell_area_um2,339598
+eco_beam_125,core_area_um2,885195
+eco_beam_125,die_area_um2,911845
+eco_beam_125,excepted_endpoints,6024
+eco_beam_125,exceptions,6
+eco_beam_125,hold_slack_ns,0.078547
+eco_beam_125,max_delays_ns,48
+eco_beam_125,period_ns,8
+eco_beam_125,power_mw,12.3962
+eco_beam_125,setup_slack_ns,0.354797
+eco_beam_125,synth_cells,13699
+eco_beam_125,timed_endpoints,27895
+eco_beam_125,wire_length_um,916962
+eco_beam_top,bench_bist_cycles,17927
+eco_beam_top,bench_cycles,14672
+eco_beam_top,bench_header_latency_cycles,7
+eco_beam_top,bench_list_gap_cycles,0
+eco_beam_top,bench_list_throughput_permille,986
+eco_beam_top,cell_area_um2,467297
+eco_beam_top,core_area_um2,5.40984e+06
+eco_beam_top,die_area_um2,5.53035e+06
+eco_beam_top,excepted_endpoints,2740
+eco_beam_top,exceptions,8
+eco_beam_top,hold_slack_ns,0.055146
+eco_beam_top,max_delays_ns,66.1
+eco_beam_top,period_ns,8.7
+eco_beam_top,power_mw,63.7816
+eco_beam_top,setup_slack_ns,0.848642
+eco_beam_top,synth_cells,15412
+eco_beam_top,timed_endpoints,37423
+eco_beam_top,wire_length_um,2.10491e+06
+eco_beam_top_125,bench_bist_cycles,17927
+eco_beam_top_125,bench_cycles,14672
+eco_beam_top_125,bench_header_latency_cycles,7
+eco_beam_top_125,bench_list_gap_cycles,0
+eco_beam_top_125,bench_list_throughput_permille,986
+eco_beam_top_125,cell_area_um2,467297
+eco_beam_top_125,core_area_um2,5.40984e+06
+eco_beam_top_125,die_area_um2,5.53035e+06
+eco_beam_top_125,excepted_endpoints,2740
+eco_beam_top_125,exceptions,8
+eco_beam_top_125,hold_slack_ns,0.055146
+eco_beam_top_125,max_delays_ns,64
+eco_beam_top_125,period_ns,8
+eco_beam_top_125,power_mw,69.3537
+eco_beam_top_125,setup_slack_ns,0.41252
+eco_beam_top_125,synth_cells,15412
+eco_beam_top_125,timed_endpoints,37423
+eco_beam_top_125,wire_length_um,2.10491e+06
+eco_hold,bench_cycles,5143
+eco_hold,bench_records,1140
+eco_hold,cell_area_um2,339598
+eco_hold,core_area_um2,885195
+eco_hold,die_area_um2,911845
+eco_hold,excepted_endpoints,6027
+eco_hold,exceptions,7
+eco_hold,hold_slack_ns,0.078871
+eco_hold,max_delays_ns,48.7
+eco_hold,period_ns,8.7
+eco_hold,power_mw,11.3989
+eco_hold,setup_slack_ns,0.852034
+eco_hold,synth_cells,13755
+eco_hold,timed_endpoints,27889
+eco_hold,wire_length_um,916356
+eco_hold_125,bench_cycles,5143
+eco_hold_125,bench_records,1140
+eco_hold_125,cell_area_um2,339598
+eco_hold_125,core_area_um2,885195
+eco_hold_125,die_area_um2,911845
+eco_hold_125,excepted_endpoints,6027
+eco_hold_125,exceptions,7
+eco_hold_125,hold_slack_ns,0.078871
+eco_hold_125,max_delays_ns,48
+eco_hold_125,period_ns,8
+eco_hold_125,power_mw,12.3948
+eco_hold_125,setup_slack_ns,0.354703
+eco_hold_125,synth_cells,13755
+eco_hold_125,timed_endpoints,27889
+eco_hold_125,wire_length_um,916356
+eco_top,bench_bist_cycles,17927
+eco_top,bench_cycles,14672
+eco_top,bench_header_latency_cycles,7
+eco_top,bench_list_gap_cycles,0
+eco_top,bench_list_throughput_permille,986
+eco_top,cell_area_um2,467297
+eco_top,core_area_um2,5.40984e+06
+eco_top,die_area_um2,5.53035e+06
+eco_top,excepted_endpoints,2744
+eco_top,exceptions,8
+eco_top,hold_slack_ns,0.068553
+eco_top,max_delays_ns,66.1
+eco_top,period_ns,8.7
+eco_top,power_mw,63.7754
+eco_top,setup_slack_ns,0.810472
+eco_top,synth_cells,15401
+eco_top,timed_endpoints,37429
+eco_top,wire_length_um,2.10851e+06
+eco_top_125,bench_bist_cycles,17927
+eco_top_125,bench_cycles,14672
+eco_top_125,bench_header_latency_cycles,7
+eco_top_125,bench_list_gap_cycles,0
+eco_top_125,bench_list_throughput_permille,986
+eco_top_125,cell_area_um2,467297
+eco_top_125,core_area_um2,5.40984e+06
+eco_top_125,die_area_um2,5.53035e+06
+eco_top_125,excepted_endpoints,2744
+eco_top_125,exceptions,8
+eco_top_125,hold_slack_ns,0.068553
+eco_top_125,max_delays_ns,64
+eco_top_125,period_ns,8
+eco_top_125,power_mw,69.3469
+eco_top_125,setup_slack_ns,0.410472
+eco_top_125,synth_cells,15401
+eco_top_125,timed_endpoints,37429
+eco_top_125,wire_length_um,2.10851e+06
 evb_beam,bench_cycles,5143
 evb_beam,bench_records,1140
 evb_beam,cell_area_um2,339598
