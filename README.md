@@ -28,12 +28,16 @@ layers that take later changes in metal alone:
   hangs from the clock of the unit around it. `make check-spares` measures
   the distances per region and lists every spare flop's clock and reset; the
   hand-off carries each level's spare inventory.
-- Antenna diodes by need: the top's 3,175 partition-pin diodes are gone, and
-  repair adds a diode only where a check finds a rule broken, 21 at the top.
+- Antenna diodes by need: the top's 3,175 partition-pin diodes are gone. A
+  diode goes where the router's check finds a rule broken, or beside a
+  partition pin whose inner wire alone nears the ratio as sign-off reads it:
+  21 at the top.
 - A scripted metal-only ECO stage (`make eco`), with a functional and a
   timing-fix kind, shown on a test change of each level and on a hold fix,
   each signed off at both grades through a configuration of its own
-  (`make eco-signoff`). The test ECOs are not released.
+  (`make eco-signoff`). The test ECOs are not released. The stage's fanout
+  fix (commit 87ab553) came after the release commit, which `make signoff`
+  does not touch; the top test ECO was made with it.
 
 - `make signoff SIGNOFF_FLAGS=--release` on a clean clone of e2b38bb, with
   `build/` empty and an empty HOME, rebuilt both levels from synthesis, gave
