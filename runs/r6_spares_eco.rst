@@ -94,6 +94,11 @@ The stage had given a released net a ninth load. It now buffers such a leaf
 with a spare ``buf_4`` and moves the released loads nearest the buffer behind
 it, and the top change then passed at both grades.
 
+Every layout check passed on every test ECO at both grades (run e9). The
+checks read the ECO's netlist and wires, and the top change moves the
+partition's ``register_answer`` share from 3.041 to 3.510 ns, inside its
+4.10 ns budget, because the new flag is ORed into ``ack_rdata``.
+
 Release run
 -----------
 

@@ -76,6 +76,6 @@ e5,87ab553,puppis_evb,eco signoff 115,0.810,0.000,0.069,,0,,,signoff run --recor
 e6,87ab553,puppis_evb,eco signoff 125,0.410,0.000,0.069,,0,,,signoff run --record of eco_top_125.toml: SIGNOFF PASS; frozen figures as e5
 e7,4a19120,evb_beam,eco signoff 115,0.852,0.000,0.079,,0,,,signoff run --record of eco_hold.toml with the case constraint: SIGNOFF PASS; the three case endpoints +0.094/+0.159/+0.230 ns at the fast corner (-0.178/-0.109/-0.087 ns on the released layout); nets rerouted 11
 e8,4a19120,evb_beam,eco signoff 125,0.355,0.000,0.079,,0,,,signoff run --record of eco_hold_125.toml: SIGNOFF PASS
-e9,87ab553,both,eco layout checks,0.291,0.000,0.047,,,,,make eco-signoff layout checks on each test ECO: hold case all passed at both grades (flat +0.691/+0.291 ns setup and +0.047 ns hold; port skew 0.211 ns; added IR VDD 0.823/0.895% VSS 0.676/0.735%; power; boundary budgets at 125 MHz); partition case flat timing port skew and IR passed at both grades and power at 115 MHz; top case flat timing (+0.691/+0.047 ns) port skew (0.224 ns) and IR passed at 115 MHz; the remaining checks were still running when this row was written
+e9,87ab553,both,eco layout checks,0.291,0.000,0.047,,,,,make eco-signoff layout checks on each test ECO at both grades: all passed; flat +0.691/+0.291 ns setup and +0.047 ns hold in every case; port skew 0.211 ns (partition and hold cases) and 0.224 ns (top case); added IR VDD 0.823/0.895% VSS 0.676/0.735%; idle 7.8% and one beam 37.8%; boundary budgets within by 0.135 ns or more (the top case moves register_answer from 3.041 to 3.510 ns against 4.10)
 e10,d43ea4c,both,eco benches,,,,,,,,simulator runs (seed 1) of each test change's bench: eco_beam 12 of 12 on the changed RTL and fails fifo_full on the released RTL; eco_top 11 of 11 and fails registers on the released RTL; the released top bench fails stall on the changed partition, so eco_beam carries its own copy of the top bench
 m5,e2b38bb,both,make signoff release,0.291,0.000,0.047,,0,,95777,make signoff SIGNOFF_FLAGS=--release on a clean clone of e2b38bb with build/ empty and an empty HOME in 100 minutes at 8 jobs (beside the ECO sign-offs and CI): layouts byte for byte those of n1; all four configurations SIGNOFF PASS at the release bars with every record within 2%; every project check passed at both grades; spare check passed; hand-off built with every view within 8.8 ps
