@@ -167,6 +167,7 @@ freeze), and the sign-off limits hold them by goals on die area.
 | Antenna diodes | by need | 1 partition, 21 top (3,175 in release 1.1) | same | n1, `make repair-breakdown` |
 | Stricter antenna deck, no diode counted | listed | nothing on either level | same GDS | a3, `make antenna-strict` |
 | Test ECOs signed off at both grades | SIGNOFF PASS | all eight configurations of the partition change (alone and inside the released top), the top change and the hold fix | same | e1 to e8 |
+| Layout checks on each test ECO (flat timing, budgets, port skew, added IR, power) | pass at both grades | all passed | all passed | e9, `make eco-signoff` |
 | `N_SLOTS` | 8 to 24 | 8 | 8 | s1 |
 
 The plan (section Cell counts against the plan) explains the cell rows: the
