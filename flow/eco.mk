@@ -8,7 +8,7 @@
 include tools/eco.mk
 
 ECO_BAD_CASE := tests/cases/eco_too_many
-ECO_CASES ?= $(filter-out $(ECO_BAD_CASE),$(patsubst %/case.mk,%,$(sort $(wildcard tests/cases/eco_*/case.mk))))
+ECO_CASES ?= $(filter-out $(ECO_BAD_CASE) $(ECO_DIODES_BAD_CASE),$(patsubst %/case.mk,%,$(sort $(wildcard tests/cases/eco_*/case.mk))))
 ECO_REACH := 300
 ECO_LEAF_WIRE := 100
 ECO_GATE_CELLS := sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
@@ -16,7 +16,7 @@ ECO_GATE_CELLS := sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_mux2_1 sg13g2
 ECO_TIE_CELLS := sg13g2_tielo sg13g2_tiehi
 ECO_STD_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: eco eco-tests eco-case-bad eco-checks-case
+.PHONY: eco eco-tests eco-case-bad eco-diodes-case-bad eco-checks-case
 eco:
 	$(if $(ECO_CASE),,$(error give the change as ECO_CASE=tests/cases/eco_NAME))
 	@mkdir -p $(ECO_WORK)
@@ -40,6 +40,22 @@ eco-case-bad: $(ECO_BAD_CASE)/case.mk
 	elif grep -q '^missing: [0-9]* of [0-9]* sg13g2_[a-z0-9_]* within $(ECO_REACH) um' $(ECO_BAD_LOG); then \
 	  grep '^missing: ' $(ECO_BAD_LOG); echo "the ECO stage failed on $(ECO_BAD_CASE), as it must"; \
 	else tail -20 $(ECO_BAD_LOG); echo "the ECO stage did not fail on $(ECO_BAD_CASE) for want of spares"; exit 1; fi
+
+# The diode kind must stop in its edit, before the router runs, when more pins ask for a
+# diode than the clusters in reach hold, and name each net left without one.
+ECO_DIODES_BAD_CASE := tests/cases/eco_diodes_too_many
+ECO_DIODES_BAD_DIR := $(BUILD)/eco/diodes_too_many
+ECO_DIODES_BAD_LOG := $(BUILD)/eco/diodes_too_many.log
+eco-diodes-case-bad: $(ECO_DIODES_BAD_CASE)/case.mk flow/eco/diodes.tcl
+	@mkdir -p $(dir $(ECO_DIODES_BAD_LOG))
+	@rm -f $(ECO_DIODES_BAD_DIR)/1_edit.odb $(ECO_DIODES_BAD_DIR)/logs/2_route.log
+	@if $(MAKE) --no-print-directory eco ECO_CASE=$(ECO_DIODES_BAD_CASE) > $(ECO_DIODES_BAD_LOG) 2>&1; then \
+	  echo "the ECO stage passed $(ECO_DIODES_BAD_CASE)"; exit 1; \
+	elif [ -e $(ECO_DIODES_BAD_DIR)/logs/2_route.log ]; then \
+	  tail -20 $(ECO_DIODES_BAD_LOG); echo "the ECO stage reached the router on $(ECO_DIODES_BAD_CASE)"; exit 1; \
+	elif grep -q '^missing: no free spare diode within [0-9]* um of pin [^ ]* for net [^ ]*$$' $(ECO_DIODES_BAD_LOG); then \
+	  grep '^missing: ' $(ECO_DIODES_BAD_LOG); echo "the ECO stage failed on $(ECO_DIODES_BAD_CASE) in its edit, as it must"; \
+	else tail -20 $(ECO_DIODES_BAD_LOG); echo "the ECO stage did not fail on $(ECO_DIODES_BAD_CASE) for want of diodes"; exit 1; fi
 
 # The stage's own checks must fail on bad inputs, taken from the results of the
 # partition's case: its changed layout against the released netlist, which lacks the
@@ -163,8 +179,15 @@ $(ECO_DIR)/1_edit.odb: $(ECO_SEED) $(ECO_SDC) flow/eco/timing.tcl
 	$(call logged,$(ECO_DIR)/logs/1_edit.log,$(ECO_RUN_ENV) ECO_START_DB=$(ECO_WORK)/0_released.odb ECO_SDC="$(ECO_SDC)" \
 	  $(PNR_RUN) flow/eco/timing.tcl)
 	@cat $(ECO_DIR)/1_edit_report.txt
+else ifeq ($(ECO_KIND),diodes)
+# One free spare diode joins each net of ECO_NETS, nearest its port. A case on a layout
+# that an earlier change made names that change's netlist and map for the check.
+$(ECO_DIR)/1_edit.odb: $(ECO_SEED) $(ECO_CASE)/case.mk $(ECO_REFERENCE_MAP) flow/eco/diodes.tcl flow/eco/layout.tcl
+	$(call logged,$(ECO_DIR)/logs/1_edit.log,$(ECO_RUN_ENV) ECO_REACH=$(ECO_REACH) ECO_START=$(ECO_WORK)/0_released.odb \
+	  ECO_NETS='$(ECO_NETS)' ECO_MAP=$(ECO_REFERENCE_MAP) $(PNR_RUN) flow/eco/diodes.tcl)
+	@tail -n +2 $(ECO_DIR)/1_edit_report.txt
 else
-$(error $(ECO_CASE)/case.mk gives ECO_KIND '$(ECO_KIND)', not function or timing)
+$(error $(ECO_CASE)/case.mk gives ECO_KIND '$(ECO_KIND)', not function, timing or diodes)
 endif
 
 # ROUTE
@@ -203,9 +226,12 @@ $(ECO_WORK)/mirror.txt: $(ECO_LEVEL_DIR)/$(ECO_STAGE).odb
 
 # CHECK OF THE RESULT
 # The changed layout's netlist against the netlist of the changed RTL (of the released
-# RTL for a timing fix), point by point, with the used spares under the names of the
-# registers and clock gates they stand for.
+# RTL for a timing fix, or the one that a diode case names), point by point, with the
+# used spares under the names of the registers and clock gates they stand for.
 ECO_REFERENCE := $(if $(filter function,$(ECO_KIND)),$(ECO_SYNTH_DIR),$(ECO_DIR)/synth/$(ECO_LEVEL))/$(ECO_LEVEL).v
+ifeq ($(ECO_KIND),diodes)
+ECO_REFERENCE := $(or $(ECO_REFERENCE_NETLIST),$(ECO_REFERENCE))
+endif
 $(ECO_WORK)/verify.txt: $(ECO_LEVEL_DIR)/$(ECO_STAGE).odb $(ECO_REFERENCE) scripts/eco_verify.py scripts/eco_cones.py
 	@test -f $(ECO_DIR)/1_edit_map.txt || : > $(ECO_DIR)/1_edit_map.txt
 	$(call logged,$(ECO_DIR)/logs/verify.log,$(PYTHON) scripts/eco_verify.py $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) \
