@@ -61,9 +61,9 @@ def raster(region, grid):
     return numpy.clip(coverage[::-1], 0.0, 1.0)
 
 
-def cell_boxes(layout, top):
+def cell_boxes(layout, top, window=None):
     boxes = db.Region()
-    instances = top.begin_instances_rec()
+    instances = top.begin_instances_rec() if window is None else top.begin_instances_rec_touching(db.Box(*window))
     instances.targets = CELL_PATTERN
     while not instances.at_end():
         cell = instances.inst_cell()
@@ -74,17 +74,18 @@ def cell_boxes(layout, top):
 
 
 def coverage(job):
-    path, name, layer, grid = job
+    path, name, layer, grid, window = job
     layout, top = open_layout(path)
     if layer is None:
-        region = cell_boxes(layout, top)
-        if region.is_empty():
+        region = cell_boxes(layout, top, window)
+        if region.is_empty() and window is None:
             raise SystemExit(f"{path}: no standard cells ({CELL_PATTERN})")
     else:
         index = layout.find_layer(*layer)
         if index is None:
             return name, None
-        region = db.Region(top.begin_shapes_rec(index))
+        shapes = top.begin_shapes_rec(index) if window is None else top.begin_shapes_rec_touching(index, db.Box(*window))
+        region = db.Region(shapes)
     return name, raster(region, grid)
 
 
@@ -140,6 +141,38 @@ def write_png(path, index, palette):
         out.write(chunk(b"IEND", b""))
 
 
+# A window is (left, bottom, right, top) in database units; without one the whole layout
+# is drawn.
+def layer_picture(path, lyp, width, threads, window=None):
+    layout, top = open_layout(path)
+    box = top.bbox() if window is None else db.Box(*window)
+    pitch = -(-box.width() // width)
+    rows = -(-box.height() // pitch)
+    grid = ((box.left, box.bottom), pitch, width, rows)
+    colours = kit_colours(lyp)
+
+    # COVERAGE
+    # One layer a process, since each flattens its layer of the whole layout.
+    jobs = [(path, name, layer, grid, window) for name, layer, _, _ in LAYERS]
+    with multiprocessing.Pool(threads) as pool:
+        covered = dict(pool.map(coverage, jobs))
+
+    # BLENDING
+    image = numpy.tile(rgb(BACKGROUND), (rows, width, 1))
+    drawn = []
+    for name, layer, colour, gain in LAYERS:
+        if covered[name] is None:
+            continue
+        if colour is None:
+            colour = colours.get(f"{layer[0]}/{layer[1]}")
+            if colour is None:
+                raise SystemExit(f"{lyp}: no colour for {name} ({layer[0]}/{layer[1]})")
+        alpha = numpy.clip(covered[name] * gain, 0.0, 1.0)[:, :, None]
+        image = image * (1.0 - alpha) + rgb(colour) * alpha
+        drawn.append(name)
+    return layout, top, grid, image, drawn
+
+
 def main():
     parser = argparse.ArgumentParser(description="Picture of a routed layout from its GDS.")
     parser.add_argument("gds")
@@ -149,43 +182,30 @@ def main():
     parser.add_argument("--outline", action="append", default=[], help="cells whose instances are outlined (glob)")
     parser.add_argument("--colours", type=int, default=128, help="palette size, at most 256")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--window", type=float, nargs=4, metavar=("LEFT", "BOTTOM", "RIGHT", "TOP"),
+                        help="draw only this box, in um")
     args = parser.parse_args()
     start = time.time()
 
-    layout, top = open_layout(args.gds)
-    box = top.bbox()
-    pitch = -(-box.width() // args.width)
-    rows = -(-box.height() // pitch)
-    grid = ((box.left, box.bottom), pitch, args.width, rows)
-    colours = kit_colours(args.lyp)
-
-    # COVERAGE
-    # One layer a process, since each flattens its layer of the whole layout.
-    jobs = [(args.gds, name, layer, grid) for name, layer, _, _ in LAYERS]
-    with multiprocessing.Pool(args.threads) as pool:
-        covered = dict(pool.map(coverage, jobs))
-
-    # BLENDING
-    image = numpy.tile(rgb(BACKGROUND), (rows, args.width, 1))
-    drawn = []
-    for name, layer, colour, gain in LAYERS:
-        if covered[name] is None:
-            continue
-        if colour is None:
-            colour = colours.get(f"{layer[0]}/{layer[1]}")
-            if colour is None:
-                raise SystemExit(f"{args.lyp}: no colour for {name} ({layer[0]}/{layer[1]})")
-        alpha = numpy.clip(covered[name] * gain, 0.0, 1.0)[:, :, None]
-        image = image * (1.0 - alpha) + rgb(colour) * alpha
-        drawn.append(name)
+    window = None
+    if args.window:
+        left, bottom, right, top_edge = args.window
+        if right <= left or top_edge <= bottom:
+            raise SystemExit(f"window {' '.join(map(str, args.window))}: empty box")
+        dbu = open_layout(args.gds)[0].dbu
+        window = tuple(round(value / dbu) for value in args.window)
+    layout, top, grid, image, drawn = layer_picture(args.gds, args.lyp, args.width, args.threads, window)
+    (box_left, box_bottom), pitch, _, rows = grid
 
     # OUTLINES
     outlined = outline_boxes(layout, top, args.outline) if args.outline else []
+    if window is not None:
+        outlined = [outline for outline in outlined if outline.overlaps(db.Box(*window))]
     if args.outline and not outlined:
         raise SystemExit(f"{args.gds}: no instance of {' '.join(args.outline)}")
     for outline in outlined:
-        left, right = [min(args.width - 1, (x - box.left) // pitch) for x in (outline.left, outline.right)]
-        bottom, top_row = [rows - 1 - min(rows - 1, (y - box.bottom) // pitch) for y in (outline.bottom, outline.top)]
+        left, right = [min(args.width - 1, max(0, (x - box_left) // pitch)) for x in (outline.left, outline.right)]
+        bottom, top_row = [rows - 1 - min(rows - 1, max(0, (y - box_bottom) // pitch)) for y in (outline.bottom, outline.top)]
         image[top_row:bottom + 1, [left, right]] = rgb(OUTLINE)
         image[[top_row, bottom], left:right + 1] = rgb(OUTLINE)
 
