@@ -36,9 +36,9 @@ step signoff_puppis_evb signoff run signoff/puppis_evb.toml -j "$jobs" --only lo
 step signoff_evb_beam_125 signoff run signoff/evb_beam_125.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/ci/evb_beam_125
 step signoff_puppis_evb_125 signoff run signoff/puppis_evb_125.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/ci/puppis_evb_125
 
-# RELEASE 1.3 CHANGE: THE PATCH APPLIED TO A COPY, ITS BENCH AND SIGN-OFF OF ITS SOURCES
-step patched_sources make patched-source check-strobe-unknown-case
-step signoff_partial_writes signoff run signoff/partial_writes.toml -j "$jobs" --only design,bench,coverage,mutants --out build/signoff/ci/partial_writes
+# RELEASES 1.3 AND 1.3.1: THE PATCHES APPLIED TO A COPY, THEIR BENCH AND SIGN-OFF OF THEIR SOURCES
+step patched_sources make patched-source check-strobe-unknown-case check-signoff-spef-case
+step signoff_strobe_diodes signoff run signoff/strobe_diodes.toml -j "$jobs" --only design,bench,coverage,mutants,faults --out build/signoff/ci/strobe_diodes
 
 # PARTITION FLOW TO GLOBAL PLACEMENT, FLOORPLAN CHECK, EQUIVALENCE
 step flow_evb_beam make ci-flow

@@ -58,7 +58,14 @@ foreach sdc $sources {
 set ::clock_tree_built 1
 read_libraries $corner
 read_db $::env(ODB_FILE)
-read_constraints $constraints/${design}_$mode.sdc
+# The top's axil_clk warns that no path joins it to clk: it is generated outside, on a port
+# of its own. Any other warning stops the view.
+with_output_to_variable messages { read_sdc $constraints/${design}_$mode.sdc }
+puts -nonewline $messages
+regsub -all -line {^\[WARNING STA-1062\] generated clock axil_clk .*$} $messages {} messages
+if {[regexp {WARNING|ERROR} $messages]} {
+  error "reading $constraints/${design}_$mode.sdc gave warnings"
+}
 if {![file exists $spef]} {
   error "no SPEF $spef"
 }

@@ -98,8 +98,9 @@ def main():
     parser.add_argument("--database", required=True, help="the final database that the views come from")
     parser.add_argument("--run", action="append", default=[], help="a sign-off run that the reports come from")
     parser.add_argument("--layers", required=True, help="the layers that the level routes, lowest first")
-    parser.add_argument("--rules", required=True, help="the extraction rules of the SPEF files")
-    parser.add_argument("--kit-rules", required=True, help="the kit's own file of those rules")
+    parser.add_argument("--kit-rules", required=True, help="the kit's extraction rules, which sign-off reads")
+    parser.add_argument("--view-run", action="append", required=True, metavar="GRADE=RUN",
+                        help="the sign-off run whose SPEF files the views of a speed grade were made from")
     parser.add_argument("--power", action="append", required=True,
                         help="a power report of the final netlists, one for each speed grade")
     parser.add_argument("--sdc", action="append", default=[], help="a committed SDC file of the level")
@@ -140,10 +141,15 @@ def main():
                 drawn.append(is_drawn)
     except (OSError, RuntimeError) as error:
         faults.append(f"cannot read a GDS: {error}")
-    try:
-        same_rules = open(args.rules, "rb").read() == open(args.kit_rules, "rb").read()
-    except OSError as error:
-        faults.append(f"cannot read the extraction rules: {error}")
+    view_runs = []
+    for entry in args.view_run:
+        grade, _, run = entry.partition("=")
+        spef = os.path.join(run, "parasitics")
+        if not grade or not os.path.isdir(spef):
+            faults.append(f"no SPEF files of a sign-off run in {spef}")
+        view_runs.append(f"{run} at {grade} MHz")
+    if not os.path.isfile(args.kit_rules):
+        faults.append(f"cannot read the extraction rules {args.kit_rules}")
     verdicts = []
     for path in args.check:
         try:
@@ -184,23 +190,25 @@ def main():
         ("LEF", f"{level}.lef is the abstract of the routed layout. It has a pin for every port, VDD and VSS "
                 f"pins, and obstructions over the whole block on {layers[0]} to {layers[-1]} "
                 "(checks/lef_check.txt)."),
-        ("Liberty", f"{level}_slow.lib, {level}_typ.lib and {level}_fast.lib model the functional mode, and "
-                    f"{level}_shift_slow.lib, {level}_shift_typ.lib and {level}_shift_fast.lib model scan shift. "
-                    "Each was written in a session of its own from the layout's extracted wires and the mode's SDC "
-                    "without its driving cells, and leaves out the SDC's derates, which the chip applies. "
-                    "The shift views leave test_mode and scan_en free, because a pin held constant gets no arcs, "
-                    "so the chip's shift SDC must hold both at 1 as the level's own does. "
-                    "The same views serve every speed grade, because an arc does not depend on the clock "
-                    "period. checks/view_check.txt compares port arcs of each view with the layout timed in "
-                    "the view's mode."),
+        ("Liberty", f"timing/GRADE/ holds the views of each speed grade: {level}_slow.lib, {level}_typ.lib "
+                    f"and {level}_fast.lib model the functional mode, and {level}_shift_slow.lib, "
+                    f"{level}_shift_typ.lib and {level}_shift_fast.lib model scan shift. Each was written in a "
+                    "session of its own from the layout read with the SPEF that sign-off extracted for that "
+                    f"corner in the run of that grade ({', '.join(view_runs)}), never extracted again, and "
+                    "from the mode's SDC without its driving cells. The views leave out the SDC's derates, "
+                    "which the chip applies. The shift views leave test_mode and scan_en free, because a pin "
+                    "held constant gets no arcs, so the chip's shift SDC must hold both at 1 as the level's own "
+                    "does. checks/view_check.txt compares every arc and check at every port of each view with "
+                    "the layout timed in the view's mode on the SPEF that the check finds in the run by itself, "
+                    "and holds each net's capacitance in the three SPEF files of a grade to slow over typical "
+                    "over fast."),
         ("Netlists", f"{level}.v is the final netlist and {level}.pg.v the same with supply pins. Fill cells "
                      "are left out of both."),
-        ("Parasitics", f"{level}_slow.spef, {level}_typ.spef and {level}_fast.spef carry the same RC, because "
-                       "the kit has one set of extraction rules made with a reference extractor "
-                       f"({args.rules}" + (f", the same as the kit's {args.kit_rules}" if same_rules else
-                                           f", which differ from the kit's {args.kit_rules}") + "). "
-                       "Its minimum and maximum rules made with open tools are not used. The "
-                       "files are nominal at every corner, and a timer that wants corner RC must scale them."
+        ("Parasitics", f"timing/GRADE/{level}_slow.spef, {level}_typ.spef and {level}_fast.spef are the files "
+                       "of that grade's sign-off run. Sign-off extracts the layout once with the kit's rules "
+                       f"({args.kit_rules}) and the kit's via resistances, and writes the capacitance times 1.12 "
+                       "at the slow corner, 1 at the typical one and 0.88 at the fast one, with the same "
+                       "resistance at every corner."
                        + (f" The wires inside {', '.join(entry.split('=', 1)[0] for entry in args.block)} are in "
                           "the partition's own files." if args.block else "")),
         ("Constraints", "sdc/ holds the committed SDC of each mode and the files that they source."
