@@ -328,6 +328,7 @@ include flow/doc.mk
 include flow/handoff.mk
 include flow/views.mk
 -include flow/pins.mk
+include flow/view_figures.mk
 
 # ECO STAGE
 # Metal-only changes on the released layouts (make eco ECO_CASE=tests/cases/eco_NAME).
