@@ -36,14 +36,16 @@ release-131-checks:
 
 # Views from sign-off's parasitics and their checks, the spares that each pass took, the
 # layers for the mask order against release 1.2, and the pins' antenna data.
+# Every step runs whatever an earlier one found, and a failed one then fails the target.
 release-131-handoff:
-	$(RELEASE131_MIRROR_MAKE) handoff
-	@$(MAKE) --no-print-directory spares-taken
-	@$(MAKE) --no-print-directory layer-changes BASE_GDS=$(BUILD)/puppis_evb/final.gds \
-	  CHANGED_GDS=$(RELEASE131_DIR)/puppis_evb/final.gds LAYER_REPORT=$(RELEASE131_HANDOFF)/layer_changes.txt
-	@$(MAKE) --no-print-directory check-strobe-lef STROBE_LEF=$(RELEASE131_HANDOFF)/puppis_evb.lef
-	@$(MAKE) --no-print-directory pin-antenna PIN_LEF=$(RELEASE131_HANDOFF)/puppis_evb.lef \
-	  PIN_LIB=$(RELEASE131_HANDOFF)/timing/115/puppis_evb_typ.lib PIN_REQUIRE_STROBES=1
+	@status=0; $(RELEASE131_MIRROR_MAKE) handoff || status=1; \
+	$(MAKE) --no-print-directory spares-taken || status=1; \
+	$(MAKE) --no-print-directory layer-changes BASE_GDS=$(BUILD)/puppis_evb/final.gds \
+	  CHANGED_GDS=$(RELEASE131_DIR)/puppis_evb/final.gds LAYER_REPORT=$(RELEASE131_HANDOFF)/layer_changes.txt || status=1; \
+	$(MAKE) --no-print-directory check-strobe-lef STROBE_LEF=$(RELEASE131_HANDOFF)/puppis_evb.lef || status=1; \
+	$(MAKE) --no-print-directory pin-antenna PIN_LEF=$(RELEASE131_HANDOFF)/puppis_evb.lef \
+	  PIN_LIB=$(RELEASE131_HANDOFF)/timing/115/puppis_evb_typ.lib PIN_REQUIRE_STROBES=1 PIN_RUN=$(RELEASE131_RUN_115) || status=1; \
+	exit $$status
 
 # SPARES BY PASS
 # The changed top's spare inventory, with the pass that took each spare, into its
@@ -76,5 +78,5 @@ release-131-cases:
 	$(MAKE) --no-print-directory eco-diodes-case-bad BUILD=$(RELEASE_ECO_DIR) || status=1; \
 	$(MAKE) --no-print-directory spares-taken-case || status=1; \
 	$(MAKE) --no-print-directory pin-antenna-case || status=1; \
-	$(RELEASE131_MIRROR_MAKE) check-views-signoff-case || status=1; \
+	$(RELEASE131_MIRROR_MAKE) check-views-signoff-case check-views-cases spef-order-case check-views-unannotated-case || status=1; \
 	exit $$status

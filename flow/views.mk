@@ -73,8 +73,11 @@ signoff-views-puppis_evb: $(SIGNOFF_VIEWS_puppis_evb)
 # Every arc and check at every port that the view's mode times, from the view read back in
 # the router's timer and in OpenSTA, against the layout timed with the SPEF that the check
 # finds in the sign-off run by the corner's role, never through the view's own inputs. A
-# loaded net that the SPEF leaves out stops the layout's session. The three SPEF files of
-# each run are held to slow over typical over fast.
+# loaded net that the SPEF leaves out stops the layout's session. The view's writer holds
+# the other inputs at the largest transition of its tables in late paths and at 0 in early
+# ones, so the layout is timed that way for the two-sided 10 ps bar, and the view must not
+# be optimistic by more than the bar against a layout with ideal inputs. The three SPEF
+# files of each run are held to slow over typical over fast.
 HANDOFF_TIMERS := router sta
 # $(call view_check_dir,LEVEL,GRADE)
 view_check_dir = $(VIEWS_DIR)/$(1)/$(2)/check
@@ -88,7 +91,7 @@ view_check_session = DESIGN_NAME=$(1) VIEW_MODE=$(2) CORNER=$(3) VIEW_FILE=$(4) 
 layout_arcs_session = $(VIEW_ENV_$(1)) $(if $(filter puppis_evb,$(1)),$(call top_view_libs,$(2),$(3))) \
   SPEED_GRADE=$(2) DESIGN_NAME=$(1) VIEW_MODE=$(3) CORNER=$(4) ODB_FILE=$(HANDOFF_DB_$(1)) \
   SDC_FILE=$(VIEWS_DIR)/$(1)/$(2)/constraints_$(3)_$(4)/$(1)_$(3).sdc SIGNOFF_RUN=$(HANDOFF_RUN_$(1)_$(2)) \
-  ARCS_FILE=$(5) SLEWS="$(VIEW_SLEWS)" OUTPUT_LOAD=$(VIEW_LOAD) PYTHON=$(PYTHON) \
+  VIEW_FILE=$(call signoff_view,$(1),$(2),$(3),$(4)) ARCS_FILE=$(5) SLEWS="$(VIEW_SLEWS)" OUTPUT_LOAD=$(VIEW_LOAD) PYTHON=$(PYTHON) \
   $(PNR_RUN) scripts/handoff/layout_arcs.tcl
 
 # $(call view_check_rules,LEVEL,GRADE,MODE,CORNER)
@@ -136,6 +139,92 @@ spef-order-$(1): scripts/handoff/spef_order.py scripts/handoff/signoff_spef.py
 	exit $$$$status
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call spef_order_rule,$(level))))
+
+# VIEW CHECK CASES
+# On the partition's views at 115 MHz: a view that the timer cannot read, the slow view
+# with the setup of rec_ready moved, the slow shift view without the arcs of scan_en (as a
+# view written with scan_en held), a view with no pin-transition table, and the layout's
+# arcs with rec_ready dropped, with its ideal-input setup raised, and measured with other
+# transitions than the view's. Each must fail with the fault it plants and no other.
+VIEW_CASE_DIR := $(call view_check_dir,evb_beam,115)/cases
+VIEW_CASE_ARCS_func := $(call view_check_dir,evb_beam,115)/layout_arcs_func_slow.tsv
+VIEW_CASE_ARCS_shift := $(call view_check_dir,evb_beam,115)/layout_arcs_shift_slow.tsv
+# $(call view_case,NAME,MODE,VIEW,ARCS,PATTERN,FAULTS): the router's check must fail with FAULTS faults
+# and a line that matches PATTERN
+define view_case
+	@$(call view_check_session,evb_beam,$(2),slow,$(3),$(VIEW_CASE_DIR)/$(1).txt,router,$(4)) \
+	  > $(VIEW_CASE_DIR)/$(1).log 2>&1; status=$$?; tail -3 $(VIEW_CASE_DIR)/$(1).txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: $(6) faults$$' $(VIEW_CASE_DIR)/$(1).txt && \
+	  grep -q '$(5)' $(VIEW_CASE_DIR)/$(1).txt; then echo "the view check failed on case $(1), as it must"; \
+	else echo "the view check did not fail on case $(1) as it must, see $(VIEW_CASE_DIR)/$(1).txt"; exit 1; fi
+endef
+.PHONY: check-views-cases spef-order-case check-views-unannotated-case check-views-signoff-case
+check-views-cases: THREADS = $(VIEW_THREADS)
+check-views-cases: $(VIEW_CASE_ARCS_func) $(VIEW_CASE_ARCS_shift) scripts/handoff/check_views.tcl tests/cases/handoff_view_truncated.lib \
+    tests/cases/handoff_view_shifted_arc.sed tests/cases/views_shift_held_scan_en.sed tests/cases/handoff_view_no_transition.sed \
+    tests/cases/handoff_arcs_port_dropped.sed tests/cases/handoff_arcs_ideal_raised.sed tests/cases/handoff_arcs_other_transition.sed
+	@mkdir -p $(VIEW_CASE_DIR)
+	@sed -f tests/cases/handoff_view_shifted_arc.sed $(call signoff_view,evb_beam,115,func,slow) > $(VIEW_CASE_DIR)/shifted.lib
+	@sed -f tests/cases/views_shift_held_scan_en.sed $(call signoff_view,evb_beam,115,shift,slow) > $(VIEW_CASE_DIR)/held.lib
+	@sed -f tests/cases/handoff_view_no_transition.sed $(call signoff_view,evb_beam,115,func,slow) > $(VIEW_CASE_DIR)/no_transition.lib
+	@for edit in port_dropped ideal_raised other_transition; do \
+	  sed -f tests/cases/handoff_arcs_$$edit.sed $(VIEW_CASE_ARCS_func) > $(VIEW_CASE_DIR)/arcs_$$edit.tsv; done
+	@for file in shifted.lib held.lib no_transition.lib arcs_port_dropped.tsv arcs_ideal_raised.tsv arcs_other_transition.tsv; do \
+	  ! cmp -s $(VIEW_CASE_DIR)/$$file $(call signoff_view,evb_beam,115,func,slow) && ! cmp -s $(VIEW_CASE_DIR)/$$file \
+	    $(call signoff_view,evb_beam,115,shift,slow) && ! cmp -s $(VIEW_CASE_DIR)/$$file $(VIEW_CASE_ARCS_func) || \
+	    { echo "the edit for $$file changed nothing"; exit 1; }; done
+	$(call view_case,truncated,func,tests/cases/handoff_view_truncated.lib,$(VIEW_CASE_ARCS_func),^  the timer cannot read tests/cases/handoff_view_truncated.lib,1)
+	$(call view_case,shifted,func,$(VIEW_CASE_DIR)/shifted.lib,$(VIEW_CASE_ARCS_func),^  rec_ready setup rise at slew 0: the view is [0-9.]* ps off the layout under the view.s condition$$,1)
+	$(call view_case,held,shift,$(VIEW_CASE_DIR)/held.lib,$(VIEW_CASE_ARCS_shift),^  scan_en \(setup\|hold\) \(rise\|fall\) at slew [0-9.]*: the arc is missing in the view$$,8)
+	$(call view_case,no_transition,func,$(VIEW_CASE_DIR)/no_transition.lib,$(VIEW_CASE_ARCS_func),has no table template indexed by a pin transition,1)
+	$(call view_case,port_dropped,func,$(call signoff_view,evb_beam,115,func,slow),$(VIEW_CASE_DIR)/arcs_port_dropped.tsv,^  rec_ready .*: the arc is missing in the layout$$,8)
+	$(call view_case,ideal_raised,func,$(call signoff_view,evb_beam,115,func,slow),$(VIEW_CASE_DIR)/arcs_ideal_raised.tsv,^  rec_ready setup rise at slew 0: the view is [0-9.]* ps below the layout with ideal inputs$$,1)
+	$(call view_case,other_transition,func,$(call signoff_view,evb_beam,115,func,slow),$(VIEW_CASE_DIR)/arcs_other_transition.tsv,^  the layout was measured with the other inputs at,1)
+
+# The order check given the fast SPEF as the slow one must fail, naming a net.
+spef-order-case: scripts/handoff/spef_order.py scripts/handoff/signoff_spef.py
+	@mkdir -p $(VIEW_CASE_DIR)
+	@fast=$$($(PYTHON) scripts/handoff/signoff_spef.py $(HANDOFF_RUN_evb_beam_115) fast) && \
+	typ=$$($(PYTHON) scripts/handoff/signoff_spef.py $(HANDOFF_RUN_evb_beam_115) typ) && \
+	{ $(PYTHON) scripts/handoff/spef_order.py --slow $$fast --typ $$typ --fast $$fast --report $(VIEW_CASE_DIR)/spef_fast_as_slow.txt \
+	  > $(VIEW_CASE_DIR)/spef_fast_as_slow.log 2>&1; status=$$?; grep -m2 '^FAIL\|^  net' $(VIEW_CASE_DIR)/spef_fast_as_slow.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: [0-9]* faults$$' $(VIEW_CASE_DIR)/spef_fast_as_slow.txt && \
+	  grep -q '^  net [^ ]*: capacitance slow [0-9.e-]* typ [0-9.e-]* fast [0-9.e-]* pF$$' $(VIEW_CASE_DIR)/spef_fast_as_slow.txt; then \
+	  echo "the SPEF order check failed with the fast file as the slow one, as it must"; \
+	else echo "the SPEF order check did not fail with the fast file as the slow one"; exit 1; fi; }
+
+# A run folder whose slow SPEF lacks its first net must stop the layout's session.
+UNANNOTATED_RUN := $(VIEW_CASE_DIR)/run_unannotated
+check-views-unannotated-case: THREADS = $(VIEW_THREADS)
+check-views-unannotated-case: scripts/handoff/layout_arcs.tcl tests/cases/spef_first_net_dropped.sed $(call signoff_view,evb_beam,115,func,slow)
+	@rm -rf $(UNANNOTATED_RUN) && mkdir -p $(UNANNOTATED_RUN)/parasitics
+	@cd $(HANDOFF_RUN_evb_beam_115) && find timing -name sta.tcl -exec cp --parents {} $(abspath $(UNANNOTATED_RUN)) \;
+	@slow=$$($(PYTHON) scripts/handoff/signoff_spef.py $(HANDOFF_RUN_evb_beam_115) slow) && \
+	sed -f tests/cases/spef_first_net_dropped.sed $$slow > $(UNANNOTATED_RUN)/parasitics/$$(basename $$slow)
+	@$(call layout_arcs_session,evb_beam,115,func,slow,$(VIEW_CASE_DIR)/unannotated.tsv) SIGNOFF_RUN=$(UNANNOTATED_RUN) \
+	  > $(VIEW_CASE_DIR)/unannotated.log 2>&1; status=$$?; grep -m1 'loaded nets without full parasitics' $(VIEW_CASE_DIR)/unannotated.log; \
+	if [ $$status -ne 0 ] && [ ! -f $(VIEW_CASE_DIR)/unannotated.tsv ] && \
+	  grep -q '1 loaded nets without full parasitics' $(VIEW_CASE_DIR)/unannotated.log; then \
+	  echo "the layout's session stopped on a loaded net without parasitics, as it must"; \
+	else echo "the layout's session did not stop on a loaded net without parasitics"; exit 1; fi
+
+# The top's slow functional view written from the fast SPEF of the same run and layout
+# must fail against the layout, on an arc away from the strobe pins.
+VIEW_FAST_CASE_DIR := $(call view_check_dir,puppis_evb,115)/cases
+check-views-signoff-case: THREADS = $(VIEW_THREADS)
+check-views-signoff-case: $(call view_check_dir,puppis_evb,115)/layout_arcs_func_slow.tsv scripts/handoff/signoff_view.tcl \
+    scripts/handoff/check_views.tcl
+	@rm -rf $(VIEW_FAST_CASE_DIR) && mkdir -p $(VIEW_FAST_CASE_DIR)
+	$(call logged,$(VIEW_FAST_CASE_DIR)/view.log,$(VIEW_ENV_puppis_evb) $(call top_view_libs,115,func) SPEED_GRADE=115 \
+	  VIEW_MODE=func CORNER=slow VIEWS_DIR=$(VIEW_FAST_CASE_DIR) ODB_FILE=$(HANDOFF_DB_puppis_evb) \
+	  SPEF_FILE=$(call signoff_spef,puppis_evb,115,fast) $(PNR_RUN) scripts/handoff/signoff_view.tcl)
+	@$(call view_check_session,puppis_evb,func,slow,$(VIEW_FAST_CASE_DIR)/puppis_evb_slow.lib,$(VIEW_FAST_CASE_DIR)/report.txt,router,\
+	  $(call view_check_dir,puppis_evb,115)/layout_arcs_func_slow.tsv) > $(VIEW_FAST_CASE_DIR)/report.log 2>&1; status=$$?; \
+	grep -m3 '^FAIL\|^  m_axis_tvalid late' $(VIEW_FAST_CASE_DIR)/report.txt; \
+	if [ $$status -eq 1 ] && grep -q '^  m_axis_tvalid late rise at slew 0: the view is -[0-9.]* ps off the layout' \
+	  $(VIEW_FAST_CASE_DIR)/report.txt; then \
+	  echo "the view check failed on the slow view written from the fast SPEF, at m_axis_tvalid, as it must"; \
+	else echo "the view check did not fail at m_axis_tvalid on the slow view written from the fast SPEF"; exit 1; fi
 
 # The hand-off copies every view of both levels.
 handoff: $(SIGNOFF_VIEWS_evb_beam) $(SIGNOFF_VIEWS_puppis_evb)

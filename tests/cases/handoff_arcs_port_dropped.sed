@@ -1,0 +1,1 @@
+/^rec_ready\t/d
