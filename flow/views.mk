@@ -87,10 +87,10 @@ view_check_session = DESIGN_NAME=$(1) VIEW_MODE=$(2) CORNER=$(3) VIEW_FILE=$(4) 
   VIEW_LEFS="$(if $(filter sta,$(6)),,$(TOP_TECH_LEF) $(HANDOFF_VIEWS_$(1))/$(1).lef)" \
   VIEW_READER="$(if $(filter sta,$(6)),OpenSTA,the router's timer)" \
   $(if $(filter sta,$(6)),$(STA) -no_splash -exit,$(PNR_RUN)) scripts/handoff/check_views.tcl
-# $(call layout_arcs_session,LEVEL,GRADE,MODE,CORNER,ARCS)
+# $(call layout_arcs_session,LEVEL,GRADE,MODE,CORNER,ARCS[,RUN])
 layout_arcs_session = $(VIEW_ENV_$(1)) $(if $(filter puppis_evb,$(1)),$(call top_view_libs,$(2),$(3))) \
   SPEED_GRADE=$(2) DESIGN_NAME=$(1) VIEW_MODE=$(3) CORNER=$(4) ODB_FILE=$(HANDOFF_DB_$(1)) \
-  SDC_FILE=$(VIEWS_DIR)/$(1)/$(2)/constraints_$(3)_$(4)/$(1)_$(3).sdc SIGNOFF_RUN=$(HANDOFF_RUN_$(1)_$(2)) \
+  SDC_FILE=$(VIEWS_DIR)/$(1)/$(2)/constraints_$(3)_$(4)/$(1)_$(3).sdc SIGNOFF_RUN=$(or $(6),$(HANDOFF_RUN_$(1)_$(2))) \
   VIEW_FILE=$(call signoff_view,$(1),$(2),$(3),$(4)) ARCS_FILE=$(5) SLEWS="$(VIEW_SLEWS)" OUTPUT_LOAD=$(VIEW_LOAD) PYTHON=$(PYTHON) \
   $(PNR_RUN) scripts/handoff/layout_arcs.tcl
 
@@ -192,8 +192,22 @@ spef-order-case: scripts/handoff/spef_order.py scripts/handoff/signoff_spef.py
 	  grep -q '^  net [^ ]*: capacitance slow [0-9.e-]* typ [0-9.e-]* fast [0-9.e-]* pF$$' $(VIEW_CASE_DIR)/spef_fast_as_slow.txt; then \
 	  echo "the SPEF order check failed with the fast file as the slow one, as it must"; \
 	else echo "the SPEF order check did not fail with the fast file as the slow one"; exit 1; fi; }
+	@for edit in no_units unparsed; do \
+	  slow=$$($(PYTHON) scripts/handoff/signoff_spef.py $(HANDOFF_RUN_evb_beam_115) slow) && \
+	  typ=$$($(PYTHON) scripts/handoff/signoff_spef.py $(HANDOFF_RUN_evb_beam_115) typ) && \
+	  fast=$$($(PYTHON) scripts/handoff/signoff_spef.py $(HANDOFF_RUN_evb_beam_115) fast) && \
+	  sed -f tests/cases/spef_order_$$edit.sed $$typ > $(VIEW_CASE_DIR)/typ_$$edit.spef && \
+	  ! cmp -s $$typ $(VIEW_CASE_DIR)/typ_$$edit.spef || { echo "tests/cases/spef_order_$$edit.sed changed nothing"; exit 1; }; \
+	  $(PYTHON) scripts/handoff/spef_order.py --slow $$slow --typ $(VIEW_CASE_DIR)/typ_$$edit.spef --fast $$fast \
+	    --report $(VIEW_CASE_DIR)/spef_$$edit.txt > $(VIEW_CASE_DIR)/spef_$$edit.log 2>&1; status=$$?; \
+	  grep -m1 '^FAIL' $(VIEW_CASE_DIR)/spef_$$edit.txt $(VIEW_CASE_DIR)/spef_$$edit.log; \
+	  if [ $$status -eq 1 ] && grep -q -e 'the header has no \*C_UNIT' -e 'not understood' \
+	    $(VIEW_CASE_DIR)/spef_$$edit.txt $(VIEW_CASE_DIR)/spef_$$edit.log; then \
+	    echo "the SPEF order check failed on tests/cases/spef_order_$$edit.sed, as it must"; \
+	  else echo "the SPEF order check did not fail on tests/cases/spef_order_$$edit.sed"; exit 1; fi; done
 
-# A run folder whose slow SPEF lacks its first net must stop the layout's session.
+# A run folder whose slow SPEF lacks its first net must stop the layout's session of the
+# check, and the writing of a view.
 UNANNOTATED_RUN := $(VIEW_CASE_DIR)/run_unannotated
 check-views-unannotated-case: THREADS = $(VIEW_THREADS)
 check-views-unannotated-case: scripts/handoff/layout_arcs.tcl tests/cases/spef_first_net_dropped.sed $(call signoff_view,evb_beam,115,func,slow)
@@ -201,12 +215,20 @@ check-views-unannotated-case: scripts/handoff/layout_arcs.tcl tests/cases/spef_f
 	@cd $(HANDOFF_RUN_evb_beam_115) && find timing -name sta.tcl -exec cp --parents {} $(abspath $(UNANNOTATED_RUN)) \;
 	@slow=$$($(PYTHON) scripts/handoff/signoff_spef.py $(HANDOFF_RUN_evb_beam_115) slow) && \
 	sed -f tests/cases/spef_first_net_dropped.sed $$slow > $(UNANNOTATED_RUN)/parasitics/$$(basename $$slow)
-	@$(call layout_arcs_session,evb_beam,115,func,slow,$(VIEW_CASE_DIR)/unannotated.tsv) SIGNOFF_RUN=$(UNANNOTATED_RUN) \
+	@$(call layout_arcs_session,evb_beam,115,func,slow,$(VIEW_CASE_DIR)/unannotated.tsv,$(UNANNOTATED_RUN)) \
 	  > $(VIEW_CASE_DIR)/unannotated.log 2>&1; status=$$?; grep -m1 'loaded nets without full parasitics' $(VIEW_CASE_DIR)/unannotated.log; \
 	if [ $$status -ne 0 ] && [ ! -f $(VIEW_CASE_DIR)/unannotated.tsv ] && \
 	  grep -q '1 loaded nets without full parasitics' $(VIEW_CASE_DIR)/unannotated.log; then \
 	  echo "the layout's session stopped on a loaded net without parasitics, as it must"; \
 	else echo "the layout's session did not stop on a loaded net without parasitics"; exit 1; fi
+	@rm -rf $(VIEW_CASE_DIR)/view_unannotated && mkdir -p $(VIEW_CASE_DIR)/view_unannotated
+	@$(VIEW_ENV_evb_beam) SPEED_GRADE=115 VIEW_MODE=func CORNER=slow VIEWS_DIR=$(VIEW_CASE_DIR)/view_unannotated \
+	  ODB_FILE=$(HANDOFF_DB_evb_beam) SPEF_FILE=$$(ls $(UNANNOTATED_RUN)/parasitics/*.spef) $(PNR_RUN) scripts/handoff/signoff_view.tcl \
+	  > $(VIEW_CASE_DIR)/view_unannotated.log 2>&1; status=$$?; grep -m1 'loaded nets without full parasitics' $(VIEW_CASE_DIR)/view_unannotated.log; \
+	if [ $$status -ne 0 ] && [ -z "$$(ls $(VIEW_CASE_DIR)/view_unannotated/*.lib 2>/dev/null)" ] && \
+	  grep -q '1 loaded nets without full parasitics' $(VIEW_CASE_DIR)/view_unannotated.log; then \
+	  echo "the view was not written from a SPEF that leaves a loaded net out, as it must"; \
+	else echo "a view was written from a SPEF that leaves a loaded net out"; exit 1; fi
 
 # The top's slow functional view written from the fast SPEF of the same run and layout
 # must fail against the layout, on an arc away from the strobe pins.
