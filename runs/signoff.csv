@@ -235,3 +235,41 @@ puppis_evb_125,setup_slack_ns,0.411446
 puppis_evb_125,synth_cells,15412
 puppis_evb_125,timed_endpoints,37423
 puppis_evb_125,wire_length_um,2.10491e+06
+strobe_diodes,bench_bist_cycles,17927
+strobe_diodes,bench_cycles,14694
+strobe_diodes,bench_header_latency_cycles,7
+strobe_diodes,bench_list_gap_cycles,0
+strobe_diodes,bench_list_throughput_permille,986
+strobe_diodes,bench_refused_writes,91
+strobe_diodes,cell_area_um2,467297
+strobe_diodes,core_area_um2,5.40984e+06
+strobe_diodes,die_area_um2,5.53035e+06
+strobe_diodes,excepted_endpoints,2740
+strobe_diodes,exceptions,8
+strobe_diodes,hold_slack_ns,0.068553
+strobe_diodes,max_delays_ns,66.1
+strobe_diodes,period_ns,8.7
+strobe_diodes,power_mw,63.7039
+strobe_diodes,setup_slack_ns,0.874561
+strobe_diodes,synth_cells,15363
+strobe_diodes,timed_endpoints,37423
+strobe_diodes,wire_length_um,2.10984e+06
+strobe_diodes_125,bench_bist_cycles,17927
+strobe_diodes_125,bench_cycles,14694
+strobe_diodes_125,bench_header_latency_cycles,7
+strobe_diodes_125,bench_list_gap_cycles,0
+strobe_diodes_125,bench_list_throughput_permille,986
+strobe_diodes_125,bench_refused_writes,91
+strobe_diodes_125,cell_area_um2,467297
+strobe_diodes_125,core_area_um2,5.40984e+06
+strobe_diodes_125,die_area_um2,5.53035e+06
+strobe_diodes_125,excepted_endpoints,2740
+strobe_diodes_125,exceptions,8
+strobe_diodes_125,hold_slack_ns,0.068553
+strobe_diodes_125,max_delays_ns,64
+strobe_diodes_125,period_ns,8
+strobe_diodes_125,power_mw,69.2693
+strobe_diodes_125,setup_slack_ns,0.41252
+strobe_diodes_125,synth_cells,15363
+strobe_diodes_125,timed_endpoints,37423
+strobe_diodes_125,wire_length_um,2.10984e+06
