@@ -38,7 +38,7 @@ def read_net_list(path):
             name, _, remark = line.rstrip("\n").partition("\t")
             if not name or " " in name:
                 raise SystemExit(f"{path}:{number}: no net name at the start of the line")
-            nets[name] = re.findall(r"joined by ([^/\s]+)/", remark)
+            nets[name] = re.findall(r"joined by (?:the diode of \S+ \()?([^/\s()]+)/", remark)
     if not nets:
         raise SystemExit(f"{path}: no nets")
     return nets
