@@ -235,6 +235,42 @@ puppis_evb_125,setup_slack_ns,0.411446
 puppis_evb_125,synth_cells,15412
 puppis_evb_125,timed_endpoints,37423
 puppis_evb_125,wire_length_um,2.10491e+06
+release12_new_views,bench_bist_cycles,17927
+release12_new_views,bench_cycles,14672
+release12_new_views,bench_header_latency_cycles,7
+release12_new_views,bench_list_gap_cycles,0
+release12_new_views,bench_list_throughput_permille,986
+release12_new_views,cell_area_um2,467297
+release12_new_views,core_area_um2,5.40984e+06
+release12_new_views,die_area_um2,5.53035e+06
+release12_new_views,excepted_endpoints,2740
+release12_new_views,exceptions,8
+release12_new_views,hold_slack_ns,0.068553
+release12_new_views,max_delays_ns,66.1
+release12_new_views,period_ns,8.7
+release12_new_views,power_mw,63.7675
+release12_new_views,setup_slack_ns,0.875173
+release12_new_views,synth_cells,15412
+release12_new_views,timed_endpoints,37423
+release12_new_views,wire_length_um,2.10491e+06
+release12_new_views_125,bench_bist_cycles,17927
+release12_new_views_125,bench_cycles,14672
+release12_new_views_125,bench_header_latency_cycles,7
+release12_new_views_125,bench_list_gap_cycles,0
+release12_new_views_125,bench_list_throughput_permille,986
+release12_new_views_125,cell_area_um2,467297
+release12_new_views_125,core_area_um2,5.40984e+06
+release12_new_views_125,die_area_um2,5.53035e+06
+release12_new_views_125,excepted_endpoints,2740
+release12_new_views_125,exceptions,8
+release12_new_views_125,hold_slack_ns,0.068553
+release12_new_views_125,max_delays_ns,64
+release12_new_views_125,period_ns,8
+release12_new_views_125,power_mw,69.3384
+release12_new_views_125,setup_slack_ns,0.41252
+release12_new_views_125,synth_cells,15412
+release12_new_views_125,timed_endpoints,37423
+release12_new_views_125,wire_length_um,2.10491e+06
 strobe_diodes,bench_bist_cycles,17927
 strobe_diodes,bench_cycles,14694
 strobe_diodes,bench_header_latency_cycles,7
