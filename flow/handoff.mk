@@ -4,6 +4,7 @@
 # made here follows the content of the final databases.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_THREADS := 4
+HANDOFF_JOBS ?= 4
 HANDOFF_BEAM_RUN ?= $(SIGNOFF_OUT)/evb_beam
 HANDOFF_TOP_RUN ?= $(SIGNOFF_OUT)/puppis_evb
 HANDOFF_BEAM_RUN_115 = $(HANDOFF_BEAM_RUN)
@@ -198,7 +199,7 @@ check-handoff-lef: $(foreach level,$(HANDOFF_LEVELS),check-handoff-lef-$(level))
 handoff: THREADS = $(HANDOFF_THREADS)
 handoff: handoff-inputs $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_MADE_$(level)) $(CHECKS_DIR)/spares_$(level).csv) \
     $(TOP_VIEWS_DIR)/puppis_evb.lef
-	@status=0; $(MAKE) --no-print-directory -k THREADS=$(HANDOFF_THREADS) $(HANDOFF_CHECKS) || status=1; \
+	@status=0; $(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) THREADS=$(HANDOFF_THREADS) $(HANDOFF_CHECKS) || status=1; \
 	rm -rf $(HANDOFF_DIR); \
 	$(MAKE) --no-print-directory $(foreach level,$(HANDOFF_LEVELS),handoff-folder-$(level)) || exit 1; \
 	find $(HANDOFF_DIR) -type f | sort | xargs ls -l; \

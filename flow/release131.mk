@@ -44,7 +44,7 @@ release-131-handoff:
 	  CHANGED_GDS=$(RELEASE131_DIR)/puppis_evb/final.gds LAYER_REPORT=$(RELEASE131_HANDOFF)/layer_changes.txt || status=1; \
 	$(MAKE) --no-print-directory check-strobe-lef STROBE_LEF=$(RELEASE131_HANDOFF)/puppis_evb.lef || status=1; \
 	$(MAKE) --no-print-directory pin-antenna PIN_LEF=$(RELEASE131_HANDOFF)/puppis_evb.lef \
-	  PIN_LIB=$(RELEASE131_HANDOFF)/timing/115/puppis_evb_typ.lib PIN_REQUIRE_STROBES=1 PIN_RUN=$(RELEASE131_RUN_115) || status=1; \
+	  PIN_LIB=$(RELEASE131_HANDOFF)/timing/115/puppis_evb_typ.lib PIN_REQUIRE_STROBES=1 || status=1; \
 	exit $$status
 
 # SPARES BY PASS

@@ -29,9 +29,11 @@ SIGNOFF_VIEWS_puppis_evb = $(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES
 
 # Levels' settings: the partition's libraries, and the top's with the partition's view
 VIEW_ENV_evb_beam = $(BEAM_ENV)
+VIEW_ENV_puppis_evb = $(TOP_ENV)
 # $(call top_view_libs,GRADE,MODE)
-top_view_libs = $(foreach corner,$(CORNERS),$(call uppercase,$(corner))_LIB_FILES="$(call corner_libs,$(CELL_CORNER_$(corner)),\
-  $(SRAM_CORNER_$(corner)),$(SRAM_SP) $(SRAM_DP)) $(call signoff_view,evb_beam,$(1),$(2),$(corner))")
+top_view_libs = $(foreach corner,$(CORNERS),$(call uppercase,$(corner))_LIB_FILES="$(call top_corner_libs,$(corner)) \
+  $(call signoff_view,evb_beam,$(1),$(2),$(corner))")
+top_corner_libs = $(call corner_libs,$(CELL_CORNER_$(1)),$(SRAM_CORNER_$(1)),$(SRAM_SP) $(SRAM_DP))
 uppercase = $(subst slow,SLOW,$(subst typ,TYP,$(subst fast,FAST,$(1))))
 
 # THE RUN
@@ -233,15 +235,16 @@ check-views-unannotated-case: scripts/handoff/layout_arcs.tcl tests/cases/spef_f
 # The top's slow functional view written from the fast SPEF of the same run and layout
 # must fail against the layout, on an arc away from the strobe pins.
 VIEW_FAST_CASE_DIR := $(call view_check_dir,puppis_evb,115)/cases
+VIEW_FAST_CASE_ARCS := $(call view_check_dir,puppis_evb,115)/layout_arcs_func_slow.tsv
 check-views-signoff-case: THREADS = $(VIEW_THREADS)
-check-views-signoff-case: $(call view_check_dir,puppis_evb,115)/layout_arcs_func_slow.tsv scripts/handoff/signoff_view.tcl \
+check-views-signoff-case: $(VIEW_FAST_CASE_ARCS) scripts/handoff/signoff_view.tcl \
     scripts/handoff/check_views.tcl
 	@rm -rf $(VIEW_FAST_CASE_DIR) && mkdir -p $(VIEW_FAST_CASE_DIR)
 	$(call logged,$(VIEW_FAST_CASE_DIR)/view.log,$(VIEW_ENV_puppis_evb) $(call top_view_libs,115,func) SPEED_GRADE=115 \
 	  VIEW_MODE=func CORNER=slow VIEWS_DIR=$(VIEW_FAST_CASE_DIR) ODB_FILE=$(HANDOFF_DB_puppis_evb) \
 	  SPEF_FILE=$(call signoff_spef,puppis_evb,115,fast) $(PNR_RUN) scripts/handoff/signoff_view.tcl)
-	@$(call view_check_session,puppis_evb,func,slow,$(VIEW_FAST_CASE_DIR)/puppis_evb_slow.lib,$(VIEW_FAST_CASE_DIR)/report.txt,router,\
-	  $(call view_check_dir,puppis_evb,115)/layout_arcs_func_slow.tsv) > $(VIEW_FAST_CASE_DIR)/report.log 2>&1; status=$$?; \
+	@$(call view_check_session,puppis_evb,func,slow,$(VIEW_FAST_CASE_DIR)/puppis_evb_slow.lib,$(VIEW_FAST_CASE_DIR)/report.txt,router,$(VIEW_FAST_CASE_ARCS)) \
+	  > $(VIEW_FAST_CASE_DIR)/report.log 2>&1; status=$$?; \
 	grep -m3 '^FAIL\|^  m_axis_tvalid late' $(VIEW_FAST_CASE_DIR)/report.txt; \
 	if [ $$status -eq 1 ] && grep -q '^  m_axis_tvalid late rise at slew 0: the view is -[0-9.]* ps off the layout' \
 	  $(VIEW_FAST_CASE_DIR)/report.txt; then \
