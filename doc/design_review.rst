@@ -12,7 +12,8 @@ hand-off view checks that followed it. Rows 18 to 25 come from a review of
 the plan's 125 MHz speed grade, rows l to o from the review of release 1.0,
 rows 26 to 32 from a review of the plan's spare cells and ECO stage for
 release 1.2, rows 33 to 40 from a review of the plan's functional ECO for
-release 1.3, and rows p to r from the review of release 1.2.
+release 1.3, rows p to r from the review of release 1.2, and rows 41 to 44
+from a review of the plan's release 1.3.1.
 
 The recomputed budgets closed: partition and die area, pin pitch on every edge
 (2.6 um on a partition's outer edge), the 512x64 read path (about 7.1 of
@@ -534,6 +535,65 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
        that an unknown strobe is a testbench error.
      - The patched interface specification, and the testbench written from
        it
+   * - 41
+     - The kit's wire resistance lengthens the partition's internal clock in
+       a fast view made from sign-off's parasitics, so the release 1.2 top's
+       configuration could show a small hold miss at a partition input. The
+       release run allows nothing open, and release 1.2's base cannot change,
+       so such a miss would fail the release for good.
+     - serious
+     - Release 1.2's configurations stay as they were signed off, as the
+       record that the rebuilt base still passes. Release 1.2's top is run
+       once on the new partition views (``signoff/release12_new_views*.toml``),
+       outside the release, and what it shows is recorded as a finding.
+     - Run x0: every check passed at both grades on the new views,
+       with no hold miss (worst hold +0.069 ns); only the record check failed,
+       as these configurations have no recorded figures
+   * - 42
+     - A miss that only the new views show has positive slack in the ECO
+       stage's own timing, which uses the flow's estimating RC and the old
+       views, so its timing-fix pass would find nothing. One view serves
+       four instances, so a shift on a 24-bit bus gives 96 endpoints against
+       57 delay cells in the strip.
+     - serious
+     - The changed top is judged by sign-off on the new views first, and the
+       failing endpoints are counted against the spares in reach before any
+       timing-fix pass. A setup miss, or hold beyond the spares, stops the
+       release and stays listed with its figure.
+     - Sign-off of the changed top on the new views at both grades (runs x2
+       and x3): no failing endpoint, so no timing-fix pass ran
+   * - 43
+     - The views and their check read the same SPEF, so a slip between
+       corner names that builds the slow view from the fast SPEF agrees with
+       itself and hands the chip a slow view with about 20% less wire
+       capacitance than sign-off used. Unmatched SPEF nets are only warnings.
+       Release 1.3's old views as a bad case also fail on the strobe arcs
+       that the diode loads, so they show nothing about RC.
+     - serious
+     - The check finds the corner's SPEF in the sign-off run by the corner's
+       role, holds each net's capacitance and resistance to slow over typical
+       over fast across the three files, fails on any loaded net that the
+       SPEF leaves out, and compares every arc and check at every port. Its
+       bad case is the top's slow view built from the fast SPEF of the same
+       run, which fails on ``m_axis_tvalid``.
+     - ``make check-views spef-order`` in the hand-off, and
+       ``check-views-signoff-case``, ``spef-order-case`` and
+       ``check-signoff-spef-case``
+   * - 44
+     - No ECO kind makes the diode change: the functional kind finds the
+       patched RTL unchanged, the timing-fix kind finds no failing endpoint,
+       and the antenna repair acts only on failing nets and takes the diode
+       nearest the loads. A cluster holds one diode, so two pins nearest one
+       cluster cannot both take it.
+     - minor
+     - A third kind for named nets joins the free spare diode nearest each
+       pin, the next cluster's where one is taken, and fails naming every
+       net with none in reach. It runs as a second pass on the release 1.3
+       database, whose scripts stay as they are, after the rebuilt release
+       1.3 top has matched its record.
+     - The pass on the four strobe nets (run x1), ``make
+       eco-diodes-case-bad``, ``make check-release13`` and
+       ``check-release13-case``
    * - l
      - The Liberty views covered the functional mode only, so a chip team
        could not time scan shift across the macro.

@@ -113,13 +113,13 @@ The list stream keeps 4.35 ns at 125 MHz, because the DMA sits across the die
 and its wire does not shrink with the clock.
 
 ``det_*`` and ``m_axis_*`` are timed against ``clk`` and ``s_axil_*`` against
-``axil_clk``. Input pins load the chip with 0.003 to 0.041 pF at data inputs
-(``scan_in`` the most), 0.012 pF at ``clk``, 0.013 pF at ``axil_clk`` and
-0.053 pF at ``scan_clk`` (typical corner, from the Liberty view of run m3),
-each through one buffer at the pin. The unread address bits
-(``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``) load it with 0.1 fF of pin
-alone, as did ``s_axil_wstrb`` up to release 1.2 (section Release 1.3:
-partial writes refused gives its load from release 1.3). In release 1.0 the longest wire from a pin to its
+``axil_clk``. Each input pin loads the chip through one buffer at the pin,
+except the strobes since release 1.3. Release 1.3.1's typical views give
+3.1 to 42.1 fF at data inputs (``scan_in`` the most), 21.1 fF at ``clk``,
+24.5 fF at ``axil_clk`` and 61.3 fF at ``scan_clk`` (run x6; section Release
+1.3.1 lists every pin). The unread address bits (``s_axil_awaddr[1:0]``,
+``s_axil_araddr[1:0]``) load it with 0.1 fF of pin alone, as did
+``s_axil_wstrb`` up to release 1.2. In release 1.0 the longest wire from a pin to its
 buffer was 220 um, on the west and east edges where SRAMs fill the rows next
 to the outline. It was not measured again on this layout.
 
@@ -305,10 +305,14 @@ The Func column gives the tie-off in functional operation.
 Hand-off views
 --------------
 
-``make handoff`` builds the views below from the final databases into
-``build/handoff``, one folder a level, and ``make signoff`` builds them last.
-Each level's folder also holds a note that lists its files. The views serve
-both grades, because a Liberty arc does not depend on the clock period.
+``make handoff`` builds the views below into ``build/handoff``, one folder a
+level, and ``make signoff`` builds them last. Each level's folder also holds a
+note that lists its files. From release 1.3.1 the timing views and the SPEF
+files of each speed grade are in ``timing/115`` and ``timing/125``. Each view
+is written from the layout read with the SPEF that sign-off extracted for
+that corner in the run of that grade, and the SPEF files are the run's own.
+The views of the two grades are the same, because a Liberty arc does not
+depend on the clock period, and are kept apart so that each names its run.
 
 ==============  ===========================================================
 View            Content
@@ -317,23 +321,32 @@ GDS             layout, with the partitions and the SRAMs in the top's file
 LEF             abstract with pins, obstructions on every routed layer and
                 the supply taps
 Liberty         timing models of the functional mode and of scan shift at the
-                slow, typical and fast corners, each written in a session of
-                its own
+                slow, typical and fast corners of each grade, each written in
+                a session of its own
 Netlists        final Verilog, with and without supply pins
-SPEF            parasitics of the final layout, one file a corner
+SPEF            sign-off's parasitics of the final layout, one file a corner
+                and grade, capacitance times 1.12 at slow and 0.88 at fast,
+                one resistance for every corner
 SDC             constraints of the ``func``, ``shift`` and ``bist`` modes,
                 and each mode as read at 115 and at 125 MHz
 Reports         power at idle, one beam, full load and the BIST run, and the
                 static IR drop of each level and of both added, at each grade
-Spares          inventory of the level's spare cells (section Spare cells
-                and ECOs)
+Spares          inventory of the level's spare cells, at the top with the
+                release that took each (section Spare cells and ECOs)
 ==============  ===========================================================
 
 The shift views leave ``test_mode`` and ``scan_en`` free, because a pin held
 constant gets no arcs, so the chip's shift constraints must hold both at 1.
 Each Liberty view is read back in two timers and compared with the timing of
-its own layout at six ports in its mode. The largest difference on the
-release 1.2 layouts (run n1) was 8.8 ps.
+its own layout at every port that its mode constrains, every arc and check,
+within 10 ps. The layout side finds sign-off's SPEF in the run by the
+corner's role. The view's writer characterizes each arc with the other
+inputs at the largest transition of its tables in late paths and at 0 in
+early ones, so the layout is timed the same way for that comparison, and the
+view must also never be more than 10 ps optimistic against a layout with
+ideal inputs. The writer raises each late delay table above the finer grid
+that it was built on, so the late clock-to-output arcs of a view are up to
+13 ps above the layout at the table's own points.
 
 Spare cells and ECOs
 --------------------
@@ -448,25 +461,57 @@ minimum-width wire on ``s_axil_wstrb[2]``. A longer chip wire needs a diode
 at the pin on the chip's side. The block holds no diode on these nets, and
 its own wire is within the rule (sign-off's antenna check, runs w1 and w2).
 
+Release 1.3.1: views at sign-off's parasitics and strobe diodes
+----------------------------------------------------------------
+
+Release 1.3.1 does what release 1.3 does. Its hand-off views are written
+from sign-off's parasitics (section Hand-off views), and one spare antenna
+diode joins each ``s_axil_wstrb`` net inside the block (the plan, section
+Hand-off views at sign-off's parasitics). The chip should time the block
+from these views only. The earlier releases' views came from the flow's
+extraction, with a tenth of the kit's via resistance and no corner scaling of
+capacitance, and were up to 478 ps optimistic on clock-to-output at the slow
+corner (run record r8).
+
+The metal masks of release 1.3.1 replace those of release 1.3, whose masks
+were not ordered. The layers that change against release 1.2 are those of
+the hand-off's layer report (``layer_changes.txt``). No base layer changes.
+The chip confirms the strobe connection before they are ordered, as for
+release 1.3.
+
+Every pin's load and the metal that the chip may add on it before an antenna
+diode is needed follow, printed by ``scripts/handoff/pin_antenna.py`` (``make
+pin-antenna``) from the release 1.3.1 LEF and typical view, and
+``doc/pin_antenna.csv`` lists every pin. A pin whose net reaches gate area G
+in the block, where the block's worst cumulative ratio is CAR
+(``ANTENNAMAXAREACAR``), lets the chip add (R - CAR) x G of metal, R being
+the kit's ratio of 200 or, where the block holds diffusion on the net, the
+kit's diffusion curve at that area. Every metal layer has the same R, so the
+figure covers the chip's metal on all layers that reaches the pin before any
+chip diffusion joins the net. Output pins reach no gate in the block, and
+their drivers' diffusion raises R for the chip's own gates on those nets.
+
+.. include:: pin_antenna.rst
+
+Each strobe pin now carries 2.0154 um2 of diode diffusion, which raises R on
+it from 200 to about 40,300 by the technology LEF's curve. The kit's KLayout
+deck takes 20,000 for a diode of that size, which still allows about
+6,200 um2, far more than the least of the other ``s_axil_`` inputs.
+
 Known weaknesses
 ----------------
 
-- The hand-off's SPEF files and Liberty views of both levels are extracted
-  from the flow's databases, which carry the platform's layer RC for
-  estimation, and their wire resistance is lower than that of sign-off's own
-  extraction. On the clock net that feeds ``u_beam0`` it is 40 against
-  221 ohm. Read against wires extracted with the technology LEF's values, the
-  changed top's views differed from the layout by up to 144 ps (run w5, first
-  try). Sign-off, flat timing, the boundary budgets and the port-register skew
-  use sign-off's extraction and are not affected. A chip that times the block
-  from its views should keep that margin.
-- Lowering a partition's ``HOLDOFF`` while records flow can let a later record
+- The hand-off views of releases 1.0 to 1.3 came from the flow's extraction
+  and are superseded by release 1.3.1's. A chip that timed the block from
+  them should time it again.
+- Lowering a partition's ``HOLDOFF`` while records flow lets a later record
   leave the partition's merge ahead of an earlier one, which is then counted
-  late. Raise it, or change it while the partition is idle.
-- The kit has one set of extraction rules, so the three SPEF files carry the
-  same nominal RC. The sign-off command raises and lowers capacitance at the
-  slow and fast corners itself, and the Liberty views are written from the
-  nominal RC.
+  late and kept (the interface specification in release 1.3.1's patch,
+  section Hold-off changes). Raise it, or change it while the partition is
+  idle, where late records are unwanted.
+- The kit has one set of extraction rules, so sign-off's three SPEF files
+  carry the same resistance, and capacitance scaled by 1.12 and 0.88 at the
+  slow and fast corners.
 - The Liberty views model the functional mode and scan shift. BIST is timed at
   the block's sign-off only, and the chip's own runs of that mode use the
   netlist.

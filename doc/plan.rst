@@ -1247,6 +1247,134 @@ report of the GDS layers that differ from release 1.2 for the mask order.
 The kit's extra DRC rules run on the changed top's merged GDS in a run of
 their own.
 
+Hand-off views at sign-off's parasitics, and the strobe pins protected (release 1.3.1)
+--------------------------------------------------------------------------------------
+
+Release 1.3.1 changes what the chip receives, not what the block does. Its
+function, RTL, patch, outlines, limits and targets are those of release 1.3
+at both grades, and its layouts keep release 1.2's base layers.
+
+Timing views
+~~~~~~~~~~~~
+
+Until release 1.3 the hand-off's SPEF files and Liberty views were
+extracted from the flow's databases, which carry the platform's layer RC for
+estimation, with the same nominal RC at every corner. Sign-off extracts with
+the kit's resistances and via resistances whatever the database holds, and
+writes the capacitance times 1.12 at the slow corner and 0.88 at the fast one.
+The two differ by about five times in wire resistance on the clock net that
+feeds ``u_beam0`` (40 against 221 ohm). The view check agreed with the views
+because it read the layout with the same extraction.
+
+From release 1.3.1 every view of both levels, functional and shift, at each
+corner and speed grade, is written from the layout read with the SPEF that
+sign-off extracted for that corner in the run of that grade
+(``scripts/handoff/signoff_view.tcl``, ``flow/views.mk``). The SPEF is read
+from the run's folder and never extracted again. A run that is missing, older
+than its layout or of another layout stops the view, and so does a loaded net
+that the SPEF leaves out. The top's views read the partition's views of the
+same grade, mode and corner. The hand-off's SPEF files are the run's own.
+
+The view check finds the corner's SPEF in the sign-off run by the corner's
+role, which the run's timing scripts name, and not through the view's inputs.
+It times every port that the view's mode constrains and compares every arc
+and check with the view, in the router's timer and in OpenSTA, within 10 ps as
+before. It also holds the three SPEF files of each run to their order: every
+net's capacitance is highest at the slow corner and lowest at the fast one,
+and its resistance is never lower at a slower corner. Sign-off writes one
+resistance for every corner, so the resistances are equal. The check's bad
+case is the top's slow view written from the fast SPEF of the same run, which
+must fail on ``m_axis_tvalid``, away from the strobe pins.
+
+The changed top's configurations (``signoff/strobe_diodes.toml`` and
+``strobe_diodes_125.toml``) read the partition's new views, so sign-off of the
+changed top judges the partition as the chip will. Release 1.2's
+configurations stay as they were signed off, as the record that the rebuilt
+base still passes. Release 1.2's top was run once on the new views
+(``signoff/release12_new_views*.toml``) outside the release.
+
+A check that fails on the new views would be fixed in metal by the ECO
+stage's timing-fix kind, timed on sign-off's SPEF and the new views, once the
+spares in reach had been counted against the failing endpoints. One partition
+view serves four instances, so a shift on a bus repeats on every copy. No
+endpoint failed, so no timing-fix pass ran.
+
+The layout builds are frozen scripts. The top's layout build keeps reading
+the partition views that its flow wrote, and the flow's estimating RC stays,
+so that the rebuilt bases match their records.
+
+The strobe pins
+~~~~~~~~~~~~~~~
+
+Release 1.3 wired each ``s_axil_wstrb`` pin through 110 to 285 um of Metal5
+to a spare ``buf_4``, which left the chip 13.3 to 37.0 um2 of wire on the pin
+before the kit's cumulative antenna ratio of 200 was exceeded. The block's
+other inputs have their port buffer at the pin. Release 1.3.1 joins one spare
+antenna diode to each strobe net, in metal and via layers alone, with every
+other net held. The ECO stage's third kind, ``diodes``, takes for each named
+net the free spare diode nearest its port, the next cluster's where one is
+taken, and fails naming every net with none within 300 um. The nets are taken
+in the order that the case gives (``eco/strobe_diodes/case.mk``), chosen so
+that each diode lies in the cluster of its strobe's own buffer:
+
+===================  ===================  ==================
+Net                  Diode                Distance from pin
+===================  ===================  ==================
+``s_axil_wstrb[1]``  ``spare_c41_diode``  123.2 um
+``s_axil_wstrb[0]``  ``spare_c29_diode``  222.7 um
+``s_axil_wstrb[3]``  ``spare_c40_diode``  142.5 um
+``s_axil_wstrb[2]``  ``spare_c28_diode``  242.8 um
+===================  ===================  ==================
+
+The pass runs on the release 1.3 database as a second change, and the
+scripts of the release 1.3 pass stay as they are, so the rebuilt release 1.3
+top still matches its record. The netlist stays equal to the patched RTL. A
+diode's diffusion (2.0154 um2 in the LEF) raises the ratio that the chip may
+use on the pin to the kit's diffusion curve, so each strobe pin allows the
+chip more wire than the least of the top's other ``s_axil_`` inputs.
+
+The release 1.3 record
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's changed top was made byte for byte the same in each run.
+``eco/release_1_3`` holds its record, made by the same generator as release
+1.2's (``make release13-record``), and the release compares the rebuilt
+release 1.3 top with it before the second pass (``make check-release13``).
+Its case moves one of the change's spare gates by one site and must fail. The
+masks of release 1.3 are not ordered. Release 1.3.1 replaces its metal masks,
+and the layer report against release 1.2 lists those that change.
+
+The hold-off case
+~~~~~~~~~~~~~~~~~
+
+Release 1.3's patched testbench first lowered a partition's ``HOLDOFF``
+while records flowed, failed 20 of 120 seeds, and was then changed to only
+raise it. A second patch (``eco/holdoff/holdoff.patch``, applied after the
+first) states in the interface specification what a change of ``HOLDOFF``
+under load does, from its rule on late records: lowering it lets records of
+the new age leave at once, an earlier record still climbing the merge then
+leaves after them and is late, keeps its time and is counted, and no record is
+lost or repeated. The model follows the text, and the ``holdoff`` run lowers
+``HOLDOFF`` in every partition while records flow and checks that every
+record is delivered and the late counts against the model. Sign-off's bench
+has twelve runs at most, so the ``registers`` and ``strobes`` tests share one
+run, with both checks kept. Two planted faults, late records miscounted or
+dropped, must fail the testbench.
+
+Checks and release
+~~~~~~~~~~~~~~~~~~
+
+The changed top's configurations give SIGNOFF PASS at both grades with
+``[frozen]`` from the rebuilt release 1.2 top. Every layout check of release
+1.3 runs again on the release 1.3.1 top at both grades, and the kit's extra
+DRC rules on its merged GDS. The hand-off holds both levels' views and SPEF
+per grade, the spare inventory with the pass that took each spare, and the
+layer report. The integration notes give every pin's load and the chip wire
+that its antenna data allow, from the release 1.3.1 LEF
+(``scripts/handoff/pin_antenna.py``). Release 1.3.1 names the commit on
+which ``make signoff SIGNOFF_FLAGS=--release`` passed whole from a clean
+clone with ``build/`` empty.
+
 RTL freeze
 ----------
 

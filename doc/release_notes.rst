@@ -5,15 +5,69 @@ Puppis-EVB is released as one hard macro, and every release of the block is
 named by its commit. The releases are listed newest first, each with the runs
 behind its figures.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is not signed off: the hand-off's view check fails on two
+pessimistic late arcs of the top's shift views at the slow corner (10.7 and
+11.0 ps against the 10 ps bar), and its release run is named in
+``runs/runs.csv``.
+
+Release 1.3.1 keeps the function, RTL, patch and layouts of release 1.3 and
+changes what the chip receives: hand-off views of both levels made from
+sign-off's own parasitics, one spare antenna diode on each strobe net in a
+second metal-only pass (``eco/strobe_diodes``), and the hold-off case back in
+the testbench, specified in a second patch (``eco/holdoff/holdoff.patch``).
+Its masks replace release 1.3's metal masks, which were not ordered. The
+README gives its figures and what is open, and the plan (section Hand-off
+views at sign-off's parasitics, and the strobe pins protected) its design.
+
 Release 1.3
 -----------
 
-Release 1.3 is commit 984c688. It keeps release 1.2's base layers and changes
-the top in metal and vias alone, so that an AXI4-Lite write with any strobe
-low is refused with SLVERR. The change is kept as a patch and an ECO case in
-``eco/partial_writes`` and made on the rebuilt release 1.2 top, whose layouts
-are first held to their record in ``eco/base``. The README gives its figures
-and what is open, and the plan (section Partial writes refused) its design.
+Release 1.3 is commit 984c688, on which ``make signoff
+SIGNOFF_FLAGS=--release`` ran whole from a clean clone with ``build/`` empty
+and an empty HOME (run m7, 90 minutes, every step passed). It keeps release
+1.2's base layers and changes the top in metal and vias alone, so that an
+AXI4-Lite write whose ``s_axil_wstrb`` is not all ones changes nothing and is
+answered SLVERR (the plan, section Partial writes refused). Release 1.2 wrote
+every accepted write as a full word. The partitions, outlines, limits and
+targets are those of release 1.2 at both grades.
+
+The change is one patch, ``eco/partial_writes/partial_writes.patch``
+(interface specification, reference model, AXI4-Lite slave and top
+testbench), applied to copies of the frozen sources, and an ECO case that the
+ECO stage made on the rebuilt release 1.2 top, whose layouts were first held
+to their record in ``eco/base``. The change, made by the ECO stage on the
+release 1.2 top (run w0), and its sign-off (runs w1 and w2, and m7):
+
+=========================================  ==================================================
+Figure                                     Value
+=========================================  ==================================================
+Spares taken                               9 gates and 5 ``buf_4`` from clusters c17, c28,
+                                           c29, c32, c40 and c41 at the strip's east end; no
+                                           flop, no diode
+Nets rerouted                              35 (21 released, 14 new), every other net held
+Cells added, removed, resized, moved       0 (sign-off's ``[frozen]``)
+GDS layers changed                         Metal2 to Metal5, TopMetal1, Via1 to Via4 and
+                                           TopVia1, 24 to 260 changed shapes a layer (run w5)
+Setup at the address register from a       +4.242 / +3.442 ns
+strobe, slow corner, 115 / 125 MHz
+Hold at that register, fast corner         +0.432 ns at both grades, its worst path from
+                                           ``s_axil_araddr[11]``
+Top setup slack, 115 / 125 MHz             +0.811 / +0.411 ns, as before the change
+Top hold slack                             +0.069 ns, as before the change
+Refused writes checked by the testbench    91 (at least 75)
+Layout checks (run w4)                     flat +0.691 / +0.291 ns setup and +0.047 ns hold,
+                                           port skew 0.211 ns, added IR VDD 0.826 / 0.898%,
+                                           idle 7.8% and one beam 37.8%
+=========================================  ==================================================
+
+Its hand-off views came from the flow's extraction, and release 1.3.1's
+supersede them. The strobe pins left the chip 13.3 to 37.0 um2 of metal
+before a diode was needed, which release 1.3.1 mends. Its testbench only
+raised ``HOLDOFF`` under load after the case that lowered it had failed 20 of
+120 seeds, and release 1.3.1 puts that case back with its outcome specified.
 
 Release 1.2
 -----------

@@ -89,3 +89,12 @@ w6,e9841d0,puppis_evb,eco bench,,,,,,,,simulator runs of the patched testbench: 
 w7,fe7388c,puppis_evb,eco bench,,,,,,,,Verilator runs of the patched testbench after the HOLDOFF fix: the strobes run passes 120 of 120 (seeds 1 to 40 with no random reset and random resets 1 and 2; 100 of 120 before the fix); the other 11 runs pass from all ones
 m6,081f16e,both,make signoff release,,,,,,,,make signoff SIGNOFF_FLAGS=--release on a clean clone of 081f16e with build/ empty and an empty HOME: the rebuilt release 1.2 layouts matched their record (38 and 34 layers and every cell); the change came out byte for byte that of w0; the extra DRC rules of the changed top failed because they started before the partition's run had written the report they read; stopped after 12 minutes and run again as m7 with the order fixed
 m7,984c688,both,make signoff release,0.291,0.000,0.047,,0,,95777,make signoff SIGNOFF_FLAGS=--release on a clean clone of 984c688 with build/ empty and an empty HOME in 90 minutes (four sign-off runs side by side at 4 jobs each; CI beside it): rebuilt release 1.2 layouts matched their record (34 and 38 layers; 41006 and 69061 cells) and are byte for byte those of m5; the change byte for byte that of w0; all six configurations SIGNOFF PASS at the release bars with every record within 2%; extra DRC rules on the changed top passed; every project check passed on both releases at both grades; both hand-offs built with every view within 8.8 ps; the strobe LEF check and its bad case passed
+x0,1572017,puppis_evb,signoff on new views,0.413,0.000,0.069,,0,,25006,signoff run of release12_new_views.toml and _125.toml (release 1.2's top on the partition's views from its sign-off runs) outside the release: every check passed at both grades with no hold miss (setup +0.875/+0.413 ns; hold +0.069 ns); the first run of each failed only the record check for want of recorded figures; a second run of each with --record gave SIGNOFF PASS
+x1,dc1b5ce,puppis_evb,eco stage diodes,0.406,0.000,0.087,,0,,,make eco BUILD=build/eco/partial_writes ECO_CASE=eco/strobe_diodes on the release 1.3 top: spare diodes of c41 c29 c40 c28 on s_axil_wstrb[1] [0] [3] [2] at 123.2 to 242.8 um from their pins; 8 nets rerouted (4 strobes and 4 tie nets); 0 cells added removed resized or moved; 0 antenna violations and 0 route DRC markers; netlist equal to the patched RTL's (16714 points); strobe hold +0.504 ns; 77 s; the same database byte for byte in two runs; the bad case stops in the edit naming 12 nets
+x2,1572017,puppis_evb,eco signoff 115,0.875,0.000,0.069,,0,,25006,signoff run --record of strobe_diodes.toml on the partition's new views: SIGNOFF PASS; frozen base layers ports pins outline unchanged against release 1.2; cells added removed resized moved 0; nets rerouted 37; 0 antenna violations; refused writes 91; coverage 99.2/98.8%; mutants 27/30 and 20/20; the three planted faults caught
+x3,1572017,puppis_evb,eco signoff 125,0.413,0.000,0.069,,0,,25006,signoff run --record of strobe_diodes_125.toml: SIGNOFF PASS; frozen figures as x2
+x4,1572017,puppis_evb,drc extra rules,,,,,0,,,signoff run --only drc of strobe_diodes_extra_rules.toml on release 1.3.1's merged GDS: the kit's main and extra DRC rules passed
+x5,aad3e9b,puppis_evb,eco layout checks,0.291,0.000,0.047,,,,,make release-131-checks in build/eco/partial_writes/eco/strobe_diodes at both grades: every check passed; flat +0.691/+0.291 ns setup and +0.047 ns hold; port skew 0.211 ns; added IR VDD 0.826/0.898% VSS 0.679/0.738%; idle 7.8% and one beam 37.8%; boundary budgets met; 18 spares marked used; 30 minutes
+x6,f18da4a,both,eco handoff,,,,,,,,make release-131-handoff and release-131-cases: views of both levels from sign-off's SPEF at both grades; the view check at every port passed every session of the partition (2.1 ps or less) and of the top but its shift views at the slow corner (mbist_done and mbist_fail late rise 10.7 and 11.0 ps above the layout; both grades; both timers); optimism against ideal inputs 0.7 ps partition and 3.4 ps top; SPEF corner order held on every net (resistance equal at all corners); spares by pass 14 and 4; layers changed Metal2 to Metal5 TopMetal1 Via1 to Via4 TopVia1; every strobe pin allows 12630 um2 or more against 14.6 um2 at s_axil_wdata[14]; every bad case failed as it must
+x7,1572017,puppis_evb,eco bench,,,,,,,,simulator runs of the testbench patched for release 1.3.1: the holdoff run passes 40 of 40 seeds in the project's simulator and 40 of 40 in Verilator with 110 and 140 late records in all; all 12 sign-off runs pass in 11.0 s; two RTL copies with late records miscounted or dropped fail it; registers and strobes share one run with 1099 checks
+x8,3b89900,puppis_evb,release 1.3 record,,,,,,,,make release13-record on the release 1.3 top (w0 repeated byte for byte in m6 and m7): 38 layers and 69061 cells; make check-release13-case with spare_c17_nand2_1 moved one site fails in the DEF and the GDS
