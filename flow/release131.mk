@@ -18,17 +18,12 @@ RELEASE131_MIRROR_MAKE = $(MAKE) --no-print-directory BUILD=$(RELEASE131_DIR) EC
   HANDOFF_BEAM_RUN=$(SIGNOFF_OUT)/evb_beam HANDOFF_TOP_RUN=$(RELEASE131_RUN_115) \
   HANDOFF_BEAM_RUN_125=$(SIGNOFF_OUT)/evb_beam_125 HANDOFF_TOP_RUN_125=$(RELEASE131_RUN_125)
 
-.PHONY: release-131 release-131-checks release-131-handoff release-131-cases beam-views-115 beam-views-125 \
-  spares-taken spares-taken-case
+.PHONY: release-131 release-131-checks release-131-handoff release-131-cases spares-taken spares-taken-case
 
 # The second pass, once the rebuilt release 1.3 top matches its record.
 release-131: release-eco
 	@$(MAKE) --no-print-directory check-release13
 	$(MAKE) --no-print-directory eco BUILD=$(RELEASE_ECO_DIR) ECO_CASE=$(RELEASE131_ECO)
-
-# The partition's views of each grade, which the changed top's sign-off reads.
-beam-views-115: $(filter $(VIEWS_DIR)/evb_beam/115/%,$(SIGNOFF_VIEWS_evb_beam))
-beam-views-125: $(filter $(VIEWS_DIR)/evb_beam/125/%,$(SIGNOFF_VIEWS_evb_beam))
 
 # Every layout check of release 1.3, on the release 1.3.1 top at both grades.
 release-131-checks:

@@ -71,6 +71,11 @@ signoff-views: signoff-views-evb_beam signoff-views-puppis_evb
 signoff-views-evb_beam: $(SIGNOFF_VIEWS_evb_beam)
 signoff-views-puppis_evb: $(SIGNOFF_VIEWS_puppis_evb)
 
+# The partition's views of each grade, which the changed top's sign-off reads.
+.PHONY: beam-views-115 beam-views-125
+beam-views-115: $(filter $(VIEWS_DIR)/evb_beam/115/%,$(SIGNOFF_VIEWS_evb_beam))
+beam-views-125: $(filter $(VIEWS_DIR)/evb_beam/125/%,$(SIGNOFF_VIEWS_evb_beam))
+
 # VIEW CHECK
 # Every arc and check at every port that the view's mode times, from the view read back in
 # the router's timer and in OpenSTA, against the layout timed with the SPEF that the check
