@@ -53,17 +53,18 @@ spares-taken: scripts/handoff/spares_taken.py
 	$(PYTHON) scripts/handoff/spares_taken.py $(RELEASE131_DIR)/checks/spares_puppis_evb.csv \
 	  $(foreach entry,$(SPARE_PASSES),--pass $(entry)) --out $(RELEASE131_HANDOFF)/puppis_evb_spares.csv
 
-# Release 1.3's inventory, which lacks the diodes, against both passes must fail.
+# The changed top's inventory against release 1.3's pass alone must fail: the diodes are
+# used, and no pass names them.
 spares-taken-case: scripts/handoff/spares_taken.py
-	$(call require_files,$(RELEASE_ECO_DIR)/checks/spares_puppis_evb.csv)
+	$(call require_files,$(RELEASE131_DIR)/checks/spares_puppis_evb.csv $(RELEASE_ECO_DIR)/1_edit_report.txt)
 	@mkdir -p $(RELEASE131_DIR)/checks
-	@$(PYTHON) scripts/handoff/spares_taken.py $(RELEASE_ECO_DIR)/checks/spares_puppis_evb.csv \
-	  $(foreach entry,$(SPARE_PASSES),--pass $(entry)) --out $(RELEASE131_DIR)/checks/spares_case.csv \
+	@$(PYTHON) scripts/handoff/spares_taken.py $(RELEASE131_DIR)/checks/spares_puppis_evb.csv \
+	  --pass release-1.3=$(RELEASE_ECO_DIR)/1_edit_report.txt --out $(RELEASE131_DIR)/checks/spares_case.csv \
 	  > $(RELEASE131_DIR)/checks/spares_case.txt 2>&1; status=$$?; cat $(RELEASE131_DIR)/checks/spares_case.txt; \
-	if [ $$status -eq 1 ] && grep -q '^fault: spare_c28_diode was taken by release-1.3.1, but the layout has it free$$' \
+	if [ $$status -eq 1 ] && grep -q '^fault: spare_c28_diode is used in the layout, but no pass took it$$' \
 	  $(RELEASE131_DIR)/checks/spares_case.txt; then \
-	  echo "the spare count by pass failed on release 1.3's inventory, as it must"; \
-	else echo "the spare count by pass did not fail on release 1.3's inventory"; exit 1; fi
+	  echo "the spare count by pass failed without release 1.3.1's pass, as it must"; \
+	else echo "the spare count by pass did not fail without release 1.3.1's pass"; exit 1; fi
 
 # BAD CASES OF THE RELEASE'S OWN CHECKS
 # Each needs the routed layouts or the sign-off runs, so they run in the release.
