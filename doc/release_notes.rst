@@ -8,10 +8,12 @@ behind its figures.
 Release 1.3.1
 -------------
 
-Release 1.3.1 is not signed off: the hand-off's view check fails on two
-pessimistic late arcs of the top's shift views at the slow corner (10.7 and
-11.0 ps against the 10 ps bar), and its release run is named in
-``runs/runs.csv``.
+Release 1.3.1 is commit 6c96ec3, and it is not signed off. Its release run
+(m9, from a clean clone of e0c827b, 150 minutes) passed every step but two:
+the hand-off, whose view check fails on two pessimistic late arcs of the
+top's shift views at the slow corner (10.7 and 11.0 ps against the 10 ps
+bar), and the bad cases, one of which read a file that a clean build does not
+make. 6c96ec3 fixes that case, which then passed on the same build (m9b).
 
 Release 1.3.1 keeps the function, RTL, patch and layouts of release 1.3 and
 changes what the chip receives: hand-off views of both levels made from

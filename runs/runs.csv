@@ -98,3 +98,6 @@ x5,aad3e9b,puppis_evb,eco layout checks,0.291,0.000,0.047,,,,,make release-131-c
 x6,f18da4a,both,eco handoff,,,,,,,,make release-131-handoff and release-131-cases: views of both levels from sign-off's SPEF at both grades; the view check at every port passed every session of the partition (2.1 ps or less) and of the top but its shift views at the slow corner (mbist_done and mbist_fail late rise 10.7 and 11.0 ps above the layout; both grades; both timers); optimism against ideal inputs 0.7 ps partition and 3.4 ps top; SPEF corner order held on every net (resistance equal at all corners); spares by pass 14 and 4; layers changed Metal2 to Metal5 TopMetal1 Via1 to Via4 TopVia1; every strobe pin allows 12630 um2 or more against 14.6 um2 at s_axil_wdata[14]; every bad case failed as it must
 x7,1572017,puppis_evb,eco bench,,,,,,,,simulator runs of the testbench patched for release 1.3.1: the holdoff run passes 40 of 40 seeds in the project's simulator and 40 of 40 in Verilator with 110 and 140 late records in all; all 12 sign-off runs pass in 11.0 s; two RTL copies with late records miscounted or dropped fail it; registers and strobes share one run with 1099 checks
 x8,3b89900,puppis_evb,release 1.3 record,,,,,,,,make release13-record on the release 1.3 top (w0 repeated byte for byte in m6 and m7): 38 layers and 69061 cells; make check-release13-case with spare_c17_nand2_1 moved one site fails in the DEF and the GDS
+m8,3f53174,both,make signoff release,,,,,,,,make signoff SIGNOFF_FLAGS=--release on a clean clone of 3f53174: the changed top's sign-off failed at both grades because the rule that writes the partition's views stood before the list of views was known and wrote none in a clean build; stopped after 68 minutes; fixed in e0c827b
+m9,e0c827b,both,make signoff release,0.291,0.000,0.047,,0,,95777,make signoff SIGNOFF_FLAGS=--release on a clean clone of e0c827b with build/ empty and an empty HOME in 150 minutes (CI beside it for the first 100): rebuilt release 1.2 layouts and the release 1.3 top matched their records; both partition and both release 1.2 top configurations and both release 1.3.1 configurations SIGNOFF PASS at the release bars; the partition's views the same byte for byte as x6's; extra DRC rules passed; checks of both releases passed; the hand-off failed only on the two late arcs of the top's shift views at the slow corner (10.7 and 11.0 ps; both grades; both timers); the bad cases failed only on the spare count by pass, which read release 1.3's inventory that a clean build does not make
+m9b,6c96ec3,both,release bad cases,,,,,,,,make release-131-cases on m9's build after the spare count's case was changed to read the changed top's inventory: every case failed as it must (17 cases)

@@ -28,7 +28,8 @@ each pass rerouted.
 The table gives release 1.3.1: the changed top from its recording runs x2
 (115 MHz) and x3 (125 MHz) and its checks (runs x4 to x6), and the partition,
 which releases 1.3 and 1.3.1 keep, from its release 1.2 runs b12 and g4. The
-release run (section Release 1.3.1) repeated them from a clean clone. The
+release run m9 (section Release 1.3.1) repeated them from a clean clone, with
+the same results. The
 outlines are fixed at RTL freeze (the plan, section RTL freeze), and the
 sign-off limits hold them by goals on die area.
 
@@ -97,11 +98,24 @@ kit's typical Liberty model and are estimates.
 
 ## Release 1.3.1
 
-Release 1.3.1 is not signed off. Its hand-off view check fails on two
-pessimistic arcs of the top's shift views (section What is closed and what is
-open), so `make signoff SIGNOFF_FLAGS=--release` on a clean clone cannot pass
-whole. Every sign-off configuration of the changed top gives SIGNOFF PASS, and
-the release run and its commit are named in `runs/runs.csv`.
+Release 1.3.1 is commit 6c96ec3, and it is not signed off. Its release run,
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit e0c827b
+with `build/` empty and an empty HOME (run m9, 150 minutes), passed every
+step but two:
+
+- The hand-off failed on the view check's two pessimistic arcs (section What
+  is closed and what is open).
+- The release's bad cases failed on one case, the spare count by pass, which
+  read release 1.3's spare inventory that a clean build does not make.
+  6c96ec3 changes only that case, which then passed with every other case on
+  the same build (run m9b).
+
+Every sign-off configuration of both levels and of the changed top gave
+SIGNOFF PASS at the release bars, the views were written from their runs,
+and the layout checks of both releases and the kit's extra DRC rules passed.
+An earlier run on commit 3f53174 (m8) was stopped after an hour, because a
+clean build did not write the partition's views before the changed top's
+sign-off read them; e0c827b fixed that rule.
 
 Release 1.3.1 keeps the function, RTL, patch, outlines, limits and targets of
 release 1.3 at both grades, and its layouts keep release 1.2's base layers
