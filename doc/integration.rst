@@ -344,9 +344,15 @@ corner's role. The view's writer characterizes each arc with the other
 inputs at the largest transition of its tables in late paths and at 0 in
 early ones, so the layout is timed the same way for that comparison, and the
 view must also never be more than 10 ps optimistic against a layout with
-ideal inputs. The writer raises each late delay table above the finer grid
-that it was built on, so the late clock-to-output arcs of a view are up to
-13 ps above the layout at the table's own points.
+ideal inputs. The writer raises each late delay table above the grid of
+loads that it was built on, by up to 13 ps at the top. The top's views
+therefore carry output delay tables timed on the layout itself, early and
+late, at every clock transition of the view's tables and at loads from the
+pin's own capacitance up to the driver's limit (7 to 15 points, each load
+0.6 of the next), so that a load of a few femtofarads is read between close
+points; the other arcs of the top and every arc of the partition's views are
+the writer's. The top's views were within 3.6 ps of their layout and the
+partition's within 2.1 ps (run y0).
 
 Spare cells and ECOs
 --------------------

@@ -1275,6 +1275,20 @@ than its layout or of another layout stops the view, and so does a loaded net
 that the SPEF leaves out. The top's views read the partition's views of the
 same grade, mode and corner. The hand-off's SPEF files are the run's own.
 
+The view writer tabulates each clock-to-output arc on a grid of loads, each
+0.6 of the next up to the driver's limit, keeps a few of its points and
+raises the late table above the rest. At the top, whose clock-to-output arcs
+are the longest of either level (up to 8.4 ns at the slow corner), that put
+the late tables up to 13 ps above the layout, over the view check's bar at
+the chip's load. The top's views therefore have every output's early and
+late delay tables timed again in the same session, on the same layout, SPEF
+and constraints, at every clock transition of the view's tables and at the
+writer's loads continued down to the pin's own capacitance by the same ratio,
+with the other inputs held as the writer holds them
+(``scripts/handoff/output_tables.tcl``). The writer's own view is kept beside
+it. The partition's views keep the writer's tables, which are within 2.1 ps
+of the layout and are what the changed top was signed off on.
+
 The view check finds the corner's SPEF in the sign-off run by the corner's
 role, which the run's timing scripts name, and not through the view's inputs.
 It times every port that the view's mode constrains and compares every arc

@@ -74,5 +74,6 @@ release-131-cases:
 	$(MAKE) --no-print-directory eco-diodes-case-bad BUILD=$(RELEASE_ECO_DIR) || status=1; \
 	$(MAKE) --no-print-directory spares-taken-case || status=1; \
 	$(MAKE) --no-print-directory pin-antenna-case || status=1; \
-	$(RELEASE131_MIRROR_MAKE) check-views-signoff-case check-views-cases spef-order-case check-views-unannotated-case || status=1; \
+	$(RELEASE131_MIRROR_MAKE) check-views-signoff-case check-views-cases spef-order-case check-views-unannotated-case \
+	  output-tables-case || status=1; \
 	exit $$status

@@ -47,10 +47,24 @@ define view_run
 	  { echo "the sign-off run $(HANDOFF_RUN_$(1)_$(2)) is older than $$$$file"; exit 1; }; done
 endef
 
+# OUTPUT TABLES
+# The writer keeps a few points of each output's load grid and raises its late table above
+# the rest. On the top, whose clock-to-output arcs are the longest of either level (to
+# 8.4 ns), that left two late arcs of the slow shift views 10.7 and 11.0 ps above the layout
+# at the chip's load, over the view check's bar. The top's views therefore have every
+# output's early and late delay tables timed again on the layout, on the same SPEF and
+# constraints, at the writer's loads continued down to the pin's own capacitance
+# (scripts/handoff/output_tables.tcl); the writer's own view is kept in writer/. The
+# partition's views keep the writer's tables: they are within 2.1 ps of the layout, and
+# they are what the changed top was signed off on.
+OUTPUT_TABLE_LEVELS := puppis_evb
+output_tables = $(if $(filter $(OUTPUT_TABLE_LEVELS),$(1)),$(2))
+
 # $(call view_rule,LEVEL,GRADE,MODE,CORNER)
 define view_rule
 $(VIEWS_DIR)/$(1)/$(2)/inputs_$(3)_$(4).sha: scripts/handoff/signoff_view.tcl flow/common/views.tcl \
     $(wildcard constraints/$(1)_*.sdc) constraints/speed_grade.sdc \
+    $(call output_tables,$(1),scripts/handoff/output_tables.tcl scripts/handoff/output_tables.py scripts/handoff/port_arcs.tcl) \
     $(if $(filter puppis_evb,$(1)),$(call signoff_view,evb_beam,$(2),$(3),$(4))) FORCE
 	$(call view_run,$(1),$(2))
 	$$(call content_stamp,$(HANDOFF_DB_$(1)) $(call signoff_spef,$(1),$(2),$(4)) $$(filter-out FORCE,$$^),\
@@ -60,7 +74,7 @@ $(call signoff_view,$(1),$(2),$(3),$(4)): $(VIEWS_DIR)/$(1)/$(2)/inputs_$(3)_$(4
 	$$(call logged,$(VIEWS_DIR)/$(1)/$(2)/logs/view_$(3)_$(4).log,$(VIEW_ENV_$(1)) \
 	  $(if $(filter puppis_evb,$(1)),$(call top_view_libs,$(2),$(3))) SPEED_GRADE=$(2) VIEW_MODE=$(3) CORNER=$(4) \
 	  VIEWS_DIR=$(VIEWS_DIR)/$(1)/$(2) ODB_FILE=$(HANDOFF_DB_$(1)) SPEF_FILE=$(call signoff_spef,$(1),$(2),$(4)) \
-	  $$(PNR_RUN) scripts/handoff/signoff_view.tcl)
+	  $(call output_tables,$(1),OUTPUT_TABLES=1 PYTHON=$(PYTHON)) $$(PNR_RUN) scripts/handoff/signoff_view.tcl)
 .PRECIOUS: $(VIEWS_DIR)/$(1)/$(2)/inputs_$(3)_$(4).sha
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),\
@@ -255,6 +269,27 @@ check-views-signoff-case: $(VIEW_FAST_CASE_ARCS) scripts/handoff/signoff_view.tc
 	  $(VIEW_FAST_CASE_DIR)/report.txt; then \
 	  echo "the view check failed on the slow view written from the fast SPEF, at m_axis_tvalid, as it must"; \
 	else echo "the view check did not fail at m_axis_tvalid on the slow view written from the fast SPEF"; exit 1; fi
+
+# The top's slow shift view rewritten from its measured tables with one point of
+# mbist_fail's late rise table dropped must stop, naming the output and the point.
+OUTPUT_TABLES_CASE_DIR := $(call view_check_dir,puppis_evb,115)/cases_output_tables
+OUTPUT_TABLES_WRITER := $(VIEWS_DIR)/puppis_evb/115/writer/puppis_evb_shift_slow
+.PHONY: output-tables-case
+output-tables-case: $(call signoff_view,puppis_evb,115,shift,slow) scripts/handoff/output_tables.py \
+    tests/cases/output_tables_point_dropped.sed
+	@rm -rf $(OUTPUT_TABLES_CASE_DIR) && mkdir -p $(OUTPUT_TABLES_CASE_DIR)
+	@sed -f tests/cases/output_tables_point_dropped.sed $(OUTPUT_TABLES_WRITER).measured.tsv \
+	  > $(OUTPUT_TABLES_CASE_DIR)/measured.tsv
+	@! cmp -s $(OUTPUT_TABLES_WRITER).measured.tsv $(OUTPUT_TABLES_CASE_DIR)/measured.tsv || \
+	  { echo "tests/cases/output_tables_point_dropped.sed changed nothing"; exit 1; }
+	@$(PYTHON) scripts/handoff/output_tables.py rewrite $(OUTPUT_TABLES_WRITER).lib $(OUTPUT_TABLES_WRITER).grid.tsv \
+	  $(OUTPUT_TABLES_CASE_DIR)/measured.tsv $(OUTPUT_TABLES_CASE_DIR)/view.lib $(OUTPUT_TABLES_CASE_DIR)/report.txt \
+	  > $(OUTPUT_TABLES_CASE_DIR)/rewrite.log 2>&1; status=$$?; cat $(OUTPUT_TABLES_CASE_DIR)/rewrite.log; \
+	if [ $$status -eq 1 ] && [ ! -f $(OUTPUT_TABLES_CASE_DIR)/view.lib ] && \
+	  grep -q '^FAIL: .* has no late rise arrival at output mbist_fail for transition 0 and load 0.0054127$$' \
+	  $(OUTPUT_TABLES_CASE_DIR)/rewrite.log; then \
+	  echo "the output tables stopped at the missing point, as they must"; \
+	else echo "the output tables were written with a point missing"; exit 1; fi
 
 # The hand-off copies every view of both levels.
 handoff: $(SIGNOFF_VIEWS_evb_beam) $(SIGNOFF_VIEWS_puppis_evb)

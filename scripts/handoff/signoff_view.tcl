@@ -145,5 +145,17 @@ puts "annotation: every loaded net has parasitics from $spef; $unloaded drivers 
 # macro's arcs as those of any cell, so the level's own derates stay out.
 unset_timing_derate
 set name [expr {$mode eq "func" ? $design : "${design}_shift"}]
-write_timing_model -library_name ${name}_$corner -cell_name $design $views/${name}_$corner.lib
-puts "view $views/${name}_$corner.lib from $spef"
+set view_file $views/${name}_$corner.lib
+# With OUTPUT_TABLES set, the writer's view is kept apart and its output delay tables are
+# timed again on the layout (scripts/handoff/output_tables.tcl).
+if {[info exists ::env(OUTPUT_TABLES)] && $::env(OUTPUT_TABLES) eq "1"} {
+  file mkdir $views/writer
+  set written $views/writer/${name}_$corner.lib
+} else {
+  set written $view_file
+}
+write_timing_model -library_name ${name}_$corner -cell_name $design $written
+if {$written ne $view_file} {
+  source scripts/handoff/output_tables.tcl
+}
+puts "view $view_file from $spef"

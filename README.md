@@ -75,8 +75,8 @@ sign-off limits hold them by goals on die area.
 | BIST on all 13 SRAMs, final netlists, at the grade's clock | passes | passes | passes | x5, `make check-bist-netlist` |
 | BIST test time, `clk` cycles after reset | 10,247 partition, 17,927 top | exact in both testbenches | exact | b12, x2, g4, x3 |
 | No unknown control output after reset, patched RTL | none | none | same RTL | x5, `make check-xprop` |
-| Hand-off views from sign-off's SPEF, every arc at every port | within 10 ps | not met: partition 2.1 ps, top 7.9 ps, but the top's shift view at the slow corner is 10.7 and 11.0 ps above its layout on `mbist_done` and `mbist_fail` late rise | the same views, the same two arcs | x6, `make check-views` |
-| Views never optimistic against a layout with ideal inputs | by at most 10 ps | 0.7 ps partition, 3.4 ps top | same | x6 |
+| Hand-off views from sign-off's SPEF, every arc at every port | within 10 ps | partition 2.1 ps, top 3.6 ps (the top's output delay tables timed on its layout) | the same views | y0, `make check-views` |
+| Views never optimistic against a layout with ideal inputs | by at most 10 ps | 0.7 ps partition, 3.4 ps top | same | y0 |
 | Sign-off's SPEF files in corner order | C slow > typ > fast, R never lower at a slower corner | every net of both levels (R equal at all corners) | same | x6, `make spef-order-*` |
 | Strobe pins' allowed chip metal | >= the least of the other `s_axil_` inputs | 12,630 um2 or more against 14.6 um2 (13.3 um2 in release 1.3) | same | x6, `make pin-antenna` |
 | Coverage, lines and branches, patched RTL | >= 90% | 98.6% and 98.8% partition, 99.2% and 98.8% top | same | b12, x2 |
@@ -179,25 +179,24 @@ Open, each in `signoff/pending`:
 - Four mutants that no test catches, one in the partition (91) and three at
   the top (6, 18, 28). Each row gives the reason that no port shows it.
 
-Open, not met:
-
-- The hand-off's view check fails on two arcs of the top's shift views at the
-  slow corner, at both grades and in both timers: `mbist_done` and
-  `mbist_fail` late rise at slew 0 are 10.7 and 11.0 ps above the layout,
-  against the 10 ps bar (run x6). Both are pessimistic. The view's writer
-  raises each late delay table above the finer grid that it builds on, and
-  these two outputs keep only three load points, so their tables are raised
-  by about 12.7 ps at every point; no option of the writer changes it
-  (`tools/README.rst`). Every other arc of every view of both levels is
-  within the bar. The bar stays, so the hand-off step of the release run
-  fails.
+Closed since run m9: the view check. In release 1.3.1's first hand-off (run
+x6) two late arcs of the top's shift views at the slow corner, `mbist_done`
+and `mbist_fail`, stood 10.7 and 11.0 ps above the layout, against the 10 ps
+bar, because the view writer raises each late delay table by up to 13 ps.
+The top's views now carry every output's early and late delay tables timed
+on the layout itself, in the session that writes the view
+(`scripts/handoff/output_tables.tcl`); every view of both levels is then
+within 3.6 ps (run y0, run record r9). The bar was not changed.
 
 Known weaknesses:
 
-- The view writer raises each late delay table above the finer grid that it
-  builds on, so a view's late clock-to-output arcs lie up to 13 ps above the
-  layout (pessimistic), and characterizes input checks with the other inputs
-  at its largest transition, which the view check reproduces (tools/README.rst).
+- The view writer raises each late delay table by up to 13 ps and
+  characterizes input checks with the other inputs at its largest
+  transition, which the view check reproduces (tools/README.rst). The top's
+  output delay tables are timed on the layout instead; its input checks and
+  every arc of the partition's views are the writer's, so the partition's
+  late clock-to-output arcs keep their raise (within 2.1 ps of the layout
+  at the check's load of 10 fF, run y0).
 - The views of the two grades are the same files in content; each grade keeps
   its own, written from its own run.
 - The flow's estimating RC stays at the platform's values, with a tenth of the
