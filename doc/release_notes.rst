@@ -8,12 +8,16 @@ behind its figures.
 Release 1.3.1
 -------------
 
-Release 1.3.1 is commit 6c96ec3, and it is not signed off. Its release run
-(m9, from a clean clone of e0c827b, 150 minutes) passed every step but two:
-the hand-off, whose view check fails on two pessimistic late arcs of the
-top's shift views at the slow corner (10.7 and 11.0 ps against the 10 ps
-bar), and the bad cases, one of which read a file that a clean build does not
-make. 6c96ec3 fixes that case, which then passed on the same build (m9b).
+Release 1.3.1 is commit 6e76fd5, on which ``make signoff
+SIGNOFF_FLAGS=--release`` passed whole from a clean clone with ``build/``
+empty and an empty HOME (run m10, 137 minutes): both bases rebuilt and held
+to their records, every sign-off configuration of both levels and of the
+changed top at both grades, the views made from those runs with every arc
+at every port within 3.6 ps, every layout check, the hand-off and the
+release's bad cases. An earlier run (m9, on e0c827b) failed the view check on
+two pessimistic late arcs of the top's shift views at the slow corner (10.7
+and 11.0 ps against the 10 ps bar); from 6e76fd5 the top's views carry output
+delay tables timed on the layout (run record r9), and the bar stayed.
 
 Release 1.3.1 keeps the function, RTL, patch and layouts of release 1.3 and
 changes what the chip receives: hand-off views of both levels made from

@@ -159,7 +159,8 @@ point of that grid. These two outputs keep three load points (0.0059, 0.36 and
 0.6 pF), so their late tables sit about 12.7 ps above the layout at every
 point, while their early tables are exact. Timing the layout with every other
 input at the largest transition moves neither arc. The bar was not changed,
-so the hand-off step fails on these two arcs.
+so the hand-off step fails on these two arcs. Run record r9 describes the change
+that closed them: the top's output delay tables timed on the layout.
 
 Before that, the check at every port failed the partition's views by up to
 24.2 ps on input setups (213 faults at slow). The writer characterizes each

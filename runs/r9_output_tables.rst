@@ -103,3 +103,36 @@ Run y1: the release's bad cases
 -------------------------------
 
 ``make release-131-cases`` on the same build, with the new case.
+Every one of the 18 cases failed as it must, the new one among them: the
+view was not written, and the error named ``mbist_fail``, its late rise, the
+transition 0 and the load 0.0054127 pF.
+
+Run m10: the release
+--------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of 6e76fd5, with
+``build/`` empty and an empty HOME, passed whole in 137 minutes:
+
+::
+
+    signoff:evb_beam             PASS
+    views:evb_beam-115           PASS
+    signoff:evb_beam_125         PASS
+    drc-extra-rules:release-1.3.1 PASS
+    views:evb_beam-125           PASS
+    signoff:puppis_evb           PASS
+    signoff:puppis_evb_125       PASS
+    signoff:strobe_diodes        PASS
+    signoff:strobe_diodes_125    PASS
+    checks:release-1.3.1         PASS
+    checks:release-1.2           PASS
+    handoff:release-1.3.1        PASS
+    cases:release-1.3.1          PASS
+
+The rebuilt release 1.2 partition and top (34 and 38 layers, 41,006 and
+69,061 cells) and the rebuilt release 1.3 top matched their records. The
+sign-off figures are those of runs b12, g4, m7, x2 and x3 (the changed top:
+setup +0.875 and +0.413 ns, hold +0.069 ns), and flat timing across the
+levels gave +0.291 ns setup at 125 MHz and +0.047 ns hold. The 24 views of
+both levels were byte for byte those of run y0, and their checks gave the
+same figures.

@@ -101,3 +101,6 @@ x8,3b89900,puppis_evb,release 1.3 record,,,,,,,,make release13-record on the rel
 m8,3f53174,both,make signoff release,,,,,,,,make signoff SIGNOFF_FLAGS=--release on a clean clone of 3f53174: the changed top's sign-off failed at both grades because the rule that writes the partition's views stood before the list of views was known and wrote none in a clean build; stopped after 68 minutes; fixed in e0c827b
 m9,e0c827b,both,make signoff release,0.291,0.000,0.047,,0,,95777,make signoff SIGNOFF_FLAGS=--release on a clean clone of e0c827b with build/ empty and an empty HOME in 150 minutes (CI beside it for the first 100): rebuilt release 1.2 layouts and the release 1.3 top matched their records; both partition and both release 1.2 top configurations and both release 1.3.1 configurations SIGNOFF PASS at the release bars; the partition's views the same byte for byte as x6's; extra DRC rules passed; checks of both releases passed; the hand-off failed only on the two late arcs of the top's shift views at the slow corner (10.7 and 11.0 ps; both grades; both timers); the bad cases failed only on the spare count by pass, which read release 1.3's inventory that a clean build does not make
 m9b,6c96ec3,both,release bad cases,,,,,,,,make release-131-cases on m9's build after the spare count's case was changed to read the changed top's inventory: every case failed as it must (17 cases)
+y0,6e76fd5,both,eco handoff,,,,,,,,make release-131-handoff on the build of runs x0 to x8 with the top's output delay tables timed on its layout: every view check session of both levels at both grades passed in both timers (partition 2.1 ps and top 3.6 ps largest difference; optimism 0.7 and 3.4 ps); mbist_done and mbist_fail late rise agree with the layout to 0.0 ps at slew 0; the partition's views byte for byte those of m9; strobe pins unchanged (12630 um2 or more); run record r9
+y1,6e76fd5,both,release bad cases,,,,,,,,make release-131-cases on the same build: every case failed as it must (18 cases) including output-tables-case (one measured point of mbist_fail dropped stops the view)
+m10,6e76fd5,both,make signoff release,0.291,0.000,0.047,,0,,95777,make signoff SIGNOFF_FLAGS=--release on a clean clone of 6e76fd5 with build/ empty and an empty HOME in 137 minutes: passed whole; rebuilt release 1.2 layouts and the release 1.3 top matched their records; both partition and both release 1.2 top configurations and both release 1.3.1 configurations SIGNOFF PASS at the release bars (changed top +0.875/+0.413 ns setup and +0.069 ns hold); views of both levels byte for byte those of y0 and every view check session passed (partition 2.1 ps and top 3.6 ps); checks of both releases; extra DRC rules; hand-off; 18 bad cases; names release 1.3.1

@@ -28,7 +28,7 @@ each pass rerouted.
 The table gives release 1.3.1: the changed top from its recording runs x2
 (115 MHz) and x3 (125 MHz) and its checks (runs x4 to x6), and the partition,
 which releases 1.3 and 1.3.1 keep, from its release 1.2 runs b12 and g4. The
-release run m9 (section Release 1.3.1) repeated them from a clean clone, with
+release run m10 (section Release 1.3.1) repeated them from a clean clone, with
 the same results. The
 outlines are fixed at RTL freeze (the plan, section RTL freeze), and the
 sign-off limits hold them by goals on die area.
@@ -92,30 +92,31 @@ sign-off limits hold them by goals on die area.
 The plan (section Cell counts against the plan) explains the cell rows, and
 its section Spare cells and the ECO stage derives the spare count from the
 distance rule. Runs are listed in `runs/runs.csv`, with records of those that
-decided something (release 1.3.1's in `runs/r8_release131.rst`), and the
+decided something (release 1.3.1's in `runs/r8_release131.rst` and
+`runs/r9_output_tables.rst`), and the
 sign-off figures in `runs/signoff.csv`. The SRAM power figures rest on the
 kit's typical Liberty model and are estimates.
 
 ## Release 1.3.1
 
-Release 1.3.1 is commit 6c96ec3, and it is not signed off. Its release run,
-`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit e0c827b
-with `build/` empty and an empty HOME (run m9, 150 minutes), passed every
-step but two:
+Release 1.3.1 is commit 6e76fd5, on which `make signoff
+SIGNOFF_FLAGS=--release` passed whole from a clean clone with `build/` empty
+and an empty HOME (run m10, 137 minutes). The rebuilt release 1.2 layouts and
+the rebuilt release 1.3 top matched their records; both partition
+configurations, release 1.2's top and the changed top gave SIGNOFF PASS at
+both grades at the release bars; the views were written from those runs and
+every view of both levels passed its check at every port; the kit's extra DRC
+rules, the layout checks of both releases, the hand-off and all 18 bad cases
+of the release passed.
 
-- The hand-off failed on the view check's two pessimistic arcs (section What
-  is closed and what is open).
-- The release's bad cases failed on one case, the spare count by pass, which
-  read release 1.3's spare inventory that a clean build does not make.
-  6c96ec3 changes only that case, which then passed with every other case on
-  the same build (run m9b).
-
-Every sign-off configuration of both levels and of the changed top gave
-SIGNOFF PASS at the release bars, the views were written from their runs,
-and the layout checks of both releases and the kit's extra DRC rules passed.
-An earlier run on commit 3f53174 (m8) was stopped after an hour, because a
-clean build did not write the partition's views before the changed top's
-sign-off read them; e0c827b fixed that rule.
+Two earlier release runs did not pass whole. Run m9 (commit e0c827b) failed
+the view check on two pessimistic late arcs of the top's shift views at the
+slow corner, 10.7 and 11.0 ps against the 10 ps bar, and one bad case that
+read a file a clean build does not make (fixed in 6c96ec3). Run m8
+(commit 3f53174) was stopped, because a clean build did not write the
+partition's views before the changed top's sign-off read them (fixed in
+e0c827b). Commit 6e76fd5 has the top's output delay tables timed on its
+layout (run record r9); the bar was not changed.
 
 Release 1.3.1 keeps the function, RTL, patch, outlines, limits and targets of
 release 1.3 at both grades, and its layouts keep release 1.2's base layers
@@ -133,6 +134,8 @@ pins protected).
   (run record r8). On the new views the top's setup slack rose by 64 ps at the
   partition inputs and its hold there fell by 30 ps, with no endpoint failing,
   so no timing-fix pass was needed.
+  The top's views carry every output's delay tables timed on the layout
+  itself, since the writer raises its late tables (run record r9).
 - **Strobe pins.** The ECO stage's third kind, `diodes`, joined one spare
   diode to each `s_axil_wstrb` net in a second pass on the release 1.3 top
   (`eco/strobe_diodes`), after the rebuilt release 1.3 top had matched its
@@ -151,6 +154,16 @@ pins protected).
 
 Closed:
 
+- Release 1.3.1, signed off on commit 6e76fd5 by the whole release run m10
+  from a clean clone.
+- The hand-off's view check: every view of both levels, functional and shift,
+  at each corner and grade, is within 3.6 ps of its layout and never more
+  than 3.4 ps optimistic (run y0, repeated in m10). The top's views carry
+  every output's early and late delay tables timed on the layout itself in
+  the session that writes the view (`scripts/handoff/output_tables.tcl`),
+  because the view writer raises each late table by up to 13 ps, which had
+  put `mbist_done` and `mbist_fail` 10.7 and 11.0 ps above the layout (run
+  x6, run record r9).
 - Release 1.3.1 on release 1.2's base layers: the diode pass, the changed
   top's sign-off at both grades on the partition's views made from sign-off's
   parasitics, the kit's extra DRC rules on its GDS, every layout check of the
@@ -178,15 +191,6 @@ Open, each in `signoff/pending`:
 
 - Four mutants that no test catches, one in the partition (91) and three at
   the top (6, 18, 28). Each row gives the reason that no port shows it.
-
-Closed since run m9: the view check. In release 1.3.1's first hand-off (run
-x6) two late arcs of the top's shift views at the slow corner, `mbist_done`
-and `mbist_fail`, stood 10.7 and 11.0 ps above the layout, against the 10 ps
-bar, because the view writer raises each late delay table by up to 13 ps.
-The top's views now carry every output's early and late delay tables timed
-on the layout itself, in the session that writes the view
-(`scripts/handoff/output_tables.tcl`); every view of both levels is then
-within 3.6 ps (run y0, run record r9). The bar was not changed.
 
 Known weaknesses:
 
