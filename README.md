@@ -201,6 +201,10 @@ Known weaknesses:
   every arc of the partition's views are the writer's, so the partition's
   late clock-to-output arcs keep their raise (within 2.1 ps of the layout
   at the check's load of 10 fF, run y0).
+- The top's output delay tables take the clock transitions of all the
+  writer's tables, whose largest differ slightly, so some tables hold two
+  points 0.6 ps apart near 2.5 ns. The index still rises, and both timers
+  read it (run y0).
 - The views of the two grades are the same files in content; each grade keeps
   its own, written from its own run.
 - The flow's estimating RC stays at the platform's values, with a tenth of the
