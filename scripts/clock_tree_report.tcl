@@ -10,8 +10,8 @@ if {[regexp {WARNING|ERROR} $messages]} {
   puts $messages
   error "reading $::env(SDC_FILE) gave warnings"
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source flow/common/kit_rc.tcl
+kit_rc::extract
 set block [ord::get_db_block]
 
 # TREE ROOTS

@@ -14,8 +14,8 @@ if {[regexp {WARNING|ERROR} $messages]} {
   puts $messages
   error "reading $::env(SDC_FILE) gave warnings"
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source flow/common/kit_rc.tcl
+kit_rc::extract
 
 set report [open $::env(REPORT_FILE) w]
 puts $report "Reset trees of $::env(DESIGN_NAME) in [file tail $::env(ODB_FILE)], func mode, slow corner, $::env(SPEED_GRADE) MHz"

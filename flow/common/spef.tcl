@@ -1,8 +1,9 @@
 read_db $::env(STAGE_ODB)
 
 # PARASITICS
-# The kit has one set of extraction rules, so the file of every corner carries the same RC.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The file of every corner carries the kit's typical RC, as sign-off's typical file does.
+source flow/common/kit_rc.tcl
+set stem [kit_rc::write_corners typ [file dirname [lindex $::env(SPEF_FILES) 0]]/kit_rc]
 foreach spef $::env(SPEF_FILES) {
-  write_spef $spef
+  file copy -force ${stem}_typ.spef $spef
 }

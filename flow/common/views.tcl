@@ -23,7 +23,8 @@ proc read_constraints {sdc} {
   if {[regexp {WARNING|ERROR} $messages]} {
     error "reading $sdc gave warnings"
   }
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/common/kit_rc.tcl
+  kit_rc::set_estimates
 }
 
 proc open_stage {odb {corner slow}} {

@@ -42,11 +42,12 @@ if {[llength $faults]} {
 
 # RESULTS
 # Under the level's own names in the mirror of the build folder. The released databases
-# carry the platform's layer RC, which the level's finish stage sets before it writes
+# carry the kit's layer RC, which the level's finish stage sets before it writes
 # them, and later extractions from a database read it. The changed layout, which comes
 # back through DEF without it, gets the same, so its views and wires are made as the
 # release's are.
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/kit_rc.tcl
+kit_rc::set_estimates
 set stem $::env(RESULTS_DIR)/$::env(ECO_STAGE)
 write_db $stem.odb
 write_def $stem.def

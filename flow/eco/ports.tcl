@@ -7,7 +7,7 @@ eco::read_scenes
 # PATHS FROM THE CHANGED PORTS
 # Worst setup and hold of the paths that start at the ports the change reads, in
 # function, on extracted wires.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+kit_rc::extract
 set ports [get_ports $::env(ECO_PORTS)]
 if {[llength $ports] == 0} {
   error "no port matches $::env(ECO_PORTS)"

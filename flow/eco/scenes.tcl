@@ -23,7 +23,8 @@ proc eco::read_scenes {} {
       error "reading $sdc gave warnings"
     }
   }
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/common/kit_rc.tcl
+  kit_rc::set_estimates
   set_mode func
 }
 

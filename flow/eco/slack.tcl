@@ -5,7 +5,7 @@ read_db $::env(ECO_TIMING_DB)
 eco::read_scenes
 
 # SETUP AND HOLD ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+kit_rc::extract
 set report [open $::env(ECO_TIMING_REPORT) w]
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
   set line [format "%-11s setup_slack_ns %7.3f setup_tns_ns %9.3f hold_slack_ns %7.3f hold_tns_ns %9.3f" $scene \

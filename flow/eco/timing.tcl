@@ -136,7 +136,7 @@ proc split_net {sink spare} {
 }
 
 # FAILING ENDPOINTS
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+kit_rc::extract
 set failing [failing_endpoints]
 puts "Hold endpoints below zero on $::env(ECO_START_DB): [expr {[llength $failing] / 2}]"
 if {![llength $failing]} {

@@ -27,7 +27,8 @@ foreach sdc [concat [glob constraints/$::env(DESIGN_NAME)_*.sdc] constraints/spe
 set ::clock_tree_built 1
 read_libraries $corner
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+source flow/common/kit_rc.tcl
+kit_rc::extract $corner
 read_constraints $constraints/[file tail $::env(SDC_FILE)]
 unset_timing_derate
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \

@@ -69,7 +69,8 @@ foreach mode {func shift bist} {
     define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
   }
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/kit_rc.tcl
+kit_rc::set_estimates
 estimate_parasitics -placement
 
 # REPAIR

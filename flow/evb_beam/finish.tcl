@@ -9,7 +9,8 @@ foreach mode {func shift bist} {
     define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
   }
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/kit_rc.tcl
+kit_rc::set_estimates
 set block [ord::get_db_block]
 
 # FILL
@@ -57,7 +58,7 @@ report_design_area
 report_cell_usage
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+kit_rc::extract
 set report [open $::env(REPORTS_DIR)/6_final_timing.txt w]
 foreach mode {func shift bist} {
   foreach corner {slow fast} {

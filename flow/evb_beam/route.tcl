@@ -10,7 +10,8 @@ foreach mode {func shift bist} {
     define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
   }
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/kit_rc.tcl
+kit_rc::set_estimates
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use $::env(HOLD_CELLS)
 
@@ -66,3 +67,7 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
   -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 log_new_cells 5_route route_antennas
 write_stage 5_route
+
+# TIMING ON EXTRACTED WIRES
+kit_rc::extract
+report_scenes 5_route

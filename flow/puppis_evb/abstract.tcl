@@ -35,8 +35,9 @@ regsub -all -line {^\[WARNING STA-1062\] generated clock axil_clk .*$} $messages
 if {[regexp {WARNING|ERROR} $messages]} {
   error "reading the constraints gave warnings"
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+source flow/common/kit_rc.tcl
+kit_rc::set_estimates $corner
+kit_rc::extract $corner
 unset_timing_derate
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $views/$::env(DESIGN_NAME)_$corner.lib

@@ -35,7 +35,8 @@ regsub -all -line {^\[WARNING STA-1062\] generated clock axil_clk .*$} $messages
 if {[regexp {WARNING|ERROR} $messages]} {
   error "reading $::env(SDC_FILE) gave warnings"
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/kit_rc.tcl
+kit_rc::set_estimates
 read_spef $spef
 unset_timing_derate
 

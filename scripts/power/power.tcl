@@ -118,7 +118,8 @@ if {[info exists ::env(WIRES_SPEF)]} {
   set wires "wires estimated placed_cells [llength [$block getInsts]]"
 
   # PARASITICS
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/common/kit_rc.tcl
+  kit_rc::set_estimates
   estimate_parasitics -placement
   read_sdc $::env(SDC_FILE)
 }
