@@ -87,7 +87,8 @@ BEAM_PLACE := PLACE_DENSITY=0.68 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopM
   DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*"
 BEAM_ENV := SPEED_GRADE=$(FLOW_GRADE) DESIGN_NAME=evb_beam NETLIST=$(SYNTH_DIR)/evb_beam/evb_beam.v SDC_FILE=constraints/evb_beam_func.sdc \
   RESULTS_DIR=$(BEAM_DIR) REPORTS_DIR=$(BEAM_DIR)/reports $(BEAM_VIEWS) $(BEAM_FLOORPLAN) $(BEAM_PLACE)
-BEAM_COMMON := flow/common/views.tcl flow/common/repair_log.tcl flow/common/reset_tree.tcl $(BEAM_SDC)
+KIT_RC := flow/common/kit_rc.tcl flow/common/kit_rc_values.tcl scripts/kit_extract.tcl
+BEAM_COMMON := flow/common/views.tcl flow/common/repair_log.tcl flow/common/reset_tree.tcl $(BEAM_SDC) $(KIT_RC)
 
 .PHONY: floorplan pdn place
 floorplan: $(BEAM_DIR)/1_floorplan.odb
@@ -246,76 +247,15 @@ JOBS ?= 8
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on the partition and then the top at each speed
-# grade, and the project's own checks on the final layouts and those runs at both grades.
-# Release 1.3.1 follows: the rebuilt layouts are held to their records, release 1.3's
-# change and release 1.3.1's pass are made on the top, the partition's views are written
-# from its sign-off runs, and the changed top is signed off on them at both grades, given
-# the same checks and handed off. Each run compares its figures with runs/signoff.csv.
-# SIGNOFF_FLAGS passes --release or --record to every run. Runs that need no other go side
-# by side, SIGNOFF_PARALLEL at a time with SIGNOFF_JOBS each, and every step's verdict goes
-# to one report.
+# grade, and the project's own checks, the hand-off and the ECO stage on the final layouts
+# (flow/release.mk). SIGNOFF_FLAGS passes --release or --record to every run. Runs that
+# need no other go side by side, SIGNOFF_PARALLEL at a time with SIGNOFF_JOBS each.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_JOBS ?= 4
 include flow/release.mk
-include flow/release131.mk
-SIGNOFF_CONFIGS := evb_beam puppis_evb evb_beam_125 puppis_evb_125 $(RELEASE131_CONFIGS)
-LEVEL_CHECKS := checks-grades boundary-budgets repair-breakdown reset-tree-report clock-tree-report check-spares
-.PHONY: signoff signoff-runs signoff-checks signoff-handoff signoff-checks-12 signoff-checks-131 signoff-handoff-131 \
-  signoff-extra-rules signoff-extra-rules-131 signoff-cases-131
-signoff: gds abstract top
-	@rm -f $(RELEASE_REPORT)
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) signoff-runs
-	$(MAKE) --no-print-directory -j 2 signoff-checks
-	$(MAKE) --no-print-directory signoff-handoff
-	@echo; cat $(RELEASE_REPORT)
-	@! grep -q ' FAIL ' $(RELEASE_REPORT)
-
-# A run's verdict file is written only when the command passed.
-signoff-runs: $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_OUT)/$(config)/verdict.txt) signoff-extra-rules-131
-$(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_OUT)/$(config)/verdict.txt): $(SIGNOFF_OUT)/%/verdict.txt: FORCE
-	@mkdir -p $(RELEASE_LOGS)
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$* > $(RELEASE_LOGS)/$*.log 2>&1; \
-	  status=$$?; tail -1 $(RELEASE_LOGS)/$*.log; printf '%-28s %-7s %s\n' signoff:$* \
-	  $$([ $$status -eq 0 ] && tail -1 $(RELEASE_LOGS)/$*.log | grep -q '^SIGNOFF \(PASS\|OPEN\)' && echo PASS || echo FAIL) \
-	  $(RELEASE_LOGS)/$*.log | tee -a $(RELEASE_REPORT); exit $$status
-	@tail -1 $(RELEASE_LOGS)/$*.log > $@
-$(SIGNOFF_OUT)/puppis_evb/verdict.txt: | $(SIGNOFF_OUT)/evb_beam/verdict.txt
-$(SIGNOFF_OUT)/puppis_evb_125/verdict.txt: | $(SIGNOFF_OUT)/evb_beam_125/verdict.txt
-$(RELEASE131_RUN_115)/verdict.txt: | release-131 signoff-views-115
-$(RELEASE131_RUN_125)/verdict.txt: | release-131 signoff-views-125
-
-# The partition's views from its runs, for the changed top's sign-off.
-.PHONY: signoff-views-115 signoff-views-125
-signoff-views-115: | $(SIGNOFF_OUT)/evb_beam/verdict.txt
-	$(call release_step,views:evb_beam-115,$(RELEASE_LOGS)/views_115.log,$(MAKE) --no-print-directory beam-views-115)
-signoff-views-125: | $(SIGNOFF_OUT)/evb_beam_125/verdict.txt
-	$(call release_step,views:evb_beam-125,$(RELEASE_LOGS)/views_125.log,$(MAKE) --no-print-directory beam-views-125)
-
-signoff-checks: signoff-checks-12 signoff-checks-131
-signoff-checks-131:
-	$(call release_step,checks:release-1.3.1,$(RELEASE_LOGS)/checks_131.log,$(MAKE) --no-print-directory release-131-checks)
-signoff-checks-12:
-	$(call release_step,checks:release-1.2,$(RELEASE_LOGS)/checks_12.log,$(MAKE) --no-print-directory -k $(LEVEL_CHECKS) \
-	  LEVELS_BEAM_RUN_115=$(SIGNOFF_OUT)/evb_beam LEVELS_TOP_RUN_115=$(SIGNOFF_OUT)/puppis_evb \
-	  LEVELS_BEAM_RUN_125=$(SIGNOFF_OUT)/evb_beam_125 LEVELS_TOP_RUN_125=$(SIGNOFF_OUT)/puppis_evb_125)
-
-signoff-handoff: signoff-handoff-131 signoff-cases-131
-signoff-handoff-131:
-	$(call release_step,handoff:release-1.3.1,$(RELEASE_LOGS)/handoff_131.log,$(MAKE) --no-print-directory release-131-handoff)
-signoff-cases-131: | signoff-handoff-131
-	$(call release_step,cases:release-1.3.1,$(RELEASE_LOGS)/cases_131.log,$(MAKE) --no-print-directory release-131-cases)
-
-# The kit's extra DRC rules on the top's merged GDS, which the top's own runs leave out to
-# save an hour. A normal run of the partition includes them; a release run of either
-# level leaves them out. Release 1.3.1's changed top takes them in a run of its own beside
-# the others.
-signoff-extra-rules: top-gds
-	signoff run signoff/puppis_evb_extra_rules.toml -j $(JOBS) --only drc --out $(SIGNOFF_OUT)/puppis_evb_extra_rules
-signoff-extra-rules-131: release-131 | signoff-views-115
-	$(call release_step,drc-extra-rules:release-1.3.1,$(RELEASE_LOGS)/strobe_diodes_extra_rules.log,\
-	  signoff run signoff/strobe_diodes_extra_rules.toml -j $(SIGNOFF_JOBS) --only drc --out $(SIGNOFF_OUT)/strobe_diodes_extra_rules)
+include flow/correlation.mk
 
 # DOCUMENT FIGURES
 # Placed cells by class, and the pictures of the routed layouts.
@@ -328,11 +268,9 @@ include flow/doc.mk
 include flow/handoff.mk
 include flow/views.mk
 -include flow/pins.mk
-include flow/view_figures.mk
 
 # ECO STAGE
 # Metal-only changes on the released layouts (make eco ECO_CASE=tests/cases/eco_NAME).
-include flow/patch.mk
 include flow/eco.mk
 include flow/eco_signoff.mk
 -include flow/base_record.mk

@@ -12,9 +12,9 @@
   "rtl/beam_transit.sv",
   "rtl/beam_fifo.sv",
   "rtl/beam_release.sv",
-  "tests/cases/eco_beam/beam_regs.sv",
+  "build/eco/beam/source/rtl/beam_regs.sv",
   "rtl/beam_mbist.sv",
-  "tests/cases/eco_beam/evb_beam.sv"
+  "build/eco/beam/source/rtl/evb_beam.sv"
  ],
  "inc": [],
  "clocks": [
@@ -32,8 +32,9 @@
  "bench": {
   "top": "tb_evb_beam",
   "files": [
-   "tests/cases/eco_beam/beam_model.sv",
-   "tests/cases/eco_beam/tb_evb_beam.sv"
+   "build/eco/beam/source/model/beam_model.sv",
+   "tb/sram_pins_pkg.sv",
+   "build/eco/beam/source/tb/tb_evb_beam.sv"
   ],
   "inc": [],
   "data": [],
@@ -54,7 +55,7 @@
   ]
  },
  "spec": "doc/interface.rst",
- "model": "tests/cases/eco_beam/beam_model.sv",
+ "model": "build/eco/beam/source/model/beam_model.sv",
  "macros": [
   "RM_IHPSG13_1P_512x64_c2_bm_bist"
  ],

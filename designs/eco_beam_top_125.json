@@ -12,9 +12,9 @@
   "rtl/beam_transit.sv",
   "rtl/beam_fifo.sv",
   "rtl/beam_release.sv",
-  "tests/cases/eco_beam/beam_regs.sv",
+  "build/eco/beam/source/rtl/beam_regs.sv",
   "rtl/beam_mbist.sv",
-  "tests/cases/eco_beam/evb_beam.sv",
+  "build/eco/beam/source/rtl/evb_beam.sv",
   "rtl/evb_clock_mux.sv",
   "rtl/evb_sram_dp.sv",
   "rtl/evb_merge_node.sv",
@@ -58,7 +58,8 @@
   "top": "tb_puppis_evb",
   "files": [
    "model/evb_model.sv",
-   "tests/cases/eco_beam/tb_puppis_evb.sv"
+   "tb/sram_pins_pkg.sv",
+   "build/eco/beam/source/tb/tb_puppis_evb.sv"
   ],
   "inc": [],
   "data": [],
@@ -70,11 +71,12 @@
    "+test=stall",
    "+test=cases",
    "+test=timejump",
-   "+test=registers",
+   "+test=registers,strobes",
    "+test=resets",
    "+test=loop",
    "+test=bist",
-   "+test=bist_done"
+   "+test=bist_done",
+   "+test=holdoff"
   ]
  },
  "spec": "doc/interface.rst",

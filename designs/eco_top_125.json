@@ -25,9 +25,9 @@
   "rtl/evb_format.sv",
   "rtl/evb_outfifo.sv",
   "rtl/evb_axil.sv",
-  "tests/cases/eco_top/evb_regs.sv",
+  "build/eco/top/source/rtl/evb_regs.sv",
   "rtl/evb_mbist.sv",
-  "tests/cases/eco_top/puppis_evb.sv"
+  "build/eco/top/source/rtl/puppis_evb.sv"
  ],
  "inc": [],
  "clocks": [
@@ -58,7 +58,8 @@
   "top": "tb_puppis_evb",
   "files": [
    "model/evb_model.sv",
-   "tests/cases/eco_top/tb_puppis_evb.sv"
+   "tb/sram_pins_pkg.sv",
+   "build/eco/top/source/tb/tb_puppis_evb.sv"
   ],
   "inc": [],
   "data": [],
@@ -70,11 +71,12 @@
    "+test=stall",
    "+test=cases",
    "+test=timejump",
-   "+test=registers",
+   "+test=registers,strobes",
    "+test=resets",
    "+test=loop",
    "+test=bist",
-   "+test=bist_done"
+   "+test=bist_done",
+   "+test=holdoff"
   ]
  },
  "spec": "doc/interface.rst",

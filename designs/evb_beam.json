@@ -33,6 +33,7 @@
   "top": "tb_evb_beam",
   "files": [
    "model/beam_model.sv",
+   "tb/sram_pins_pkg.sv",
    "tb/tb_evb_beam.sv"
   ],
   "inc": [],

@@ -58,6 +58,7 @@
   "top": "tb_puppis_evb",
   "files": [
    "model/evb_model.sv",
+   "tb/sram_pins_pkg.sv",
    "tb/tb_puppis_evb.sv"
   ],
   "inc": [],
@@ -70,11 +71,12 @@
    "+test=stall",
    "+test=cases",
    "+test=timejump",
-   "+test=registers",
+   "+test=registers,strobes",
    "+test=resets",
    "+test=loop",
    "+test=bist",
-   "+test=bist_done"
+   "+test=bist_done",
+   "+test=holdoff"
   ]
  },
  "spec": "doc/interface.rst",

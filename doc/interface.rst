@@ -131,6 +131,36 @@ is at the FIFO head by the time it is due. The stream never goes back in time
 except for late records and for the first record written after the clamp
 reference was dropped.
 
+Hold-off changes
+~~~~~~~~~~~~~~~~
+
+A written ``HOLDOFF`` applies from the cycle in which the partition performs
+the write, to the records already in the merge as well as to later ones.
+Raising it only makes lone records wait longer, so no record becomes late.
+
+Lowering it from ``H`` to ``H'`` lets every lone record whose age has reached
+``H' + k`` leave its node at once. A record with an earlier time can then
+still be on its way up from a lower level, where the old value held it, and
+it leaves the merge after the later record. It is late under the rule of
+section Record path. It keeps its time, increments ``LATE_COUNT[d]`` of its
+own detector and is written to the FIFO behind the later record, which
+releases it as soon as it is at the head. No record is lost or repeated, and
+the records that arrive after the change keep their order.
+
+Only a record that is in the merge when the new value takes effect can become
+late in this way, and only if its time after the fine offset,
+``ts + FINE_OFFSET[d]``, lies from ``n - H - 3`` to ``n - H'``, where ``n`` is
+the partition's copy of ``ts_now`` in that cycle. Each record that leaves a
+node ahead of it while it waits there, as in a burst, widens this range by one
+cycle at both ends.
+
+At the top, such a record arrives in the same input as the later record and
+behind it, so the top merge cannot restore the order. It is late at the top
+merge as well and increments ``TOP_LATE_COUNT`` once, and the window takes it
+as a late record (section Coincidence window). The top merge keeps the order
+of every other record. A lowering made while the partition holds no record
+makes none late.
+
 Transit offset
 ~~~~~~~~~~~~~~
 
@@ -142,9 +172,13 @@ value in use.
 Clock stopping and ``busy``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``busy`` is a register output. It is high in reset, while any record is held
-anywhere in the partition, while BIST runs, while a ``cfg_`` request is being
-served, and in the cycle after any ``det_valid`` was high. The top stops the
+``busy`` is a register output. It is high from the assertion of ``rst_n``
+until the partition's reset synchronizer releases, two ``clk`` edges after
+``rst_n`` rises, whatever ``det_valid`` and ``cfg_req`` do meanwhile. With
+``test_mode`` high the synchronizer is bypassed, and ``busy`` is high while
+``rst_n`` is low. Out of reset it is high while any record is held anywhere in
+the partition, while BIST runs, while a ``cfg_`` request is being served, and in
+the cycle after any ``det_valid`` was high. The top stops the
 partition's clock only while ``busy``, every ``det_valid``, ``cfg_req`` and
 ``transit_load`` of that partition are low. ``det_ready`` is low whenever
 ``busy`` is low, so no record is accepted by a stopped partition. In the first
@@ -210,7 +244,7 @@ Port                         Dir    Function
 ``s_axil_awvalid``           in
 ``s_axil_awready``           out
 ``s_axil_wdata[31:0]``       in     write data
-``s_axil_wstrb[3:0]``        in     ignored, every write is a full word
+``s_axil_wstrb[3:0]``        in     write strobes, a write with any strobe low is refused
 ``s_axil_wvalid``            in
 ``s_axil_wready``            out
 ``s_axil_bresp[1:0]``        out    OKAY (0) or SLVERR (2)
@@ -248,6 +282,16 @@ so the top's hold-off counts from the release. On equal times a
 record of the primary beam goes first, else the lower beam number. The merge
 writes the beam number into the channel. A record that leaves earlier than the
 one before it increments ``TOP_LATE_COUNT``.
+
+A change of ``TOP_HOLDOFF`` while records flow acts on the top merge as a
+change of ``HOLDOFF`` acts on a partition's merge (section Hold-off changes).
+Raising it makes no record late. Lowering it from ``H`` to ``H'`` can make
+late only a record that is in the top merge when the new value takes effect,
+with an adjusted time from ``ts_now - TOP_RELEASE_LAG - H - 2`` to
+``ts_now - TOP_RELEASE_LAG - H'``, widened in the same way by records queued
+ahead of it. Such a record increments ``TOP_LATE_COUNT``, and the window takes
+it as a late record. The timeout of an open window shortens with the new
+value.
 
 Coincidence window
 ~~~~~~~~~~~~~~~~~~
@@ -363,7 +407,8 @@ Histograms and transit loop
 Each of the three secondary beams has a 256-bin histogram of 32-bit counts,
 which saturate. Histogram ``i`` (0 to 2) serves the ``i``-th beam other than
 ``P`` in rising beam order. An update adds one to a bin in the cycle after it
-reads it. Back-to-back updates of one bin each count.
+reads it. Back-to-back updates of one bin each count. A bin that holds
+2^32 - 1 keeps that count, and an update of it is still taken, not refused.
 
 When the loop is enabled (``CTRL`` bit 8) and a histogram has taken an update
 since its last scan, the loop scans it ``LOOP_INTERVAL`` cycles after that
@@ -392,11 +437,33 @@ arrive during it are refused and counted.
 Control registers
 ~~~~~~~~~~~~~~~~~
 
-AXI4-Lite carries one transaction at a time. A write is accepted when both
-address and data are valid, ``s_axil_awready`` and ``s_axil_wready`` rising
-together, and answered on B. A read is answered on R. When a write and a read
-wait in the same cycle, the write is served first. Addresses are byte
-addresses of 32-bit words, and the low two bits are ignored.
+AXI4-Lite carries one transaction at a time. A write waits until both
+``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and is accepted in the
+``axil_clk`` cycle in which ``s_axil_awready`` and ``s_axil_wready`` are high
+together. It is answered on B. A read is answered on R. When a write and a
+read wait in the same cycle, the write is served first, refused or not.
+Addresses are byte addresses of 32-bit words, and the low two bits are
+ignored.
+
+Registers are written only as whole words. A write whose ``s_axil_wstrb`` is
+not 0xF in the cycle in which it is accepted is refused at every address (top
+registers, counters, unused addresses, partition registers and addresses from
+0x800 up). A refused write changes no register, clears no counter, raises no
+``cfg_req`` towards a partition and is answered SLVERR on B. The strobe, data
+and address presented after the accepting cycle change nothing. Writes with
+all four strobes high and all reads behave as before.
+
+The refusal is decided on the ``axil_clk`` side in the accepting cycle. The
+request that it hands to the ``clk`` side carries an address from 0x800 up,
+which the ``clk`` side answers with SLVERR and no write, in the payload
+registers that have no reset. A refused write therefore never reaches the
+``clk`` side as a write, whichever reset asserts while it is in flight. A
+strobe that is unknown in the accepting cycle is an error of the bus master,
+and the testbench stops on it.
+
+Release 1.2 ignored ``s_axil_wstrb`` and wrote every accepted write as a full
+word, so a byte store that set one lane also wrote the other three lanes with
+whatever the master left on them.
 
 ============  ======================  =====  ===========  ============================================
 Address       Name                    Bits   Reset        Function
@@ -455,10 +522,27 @@ Reset              Outcome
 ``axil_rst_n``     The AXI4-Lite slave returns to idle with every valid and ready low.
                    The ``clk`` side finishes a request that it had already taken and
                    discards the answer, so the answer never completes a later request.
-                   A write caught by the reset may or may not take effect. Records keep
-                   flowing.
+                   A full-strobe write caught by the reset may or may not take effect,
+                   and a refused write never does. Records keep flowing.
 both               Both of the above.
 =================  =====================================================================
+
+SRAMs
+~~~~~
+
+Each partition keeps its FIFO in two single-port macros
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``), and the top keeps its output FIFO in two
+more. Each histogram has a two-port macro (``RM_IHPSG13_2P_256x32_c2_bm_bist``),
+read on port A and written on port B. The rules below hold at the macros' pins.
+While a port's ``BIST_EN`` is high, its ``BIST_`` pins are the ones that count.
+
+- A port is selected (``MEN`` high) only for the access that its cycle needs. A
+  write has ``REN`` low, so no write-through read is made, and a read has
+  ``WEN`` low.
+- No port is selected at a clock edge while the logic that drives it is in
+  reset, that is, while ``rst_n`` is low and at the two edges after it rises
+  (none with ``test_mode`` high). A reset that asserts in the middle of an
+  event or a burst therefore writes no word.
 
 Memory BIST
 ~~~~~~~~~~~

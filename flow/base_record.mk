@@ -1,7 +1,7 @@
-# RELEASE 1.2 BASE RECORD
-# The ECO is made on a rebuild of the release 1.2 layouts. The records in eco/base hold
-# the figures of the taped-out layouts of both levels, so that a rebuild that differs
-# from them, even by one cell, stops before an ECO is made on it.
+# BASE RECORD
+# A metal-only change is made on a rebuild of the released layouts. The records in
+# eco/base hold the figures of release 1.4's layouts of both levels, so that a rebuild
+# that differs from them, even by one cell, stops before a change is made on it.
 BASE_LEVELS := evb_beam puppis_evb
 BASE_RECORD_DIR := eco/base
 BASE_REPORT_DIR := $(BUILD)/base
@@ -12,7 +12,7 @@ LAYER_NAMES := $(PLATFORM_DIR)/sg13g2.lyp
 
 .PHONY: base-record check-base check-base-case layer-changes
 
-# Made once, on the release 1.2 build. The layouts are read as they stand, never rebuilt.
+# Made once, on the release build. The layouts are read as they stand, never rebuilt.
 base-record: scripts/layout_record.py
 	$(call require_files,$(BASE_LAYOUTS))
 	@mkdir -p $(BASE_RECORD_DIR)
@@ -59,45 +59,3 @@ layer-changes: scripts/layout_record.py
 	@$(LAYOUT_RECORD) layers --base $(BASE_GDS) --changed $(CHANGED_GDS) --layer-names $(LAYER_NAMES) \
 	  --jobs $(BASE_JOBS) --out $(LAYER_REPORT) > /dev/null
 	@cat $(LAYER_REPORT)
-
-# RELEASE 1.3 RECORD
-# Release 1.3's changed top, as its change made it byte for byte in each run. Release
-# 1.3.1's second pass starts from a rebuild of it, which must match this record first.
-RELEASE13_RECORD_DIR := eco/release_1_3
-RELEASE13_DIR := $(BUILD)/eco/partial_writes
-RELEASE13_LAYOUT := $(RELEASE13_DIR)/puppis_evb/final.gds $(RELEASE13_DIR)/puppis_evb/final.def
-RELEASE13_REPORT := $(BASE_REPORT_DIR)/release_1_3.txt
-.PHONY: release13-record check-release13 check-release13-case
-
-# Made once, on the release 1.3 change as it stands.
-release13-record: scripts/layout_record.py
-	$(call require_files,$(RELEASE13_LAYOUT))
-	@mkdir -p $(RELEASE13_RECORD_DIR)
-	$(LAYOUT_RECORD) record --top puppis_evb --gds $(RELEASE13_DIR)/puppis_evb/final.gds \
-	  --def $(RELEASE13_DIR)/puppis_evb/final.def --build $(RELEASE13_DIR) --layer-names $(LAYER_NAMES) \
-	  --jobs $(BASE_JOBS) --out $(RELEASE13_RECORD_DIR)/puppis_evb.txt
-
-check-release13: $(RELEASE13_LAYOUT) scripts/layout_record.py $(RELEASE13_RECORD_DIR)/puppis_evb.txt
-	@mkdir -p $(BASE_REPORT_DIR)
-	@$(LAYOUT_RECORD) compare --top puppis_evb --gds $(RELEASE13_DIR)/puppis_evb/final.gds \
-	  --def $(RELEASE13_DIR)/puppis_evb/final.def --record $(RELEASE13_RECORD_DIR)/puppis_evb.txt \
-	  --layer-names $(LAYER_NAMES) --jobs $(BASE_JOBS) > $(RELEASE13_REPORT) 2>&1; status=$$?; \
-	cat $(RELEASE13_REPORT); exit $$status
-
-# As for release 1.2's record: one cell of the change a placement site off, in the DEF and
-# the GDS, must fail the comparison, which names it.
-RELEASE13_CASE_DIR := $(BASE_REPORT_DIR)/release_1_3_moved_cell
-RELEASE13_CASE_CELL := spare_c17_nand2_1
-check-release13-case: $(RELEASE13_LAYOUT) scripts/layout_record.py tests/cases/base_moved_cell.py \
-    $(RELEASE13_RECORD_DIR)/puppis_evb.txt
-	@mkdir -p $(RELEASE13_CASE_DIR)
-	@$(PYTHON) tests/cases/base_moved_cell.py --instance $(RELEASE13_CASE_CELL) \
-	  --def $(RELEASE13_DIR)/puppis_evb/final.def $(RELEASE13_CASE_DIR)/final.def \
-	  --gds $(RELEASE13_DIR)/puppis_evb/final.gds $(RELEASE13_CASE_DIR)/final.gds
-	@$(LAYOUT_RECORD) compare --top puppis_evb --gds $(RELEASE13_CASE_DIR)/final.gds --def $(RELEASE13_CASE_DIR)/final.def \
-	  --record $(RELEASE13_RECORD_DIR)/puppis_evb.txt --layer-names $(LAYER_NAMES) --jobs $(BASE_JOBS) \
-	  > $(RELEASE13_CASE_DIR)/report.txt 2>&1; status=$$?; cat $(RELEASE13_CASE_DIR)/report.txt; \
-	if [ $$status -eq 1 ] && grep -q '^  moved $(RELEASE13_CASE_CELL): ' $(RELEASE13_CASE_DIR)/report.txt && \
-	  grep -q '^layer 1/0 .*digest differs' $(RELEASE13_CASE_DIR)/report.txt; then \
-	  echo "the comparison failed on the moved cell $(RELEASE13_CASE_CELL) of release 1.3, in the DEF and the GDS, as it must"; \
-	else echo "the comparison did not fail on the moved cell $(RELEASE13_CASE_CELL) of release 1.3 in both the DEF and the GDS"; exit 1; fi

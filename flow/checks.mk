@@ -79,7 +79,7 @@ endif
 # $(call power_extract,NAME,LAYOUT)
 define power_extract
 $(POWER_DIR)/$(1).spef: THREADS = $(CHECK_THREADS)
-$(POWER_DIR)/$(1).spef: scripts/flat_parasitics.tcl FORCE
+$(POWER_DIR)/$(1).spef: scripts/flat_parasitics.tcl $(KIT_RC) FORCE
 	$$(call require_files,$(2).odb)
 	$$(call logged,$(POWER_DIR)/$(1)_wires.log,ODB_FILE=$(2).odb PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=extracted \
 	  SPEF_FILE=$$@ $$(PNR_RUN) scripts/flat_parasitics.tcl)
@@ -467,3 +467,123 @@ checks-grades:
 	  $(MAKE) --no-print-directory $(FINAL_STAGES) GRADE=$$grade $$check $(call grade_verdict,$$grade); done; done
 	@echo; cat $(GRADES_REPORT)
 	@! grep -q ' FAIL ' $(GRADES_REPORT)
+
+# UNKNOWN STROBE
+# The top's testbench must stop on a strobe that is unknown at a write handshake, in the
+# four-state simulator.
+STROBE_CASE_DIR := $(CHECKS_DIR)/strobe_unknown
+.PHONY: check-strobe-unknown-case
+check-strobe-unknown-case: tests/cases/strobe_unknown.sed tb/tb_puppis_evb.sv tb/tb_puppis_evb.f
+	$(require_rtl_simulator)
+	@mkdir -p $(STROBE_CASE_DIR)
+	@sed -f tests/cases/strobe_unknown.sed tb/tb_puppis_evb.sv > $(STROBE_CASE_DIR)/tb_puppis_evb.sv
+	@cmp -s $(STROBE_CASE_DIR)/tb_puppis_evb.sv tb/tb_puppis_evb.sv && \
+	  { echo "tests/cases/strobe_unknown.sed changed nothing in the testbench"; exit 1; } || true
+	@sed 's|^tb/tb_puppis_evb.sv$$|$(STROBE_CASE_DIR)/tb_puppis_evb.sv|' tb/tb_puppis_evb.f > $(STROBE_CASE_DIR)/files.f
+	@$(call RTL_SIM,$(STROBE_CASE_DIR)/files.f,tb_puppis_evb,$(CHECK_THREADS)) +test=registers \
+	  > $(STROBE_CASE_DIR)/sim.log 2>&1; \
+	if grep -q '^BENCH FAIL' $(STROBE_CASE_DIR)/sim.log && grep -q 'at a write handshake' $(STROBE_CASE_DIR)/sim.log; then \
+	  echo "the testbench stopped on an unknown strobe, as it must: $$(grep -m1 'at a write handshake' $(STROBE_CASE_DIR)/sim.log)"; \
+	else tail -5 $(STROBE_CASE_DIR)/sim.log; echo "the testbench did not stop on an unknown strobe"; exit 1; fi
+
+# MACRO PINS
+# Sign-off builds its benches without the bind files, so the checks at the SRAM macros'
+# own pins and at the partitions' busy pins run here, on the RTL, in every run of both
+# benches. A run passes with exit status 0, BENCH PASS on its last line, no BENCH FAIL,
+# and the bench's line that counts the checkers bound.
+MACRO_PINS_DIR := $(CHECKS_DIR)/macro_pins
+MACRO_PINS_REPORT := $(CHECKS_DIR)/macro_pins.txt
+MACRO_PINS_BEAM_RUNS := basic merge release transit alias fifo_full clock_stop registers bist reset workload random
+MACRO_PINS_TOP_RUNS := workload idle onebeam stall cases timejump registers,strobes resets loop bist bist_done holdoff
+MACRO_PINS_LIST_beam := tb/tb_evb_beam.f
+MACRO_PINS_LIST_top := tb/tb_puppis_evb.f
+MACRO_PINS_BENCH_beam := tb_evb_beam
+MACRO_PINS_BENCH_top := tb_puppis_evb
+MACRO_PINS_BOUND_beam := ] [1-9][0-9]* checkers bound to the SRAM macros$$
+MACRO_PINS_BOUND_top := ^checkers bound: [1-9][0-9]* on single-port SRAMs, [1-9][0-9]* on two-port SRAMs, \
+  [1-9][0-9]* on partition busy pins$$
+MACRO_PINS_FILES := tb/sram_pins_pkg.sv tb/sram_pins.sv tb/top_pins.sv tb/tb_evb_beam.sv tb/tb_puppis_evb.sv \
+  tb/tb_evb_beam.f tb/tb_puppis_evb.f
+
+# $(call macro_pins_verdict,LOG,BENCH): sets the shell's verdict from the log and $$status
+macro_pins_verdict = if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(1))" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(1) && \
+  grep -q '$(MACRO_PINS_BOUND_$(2))' $(1); then verdict=PASS; else verdict=FAIL; fi
+
+# $(call macro_pins_runs,BENCH,RUNS)
+define macro_pins_runs
+	@mkdir -p $(MACRO_PINS_DIR)/$(1)
+	@for run in $(2); do log=$(MACRO_PINS_DIR)/$(1)/$$run.log; \
+	  $(call RTL_SIM,$(MACRO_PINS_LIST_$(1)),$(MACRO_PINS_BENCH_$(1)),$(CHECK_THREADS)) +test=$$run > $$log 2>&1; \
+	  status=$$?; $(call macro_pins_verdict,$$log,$(1)); \
+	  printf '%-14s %-18s %-5s exit %s, %s\n' $(MACRO_PINS_BENCH_$(1)) $$run $$verdict $$status $$log >> $(MACRO_PINS_REPORT); \
+	done
+endef
+
+.PHONY: check-macro-pins check-macro-pins-cases
+check-macro-pins: $(MACRO_PINS_FILES)
+	$(require_rtl_simulator)
+	@rm -rf $(MACRO_PINS_DIR)/beam $(MACRO_PINS_DIR)/top
+	@mkdir -p $(MACRO_PINS_DIR)
+	@echo "Benches on the RTL with the checkers bound to the SRAM macros and the partitions' busy pins" > $(MACRO_PINS_REPORT)
+	$(call macro_pins_runs,beam,$(MACRO_PINS_BEAM_RUNS))
+	$(call macro_pins_runs,top,$(MACRO_PINS_TOP_RUNS))
+	@awk 'NR > 1 { runs++; if ($$3 != "PASS") faults++ } \
+	  END { print ""; print (faults || runs != $(words $(MACRO_PINS_BEAM_RUNS) $(MACRO_PINS_TOP_RUNS))) ? \
+	    "FAIL: " faults + 0 " of " runs + 0 " runs" : "PASS: " runs " runs" }' $(MACRO_PINS_REPORT) > $(MACRO_PINS_REPORT).verdict
+	@cat $(MACRO_PINS_REPORT).verdict >> $(MACRO_PINS_REPORT); rm $(MACRO_PINS_REPORT).verdict; cat $(MACRO_PINS_REPORT)
+	@grep -q '^PASS: ' $(MACRO_PINS_REPORT)
+
+# Each of the four mutants that survive sign-off's bench, applied to a copy of the RTL,
+# must fail a run here with the checker's own message. Mutant 18 changes only a
+# partition's busy pin, so it is shown at the top's checker and at the partition bench's
+# port check.
+MACRO_CASE_DIR := $(MACRO_PINS_DIR)/cases
+MACRO_CASES := mutant_91_read_enable mutant_6_write_valid_reset mutant_18_busy_reset mutant_18_busy_reset_partition \
+  mutant_28_group_flag
+check-macro-pins-cases: $(addprefix check-macro-pins-case-,$(MACRO_CASES))
+check-cases: check-macro-pins-cases
+
+check-macro-pins-case-mutant_91_read_enable: MACRO_CASE_PATCH = tests/cases/mutant_91_read_enable.patch
+check-macro-pins-case-mutant_91_read_enable: MACRO_CASE_BENCH = beam
+check-macro-pins-case-mutant_91_read_enable: MACRO_CASE_RUN = basic
+check-macro-pins-case-mutant_91_read_enable: MACRO_CASE_SAYS = dut.u_fifo.g_bank\[0\].u_sram.u_macro.u_pins: \
+  a write with REN high, which also reads
+check-macro-pins-case-mutant_6_write_valid_reset: MACRO_CASE_PATCH = tests/cases/mutant_6_write_valid_reset.patch
+check-macro-pins-case-mutant_6_write_valid_reset: MACRO_CASE_BENCH = top
+check-macro-pins-case-mutant_6_write_valid_reset: MACRO_CASE_RUN = resets
+check-macro-pins-case-mutant_6_write_valid_reset: MACRO_CASE_SAYS = dut.u_outfifo.g_bank\[[01]\].u_sram.u_macro.u_pins: \
+  selected while its logic is in reset
+check-macro-pins-case-mutant_18_busy_reset: MACRO_CASE_PATCH = tests/cases/mutant_18_busy_reset.patch
+check-macro-pins-case-mutant_18_busy_reset: MACRO_CASE_BENCH = top
+check-macro-pins-case-mutant_18_busy_reset: MACRO_CASE_RUN = resets
+check-macro-pins-case-mutant_18_busy_reset: MACRO_CASE_SAYS = dut.u_beam2.u_busy_pins: busy low while the partition is in reset
+check-macro-pins-case-mutant_18_busy_reset_partition: MACRO_CASE_PATCH = tests/cases/mutant_18_busy_reset.patch
+check-macro-pins-case-mutant_18_busy_reset_partition: MACRO_CASE_BENCH = beam
+check-macro-pins-case-mutant_18_busy_reset_partition: MACRO_CASE_RUN = reset
+# The mutant's busy flop starts unknown in the four-state simulator, so the line looked
+# for comes from a later reset, where busy is low.
+check-macro-pins-case-mutant_18_busy_reset_partition: MACRO_CASE_SAYS = ^ERROR \[reset\] sample [1-9][0-9][0-9]* ts_now [0-9a-f]*: \
+  busy low during reset
+check-macro-pins-case-mutant_28_group_flag: MACRO_CASE_PATCH = tests/cases/mutant_28_group_flag.patch
+check-macro-pins-case-mutant_28_group_flag: MACRO_CASE_BENCH = top
+check-macro-pins-case-mutant_28_group_flag: MACRO_CASE_RUN = loop
+check-macro-pins-case-mutant_28_group_flag: MACRO_CASE_SAYS = count range: histogram 1 bin [0-9]* written [0-9a-f]*, expected
+
+# The patched RTL stands in the case's folder, and the bench lists point their rtl/ lines there.
+check-macro-pins-case-%: $(MACRO_PINS_FILES) tests/cases/mutant_91_read_enable.patch tests/cases/mutant_6_write_valid_reset.patch \
+    tests/cases/mutant_18_busy_reset.patch tests/cases/mutant_28_group_flag.patch
+	$(require_rtl_simulator)
+	@[ -n "$(MACRO_CASE_PATCH)" ] || { echo "no mutant case is named $*"; exit 1; }
+	@rm -rf $(MACRO_CASE_DIR)/$*
+	@mkdir -p $(MACRO_CASE_DIR)/$*
+	@cp -r rtl $(MACRO_CASE_DIR)/$*/rtl
+	@patch -p1 -s -d $(MACRO_CASE_DIR)/$* < $(MACRO_CASE_PATCH) || { echo "$(MACRO_CASE_PATCH) does not apply to rtl/"; exit 1; }
+	@diff -rq rtl $(MACRO_CASE_DIR)/$*/rtl > /dev/null && { echo "$(MACRO_CASE_PATCH) changed nothing in rtl/"; exit 1; } || true
+	@sed 's|^rtl/|$(MACRO_CASE_DIR)/$*/rtl/|' $(MACRO_PINS_LIST_$(MACRO_CASE_BENCH)) > $(MACRO_CASE_DIR)/$*/files.f
+	@log=$(MACRO_CASE_DIR)/$*/$(MACRO_CASE_RUN).log; \
+	$(call RTL_SIM,$(MACRO_CASE_DIR)/$*/files.f,$(MACRO_PINS_BENCH_$(MACRO_CASE_BENCH)),$(CHECK_THREADS)) \
+	  +test=$(MACRO_CASE_RUN) > $$log 2>&1; status=$$?; $(call macro_pins_verdict,$$log,$(MACRO_CASE_BENCH)); \
+	if [ $$verdict = FAIL ] && grep -q '$(MACRO_CASE_SAYS)' $$log; then \
+	  echo "$(MACRO_PINS_BENCH_$(MACRO_CASE_BENCH)) +test=$(MACRO_CASE_RUN) failed on $(MACRO_CASE_PATCH), as it must: $$(grep -m1 '$(MACRO_CASE_SAYS)' $$log)"; \
+	else tail -n 3 $$log; \
+	  echo "$*: $(MACRO_PINS_BENCH_$(MACRO_CASE_BENCH)) +test=$(MACRO_CASE_RUN) did not fail on $(MACRO_CASE_PATCH) with the checker's message (see $$log)"; exit 1; fi

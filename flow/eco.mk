@@ -16,13 +16,19 @@ ECO_GATE_CELLS := sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_mux2_1 sg13g2
 ECO_TIE_CELLS := sg13g2_tielo sg13g2_tiehi
 ECO_STD_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: eco eco-tests eco-case-bad eco-diodes-case-bad eco-checks-case
+.PHONY: eco eco-source eco-tests eco-case-bad eco-diodes-case-bad eco-checks-case
 eco:
 	$(if $(ECO_CASE),,$(error give the change as ECO_CASE=tests/cases/eco_NAME))
 	@mkdir -p $(ECO_WORK)
 	@date +%s > $(ECO_WORK)/started.txt
-	@$(MAKE) --no-print-directory $(ECO_DIR)/eco_report.txt
+	@$(MAKE) --no-print-directory $(ECO_BENCH) $(ECO_DIR)/eco_report.txt
 	@cat $(ECO_DIR)/eco_report.txt
+
+# The patched sources alone, of ECO_CASE or of every case, for the checks that read no
+# layout.
+eco-source:
+	@for case in $(or $(ECO_CASE),$(ECO_CASES) $(ECO_BAD_CASE)); do \
+	  $(MAKE) --no-print-directory eco-case-source ECO_CASE=$$case || exit 1; done
 
 # Every case, each a make of its own, with a verdict for each at the end.
 eco-tests:
@@ -86,10 +92,46 @@ eco-checks-case: scripts/eco_verify.py scripts/eco_report.py
 ifneq ($(ECO_CASE),)
 # The stage's scripts walk sets of names, so hashing is fixed for a run to repeat exactly.
 export PYTHONHASHSEED := 0
-include $(ECO_CASE)/case.mk
 ECO_NAME := $(patsubst eco_%,%,$(notdir $(patsubst %/,%,$(ECO_CASE))))
 ECO_DIR := $(BUILD)/eco/$(ECO_NAME)
 ECO_WORK := $(ECO_DIR)/change
+ECO_SOURCE := $(ECO_DIR)/source
+include $(ECO_CASE)/case.mk
+
+# PATCHED SOURCES
+# A case carries its change as one patch on the main sources. The files that it names are
+# copied into the ECO's folder and patched there, and ECO_RTL and ECO_BENCH name those
+# copies. A copy whose content is unchanged keeps its date, so nothing behind it is made
+# again.
+ifneq ($(ECO_PATCH),)
+ECO_PATCHED_FILES := $(sort $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCH)))
+ifneq ($(filter-out $(addprefix $(ECO_SOURCE)/,$(ECO_PATCHED_FILES)),$(ECO_RTL) $(ECO_BENCH)),)
+$(error $(filter-out $(addprefix $(ECO_SOURCE)/,$(ECO_PATCHED_FILES)),$(ECO_RTL) $(ECO_BENCH)) in $(ECO_CASE)/case.mk \
+  is no copy that $(ECO_PATCH) makes)
+endif
+
+$(ECO_SOURCE)/inputs.sha: $(ECO_PATCH) $(ECO_PATCHED_FILES) FORCE
+	$(call stamp,$(ECO_PATCHED_FILES))
+
+# Hunks may move but never take fuzz, so a patch whose context has changed in the main
+# sources stops here rather than landing beside the line it was made for.
+$(ECO_SOURCE)/patched.txt: $(ECO_SOURCE)/inputs.sha
+	@rm -rf $(ECO_SOURCE)/new && mkdir -p $(ECO_SOURCE)/new
+	@cp --parents $(ECO_PATCHED_FILES) $(ECO_SOURCE)/new/
+	@patch -d $(ECO_SOURCE)/new -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	  < $(ECO_PATCH) > $(ECO_SOURCE)/patch.log 2>&1 || { cat $(ECO_SOURCE)/patch.log; \
+	  echo "$(ECO_PATCH) no longer applies to the main sources: make it again on them"; exit 1; }
+	@cd $(ECO_SOURCE)/new && for file in $(ECO_PATCHED_FILES); do \
+	  mkdir -p ../$$(dirname $$file) && { cmp -s $$file ../$$file || mv $$file ../$$file; }; done
+	@rm -rf $(ECO_SOURCE)/new
+	@mv $(ECO_SOURCE)/patch.log $@
+	@echo "patched copies in $(ECO_SOURCE): $(ECO_PATCHED_FILES)"
+
+$(addprefix $(ECO_SOURCE)/,$(ECO_PATCHED_FILES)): $(ECO_SOURCE)/patched.txt
+endif
+
+.PHONY: eco-case-source
+eco-case-source: $(ECO_RTL) $(ECO_BENCH)
 
 # LEVEL
 ifeq ($(ECO_LEVEL),evb_beam)
@@ -175,7 +217,7 @@ $(ECO_DIR)/1_edit.odb: $(ECO_WORK)/gates.tsv flow/eco/function.tcl flow/eco/layo
 	  ECO_CONES=$(ECO_WORK) ECO_SPARES=$(ECO_WORK)/0_released_spares.txt $(PNR_RUN) flow/eco/function.tcl)
 	@tail -n +2 $(ECO_DIR)/1_edit_report.txt
 else ifeq ($(ECO_KIND),timing)
-$(ECO_DIR)/1_edit.odb: $(ECO_SEED) $(ECO_SDC) flow/eco/timing.tcl
+$(ECO_DIR)/1_edit.odb: $(ECO_SEED) $(ECO_SDC) flow/eco/timing.tcl $(KIT_RC)
 	$(call logged,$(ECO_DIR)/logs/1_edit.log,$(ECO_RUN_ENV) ECO_START_DB=$(ECO_WORK)/0_released.odb ECO_SDC="$(ECO_SDC)" \
 	  $(PNR_RUN) flow/eco/timing.tcl)
 	@cat $(ECO_DIR)/1_edit_report.txt
@@ -204,7 +246,7 @@ $(ECO_DIR)/2_route.odb: $(ECO_DIR)/1_edit.odb flow/eco/def.tcl flow/eco/route.tc
 # FINISH
 # Checks, then the layout, DEF and netlist under the level's own names in the mirror,
 # and its extracted wires.
-$(ECO_LEVEL_DIR)/$(ECO_STAGE).odb: $(ECO_DIR)/2_route.odb flow/eco/finish.tcl flow/eco/scenes.tcl flow/common/spef.tcl
+$(ECO_LEVEL_DIR)/$(ECO_STAGE).odb: $(ECO_DIR)/2_route.odb flow/eco/finish.tcl flow/eco/scenes.tcl flow/common/spef.tcl $(KIT_RC)
 	$(call logged,$(ECO_DIR)/logs/3_finish.log,$(ECO_RUN_ENV) RESULTS_DIR=$(ECO_LEVEL_DIR) ECO_STAGE=$(ECO_STAGE) \
 	  $(PNR_RUN) flow/eco/finish.tcl)
 	$(call logged,$(ECO_DIR)/logs/3_spef.log,$(ECO_RUN_ENV) STAGE_ODB=$@ SPEF_FILES=$(ECO_LEVEL_DIR)/$(ECO_STAGE).spef \
@@ -242,17 +284,17 @@ $(ECO_WORK)/verify.txt: $(ECO_LEVEL_DIR)/$(ECO_STAGE).odb $(ECO_REFERENCE) scrip
 # TIMING AND FIGURES
 # Setup and hold of every mode and corner on extracted wires, on the released layout and
 # on the changed one, each in a session of its own.
-$(ECO_WORK)/timing_released.txt: $(ECO_SEED) flow/eco/slack.tcl flow/eco/scenes.tcl
+$(ECO_WORK)/timing_released.txt: $(ECO_SEED) flow/eco/slack.tcl flow/eco/scenes.tcl $(KIT_RC)
 	$(call logged,$(ECO_DIR)/logs/timing_released.log,$(ECO_RUN_ENV) ECO_TIMING_DB=$(ECO_WORK)/0_released.odb \
 	  ECO_TIMING_REPORT=$@ $(PNR_RUN) flow/eco/slack.tcl)
-$(ECO_WORK)/timing_eco.txt: $(ECO_LEVEL_DIR)/$(ECO_STAGE).odb flow/eco/slack.tcl flow/eco/scenes.tcl
+$(ECO_WORK)/timing_eco.txt: $(ECO_LEVEL_DIR)/$(ECO_STAGE).odb flow/eco/slack.tcl flow/eco/scenes.tcl $(KIT_RC)
 	$(call logged,$(ECO_DIR)/logs/timing_eco.log,$(ECO_RUN_ENV) ECO_TIMING_DB=$< ECO_TIMING_REPORT=$@ \
 	  $(PNR_RUN) flow/eco/slack.tcl)
 
 # A case that names ECO_PORTS, the ports whose paths it changes, gets their worst setup and
 # hold at each grade.
 ECO_PORT_REPORTS := $(if $(ECO_PORTS),$(foreach grade,$(GRADES),$(ECO_WORK)/ports_$(grade).txt))
-$(ECO_WORK)/ports_%.txt: $(ECO_LEVEL_DIR)/$(ECO_STAGE).odb flow/eco/ports.tcl flow/eco/scenes.tcl
+$(ECO_WORK)/ports_%.txt: $(ECO_LEVEL_DIR)/$(ECO_STAGE).odb flow/eco/ports.tcl flow/eco/scenes.tcl $(KIT_RC)
 	$(call logged,$(ECO_DIR)/logs/ports_$*.log,$(ECO_RUN_ENV) SPEED_GRADE=$* ECO_TIMING_DB=$< ECO_PORTS='$(ECO_PORTS)' \
 	  ECO_PORT_REPORT=$@ $(PNR_RUN) flow/eco/ports.tcl)
 

@@ -52,8 +52,14 @@ eco_check_make = $(MAKE) --no-print-directory BUILD=$(BUILD)/eco/$(1) $(FINAL_ST
 eco_verdict = > $(3) 2>&1; if [ $$? -eq 0 ]; then verdict=PASS; else verdict=FAIL; tail -15 $(3); fi; \
   printf '%-24s %-5s %-7s %s\n' $(1) $(2) $$verdict $(3) | tee -a $(ECO_SIGNOFF_REPORT)
 
-.PHONY: eco-signoff eco-hold-case-bad
-eco-signoff: $(ECO_RELEASED_REPORTS)
+# The design files of the test ECOs name their patched sources under build/, which no -D
+# can move, so with BUILD elsewhere the runs would read another folder's benches.
+.PHONY: eco-signoff eco-signoff-build eco-hold-case-bad
+eco-signoff-build:
+	@test "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" || \
+	  { echo "the test ECOs' design files read their sources under build/, not $(BUILD)"; exit 1; }
+
+eco-signoff: eco-signoff-build $(ECO_RELEASED_REPORTS)
 	@mkdir -p $(ECO_SIGNOFF_LOGS)
 	@printf '%-24s %-5s %-7s %s\n' step grade verdict log > $(ECO_SIGNOFF_REPORT)
 	@for case in $(ECO_SIGNOFF_CASES); do \

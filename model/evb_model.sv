@@ -63,6 +63,22 @@ package evb_model_pkg;
                      w[63:40], w[39:38], w[37:35], w[34:30], w[29], w[28], w[27:20], w[19:0]);
   endfunction
 
+  // REGISTER WRITES
+  // Only a write with all four strobes high reaches a register. Every other
+  // write is answered SLVERR and changes nothing, whatever its address.
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  function automatic bit write_refused(logic [3:0] strobe);
+    return strobe != 4'hF;
+  endfunction
+
+  function automatic logic [1:0] write_response(logic [11:0] address, logic [3:0] strobe);
+    if (write_refused(strobe) || address[11])
+      return RESP_SLVERR;
+    return RESP_OKAY;
+  endfunction
+
   // HISTOGRAM AND LOOP ARITHMETIC
   // Histogram i serves the i-th beam other than the primary, in rising beam order.
   function automatic int hist_index(int beam, int primary);
@@ -182,6 +198,7 @@ package evb_model_pkg;
     longint      record_count[N_BEAMS][N_DET];
     longint      late_count[N_BEAMS][N_DET];
     longint      top_late_count;
+    int          late_possible[N_BEAMS][N_DET];   // may turn late since HOLDOFF was lowered
 
     bit          open;
     evb_event    current;
@@ -212,8 +229,9 @@ package evb_model_pkg;
         ref_time[b]    = '0;
         clamp_count[b] = 0;
         for (int d = 0; d < N_DET; d++) begin
-          record_count[b][d] = 0;
-          late_count[b][d]   = 0;
+          record_count[b][d]  = 0;
+          late_count[b][d]    = 0;
+          late_possible[b][d] = 0;
         end
       end
       top_late_count  = 0;
@@ -309,6 +327,31 @@ package evb_model_pkg;
       while (pos > 0 && top_before(e, top_queue[pos-1]))
         pos--;
       top_queue.insert(pos, e);
+    endfunction
+
+    // HOLD-OFF CHANGES
+    // The partition's HOLDOFF went from high to low in a cycle in which its
+    // copy of ts_now lay from first_now to last_now. A record still in the
+    // merge then can turn late only if its time after the fine offset lies
+    // from n - high - 3 to n - low, widened by queued records at both ends.
+    // Every record accepted with such a time is counted, whether it had left
+    // the merge or not. A raise makes no record late.
+    function int lower_holdoff(int beam, int high, int low, stamp_t first_now, stamp_t last_now,
+                               int queued);
+      stamp_t first;
+      stamp_t span;
+      int     total;
+      first = first_now - stamp_t'(high + 3 + queued);
+      span  = last_now - stamp_t'(low - queued) - first;
+      total = 0;
+      for (int d = 0; d < N_DET; d++)
+        late_possible[beam][d] = 0;
+      for (int i = 0; i < partition_queue[beam].size(); i++)
+        if (stamp_t'(partition_queue[beam][i].merged - first) <= span) begin
+          late_possible[beam][partition_queue[beam][i].det]++;
+          total++;
+        end
+      return total;
     endfunction
 
     // The clamp reference is gone once a partition has emptied and the reference is due.

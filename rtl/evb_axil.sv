@@ -45,6 +45,7 @@ module evb_axil (
   logic        addr_clk;
   logic        wdata_clk;
   logic        rdata_clk;
+  logic        refused;
 
   // HANDSHAKE DECODE
   assign idle          = !write_ready && !read_ready && !req && !s_axil_bvalid && !s_axil_rvalid;
@@ -82,6 +83,12 @@ module evb_axil (
   // REQUEST PAYLOAD
   // No reset here, so an AXI reset racing the core clock edge can never
   // present a half-cleared address or data with req still high.
+  // A write with any strobe low goes out with address bit 11 set, which the
+  // core side answers with SLVERR and never writes. The refusal is held in
+  // these registers and in no flop with a reset, so neither reset can separate
+  // it from the request.
+  assign refused = !(&s_axil_wstrb);
+
   evb_clock_gate u_gate_addr (
     .clk         (axil_clk),
     .enable      (write_ready || read_ready),
@@ -91,7 +98,7 @@ module evb_axil (
 
   always_ff @(posedge addr_clk) begin
     if (write_ready)
-      word_addr <= s_axil_awaddr[11:2];
+      word_addr <= {s_axil_awaddr[11] || refused, s_axil_awaddr[10:2]};
     else
       word_addr <= s_axil_araddr[11:2];
     req_write <= write_ready;

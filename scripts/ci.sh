@@ -32,13 +32,12 @@ done
 
 # BENCHES AND SIGN-OFF OF THE SOURCES
 step signoff_evb_beam signoff run signoff/evb_beam.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/ci/evb_beam
-step signoff_puppis_evb signoff run signoff/puppis_evb.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/ci/puppis_evb
+step signoff_puppis_evb signoff run signoff/puppis_evb.toml -j "$jobs" --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci/puppis_evb
 step signoff_evb_beam_125 signoff run signoff/evb_beam_125.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/ci/evb_beam_125
-step signoff_puppis_evb_125 signoff run signoff/puppis_evb_125.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/ci/puppis_evb_125
+step signoff_puppis_evb_125 signoff run signoff/puppis_evb_125.toml -j "$jobs" --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci/puppis_evb_125
 
-# RELEASES 1.3 AND 1.3.1: THE PATCHES APPLIED TO A COPY, THEIR BENCH AND SIGN-OFF OF THEIR SOURCES
-step patched_sources make patched-source check-strobe-unknown-case check-signoff-spef-case
-step signoff_strobe_diodes signoff run signoff/strobe_diodes.toml -j "$jobs" --only design,bench,coverage,mutants,faults --out build/signoff/ci/strobe_diodes
+# CHECKERS AT THE SRAM PINS, UNKNOWN STROBE IN THE BENCH, SIGN-OFF'S SPEF LOOKUP
+step bench_cases make check-macro-pins check-strobe-unknown-case check-signoff-spef-case
 
 # PARTITION FLOW TO GLOBAL PLACEMENT, FLOORPLAN CHECK, EQUIVALENCE
 step flow_evb_beam make ci-flow
@@ -47,12 +46,12 @@ step early_evb_beam_125 signoff run signoff/evb_beam_125.toml -j "$jobs" --early
 
 # TOP: SYNTHESIS, PARTITION VIEWS, CONSTRAINTS, PLACEMENT AND FLOORPLAN, OWN CHECKS
 step views_evb_beam make synth-top abstract antenna-lef-case
-step early_puppis_evb signoff run signoff/puppis_evb.toml -j "$jobs" --early build/synth/puppis_evb/puppis_evb.v --out build/signoff/ci/puppis_evb.early
-step early_puppis_evb_125 signoff run signoff/puppis_evb_125.toml -j "$jobs" --early build/synth/puppis_evb/puppis_evb.v --out build/signoff/ci/puppis_evb_125.early
+step early_puppis_evb signoff run signoff/puppis_evb.toml -j "$jobs" -D beam_views=build/evb_beam/views --early build/synth/puppis_evb/puppis_evb.v --out build/signoff/ci/puppis_evb.early
+step early_puppis_evb_125 signoff run signoff/puppis_evb_125.toml -j "$jobs" -D beam_views=build/evb_beam/views --early build/synth/puppis_evb/puppis_evb.v --out build/signoff/ci/puppis_evb_125.early
 step floorplan_puppis_evb make top-place check-top-floorplan TOP_FLOORPLAN_STAGES=3_place
 step tm2_check_cases make test-tm2-check
 step level_check_cases make check-ir-levels-case check-top-floorplan-case check-handoff-lef-case cell-count-case \
-  repair-breakdown-case check-spares-case antenna-strict-case repair-breakdown-antenna-case
+  repair-breakdown-case check-spares-case antenna-strict-case repair-breakdown-antenna-case pin-diode-class-case
 step own_check_cases make check-cases
 
 # ECO STAGE: THE PARTITION ROUTED, AND BOTH KINDS ON THEIR BAD CASES

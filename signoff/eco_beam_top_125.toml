@@ -75,8 +75,7 @@ name = "bist"
 sdc = ["constraints/puppis_evb_bist.sdc"]
 vars = { SPEED_GRADE = "125" }
 
-# Release 1.2 ignores the strobes
 [[allow]]
 what = "unread_input"
-names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
-reason = "registers are 32-bit words, so the byte offset is ignored, and every write is a full word whatever its strobes"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset is ignored"

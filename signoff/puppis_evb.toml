@@ -9,11 +9,16 @@ gds = "build/puppis_evb/final.gds"
 [decks]
 extra_rules = false
 
+# The partition by the views made from the parasitics of its own sign-off run at this
+# grade; an early run before that run exists takes the flow's (-D beam_views=build/evb_beam/views).
+[vars]
+beam_views = "build/views/evb_beam/115"
+
 [[macro]]
 name = "evb_beam"
 lef = "build/evb_beam/views/evb_beam.lef"
 gds = "build/evb_beam/final.gds"
-lib = { slow = "build/evb_beam/views/evb_beam_slow.lib", typical = "build/evb_beam/views/evb_beam_typ.lib", fast = "build/evb_beam/views/evb_beam_fast.lib" }
+lib = { slow = "$beam_views/evb_beam_slow.lib", typical = "$beam_views/evb_beam_typ.lib", fast = "$beam_views/evb_beam_fast.lib" }
 report = "build/signoff/evb_beam/report.json"
 
 # Port budgets in shift, at the grade's values
@@ -60,8 +65,28 @@ sdc = ["constraints/puppis_evb_shift.sdc"]
 name = "bist"
 sdc = ["constraints/puppis_evb_bist.sdc"]
 
-# Release 1.2 ignores the strobes
 [[allow]]
 what = "unread_input"
-names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
-reason = "registers are 32-bit words, so the byte offset is ignored, and every write is a full word whatever its strobes"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset is ignored"
+
+# Each partial write of the strobes run is answered SLVERR and leaves its target as it
+# was: 15 strobe patterns at five kinds of address.
+[[goal]]
+figure = "bench_refused_writes"
+min = 75
+
+# The testbench must catch partial writes taken as full ones.
+[[fault]]
+patch = "tests/cases/refusal_off.patch"
+fails = "bench"
+
+# The holdoff run lowers HOLDOFF while records flow, so a partition that miscounts or
+# drops late records must fail it.
+[[fault]]
+patch = "tests/cases/holdoff_extra_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/holdoff_drop_late.patch"
+fails = "bench"

@@ -18,4 +18,6 @@ rtl/beam_regs.sv
 rtl/beam_mbist.sv
 rtl/evb_beam.sv
 model/beam_model.sv
+tb/sram_pins_pkg.sv
+tb/sram_pins.sv
 tb/tb_evb_beam.sv

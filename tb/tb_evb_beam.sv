@@ -856,6 +856,8 @@ package tb_evb_beam_env_pkg;
       bus.rst_n = 1'b1;
       ->bus.commit;
       wait_cycles(4);
+      sram_pins_pkg::armed = 1'b1;
+      $display("[%0s] %0d checkers bound to the SRAM macros", test_name, sram_pins_pkg::sp_checkers);
     endtask
 
     task finish_test();
@@ -1761,6 +1763,7 @@ package tb_evb_beam_env_pkg;
       bist_run_prev2 = 1'b0;
       idle_run = 0;
       trace_on = 1'b0;
+      sram_pins_pkg::armed = 1'b0;
     endfunction
 
   endclass
@@ -1829,6 +1832,12 @@ module tb_evb_beam;
   always @(posedge bus.clk)
     if (env != null)
       env.on_edge();
+
+  // The checkers on the SRAM pins take the reset from here.
+  always @(bus.rst_n_pin or bus.test_mode_pin) begin
+    sram_pins_pkg::reset_n = bus.rst_n_pin;
+    sram_pins_pkg::bypass  = bus.test_mode_pin;
+  end
 
   initial begin
     bus.period_ns = 0.0;

@@ -33,4 +33,7 @@ rtl/evb_regs.sv
 rtl/evb_mbist.sv
 rtl/puppis_evb.sv
 model/evb_model.sv
+tb/sram_pins_pkg.sv
+tb/sram_pins.sv
+tb/top_pins.sv
 tb/tb_puppis_evb.sv

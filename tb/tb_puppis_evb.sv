@@ -49,6 +49,10 @@ module tb_puppis_evb;
   localparam logic [11:0] R_PEAK            = 12'h070;
   localparam logic [11:0] R_PARTITION       = 12'h400;
 
+  localparam logic [11:0] UNUSED_ADDRESSES [12] = '{12'h028, 12'h02C, 12'h044, 12'h048, 12'h04C,
+                                                    12'h06C, 12'h07C, 12'h080, 12'h0FC, 12'h100,
+                                                    12'h200, 12'h3FC};
+
   localparam logic [31:0] TOP_ID            = 32'h5045_5642;
   localparam logic [31:0] PART_ID           = 32'h0000_4245;
 
@@ -663,6 +667,17 @@ module tb_puppis_evb;
   function automatic void watch_control(bit axil_edge);
     if (!axil_edge)
       return;
+
+    // An unknown strobe at a handshake is a fault of the bench as master,
+    // and every later result would be meaningless, so the run stops here.
+    if (s_axil_awvalid && s_axil_wvalid && s_axil_awready === 1'b1 &&
+        $isunknown(s_axil_wstrb)) begin
+      fail($sformatf("s_axil_wstrb %b at a write handshake", s_axil_wstrb));
+      report_failures();
+      $display("BENCH FAIL");
+      $finish;
+    end
+
     if (in_axil_reset) begin
       writes_pending = 0;
       reads_pending  = 0;
@@ -689,6 +704,12 @@ module tb_puppis_evb;
   // DRIVERS
   always @(negedge clk)
     drive();
+
+  // The checkers on the SRAM pins take the reset from here.
+  always @(rst_n or test_mode) begin
+    sram_pins_pkg::reset_n = rst_n;
+    sram_pins_pkg::bypass  = test_mode;
+  end
 
   function automatic void drive();
     stamp_t next_time;
@@ -722,18 +743,40 @@ module tb_puppis_evb;
   // CONTROL BUS MASTER
   // Requests are driven at a falling clk edge and sampled at the next rising
   // axil_clk edge. A task gives up, with done low, when axil_rst_n is asserted.
+  // A write with a positive lead raises awvalid that many axil_clk cycles
+  // before wvalid, and a negative lead the other way round. The channel not
+  // yet valid, and every write payload after its handshake, carries random
+  // values, so a slave that samples them at the wrong edge gets garbage.
   task automatic write_request(input logic [11:0] address, input logic [31:0] data,
-                               output bit done);
+                               output bit done, input logic [3:0] strobe = 4'hF,
+                               input int lead = 0);
     int waited;
     done = 1'b0;
     @(negedge clk);
     if (!axil_rst_n)
       return;
+    s_axil_awaddr  = (lead < 0) ? 12'($urandom) : address;
+    s_axil_wdata   = (lead > 0) ? $urandom : data;
+    s_axil_wstrb   = (lead > 0) ? 4'($urandom) : strobe;
+    s_axil_awvalid = (lead >= 0);
+    s_axil_wvalid  = (lead <= 0);
+
+    // one channel alone is never accepted
+    for (int ahead = (lead < 0) ? -lead : lead; ahead > 0; ahead--) begin
+      @(posedge axil_clk);
+      if (!axil_rst_n)
+        return;
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0)
+        fail($sformatf("write of %03h accepted with only %0s high", address,
+                       (lead > 0) ? "awvalid" : "wvalid"));
+      @(negedge clk);
+    end
     s_axil_awaddr  = address;
     s_axil_wdata   = data;
-    s_axil_wstrb   = 4'($urandom);
+    s_axil_wstrb   = strobe;
     s_axil_awvalid = 1'b1;
     s_axil_wvalid  = 1'b1;
+
     for (waited = 0; waited < AXIL_TIMEOUT; waited++) begin
       @(posedge axil_clk);
       if (!axil_rst_n)
@@ -744,6 +787,9 @@ module tb_puppis_evb;
     @(negedge clk);
     s_axil_awvalid = 1'b0;
     s_axil_wvalid  = 1'b0;
+    s_axil_awaddr  = 12'($urandom);
+    s_axil_wdata   = $urandom;
+    s_axil_wstrb   = 4'($urandom);
     if (waited == AXIL_TIMEOUT)
       fail($sformatf("write of %03h never accepted", address));
     else
@@ -853,8 +899,9 @@ module tb_puppis_evb;
   endtask
 
   task automatic axil_write(input logic [11:0] address, input logic [31:0] data,
-                            output logic [1:0] response, output bit done);
-    write_request(address, data, done);
+                            output logic [1:0] response, output bit done,
+                            input logic [3:0] strobe = 4'hF, input int lead = 0);
+    write_request(address, data, done, strobe, lead);
     response = 2'bxx;
     if (done)
       write_response(response, done);
@@ -875,6 +922,8 @@ module tb_puppis_evb;
   bit          bus_write;
   logic [11:0] bus_address;
   logic [31:0] bus_wdata;
+  logic [3:0]  bus_strobe;
+  int          bus_lead;
   logic [31:0] bus_rdata;
   logic [1:0]  bus_response;
   bit          bus_done;
@@ -884,24 +933,28 @@ module tb_puppis_evb;
     forever begin
       wait (bus_start);
       if (bus_write)
-        axil_write(bus_address, bus_wdata, bus_response, bus_done);
+        axil_write(bus_address, bus_wdata, bus_response, bus_done, bus_strobe, bus_lead);
       else
         axil_read(bus_address, bus_rdata, bus_response, bus_done);
       bus_start = 1'b0;
     end
   end
 
-  function automatic void bus_post(bit write, logic [11:0] address, logic [31:0] wdata);
+  function automatic void bus_post(bit write, logic [11:0] address, logic [31:0] wdata,
+                                   logic [3:0] strobe = 4'hF, int lead = 0);
     bus_write   = write;
     bus_address = address;
     bus_wdata   = wdata;
+    bus_strobe  = strobe;
+    bus_lead    = lead;
     bus_start   = 1'b1;
   endfunction
 
   task automatic bus_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic [1:0] response,
-                            output bit done);
-    bus_post(write, address, wdata);
+                            output bit done, input logic [3:0] strobe = 4'hF,
+                            input int lead = 0);
+    bus_post(write, address, wdata, strobe, lead);
     wait (!bus_start);
     rdata    = bus_rdata;
     response = bus_response;
@@ -2421,10 +2474,7 @@ module tb_puppis_evb;
     int          pick;
     int          beam;
     int          word;
-    logic [11:0] unused [12];
 
-    unused   = '{12'h028, 12'h02C, 12'h044, 12'h048, 12'h04C, 12'h06C, 12'h07C, 12'h080, 12'h0FC,
-                 12'h100, 12'h200, 12'h3FC};
     settings = '{'{R_CTRL, 32'h0000_0103, 32'h0}, '{R_WINDOW, 32'hFF, 32'd64},
                  '{R_GUARD, 32'hFF, 32'd4}, '{R_TOP_HOLDOFF, 32'hFFF, 32'd16},
                  '{R_TOP_RELEASE_LAG, 32'hFFFF, 32'd64}, '{R_LOOP_TARGET, 32'hFF, 32'd16},
@@ -2452,9 +2502,10 @@ module tb_puppis_evb;
       reg_expect(settings[i].address, settings[i].mask, $sformatf("mask of %03h",
                                                                  settings[i].address));
     end
-    for (int i = 0; i < 12; i++) begin
-      reg_write(unused[i], $urandom);
-      reg_expect(unused[i], 32'h0, $sformatf("unused address %03h", unused[i]));
+    foreach (UNUSED_ADDRESSES[i]) begin
+      reg_write(UNUSED_ADDRESSES[i], $urandom);
+      reg_expect(UNUSED_ADDRESSES[i], 32'h0,
+                 $sformatf("unused address %03h", UNUSED_ADDRESSES[i]));
     end
     foreach (settings[i])
       reg_expect(settings[i].address, settings[i].mask, "setting after unused writes");
@@ -2470,7 +2521,7 @@ module tb_puppis_evb;
     reg_write(R_PEAK, 32'hFFFF_FFFF);
     reg_expect(R_PEAK, 32'h0, "PEAK after a write");
 
-    // random values, byte lanes ignored and low address bits ignored
+    // random values, low address bits ignored
     for (int n = 0; n < 3; n++)
       foreach (settings[i]) begin
         value = $urandom;
@@ -2666,12 +2717,14 @@ module tb_puppis_evb;
     end
   endtask
 
-  // The reset agent asserts the core reset a given number of falling edges
-  // after it is started, while the test sequence waits for a bus answer.
+  // The reset agent asserts the core reset, or axil_rst_n alone, a given
+  // number of falling edges after it is started, while the test sequence
+  // waits for a bus answer.
   bit     agent_start;
   int     agent_delay;
   int     agent_length;
   bit     agent_both;
+  bit     agent_axil_only;
   bit     agent_write;
   bit     agent_answered;
   longint agent_cycle;
@@ -2683,7 +2736,10 @@ module tb_puppis_evb;
       repeat (agent_delay) @(negedge clk);
       agent_answered = agent_write ? s_axil_bvalid : s_axil_rvalid;
       agent_cycle    = cycle;
-      core_reset(agent_length, agent_both, 1'b0);
+      if (agent_axil_only)
+        axil_reset(AXIL_RESET_MIN);
+      else
+        core_reset(agent_length, agent_both, 1'b0);
       agent_start = 1'b0;
     end
   end
@@ -2739,6 +2795,31 @@ module tb_puppis_evb;
     resets_setup();
   endtask
 
+  // rst_n while the formatter writes an event into the output FIFO, after a
+  // given number of its words. The checkers on the SRAM pins see that no bank
+  // is written from then until the synchronizer releases. Without them the
+  // words are counted on the list output instead, a few cycles later.
+  function automatic longint list_words();
+    return (sram_pins_pkg::sp_checkers > 0) ? sram_pins_pkg::list_writes : words_sent;
+  endfunction
+
+  task automatic list_reset_case(input int words);
+    longint first;
+    longint start;
+    string  name;
+    name = $sformatf("core reset after %0d words of an event", words);
+    void'(particle(ts_now_cur + 24'd48, 1000, 1'b1));
+    first = list_words();
+    start = cycle;
+    while (list_words() < first + words && cycle - start < DRAIN_TIMEOUT)
+      @(posedge clk);
+    check(list_words() >= first + words, name, "too few words written");
+    @(negedge clk);
+    core_reset(CORE_RESET_MIN, 1'b0, 1'b0);
+    check_counters(name);
+    resets_setup();
+  endtask
+
   task automatic test_resets();
     stamp_t finish;
     resets_setup();
@@ -2756,9 +2837,545 @@ module tb_puppis_evb;
     for (int k = 0; k < 4; k++)
       core_reset_case(3 * k, 1'b1, 1'b0, CORE_RESET_MIN);
     core_reset_case(5, 1'b0, 1'b0, 9);
+    for (int words = 1; words <= 5; words += 2)
+      list_reset_case(words);
     finish = particle_train(ts_now_cur + 24'd48, 1_000, 20, 200);
     drain("after the resets");
     check_counters("after the resets");
+  endtask
+
+  // PARTIAL WRITES
+  // A write with any strobe low is refused at every address. Each of the 15
+  // such strobes goes to five kinds of target, and the target is read before
+  // and after, so a refused write that lands, or lands in some lanes, shows.
+  localparam int TARGET_SETTING   = 0;
+  localparam int TARGET_COUNTER   = 1;
+  localparam int TARGET_PARTITION = 2;
+  localparam int TARGET_UNUSED    = 3;
+  localparam int TARGET_HIGH      = 4;
+
+  // The loop settings have no effect with the loop disabled, so they can be
+  // written freely while records flow.
+  localparam logic [11:0] LOOP_SETTINGS [4] = '{R_LOOP_TARGET, R_LOOP_MIN_COUNT, R_LOOP_STEP,
+                                                 R_LOOP_INTERVAL};
+  localparam string       RESET_NAMES [3]   = '{"axil_rst_n alone", "rst_n alone",
+                                                 "both resets"};
+
+  typedef struct {
+    logic [3:0] strobe;
+    int         kind;
+  } strobe_item_t;
+
+  int refused_checked;      // refused writes whose answer and effect were both checked
+
+  function automatic logic [31:0] loop_mask(logic [11:0] address);
+    case (address)
+      R_LOOP_TARGET:   return 32'hFF;
+      R_LOOP_STEP:     return 32'hFFFF;
+      R_LOOP_INTERVAL: return 32'hFF_FFFF;
+      default:         return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  // The model's value of a loop setting, DOUBLET_COUNT or a partition HOLDOFF.
+  function automatic logic [31:0] expected_value(logic [11:0] address);
+    case (address)
+      R_LOOP_TARGET:    return 32'(model.cfg.loop_target);
+      R_LOOP_MIN_COUNT: return model.cfg.loop_min_count;
+      R_LOOP_STEP:      return model.cfg.loop_step;
+      R_LOOP_INTERVAL:  return model.cfg.loop_interval;
+      R_DOUBLET_COUNT:  return 32'(model.doublet_count);
+      default:          return 32'(model.cfg.holdoff[address[9:8]]);
+    endcase
+  endfunction
+
+  function automatic bit is_counter(logic [11:0] address);
+    int word;
+    if (address >= R_EVENT_COUNT && address <= R_LOOP_REWRITES)
+      return 1'b1;
+    word = int'(address[7:2]);
+    return address >= R_PARTITION && (word == P_CLAMP || (word >= P_RECORD && word < P_LATE + 8));
+  endfunction
+
+  // Addresses from 0x800 up alias a loop setting or a partition HOLDOFF in
+  // their low bits, which must not change either.
+  function automatic logic [11:0] strobe_target(int kind, int pick);
+    int beam;
+    beam = (pick / 2) % N_BEAMS;
+    case (kind)
+      TARGET_SETTING:   return LOOP_SETTINGS[pick % 4];
+      TARGET_COUNTER:   return R_DOUBLET_COUNT;
+      TARGET_PARTITION: return (pick % 2 == 0) ? part_address(beam, P_HOLDOFF) :
+                                                 part_address(beam, P_RECORD + (3 * pick) % N_DET);
+      TARGET_UNUSED:    return UNUSED_ADDRESSES[pick % 12];
+      default:          return 12'h800 | ((pick % 2 == 0) ? LOOP_SETTINGS[(pick / 2) % 4] :
+                                                            part_address(beam, P_HOLDOFF));
+    endcase
+  endfunction
+
+  // Counters may move on with the traffic, but never back.
+  task automatic check_untouched(input logic [11:0] address, input logic [31:0] old_value,
+                                 input string name);
+    logic [31:0] after;
+    reg_read(address, after);
+    if (is_counter(address))
+      check(after >= old_value, name, $sformatf("counter %03h went from %0d to %0d",
+                                                 address, old_value, after));
+    else
+      check(after === old_value, name, $sformatf("%03h read %08h, %08h before the write",
+                                                  address, after, old_value));
+  endtask
+
+  // The data of the second write is presented while the answer to the first
+  // waits with bready low, and its address follows later.
+  task automatic overlapped_writes(input logic [11:0] first_address,
+                                   input logic [31:0] first_data,
+                                   input logic [3:0] first_strobe,
+                                   input logic [11:0] second_address,
+                                   input logic [31:0] second_data,
+                                   input logic [3:0] second_strobe,
+                                   output logic [1:0] first_response,
+                                   output logic [1:0] second_response,
+                                   output bit first_done, output bit second_done);
+    bit accepted;
+    bit second_accepted;
+    int hold;
+    int seen;
+    first_response  = 2'bxx;
+    second_response = 2'bxx;
+    first_done      = 1'b0;
+    second_done     = 1'b0;
+    write_request(first_address, first_data, accepted, first_strobe,
+                  int'($urandom_range(2)) - 1);
+    if (!accepted)
+      return;
+    hold = $urandom_range(2, 8);
+    fork
+      begin
+        seen = 0;
+        for (int waited = 0; waited < AXIL_TIMEOUT && seen < hold; waited++) begin
+          @(posedge axil_clk);
+          if (s_axil_bvalid === 1'b1)
+            seen++;
+        end
+        @(negedge clk);
+        write_response(first_response, first_done);
+      end
+      write_request(second_address, second_data, second_accepted, second_strobe, -(hold + 4));
+    join
+    if (second_accepted)
+      write_response(second_response, second_done);
+  endtask
+
+  // One refused write, plain, with one channel first, or beside a full-strobe
+  // write to another loop setting, before it or after it.
+  task automatic strobe_case(input int kind, input logic [3:0] strobe, input int mode);
+    logic [11:0] address;
+    logic [11:0] seen;
+    logic [11:0] partner;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic [1:0]  response;
+    logic [1:0]  partner_response;
+    bit          done;
+    bit          partner_done;
+    string       name;
+    address = strobe_target(kind, int'(strobe));
+    seen    = address & 12'h7FF;
+    partner = LOOP_SETTINGS[int'(strobe) % 4];
+    if (partner == seen)
+      partner = LOOP_SETTINGS[(int'(strobe) + 1) % 4];
+    value = $urandom;
+    name  = $sformatf("strobe %h to %03h", strobe, address);
+    reg_read(seen, old_value);
+    if (is_counter(seen))
+      check(old_value != 0, name, "counter still zero before the write");
+
+    case (mode)
+      0: bus_access(1'b1, address, ~old_value, unused, response, done, strobe);
+      1: bus_access(1'b1, address, ~old_value, unused, response, done, strobe,
+                    $urandom_range(1, 4));
+      2: bus_access(1'b1, address, ~old_value, unused, response, done, strobe,
+                    -int'($urandom_range(1, 4)));
+      3: overlapped_writes(address, ~old_value, strobe, partner, value, 4'hF, response,
+                           partner_response, done, partner_done);
+      default: overlapped_writes(partner, value, 4'hF, address, ~old_value, strobe,
+                                 partner_response, response, partner_done, done);
+    endcase
+    check(done && response === evb_model_pkg::write_response(address, strobe), name,
+          $sformatf("answered %0b %0d", done, response));
+    check_untouched(seen, old_value, name);
+    if (address[11]) begin
+      bus_access(1'b0, address, 'x, unused, response, done);
+      check(done && response === SLVERR, name, $sformatf("read answered %0d", response));
+    end
+    if (mode >= 3) begin
+      check(partner_done && partner_response === OKAY, name,
+            $sformatf("full-strobe write beside it answered %0d", partner_response));
+      mirror(partner, value);
+      reg_expect(partner, value & loop_mask(partner), {name, ": full-strobe write beside it"});
+    end
+    if (done)
+      refused_checked++;
+  endtask
+
+  // Full-strobe writes, some with one channel first, and reads between the
+  // refused writes.
+  task automatic strobe_filler();
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic [1:0]  response;
+    bit          done;
+    int          beam;
+    beam  = $urandom_range(N_BEAMS - 1);
+    value = $urandom;
+    case ($urandom_range(7))
+      0: begin
+        address = LOOP_SETTINGS[$urandom_range(3)];
+        bus_access(1'b1, address, value, unused, response, done, 4'hF,
+                   int'($urandom_range(8)) - 4);
+        check(done && response === OKAY, "full-strobe write",
+              $sformatf("write of %03h answered %0d", address, response));
+        mirror(address, value);
+        reg_expect(address, value & loop_mask(address), "full-strobe write");
+      end
+      // Records are flowing, so HOLDOFF is only raised. Lowering it can make
+      // a record late, which the holdoff run checks with traffic of its own.
+      1: begin
+        if (model.cfg.holdoff[beam] + 2 <= model.cfg.release_lag[beam] - 8)
+          configure(part_address(beam, P_HOLDOFF), model.cfg.holdoff[beam] + 2);
+        part_expect(beam, P_HOLDOFF, model.cfg.holdoff[beam], "full-strobe HOLDOFF write");
+      end
+      2: begin
+        address = UNUSED_ADDRESSES[$urandom_range(11)];
+        reg_write(address, value);
+        reg_expect(address, 32'h0, "full-strobe write to an unused address");
+      end
+      3: expect_slverr(12'h800 | 12'($urandom));
+      4: reg_expect(R_ID, TOP_ID, "ID between refused writes");
+      5: part_expect(beam, P_ID, PART_ID, "partition ID between refused writes");
+      default: ;
+    endcase
+  endtask
+
+  // A refused write with a reset asserted delay clk cycles after its
+  // handshake. The target keeps its old value under axil_rst_n alone and
+  // takes its reset value under rst_n, and DOUBLET_COUNT is never cleared
+  // by the write.
+  task automatic refused_reset_case(input int kind, input int delay, input logic [11:0] address);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    string       name;
+    name = $sformatf("%0s %0d cycles into a refused write to %03h", RESET_NAMES[kind], delay,
+                     address);
+    if (kind != 0)
+      configure(address, (address >= R_PARTITION) ? 40 : $urandom & loop_mask(address));
+    data = ~expected_value(address);
+    wait_cycles($urandom_range(4, 12));
+    write_request(address, data, done, 4'($urandom_range(14)));
+    check(done, name, "request not accepted");
+    agent_delay     = delay;
+    agent_length    = CORE_RESET_MIN;
+    agent_both      = (kind == 2);
+    agent_axil_only = (kind == 0);
+    agent_write     = 1'b1;
+    agent_start     = 1'b1;
+    write_response(response, done);
+    wait (!agent_start);
+    agent_axil_only = 1'b0;
+    if (kind == 1)
+      check(done, name, "no answer, though the AXI4-Lite side kept running");
+    if (done)
+      check(response === SLVERR, name, $sformatf("answered %0d", response));
+    reg_expect(address, expected_value(address), name);
+    if (address != R_DOUBLET_COUNT)
+      reg_expect(R_DOUBLET_COUNT, expected_value(R_DOUBLET_COUNT), {name, ": DOUBLET_COUNT"});
+    if (done)
+      refused_checked++;
+  endtask
+
+  // A refused write presented from the first rising axil_clk edge after a
+  // reset is released. Both reset tasks release after an even number of
+  // clk cycles, so starting with axil_clk high puts the release just before
+  // a falling axil_clk edge, and the write is driven before the next rising
+  // one.
+  task automatic refused_after_reset(input int kind, input logic [11:0] address);
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [3:0]  strobe;
+    bit          done;
+    string       name;
+    strobe = 4'($urandom_range(14));
+    name   = $sformatf("strobe %h to %03h after %0s", strobe, address, RESET_NAMES[kind]);
+    if (kind != 0)
+      configure(address, (address >= R_PARTITION) ? 40 : $urandom & loop_mask(address));
+    @(negedge clk);
+    while (axil_clk !== 1'b1)
+      @(negedge clk);
+    if (kind == 0)
+      axil_reset(AXIL_RESET_MIN);
+    else
+      core_reset(CORE_RESET_MIN, kind == 2, 1'b0);
+    data = ~expected_value(address);
+    write_request(address, data, done, strobe);
+    check(done, name, "request not accepted");
+    if (done)
+      write_response(response, done);
+    check(done && response === SLVERR, name, $sformatf("answered %0b %0d", done, response));
+    reg_expect(address, expected_value(address), name);
+    if (address != R_DOUBLET_COUNT)
+      reg_expect(R_DOUBLET_COUNT, expected_value(R_DOUBLET_COUNT), {name, ": DOUBLET_COUNT"});
+    if (done)
+      refused_checked++;
+  endtask
+
+  // Every clk cycle from the handshake of a refused write to its B handshake,
+  // for each reset, then a refused write right after each reset. DOUBLET_COUNT
+  // still holds the doublets of the traffic until the first core reset.
+  task automatic strobe_resets();
+    logic [31:0] old_value;
+    logic [1:0]  response;
+    bit          done;
+    longint      start;
+    int          span;
+    logic [11:0] address;
+    bready_delay_max = 0;
+    reg_read(R_LOOP_MIN_COUNT, old_value);
+    write_request(R_LOOP_MIN_COUNT, ~old_value, done, 4'h7);
+    start = cycle;
+    if (done)
+      write_response(response, done);
+    check(done && response === SLVERR, "reset sweep", "first refused write not answered SLVERR");
+    check_untouched(R_LOOP_MIN_COUNT, old_value, "reset sweep");
+    if (done)
+      refused_checked++;
+    span = int'(b_cycle - start) + 1;
+    $display("strobes: B handshake %0d clk cycles after the write handshake", span - 1);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int delay = 0; delay <= span; delay++) begin
+        address = (delay % 2 == 0) ? LOOP_SETTINGS[(delay / 2) % 4] :
+                                     part_address((delay / 2) % N_BEAMS, P_HOLDOFF);
+        refused_reset_case(kind, delay, address);
+        if (kind == 0)
+          refused_reset_case(kind, delay, R_DOUBLET_COUNT);
+      end
+      refused_after_reset(kind, R_LOOP_MIN_COUNT);
+      refused_after_reset(kind, part_address(kind, P_HOLDOFF));
+      if (kind == 0)
+        refused_after_reset(kind, R_DOUBLET_COUNT);
+    end
+    bready_delay_max = 1;
+  endtask
+
+  task automatic test_strobes();
+    strobe_item_t items[$];
+    stamp_t       finish;
+    resets_setup();
+
+    // doublets first, so that DOUBLET_COUNT has something to lose
+    finish = particle_train(ts_now_cur + 24'd48, 1_500, 20, 200);
+    wait_until(finish);
+    drain("strobes warm-up");
+    check_counters("strobes warm-up");
+    check(model.doublet_count > 0, "strobes warm-up", "no doublet counted");
+
+    // every pattern at every kind of target, in random order, with records flowing
+    for (int pattern = 0; pattern < 15; pattern++)
+      for (int kind = TARGET_SETTING; kind <= TARGET_HIGH; kind++)
+        items.push_back('{4'(pattern), kind});
+    items.shuffle();
+    finish = particle_train(ts_now_cur + 24'd48, 1_000, 20, 200);
+    foreach (items[i]) begin
+      if (ahead_of(finish, ts_now_cur) < 400)
+        finish = particle_train(finish, 1_000, 20, 200);
+      strobe_filler();
+      strobe_case(items[i].kind, items[i].strobe, i % 5);
+    end
+    wait_until(finish);
+    drain("strobes");
+    check_counters("strobes");
+    check_partition_counters("strobes");
+    foreach (LOOP_SETTINGS[i])
+      reg_expect(LOOP_SETTINGS[i], expected_value(LOOP_SETTINGS[i]), "loop setting");
+
+    strobe_resets();
+
+    // records flow as before once the resets are over
+    resets_setup();
+    finish = particle_train(ts_now_cur + 24'd48, 1_000, 20, 200);
+    wait_until(finish);
+    drain("after the refused writes");
+    check_counters("after the refused writes");
+    check_partition_counters("after the refused writes");
+    $display("FIGURE refused_writes %0d", refused_checked);
+  endtask
+
+  // HOLD-OFF LOWERED UNDER LOAD
+  // Each step raises one partition's HOLDOFF and then lowers it while all
+  // four beams carry records, and reads that partition's late counters after
+  // each change. The primary beam fires nothing near a lowering, so a record
+  // that may turn late finds no window whether it is late or not, and the
+  // list must still be the model's exactly.
+  localparam int HOLDOFF_STEPS     = 9;        // per phase, three on each secondary beam
+  localparam int HOLDOFF_LEAD      = 400;      // train start to the first change
+  localparam int HOLDOFF_SLOT      = 1_000;    // from one change to the next
+  localparam int HOLDOFF_WRITE_MAX = 32;       // cycles a partition write may take
+  localparam int HOLDOFF_LOWEST    = 16;       // above the bench's offer latency and a burst
+  localparam int HOLDOFF_HIGHEST   = 56;       // RELEASE_LAG - 8
+  localparam int HOLDOFF_MARGIN    = 4;        // cycles either side of a primary gap
+  localparam int HOLDOFF_DROPS [HOLDOFF_STEPS] = '{1, 2, 4, 8, 12, 16, 24, 32, 40};
+
+  typedef struct {
+    int     beam;
+    int     high;              // HOLDOFF before the change
+    int     low;               // HOLDOFF after it
+    stamp_t at;                // ts_now when the lowering write starts
+  } holdoff_step_t;
+
+  int holdoff_possible;        // records that could turn late, over all steps
+  int holdoff_late;            // records counted late
+
+  // No primary record may open a window that a record of a step's range
+  // could join, so primary adjusted times within WINDOW cycles before the
+  // range, or inside it, are left out. The range allows for the write's
+  // span and for one record per detector queued ahead, as particles are at
+  // least 10 cycles apart.
+  function automatic bit near_change(stamp_t t0, holdoff_step_t steps[$]);
+    int primary;
+    int first;
+    int lowest;
+    int highest;
+    int transit;
+    primary = model.cfg.primary;
+    foreach (steps[i]) begin
+      first   = ahead_of(t0 + stamp_t'(beam_delay[primary]) + stamp_t'(model.cfg.transit[primary]),
+                         steps[i].at);
+      transit = int'(model.cfg.transit[steps[i].beam]);
+      lowest  = -2 - steps[i].high - 3 - N_DET + transit - model.cfg.window + 1 - HOLDOFF_MARGIN;
+      highest = HOLDOFF_WRITE_MAX + 1 - steps[i].low + N_DET + transit + HOLDOFF_MARGIN;
+      if (first + jitter >= lowest && first <= highest)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic stamp_t holdoff_train(stamp_t t0, int span, holdoff_step_t steps[$]);
+    stamp_t t;
+    t = t0;
+    while (ahead_of(t, t0) < span) begin
+      void'(particle(t, 350, $urandom_range(99) >= 4 && !near_change(t, steps)));
+      t += stamp_t'($urandom_range(10, 24));
+    end
+    return t;
+  endfunction
+
+  // The raise may make no record late. The lowering is made at its planned
+  // time, which the train has left clear of primary records, and every rise
+  // of a late counter must be among the records that could turn late. Each
+  // of them is late at the top merge as well, which TOP_LATE_COUNT shows at
+  // the end of the phase.
+  task automatic holdoff_step(input holdoff_step_t step, input string phase);
+    stamp_t      first_now;
+    stamp_t      last_now;
+    int          possible;
+    int          rise;
+    int          late;
+    logic [31:0] count;
+    string       name;
+    name = $sformatf("%0s, beam %0d HOLDOFF %0d to %0d", phase, step.beam, step.high, step.low);
+    configure(part_address(step.beam, P_HOLDOFF), step.high);
+    for (int d = 0; d < N_DET; d++)
+      part_expect(step.beam, P_LATE + d, 32'(model.late_count[step.beam][d]),
+                  $sformatf("%0s: LATE_COUNT[%0d] after the raise", name, d));
+    check(ahead_of(step.at, ts_now_cur) > 0, name, "step reached after its planned time");
+    wait_until(step.at);
+
+    // The partition's copy of ts_now lags by a cycle, and the write takes
+    // effect before its answer.
+    first_now = ts_now_cur - 24'd2;
+    unsure_marks.push_back('{cycle, step.beam});
+    configure(part_address(step.beam, P_HOLDOFF), step.low);
+    last_now = ts_now_cur + 24'd1;
+    unsure_marks.push_back('{cycle, step.beam});
+    check(ahead_of(last_now, first_now) <= HOLDOFF_WRITE_MAX, name,
+          $sformatf("write answered after %0d cycles", ahead_of(last_now, first_now)));
+    possible = model.lower_holdoff(step.beam, step.high, step.low, first_now, last_now, N_DET);
+
+    // every record of the range leaves the merge within a few cycles of the change
+    wait_until(last_now + 24'd64);
+    late = 0;
+    for (int d = 0; d < N_DET; d++) begin
+      reg_read(part_address(step.beam, P_LATE + d), count);
+      rise = int'(count) - int'(model.late_count[step.beam][d]);
+      check(rise >= 0 && rise <= model.late_possible[step.beam][d], name,
+            $sformatf("LATE_COUNT[%0d] rose by %0d, and %0d records could turn late", d, rise,
+                      model.late_possible[step.beam][d]));
+      model.late_count[step.beam][d] = count;
+      late += rise;
+    end
+    model.top_late_count += late;
+    holdoff_possible += possible;
+    holdoff_late     += late;
+    $display("holdoff: %0s: %0d records could turn late, %0d did", name, possible, late);
+  endtask
+
+  // Nine steps on the three secondary beams, with drops from 1 to 40 cycles
+  // in random order.
+  task automatic holdoff_phase(input int primary);
+    holdoff_step_t steps[$];
+    holdoff_step_t step;
+    int            drops[$];
+    int            level [N_BEAMS];
+    stamp_t        start;
+    stamp_t        finish;
+    string         phase;
+    phase = $sformatf("holdoff, primary beam %0d", primary);
+    configure(R_CTRL, primary);
+    wait_clear_pass(phase);
+
+    foreach (HOLDOFF_DROPS[i])
+      drops.push_back(HOLDOFF_DROPS[i]);
+    drops.shuffle();
+    for (int b = 0; b < N_BEAMS; b++)
+      level[b] = model.cfg.holdoff[b];
+    start = ts_now_cur + 24'd48;
+    for (int s = 0; s < HOLDOFF_STEPS; s++) begin
+      step.beam = (primary + 1 + s % 3) % N_BEAMS;
+      step.high = $urandom_range(HOLDOFF_HIGHEST,
+                                 (level[step.beam] > HOLDOFF_LOWEST + drops[s]) ?
+                                 level[step.beam] : HOLDOFF_LOWEST + drops[s]);
+      step.low  = step.high - drops[s];
+      step.at   = start + stamp_t'(HOLDOFF_LEAD + s * HOLDOFF_SLOT);
+      level[step.beam] = step.low;
+      steps.push_back(step);
+    end
+    finish = holdoff_train(start, HOLDOFF_LEAD + HOLDOFF_STEPS * HOLDOFF_SLOT, steps);
+
+    foreach (steps[s])
+      holdoff_step(steps[s], phase);
+    wait_until(finish);
+    drain(phase);
+    check_counters(phase);
+    check_partition_counters(phase);
+  endtask
+
+  task automatic test_holdoff();
+    configure(R_WINDOW, 24);
+    configure(R_GUARD, 3);
+    beam_delay = '{0, 4, 8, 12};
+    set_transit(12, 8, 4, 0);
+    set_fine_offsets(15);
+    jitter = 3;
+    wait_clear_pass("holdoff");
+    holdoff_phase(0);
+    holdoff_phase(3);
+    $display("holdoff: %0d records could turn late in %0d steps, %0d were counted late",
+             holdoff_possible, 2 * HOLDOFF_STEPS, holdoff_late);
+    check(holdoff_possible > 0, "holdoff", "no record near any change");
   endtask
 
   // LOOP
@@ -2944,6 +3561,141 @@ module tb_puppis_evb;
     configure(R_WINDOW, 64);
   endtask
 
+  // TOP OF THE COUNT RANGE
+  // Bins start near the top of their range, preset through the SRAM model,
+  // and each takes two updates in back-to-back cycles, so that the second
+  // write is built from the first one's base. The counts carry into every
+  // bit, or stop at a clear nibble below an all-ones run, in both alignments
+  // of the increment (the base and its bits 31:1). Counts at 2^32 - 1 stay.
+  localparam int          RANGE_BINS_PER_EVENT = 4;
+  localparam logic [31:0] NIBBLE               = 32'hF;
+
+  logic [31:0] range_counts[$];
+
+  function automatic void make_range_counts();
+    logic [31:0] ones;
+    range_counts.delete();
+    for (int m = 1; m <= 32; m++) begin
+      ones = (m == 32) ? 32'hFFFF_FFFF : (32'd1 << m) - 32'd1;
+      range_counts.push_back(ones - 32'd1);
+      range_counts.push_back(ones);
+    end
+    for (int g = 2; g < 8; g++)
+      for (int j = 0; j < g - 1; j++) begin
+        range_counts.push_back(((32'd1 << (4 * g)) - 32'd1) & ~(NIBBLE << (4 * j)));
+        range_counts.push_back(((32'd1 << (4 * g + 1)) - 32'd2) & ~(NIBBLE << (4 * j + 1)));
+      end
+    range_counts.push_back(32'hFFFF_FFFD);
+  endfunction
+
+  function automatic logic [31:0] count_after(logic [31:0] count, int updates);
+    longint unsigned sum;
+    sum = longint'(count) + longint'(updates);
+    return (sum > 64'hFFFF_FFFF) ? 32'hFFFF_FFFF : 32'(sum);
+  endfunction
+
+  // Bin d of every histogram is written with count, in the SRAM and the model.
+  function automatic void preset_bin(int bin, logic [31:0] count);
+    for (int i = 0; i < 3; i++) begin
+      sram_pins_pkg::presets.push_back('{i, bin, count});
+      model.hist[i][bin] = count;
+    end
+  endfunction
+
+  // The checkers take the list as the round changes, so it is kept until the
+  // next clock edge.
+  task automatic apply_presets();
+    sram_pins_pkg::preset_round++;
+    @(negedge clk);
+    sram_pins_pkg::presets.delete();
+  endtask
+
+  // Two records of each secondary beam at every bin, one primary record
+  // opening the window.
+  function automatic void range_event(stamp_t t, int first_bin, int bin_count);
+    void'(offer(0, first_bin % N_DET, t));
+    for (int k = 0; k < bin_count; k++)
+      for (int b = 1; b < N_BEAMS; b++)
+        for (int j = 0; j < 2; j++)
+          void'(offer(b, 2 * k + j, t + stamp_t'(first_bin + k)));
+  endfunction
+
+  task automatic loop_count_range();
+    stamp_t      t;
+    logic [31:0] expected [3][256];
+    int          writes [3][256];
+    string       name;
+    name = "count range";
+    if (sram_pins_pkg::dp_checkers == 0) begin
+      $display("%0s: skipped, no checker on the histogram SRAMs to preset their bins", name);
+      return;
+    end
+    make_range_counts();
+
+    // written values, seen at the SRAM pins with the loop off
+    configure(R_CTRL, 32'h0);
+    configure(R_WINDOW, 8'(range_counts.size() + 8));
+    foreach (range_counts[k])
+      preset_bin(k + 1, range_counts[k]);
+    apply_presets();
+    for (int i = 0; i < 3; i++)
+      for (int bin = 0; bin < 256; bin++) begin
+        expected[i][bin] = 32'(model.hist[i][bin]);
+        writes[i][bin]   = 0;
+      end
+    sram_pins_pkg::captured.delete();
+    sram_pins_pkg::capture = 1'b1;
+    t = ts_now_cur + 24'd40;
+    for (int k = 0; k < range_counts.size(); k += RANGE_BINS_PER_EVENT) begin
+      range_event(t, k + 1, (range_counts.size() - k < RANGE_BINS_PER_EVENT) ?
+                            range_counts.size() - k : RANGE_BINS_PER_EVENT);
+      t += stamp_t'(model.cfg.window + 24);
+    end
+    drain(name);
+    sram_pins_pkg::capture = 1'b0;
+    foreach (sram_pins_pkg::captured[n]) begin
+      sram_pins_pkg::bin_value_t w;
+      w = sram_pins_pkg::captured[n];
+      if (w.hist < 0 || w.hist > 2) begin
+        fail($sformatf("%0s: write to an SRAM of no histogram", name));
+        continue;
+      end
+      expected[w.hist][w.bin] = count_after(expected[w.hist][w.bin], 1);
+      writes[w.hist][w.bin]++;
+      check(w.value === expected[w.hist][w.bin], name,
+            $sformatf("histogram %0d bin %0d written %08h, expected %08h", w.hist, w.bin, w.value,
+                      expected[w.hist][w.bin]));
+    end
+    foreach (range_counts[k])
+      for (int i = 0; i < 3; i++) begin
+        check(writes[i][k + 1] == 2, name, $sformatf("histogram %0d bin %0d written %0d times",
+                                                     i, k + 1, writes[i][k + 1]));
+        check(model.hist[i][k + 1] == count_after(range_counts[k], 2), name,
+              $sformatf("model histogram %0d bin %0d", i, k + 1));
+      end
+    foreach (range_counts[k])
+      preset_bin(k + 1, 32'd0);
+    apply_presets();
+
+    // the peak: a bin one count above the result of a carry into bits
+    // 31:28 past a clear nibble stays the peak
+    configure(R_WINDOW, 64);
+    configure(R_LOOP_MIN_COUNT, 32'hFFFF_FFFF);
+    preset_bin(8, 32'h1FFF_FE21);
+    preset_bin(9, 32'h1FFF_FE1E);
+    apply_presets();
+    configure(R_CTRL, 32'h100);
+    range_event(ts_now_cur + 24'd40, 9, 1);
+    drain(name);
+    wait_scans(name);
+    for (int i = 0; i < 3; i++) begin
+      check(model.peak_bin(i) == 8, name, "model peak");
+      reg_expect(R_PEAK + 12'(4 * i), model.peak_word(i), $sformatf("%0s: PEAK[%0d]", name, i));
+    end
+    model.clear_histograms();
+    configure(R_LOOP_MIN_COUNT, 1_000);
+  endtask
+
   // With the loop disabled no histogram is scanned, so PEAK keeps its value
   // and nothing is refused, however long updates keep coming. Once the loop
   // is enabled again, the interval starts from the enabling write.
@@ -2992,6 +3744,7 @@ module tb_puppis_evb;
   task automatic test_loop();
     loop_first_scan();
     loop_high_count();
+    loop_count_range();
     loop_disabled();
     loop_rewrite();
     loop_refusal();
@@ -3161,10 +3914,7 @@ module tb_puppis_evb;
       det_last_ts[i]  = '0;
       det_queue[i].delete();
     end
-    active_beams     = 4'b1111;
-    jitter           = 1;
     for (int b = 0; b < N_BEAMS; b++) begin
-      beam_delay[b]      = 0;
       beam_quiet_from[b] = 0;
       part_busy[b]       = 1'b0;
     end
@@ -3172,11 +3922,6 @@ module tb_puppis_evb;
     last_adjusted    = '0;
     have_adjusted    = 1'b0;
 
-    ready_permille       = 1000;
-    ready_hold_low       = 1'b0;
-    ready_burst_permille = 0;
-    ready_burst_max      = 0;
-    ready_burst_left     = 0;
     current_event        = null;
     dut_events.delete();
     in_event             = 1'b0;
@@ -3204,17 +3949,44 @@ module tb_puppis_evb;
     events_sent          = 0;
     output_quiet         = 1'b1;
 
-    rready_delay_max = 1;
-    bready_delay_max = 1;
     writes_pending   = 0;
     reads_pending    = 0;
     r_cycle          = 0;
     b_cycle          = 0;
-    loop_rewrites    = 0;
     bus_start        = 1'b0;
+    bus_strobe       = 4'hF;
+    bus_lead         = 0;
     agent_start      = 1'b0;
+    agent_axil_only  = 1'b0;
+    refused_checked  = 0;
+    holdoff_possible = 0;
+    holdoff_late     = 0;
     test_index       = -1;
     test_done        = 1'b0;
+
+    sram_pins_pkg::armed        = 1'b0;
+    sram_pins_pkg::list_writes  = 0;
+    sram_pins_pkg::capture      = 1'b0;
+    sram_pins_pkg::preset_round = 0;
+    sram_pins_pkg::presets.delete();
+    sram_pins_pkg::captured.delete();
+    bench_defaults();
+  endfunction
+
+  // Settings of the bench's own that tests change
+  function automatic void bench_defaults();
+    active_beams = 4'b1111;
+    jitter       = 1;
+    for (int b = 0; b < N_BEAMS; b++)
+      beam_delay[b] = 0;
+    ready_permille       = 1000;
+    ready_hold_low       = 1'b0;
+    ready_burst_permille = 0;
+    ready_burst_max      = 0;
+    ready_burst_left     = 0;
+    rready_delay_max     = 1;
+    bready_delay_max     = 1;
+    loop_rewrites        = 0;
   endfunction
 
   // The bench starts in test mode, where the reset synchronizers pass their
@@ -3233,30 +4005,67 @@ module tb_puppis_evb;
     axil_rst_n = 1'b1;
     repeat (6) @(posedge clk);
     reset_acted = 1'b1;
+    sram_pins_pkg::armed = 1'b1;
+    $display("checkers bound: %0s", sram_pins_pkg::attached());
     for (int b = 0; b < N_BEAMS; b++)
       beam_quiet_from[b] = cycle + 16;
   endtask
 
+  // A later test of a list starts from both resets and the bench's own
+  // settings, as the first one does after power-on.
+  task automatic restart_test();
+    @(negedge clk);
+    core_reset(CORE_RESET_MIN, 1'b1, 1'b0);
+    bench_defaults();
+    repeat (6) @(posedge clk);
+  endtask
+
   // Each test runs in a process of its own, which keeps every process's
-  // code a manageable size for the compiler.
-  localparam string TESTS [11] = '{"workload", "idle", "onebeam", "stall", "cases", "timejump",
-                                   "registers", "resets", "loop", "bist", "bist_done"};
+  // code a manageable size for the compiler. A run takes one test or a list
+  // of them, such as +test=registers,strobes, which run in that order.
+  localparam string TESTS [13] = '{"workload", "idle", "onebeam", "stall", "cases", "timejump",
+                                   "registers", "resets", "loop", "bist", "bist_done",
+                                   "strobes", "holdoff"};
 
   initial begin
+    string test_list;
+    string names[$];
+    int    from;
+    int    index;
     init_bench();
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    from = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        names.push_back(test_list.substr(from, i - 1));
+        from = i + 1;
+      end
     model = new();
     restart_trace();
     power_on();
-    foreach (TESTS[i])
-      if (test_name == TESTS[i])
-        test_index = i;
-    if (test_index < 0) begin
-      fail($sformatf("unknown test %0s", test_name));
-      test_done = 1'b1;
+
+    // a test process runs once, so a name may not come twice
+    foreach (names[n]) begin
+      if (n > 0)
+        restart_test();
+      test_name = names[n];
+      index     = -1;
+      foreach (TESTS[i])
+        if (names[n] == TESTS[i])
+          index = i;
+      for (int m = 0; m < n; m++)
+        if (names[m] == names[n])
+          index = -1;
+      if (index < 0) begin
+        fail($sformatf("unknown or repeated test %0s", names[n]));
+        break;
+      end
+      test_done  = 1'b0;
+      test_index = index;
+      wait (test_done);
     end
-    wait (test_done);
+    test_name = test_list;
 
     wait_cycles(8);
     latency_summary();
@@ -3282,5 +4091,7 @@ module tb_puppis_evb;
   initial begin @(posedge clk); wait (test_index == 8); test_loop();      test_done = 1'b1; end
   initial begin @(posedge clk); wait (test_index == 9); test_bist();      test_done = 1'b1; end
   initial begin @(posedge clk); wait (test_index == 10); test_bist_done(); test_done = 1'b1; end
+  initial begin @(posedge clk); wait (test_index == 11); test_strobes();  test_done = 1'b1; end
+  initial begin @(posedge clk); wait (test_index == 12); test_holdoff();  test_done = 1'b1; end
 
 endmodule

@@ -1,4 +1,5 @@
 ECO_LEVEL := evb_beam
 ECO_KIND := function
-ECO_RTL := tests/cases/eco_beam/beam_regs.sv tests/cases/eco_beam/evb_beam.sv
-ECO_BENCH := tests/cases/eco_beam/tb_evb_beam.sv tests/cases/eco_beam/beam_model.sv tests/cases/eco_beam/tb_puppis_evb.sv
+ECO_PATCH := tests/cases/eco_beam/change.patch
+ECO_RTL := $(ECO_SOURCE)/rtl/beam_regs.sv $(ECO_SOURCE)/rtl/evb_beam.sv
+ECO_BENCH := $(ECO_SOURCE)/tb/tb_evb_beam.sv $(ECO_SOURCE)/model/beam_model.sv $(ECO_SOURCE)/tb/tb_puppis_evb.sv

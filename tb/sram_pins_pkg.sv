@@ -1,0 +1,60 @@
+`timescale 1ns/1ps
+
+package sram_pins_pkg;
+
+  // BENCH STATE
+  logic reset_n;          // rst_n as the bench drives it
+  logic bypass;           // test_mode, so the synchronizers pass rst_n straight through
+  bit   armed;            // the first reset has acted
+
+  // ATTACHED CHECKERS
+  // The bound checkers are left out of the bench that sign-off builds, so each
+  // counts itself in at time zero, and a bench reads the counts once its first
+  // reset has acted.
+  int sp_checkers;        // single-port macros
+  int dp_checkers;        // two-port macros, which also write the presets
+  int busy_checkers;      // partitions' busy pins
+
+  // LIST FIFO
+  longint list_writes;    // bank writes of the top's output FIFO
+
+  // HISTOGRAM BINS
+  typedef struct {
+    int          hist;
+    int          bin;
+    logic [31:0] value;
+  } bin_value_t;
+
+  bin_value_t presets[$];
+  int         preset_round;     // each new round writes the presets into the models
+  bit         capture;
+  bin_value_t captured[$];      // functional writes while capture is set
+
+  function automatic string attached();
+    return $sformatf("%0d on single-port SRAMs, %0d on two-port SRAMs, %0d on partition busy pins",
+                     sp_checkers, dp_checkers, busy_checkers);
+  endfunction
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Histogram number from an instance path, -1 for another SRAM
+  function automatic int hist_of(string scope);
+    string key;
+    key = "gen_hist[";
+    for (int i = 0; i + key.len() < scope.len(); i++)
+      if (scope.substr(i, i + key.len() - 1) == key)
+        return scope[i + key.len()] - "0";
+    return -1;
+  endfunction
+
+  // Clock edges after rst_n rises in which the logic is still in reset
+  function automatic int release_edges();
+    return (bypass === 1'b1) ? 0 : 2;
+  endfunction
+
+endpackage
