@@ -1,61 +1,78 @@
 # PIN LOADS AND ANTENNA ALLOWANCES
-# Every signal pin of the top from a hand-off LEF and its typical Liberty view, by default
-# those of release 1.3.1 at 115 MHz. With PIN_REQUIRE_STROBES=1 each strobe pin must allow the chip as
-# much metal as the least of the other AXI4-Lite inputs, which release 1.3.1's diodes give
-# them. PIN_RUN names the run of the views in the table's text.
+# Every signal pin of the top from its hand-off LEF and typical Liberty view, with the chip
+# metal that the technology LEF's rule and the kit's DRC deck allow on it. Each input pin
+# that reaches a gate must allow PIN_MIN_METAL by the LEF's rule, which is 10 mm of Metal2
+# at its minimum width of 0.2 um. PIN_RUN names the run of the views in the table's text.
 PIN_DOCS_DIR := $(BUILD)/docs
-PIN_LEF ?= $(RELEASE131_HANDOFF)/puppis_evb.lef
-PIN_LIB ?= $(RELEASE131_HANDOFF)/timing/115/puppis_evb_typ.lib
+PIN_LEF ?= $(HANDOFF_DIR)/puppis_evb/puppis_evb.lef
+PIN_LIB ?= $(HANDOFF_DIR)/puppis_evb/timing/115/puppis_evb_typ.lib
 PIN_RUN ?=
-PIN_REQUIRE_STROBES ?=
-PIN_ANTENNA = $(PYTHON) scripts/handoff/pin_antenna.py --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+PIN_MIN_METAL := 2000
+KIT_DRC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+PIN_ANTENNA = $(PYTHON) scripts/handoff/pin_antenna.py --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  --deck-rules $(KIT_DRC_RULES) --min-metal $(PIN_MIN_METAL)
 
-.PHONY: pin-antenna pin-antenna-case eco-image readme-image
+.PHONY: pin-antenna pin-antenna-case pin-nets pin-nets-case pin-diode-class-case readme-image
 pin-antenna: scripts/handoff/pin_antenna.py
-	$(call require_files,$(PIN_LEF) $(PIN_LIB))
+	$(call require_files,$(PIN_LEF) $(PIN_LIB) $(KIT_DRC_RULES))
 	@mkdir -p $(PIN_DOCS_DIR)
 	@$(PIN_ANTENNA) --lef $(PIN_LEF) --lib $(PIN_LIB) $(if $(PIN_RUN),--run $(PIN_RUN)) \
-	  $(if $(filter 1,$(PIN_REQUIRE_STROBES)),--require-strobes) \
 	  --csv $(PIN_DOCS_DIR)/pin_antenna.csv --rst $(PIN_DOCS_DIR)/pin_antenna.rst
 
-# The release's LEF with the diode's diffusion dropped from one strobe pin, as in release
-# 1.3, must fail the strobe check, which names that pin.
-PIN_CASE_DIR := $(PIN_DOCS_DIR)/pin_antenna_case
-pin-antenna-case: scripts/handoff/pin_antenna.py tests/cases/strobe_diode_dropped.sed
-	$(call require_files,$(PIN_LEF) $(PIN_LIB))
-	@mkdir -p $(PIN_CASE_DIR)
-	@sed -f tests/cases/strobe_diode_dropped.sed $(PIN_LEF) > $(PIN_CASE_DIR)/puppis_evb.lef
-	@! cmp -s $(PIN_LEF) $(PIN_CASE_DIR)/puppis_evb.lef || \
-	  { echo "tests/cases/strobe_diode_dropped.sed changed nothing in $(PIN_LEF)"; exit 1; }
-	@$(PIN_ANTENNA) --lef $(PIN_CASE_DIR)/puppis_evb.lef --lib $(PIN_LIB) --require-strobes \
-	  --csv $(PIN_CASE_DIR)/pin_antenna.csv --rst $(PIN_CASE_DIR)/pin_antenna.rst > $(PIN_CASE_DIR)/report.txt 2>&1; \
-	status=$$?; cat $(PIN_CASE_DIR)/report.txt; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL: s_axil_wstrb\[2\] allows [0-9.]* um2 of chip metal, less than' \
-	  $(PIN_CASE_DIR)/report.txt; then \
-	  echo "the pin check failed on the LEF without the diode of s_axil_wstrb[2], as it must"; \
-	else echo "the pin check did not fail on s_axil_wstrb[2] without its diode"; exit 1; fi
+# PIN NETS
+# In the final layout, every input pin's net holds the pin, its own diode and one cell
+# input at most, its port buffer. A clock pin's net may reach several cells of the clock.
+pin-nets: scripts/check_pin_nets.py
+	$(call require_files,$(TOP_DIR)/final.def)
+	@$(PYTHON) scripts/check_pin_nets.py $(TOP_DIR)/final.def --report $(TOP_DIR)/reports/pin_nets.rpt
 
-# ECO REGION
-# The east end of the top's middle strip, where release 1.3 took its spares: the changed
-# top faint, and the nets that each release rerouted over it, one colour a release. The
-# lists are in the ECO stage's 2_route_nets.txt format, and the wires come from ECO_DEF.
-ECO_NETS_13 ?= $(BUILD)/eco/partial_writes/2_route_nets.txt
-ECO_NETS_131 ?=
-ECO_DEF ?= $(BUILD)/eco/partial_writes/puppis_evb/final.def
-ECO_GDS ?= $(ECO_DEF:.def=.gds)
-ECO_IMAGE ?= doc/images/eco_region.png
-eco-image: scripts/eco_image.py scripts/layout_image.py
-	$(if $(ECO_NETS_131),,$(error eco-image needs ECO_NETS_131, the nets that release 1.3.1 rerouted))
-	$(call require_files,$(ECO_NETS_13) $(ECO_NETS_131) $(ECO_DEF) $(ECO_GDS))
-	@mkdir -p $(PIN_DOCS_DIR) $(dir $(ECO_IMAGE))
-	$(call logged,$(PIN_DOCS_DIR)/eco_region.log,$(PYTHON) scripts/eco_image.py --def $(ECO_DEF) --gds $(ECO_GDS) \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lyp $(KIT_LAYERS) --width 800 --threads $(DOCS_THREADS) \
-	  --nets 'release 1.3=$(ECO_NETS_13)' --nets 'release 1.3.1=$(ECO_NETS_131)' --out $(ECO_IMAGE))
-	@cat $(PIN_DOCS_DIR)/eco_region.log
+# BAD CASES
+# The final layout with the diode of one pin moved behind its port buffer. The net check
+# must fail on it, and so must the pin check on its LEF, written as the hand-off's is, each
+# naming that pin alone.
+PIN_CASE_DIR := $(PIN_DOCS_DIR)/pin_diode_case
+PIN_CASE_DEF = $(PYTHON) tests/cases/pin_diode_behind_buffer.py $(TOP_DIR)/final.def --pin 's_axil_wstrb[2]' \
+  --out $(PIN_CASE_DIR)/final.def
+pin-nets-case: scripts/check_pin_nets.py tests/cases/pin_diode_behind_buffer.py
+	$(call require_files,$(TOP_DIR)/final.def)
+	@mkdir -p $(PIN_CASE_DIR)
+	@$(PIN_CASE_DEF)
+	@$(PYTHON) scripts/check_pin_nets.py $(PIN_CASE_DIR)/final.def > $(PIN_CASE_DIR)/pin_nets.txt 2>&1; \
+	status=$$?; tail -3 $(PIN_CASE_DIR)/pin_nets.txt; \
+	if [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL: ' $(PIN_CASE_DIR)/pin_nets.txt)" = 1 ] && \
+	  grep -q '^FAIL: s_axil_wstrb\[2\]: pin_diode_s_axil_wstrb_2_ is on net .*, not on the pin.s net$$' \
+	  $(PIN_CASE_DIR)/pin_nets.txt; then \
+	  echo "the net check failed on s_axil_wstrb[2] with its diode behind the buffer, as it must"; \
+	else echo "the net check did not fail on s_axil_wstrb[2] alone with its diode behind the buffer"; exit 1; fi
+
+pin-antenna-case: THREADS = $(HANDOFF_THREADS)
+pin-antenna-case: scripts/handoff/pin_antenna.py scripts/handoff/def_lef.tcl tests/cases/pin_diode_behind_buffer.py
+	$(call require_files,$(TOP_DIR)/final.def $(PIN_LIB) $(KIT_DRC_RULES))
+	@mkdir -p $(PIN_CASE_DIR)
+	@$(PIN_CASE_DEF)
+	$(call logged,$(PIN_CASE_DIR)/lef.log,DEF_FILE=$(PIN_CASE_DIR)/final.def LEF_FILES="$(TOP_LEFS)" \
+	  LEF_OUT=$(PIN_CASE_DIR)/puppis_evb.lef $(PNR_RUN) scripts/handoff/def_lef.tcl)
+	@$(PIN_ANTENNA) --lef $(PIN_CASE_DIR)/puppis_evb.lef --lib $(PIN_LIB) \
+	  --csv $(PIN_CASE_DIR)/pin_antenna.csv --rst $(PIN_CASE_DIR)/pin_antenna.rst > $(PIN_CASE_DIR)/pin_antenna.txt 2>&1; \
+	status=$$?; cat $(PIN_CASE_DIR)/pin_antenna.txt; \
+	if [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL: ' $(PIN_CASE_DIR)/pin_antenna.txt)" = 1 ] && \
+	  grep -q '^FAIL: s_axil_wstrb\[2\] allows [0-9.]* um2 of chip metal, less than [0-9,]*$$' \
+	  $(PIN_CASE_DIR)/pin_antenna.txt; then \
+	  echo "the pin check failed on s_axil_wstrb[2] with its diode behind the buffer, as it must"; \
+	else echo "the pin check did not fail on s_axil_wstrb[2] alone with its diode behind the buffer"; exit 1; fi
+
+# The cell count must stop on a pin diode whose master is no diode.
+pin-diode-class-case: scripts/cell_classes.py tests/cases/pin_diode_classes.def
+	@mkdir -p $(PIN_CASE_DIR)
+	@$(PYTHON) scripts/cell_classes.py tests/cases/pin_diode_classes.def > $(PIN_CASE_DIR)/cell_classes.txt 2>&1; \
+	status=$$?; cat $(PIN_CASE_DIR)/cell_classes.txt; \
+	if [ $$status -eq 1 ] && grep -q '^  pin_diode_go: pin diode of master sg13g2_buf_1, class gate$$' \
+	  $(PIN_CASE_DIR)/cell_classes.txt; then \
+	  echo "the count failed on tests/cases/pin_diode_classes.def, as it must"; \
+	else echo "the count did not fail on tests/cases/pin_diode_classes.def"; exit 1; fi
 
 # README PICTURE
-# The routed top of the README from the GDS of the release it shows (release 1.3.1's
-# is the changed top's puppis_evb/final.gds in its ECO folder).
+# The routed top of the README from the GDS of the release it shows.
 README_GDS ?= $(TOP_DIR)/final.gds
 README_IMAGE ?= doc/images/puppis_evb_routed.png
 readme-image: scripts/layout_image.py

@@ -49,6 +49,11 @@ GATE_CLASSES = [
 # their master, and form a class of their own, tie cells included.
 SPARE = r"spare_[csn]\d{2,}_\w+"
 
+# PIN DIODES
+# The top's layout puts a diode on each input pin's net and names it after the pin. These
+# form a class of their own, apart from the diodes of antenna repair and the spares.
+PIN_DIODE = r"pin_diode_\w+"
+
 # Repair names a buffer on a long wire "wire", on clock nets and on signal nets alike,
 # so the net decides for that name. A buffer or delay cell is in the clock tree exactly
 # when it sits on a clock net, and a count that breaks this stops.
@@ -67,7 +72,8 @@ ROWS = [
     ("fill", "Fill"),
     ("tap", "Tap"),
     ("decap", "Decap"),
-    ("diode", "Antenna diodes"),
+    ("pin diode", "Pin antenna diodes"),
+    ("diode", "Antenna repair diodes"),
     ("sram", "SRAM macros"),
     ("partition", "Partitions"),
 ]
@@ -121,6 +127,10 @@ def classify(name, master, blocks, on_clock):
         if kinds[0] not in ("tie", "diode", "flop", "gate"):
             raise CountError(f"{name}: spare of master {master}, class {kinds[0]}")
         return "spare", "name " + SPARE
+    if re.fullmatch(PIN_DIODE, name):
+        if kinds[0] != "diode":
+            raise CountError(f"{name}: pin diode of master {master}, class {kinds[0]}")
+        return "pin diode", "name " + PIN_DIODE
     if kinds[0] != "gate":
         return kinds[0], "master " + dict(MASTER_CLASSES)[kinds[0]]
     found = [(kind, pattern) for kind, pattern in GATE_CLASSES if re.fullmatch(pattern, name)]

@@ -21,7 +21,8 @@ proc read_modes {} {
       error "reading $sdc gave warnings"
     }
   }
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/common/kit_rc.tcl
+  kit_rc::set_estimates
 }
 
 foreach sdc $::env(MODE_SDC_FILES) {
@@ -138,6 +139,129 @@ foreach port [get_ports -filter "direction == input || direction == output"] {
 
 detailed_placement
 
+# PIN DIODES
+# Every input pin gets an antenna diode on its own net, between the pin and its port
+# buffer, so that the pin allows the chip at least 2,000 um2 of metal. The diodes come
+# after buffer_ports, which takes a pin with a diode for unbuffered and puts a new buffer
+# between pin and diode. Diode and net are then held, so that no later step puts a cell
+# between them or takes the diode out.
+proc add_pin_diode {bterm at_pin} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {!$at_pin && [llength $loads] > 1} {
+    error "[$bterm getName] reaches [llength $loads] cells, expected its port buffer alone"
+  }
+  set master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+  set diode [odb::dbInst_create $block $master pin_diode_[regsub -all {[][]} [$bterm getName] _]]
+  [$diode findITerm A] connect $net
+
+  # Beside the port buffer, else at the pin, inside the core.
+  if {[llength $loads] && !$at_pin} {
+    set buffer [[lindex $loads 0] getInst]
+    lassign [$buffer getLocation] x y
+    set x [expr {$x + [[$buffer getMaster] getWidth]}]
+  } else {
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  }
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  $diode setDoNotTouch 1
+  $net setDoNotTouch 1
+  return $diode
+}
+
+proc in_rows {inst rows} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach row $rows {
+    lassign $row x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc row_use {rows} {
+  set block [ord::get_db_block]
+  set row_area 0.0
+  foreach row $rows {
+    lassign $row x0 y0 x1 y1
+    set row_area [expr {$row_area + double($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match CORE* [$master getType]] && [in_rows $inst $rows]} {
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set scale [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  return [list [expr {$cell_area / $scale}] [expr {$row_area / $scale}]]
+}
+
+# The margin rows lie between the die edge and the partitions, and hold the detector
+# ports' buffers and diodes.
+set low {}
+set high {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "evb_beam"} {
+    lappend low [[$inst getBBox] yMin]
+    lappend high [[$inst getBBox] yMax]
+  }
+}
+set low [tcl::mathfunc::min {*}$low]
+set high [tcl::mathfunc::max {*}$high]
+set margin {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $low || [$box yMin] >= $high} {
+    lappend margin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+lassign [row_use $margin] margin_cells margin_area
+set die [$block getDieArea]
+set pin_diodes {}
+set edge_diodes {}
+foreach port [get_ports -filter "direction == input"] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  if {[$bterm getName] in $clock_ports} {
+    continue
+  }
+  set diode [add_pin_diode $bterm 0]
+  lappend pin_diodes $diode
+  set box [$bterm getBBox]
+  if {[$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax]} {
+    lappend edge_diodes $diode
+  }
+}
+log_new_cells 4_cts pin_diodes
+detailed_placement
+
+# The diodes of the pins on the north and south edges must stay in the margin rows.
+set outside [lmap diode $edge_diodes { if {[in_rows $diode $margin]} continue; $diode getName }]
+if {[llength $outside]} {
+  error "[llength $outside] diodes of north and south pins lie outside the margin rows: [lrange $outside 0 9]"
+}
+lassign [row_use $margin] margin_cells_after
+set report [open $::env(REPORTS_DIR)/4_cts_pin_diodes.rpt w]
+foreach line [list \
+  [format "pin diodes %d, %d of them in the margin rows for the north and south pins" [llength $pin_diodes] \
+    [llength $edge_diodes]] \
+  [format "margin rows %d, %.0f um2" [llength $margin] $margin_area] \
+  [format "margin row use before the diodes %.0f um2 (%.1f%%), after %.0f um2 (%.1f%%)" \
+    $margin_cells [expr {100 * $margin_cells / $margin_area}] \
+    $margin_cells_after [expr {100 * $margin_cells_after / $margin_area}]]] {
+  puts $report $line
+  puts $line
+}
+close $report
+
 # SRAM CLOCK PINS
 # The SRAMs leave the tree while it is built, and are clocked afterwards from
 # their root gate through buffers of their own, ahead of the registers below
@@ -206,6 +330,18 @@ set_mode shift
 repair_clock_nets
 log_new_cells 4_cts scan_clock
 set_mode func
+
+# On the kit's wire values the wire needs no repeater, which would leave the port on
+# the muxes' inputs, so the pin gets a buffer of its own, as every port has.
+if {![llength [lsearch -all -inline -regexp [lmap iterm [$scan_net getITerms] { [[$iterm getInst] getMaster] getName }] \
+    {^sg13g2_buf_}]]} {
+  set box [[$block findBTerm scan_clk] getBBox]
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$scan_net getName] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2 / $scale}] [expr {([$box yMin] + [$box yMax]) / 2 / $scale}]] \
+    -buffer_name input_scan_clk -net_name input_scan_clk
+  log_new_cells 4_cts scan_clock_port
+}
 
 proc pins_centre {iterms} {
   set x 0
@@ -326,6 +462,17 @@ foreach inst [get_cells -filter "ref_name == evb_beam"] {
 }
 log_new_cells 4_cts clock_balance
 detailed_placement
+
+# CLOCK PIN DIODES
+# The clock pins take their diodes at the pin only now. The scan clock's net is taken
+# apart and buffered again above, which a held net or cell would forbid. A clock pin
+# may reach more than one cell, since it has no port buffer.
+foreach name [lsort -unique $clock_ports] {
+  lappend pin_diodes [add_pin_diode [$block findBTerm $name] 1]
+}
+log_new_cells 4_cts pin_diodes
+detailed_placement
+puts "[llength $pin_diodes] pin diodes, [llength [lsort -unique $clock_ports]] of them on clock pins"
 
 # REPAIR
 # Hold repair may also use the delay cells, which placement and setup

@@ -20,16 +20,20 @@ suppress_message STA 1556
 
 # axil_clk warns that no path joins it to clk: it is generated outside on a
 # port of its own, in phase with clk at the pins.
-foreach sdc $::env(MODE_SDC_FILES) {
-  regexp {_([a-z]+)\.sdc$} $sdc -> mode
-  with_output_to_variable messages { read_sdc -mode $mode $sdc }
-  puts -nonewline $messages
-  regsub -all -line {^\[WARNING STA-1062\] generated clock axil_clk .*$} $messages {} messages
-  if {[regexp {WARNING|ERROR} $messages]} {
-    error "reading $sdc gave warnings"
+proc read_modes {} {
+  foreach sdc $::env(MODE_SDC_FILES) {
+    regexp {_([a-z]+)\.sdc$} $sdc -> mode
+    with_output_to_variable messages { read_sdc -mode $mode $sdc }
+    puts -nonewline $messages
+    regsub -all -line {^\[WARNING STA-1062\] generated clock axil_clk .*$} $messages {} messages
+    if {[regexp {WARNING|ERROR} $messages]} {
+      error "reading $sdc gave warnings"
+    }
   }
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+read_modes
+source flow/common/kit_rc.tcl
+kit_rc::set_estimates
 set_mode func
 
 set block [ord::get_db_block]
@@ -82,7 +86,14 @@ report_design_area
 report_cell_usage
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+set parasitics [kit_rc::extract slow $::env(RESULTS_DIR)/parasitics_final]
+
+# The port budgets count from the mean clock arrival, which the SDC measures when it is
+# read, so the modes are read again on the extracted wires, as sign-off reads them. The
+# SPEF follows again, because the timer keeps the reduced nets that the SDC's arrivals
+# built, and a set_load after them would not reach those.
+read_modes
+kit_rc::read_corners $parasitics
 set summary [open $::env(REPORTS_DIR)/final_timing.txt w]
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
   set line [format "%-11s setup_slack_ns %7.3f setup_tns_ns %9.3f hold_slack_ns %7.3f hold_tns_ns %9.3f" $scene \
@@ -96,3 +107,16 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
 }
 close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/final_limits.rpt
+
+# Held test inputs get no edge in the timer, while sign-off times every cell's slew
+# whatever its value, so their nets are checked again with the hold lifted.
+set test_ports [get_ports {scan_en test_mode mbist_mode}]
+unset_case_analysis $test_ports
+with_output_to_variable held { report_check_types -max_slew -max_capacitance -violators }
+set_case_analysis 0 $test_ports
+set channel [open $::env(REPORTS_DIR)/final_limits_test_inputs.rpt w]
+puts $channel $held
+close $channel
+if {[regexp {VIOLATED} $held]} {
+  error "slew or capacitance over its limit with the test inputs free, see $::env(REPORTS_DIR)/final_limits_test_inputs.rpt"
+}

@@ -21,16 +21,20 @@ suppress_message STA 1556
 
 # axil_clk warns that no path joins it to clk: it is generated outside on a
 # port of its own, in phase with clk at the pins.
-foreach sdc $::env(MODE_SDC_FILES) {
-  regexp {_([a-z]+)\.sdc$} $sdc -> mode
-  with_output_to_variable messages { read_sdc -mode $mode $sdc }
-  puts -nonewline $messages
-  regsub -all -line {^\[WARNING STA-1062\] generated clock axil_clk .*$} $messages {} messages
-  if {[regexp {WARNING|ERROR} $messages]} {
-    error "reading $sdc gave warnings"
+proc read_modes {} {
+  foreach sdc $::env(MODE_SDC_FILES) {
+    regexp {_([a-z]+)\.sdc$} $sdc -> mode
+    with_output_to_variable messages { read_sdc -mode $mode $sdc }
+    puts -nonewline $messages
+    regsub -all -line {^\[WARNING STA-1062\] generated clock axil_clk .*$} $messages {} messages
+    if {[regexp {WARNING|ERROR} $messages]} {
+      error "reading $sdc gave warnings"
+    }
   }
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+read_modes
+source flow/common/kit_rc.tcl
+kit_rc::set_estimates
 set_mode func
 
 set block [ord::get_db_block]
@@ -211,12 +215,22 @@ log_new_cells 5_route setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 log_new_cells 5_route hold
 
-# The wire estimate here reads long nets about 30% lighter than the sign-off
-# extraction: a clock gate's enable on 1.2 mm of wire from an o21ai_1 read 1.74 ns
-# here and 2.56 ns at sign-off, over the 2.51 ns limit. Slew is repaired once more
-# after hold repair, with a margin that covers that difference.
+# Slew is repaired once more after hold repair, with a margin for the nets that hold
+# repair lengthened.
 repair_design -slew_margin 40
 log_new_cells 5_route slew_margin
+
+# Every mode holds the test inputs by case analysis, and the timer gives a held net no
+# edge, so repair passes their nets by. Setup repair strung single-drive inverters along
+# scan_en to flops in the margin rows, which sign-off, timing each cell's slew whatever
+# its value, read at 3.8 ns against 2.5. The hold is lifted while their nets are repaired,
+# with wide margins, because detailed routing took one such net 30% over its driver's
+# capacitance limit at margins of 40 and 20%.
+set test_ports [get_ports {scan_en test_mode mbist_mode}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 60 -cap_margin 50
+log_new_cells 5_route test_inputs
+set_case_analysis 0 $test_ports
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_2_congestion.rpt
@@ -281,3 +295,14 @@ if {[llength $failing]} {
 }
 log_new_cells 5_route route_antennas
 write_stage 5_route
+
+# TIMING ON EXTRACTED WIRES
+set parasitics [kit_rc::extract slow $::env(RESULTS_DIR)/parasitics_5_route]
+
+# The port budgets count from the mean clock arrival, which the SDC measures when it is
+# read, so the modes are read again on the extracted wires, as sign-off reads them. The
+# SPEF follows again, because the timer keeps the reduced nets that the SDC's arrivals
+# built, and a set_load after them would not reach those.
+read_modes
+kit_rc::read_corners $parasitics
+report_scenes 5_route

@@ -20,11 +20,11 @@ TOP_PLACE := PLACE_DENSITY=0.55 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMe
   DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*"
 TOP_ENV := SPEED_GRADE=$(FLOW_GRADE) DESIGN_NAME=puppis_evb NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_FUNC_SDC) \
   RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports $(TOP_VIEWS) $(TOP_FLOORPLAN) $(TOP_PLACE)
-TOP_COMMON := flow/common/views.tcl flow/common/scan.tcl flow/common/repair_log.tcl flow/common/reset_tree.tcl $(TOP_SDC) $(BEAM_LEF) $(BEAM_SLOW_LIB)
+TOP_COMMON := flow/common/views.tcl flow/common/scan.tcl flow/common/repair_log.tcl flow/common/reset_tree.tcl $(TOP_SDC) $(BEAM_LEF) $(BEAM_SLOW_LIB) $(KIT_RC)
 
 .PHONY: top top-floorplan top-pdn top-place top-cts top-route top-finish top-gds top-layout-timing \
   top-timing top-ir top-image top-tm2-check test-tm2-check
-top: top-gds top-timing top-ir top-image top-tm2-check
+top: top-gds top-timing top-ir top-image top-tm2-check pin-nets
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
 top-place: $(TOP_DIR)/3_place.odb
@@ -36,7 +36,7 @@ top-gds: $(TOP_DIR)/final.gds
 # STAGES
 $(TOP_DIR)/1_floorplan.sha: flow/puppis_evb/floorplan.tcl $(TOP_COMMON) $(TOP_NETLIST) FORCE
 	$(call stamp,$(TOP_ENV))
-$(TOP_DIR)/2_pdn.sha: flow/puppis_evb/pdn.tcl flow/common/views.tcl $(TOP_DIR)/1_floorplan.odb FORCE
+$(TOP_DIR)/2_pdn.sha: flow/puppis_evb/pdn.tcl flow/common/views.tcl $(KIT_RC) $(TOP_DIR)/1_floorplan.odb FORCE
 	$(call stamp,$(TOP_ENV))
 $(TOP_DIR)/3_place.sha: flow/puppis_evb/place.tcl flow/common/spares.tcl $(TOP_COMMON) $(TOP_DIR)/2_pdn.odb FORCE
 	$(call stamp,$(TOP_ENV))
@@ -58,10 +58,10 @@ $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v: $(TOP_DIR)/3_place.odb
 # hold repair may use the delay cells.
 TOP_MODE_SDC := $(TOP_FUNC_SDC) constraints/puppis_evb_shift.sdc constraints/puppis_evb_bist.sdc
 TOP_CTS := FAST_LIB_FILES="$(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C,$(SRAM_SP) $(SRAM_DP)) $(BEAM_FAST_LIB)" \
-  MODE_SDC_FILES="$(TOP_MODE_SDC)" PORT_BUFFER=sg13g2_buf_2 CTS_CLUSTER_SIZE=8 HOLD_SLACK_MARGIN=0.1 \
+  MODE_SDC_FILES="$(TOP_MODE_SDC)" PORT_BUFFER=sg13g2_buf_2 DIODE_CELL=sg13g2_antennanp CTS_CLUSTER_SIZE=8 HOLD_SLACK_MARGIN=0.1 \
   HOLD_CELLS="sg13g2_dlygate*"
 TOP_ROUTE := ROUTING_LAYER_ADJUSTMENTS="Metal2 0.55 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.05 TopMetal2 0.05" \
-  DIODE_CELL=sg13g2_antennanp ANTENNA_RATIO_MARGIN=30 ANTENNA_SAFE_LAYER=Metal4 \
+  ANTENNA_RATIO_MARGIN=30 ANTENNA_SAFE_LAYER=Metal4 \
   DECAP_CELLS="sg13g2_decap_8 sg13g2_decap_4"
 TOP_FINISH := FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 TOP_LATE_ENV := $(TOP_ENV) $(TOP_CTS) $(TOP_ROUTE) $(TOP_FINISH)
