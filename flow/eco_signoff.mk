@@ -3,21 +3,29 @@
 # run, the changed partition ahead of the top that carries it, and then takes the project
 # checks that read a layout. Those run in the ECO's folder, which mirrors the build
 # folder, against the ECO's own runs and the released runs of the level it leaves alone.
-ECO_SIGNOFF_CASES ?= beam top hold
+ECO_SIGNOFF_CASES ?= beam top hold diodes
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+ECO_SIGNOFF_PARALLEL ?= 4
+ECO_SIGNOFF_JOBS ?= 4
 ECO_SIGNOFF_REPORT := $(SIGNOFF_OUT)/eco_signoff.txt
 ECO_SIGNOFF_LOGS := $(SIGNOFF_OUT)/eco_logs
 
-# Configurations of each case in the order they run.
+# Configurations of each case. They run side by side, ECO_SIGNOFF_PARALLEL at a time,
+# and the late ones after the rest.
 ECO_CONFIGS_beam := eco_beam eco_beam_125 eco_beam_top eco_beam_top_125
 ECO_CONFIGS_top := eco_top eco_top_125
 ECO_CONFIGS_hold := eco_hold eco_hold_125
+ECO_CONFIGS_diodes := eco_diodes eco_diodes_125
+# The top that carries the changed partition reads that partition's runs.
+ECO_LATE_CONFIGS := eco_beam_top eco_beam_top_125
+ECO_ALL_CONFIGS := $(foreach case,$(ECO_SIGNOFF_CASES),$(ECO_CONFIGS_$(case)))
 
 # The runs that a case's layout checks read at 115 MHz, partition first; the 125 MHz
 # runs carry the suffix _125.
 ECO_RUNS_beam := eco_beam eco_beam_top
 ECO_RUNS_top := evb_beam eco_top
 ECO_RUNS_hold := eco_hold puppis_evb
+ECO_RUNS_diodes := evb_beam eco_diodes
 
 # $(call eco_run,NAME,GRADE): a run's folder at a grade
 eco_run = $(SIGNOFF_OUT)/$(1)$(if $(filter 125,$(2)),_125)
@@ -65,11 +73,11 @@ eco-signoff: eco-signoff-build $(ECO_RELEASED_REPORTS)
 	@for case in $(ECO_SIGNOFF_CASES); do \
 	  $(MAKE) --no-print-directory eco ECO_CASE=tests/cases/eco_$$case \
 	    $(call eco_verdict,$$case:eco,both,$(ECO_SIGNOFF_LOGS)/$${case}_eco.log); done
-	@for config in $(foreach case,$(ECO_SIGNOFF_CASES),$(ECO_CONFIGS_$(case))); do \
-	  log=$(ECO_SIGNOFF_LOGS)/$$config.log; \
-	  signoff run signoff/$$config.toml -j $(JOBS) $(ECO_SIGNOFF_FLAGS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/$$config \
-	    > $$log 2>&1; verdict=$$(tail -1 $$log | grep -q '^SIGNOFF PASS' && echo PASS || echo FAIL); tail -1 $$log; \
-	  printf '%-24s %-5s %-7s %s\n' $$config both $$verdict $$log | tee -a $(ECO_SIGNOFF_REPORT); done
+	@for wave in "$(filter-out $(ECO_LATE_CONFIGS),$(ECO_ALL_CONFIGS))" "$(filter $(ECO_LATE_CONFIGS),$(ECO_ALL_CONFIGS))"; do \
+	  printf '%s\n' $$wave | xargs -r -P $(ECO_SIGNOFF_PARALLEL) -I {} sh -c 'log=$(ECO_SIGNOFF_LOGS)/{}.log; \
+	    signoff run signoff/{}.toml -j $(ECO_SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) -D build=$(BUILD) --out $(SIGNOFF_OUT)/{} \
+	      > $$log 2>&1; if tail -1 $$log | grep -q "^SIGNOFF PASS"; then verdict=PASS; else verdict=FAIL; fi; \
+	    tail -1 $$log; printf "%-24s %-5s %-7s %s\n" {} both $$verdict $$log >> $(ECO_SIGNOFF_REPORT)'; done
 	@$(foreach case,$(ECO_SIGNOFF_CASES),$(foreach grade,$(GRADES),for check in $(ECO_LEVEL_CHECKS) \
 	  $(if $(filter 125,$(grade)),boundary-budgets); do \
 	  $(call eco_check_make,$(case),$(grade)) $$check \

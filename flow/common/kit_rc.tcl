@@ -1,3 +1,8 @@
+# A script may source this inside a proc, where the namespaces would nest in its own.
+if {[info level] > 0} {
+  uplevel #0 [list source [info script]]
+  return
+}
 source [file join [file dirname [info script]] kit_rc_values.tcl]
 
 namespace eval kit_rc {
