@@ -23,7 +23,7 @@ endef
 signoff: gds abstract top
 	@rm -f $(RELEASE_REPORT)
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) signoff-runs
-	$(MAKE) --no-print-directory -k signoff-checks
+	$(MAKE) --no-print-directory signoff-checks
 	$(MAKE) --no-print-directory signoff-handoff
 	$(MAKE) --no-print-directory signoff-cases
 	@echo; cat $(RELEASE_REPORT)
@@ -58,9 +58,15 @@ signoff-extra-rules: top-gds | signoff-views-115
 # LAYOUT CHECKS
 # Every check that judges a base, at both grades, the flow's timing against sign-off's, and
 # the rebuilt layouts against their record.
+# The three read the runs and layouts and write apart, so they go side by side.
 signoff-checks:
+	$(MAKE) --no-print-directory -k -j 3 signoff-checks-levels signoff-checks-correlation signoff-checks-record
+.PHONY: signoff-checks-levels signoff-checks-correlation signoff-checks-record
+signoff-checks-levels:
 	$(call release_step,checks:levels,$(RELEASE_LOGS)/checks.log,$(MAKE) --no-print-directory -k $(LEVEL_CHECKS))
-	$(call release_step,checks:correlation,$(RELEASE_LOGS)/correlation.log,$(MAKE) --no-print-directory correlation)
+signoff-checks-correlation:
+	$(call release_step,checks:correlation,$(RELEASE_LOGS)/correlation.log,$(MAKE) --no-print-directory -j 4 correlation)
+signoff-checks-record:
 	$(call release_step,checks:layout-record,$(RELEASE_LOGS)/layout_record.log,$(MAKE) --no-print-directory check-base)
 
 # HAND-OFF
