@@ -58,9 +58,10 @@ signoff-extra-rules: top-gds | signoff-views-115
 # LAYOUT CHECKS
 # Every check that judges a base, at both grades, the flow's timing against sign-off's, and
 # the rebuilt layouts against their record.
-# The three read the runs and layouts and write apart, so they go side by side.
+# One after the other: each make recomputes the layouts' stamps, and two side by side
+# raced on the same stamp file.
 signoff-checks:
-	$(MAKE) --no-print-directory -k -j 3 signoff-checks-levels signoff-checks-correlation signoff-checks-record
+	$(MAKE) --no-print-directory -k signoff-checks-levels signoff-checks-correlation signoff-checks-record
 .PHONY: signoff-checks-levels signoff-checks-correlation signoff-checks-record
 signoff-checks-levels:
 	$(call release_step,checks:levels,$(RELEASE_LOGS)/checks.log,$(MAKE) --no-print-directory -k $(LEVEL_CHECKS))

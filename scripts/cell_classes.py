@@ -32,7 +32,9 @@ GATE_CLASSES = [
     ("clock tree", r"sram_clock_(root|buffer)_\d+(_\d+)?"),
     ("clock tree", r"\w+_clock_delay\d*"),
     ("port buffer", r"input\d+"),
-    ("port buffer", r"input_\w+\d+"),
+    ("port buffer", r"input_(?!scan_clk\d)\w+\d+"),
+    # The scan clock's pin buffer drives the clock muxes, so it counts with the tree.
+    ("clock tree", r"input_scan_clk\d+"),
     ("port buffer", r"output\d+"),
     ("reset tree", r"reset_tree(_core|_axil)?_level\d+_\d+"),
     ("repair", r"rebuffer\d+"),
