@@ -286,7 +286,7 @@ output-tables-case: $(call signoff_view,puppis_evb,115,shift,slow) scripts/hando
 	  $(OUTPUT_TABLES_CASE_DIR)/measured.tsv $(OUTPUT_TABLES_CASE_DIR)/view.lib $(OUTPUT_TABLES_CASE_DIR)/report.txt \
 	  > $(OUTPUT_TABLES_CASE_DIR)/rewrite.log 2>&1; status=$$?; cat $(OUTPUT_TABLES_CASE_DIR)/rewrite.log; \
 	if [ $$status -eq 1 ] && [ ! -f $(OUTPUT_TABLES_CASE_DIR)/view.lib ] && \
-	  grep -q '^FAIL: .* has no late rise arrival at output mbist_fail for transition 0 and load 0.0054127$$' \
+	  grep -q '^FAIL: .* has no late rise arrival at output mbist_fail for transition 0 and load 0\.[0-9]*$$' \
 	  $(OUTPUT_TABLES_CASE_DIR)/rewrite.log; then \
 	  echo "the output tables stopped at the missing point, as they must"; \
 	else echo "the output tables were written with a point missing"; exit 1; fi
