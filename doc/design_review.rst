@@ -12,8 +12,9 @@ hand-off view checks that followed it. Rows 18 to 25 come from a review of
 the plan's 125 MHz speed grade, rows l to o from the review of release 1.0,
 rows 26 to 32 from a review of the plan's spare cells and ECO stage for
 release 1.2, rows 33 to 40 from a review of the plan's functional ECO for
-release 1.3, rows p to r from the review of release 1.2, and rows 41 to 44
-from a review of the plan's release 1.3.1.
+release 1.3, rows p to r from the review of release 1.2, rows 41 to 44
+from a review of the plan's release 1.3.1, and rows 45 to 49 from a review of
+the plan's release 1.4.
 
 The recomputed budgets closed: partition and die area, pin pitch on every edge
 (2.6 um on a partition's outer edge), the 512x64 read path (about 7.1 of
@@ -594,6 +595,74 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - The pass on the four strobe nets (run x1), ``make
        eco-diodes-case-bad``, ``make check-release13`` and
        ``check-release13-case``
+   * - 45
+     - The ECO stage's test ECOs were full copies of release 1.2's sources,
+       whose bench drives random strobes and fails on any answer but OKAY.
+       With the folded ``evb_axil.sv``, 15 of 16 writes are refused, the
+       start-up configuration fails in all but 1 of 256 runs, and the test
+       ECOs' sign-offs fail at both grades. Their configurations also still
+       allowed the strobes as unread inputs.
+     - serious
+     - Each test ECO is a patch on the release 1.4 sources, applied to copies
+       in the ECO's build folder, and its configurations lose the strobes'
+       allowance.
+     - The test ECOs made from their patches on the release 1.4 base (``make
+       eco`` beside runs z3 to z6): the partition's change, the timing fix
+       and the diode kind passed the stage's checks, and the top's change
+       stopped for want of a spare flop on the ungated clock in reach. Their
+       sign-off at both grades (``make eco-signoff``) was not run and is
+       open
+   * - 46
+     - A refusal restated in a flop of its own, reset by ``axil_rst_n``
+       beside ``req``, can clear through a shorter reset branch than ``req``
+       when the reset asserts just before a ``clk`` edge, and a refused byte
+       write to ``CTRL`` is then taken. RTL and untimed netlist simulation,
+       the crossing check and equivalence all miss it.
+     - serious
+     - Release 1.3's rule stays: the refusal is answered on the ``axil_clk``
+       side or travels towards ``clk`` only in unreset payload registers.
+     - The folded ``evb_axil.sv`` was read against the rule: the refusal
+       enters only bit 11 of ``word_addr``, an unreset payload register, and
+       no flop with a reset depends on it. The top testbench's ``strobes``
+       cases assert each reset in every cycle from the handshake to the B
+       handshake
+   * - 47
+     - A diode placed at the pin before port buffering makes every input net
+       look unbuffered to the port-buffer step, which inserts a new buffer
+       between pin and diode. Each pin then reaches one gate and no
+       diffusion, about 40 um2 of allowance, while a pin check that only
+       compares the strobes with the other ``s_axil_`` inputs still passes,
+       and 2,220 extra buffers fill the margin rows.
+     - serious
+     - The diode sits on the pin's own net between the pin and its port
+       buffer, placed after port buffering. The pin check fails on any input
+       below 2,000 um2, and its bad case has one diode behind its buffer.
+     - ``make pin-antenna pin-nets`` in the release run m11, and
+       ``pin-antenna-case`` and ``pin-nets-case`` among its bad cases
+   * - 48
+     - Bench checks on SRAM wrapper pins and a bin preset through the
+       wrapper's model use RTL hierarchy that the flat synthesized netlist
+       does not have, so sign-off's netlist run of the bench fails to
+       elaborate.
+     - minor
+     - The benches check the SRAM macros' own pins and preset bins through
+       the macro model, by paths that exist in both the RTL and the netlist.
+     - Sign-off's bench and gate-level runs on RTL and netlist at both levels
+       and grades (runs z3 to z6), which carry no checker, and ``make
+       check-macro-pins`` with its four mutant cases, which bind the checkers
+       to the kit's macros and the partitions by module name. It runs on the
+       RTL; the ``resets`` and ``idle`` runs were also run once on the final
+       netlists, where all 17 checkers bound and both passed
+   * - 49
+     - The release 1.4 list of layout checks took in every check of release
+       1.3.1, among them the checks of a metal-only change against its base
+       (spares taken by each pass, layers changed against release 1.2, the
+       release 1.3 record), which cannot run on new base layers, and a check
+       that cannot run fails.
+     - minor
+     - The plan lists the checks that carry over to a new base, and those of
+       the metal-only changes leave main with their releases.
+     - The release run's list of steps (``flow/release.mk``)
    * - l
      - The Liberty views covered the functional mode only, so a chip team
        could not time scan shift across the macro.

@@ -11,9 +11,10 @@ derivations.
 The macro has two speed grades, 115 MHz and 125 MHz, in one layout. It was
 closed at 125 MHz and signed off at both, so the GDS, LEF, Liberty views and
 netlists are the same for both grades, and the chip chooses the grade by the
-clock that it drives. Figures below come from the release run m3 (``make
-signoff`` on a clean clone, with the sign-off runs b10 and c9 at 115 MHz and
-g2 and h2 at 125 MHz), unless a row names another run.
+clock that it drives. Figures below are those of release 1.4, from its
+release run m11 (``make signoff`` on a clean clone), unless a row names
+another run. Release 1.4 has new base layers, so a chip that used release
+1.3.1 takes every mask, the GDS and the views again.
 
 Macro
 -----
@@ -351,8 +352,8 @@ late, at every clock transition of the view's tables and at loads from the
 pin's own capacitance up to the driver's limit (7 to 15 points, each load
 0.6 of the next), so that a load of a few femtofarads is read between close
 points; the other arcs of the top and every arc of the partition's views are
-the writer's. The top's views were within 3.6 ps of their layout and the
-partition's within 2.1 ps (run y0).
+the writer's. The top's views were within 2.5 ps of their layout and the
+partition's within 1.8 ps (run m11).
 
 Spare cells and ECOs
 --------------------
@@ -366,10 +367,10 @@ the clock root and reset.
 =========================================  ==========  ==================
 Spares                                     Partition   Top
 =========================================  ==========  ==================
-Full clusters (15 spares, 4 tie cells)     30          57 (one on
+Full clusters (15 spares, 4 tie cells)     32          61 (one on
                                                        ``axil_clk``)
 Small groups at the edge margins           \-          30 (15 a margin)
-Spare cells, ties included                 570         1,233
+Spare cells, ties included                 608         1,309
 Largest distance from a row site           143.4 um    145.0 um (strip),
                                                        140.1 um (margins)
 =========================================  ==========  ==================
@@ -384,8 +385,8 @@ the ECO stage) gives the placement rule and the clock roots.
 An ECO is made on a released routed database, with the project's own stage:
 
 1. Put the change in a case folder under ``tests/cases`` with a ``case.mk``
-   (level, kind, changed RTL and bench, or the case constraint of a timing
-   fix).
+   (level, kind, and a patch on the sources that the stage applies to copies,
+   the case constraint of a timing fix, or the nets that take a spare diode).
 2. Run ``make eco ECO_CASE=tests/cases/eco_NAME``. The stage maps the change
    onto spares within 300 um, routes only the changed nets with the rest held,
    and writes the layout, GDS, netlist, SPEF and views in ``build/eco/NAME``.
@@ -395,42 +396,50 @@ An ECO is made on a released routed database, with the project's own stage:
    ports, pins and outline, and run the layout checks on the ECO's folder
    (``make eco-signoff`` does both for the test cases).
 
-The test ECOs of release 1.2 (the plan, section Test ECOs) took:
+The test ECOs made on release 1.4's layouts (``make eco`` for each case,
+beside runs z3 to z6) took the following, with the flow's own timing on
+extracted wires at 125 MHz. They were not signed off in release 1.4's run
+(``make eco-signoff`` was not run).
 
-==================  ==================  ===========  =====  ====================
-Change              Spares used         Nets         Stage  Slack after, 115 /
-                                        rerouted     time   125 MHz setup, hold
-==================  ==================  ===========  =====  ====================
-Partition flag      2 flops, 8 gates    19           106 s  +0.858 / +0.355,
-                                                            +0.079 ns
-Top flag            2 flops, 9 gates,   36           78 s   +0.810 / +0.410,
-                    5 buffers                               +0.069 ns
-Hold fix            3 delay cells       11           67 s   +0.852 / +0.355,
-                                                            +0.079 ns
-==================  ==================  ===========  =====  ====================
+==================  ==================  ========  =====  =======================
+Change              Spares used         Nets      Stage  Flow's slack at 125 MHz
+                                        rerouted  time   before and after, setup
+==================  ==================  ========  =====  =======================
+Partition flag      2 flops, 10 gates   26        184 s  +0.462, +0.094 ns
+Top flag            none: the stage     \-        \-     \-
+                    stopped, no free
+                    spare flop on the
+                    ungated core clock
+                    within 300 um
+Hold fix            3 delay cells, 1    11        195 s  hold +0.097 ns kept
+                    diode
+Two input diodes    2 spare diodes      4         216 s  +0.329 ns, unchanged
+==================  ==================  ========  =====  =======================
 
-Slack before the change was +0.852 / +0.355 ns in the partition and +0.811 /
-+0.411 ns at the top, with hold at +0.079 and +0.069 ns. Every run is named in
-``runs/runs.csv`` (e0 to e9).
+The top's case needs a spare flop on the ungated core clock near
+``u_regs``; the nearest lies 337.7 um away. A cluster takes the clock of the
+majority of its 16 nearest flops, and around the register block these are
+now on gated roots, so a change to the register block that needs a new
+register on the ungated clock has no spare flop in reach on this base.
 
-Release 1.3: partial writes refused
------------------------------------
+Write strobes
+-------------
 
-Release 1.3 changes only the top's metal and via layers (the plan, section
-Partial writes refused). A write whose ``s_axil_wstrb`` is not 0xF in its
-accepting cycle is refused at every address: it changes no register, clears
-no counter, reaches no partition, and is answered SLVERR on B. Release 1.2
-ignored the strobes, and these notes called them unread, so a chip built for
-release 1.2 may have tied them low or left them open.
+A write whose ``s_axil_wstrb`` is not 0xF in its accepting cycle is refused
+at every address: it changes no register, clears no counter, reaches no
+partition, and is answered SLVERR on B (the interface specification).
+Releases 1.3 and 1.3.1 made this change in metal on release 1.2's base; from
+release 1.4 it is part of the RTL and the base layers. Release 1.2 ignored
+the strobes, so a chip built for it may have tied them low or left them open.
 
 The strobes must carry the bus master's strobes, or be tied high where the
-master only ever writes whole words. What each connection does:
+master only ever writes whole words:
 
 ====================  ========================================================
-Strobe connection     Effect in release 1.3
+Strobe connection     Effect
 ====================  ========================================================
 Master's strobes      Full writes as before, partial writes refused (SLVERR)
-Tied high             Every write as in release 1.2
+Tied high             Every write taken as a full word
 Tied low              Every write refused: ``CTRL``, ``WINDOW``, the transit
                       offsets and the partition registers keep their reset
                       values, and the loop, primary beam and window cannot be
@@ -439,81 +448,42 @@ Open                  A floating gate input, with writes refused or not at
                       random and crossing current in the first buffer
 ====================  ========================================================
 
-The chip confirms the strobe connection before the metal masks of release
-1.3 are ordered. The masks that change are those that the hand-off's layer
-report lists (``layer_changes.txt``, run w5): Metal2 to Metal5, TopMetal1 and the vias
-Via1 to Via4 and TopVia1, ten masks in all. No base layer, Metal1 or TopMetal2
-changes.
+Pin loads and antenna diodes
+----------------------------
 
-Each strobe pin now reaches the input of a ``buf_4`` through 110 to 285 um of
-wire inside the block. The pin load and the antenna figures from the hand-off
-views of the changed top (run w5):
-
-===================  =========  =========  ===============  ==================
-Pin                  Load, typ  Gate area  Block's ratio    Chip metal allowed
-                     (fF)       (um2)      on Metal5        up to Metal5 (um2)
-===================  =========  =========  ===============  ==================
-``s_axil_wstrb[0]``  42.4       0.3146     145.7            17.1
-``s_axil_wstrb[1]``  15.8       0.3146     82.4             37.0
-``s_axil_wstrb[2]``  52.3       0.3146     157.8            13.3
-``s_axil_wstrb[3]``  32.8       0.3146     92.0             34.0
-===================  =========  =========  ===============  ==================
-
-The block's wire on these nets runs on Metal5 and already uses part of the
-kit's cumulative antenna ratio of 200, as the LEF gives it
-(``ANTENNAMAXAREACAR``). The last column is what is left for the chip's wire
-on the pin, on Metal5 and the layers below it, which is 66 um of
-minimum-width wire on ``s_axil_wstrb[2]``. A longer chip wire needs a diode
-at the pin on the chip's side. The block holds no diode on these nets, and
-its own wire is within the rule (sign-off's antenna check, runs w1 and w2).
-
-Release 1.3.1: views at sign-off's parasitics and strobe diodes
-----------------------------------------------------------------
-
-Release 1.3.1 does what release 1.3 does. Its hand-off views are written
-from sign-off's parasitics (section Hand-off views), and one spare antenna
-diode joins each ``s_axil_wstrb`` net inside the block (the plan, section
-Hand-off views at sign-off's parasitics). The chip should time the block
-from these views only. The earlier releases' views came from the flow's
-extraction, with a tenth of the kit's via resistance and no corner scaling of
-capacitance, and were up to 478 ps optimistic on clock-to-output at the slow
-corner (run record r8).
-
-The metal masks of release 1.3.1 replace those of release 1.3, whose masks
-were not ordered. The layers that change against release 1.2 are those of
-the hand-off's layer report (``layer_changes.txt``). No base layer changes.
-The chip confirms the strobe connection before they are ordered, as for
-release 1.3.
+Every input pin of the top carries an antenna diode (``sg13g2_antennanp``)
+inside the block, on the pin's own net between the pin and its port buffer,
+so the chip may route a long wire to any input, ``det_`` pins included,
+without a diode of its own. Each input must allow at least 2,000 um2 of chip
+metal by the technology LEF's rule (10 mm of Metal2 at its minimum width),
+and ``make pin-antenna`` fails on any that does not. Four inputs
+(``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``, the byte offset) reach no
+gate in the block and carry only their diode. The clock pins reach their
+clock muxes, and ``scan_clk`` a buffer of its own, beside their diodes.
 
 Every pin's load and the metal that the chip may add on it before an antenna
-diode is needed follow, printed by ``scripts/handoff/pin_antenna.py`` (``make
-pin-antenna``) from the release 1.3.1 LEF and typical view, and
-``doc/pin_antenna.csv`` lists every pin. A pin whose net reaches gate area G
-in the block, where the block's worst cumulative ratio is CAR
-(``ANTENNAMAXAREACAR``), lets the chip add (R - CAR) x G of metal, R being
-the kit's ratio of 200 or, where the block holds diffusion on the net, the
-kit's diffusion curve at that area. Every metal layer has the same R, so the
-figure covers the chip's metal on all layers that reaches the pin before any
-chip diffusion joins the net. Output pins reach no gate in the block, and
-their drivers' diffusion raises R for the chip's own gates on those nets.
+diode is needed follow, printed by ``scripts/handoff/pin_antenna.py`` from
+the hand-off LEF and typical view, and ``doc/pin_antenna.csv`` lists every
+pin. A pin whose net reaches gate area G in the block, where the block's worst
+cumulative ratio is CAR (``ANTENNAMAXAREACAR``), lets the chip add
+(R - CAR) x G of metal, R being the kit's ratio of 200 or, where the block
+holds diffusion on the net, the kit's diffusion curve at that area. The
+kit's KLayout deck is stricter: it takes a ratio of 20,000 on a net with more
+than 0.16 um2 of diffusion, and its column gives the allowance by that rule.
+Output pins reach no gate in the block, and their drivers' diffusion raises R
+for the chip's own gates on those nets.
 
 .. include:: pin_antenna.rst
-
-Each strobe pin now carries 2.0154 um2 of diode diffusion, which raises R on
-it from 200 to about 40,300 by the technology LEF's curve. The kit's KLayout
-deck takes 20,000 for a diode of that size, which still allows about
-6,200 um2, far more than the least of the other ``s_axil_`` inputs.
 
 Known weaknesses
 ----------------
 
 - The hand-off views of releases 1.0 to 1.3 came from the flow's extraction
-  and are superseded by release 1.3.1's. A chip that timed the block from
-  them should time it again.
+  and are superseded by those made from sign-off's parasitics since release
+  1.3.1. A chip that timed the block from them should time it again.
 - Lowering a partition's ``HOLDOFF`` while records flow lets a later record
   leave the partition's merge ahead of an earlier one, which is then counted
-  late and kept (the interface specification in release 1.3.1's patch,
-  section Hold-off changes). Raise it, or change it while the partition is
+  late and kept (the interface specification, section Hold-off changes). Raise it, or change it while the partition is
   idle, where late records are unwanted.
 - The kit has one set of extraction rules, so sign-off's three SPEF files
   carry the same resistance, and capacitance scaled by 1.12 and 0.88 at the

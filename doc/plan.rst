@@ -1389,12 +1389,93 @@ that its antenna data allow, from the release 1.3.1 LEF
 which ``make signoff SIGNOFF_FLAGS=--release`` passed whole from a clean
 clone with ``build/`` empty.
 
+Base-layer respin (release 1.4)
+-------------------------------
+
+Release 1.4 is a full-mask spin of both levels, with one layout for both
+grades. Every later job on this block builds new base layers, and those must
+carry what the block does today, which releases 1.3 and 1.3.1 kept as two
+patches applied to copies. The respin folds them into the sources, lets the
+layout flow optimize on the parasitics that sign-off extracts, protects every
+input pin of the top against antenna damage from the chip's wiring, and gives
+the four surviving mutants better tests. Names, clocks, modes, prefixes,
+partitions, floorplan, outlines, limits and targets stay those of release
+1.3.1 at both grades.
+
+Fold-back
+~~~~~~~~~
+
+Release 1.3's change is now part of ``rtl/evb_axil.sv``, and the text of both
+patches is part of the interface specification, the reference model and the
+top testbench. The function at every port and register is that of release
+1.3.1. The RTL keeps the form that the metal-only change took: a write with
+any strobe low leaves the ``axil_clk`` side with address bit 11 set in the
+unreset payload registers, which the ``clk`` side answers with SLVERR and
+never writes. No flop with a reset carries the refusal towards ``clk``, so
+the two reset branches cannot separate it from ``req``. The refused-write
+goal (at least 75 checked), the ``holdoff`` run and the planted faults are
+part of the top's own configurations.
+
+The ECO stage's test ECOs become patches on the release 1.4 sources, applied
+to copies in the ECO's build folder, and their configurations no longer allow
+the strobes as unread inputs.
+
+The flow's RC
+~~~~~~~~~~~~~
+
+Up to release 1.3.1 the flow estimated and extracted with the platform's
+layer RC, whose via resistances are a tenth of the kit's and which scales no
+capacitance by corner, so placement, the clock tree, repair and routing sized
+against wires that sign-off does not see. From release 1.4 every flow step
+times the slow scenes with the kit's maximum RC and the fast scenes with its
+minimum RC, as sign-off extracts them (``flow/common/kit_rc.tcl``). The
+flow's timing of the 100 worst setup endpoints at the slow corner and the 100
+worst hold endpoints at the fast corner must lie within 1% of the period of
+sign-off's at detailed route, per level and grade, and the same endpoints are
+recorded at placement, after the clock tree and at global route
+(``make correlation``).
+
+Input pins protected
+~~~~~~~~~~~~~~~~~~~~
+
+Each input pin of the top carries an ``sg13g2_antennanp`` on its own net,
+between the pin and its port buffer. The diodes are placed after port
+buffering, so that the buffering step never sees a bare input and never puts
+a buffer between pin and diode, and the pin nets are then held. Each pin
+must allow at least 2,000 um2 of chip metal by the technology LEF's rule
+(10 mm of Metal2 at 0.2 um). The ``det_`` pins are protected as well, since
+the chip's wires to them are the chip's.
+
+Checks and release
+~~~~~~~~~~~~~~~~~~
+
+Spares are placed again by the distance rule on the new base, and a record of
+the release 1.4 layouts of both levels is kept in ``eco/base`` for the next
+metal-only change. The checks that judge a base run on the release 1.4
+layouts at both grades: flat timing, boundary budgets, port skew, the added IR
+drop, idle and one-beam power, gating, scan, BIST on the final netlists, the
+four-state check, spares by region, the views from sign-off's parasitics with
+their check and SPEF order, the pin table with its 2,000 um2 bar, and the
+kit's extra DRC rules on the top's merged GDS. The checks of a metal-only
+change against its base (spares taken by each pass, layers changed against
+release 1.2, the release 1.3 record) have no base to judge on new layers and
+leave main with releases 1.3 and 1.3.1. The ECO stage's three kinds run on
+their test ECOs on the release 1.4 base at both grades. Release 1.4 names the
+commit on which ``make signoff SIGNOFF_FLAGS=--release`` passed whole from a
+clean clone with ``build/`` empty.
+
 RTL freeze
 ----------
 
 RTL freeze is declared on the RTL of commit 8c3ed34. From then on an RTL
 change needs a reason from a report, a review or a failing test, and its
 commit gives that reason.
+
+Release 1.4 lifted the freeze once, with the released patches of releases 1.3
+and 1.3.1 as its reason, to fold them into ``rtl/evb_axil.sv``. Release 1.4's
+RTL is frozen at commit 8b2648c, whose testbenches pass with coverage and
+mutants at both grades on both levels. Later RTL changes again need a reason
+from a report, a review or a failing test.
 
 The outlines above were planning figures. At freeze we measured the cell area
 of the frozen RTL through routing and fixed both outlines from it. The

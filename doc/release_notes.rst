@@ -5,6 +5,32 @@ Puppis-EVB is released as one hard macro, and every release of the block is
 named by its commit. The releases are listed newest first, each with the runs
 behind its figures.
 
+Release 1.4
+-----------
+
+Release 1.4 is not signed off. Its release run m11, on commit 45f0c73 from a
+clean clone with ``build/`` empty and an empty HOME, gave SIGNOFF PASS at
+the release bars for both levels at both grades and passed the extra DRC
+rules, the correlation and the record comparison, but failed the one-beam
+power ratio (40.8% of full load against 40%) and the partition's boundary
+budgets for ``records`` and ``busy`` at 125 MHz, and stopped on three faults
+of the release's own scripts that main has fixed since (run record r10). The
+signed-off release stays 1.3.1.
+
+Release 1.4 is a respin of both levels' base layers, one layout for both
+grades, with the names, clocks, modes, floorplan, outlines, limits and
+targets of release 1.3.1 (the plan, section Base-layer respin). Releases 1.3
+and 1.3.1 are folded into the sources: ``rtl/evb_axil.sv`` refuses partial
+writes, and the interface specification, reference model and top testbench
+carry both patches' text. The layout flow estimates and extracts with the
+kit's RC at each step's corner, and its timing after detailed route is within
+10 ps of sign-off's on the 100 worst setup and hold endpoints of each level
+and grade (run record r10). Every input pin of the top carries an antenna
+diode on its own net, between the pin and its port buffer. The four mutants
+that survived are caught by checkers bound to the SRAM macros and the
+partitions, a project check beside sign-off's bench. Release 1.4 changes
+every mask against release 1.3.1.
+
 Release 1.3.1
 -------------
 
@@ -18,6 +44,11 @@ release's bad cases. An earlier run (m9, on e0c827b) failed the view check on
 two pessimistic late arcs of the top's shift views at the slow corner (10.7
 and 11.0 ps against the 10 ps bar); from 6e76fd5 the top's views carry output
 delay tables timed on the layout (run record r9), and the bar stayed.
+
+Release 1.3.1 is rebuilt from its own commit, since its patches,
+configurations and records left main when release 1.4 folded them into the
+sources: ``git checkout 6e76fd5`` and ``make signoff SIGNOFF_FLAGS=--release``
+in a clean clone with ``build/`` empty.
 
 Release 1.3.1 keeps the function, RTL, patch and layouts of release 1.3 and
 changes what the chip receives: hand-off views of both levels made from

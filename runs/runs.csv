@@ -104,3 +104,11 @@ m9b,6c96ec3,both,release bad cases,,,,,,,,make release-131-cases on m9's build a
 y0,6e76fd5,both,eco handoff,,,,,,,,make release-131-handoff on the build of runs x0 to x8 with the top's output delay tables timed on its layout: every view check session of both levels at both grades passed in both timers (partition 2.1 ps and top 3.6 ps largest difference; optimism 0.7 and 3.4 ps); mbist_done and mbist_fail late rise agree with the layout to 0.0 ps at slew 0; the partition's views byte for byte those of m9; strobe pins unchanged (12630 um2 or more); run record r9
 y1,6e76fd5,both,release bad cases,,,,,,,,make release-131-cases on the same build: every case failed as it must (18 cases) including output-tables-case (one measured point of mbist_fail dropped stops the view)
 m10,6e76fd5,both,make signoff release,0.291,0.000,0.047,,0,,95777,make signoff SIGNOFF_FLAGS=--release on a clean clone of 6e76fd5 with build/ empty and an empty HOME in 137 minutes: passed whole; rebuilt release 1.2 layouts and the release 1.3 top matched their records; both partition and both release 1.2 top configurations and both release 1.3.1 configurations SIGNOFF PASS at the release bars (changed top +0.875/+0.413 ns setup and +0.069 ns hold); views of both levels byte for byte those of y0 and every view check session passed (partition 2.1 ps and top 3.6 ps); checks of both releases; extra DRC rules; hand-off; 18 bad cases; names release 1.3.1
+z1,before 75c5860,evb_beam,signoff dev,0.484,0.000,0.088,,0,341748,17783,signoff run of evb_beam and evb_beam_125 on the first layout with the kit's RC: every layout check passed (setup +0.684 and +0.484 ns; hold +0.088 ns); bench groups stopped on a bench file that the design files did not yet list
+z2,before 848a097,puppis_evb,signoff dev,0.286,0.000,0.067,,0,,,signoff run of puppis_evb and puppis_evb_125 on the first top with pin diodes and the kit's RC: slack passed (setup +0.686 and +0.286 ns; hold +0.067 ns); electrical failed on 13 scan-enable pins at 3.9 ns against 2.5 ns and on scan_clk meeting its muxes with no buffer; design failed on the bench's bind lines
+z3,45f0c73,evb_beam,signoff record 115,0.684,0.000,0.088,,0,341748,17783,signoff run --record of evb_beam: SIGNOFF PASS; coverage 98.6% lines and 98.8% branches; mutants 30 of 30 and 19 of 20 (91 survives); IR 0.037%; power 11.2 mW
+z4,45f0c73,evb_beam,signoff record 125,0.484,0.000,0.088,,0,341748,17783,signoff run --record of evb_beam_125: SIGNOFF PASS; IR 0.040%; power 12.2 mW
+z5,45f0c73,puppis_evb,signoff record 115,0.688,0.000,0.083,,0,517774,30902,signoff run --record of puppis_evb on the partition's views from z3: SIGNOFF PASS; refused writes 91; coverage 99.2% and 98.8%; mutants 27 of 30 and 20 of 20 (6 18 28 survive); three planted faults caught; IR 0.466%; power 64.1 mW
+z6,45f0c73,puppis_evb,signoff record 125,0.288,0.000,0.083,,0,517774,30902,signoff run --record of puppis_evb_125 on the partition's views from z4: SIGNOFF PASS; IR 0.507%; power 69.7 mW
+z7,45f0c73,puppis_evb,extra DRC rules,,,,,0,,,signoff run --only drc of signoff/puppis_evb_extra_rules.toml on the top's merged GDS: passed
+m11,45f0c73,both,make signoff release,0.111,0.000,0.057,,0,,,make signoff SIGNOFF_FLAGS=--release on a clean clone of 45f0c73 with build/ empty and an empty HOME in 92 minutes: failed; layouts rebuilt byte for byte as z3 to z6 and matched eco/base; all four configurations SIGNOFF PASS at the release bars; extra DRC rules; correlation (largest 10 ps at detailed route); flat timing +0.511/+0.111 ns setup and +0.057 ns hold; port skew 0.171 ns; IR; gating; scan; BIST; four-state; spares; hand-off (views within 2.5 ps; every input pin 7268 um2 or more) passed; one-beam power 40.8% over 40% and boundary budgets of records and busy at 125 MHz missed; repair-breakdown cell-count and check-floorplan-routed stopped on script faults fixed after; every bad case failed as it must but output-tables-case whose expected message held release 1.3.1's pin load
