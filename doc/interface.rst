@@ -500,8 +500,10 @@ Address       Name                    Bits   Reset        Function
 Counters wrap, and a write to one clears it. Reads of unused addresses below
 0x400 return zero with OKAY, and writes there do nothing. Addresses from 0x800
 up answer SLVERR. A partition access is answered when the partition's
-``cfg_ack`` comes back. A write to ``TRANSIT_OFFSET[b]`` in the cycle in which
-the loop rewrites beam ``b`` wins, and the loop's value is lost.
+``cfg_ack`` comes back. The loop forms a rewrite of beam ``b`` from the offset that
+``TRANSIT_OFFSET[b]`` holds in the cycle in which it rewrites, so a host write
+in an earlier cycle is the offset that it starts from. A host write in that
+cycle wins, and the loop's value is lost.
 
 Resets
 ~~~~~~

@@ -74,7 +74,6 @@ module evb_loop
   logic [18:0]       steered;         // two's complement
   logic [15:0]       steered_offset;
   logic              shift_clk;
-  logic              load_clk;
   logic [WAIT_W-1:0] wait_length;
 
   // INTERVAL TIMERS
@@ -248,25 +247,13 @@ module evb_loop
     shift <= shift_next;
   end
 
+  // The rewrite is formed in SETTLE from the offset held in that cycle, so a
+  // host write performed while the loop steers is the offset it starts from.
   assign steered        = {3'b000, offsets[16*current_beam +: 16]} - {shift[17], shift};
   assign steered_offset = steered[18] ? 16'd0 : (|steered[17:16]) ? 16'hFFFF : steered[15:0];
 
-  evb_clock_gate u_gate_load (
-    .clk         (clk),
-    .enable      (phase == STEER),
-    .test_enable (scan_en),
-    .gated_clk   (load_clk)
-  );
-
-  always_ff @(posedge load_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      load_beam   <= 2'd0;
-      load_offset <= 16'd0;
-    end else begin
-      load_beam   <= current_beam;
-      load_offset <= steered_offset;
-    end
-  end
+  assign load_beam   = current_beam;
+  assign load_offset = steered_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
