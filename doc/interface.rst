@@ -60,7 +60,7 @@ Ports
 Port                      Dir    Function
 ========================  =====  ===================================================
 ``clk``                   in     core clock, from the top's root clock gate
-``rst_n``                 in     core reset, active low, asynchronous assertion
+``rst_n``                 in     core reset, active low, synchronized inside
 ``det_valid[7:0]``        in     detector ``d`` offers a record
 ``det_ready[7:0]``        out    detector ``d`` record is taken when valid and ready
 ``det_data[511:0]``       in     record of detector ``d`` in bits ``64*d+63:64*d``
@@ -172,9 +172,8 @@ value in use.
 Clock stopping and ``busy``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``busy`` is a register output. It is high from the assertion of ``rst_n``
-until the partition's reset synchronizer releases, two ``clk`` edges after
-``rst_n`` rises, whatever ``det_valid`` and ``cfg_req`` do meanwhile. With
+``busy`` is a register output. It is high while the partition is in reset
+(section Resets), whatever ``det_valid`` and ``cfg_req`` do meanwhile. With
 ``test_mode`` high the synchronizer is bypassed, and ``busy`` is high while
 ``rst_n`` is low. Out of reset it is high while any record is held anywhere in
 the partition, while BIST runs, while a ``cfg_`` request is being served, and in
@@ -229,7 +228,7 @@ Ports
 Port                         Dir    Function
 ===========================  =====  ===================================================
 ``clk``                      in     core clock, 115 MHz
-``rst_n``                    in     core reset, active low, asynchronous assertion
+``rst_n``                    in     core reset, active low, synchronized inside
 ``det_valid[31:0]``          in     detector ``8*b+d`` of beam ``b`` offers a record
 ``det_ready[31:0]``          out    ready of that detector
 ``det_data[2047:0]``         in     record of detector ``i`` in bits ``64*i+63:64*i``
@@ -239,7 +238,7 @@ Port                         Dir    Function
 ``m_axis_tlast``             out    last word of an event
 ``m_axis_tready``            in     DMA takes the word
 ``axil_clk``                 in     AXI4-Lite clock, ``clk`` divided by two
-``axil_rst_n``               in     AXI4-Lite reset, active low, asynchronous assertion
+``axil_rst_n``               in     AXI4-Lite reset, active low, synchronized inside
 ``s_axil_awaddr[11:0]``      in     write address
 ``s_axil_awvalid``           in
 ``s_axil_awready``           out
@@ -508,9 +507,12 @@ cycle wins, and the loop's value is lost.
 Resets
 ~~~~~~
 
-``rst_n`` and ``axil_rst_n`` assert asynchronously and release through
-synchronizers, two edges of their own clock later. ``rst_n`` must be low for at
-least 4 ``clk`` cycles, and ``axil_rst_n`` for at least 2 ``axil_clk`` cycles.
+``rst_n`` and ``axil_rst_n`` may change at any time. Each passes through a
+synchronizer on its own clock, so the logic behind it enters reset just after
+the second rising edge of that clock at which the pin is low, and leaves it
+just after the second edge at which the pin is high. The edges between are the
+edges *in reset*. ``rst_n`` must be low for at least 4 ``clk`` cycles, and
+``axil_rst_n`` for at least 2 ``axil_clk`` cycles.
 
 =================  =====================================================================
 Reset              Outcome
@@ -518,11 +520,14 @@ Reset              Outcome
 ``rst_n``          Every ``clk`` register returns to its reset value. Records in the
                    partitions, the merge, the slots and the output FIFO are lost, and
                    ``m_axis_tvalid``, ``det_ready`` and every ``rec_valid`` stay low
-                   until it ends. ``s_axil_awready`` and ``s_axil_arready`` stay low,
-                   and a request already accepted is answered with SLVERR. The AXI4-Lite
-                   side keeps running. A clear-only histogram pass follows.
-``axil_rst_n``     The AXI4-Lite slave returns to idle with every valid and ready low.
-                   The ``clk`` side finishes a request that it had already taken and
+                   until it ends. ``s_axil_awready`` and ``s_axil_arready`` fall at
+                   the first ``axil_clk`` edge in the core reset and stay low. A
+                   request taken at or before that edge and not yet answered is
+                   answered once, with SLVERR, and a read so answered returns zero.
+                   The AXI4-Lite side keeps running, and its outputs change only at
+                   ``axil_clk`` edges. A clear-only histogram pass follows.
+``axil_rst_n``     The AXI4-Lite slave is idle with every valid and ready low while in
+                   reset. The ``clk`` side finishes a request that it had already taken and
                    discards the answer, so the answer never completes a later request.
                    A full-strobe write caught by the reset may or may not take effect,
                    and a refused write never does. Records keep flowing.
@@ -541,9 +546,8 @@ While a port's ``BIST_EN`` is high, its ``BIST_`` pins are the ones that count.
 - A port is selected (``MEN`` high) only for the access that its cycle needs. A
   write has ``REN`` low, so no write-through read is made, and a read has
   ``WEN`` low.
-- No port is selected at a clock edge while the logic that drives it is in
-  reset, that is, while ``rst_n`` is low and at the two edges after it rises
-  (none with ``test_mode`` high). A reset that asserts in the middle of an
+- No port is selected at a ``clk`` edge in reset (section Resets), or at an
+  edge at which ``rst_n`` is low with ``test_mode`` high. A reset that asserts in the middle of an
   event or a burst therefore writes no word.
 
 Memory BIST

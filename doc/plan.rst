@@ -173,24 +173,37 @@ Resets
 ------
 
 ``rst_n`` resets everything on ``clk`` and ``axil_rst_n`` the AXI4-Lite slave
-on ``axil_clk``. Both are active low, assert asynchronously and release through
-a two-stage synchronizer (``evb_reset_sync``) two edges of their clock
-later. Each partition has a synchronizer of its own on its gated clock, whose
-root gate is on during reset because ``busy`` is high in reset. ``test_mode``
-bypasses the synchronizers, and no scan chain ends on a synchronizer's first
-stage.
+on ``axil_clk``. Both are active low and pass through a two-stage synchronizer
+(``evb_reset_sync``) whose first stage alone samples the pin, so each internal
+reset asserts and releases two edges of its clock after the pin. Every flop
+then changes at its own clock's edges, also when the other domain enters reset,
+and the signals between the domains (``req`` one way, ``ack``, ``ack_error``,
+``ack_rdata`` and the core reset level the other) are timed paths between two
+synchronous clocks. ``req``, ``ack`` and ``ack_error`` take their reset through
+the D input, so the paths that a reset takes into the other domain go through
+data pins that the timing check sees. Each partition has a synchronizer of its
+own on its gated clock, whose root gate is on during reset because the top's
+reset sets the wake flag of every root gate. ``test_mode`` bypasses the
+synchronizers, and no scan chain ends on a synchronizer's first stage.
+``make check-reset-crossings`` lists every path on which one reset pin reaches
+a flop of the other clock without passing a synchronizer of that clock.
 
 The minimum lengths in the interface specification (section Resets) follow
-from the handshakes that a reset must clear.
+from the handshakes that a reset must clear. Call the edges of a clock at which
+the pin is low l1, l2 and so on, and those at which it is high again h1, h2.
 
-- ``rst_n`` low for 4 ``clk`` cycles spans two ``axil_clk`` rising edges in
-  either phase. The AXI4-Lite slave registers the core reset level on the first
-  and, by the second, holds its ready outputs low and answers a request that it
-  had accepted with SLVERR while the core is still in reset.
-- ``axil_rst_n`` low for 2 ``axil_clk`` cycles spans four ``clk`` edges. The
-  register block sees the AXI4-Lite reset level on at least two of them, which
-  is enough to mark a request it had taken so that its answer is discarded,
-  whatever the state of the level handshake.
+- ``rst_n`` low for 4 ``clk`` cycles covers l1 to l4. The top's core is in
+  reset from just after l2 to just after h2, so at l3, l4, h1 and h2. Its wake
+  flags open every root gate for l3, so a partition whose clock was stopped
+  samples the pin at l3 and is in reset from just after l4. The four edges in
+  reset span two ``axil_clk`` edges in either phase. At the first the AXI4-Lite
+  slave clears its readies and answers a request that was waiting, and a request
+  taken at that edge is answered at the second, both with SLVERR while the core
+  is still in reset.
+- ``axil_rst_n`` low for 2 ``axil_clk`` cycles keeps the slave in reset for at
+  least two ``axil_clk`` cycles, four ``clk`` edges at which ``req`` is low. The
+  register block needs one to mark a request it had taken so that its answer is
+  discarded, whatever the state of the level handshake.
 
 After ``rst_n`` releases, a clear-only pass writes zero to the 256 bins of all
 three histograms in parallel, which takes 256 cycles.

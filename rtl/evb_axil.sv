@@ -3,7 +3,7 @@ module evb_axil (
   input  logic           axil_clk,
   input  logic           axil_rst_n,      // synchronized
   input  logic           scan_en,
-  input  logic           core_in_reset,   // level from the core clock side
+  input  logic           core_in_reset,   // synchronized level from the core clock side
 
   input  logic [11:0]    s_axil_awaddr,
   input  logic           s_axil_awvalid,
@@ -34,7 +34,6 @@ module evb_axil (
 
   logic        write_ready;
   logic        read_ready;
-  logic        ready_rst_n;
   logic        idle;
   logic        write_waiting;
   logic        take_write;
@@ -55,12 +54,14 @@ module evb_axil (
   assign finish        = req && (ack || core_in_reset);
 
   // READIES
-  // The readies clear the moment the core reset asserts, so no address is
-  // taken while the register side cannot answer it.
-  assign ready_rst_n = axil_rst_n && !core_in_reset;
-
-  always_ff @(posedge axil_clk or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  // The core reset clears the readies at an axil_clk edge, so the master and the
+  // slave always see the same handshakes. A request taken at that edge is
+  // answered with SLVERR.
+  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
+      write_ready <= 1'b0;
+      read_ready  <= 1'b0;
+    end else if (core_in_reset) begin
       write_ready <= 1'b0;
       read_ready  <= 1'b0;
     end else begin
@@ -118,7 +119,8 @@ module evb_axil (
   assign req_addr = {word_addr, 2'b00};
 
   // REQUEST LEVEL
-  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+  // The core clock samples req, so it takes the AXI reset at a clock edge too.
+  always_ff @(posedge axil_clk) begin
     if (!axil_rst_n)
       req <= 1'b0;
     else if (take_write || take_read)
@@ -150,10 +152,9 @@ module evb_axil (
   assign s_axil_bresp = {error, 1'b0};
   assign s_axil_rresp = {error, 1'b0};
 
-  // Read data follows the core side while a read waits. The core side holds
-  // it at zero during its reset, so a read cut off by that reset returns zero.
-  // The gate also opens during the AXI reset to clear the register from any
-  // start state.
+  // Read data follows the core side while a read waits, and is zero while the
+  // core is in reset, so a read cut off by that reset returns zero. The gate
+  // also opens during the AXI reset to clear the register from any start state.
   evb_clock_gate u_gate_rdata (
     .clk         (axil_clk),
     .enable      ((req && !req_write) || !axil_rst_n),
@@ -165,7 +166,7 @@ module evb_axil (
     if (!axil_rst_n)
       s_axil_rdata <= '0;
     else
-      s_axil_rdata <= ack_rdata;
+      s_axil_rdata <= core_in_reset ? '0 : ack_rdata;
   end
 
 endmodule

@@ -133,10 +133,11 @@ module evb_regs
   // ACCESS SEQUENCE
   // A request that drops while a partition access runs was cut off by an
   // AXI reset. The access still completes, but its answer is thrown away,
-  // because a request seen later is a new one.
+  // because a request seen later is a new one. The AXI4-Lite slave samples
+  // ack and ack_error, so these registers take the core reset at a clock edge.
   assign partition_ack = |(cfg_ack & cfg_req);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       state     <= IDLE;
       ack       <= 1'b0;

@@ -1,4 +1,4 @@
-// Reset synchronizer: asserts at once, releases two clock edges later.
+// Reset synchronizer: asserts and releases two clock edges after its input.
 module evb_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -9,14 +9,12 @@ module evb_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // The input reaches only the first stage's D, so the output changes at clock
+  // edges in both directions and no flop of another clock sees it change between
+  // them.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_in_n;
+    stage2 <= stage1;
   end
 
   // Scan needs every reset pin under direct control of the test pin. A kit mux keeps
