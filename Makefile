@@ -235,6 +235,7 @@ include flow/checks.mk
 include flow/budgets.mk
 include flow/spares.mk
 include flow/antenna.mk
+include flow/reset_crossings.mk
 -include flow/levels.mk
 
 # CONTINUOUS INTEGRATION

@@ -26,7 +26,7 @@ step() {
   tail -n 25 "$log"
 }
 
-for command in signoff make python3 verilator openroad; do
+for command in signoff make python3 verilator openroad yosys; do
   command -v "$command" > /dev/null || { echo "missing command: $command"; exit 1; }
 done
 
@@ -37,7 +37,7 @@ step signoff_evb_beam_125 signoff run signoff/evb_beam_125.toml -j "$jobs" --onl
 step signoff_puppis_evb_125 signoff run signoff/puppis_evb_125.toml -j "$jobs" --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci/puppis_evb_125
 
 # CHECKERS AT THE SRAM PINS, UNKNOWN STROBE IN THE BENCH, SIGN-OFF'S SPEF LOOKUP
-step bench_cases make check-macro-pins check-strobe-unknown-case check-signoff-spef-case
+step bench_cases make check-macro-pins check-strobe-unknown-case check-signoff-spef-case check-reset-crossings
 
 # PARTITION FLOW TO GLOBAL PLACEMENT, FLOORPLAN CHECK, EQUIVALENCE
 step flow_evb_beam make ci-flow

@@ -271,6 +271,7 @@ Other targets:
 | `make checks-grades` | every final check, those that depend on the clock at 115 and at 125 MHz |
 | `make boundary-budgets` | the top's share of each partition boundary group in flat timing at 125 MHz, against the partition's budgets |
 | `make repair-breakdown reset-tree-report clock-tree-report` | repair cells and diodes by step, region and antenna rule, the reset trees' insertion delay and slack, and each clock tree's sinks, insertion delay and skew |
+| `make check-reset-crossings` | every path on which a reset's asynchronous assertion reaches a flop or clock gate of the other clock, in the top's RTL with its partitions in functional mode (its bad case runs in `make check-cases`) |
 | `make check-spares` | spare distances per region, masters, clocks and resets of the spares in both final layouts, and their inventory |
 | `make antenna-strict` | the kit's antenna deck with no diode counted as protection, on both final GDS files |
 | `make eco ECO_CASE=tests/cases/eco_NAME`, `make eco-source eco-signoff` | a test ECO on the built layouts, its patched sources, and the test ECOs' sign-off at both grades with the layout checks |
