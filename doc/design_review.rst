@@ -87,8 +87,8 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - The histogram SRAMs power up unknown. The first update writes X+1, a
        scan finds an X peak, and X reaches ``transit_offset`` and the outputs.
      - serious
-     - A clear-only pass writes zero to all bins after every core reset and
-       after BIST.
+     - A clear-only pass writes zero to all bins after every core reset with
+       ``mbist_mode`` low.
      - ``tb_puppis_evb +test=resets`` in four-state simulation, on RTL and
        netlist, and ``tb_puppis_evb +test=bist``
    * - 7

@@ -36,7 +36,10 @@ Pins by edge
 ------------
 
 The table is printed by ``scripts/handoff/pin_map.py`` from the macro's LEF of
-run m3. Positions are pin centres along the edge, from its west or south end.
+run m3, on release 1.1's layout, and was not printed again from release 1.4's
+LEF. The pin table of section Pin loads and antenna diodes, which is read from
+that LEF, holds the same pins on the same layers, but it gives no positions.
+Positions are pin centres along the edge, from its west or south end.
 
 =====  =====================  =========  =========  =====  =========  =======
 Edge   Pins                   Direction  Layer      Count  From (um)  To (um)
@@ -114,15 +117,16 @@ The list stream keeps 4.35 ns at 125 MHz, because the DMA sits across the die
 and its wire does not shrink with the clock.
 
 ``det_*`` and ``m_axis_*`` are timed against ``clk`` and ``s_axil_*`` against
-``axil_clk``. Each input pin loads the chip through one buffer at the pin,
-except the strobes since release 1.3. Release 1.3.1's typical views give
-3.1 to 42.1 fF at data inputs (``scan_in`` the most), 21.1 fF at ``clk``,
-24.5 fF at ``axil_clk`` and 61.3 fF at ``scan_clk`` (run x6; section Release
-1.3.1 lists every pin). The unread address bits (``s_axil_awaddr[1:0]``,
-``s_axil_araddr[1:0]``) load it with 0.1 fF of pin alone, as did
-``s_axil_wstrb`` up to release 1.2. In release 1.0 the longest wire from a pin to its
-buffer was 220 um, on the west and east edges where SRAMs fill the rows next
-to the outline. It was not measured again on this layout.
+``axil_clk``. Each input pin loads the chip through its antenna diode and one
+buffer at the pin, and each clock pin through its diode and its clock cells.
+The typical view gives 4.2 to 53.4 fF at data inputs (``scan_in`` the most),
+11.8 to 20.4 fF at the strobes, 21.2 fF at ``clk``, 22.2 fF at ``axil_clk`` and
+23.4 fF at ``scan_clk`` (run m11). The unread address bits
+(``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``) reach no gate and load it
+with 4.1 to 5.6 fF of pin and diode. Section Pin loads and antenna diodes
+lists every pin. In release 1.0 the longest wire from a pin to its buffer was
+220 um, on the west and east edges where SRAMs fill the rows next to the
+outline. It was not measured again on this layout.
 
 Clocks
 ------
@@ -141,23 +145,15 @@ edge of ``clk``. The block times all paths between the two clocks as
 synchronous paths of one ``clk`` period and has no synchronizer between them.
 Nothing in the block checks the phase.
 
-Inside the block both trees reach their registers about 2.4 ns after the pin
-at the slow corner, so the chip must balance the two pins, not the registers.
-Any skew between the pins comes out of the margins of the paths between the
-two clocks, which flat timing of both levels gives as follows (run m3,
-worst of the slow and fast corners).
-
-==========================  ===============  ===============  ===============  ===============
-Paths                       Setup, 115 MHz   Hold, 115 MHz    Setup, 125 MHz   Hold, 125 MHz
-==========================  ===============  ===============  ===============  ===============
-``clk`` to ``axil_clk``     5.503 ns         0.705 ns         4.803 ns         0.705 ns
-``axil_clk`` to ``clk``     2.099 ns         0.159 ns         1.399 ns         0.159 ns
-==========================  ===============  ===============  ===============  ===============
-
-So ``axil_clk`` may reach its pin at most 0.15 ns before ``clk`` and at
-most 0.70 ns after it, at either grade. The clock uncertainties of the
-sign-off (0.25 ns for setup, 0.05 ns for hold) already hold jitter and are
-not part of this skew.
+The block balances its ``axil_clk`` tree against its ``clk`` tree from the
+pins, so the chip must balance the two pins, not the registers. Any skew
+between the pins comes out of the setup and hold margins of the paths between
+the two clocks. These margins, and with them the skew that the chip may
+allow, were not measured on release 1.4's layout. Flat timing of both levels
+in all modes and corners meets with at least +0.111 ns of setup and +0.057 ns
+of hold at either grade (run m11). The clock uncertainties of the sign-off
+(0.25 ns for setup, 0.05 ns for hold) already hold jitter and are not part of
+this skew.
 
 Time base and detectors
 -----------------------
@@ -222,7 +218,7 @@ since no register setting enlarges the FIFO.
 The list stream's format, a header and the event's records in consecutive
 words, is given in the interface specification, section List output. The
 header leaves at most 10 cycles after its window closes when the output is
-idle (7 measured at both grades, runs c9 and h2).
+idle (7 measured at both grades, runs z5 and z6).
 
 Resets
 ------
@@ -252,25 +248,35 @@ feed every tap, since the block's own grid assumes all twelve.
 
 The requirements allow 2% of the supply per rail at 1.25 times full-load
 power, from the taps to the cells of both levels. Measured with ideal supplies
-at the taps, the block drops as follows at each grade, each from the sign-off
-run of that grade with the bench at its clock.
+at the taps, each level drops as follows at its bench workload, from the
+sign-off run of each grade with the bench at its clock. Sign-off gives one
+figure per level, and its split between the rails was not recorded for this
+layout.
 
-============================================  ==========  ==========  ==========  ==========
-Static IR drop                                VDD, 115    VSS, 115    VDD, 125    VSS, 125
-============================================  ==========  ==========  ==========  ==========
-Top, at its bench workload (c9, h2)           0.345%      0.280%      0.375%      0.304%
-Partition, at its bench workload (b10, g2)    0.047%      0.028%      0.051%      0.030%
-Both levels added, at 1.25 times full load    0.791%      0.628%      0.860%      0.683%
-Left of the 2% for the chip's grid            1.209%      1.372%      1.140%      1.317%
-============================================  ==========  ==========  ==========  ==========
+==========================================  ==========  ==========
+Static IR drop at the bench workload        115 MHz     125 MHz
+==========================================  ==========  ==========
+Top (runs z5, z6)                           0.466%      0.507%
+Partition (runs z3, z4)                     0.037%      0.040%
+==========================================  ==========  ==========
+
+The two levels added at 1.25 times full load leave the following for the
+chip's grid.
+
+==========================================  ==========  ==========  ==========  ==========
+Static IR drop, both levels                 VDD, 115    VSS, 115    VDD, 125    VSS, 125
+==========================================  ==========  ==========  ==========  ==========
+Added, at 1.25 times full load              0.899%      1.024%      0.977%      1.114%
+Left of the 2% for the chip's grid          1.101%      0.976%      1.023%      0.886%
+==========================================  ==========  ==========  ==========  ==========
 
 The added figure takes the worst node of each level and scales it to 1.25
 times full load, so it errs high. Full-load power at the typical corner is
-62.3 mW at 115 MHz and 67.7 mW at 125 MHz (runs c9 and h2). Idle is
-7.4% and 7.4% of the full-load cell power, one beam 37.2% and 37.2%,
-and the BIST run 43.9% and 43.9% (72.1% and 72.1% with the SRAMs,
-an estimate from their typical model), from bench activity on the routed
-netlists with their parasitics at each grade's clock.
+64.1 mW at 115 MHz and 69.7 mW at 125 MHz (runs z5 and z6). Idle is 7.6% of
+the full-load cell power at both grades and one beam 40.8%, over its 40%
+limit (run m11), from bench activity on the routed netlists with their
+parasitics at each grade's clock. The BIST run's share was not recorded for
+this layout, and the hand-off's power reports hold it.
 
 Test pins
 ---------
@@ -292,8 +298,8 @@ Pin                  Func      Function
 The Func column gives the tie-off in functional operation.
 
 - For scan shift, ``test_mode`` and ``scan_en`` are high and ``scan_clk``
-  clocks every flop. The top's ten chains hold 409 or 410 flops and each
-  partition's eight chains 372, so a shift takes 410 ``scan_clk`` cycles.
+  clocks every flop. The top's ten chains hold 415 or 416 flops and each
+  partition's eight chains 376, so a shift takes 416 ``scan_clk`` cycles.
 - ``mbist_mode`` may change only while ``rst_n`` is low. To run the BIST, the
   chip raises ``mbist_mode`` during a core reset, releases ``rst_n`` with
   ``clk`` running at its functional rate, and waits for ``mbist_done``.

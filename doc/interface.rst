@@ -96,6 +96,8 @@ Record path
 Each detector input holds up to two records in a registered skid buffer, so
 ``det_ready`` is a register output. An accepted record gets its fine offset
 added and its detector number written, and increments ``RECORD_COUNT[d]``.
+An accepted record gets the fine offset that its detector's ``FINE_OFFSET``
+holds in the cycle in which the port takes it.
 
 Eight inputs merge in a tree of three levels of two-way nodes: (0,1), (2,3),
 (4,5), (6,7), then pairs of those, then the last node. A node at level ``k``
@@ -156,8 +158,8 @@ cycle at both ends.
 
 At the top, such a record arrives in the same input as the later record and
 behind it, so the top merge cannot restore the order. It is late at the top
-merge as well and increments ``TOP_LATE_COUNT`` once, and the window takes it
-as a late record (section Coincidence window). The top merge keeps the order
+merge as well and increments ``TOP_LATE_COUNT`` once, and the window handles it
+by the table of section Coincidence window. The top merge keeps the order
 of every other record. A lowering made while the partition holds no record
 makes none late.
 
@@ -215,6 +217,7 @@ Word address   Name                  Bits  Reset    Function
 0x18-0x1F      ``LATE_COUNT[d]``     31:0  0        late records, wraps, a write clears
 =============  ====================  ====  =======  =============================================
 
+Bits outside the fields read as zero, and writes to them are ignored.
 A write that clears a counter wins over an increment in the same cycle, and
 that increment is lost. ``RELEASE_LAG`` must be at least ``HOLDOFF + 8``.
 
@@ -288,8 +291,9 @@ Raising it makes no record late. Lowering it from ``H`` to ``H'`` can make
 late only a record that is in the top merge when the new value takes effect,
 with an adjusted time from ``ts_now - TOP_RELEASE_LAG - H - 2`` to
 ``ts_now - TOP_RELEASE_LAG - H'``, widened in the same way by records queued
-ahead of it. Such a record increments ``TOP_LATE_COUNT``, and the window takes
-it as a late record. The timeout of an open window shortens with the new
+ahead of it. Such a record increments ``TOP_LATE_COUNT``, and the window
+handles it by the table of section Coincidence window. The timeout of an open
+window shortens with the new
 value.
 
 Coincidence window
@@ -411,15 +415,18 @@ reads it. Back-to-back updates of one bin each count. A bin that holds
 
 When the loop is enabled (``CTRL`` bit 8) and a histogram has taken an update
 since its last scan, the loop scans it ``LOOP_INTERVAL`` cycles after that
-update, or after the write that enabled the loop if that came later. Clearing
-the enable restarts the count. Only one
-histogram is scanned at a time, the others waiting their turn in rising order.
-A scan reads and clears all 256 bins. The scan starts one cycle after the
-write of the last update that was accepted. Updates to that histogram that
-arrive after that update and before the scan's last clear are refused and
-counted in ``HIST_REFUSED_COUNT``. The scan finds the peak: the bin with the highest
-count, the lowest bin on ties. ``PEAK[i]`` records its bin and count after
-every scan, the clear-only scan after a wait included.
+update, or after the write that enabled the loop if that came later. Counting
+the cycle of that update, or of the enabling write, as cycle 0, updates to
+that histogram are taken up to cycle ``LOOP_INTERVAL + 1``, or later while
+another histogram is being scanned. From the next cycle until the scan's last
+clear they are refused and counted in ``HIST_REFUSED_COUNT``. Clearing the
+enable restarts the count. A new ``LOOP_INTERVAL`` applies at once, to a count
+that is running as well. Only one histogram is scanned at a time, the others
+waiting their turn in rising order. A scan reads and clears all 256 bins,
+starting one cycle after the write of the last update that was taken. The
+scan finds the peak: the bin with the highest count, the lowest bin on ties.
+``PEAK[i]`` records its bin and count after every scan, the clear-only scan
+after a wait included.
 
 If the peak count is at least ``LOOP_MIN_COUNT`` and the beam is not waiting
 after a rewrite, the loop rewrites that beam's transit offset to
@@ -427,11 +434,14 @@ after a rewrite, the loop rewrites that beam's transit offset to
 at 0 and 65,535, and increments ``LOOP_REWRITES``. A beam that was rewritten
 waits ``TOP_RELEASE_LAG + new offset + WINDOW`` cycles, and the first scan that
 ends after that wait only clears its histogram. An idle beam never reaches the
-minimum count, so its offset stays put.
+minimum count, so its offset stays put. A rewrite whose value a host write
+overrides still increments ``LOOP_REWRITES``.
 
-After every core reset, after BIST and after ``CTRL.primary`` changes, a
-clear-only pass writes zero to every bin of all three histograms. Updates that
-arrive during it are refused and counted.
+After every core reset with ``mbist_mode`` low and after ``CTRL.primary``
+changes, a clear-only pass writes zero to every bin of all three histograms.
+Updates that arrive during it are refused and counted. The pass cancels a
+scan that the loop has not yet started, and ``PEAK[i]`` of that histogram then
+keeps its value.
 
 Control registers
 ~~~~~~~~~~~~~~~~~
@@ -439,8 +449,9 @@ Control registers
 AXI4-Lite carries one transaction at a time. A write waits until both
 ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and is accepted in the
 ``axil_clk`` cycle in which ``s_axil_awready`` and ``s_axil_wready`` are high
-together. It is answered on B. A read is answered on R. When a write and a
-read wait in the same cycle, the write is served first, refused or not.
+together. It is answered on B. A read is answered on R. The idle slave picks
+one waiting request at an ``axil_clk`` edge and takes it at the next edge. A
+write that waits at the picking edge goes before a read, refused or not.
 Addresses are byte addresses of 32-bit words, and the low two bits are
 ignored.
 
@@ -491,12 +502,19 @@ Address       Name                    Bits   Reset        Function
 0x060         ``TOP_LATE_COUNT``      31:0   0            late records at the top merge
 0x064         ``HIST_REFUSED_COUNT``  31:0   0            histogram updates refused
 0x068         ``LOOP_REWRITES``       31:0   0            transit offsets rewritten by the loop
-0x070-0x078   ``PEAK[i]``             7:0    0            bin of histogram ``i``'s last peak
+0x070-0x078   ``PEAK[i]``             7:0    0            read only, bin of histogram ``i``'s last peak
                                       31:8   0            its count, saturating
 0x400-0x7FC   partition registers                               beam ``addr[9:8]``, word ``addr[7:2]``
 ============  ======================  =====  ===========  ============================================
 
-Counters wrap, and a write to one clears it. Reads of unused addresses below
+Bits outside the fields read as zero, and writes to them are ignored. The
+fill level in ``STATUS`` counts the words written to the output FIFO and not
+yet taken on the list output, the one on ``m_axis_tdata`` included, and is at
+most 1,024.
+
+Counters wrap, and a write to one clears it. A clearing write wins over an
+increment in the same cycle, and that increment is lost. Reads of unused
+addresses below
 0x400 return zero with OKAY, and writes there do nothing. Addresses from 0x800
 up answer SLVERR. A partition access is answered when the partition's
 ``cfg_ack`` comes back. The loop forms a rewrite of beam ``b`` from the offset that

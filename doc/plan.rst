@@ -205,8 +205,8 @@ the pin is low l1, l2 and so on, and those at which it is high again h1, h2.
   register block needs one to mark a request it had taken so that its answer is
   discarded, whatever the state of the level handshake.
 
-After ``rst_n`` releases, a clear-only pass writes zero to the 256 bins of all
-three histograms in parallel, which takes 256 cycles.
+After ``rst_n`` releases with ``mbist_mode`` low, a clear-only pass writes zero
+to the 256 bins of all three histograms in parallel, which takes 256 cycles.
 
 Memories
 --------
