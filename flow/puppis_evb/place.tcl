@@ -12,7 +12,12 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# The timing-driven iterations buffer nets on estimated wires, and kept, those buffers
+# made a third of the top's cells and most of its combinational power while the top had
+# slack to spare. They are dropped, and the repair after placement buffers what the
+# placed wires need.
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
+  -density $::env(PLACE_DENSITY)
 log_new_cells 3_place placement
 
 # SPARE CELLS
@@ -75,7 +80,8 @@ log_new_cells 3_place spares
 # SCAN CHAINS
 # Stitched once every flop has a place, then placed again so the new nets count.
 stitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out $::env(SCAN_FIRST_STAGE)
-global_placement -timing_driven -routability_driven -incremental -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -incremental -keep_resize_below_overflow 0 \
+  -density $::env(PLACE_DENSITY)
 write_def $::env(RESULTS_DIR)/3_1_global.def
 log_new_cells 3_place placement
 
