@@ -30,14 +30,21 @@ The acquisition time base enters on ``det_time``. The top registers it once and
 drives the result to every partition as ``ts_now``, so ``ts_now`` is
 ``det_time`` delayed by one cycle. Each partition registers ``ts_now`` again,
 and its merge, transit stage and release use that copy, which is ``det_time``
-delayed by two cycles. All time comparisons are made against ``ts_now``, or
-against the partition's copy inside a partition, under the following rule. A
-stored time ``x`` is *ahead* of ``ts_now`` while ``(x - ts_now) mod 2^24``
-lies in 1 to 2^17. Otherwise it is *due*, and its age is
-``(ts_now - x) mod 2^24``. Two stored times are ordered by the key
+delayed by two cycles. Inside a partition, times are compared with that copy
+under the following rule. A stored time ``x`` is *ahead* of ``ts_now`` while
+``(x - ts_now) mod 2^24`` lies in 1 to 2^17. Otherwise it is *due*, and its
+age is ``(ts_now - x) mod 2^24``. Two stored times are ordered by the key
 ``(x - ts_now - 2^17 - 1) mod 2^24``, compared as unsigned numbers, so that a
 time that waited for longer than half the wrap still counts as old. A time is
 *earlier* than another when its key is smaller.
+
+The top compares times with its own ``ts_now``. A record normally leaves its
+partition only once ``a + RELEASE_LAG`` is due on the partition's copy, which
+is one cycle older, so no time at the top lies ahead of ``ts_now``. The top
+therefore takes every time as due, with the age ``(ts_now - x) mod 2^24``, and
+orders times by the key ``(x - ts_now - 1) mod 2^24``. A time that reads ``d``
+cycles ahead of ``ts_now``, as a stale record released after a jump can
+(section Record path), is ``2^24 - d`` cycles old at the top.
 
 Adjusted times
 ~~~~~~~~~~~~~~
@@ -109,17 +116,22 @@ left before it is *late*. It keeps its time, increments ``LATE_COUNT[d]``, and
 passes on. The merge forgets the record that left before once that record is
 2^23 cycles old, because its time would soon read as ahead of ``ts_now``, and
 once it reads as more than 512 cycles ahead, which only a gap across the wrap
-can cause. The first record after such a gap is never late. The top merge
-forgets its reference alike. A merge applies both rules only while its clock
-runs. A partition whose clock stays stopped while ``ts_now`` moves on by
-2^24 - 512 to 2^24 cycles (modulo 2^24) sees its reference read up to 512
-cycles ahead, and counts the first record after the gap as late.
+or a jump can cause. The first record after such a gap is never late. The top
+merge forgets its reference once it is 2^23 cycles old (section Merge). A merge
+applies these rules only while its clock runs. A partition whose clock stays
+stopped while ``ts_now`` moves on by 2^24 - 512 to 2^24 cycles (modulo 2^24)
+sees its reference read up to 512 cycles ahead, and counts the first record
+after the gap as late.
 
-The transit stage adds the transit offset. After the offset decreases, the
-adjusted time of a record that is not late is clamped to be no earlier than the
-adjusted time of the last record that was written before it, and
-``CLAMP_COUNT`` increments. That reference is dropped once the FIFO is empty and
-the reference is due, so a long idle gap never clamps to a stale time.
+The transit stage adds the transit offset. After the offset decreases, that
+is, from a ``transit_load`` that loads a value lower than the offset in use
+until the first record that is neither late nor stale is written unclamped or
+the reference is dropped, the adjusted time of a record that is neither late
+nor stale is clamped to be no earlier than the reference, and ``CLAMP_COUNT``
+increments. The reference is the adjusted time of the last record written
+before, and no record is clamped at other times. It is dropped once the FIFO
+is empty and the reference is due, so a long idle gap never clamps to an old
+time.
 
 The FIFO holds 1,024 records. When it is full, records stay in the merge and
 the skid buffers, and ``det_ready`` falls. Records leave in FIFO order. The
@@ -130,8 +142,28 @@ high. From the next cycle ``rec_valid`` is high with the record on
 ``rec_data``, so at most one record leaves per cycle. A record that is not late
 and was accepted no more than ``RELEASE_LAG - 8`` cycles after its timestamp
 is at the FIFO head by the time it is due. The stream never goes back in time
-except for late records and for the first record written after the clamp
-reference was dropped.
+except for late and stale records and for the first record written after the
+clamp reference was dropped.
+
+The partition sees a *jump* of the time base in every cycle in which
+``ts_now`` is not its copy plus one. The first cycle after a reset or after a
+restart of the partition's clock counts as a jump too. Every record that the
+partition holds when its copy takes the new value becomes *stale*, and so does
+a record whose time after the fine offset reads more than 512 cycles ahead of
+the partition's copy in the cycle in which it is taken. In the cycle after a
+jump, no merge node forwards a record and the transit stage takes none. A
+stale record is due and earlier than every record that is not stale, so it
+leaves each merge node at once and is released as soon as it is at the FIFO
+head. Stale records keep the order of their keys among themselves. A stale
+record keeps its time and is never clamped, and it drops the clamp reference.
+A jump drops the clamp reference, and also the merge's reference if the
+partition holds a record, so a record written after the jump keeps its own
+adjusted time. No record held at a jump waits for its length. A record taken
+after it with a time up to 512 cycles ahead is not stale, and it waits up to
+512 cycles longer than normal. A record stamped before a jump can be counted
+late, and at the top it reads as old and may be counted late or unmatched.
+After a reset or a clock restart the partition holds no record, and the merge
+keeps its reference.
 
 Hold-off changes
 ~~~~~~~~~~~~~~~~
@@ -169,7 +201,8 @@ Transit offset
 When ``transit_load`` is high at a clock edge, ``transit_offset`` becomes the
 offset of every record that reaches the transit stage after that edge. The top
 keeps the partition's clock running in that cycle. ``TRANSIT_OFFSET`` reads the
-value in use.
+value in use. A load of a value lower than the offset in use lets the transit
+stage clamp (section Record path).
 
 Clock stopping and ``busy``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,13 +310,18 @@ Merge
 
 Each partition's records enter a register. Four inputs merge in two levels of
 two-way nodes, (0,1), (2,3) and then the last node, under the same rule as in
-the partition, except that a node at level ``k`` (1 or 2) forwards a lone
-record only once its age is at least ``TOP_RELEASE_LAG + TOP_HOLDOFF + k``.
-Records reach the top about ``RELEASE_LAG`` cycles after their adjusted time,
-so the top's hold-off counts from the release. On equal times a
-record of the primary beam goes first, else the lower beam number. The merge
-writes the beam number into the channel. A record that leaves earlier than the
-one before it increments ``TOP_LATE_COUNT``.
+the partition but with the top's order and age (section Records and time),
+except that a node at level ``k`` (1 or 2) forwards a lone record only once
+its age is at least ``TOP_RELEASE_LAG + TOP_HOLDOFF + k``. Records reach the
+top about ``RELEASE_LAG`` cycles after their adjusted time, so the top's
+hold-off counts from the release. On equal times a record of the primary beam
+goes first, else the lower beam number. The merge writes the beam number into
+the channel. A record that leaves earlier than the one before it increments
+``TOP_LATE_COUNT``. The merge forgets the record that left before once that
+record is 2^23 cycles old, as a time that reads up to 2^23 cycles ahead of
+``ts_now`` already is. A stale record that reaches the top with a time ahead
+of ``ts_now`` is older there than every due record, so it passes them, and it
+is late if it leaves after one.
 
 A change of ``TOP_HOLDOFF`` while records flow acts on the top merge as a
 change of ``HOLDOFF`` acts on a partition's merge (section Hold-off changes).
@@ -305,7 +343,10 @@ cycle in order. With no window open, a primary record opens one at its time
 discarded and counted in ``UNMATCHED_COUNT``.
 
 With a window open at ``t``, a record at time ``x`` with ``d = x - t mod 2^24``
-is handled in the first matching row.
+is handled in the first matching row. Earlier follows the top's order (section
+Records and time), so a stale record with a time ahead of ``ts_now`` is
+earlier than a window opened by a due record. A window opened by such a
+record is closed by the next due record, for which ``d >= WINDOW``.
 
 ================================================  ====================================================
 Case                                              Outcome

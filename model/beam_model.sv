@@ -5,6 +5,7 @@ package beam_model_pkg;
   localparam int MERGE_LEVELS = 3;
   localparam int FIFO_DEPTH   = 1024;
   localparam int FUTURE_SPAN  = 1 << 17;
+  localparam int AHEAD_LIMIT  = 512;
 
   // REGISTER ADDRESSES
   localparam int ADDR_ID           = 'h00;
@@ -88,6 +89,7 @@ package beam_model_pkg;
     bit        in_time;
     bit        late;
     bit        fresh_reference;   // written with no clamp reference held
+    bit        stale;             // held at a jump, or accepted far ahead
 
     function new();
       due_sample = -1;
@@ -111,8 +113,12 @@ package beam_model_pkg;
     beam_record fifo[$];          // written, not yet taken on rec_
     bit         last_valid;
     ts_t        last_time;
+    bit         last_stale;
     bit         ref_valid;
     ts_t        ref_time;
+    bit         decrease_pending;
+    bit         have_prev;
+    ts_t        prev_now;         // partition's copy of ts_now in the last cycle
     longint     seq;
 
     function new();
@@ -133,23 +139,42 @@ package beam_model_pkg;
       fifo.delete();
       last_valid = 0;
       last_time = '0;
+      last_stale = 0;
       ref_valid = 0;
       ref_time = '0;
+      decrease_pending = 0;
+      have_prev = 0;
+      prev_now = '0;
       seq = 0;
     endfunction
 
     // INGRESS
+    // The input judges a record against the copy of ts_now of the cycle in
+    // which it was offered, one sample before it is taken.
     function beam_record accept(int det, bit [63:0] raw, ts_t now, longint sample);
       beam_record rec;
+      ts_t        offered_now;
+      ts_t        ahead;
       rec = new();
       rec.raw = raw;
       rec.det = det;
       rec.seq = seq++;
       rec.merge_time = rec_time(raw) + ts_t'(fine_offset[det]);
       rec.in_time = ts_offset(now, rec.merge_time) <= int'(holdoff) - 6;
+      offered_now = have_prev ? prev_now : now - ts_t'(1);
+      ahead = rec.merge_time - offered_now;
+      rec.stale = int'(ahead) > AHEAD_LIMIT && int'(ahead) <= FUTURE_SPAN;
       record_count[det]++;
       pool.push_back(rec);
       return rec;
+    endfunction
+
+    // A stale record counts as earlier than every other, and two stale
+    // records keep the order of their keys.
+    function bit rec_earlier(ts_t x, bit x_stale, ts_t y, bit y_stale, ts_t now);
+      if (x_stale != y_stale)
+        return x_stale;
+      return ts_earlier(x, y, now);
     endfunction
 
     // Position of the record that the merge tree forwards next.
@@ -159,9 +184,9 @@ package beam_model_pkg;
       foreach (pool[i]) begin
         if (best < 0)
           best = i;
-        else if (ts_earlier(pool[i].merge_time, pool[best].merge_time, now))
+        else if (rec_earlier(pool[i].merge_time, pool[i].stale, pool[best].merge_time, pool[best].stale, now))
           best = i;
-        else if (pool[i].merge_time == pool[best].merge_time &&
+        else if (pool[i].merge_time == pool[best].merge_time && pool[i].stale == pool[best].stale &&
                  (pool[i].det < pool[best].det ||
                   (pool[i].det == pool[best].det && pool[i].seq < pool[best].seq)))
           best = i;
@@ -169,58 +194,105 @@ package beam_model_pkg;
       return best;
     endfunction
 
+    // JUMPS
+    // Any step of ts_now other than one cycle is a jump, a restart of the
+    // clock included. Every record held turns stale and the clamp reference
+    // goes. The merge's reference goes only while a record is held, and no
+    // record leaves the merge in the cycle of the jump.
+    function bit jump(ts_t now);
+      bit jumped;
+      jumped = have_prev && now != prev_now + ts_t'(1);
+      have_prev = 1;
+      prev_now = now;
+      if (!jumped)
+        return 0;
+      if (held() > 0)
+        last_valid = 0;
+      ref_valid = 0;
+      decrease_pending = 0;
+      foreach (pool[i])
+        mark_stale(pool[i]);
+      foreach (fifo[i])
+        mark_stale(fifo[i]);
+      return 1;
+    endfunction
+
+    // The release of a record held at a jump no longer follows its time, and
+    // one still on its way to the FIFO head can take a few cycles to get there.
+    function void mark_stale(beam_record rec);
+      rec.stale = 1;
+      rec.in_time = 0;
+    endfunction
+
     // MERGE AND TRANSIT
     // The merge is modelled by its order only: a record leaves once it is the
-    // earliest held and its age reaches the hold-off of the last level.
+    // earliest held and its age reaches the hold-off of the last level, or at
+    // once if it is stale.
     function void step(ts_t now, longint sample);
       int index;
       beam_record rec;
       ts_t adjusted;
+      bit clamp;
+      bit jumped;
 
+      jumped = jump(now);
       forever begin
         if (ref_valid && fifo.size() == 0 && ts_due(ref_time, now))
           ref_valid = 0;
         if (last_valid && ts_due(last_time, now) && ts_age(last_time, now) >= ts_t'(1 << 23))
           last_valid = 0;
-        if (last_valid && !ts_due(last_time, now) && ts_t'(last_time - now) > ts_t'(512))
+        if (last_valid && !ts_due(last_time, now) && ts_t'(last_time - now) > ts_t'(AHEAD_LIMIT))
           last_valid = 0;
-        if (pool.size() == 0)
+        if (pool.size() == 0 || jumped)
           break;
         index = earliest_in_pool(now);
         rec = pool[index];
-        if (!ts_due(rec.merge_time, now) || ts_age(rec.merge_time, now) < int'(holdoff) + MERGE_LEVELS)
+        if (!rec.stale && (!ts_due(rec.merge_time, now) || ts_age(rec.merge_time, now) < int'(holdoff) + MERGE_LEVELS))
           break;
         pool.delete(index);
 
-        rec.late = last_valid && ts_earlier(rec.merge_time, last_time, now);
+        rec.late = last_valid && rec_earlier(rec.merge_time, rec.stale, last_time, last_stale, now);
         last_valid = 1;
         last_time = rec.merge_time;
+        last_stale = rec.stale;
         if (rec.late) begin
           late_count[rec.det]++;
         end
 
+        // Clamping only follows a decrease of the offset, and a stale record
+        // leaves no reference behind.
         adjusted = rec.merge_time + ts_t'(transit_offset);
         rec.fresh_reference = !ref_valid;
-        if (!rec.late && ref_valid && ts_earlier(adjusted, ref_time, now)) begin
+        clamp = decrease_pending && ref_valid && !rec.late && !rec.stale && ts_earlier(adjusted, ref_time, now);
+        if (clamp) begin
           adjusted = ref_time;
           clamp_count++;
         end
-        ref_valid = 1;
-        ref_time = adjusted;
+        if (rec.stale) begin
+          ref_valid = 0;
+          decrease_pending = 0;
+        end else begin
+          ref_valid = 1;
+          ref_time = adjusted;
+          if (!rec.late && !clamp)
+            decrease_pending = 0;
+        end
 
         rec.adjusted = adjusted;
         rec.emit_sample = sample;
         rec.data = rec_with_time(rec_with_detector(rec.raw, rec.det), adjusted);
-        if (ts_due(adjusted + ts_t'(release_lag), now))
+        if (rec.stale || ts_due(adjusted + ts_t'(release_lag), now))
           rec.due_sample = sample;
         fifo.push_back(rec);
       end
+      if (!ref_valid)
+        decrease_pending = 0;
     endfunction
 
     // Marks the records whose release time has come.
     function void mark_due(ts_t now, longint sample);
       foreach (fifo[i])
-        if (fifo[i].due_sample < 0 && ts_due(fifo[i].adjusted + ts_t'(release_lag), now))
+        if (fifo[i].due_sample < 0 && (fifo[i].stale || ts_due(fifo[i].adjusted + ts_t'(release_lag), now)))
           fifo[i].due_sample = sample;
     endfunction
 
@@ -263,7 +335,10 @@ package beam_model_pkg;
       endcase
     endfunction
 
+    // A lower offset lets the stage clamp from the next record on.
     function void load_transit(bit [15:0] value);
+      if (value < transit_offset)
+        decrease_pending = 1;
       transit_offset = value;
     endfunction
 

@@ -12,6 +12,10 @@ package evb_model_pkg;
 
   // SERIAL TIME
   // A time is ahead of now while it lies 1 to 2^17 cycles in front of it.
+  // The top treats every time as due, but the model decides the top order
+  // before the records have reached the top, when their times can still read
+  // as ahead. For a time that is due the two orders agree, so the model uses
+  // this one throughout.
   function automatic bit is_ahead(stamp_t x, stamp_t now);
     stamp_t ahead;
     ahead = x - now;
@@ -194,6 +198,9 @@ package evb_model_pkg;
 
     bit          ref_valid  [N_BEAMS];
     stamp_t      ref_time   [N_BEAMS];
+    bit          decrease_pending [N_BEAMS];
+    bit          offset_seen[N_BEAMS];
+    int unsigned last_offset[N_BEAMS];    // offset of the last record through the transit stage
     longint      clamp_count[N_BEAMS];
     longint      record_count[N_BEAMS][N_DET];
     longint      late_count[N_BEAMS][N_DET];
@@ -227,6 +234,9 @@ package evb_model_pkg;
         stream[b].delete();
         ref_valid[b]   = 0;
         ref_time[b]    = '0;
+        decrease_pending[b] = 0;
+        offset_seen[b] = 0;
+        last_offset[b] = 0;
         clamp_count[b] = 0;
         for (int d = 0; d < N_DET; d++) begin
           record_count[b][d]  = 0;
@@ -309,13 +319,23 @@ package evb_model_pkg;
     endfunction
 
     // Transit stage: offset, then the clamp against the last record written.
+    // The stage clamps only after a decrease of the offset, until the first
+    // record that needs no clamp.
     function void transit_stage(evb_entry e);
       stamp_t a;
       int     pos;
+      bit     clamp;
       a = e.merged + stamp_t'(e.offset);
-      if (ref_valid[e.beam] && earlier(a, ref_time[e.beam], now)) begin
+      if (offset_seen[e.beam] && e.offset < last_offset[e.beam])
+        decrease_pending[e.beam] = 1;
+      offset_seen[e.beam] = 1;
+      last_offset[e.beam] = e.offset;
+      clamp = decrease_pending[e.beam] && ref_valid[e.beam] && earlier(a, ref_time[e.beam], now);
+      if (clamp) begin
         a = ref_time[e.beam];
         clamp_count[e.beam]++;
+      end else begin
+        decrease_pending[e.beam] = 0;
       end
       ref_valid[e.beam] = 1;
       ref_time[e.beam]  = a;
@@ -356,8 +376,10 @@ package evb_model_pkg;
 
     // The clamp reference is gone once a partition has emptied and the reference is due.
     function void drop_references();
-      for (int b = 0; b < N_BEAMS; b++)
+      for (int b = 0; b < N_BEAMS; b++) begin
         ref_valid[b] = 0;
+        decrease_pending[b] = 0;
+      end
     endfunction
 
     // Every record still to come has a time no earlier than horizon, so every

@@ -6,6 +6,7 @@ module beam_fifo
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             mbist_mode,
+  input  logic             jump,           // every record held turns stale
 
   // WRITE SIDE
   input  logic             in_valid,
@@ -15,6 +16,7 @@ module beam_fifo
   // READ SIDE
   output logic             out_valid,
   output rec_t             out_data,
+  output logic             out_stale,
   input  logic             out_pop,
 
   // FILL LEVEL, FROM THE TRANSIT STAGE TO THE RECORD PORT
@@ -42,6 +44,10 @@ module beam_fifo
   logic [3:0]   slot_valid;
   rec_t [3:0]   slot_data;
   rec_t [1:0]   bank_rdata;
+  logic [10:0]  stale_end;             // first entry written after the last jump
+  logic         stale_pending;
+  logic         land_stale;
+  logic [3:0]   slot_stale;
 
   logic         write;
   logic         stored;
@@ -53,6 +59,7 @@ module beam_fifo
   logic         read_clk;
   logic         head_clk;
   logic         count_clk;
+  logic         stale_clk;
 
   // ARBITRATION
   // A read goes ahead of a write to its bank, and the transit stage holds
@@ -154,6 +161,38 @@ module beam_fifo
   assign full  = count[10];
   assign empty = count == '0;
 
+  // STALE ENTRIES
+  // Entries already in the SRAM at a jump are marked by the write position
+  // of that cycle and turn stale as they are read. Records written later
+  // carry the flag in bit 38 of their word.
+  evb_clock_gate u_stale_gate (
+    .clk         (clk),
+    .enable      (jump),
+    .test_enable (scan_en),
+    .gated_clk   (stale_clk)
+  );
+
+  always_ff @(posedge stale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_end <= '0;
+    end else begin
+      stale_end <= write_ptr;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_pending <= 1'b0;
+      land_stale    <= 1'b0;
+    end else begin
+      if (jump)
+        stale_pending <= stored;
+      else if (read_ptr == stale_end)
+        stale_pending <= 1'b0;
+      land_stale <= jump || (stale_pending && (read_ptr != stale_end));
+    end
+  end
+
   // PREFETCH SLOTS
   // Slot i takes entries i, i+4, ... so that it reads one bank only and the
   // SRAM output reaches it without a multiplexer. Three slots cover the
@@ -205,10 +244,21 @@ module beam_fifo
         slot_valid[i] <= 1'b0;
       end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_stale[i] <= 1'b0;
+      end else if (land_valid && (land_slot == 2'(i))) begin
+        slot_stale[i] <= land_stale || jump;
+      end else begin
+        slot_stale[i] <= slot_stale[i] || jump;
+      end
+    end
   end
 
   assign out_valid  = slot_valid[head_ptr[1:0]];
   assign out_data   = slot_data[head_ptr[1:0]];
+  assign out_stale  = slot_stale[head_ptr[1:0]] || out_data[38];
   assign bist_rdata = slot_data[1:0];
 
   // CHECKS

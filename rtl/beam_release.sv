@@ -13,6 +13,7 @@ module beam_release
   // FIFO HEAD
   input  logic        head_valid,
   input  rec_t        head_data,
+  input  logic        head_stale,
   output logic        head_pop,
 
   // RECORD PORT
@@ -31,10 +32,11 @@ module beam_release
 
   // DUE TEST
   // The sum and difference are one expression so that synthesis can form
-  // them with a single carry chain after the head multiplexer.
+  // them with a single carry chain after the head multiplexer. A stale head
+  // is due at once, and its flag joins after the carry chain.
   assign head_ts   = rec_ts(head_data);
   assign due_ahead = head_ts + ts_t'(release_lag) - now;
-  assign due       = !(due_ahead != '0 && due_ahead <= ts_t'(FUTURE_SPAN));
+  assign due       = head_stale || !(due_ahead != '0 && due_ahead <= ts_t'(FUTURE_SPAN));
 
   // OUTPUT REGISTER
   assign out_free = !rec_valid || rec_ready;
@@ -69,7 +71,7 @@ module beam_release
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && head_valid) begin
+    if (rst_n && head_valid && !head_stale) begin
       assert (due == ts_due(head_ts + ts_t'(release_lag), now))
         else $error("beam_release: due test differs from ts_due");
     end

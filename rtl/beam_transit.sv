@@ -7,6 +7,7 @@ module beam_transit
   input  logic        scan_en,
 
   input  ts_t         now,
+  input  logic        jump,            // takes no record, drops the reference
   input  logic [15:0] transit_offset,
   input  logic        transit_load,
   output logic [15:0] offset,          // offset in use
@@ -16,6 +17,7 @@ module beam_transit
   input  ts_t         in_ts,
   input  logic [37:0] in_body,
   input  logic        in_late,
+  input  logic        in_stale,
   output logic        in_ready,
 
   // TO THE FIFO
@@ -32,8 +34,10 @@ module beam_transit
   ts_t         stage_ts;               // also the clamp reference once written
   logic [37:0] stage_body;
   logic        stage_clamped;
+  logic        stage_stale;
   logic        stage_valid;
   logic        reference_valid;
+  logic        decrease_pending;       // clamping allowed
 
   ts_t         adjusted_ts;
   ts_t         adjusted_ahead;
@@ -42,6 +46,9 @@ module beam_transit
   logic        reference_not_past;
   logic        reference_due;
   logic        earlier;
+  logic        offset_lower;
+  logic        reference_next;
+  logic        settled;
   logic        clamp;
   ts_t         final_ts;
   logic        load;
@@ -68,6 +75,8 @@ module beam_transit
   // CLAMP
   // The stage register keeps the last record's time after it has been
   // written, so it is the reference both while it waits and afterwards.
+  // A stale record drops it instead, so that no later record is clamped to
+  // a time from before a jump.
   assign adjusted_ts        = in_ts + ts_t'(offset);
   assign adjusted_ahead     = in_ts + ts_t'(offset) - now;
   assign reference_ahead    = stage_ts - now;
@@ -75,11 +84,11 @@ module beam_transit
   assign reference_not_past = reference_ahead <= ts_t'(FUTURE_SPAN);
   assign reference_due      = !(reference_ahead != '0 && reference_ahead <= ts_t'(FUTURE_SPAN));
   assign earlier            = (adjusted_not_past != reference_not_past) ? reference_not_past : (adjusted_ahead < reference_ahead);
-  assign clamp              = reference_valid && !in_late && earlier;
+  assign clamp              = decrease_pending && reference_valid && !in_late && !in_stale && earlier;
   assign final_ts           = clamp ? stage_ts : adjusted_ts;
 
   // STAGE
-  assign in_ready = (!stage_valid || out_ready) && !fifo_full;
+  assign in_ready = (!stage_valid || out_ready) && !fifo_full && !jump;
   assign load     = in_valid && in_ready;
   assign leave    = stage_valid && out_ready;
 
@@ -102,29 +111,43 @@ module beam_transit
     end
   end
 
+  // DECREASE
+  // The clamp only repairs the step back of a lower offset. It stops at the
+  // first record that is neither late nor stale and needs no clamp, because
+  // every later record then follows in order, and when the reference goes.
+  // A load lowers the offset for the records after its edge, so a record
+  // written in the same cycle cannot end it.
+  assign offset_lower   = transit_load && (transit_offset < offset);
+  assign reference_next = jump ? 1'b0 :
+                          load ? !in_stale :
+                          (reference_valid && !(fifo_empty && reference_due));
+  assign settled        = load && !in_late && !in_stale && !clamp;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid     <= 1'b0;
-      reference_valid <= 1'b0;
+      stage_valid      <= 1'b0;
+      stage_stale      <= 1'b0;
+      reference_valid  <= 1'b0;
+      decrease_pending <= 1'b0;
     end else begin
-      stage_valid <= load || (stage_valid && !out_ready);
-      if (load) begin
-        reference_valid <= 1'b1;
-      end else if (fifo_empty && reference_due) begin
-        reference_valid <= 1'b0;
-      end
+      stage_valid      <= load || (stage_valid && !out_ready);
+      stage_stale      <= jump || (load ? in_stale : stage_stale);
+      reference_valid  <= reference_next;
+      decrease_pending <= offset_lower || (decrease_pending && reference_next && !settled);
     end
   end
 
   // OUTPUT
   assign out_valid = stage_valid;
-  assign out_data  = {stage_ts, 2'b00, stage_body};
+  // Bit 38 of the FIFO word carries the stale flag, and the release clears
+  // it. A record written in the cycle of a jump is marked here.
+  assign out_data  = {stage_ts, 1'b0, stage_stale || jump, stage_body};
   assign clamp_inc = leave && stage_clamped;
   assign holding   = stage_valid || reference_valid;
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && load && reference_valid && !in_late) begin
+    if (rst_n && load && reference_valid && !in_late && !in_stale) begin
       assert (!(ts_key(final_ts, now) < ts_key(stage_ts, now)))
         else $error("beam_transit: record written earlier than its reference");
     end

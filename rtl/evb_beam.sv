@@ -39,6 +39,8 @@ module evb_beam
 
   logic                rst_sync_n;
   ts_t                 now;
+  logic                jump;
+  logic                drop_reference;
   logic                busy_next;
   logic                admit;
   logic                hold;
@@ -52,11 +54,13 @@ module evb_beam
   logic [7:0]          head_valid;
   ts_t [7:0]           head_ts;
   logic [7:0][37:0]    head_body;
+  logic [7:0]          head_stale;
   logic [7:0]          head_ready;
 
   logic                merged_valid;
   ts_t                 merged_ts;
   logic [37:0]         merged_body;
+  logic                merged_stale;
   logic                merged_late;
   logic                merged_ready;
   logic                late_inc;
@@ -73,6 +77,7 @@ module evb_beam
   logic                record_taken;
   logic                fifo_valid;
   rec_t                fifo_data;
+  logic                fifo_stale;
   logic                fifo_pop;
   logic [10:0]         fifo_level;
   logic                fifo_full;
@@ -94,13 +99,23 @@ module evb_beam
     .rst_out_n (rst_sync_n)
   );
 
+  // A jump is any step of ts_now other than one cycle. Every record held
+  // then turns stale, in the cycle after it, and nothing moves in the merge
+  // or enters the transit stage while the flags settle. The first cycle after
+  // a restart of the clock or a reset reads as a jump too. The partition then
+  // holds no record, and the merge keeps its late reference, so a record
+  // offered after an idle gap is still judged against it.
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
-      now <= '0;
+      now  <= '0;
+      jump <= 1'b0;
     end else begin
-      now <= ts_now;
+      now  <= ts_now;
+      jump <= ts_now != now + ts_t'(1);
     end
   end
+
+  assign drop_reference = jump && ((|head_valid) || merge_holding || !fifo_empty);
 
   // REGISTERS
   beam_regs u_regs (
@@ -135,36 +150,43 @@ module evb_beam
       .det_valid   (det_valid[d]),
       .det_ready   (det_ready[d]),
       .det_data    (det_data[64*d +: 64]),
+      .now         (now),
+      .jump        (jump),
       .fine_offset (fine_offset[d]),
       .admit       (admit),
       .accepted    (record_inc[d]),
       .out_valid   (head_valid[d]),
       .out_ts      (head_ts[d]),
       .out_body    (head_body[d]),
+      .out_stale   (head_stale[d]),
       .out_ready   (head_ready[d])
     );
   end
 
   // MERGE
   beam_merge u_merge (
-    .clk           (clk),
-    .rst_n         (rst_sync_n),
-    .scan_en       (scan_en),
-    .now           (now),
-    .holdoff       (holdoff),
-    .hold          (hold),
-    .in_valid      (head_valid),
-    .in_ts         (head_ts),
-    .in_body       (head_body),
-    .in_ready      (head_ready),
-    .out_valid     (merged_valid),
-    .out_ts        (merged_ts),
-    .out_body      (merged_body),
-    .out_late      (merged_late),
-    .out_ready     (merged_ready),
-    .late_inc      (late_inc),
-    .late_detector (late_detector),
-    .holding       (merge_holding)
+    .clk            (clk),
+    .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
+    .now            (now),
+    .holdoff        (holdoff),
+    .hold           (hold),
+    .jump           (jump),
+    .drop_reference (drop_reference),
+    .in_valid       (head_valid),
+    .in_ts          (head_ts),
+    .in_body        (head_body),
+    .in_stale       (head_stale),
+    .in_ready       (head_ready),
+    .out_valid      (merged_valid),
+    .out_ts         (merged_ts),
+    .out_body       (merged_body),
+    .out_stale      (merged_stale),
+    .out_late       (merged_late),
+    .out_ready      (merged_ready),
+    .late_inc       (late_inc),
+    .late_detector  (late_detector),
+    .holding        (merge_holding)
   );
 
   // TRANSIT OFFSET
@@ -173,6 +195,7 @@ module evb_beam
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
     .now            (now),
+    .jump           (jump),
     .transit_offset (transit_offset),
     .transit_load   (transit_load),
     .offset         (offset),
@@ -180,6 +203,7 @@ module evb_beam
     .in_ts          (merged_ts),
     .in_body        (merged_body),
     .in_late        (merged_late),
+    .in_stale       (merged_stale),
     .in_ready       (merged_ready),
     .out_valid      (write_valid),
     .out_data       (write_data),
@@ -199,11 +223,13 @@ module evb_beam
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
     .mbist_mode     (mbist_mode),
+    .jump           (jump),
     .in_valid       (write_valid),
     .in_data        (write_data),
     .in_ready       (write_ready),
     .out_valid      (fifo_valid),
     .out_data       (fifo_data),
+    .out_stale      (fifo_stale),
     .out_pop        (fifo_pop),
     .record_entered (merged_taken),
     .record_taken   (record_taken),
@@ -228,6 +254,7 @@ module evb_beam
     .enable      (!mbist_mode),
     .head_valid  (fifo_valid),
     .head_data   (fifo_data),
+    .head_stale  (fifo_stale),
     .head_pop    (fifo_pop),
     .rec_valid   (rec_valid),
     .rec_ready   (rec_ready),
@@ -253,11 +280,11 @@ module evb_beam
   // BUSY
   // det_ready is loaded from the same next value as busy, so it is never
   // high while busy is low. No merge node decides while busy is low, because
-  // the copy of ts_now is stale in the first cycle after the clock restarts.
+  // the copy of ts_now is still old in the first cycle after the clock restarts.
   assign busy_next = (|head_valid) || merge_holding || transit_holding || !fifo_empty
                      || (|det_valid) || cfg_req || bist_running;
   assign admit     = busy_next && !mbist_mode;
-  assign hold      = !busy;
+  assign hold      = !busy || jump;
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin

@@ -52,7 +52,7 @@ module evb_coinc
     place_t result;
     ts_t    distance;
     distance        = x - t;
-    result.earlier  = ts_key(x, now) < ts_key(t, now);
+    result.earlier  = top_key(x, now) < top_key(t, now);
     result.beyond   = distance >= ts_t'(length);
     result.in_guard = distance <= ts_t'(guard_length);
     result.bin      = distance[7:0];
@@ -163,7 +163,7 @@ module evb_coinc
   assign drops      = joins && !has_slot;
 
   // TIMEOUT
-  assign window_age    = ts_now - window_time;
+  assign window_age    = top_age(window_time, ts_now);
   assign timeout_limit = 24'(window) + 24'(release_lag) + 24'(holdoff) + 24'd16;
   assign timeout       = window_open && !stage_valid && !in_valid && upstream_empty && window_age >= timeout_limit;
   assign closes        = is_beyond || is_doublet || timeout;

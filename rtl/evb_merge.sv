@@ -25,7 +25,7 @@ module evb_merge
 );
 
   localparam int  BEAM_LSB  = CH_LSB + 3;
-  localparam ts_t STALE_KEY = KEY_NOW - ts_t'(1 << 23);
+  localparam ts_t EXPIRED_KEY = TOP_KEY_NOW - ts_t'(1 << 23);
 
   logic [3:0] main_valid;
   logic [3:0] skid_valid;
@@ -46,7 +46,7 @@ module evb_merge
   ts_t        out_key;
   ts_t        last_key;
   logic       is_late;
-  logic       last_stale;
+  logic       last_expired;
   logic       last_clk;
   ts_t        advance;
 
@@ -178,13 +178,14 @@ module evb_merge
   assign transfer = out_valid && out_ready;
 
   // LATE RECORDS
-  // The reference no longer counts once it is 2^23 cycles old, or once it
-  // seems to lie ahead, as it can after the clock was stopped for most of a
-  // wrap. A long pause then never makes the next record look earlier.
-  assign out_key    = ts_key(rec_ts(out_data), ts_now);
-  assign last_key   = ts_key(last_ts, ts_now);
-  assign last_stale = last_key <= STALE_KEY || last_key > KEY_NOW;
-  assign is_late    = last_valid && !last_stale && out_key < last_key;
+  // The reference no longer counts once it is 2^23 cycles old. A time that
+  // seems to lie ahead, as after the clock was stopped for most of a wrap or
+  // after a jump, is older still, so a long pause never makes the next record
+  // look earlier.
+  assign out_key      = top_key(rec_ts(out_data), ts_now);
+  assign last_key     = top_key(last_ts, ts_now);
+  assign last_expired = last_key <= EXPIRED_KEY;
+  assign is_late      = last_valid && !last_expired && out_key < last_key;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,7 +195,7 @@ module evb_merge
       late_inc <= transfer && is_late;
       if (transfer)
         last_valid <= 1'b1;
-      else if (last_stale)
+      else if (last_expired)
         last_valid <= 1'b0;
     end
   end
@@ -225,7 +226,7 @@ module evb_merge
   assign advance = rec_ts(out_data) - last_ts;
 
   always_ff @(posedge clk) begin
-    if (rst_n && transfer && last_valid && !last_stale && !is_late && ts_due(rec_ts(out_data), ts_now)) begin
+    if (rst_n && transfer && last_valid && !last_expired && !is_late) begin
       assert (!advance[TS_W-1])
         else $error("evb_merge: output went back in time without being counted late");
     end

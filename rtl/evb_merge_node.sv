@@ -39,9 +39,9 @@ module evb_merge_node
   logic out_clk;
 
   // ORDER AND HOLD-OFF
-  assign a_key     = ts_key(rec_ts(a_data), ts_now);
-  assign b_key     = ts_key(rec_ts(b_data), ts_now);
-  assign due_limit = KEY_NOW - ts_t'(lone_wait) - ts_t'(LEVEL);
+  assign a_key     = top_key(rec_ts(a_data), ts_now);
+  assign b_key     = top_key(rec_ts(b_data), ts_now);
+  assign due_limit = TOP_KEY_NOW - ts_t'(lone_wait) - ts_t'(LEVEL);
 
   // On equal keys input A goes first unless B carries the primary beam.
   assign a_first = (a_key < b_key) || (a_key == b_key && b_data[BEAM_LSB +: 2] != primary);

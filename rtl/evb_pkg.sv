@@ -13,6 +13,7 @@ package evb_pkg;
   localparam int SCAN_TOP       = 10;   // chains of the top's own logic
   localparam int SCAN_ALL       = SCAN_TOP + N_BEAMS * SCAN_BEAM;
   localparam int FUTURE_SPAN    = 1 << 17;
+  localparam int AHEAD_LIMIT    = 512;  // a fine offset puts a record at most 255 ahead
 
   // RECORD FIELDS
   localparam int TS_LSB         = 40;
@@ -59,6 +60,21 @@ package evb_pkg;
     ts_t ahead;
     ahead = ts - now;
     return !(ahead != 0 && ahead <= ts_t'(FUTURE_SPAN));
+  endfunction
+
+  // TOP TIME BASE
+  // Records reach the top only once they are due in their partition, so no
+  // time held there lies ahead of ts_now and every time is due. The key maps
+  // ts_now + 1 to 0 and ts_now to the all-ones value, so a time that does
+  // read as ahead, as a record released early after a jump can, is the oldest.
+  function automatic ts_t top_key(ts_t ts, ts_t now);
+    return ts - now - ts_t'(1);
+  endfunction
+
+  localparam ts_t TOP_KEY_NOW = '1;
+
+  function automatic ts_t top_age(ts_t ts, ts_t now);
+    return now - ts;
   endfunction
 
 endpackage
