@@ -217,7 +217,7 @@ partition's clock only while ``busy``, every ``det_valid``, ``cfg_req`` and
 ``transit_load`` of that partition are low. ``det_ready`` is low whenever
 ``busy`` is low, so no record is accepted by a stopped partition. In the first
 cycle after its clock restarts, no merge node forwards a record, because the
-partition's copy of ``ts_now`` is then stale.
+partition's copy of ``ts_now`` is then out of date.
 
 Register bus
 ~~~~~~~~~~~~
@@ -501,8 +501,7 @@ not 0xF in the cycle in which it is accepted is refused at every address (top
 registers, counters, unused addresses, partition registers and addresses from
 0x800 up). A refused write changes no register, clears no counter, raises no
 ``cfg_req`` towards a partition and is answered SLVERR on B. The strobe, data
-and address presented after the accepting cycle change nothing. Writes with
-all four strobes high and all reads behave as before.
+and address presented after the accepting cycle change nothing.
 
 The refusal is decided on the ``axil_clk`` side in the accepting cycle. The
 request that it hands to the ``clk`` side carries an address from 0x800 up,
@@ -511,10 +510,6 @@ registers that have no reset. A refused write therefore never reaches the
 ``clk`` side as a write, whichever reset asserts while it is in flight. A
 strobe that is unknown in the accepting cycle is an error of the bus master,
 and the testbench stops on it.
-
-Release 1.2 ignored ``s_axil_wstrb`` and wrote every accepted write as a full
-word, so a byte store that set one lane also wrote the other three lanes with
-whatever the master left on them.
 
 ============  ======================  =====  ===========  ============================================
 Address       Name                    Bits   Reset        Function
@@ -584,7 +579,8 @@ Reset              Outcome
                    request taken at or before that edge and not yet answered is
                    answered once, with SLVERR, and a read so answered returns zero.
                    The AXI4-Lite side keeps running, and its outputs change only at
-                   ``axil_clk`` edges. A clear-only histogram pass follows.
+                   ``axil_clk`` edges. With ``mbist_mode`` low a clear-only
+                   histogram pass follows.
 ``axil_rst_n``     The AXI4-Lite slave is idle with every valid and ready low while in
                    reset. The ``clk`` side finishes a request that it had already taken and
                    discards the answer, so the answer never completes a later request.

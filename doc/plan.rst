@@ -161,7 +161,7 @@ counters advance on it.
 Stopping a partition's clock has two consequences at its ports. ``det_ready``
 is low whenever ``busy`` is low, so a stopped partition takes no record. In the
 first cycle after its clock restarts, no merge node forwards a record, because
-the partition's copy of ``ts_now`` is stale.
+the partition's copy of ``ts_now`` is then out of date.
 
 A root gate sits at the root of its tree, so its clock arrives earlier than the
 flops' clock by the insertion delay below it. An enable path therefore has the
