@@ -619,7 +619,8 @@ rising ``clk`` edge at which ``rst_n`` is sampled high as cycle 0,
 ``mbist_done`` is first sampled high at cycle 10,247 of a partition with
 ``test_mode`` low (10,245 with it high, since the reset synchronizer is then
 bypassed) and at cycle 17,927 of the top.
-``mbist_mode`` may change only while ``rst_n`` is low. While it is high,
+``mbist_mode`` may change only between two ``clk`` edges in reset (section
+Resets), or while ``rst_n`` is low with ``test_mode`` high. While it is high,
 ``det_ready``, ``m_axis_tvalid`` and ``rec_valid`` stay low. A reset with
 ``mbist_mode`` low returns to normal operation.
 

@@ -31,9 +31,9 @@ for command in signoff make python3 verilator openroad yosys; do
 done
 
 # BENCHES AND SIGN-OFF OF THE SOURCES
-step signoff_evb_beam signoff run signoff/evb_beam.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/ci/evb_beam
+step signoff_evb_beam signoff run signoff/evb_beam.toml -j "$jobs" --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci/evb_beam
 step signoff_puppis_evb signoff run signoff/puppis_evb.toml -j "$jobs" --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci/puppis_evb
-step signoff_evb_beam_125 signoff run signoff/evb_beam_125.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/ci/evb_beam_125
+step signoff_evb_beam_125 signoff run signoff/evb_beam_125.toml -j "$jobs" --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci/evb_beam_125
 step signoff_puppis_evb_125 signoff run signoff/puppis_evb_125.toml -j "$jobs" --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci/puppis_evb_125
 
 # CHECKERS AT THE SRAM PINS, UNKNOWN STROBE IN THE BENCH, SIGN-OFF'S SPEF LOOKUP

@@ -37,3 +37,13 @@ sdc = ["constraints/evb_beam_shift.sdc"]
 name = "bist"
 sdc = ["constraints/evb_beam_bist.sdc"]
 
+
+# The partition testbench must catch a det_time jump that holds the records stamped
+# before it, and a reset synchronizer that acts one edge late.
+[[fault]]
+patch = "tests/cases/jump_stale_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/reset_sync_late.patch"
+fails = "bench"

@@ -84,3 +84,13 @@ name = "bist"
 sdc = ["constraints/evb_beam_bist.sdc"]
 vars = { SPEED_GRADE = "125" }
 
+
+# The partition testbench must catch a det_time jump that holds the records stamped
+# before it, and a reset synchronizer that acts one edge late.
+[[fault]]
+patch = "tests/cases/jump_stale_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/reset_sync_late.patch"
+fails = "bench"

@@ -93,3 +93,23 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/holdoff_drop_late.patch"
 fails = "bench"
+
+# A host write of a transit offset performed while the loop steers must not be lost,
+# and a det_time jump must not hold the records stamped before it.
+[[fault]]
+patch = "tests/cases/loop_load_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/jump_stale_ignored.patch"
+fails = "bench"
+
+# Each reset asserts at its own clock's edges, and a request cut off by the core reset
+# is answered once, with SLVERR.
+[[fault]]
+patch = "tests/cases/reset_sync_async.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/axil_reset_okay.patch"
+fails = "bench"

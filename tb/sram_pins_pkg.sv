@@ -6,6 +6,7 @@ package sram_pins_pkg;
   logic reset_n;          // rst_n as the bench drives it
   logic bypass;           // test_mode, so the synchronizers pass rst_n straight through
   bit   armed;            // the first reset has acted
+  bit   core_edge_reset;  // the next rising edge of the top's core clock is in reset
 
   // ATTACHED CHECKERS
   // The bound checkers are left out of the bench that sign-off builds, so each
@@ -52,9 +53,23 @@ package sram_pins_pkg;
     return -1;
   endfunction
 
-  // Clock edges after rst_n rises in which the logic is still in reset
-  function automatic int release_edges();
-    return (bypass === 1'b1) ? 0 : 2;
+  // RESET EDGES
+  // A synchronizer enters reset just after the second edge of its clock at
+  // which rst_n is low and leaves it just after the second edge at which it is
+  // high, so an edge is in reset when rst_n was low two edges of that clock
+  // before. The test-mode bypass makes the pin act at once.
+  function automatic bit edge_in_reset(logic pin_two_before);
+    if (bypass === 1'b1)
+      return reset_n !== 1'b1;
+    return pin_two_before !== 1'b1;
+  endfunction
+
+  // Logic of the top itself runs on root-gated clocks that may skip the edges
+  // before the reset, so its edges are counted on the ungated clock.
+  function automatic bit core_in_reset();
+    if (bypass === 1'b1)
+      return reset_n !== 1'b1;
+    return core_edge_reset;
   endfunction
 
 endpackage

@@ -83,6 +83,8 @@ package tb_evb_beam_env_pkg;
   localparam int BIST_TIMEOUT    = 80_000;
   localparam int BIST_MIN_CYCLES = 10 * 512 * 2;    // march C- on two 512-word banks, one at a time
   localparam int BIST_DONE_CYCLES = 10_247;          // specified test time, in cycles from the first edge with rst_n high
+  localparam int JUMP_MARGIN     = 24;        // clk cycles over a record's normal release
+  localparam int JUMP_WAIT_MAX   = 16;        // det_valid high with det_ready low, over a lone record's hold-off
   localparam int CHECK_NONE  = 0;
   localparam int CHECK_EXACT = 1;
   localparam int CHECK_RANGE = 2;
@@ -98,6 +100,10 @@ package tb_evb_beam_env_pkg;
     int         errors;
 
     bit         reset_seen;
+    logic       pin_last;             // rst_n at the last clock edge
+    logic       pin_before;           // and at the edge before it
+    bit         edge_in_reset;        // the partition is in reset at this edge
+    bit         prev_in_reset;        // and was at the edge before
     int         reset_age;
     bit         reset_bypass;
     bit         bist_active;
@@ -164,6 +170,24 @@ package tb_evb_beam_env_pkg;
     bit         bist_run_prev2;
     int         idle_run;
 
+    // time-base restarts, judged apart from the model
+    typedef struct {
+      ts_t    adjusted;
+      longint due_by;
+      bit     after;
+      bit     released;
+    } jump_record_t;
+
+    jump_record_t jump_records[longint];
+    bit         jump_on;
+    bit         jump_after;           // records now accepted were stamped after the restart
+    int         jump_wait [N_DET];
+    int         jump_wait_max;
+    int         jump_slow;
+    int         jump_moved;
+    int         jump_unknown;
+    longint     jump_worst;
+
     // acceptance trace for a counter clear
     bit         trace_on;
     int         trace_det;
@@ -203,6 +227,12 @@ package tb_evb_beam_env_pkg;
 
       sample++;
       now = bus.ts_now;
+
+      // The synchronizer acts two edges after the pin, and at once in test mode.
+      prev_in_reset = edge_in_reset;
+      edge_in_reset = bus.test_mode ? !bus.rst_n : (pin_before !== 1'b1);
+      pin_before    = pin_last;
+      pin_last      = bus.rst_n;
       if (model == null || !reset_seen)
         return;
 
@@ -235,8 +265,24 @@ package tb_evb_beam_env_pkg;
           fail($sformatf("mbist_done still low at the test time of %0d cycles", bist_done_at));
       end
 
+      // BEFORE THE RESET ACTS
+      // The bench drops its model when rst_n falls, but the partition runs on
+      // up to the second edge, so a record on offer must stay there.
+      if (!edge_in_reset && !prev_in_reset && (!bus.rst_n || reset_age < 2)) begin
+        if (rec_shown && (bus.rec_valid !== 1'b1 || bus.rec_data !== rec_shown_data))
+          fail($sformatf("record %016h withdrawn before the partition entered reset", rec_shown_data));
+        rec_shown = bus.rec_valid === 1'b1 && bus.rec_ready !== 1'b1;
+        rec_shown_data = bus.rec_data;
+        ack_prev = 1'b0;
+        valid_prev = 1'b0;
+        idle_run = 0;
+        return;
+      end
+
       // RESET
-      if (!bus.rst_n || reset_age <= window) begin
+      // Registers show their reset values from the edge after the synchronizer
+      // falls to the edge after the last edge in reset.
+      if (edge_in_reset || prev_in_reset) begin
         if (bus.det_ready !== 8'h00)
           fail($sformatf("det_ready %02h during reset", bus.det_ready));
         if (bus.rec_valid !== 1'b0)
@@ -281,6 +327,9 @@ package tb_evb_beam_env_pkg;
         fail("det_ready or rec_valid high while mbist_mode is high");
       if (bus.busy === 1'b0 && bus.det_ready !== 8'h00)
         fail($sformatf("det_ready %02h while busy is low", bus.det_ready));
+
+      if (jump_on)
+        jump_watch(now);
 
       // RECORD OUTPUT
       model.mark_due(now, sample);
@@ -374,6 +423,143 @@ package tb_evb_beam_env_pkg;
       bist_run_prev2 = bist_run_prev1;
       bist_run_prev1 = bist_running;
     endfunction
+
+    // RESTART WATCH
+    // Every record accepted while the watch is on must leave within the lag,
+    // offsets and a margin of its acceptance, and one stamped after the
+    // restart with its own adjusted time.
+    function longint jump_key(int det, bit [63:0] data);
+      return {longint'(det), 35'(data[34:0])};
+    endfunction
+
+    function void jump_watch(ts_t now);
+      jump_record_t entry;
+      longint       key;
+      for (int d = 0; d < N_DET; d++) begin
+        if (bus.det_valid[d] === 1'b1 && bus.det_ready[d] === 1'b1) begin
+          entry.adjusted = rec_time(bus.det_data[64*d +: 64]) + ts_t'(model.fine_offset[d]) +
+                           ts_t'(model.transit_offset);
+          entry.due_by   = sample + longint'(model.fine_offset[d]) + longint'(model.transit_offset) +
+                           longint'(model.release_lag) + JUMP_MARGIN;
+          entry.after    = jump_after;
+          entry.released = 1'b0;
+          jump_records[jump_key(d, bus.det_data[64*d +: 64])] = entry;
+        end
+        if (bus.det_valid[d] === 1'b1 && bus.det_ready[d] !== 1'b1) begin
+          jump_wait[d]++;
+          if (jump_wait[d] > jump_wait_max)
+            jump_wait_max = jump_wait[d];
+        end else begin
+          jump_wait[d] = 0;
+        end
+      end
+      if (bus.rec_valid === 1'b1 && bus.rec_ready === 1'b1) begin
+        key = jump_key(int'(bus.rec_data[37:35]), bus.rec_data);
+        if (!jump_records.exists(key)) begin
+          jump_unknown++;
+        end else begin
+          if (jump_records[key].after && rec_time(bus.rec_data) != jump_records[key].adjusted) begin
+            if (jump_moved == 0)
+              fail($sformatf("record %016h stamped after the restart released at %06h, its adjusted time is %06h",
+                             bus.rec_data, rec_time(bus.rec_data), jump_records[key].adjusted));
+            jump_moved++;
+          end
+          if (sample > jump_records[key].due_by) begin
+            if (jump_slow == 0)
+              fail($sformatf("record %016h released %0d cycles after its bound", bus.rec_data,
+                             sample - jump_records[key].due_by));
+            jump_slow++;
+            if (sample - jump_records[key].due_by > jump_worst)
+              jump_worst = sample - jump_records[key].due_by;
+          end
+          jump_records[key].released = 1'b1;
+        end
+      end
+    endfunction
+
+    function int jump_pending();
+      int count;
+      count = 0;
+      foreach (jump_records[k])
+        if (!jump_records[k].released)
+          count++;
+      return count;
+    endfunction
+
+    task jump_start();
+      jump_records.delete();
+      jump_on = 1'b1;
+      jump_after = 1'b0;
+      jump_wait_max = 0;
+      jump_slow = 0;
+      jump_moved = 0;
+      jump_unknown = 0;
+      jump_worst = 0;
+      for (int d = 0; d < N_DET; d++)
+        jump_wait[d] = 0;
+    endtask
+
+    // Waits for every watched record, reports, and resets the partition so
+    // that the model starts again from a known state.
+    task jump_finish(string name, bit [31:0] clamps_before);
+      bit [31:0] clamps;
+      int        waited;
+      waited = 0;
+      while ((inputs_pending() || jump_pending() > 0) && waited < 8000) begin
+        cycle();
+        waited++;
+      end
+      if (jump_pending() > 0)
+        fail($sformatf("%0s: %0d records never released", name, jump_pending()));
+      if (jump_slow > 0)
+        fail($sformatf("%0s: %0d records released late, up to %0d cycles over the bound", name,
+                       jump_slow, jump_worst));
+      if (jump_moved > 0)
+        fail($sformatf("%0s: %0d records stamped after the restart moved off their own time", name,
+                       jump_moved));
+      if (jump_unknown > 0)
+        fail($sformatf("%0s: %0d records released that were never accepted", name, jump_unknown));
+      // A lone record waits for its hold-off at up to three merge levels, and the
+      // records queued behind it in the skid buffer wait as long, with or without a jump.
+      if (jump_wait_max > int'(model.holdoff) + 3 + JUMP_WAIT_MAX)
+        fail($sformatf("%0s: det_valid waited %0d cycles for det_ready", name, jump_wait_max));
+      reg_read(ADDR_CLAMP_COUNT, clamps);
+      if (clamps != clamps_before)
+        fail($sformatf("%0s: CLAMP_COUNT went from %0d to %0d", name, clamps_before, clamps));
+      $display("[%0s] %0s: %0d records watched, det_ready low for at most %0d cycles", test_name,
+               name, jump_records.size(), jump_wait_max);
+      jump_on = 1'b0;
+      apply_reset(4, bus.period_ns * 0.3);
+      wait_cycles(4);
+    endtask
+
+    // A backward jump of ts_now while the FIFO holds records, then a record
+    // stamped 5,000 ahead of ts_now taken after a reset, followed by records
+    // of the same detector stamped at ts_now.
+    task test_restarts();
+      bit [31:0] clamps;
+
+      reg_write(ADDR_RELEASE_LAG, 32'd64);
+      transit_step(16'd300);
+      reg_read(ADDR_CLAMP_COUNT, clamps);
+      jump_start();
+      transit_batch(bus.ts_now + 24'd2, 8);
+      wait_merged(12);
+      jump_time(32'(24'(-3_000)));
+      jump_after = 1'b1;
+      transit_batch(bus.ts_now + 24'd2, 8);
+      jump_finish("restart while records are held", clamps);
+
+      reg_read(ADDR_CLAMP_COUNT, clamps);
+      jump_start();
+      push_now(3, bus.ts_now + 24'd5_000);
+      wait_cycles(2);
+      jump_after = 1'b1;
+      for (int i = 0; i < 3; i++)
+        push_now(3, bus.ts_now + 24'(2 + 2 * i));
+      push_now(5, bus.ts_now + 24'd3);
+      jump_finish("record stamped before a restart", clamps);
+    endtask
 
     // A record taken after most of its hold-off may pass or follow the later
     // records still in the merge, so its place is not fixed.
@@ -760,7 +946,6 @@ package tb_evb_beam_env_pkg;
         det_queue[d].delete();
         det_taken[d] = 1'b0;
       end
-      rec_shown = 1'b0;
       shown_rec = null;
       have_last_out = 1'b0;
       last_transfer = -1000;
@@ -779,10 +964,12 @@ package tb_evb_beam_env_pkg;
       ->bus.commit;
       reset_bench();
       #(0.01);
-      if (bus.det_ready !== 8'h00 || bus.rec_valid !== 1'b0 || bus.cfg_ack !== 1'b0)
-        fail("outputs did not fall when rst_n was asserted");
-      if (bus.busy !== 1'b1)
-        fail("busy did not rise when rst_n was asserted");
+      if (bus.test_mode === 1'b1) begin
+        if (bus.det_ready !== 8'h00 || bus.rec_valid !== 1'b0 || bus.cfg_ack !== 1'b0)
+          fail("outputs did not fall when rst_n was asserted in test mode");
+        if (bus.busy !== 1'b1)
+          fail("busy did not rise when rst_n was asserted in test mode");
+      end
       for (int i = 0; i < cycles; i++) begin
         @(negedge bus.clk);
         drive();
@@ -1114,6 +1301,9 @@ package tb_evb_beam_env_pkg;
       release_batch(3, 8);
       transit_step(16'd301);
       release_batch(3, 8);
+      check_all_registers();
+
+      test_restarts();
       check_all_registers();
     endtask
 
@@ -1725,6 +1915,10 @@ package tb_evb_beam_env_pkg;
       sample = 0;
       errors = 0;
       reset_seen = 1'b0;
+      pin_last = 1'b1;
+      pin_before = 1'b1;
+      edge_in_reset = 1'b0;
+      prev_in_reset = 1'b0;
       reset_age = 0;
       reset_bypass = 1'b0;
       bist_active = 1'b0;
@@ -1763,6 +1957,8 @@ package tb_evb_beam_env_pkg;
       bist_run_prev2 = 1'b0;
       idle_run = 0;
       trace_on = 1'b0;
+      jump_on = 1'b0;
+      jump_after = 1'b0;
       sram_pins_pkg::armed = 1'b0;
     endfunction
 

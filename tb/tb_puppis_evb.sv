@@ -190,6 +190,13 @@ module tb_puppis_evb;
   } unsure_mark_t;
 
   typedef struct {
+    stamp_t adjusted;
+    longint accepted;
+    longint waited;            // cycles on offer before acceptance
+    bit     after;             // stamped after a restart of det_time
+  } watched_t;
+
+  typedef struct {
     bit     valid;
     stamp_t a;
     int     beam;
@@ -234,12 +241,18 @@ module tb_puppis_evb;
 
   // resets
   bit         reset_acted;
-  int         core_reset_tail;      // samples still inside the core reset
-  int         axil_reset_tail;
-  longint     core_release_cycle;
+  logic       core_pin_last;        // rst_n at the last clk edge
+  logic       core_pin_before;      // and at the edge before it
+  logic       axil_pin_last;        // axil_rst_n at the last axil_clk edge
+  logic       axil_pin_before;
+  longint     core_release_cycle;   // last edge in the core reset
   longint     core_high_cycle;      // first sample with rst_n high
-  bit         in_core_reset;
-  bit         in_axil_reset;
+  longint     core_axil_cycle;      // first axil_clk edge in the core reset
+  bit         in_core_reset;        // this clk edge is in the core reset
+  int         core_reset_edges;     // edges in the core reset so far, this one included
+  bit         core_reset_near;      // rst_n is low, the core not yet in reset
+  bit         axil_edge_core_reset; // the last axil_clk edge was in the core reset
+  bit         in_axil_reset;        // the AXI4-Lite slave is in reset up to this sample
   bit         bist_run;
   bit         bist_done_seen;
 
@@ -247,6 +260,7 @@ module tb_puppis_evb;
   offer_t     det_queue[32][$];
   offer_t     det_current[32];
   bit         det_offering[32];
+  longint     det_offer_cycle[32];  // first sample with the record on offer
   stamp_t     det_last_ts[32];
   bit         det_has_last[32];
   int         beam_delay[N_BEAMS];
@@ -299,6 +313,16 @@ module tb_puppis_evb;
   int         writes_pending;
   int         reads_pending;
   int         loop_rewrites;        // expected LOOP_REWRITES
+  watched_t   watched[longint];     // accepted records by input and payload
+  bit         watching;
+  bit         watch_after;          // records now accepted were stamped after a restart
+  longint     aw_taken_cycle;       // last write handshake
+  longint     ar_taken_cycle;
+  longint     b_valid_from;         // first sample with the answer valid, -1 before it
+  longint     r_valid_from;
+  int         b_answers;            // B and R handshakes seen
+  int         r_answers;
+  realtime    axil_rise_time;
 
   // REPORTING
   // A failure is queued and printed by the sampling process, which keeps the
@@ -402,34 +426,36 @@ module tb_puppis_evb;
     cycle_of_ts[int'(ts_now_cur)] = cycle;
     ts_trace.push_back(ts_now_cur);
 
-    // reset windows, counting the two synchronizer edges after release
-    if (!rst_n) begin
-      in_core_reset   = 1'b1;
-      core_reset_tail = 2;
-    end else begin
-      if (core_reset_tail == 2)
-        core_high_cycle = cycle;
-      in_core_reset = (core_reset_tail > 0);
-      if (core_reset_tail > 0) begin
-        core_reset_tail--;
-        if (core_reset_tail == 0)
-          core_release_cycle = cycle;
-      end
-    end
-    if (!axil_rst_n) begin
-      in_axil_reset   = 1'b1;
-      axil_reset_tail = 2;
-    end else begin
-      in_axil_reset = (axil_reset_tail > 0);
-      if (axil_edge && axil_reset_tail > 0)
-        axil_reset_tail--;
+    // RESET EDGES
+    // Each synchronizer acts two edges of its own clock after the pin, so the
+    // state at this sample follows from the pin at the edges before it.
+    in_core_reset   = test_mode ? !rst_n : (core_pin_before !== 1'b1);
+    core_reset_near = !in_core_reset && (!rst_n || core_pin_last !== 1'b1);
+    core_reset_edges = in_core_reset ? core_reset_edges + 1 : 0;
+    if (rst_n && core_pin_last !== 1'b1)
+      core_high_cycle = cycle;
+    if (in_core_reset && core_pin_last === 1'b1)
+      core_release_cycle = cycle;
+    core_pin_before = core_pin_last;
+    core_pin_last   = rst_n;
+    in_axil_reset   = test_mode ? !axil_rst_n : (axil_pin_before !== 1'b1);
+    if (axil_edge) begin
+      axil_pin_before = axil_pin_last;
+      axil_pin_last   = axil_rst_n;
     end
 
-    if (!reset_acted)
+    if (!reset_acted) begin
+      axil_edge_core_reset = in_core_reset;
       return;
+    end
 
     check_unknown();
     check_reset_outputs(axil_edge);
+    if (axil_edge) begin
+      if (in_core_reset && !axil_edge_core_reset)
+        core_axil_cycle = cycle;
+      axil_edge_core_reset = in_core_reset;
+    end
     check_bist_outputs();
     watch_detectors();
     watch_list();
@@ -450,18 +476,22 @@ module tb_puppis_evb;
       fail("read data unknown while valid");
   endfunction
 
+  // The readies fall at the first axil_clk edge in the core reset, so they
+  // are judged from the sample after it, as long as the edge before the sample
+  // was in the core reset.
+  // A partition samples rst_n on its own clock, which may have been stopped
+  // for the first two edges, so its det_ready is judged from the third edge.
   function automatic void check_reset_outputs(bit axil_edge);
-    if (in_core_reset) begin
-      if (det_ready !== '0)
-        fail($sformatf("det_ready %08h during core reset", det_ready));
-      if (m_axis_tvalid !== 1'b0)
-        fail("m_axis_tvalid high during core reset");
-      if (axil_edge && (s_axil_awready !== 1'b0 || s_axil_arready !== 1'b0))
-        fail("AXI4-Lite address ready during core reset");
-    end
+    if (in_core_reset && m_axis_tvalid !== 1'b0)
+      fail("m_axis_tvalid high at a clk edge in core reset");
+    if (core_reset_edges >= 3 && det_ready !== '0)
+      fail($sformatf("det_ready %08h at the third or a later clk edge in core reset", det_ready));
+    if (axil_edge && axil_edge_core_reset && !in_axil_reset &&
+        (s_axil_awready !== 1'b0 || s_axil_arready !== 1'b0))
+      fail("AXI4-Lite address ready after an axil_clk edge in core reset");
     if (in_axil_reset) begin
       if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== '0)
-        fail("AXI4-Lite valid or ready high during axil reset");
+        fail("AXI4-Lite valid or ready high while the slave is in reset");
     end
   endfunction
 
@@ -475,7 +505,7 @@ module tb_puppis_evb;
       if (cycle - core_high_cycle == BIST_DONE_CYCLES && mbist_done !== 1'b1)
         fail($sformatf("mbist_done still low at the test time of %0d cycles", BIST_DONE_CYCLES));
     end
-    if (in_core_reset)
+    if (in_core_reset || core_reset_near)
       return;
     if (bist_run) begin
       if (det_ready !== '0)
@@ -502,7 +532,7 @@ module tb_puppis_evb;
 
     // A partition with nothing to do holds det_ready low. The bench knows
     // that only once every record has come out on the list.
-    if (in_core_reset || bist_run || !output_quiet)
+    if (in_core_reset || core_reset_near || bist_run || !output_quiet)
       return;
     for (int b = 0; b < N_BEAMS; b++)
       if (cycle > beam_quiet_from[b] && cycle > list_quiet_from && !part_busy[b] &&
@@ -528,6 +558,9 @@ module tb_puppis_evb;
     // its stamp, may reach its FIFO head after it is due, so the close
     // prediction cannot place it.
     accept_cycles.push_back(cycle);
+    if (watching)
+      watched[watch_key(i, offer.data)] = '{adjusted_time, cycle, cycle - det_offer_cycle[i],
+                                            watch_after};
     if (offer.late || ahead_of(ts_now_next, offer.data[63:40]) > model.cfg.release_lag[beam] - 8)
       unsure_marks.push_back('{cycle, beam});
 
@@ -549,8 +582,10 @@ module tb_puppis_evb;
   endfunction
 
   // LIST OUTPUT
+  // The bench drops its model when rst_n falls, and words that leave in the
+  // two cycles before the core enters reset belong to no event it expects.
   function automatic void watch_list();
-    if (in_core_reset) begin
+    if (in_core_reset || core_reset_near) begin
       in_event          = 1'b0;
       header_waiting    = 1'b0;
       stall_prev        = 1'b0;
@@ -681,6 +716,8 @@ module tb_puppis_evb;
     if (in_axil_reset) begin
       writes_pending = 0;
       reads_pending  = 0;
+      b_valid_from   = -1;
+      r_valid_from   = -1;
       return;
     end
     if (s_axil_awready !== s_axil_wready)
@@ -689,17 +726,43 @@ module tb_puppis_evb;
       fail("s_axil_bvalid with no write outstanding");
     if (s_axil_rvalid === 1'b1 && reads_pending == 0)
       fail("s_axil_rvalid with no read outstanding");
-    if (s_axil_bvalid === 1'b1 && s_axil_bready)
+    if (s_axil_bvalid === 1'b1 && b_valid_from < 0)
+      b_valid_from = cycle;
+    if (s_axil_rvalid === 1'b1 && r_valid_from < 0)
+      r_valid_from = cycle;
+    if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
       writes_pending--;
-    if (s_axil_rvalid === 1'b1 && s_axil_rready)
+      b_answers++;
+    end
+    if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
       reads_pending--;
-    if (s_axil_awvalid && s_axil_wvalid && s_axil_awready === 1'b1)
+      r_answers++;
+    end
+    if (s_axil_awvalid && s_axil_wvalid && s_axil_awready === 1'b1) begin
       writes_pending++;
-    if (s_axil_arvalid && s_axil_arready === 1'b1)
+      aw_taken_cycle = cycle;
+      b_valid_from   = -1;
+    end
+    if (s_axil_arvalid && s_axil_arready === 1'b1) begin
       reads_pending++;
+      ar_taken_cycle = cycle;
+      r_valid_from   = -1;
+    end
     if (writes_pending + reads_pending > 1)
       fail("more than one AXI4-Lite transaction accepted");
   endfunction
+
+  // AXI4-Lite outputs are registers on axil_clk. A change later than a
+  // fraction of the period after the rising edge came from the clk side or
+  // straight from a reset pin.
+  always @(posedge axil_clk)
+    axil_rise_time = $realtime;
+
+  always @(s_axil_awready or s_axil_wready or s_axil_bvalid or s_axil_bresp or s_axil_arready or
+           s_axil_rvalid or s_axil_rdata or s_axil_rresp)
+    if (reset_acted && !test_mode && $realtime - axil_rise_time > 0.4 * period_ns)
+      fail($sformatf("AXI4-Lite output changed %0.2f ns after the last axil_clk edge",
+                     $realtime - axil_rise_time));
 
   // DRIVERS
   always @(negedge clk)
@@ -710,6 +773,9 @@ module tb_puppis_evb;
     sram_pins_pkg::reset_n = rst_n;
     sram_pins_pkg::bypass  = test_mode;
   end
+
+  always @(negedge clk)
+    sram_pins_pkg::core_edge_reset = (core_pin_before !== 1'b1);
 
   function automatic void drive();
     stamp_t next_time;
@@ -722,6 +788,7 @@ module tb_puppis_evb;
           !is_ahead(det_queue[i][0].at, next_time)) begin
         det_current[i]          = det_queue[i].pop_front();
         det_offering[i]         = 1'b1;
+        det_offer_cycle[i]      = cycle + 1;
         det_data[64*i +: 64]    = det_current[i].data;
       end
       det_valid[i] = det_offering[i];
@@ -1073,25 +1140,28 @@ module tb_puppis_evb;
   endfunction
 
   // RESETS
-  function automatic void drop_detectors();
+  // A pulse processor that does not see the reset goes on offering its record.
+  function automatic void drop_detectors(int keep = -1);
     for (int i = 0; i < 32; i++) begin
-      det_offering[i] = 1'b0;
+      if (i != keep)
+        det_offering[i] = 1'b0;
       det_queue[i].delete();
       det_has_last[i] = 1'b0;
+      det_valid[i]    = det_offering[i];
     end
-    det_valid = '0;
   endfunction
 
   // rst_n low for length clk cycles, with axil_rst_n too when asked. What left
   // the list before the reset must match the start of the model's list.
   // Both reset tasks assert at once, so they are called on a falling clk edge.
-  task automatic core_reset(input int length, input bit with_axil, input bit bist);
+  task automatic core_reset(input int length, input bit with_axil, input bit bist,
+                            input int keep = -1);
     rst_n = 1'b0;
     if (with_axil) begin
       axil_rst_n = 1'b0;
       drop_master();
     end
-    drop_detectors();
+    drop_detectors(keep);
     compare_events("before reset", 1'b1);
     model.reset();
     accept_cycles.delete();
@@ -1099,9 +1169,13 @@ module tb_puppis_evb;
     have_adjusted  = 1'b0;
     bist_done_seen = 1'b0;
     bist_run       = 1'b0;
-    repeat (length) begin
+    // mbist_mode changes once the core is in reset. The BIST selects are
+    // registered on clk, and a change sampled at the first two edges would
+    // meet the histograms' clear pass still running.
+    for (int i = 0; i < length; i++) begin
       @(negedge clk);
-      mbist_mode = bist;
+      if (i >= 1)
+        mbist_mode = bist;
     end
     rst_n    = 1'b1;
     bist_run = bist;
@@ -2275,6 +2349,30 @@ module tb_puppis_evb;
     check_partition_counters("cases");
   endtask
 
+  // RESET AGENT
+  // The agent asserts the core reset, or axil_rst_n alone, a given number of
+  // falling edges after it is started, while the test sequence waits for a
+  // bus answer or drives the detectors. A kept input goes on offering.
+  bit     agent_start;
+  int     agent_delay;
+  int     agent_length;
+  bit     agent_both;
+  bit     agent_axil_only;
+  int     agent_keep;
+
+  initial begin
+    @(posedge clk);
+    forever begin
+      wait (agent_start);
+      repeat (agent_delay) @(negedge clk);
+      if (agent_axil_only)
+        axil_reset(AXIL_RESET_MIN);
+      else
+        core_reset(agent_length, agent_both, 1'b0, agent_keep);
+      agent_start = 1'b0;
+    end
+  end
+
   // TIME JUMPS
   // det_time jumps forward at the next falling edge. Every time stamped
   // before the jump is then older than half the wrap.
@@ -2312,6 +2410,226 @@ module tb_puppis_evb;
           event_channel(0, 5) == 5'o10 && event_channel(0, 6) == 5'o16 &&
           event_channel(0, 7) == 5'o17, "finding 11", "burst after a long idle out of order");
     compare_events("finding 11", 1'b0);
+  endtask
+
+  // RESTARTS OF DET_TIME
+  // det_time counts on from a lower value, as a pulse processor restart
+  // gives. Records stamped before a restart must leave within the latency they
+  // would have had without it, and later records keep their own adjusted
+  // times. These checks read the list directly, so the model only sees the
+  // phases before and after.
+  localparam int RESTART_MARGIN = 16;      // clk cycles over the specified latency
+  localparam int OFFER_WAIT_MAX = 16;      // offer to acceptance without back-pressure
+
+  function automatic longint watch_key(int input_index, word_t data);
+    return {longint'(input_index), 35'(data[34:0])};
+  endfunction
+
+  // Checks every event on the list against the watched records, one failure
+  // per rule with the first case and the count. Returns the records checked.
+  function automatic int check_watched(string name, bit every_primary);
+    bit       listed[longint];
+    int       missing;
+    string    first_missing;
+    int       checked;
+    int       slow;
+    int       moved;
+    int       held;
+    longint   key;
+    longint   latest;
+    longint   worst;
+    string    first_slow;
+    string    first_moved;
+    string    first_held;
+    watched_t w;
+    word_t    record;
+    checked = 0;
+    slow    = 0;
+    moved   = 0;
+    held    = 0;
+    worst   = 0;
+    foreach (dut_events[e]) begin
+      foreach (dut_events[e].records[r]) begin
+        record = dut_events[e].records[r];
+        key    = watch_key(8 * rec_beam(record) + int'(record[37:35]), record);
+        if (!watched.exists(key)) begin
+          fail($sformatf("%0s: record %0s on the list was never offered", name, record_text(record)));
+          continue;
+        end
+        w = watched[key];
+        listed[key] = 1'b1;
+        checked++;
+        if (w.after && rec_time(record) != w.adjusted) begin
+          if (moved == 0)
+            first_moved = $sformatf("record %0s stamped after the restart has the adjusted time %06h",
+                                    record_text(record), w.adjusted);
+          moved++;
+        end
+        if (r > 0)
+          continue;
+        latest = w.accepted + longint'(model.cfg.transit[rec_beam(record)]) +
+                 model.cfg.timeout_span() + HEADER_LATENCY_MAX + RESTART_MARGIN;
+        if (dut_events[e].header_cycle > latest &&
+            dut_events[e].header_cycle > dut_events[e].previous_last + 2) begin
+          if (slow == 0)
+            first_slow = $sformatf("event %0s left %0d cycles after its first record was taken, at most %0d",
+                                   header_text(dut_events[e].header),
+                                   dut_events[e].header_cycle - w.accepted, latest - w.accepted);
+          slow++;
+          if (dut_events[e].header_cycle - latest > worst)
+            worst = dut_events[e].header_cycle - latest;
+        end
+      end
+    end
+    foreach (watched[k])
+      if (watched[k].after && watched[k].waited > OFFER_WAIT_MAX) begin
+        if (held == 0)
+          first_held = $sformatf("input %0d held a record stamped after the restart %0d cycles on offer",
+                                 k >> 35, watched[k].waited);
+        held++;
+      end
+    missing = 0;
+    foreach (watched[k])
+      if (every_primary && watched[k].after && (k >> 38) == model.cfg.primary && !listed.exists(k)) begin
+        if (missing == 0)
+          first_missing = $sformatf("input %0d, adjusted time %06h", k >> 35, watched[k].adjusted);
+        missing++;
+      end
+    check(missing == 0, name, $sformatf("%0d primary records stamped after the restart not on the list, first: %0s",
+                                        missing, first_missing));
+    check(slow == 0, name, $sformatf("%0d events late, up to %0d cycles over the bound, first: %0s",
+                                     slow, worst, first_slow));
+    check(moved == 0, name, $sformatf("%0d records moved off their own time, first: %0s", moved,
+                                      first_moved));
+    check(held == 0, name, $sformatf("%0d records waited on offer, first: %0s", held, first_held));
+    return checked;
+  endfunction
+
+  task automatic restart_phase_end(input string name, input bit every_primary);
+    int checked;
+    settle(name);
+    checked = check_watched(name, every_primary);
+    $display("%0s: %0d events, %0d records checked against their own times", name,
+             dut_events.size(), checked);
+    watching    = 1'b0;
+    watch_after = 1'b0;
+    watched.delete();
+    discard_events(name);
+  endtask
+
+  // At the next falling edge det_time moves by amount instead of one.
+  task automatic restart_time(input int amount);
+    @(posedge clk);
+    time_jump = amount;
+    @(negedge clk);
+    for (int i = 0; i < 32; i++)
+      det_has_last[i] = 1'b0;
+  endtask
+
+  // a: one primary record held across a restart 3,000 lower, then one
+  // stamped after it on the same beam.
+  task automatic restart_single();
+    stamp_t t;
+    string  name;
+    name = "restart with one record held";
+    @(negedge clk);
+    core_reset(CORE_RESET_MIN, 1'b0, 1'b0);
+    repeat (6) @(posedge clk);
+    configure(R_CTRL, 1);
+    configure(R_TRANSIT + 12'h4, 300);
+    wait_clear_pass(name);
+    watching = 1'b1;
+
+    @(posedge clk);
+    t = det_time + 24'd40;
+    void'(offer(1, 0, t, 0));
+    while (det_time != t + 24'd102)
+      @(posedge clk);
+    restart_time(-3_000);
+    watch_after = 1'b1;
+    while (det_time != t - 24'd2_796)
+      @(posedge clk);
+    void'(offer(1, 1, t - 24'd2_795, 0));
+    restart_phase_end(name, 1'b1);
+    part_expect(1, P_CLAMP, 32'd0, {name, ": CLAMP_COUNT"});
+  endtask
+
+  // b: traffic on every beam, a restart 3,000 lower and one 12,000 lower,
+  // each while the partitions hold records, then traffic that the model
+  // checks again.
+  task automatic restart_traffic();
+    stamp_t      finish;
+    string       name;
+    name = "restarts in traffic";
+    @(negedge clk);
+    core_reset(CORE_RESET_MIN, 1'b0, 1'b0);
+    repeat (6) @(posedge clk);
+    configure(R_WINDOW, 16);
+    configure(R_GUARD, 3);
+    beam_delay = '{0, 4, 8, 12};
+    set_transit(200, 400, 300, 250);
+    wait_clear_pass(name);
+    watching = 1'b1;
+
+    finish = particle_train(ts_now_cur + 24'd16, 600, 20, 300);
+    wait_until(finish + 24'd8);
+    restart_time(-3_000);
+    watch_after = 1'b1;
+    finish = particle_train(det_time + 24'd8, 600, 20, 300);
+    wait_until(finish + 24'd8);
+    restart_time(-12_000);
+    finish = particle_train(det_time + 24'd8, 600, 20, 300);
+    wait_until(finish + 24'd8);
+    restart_phase_end(name, 1'b0);
+    for (int b = 0; b < N_BEAMS; b++)
+      part_expect(b, P_CLAMP, 32'd0, {name, ": CLAMP_COUNT"});
+
+    finish = particle_train(ts_now_cur + 24'd16, 1_000, 20, 200);
+    wait_until(finish);
+    drain("after the restarts in traffic");
+  endtask
+
+  // c: det_time restarts 5,000 lower during a core reset while one pulse
+  // processor holds a record stamped before it. Its later records must not
+  // wait behind that one.
+  task automatic restart_in_reset();
+    localparam int KEPT = 2;
+    string  name;
+    longint release_at;
+    name = "restart during a core reset";
+    @(negedge clk);
+    core_reset(CORE_RESET_MIN, 1'b0, 1'b0);
+    repeat (6) @(posedge clk);
+    wait_clear_pass(name);
+    watching = 1'b1;
+
+    // The record is stamped and offered once the core is in reset, so the
+    // partition cannot take it before the restart.
+    @(negedge clk);
+    agent_delay  = 0;
+    agent_length = 10;
+    agent_both   = 1'b0;
+    agent_keep   = KEPT;
+    agent_start  = 1'b1;
+    repeat (3) @(posedge clk);
+    void'(offer(0, KEPT, det_time + 24'd1, 0));
+    repeat (2) @(posedge clk);
+    time_jump = -5_000;
+    @(negedge clk);
+    for (int i = 0; i < 32; i++)
+      det_has_last[i] = 1'b0;
+    wait (!agent_start);
+    agent_keep = -1;
+    wait_cycles(3);
+    release_at  = core_release_cycle;
+    watch_after = 1'b1;
+    while (det_offering[KEPT] && cycle < release_at + 64)
+      @(posedge clk);
+    check(!det_offering[KEPT], name, $sformatf("record held from before the reset not taken %0d cycles after it",
+                                               cycle - release_at));
+    for (int k = 0; k < 3; k++)
+      void'(offer(0, KEPT, det_time + 24'(4 + 20 * k), 0));
+    restart_phase_end(name, 1'b1);
   endtask
 
   task automatic test_timejump();
@@ -2399,6 +2717,10 @@ module tb_puppis_evb;
     drain("old reference");
     check_counters("timejump");
     check_partition_counters("timejump");
+
+    restart_single();
+    restart_traffic();
+    restart_in_reset();
   endtask
 
   // REGISTERS
@@ -2717,42 +3039,16 @@ module tb_puppis_evb;
     end
   endtask
 
-  // The reset agent asserts the core reset, or axil_rst_n alone, a given
-  // number of falling edges after it is started, while the test sequence
-  // waits for a bus answer.
-  bit     agent_start;
-  int     agent_delay;
-  int     agent_length;
-  bit     agent_both;
-  bit     agent_axil_only;
-  bit     agent_write;
-  bit     agent_answered;
-  longint agent_cycle;
-
-  initial begin
-    @(posedge clk);
-    forever begin
-      wait (agent_start);
-      repeat (agent_delay) @(negedge clk);
-      agent_answered = agent_write ? s_axil_bvalid : s_axil_rvalid;
-      agent_cycle    = cycle;
-      if (agent_axil_only)
-        axil_reset(AXIL_RESET_MIN);
-      else
-        core_reset(agent_length, agent_both, 1'b0);
-      agent_start = 1'b0;
-    end
-  end
-
   // rst_n alone, or with axil_rst_n, delay clk cycles after a partition
-  // access was accepted. An answer not given before the reset is SLVERR.
+  // access was accepted. An answer already valid at the first axil_clk edge in
+  // the core reset stands. Any other is given once, SLVERR, with zero read data.
   task automatic core_reset_case(input int delay, input bit both, input bit write,
                                  input int length);
     logic [31:0] data;
     logic [1:0]  response;
     bit          done;
-    bit          answered;
-    longint      assert_cycle;
+    longint      valid_from;
+    int          answers;
     int          beam;
     string       name;
     beam = delay % N_BEAMS;
@@ -2766,24 +3062,29 @@ module tb_puppis_evb;
     else
       read_request(part_address(beam, P_FINE + 2), done);
     check(done, name, "request not accepted");
+    answers      = write ? b_answers : r_answers;
     agent_delay  = delay;
     agent_length = length;
     agent_both   = both;
-    agent_write  = write;
     agent_start  = 1'b1;
     if (write)
       write_response(response, done);
     else
       read_response(data, response, done);
     wait (!agent_start);
-    answered     = agent_answered;
-    assert_cycle = agent_cycle;
+    valid_from = write ? b_valid_from : r_valid_from;
     partition_access(beam, 1'b0);
-    if (done && ((write ? b_cycle : r_cycle) <= assert_cycle || answered))
+    if (done && valid_from >= 0 && valid_from <= core_axil_cycle)
       check(response == OKAY && (write || data == fine_pattern(beam, 2)), name,
-            "answer given before the reset changed");
+            $sformatf("answered %0d with %08h before the reset acted", response, data));
     else if (!both)
-      check(done && response == SLVERR, name, $sformatf("answered %0b %0d", done, response));
+      check(done && response == SLVERR && (write || data === 32'd0), name,
+            $sformatf("answered %0b %0d with %08h, valid from cycle %0d, reset at cycle %0d",
+                      done, response, data, valid_from, core_axil_cycle));
+    wait_cycles(8);
+    if (!both)
+      check((write ? b_answers : r_answers) == answers + 1, name,
+            $sformatf("%0d answers", (write ? b_answers : r_answers) - answers));
 
     // the first accesses after the reset
     reg_expect(R_ID, TOP_ID, {name, ": ID after the reset"});
@@ -2794,6 +3095,62 @@ module tb_puppis_evb;
     check_counters(name);
     resets_setup();
   endtask
+
+  // rst_n asserted lead clk cycles after a partition request is presented,
+  // so that the request is taken before the core reset, at its first
+  // axil_clk edge, or only after it. One taken by that edge and not yet
+  // answered gets SLVERR, one taken after the reset is served as usual.
+  task automatic core_reset_request_case(input int lead, input bit write);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    longint      taken;
+    longint      valid_from;
+    int          answers;
+    int          beam;
+    string       name;
+    beam = lead % N_BEAMS;
+    name = $sformatf("core reset %0d cycles after a partition %0s was presented", lead,
+                     write ? "write" : "read");
+    wait_cycles($urandom_range(20, 60));
+    @(negedge clk);
+    partition_access(beam, 1'b1);
+    answers      = write ? b_answers : r_answers;
+    agent_delay  = lead + 1;
+    agent_length = CORE_RESET_MIN;
+    agent_both   = 1'b0;
+    agent_start  = 1'b1;
+    if (write)
+      axil_write(part_address(beam, P_HOLDOFF), 32'd40, response, done);
+    else
+      axil_read(part_address(beam, P_FINE + 2), data, response, done);
+    wait (!agent_start);
+    wait_cycles(8);
+    partition_access(beam, 1'b0);
+    taken      = write ? aw_taken_cycle : ar_taken_cycle;
+    valid_from = write ? b_valid_from : r_valid_from;
+    check(done, name, "no answer");
+    check((write ? b_answers : r_answers) == answers + 1, name,
+          $sformatf("%0d answers", (write ? b_answers : r_answers) - answers));
+    if (taken > core_axil_cycle)
+      check(response == OKAY && (write || data === 32'd0), name,
+            $sformatf("taken after the reset, answered %0d with %08h", response, data));
+    else if (valid_from >= 0 && valid_from <= core_axil_cycle)
+      check(response == OKAY && (write || data == fine_pattern(beam, 2)), name,
+            $sformatf("answered %0d with %08h before the reset acted", response, data));
+    else
+      check(response == SLVERR && (write || data === 32'd0), name,
+            $sformatf("taken %0d cycles before the first axil_clk edge in reset, answered %0d with %08h",
+                      core_axil_cycle - taken, response, data));
+    part_expect(beam, P_HOLDOFF, (write && taken > core_axil_cycle) ? 32'd40 : 32'd32,
+                {name, ": HOLDOFF"});
+    resets_setup();
+  endtask
+
+  // Clock cycles from a partition read's handshake to its answer's
+  function automatic int waiting_span();
+    return int'(r_cycle - ar_taken_cycle);
+  endfunction
 
   // rst_n while the formatter writes an event into the output FIFO, after a
   // given number of its words. The checkers on the SRAM pins see that no bank
@@ -2822,6 +3179,7 @@ module tb_puppis_evb;
 
   task automatic test_resets();
     stamp_t finish;
+    int     span;
     resets_setup();
 
     finish = particle_train(ts_now_cur + 24'd48, 4_000, 20, 200);
@@ -2832,8 +3190,14 @@ module tb_puppis_evb;
     check_counters("axil resets");
     check_partition_counters("axil resets");
 
-    for (int k = 0; k < 10; k++)
-      core_reset_case(k, 1'b0, k % 3 == 1, CORE_RESET_MIN);
+    // every cycle of a waiting request, reads and writes in turn
+    reg_expect(part_address(1, P_FINE + 2), fine_pattern(1, 2), "resets: partition read");
+    span = waiting_span();
+    $display("resets: a partition read is answered %0d clk cycles after its handshake", span);
+    for (int k = 0; k <= span + 2; k++)
+      core_reset_case(k, 1'b0, k % 2 == 1, CORE_RESET_MIN);
+    for (int lead = 0; lead < 6; lead++)
+      core_reset_request_case(lead, lead % 2 == 1);
     for (int k = 0; k < 4; k++)
       core_reset_case(3 * k, 1'b1, 1'b0, CORE_RESET_MIN);
     core_reset_case(5, 1'b0, 1'b0, 9);
@@ -3081,7 +3445,6 @@ module tb_puppis_evb;
     agent_length    = CORE_RESET_MIN;
     agent_both      = (kind == 2);
     agent_axil_only = (kind == 0);
-    agent_write     = 1'b1;
     agent_start     = 1'b1;
     write_response(response, done);
     wait (!agent_start);
@@ -3741,6 +4104,136 @@ module tb_puppis_evb;
     model.clear_histograms();
   endtask
 
+  // LOOP AGAINST A HOST WRITE
+  // Each run starts from a core reset. Beam 2 gives eight records at d = 5 in
+  // windows of beam 1, 20 cycles apart so that all eight reach the histogram
+  // within the interval, and the scan rewrites its offset from 1000 to 997.
+  // A host write of a fresh value is accepted a given number of clk cycles
+  // after the first primary stamp, and the runs step it across the rewrite,
+  // one axil_clk cycle at a time on each clk phase.
+  localparam int RACE_PRIMARY = 1;
+  localparam int RACE_BEAM    = 2;
+  localparam int RACE_OFFSET  = 1000;
+  localparam int RACE_BEFORE  = 40;        // clk cycles swept before the rewrite shows
+  localparam int RACE_AFTER   = 24;
+  localparam int RACE_TAIL    = 120;       // from the last write to the reads
+
+  // Without a write (lead < 0) the run polls the offset and returns the
+  // cycle at which the rewrite was first read.
+  task automatic race_run(input int parity, input int lead, input logic [31:0] value,
+                          input longint finish, output logic [31:0] top_value,
+                          output logic [31:0] part_value, output logic [31:0] rewrites,
+                          output longint seen_at);
+    stamp_t     t;
+    longint     first;
+    bit         done;
+    logic [1:0] response;
+    @(negedge clk);
+    core_reset(CORE_RESET_MIN, 1'b0, 1'b0);
+    loop_rewrites = 0;
+    repeat (6) @(posedge clk);
+    configure(R_LOOP_INTERVAL, 200);
+    configure(R_LOOP_MIN_COUNT, 1);
+    configure(R_LOOP_TARGET, 0);
+    configure(R_LOOP_STEP, 3);
+    configure(R_TRANSIT + 12'(4 * RACE_BEAM), RACE_OFFSET);
+    configure(R_CTRL, 32'h100 | RACE_PRIMARY);
+    wait_clear_pass("loop race");
+
+    // beam 2 is stamped a transit offset before the primary beam
+    t = ts_now_cur + 24'(RACE_OFFSET + 40 + parity);
+    for (int k = 0; k < 8; k++) begin
+      void'(offer(RACE_PRIMARY, 0, t + 24'(20 * k)));
+      void'(offer(RACE_BEAM, 3, t + 24'(20 * k + 5 - RACE_OFFSET)));
+    end
+    wait_until(t);
+    first   = cycle;
+    seen_at = -1;
+    if (lead >= 0) begin
+      while (cycle < first + lead - 2)
+        @(posedge clk);
+      write_request(R_TRANSIT + 12'(4 * RACE_BEAM), value, done);
+      seen_at = aw_taken_cycle - first;
+      if (done)
+        write_response(response, done);
+      check(done && response === OKAY, "loop race", "host write not answered OKAY");
+    end else begin
+      do begin
+        reg_read(R_TRANSIT + 12'(4 * RACE_BEAM), top_value);
+      end while (top_value == RACE_OFFSET && cycle < first + 4_000);
+      seen_at = ar_taken_cycle - first;
+    end
+    while (cycle < first + finish)
+      @(posedge clk);
+    reg_read(R_TRANSIT + 12'(4 * RACE_BEAM), top_value);
+    reg_read(part_address(RACE_BEAM, P_TRANSIT), part_value);
+    reg_read(R_LOOP_REWRITES, rewrites);
+    discard_events("loop race");
+  endtask
+
+  task automatic loop_host_race();
+    logic [31:0] top_value;
+    logic [31:0] part_value;
+    logic [31:0] rewrites;
+    logic [31:0] value;
+    longint      seen_at;
+    longint      shown;
+    int          lead;
+    int          early;
+    int          late;
+    int          changes;
+    bit          previous;
+    string       name;
+    bit          rewritten[$];
+
+    race_run(0, -1, 0, 4_000, top_value, part_value, rewrites, shown);
+    check(top_value == RACE_OFFSET - 3 && part_value == RACE_OFFSET - 3 && rewrites == 1,
+          "loop race", $sformatf("rewrite alone gave %0d, partition %0d, LOOP_REWRITES %0d",
+                                 top_value, part_value, rewrites));
+    $display("loop race: the rewrite is read %0d cycles after the first record", shown);
+
+    for (int j = 0; j < RACE_BEFORE + RACE_AFTER; j++) begin
+      value = 32'(2_000 + 13 * j);
+      lead  = int'(shown) - RACE_BEFORE + 2 * (j / 2);
+      race_run(j % 2, lead, value, shown + RACE_AFTER + RACE_TAIL, top_value, part_value,
+               rewrites, seen_at);
+      name = $sformatf("loop race: host write of %0d accepted %0d cycles after the first record",
+                       value, seen_at);
+      check(top_value == value || top_value == value - 3, name,
+            $sformatf("TRANSIT_OFFSET[%0d] reads %0d", RACE_BEAM, top_value));
+      check(part_value == top_value, name,
+            $sformatf("partition TRANSIT_OFFSET %0d, top %0d", part_value, top_value));
+      check(rewrites == 1, name, $sformatf("LOOP_REWRITES %0d", rewrites));
+      rewritten.push_back(top_value == value - 3);
+    end
+
+    // one change-over from the rewritten value to the host value on each phase
+    for (int phase = 0; phase < 2; phase++) begin
+      early    = 0;
+      late     = 0;
+      changes  = 0;
+      previous = 1'b1;
+      foreach (rewritten[i])
+        if (i % 2 == phase) begin
+          if (rewritten[i] != previous)
+            changes++;
+          previous = rewritten[i];
+          if (rewritten[i])
+            early++;
+          else
+            late++;
+        end
+      check(changes == 1 && early >= 4 && late >= 4, "loop race",
+            $sformatf("phase %0d: %0d writes rewritten, %0d kept, %0d change-overs", phase,
+                      early, late, changes));
+      $display("loop race phase %0d: %0d writes rewritten, %0d kept", phase, early, late);
+    end
+    @(negedge clk);
+    core_reset(CORE_RESET_MIN, 1'b0, 1'b0);
+    loop_rewrites = 0;
+    repeat (6) @(posedge clk);
+  endtask
+
   task automatic test_loop();
     loop_first_scan();
     loop_high_count();
@@ -3752,6 +4245,7 @@ module tb_puppis_evb;
     loop_step_response();
     reg_write(R_LOOP_REWRITES, $urandom);
     reg_expect(R_LOOP_REWRITES, 32'h0, "LOOP_REWRITES after the clearing write");
+    loop_host_race();
   endtask
 
   // BIST
@@ -3899,13 +4393,19 @@ module tb_puppis_evb;
     ts_now_cur         = '0;
     ts_now_next        = '0;
     time_jump          = 0;
-    reset_acted        = 1'b0;
-    core_reset_tail    = 0;
-    axil_reset_tail    = 0;
-    core_release_cycle = 0;
-    core_high_cycle    = 0;
-    in_core_reset      = 1'b1;
-    in_axil_reset      = 1'b1;
+    reset_acted          = 1'b0;
+    core_pin_last        = 1'b0;
+    core_pin_before      = 1'b0;
+    axil_pin_last        = 1'b0;
+    axil_pin_before      = 1'b0;
+    core_release_cycle   = 0;
+    core_high_cycle      = 0;
+    core_axil_cycle      = 0;
+    in_core_reset        = 1'b1;
+    core_reset_edges     = 0;
+    core_reset_near      = 1'b0;
+    axil_edge_core_reset = 1'b1;
+    in_axil_reset        = 1'b1;
     bist_run           = 1'b0;
     bist_done_seen     = 1'b0;
     for (int i = 0; i < 32; i++) begin
@@ -3951,6 +4451,13 @@ module tb_puppis_evb;
 
     writes_pending   = 0;
     reads_pending    = 0;
+    aw_taken_cycle   = 0;
+    ar_taken_cycle   = 0;
+    b_valid_from     = -1;
+    r_valid_from     = -1;
+    b_answers        = 0;
+    r_answers        = 0;
+    axil_rise_time   = 0;
     r_cycle          = 0;
     b_cycle          = 0;
     bus_start        = 1'b0;
@@ -3958,6 +4465,9 @@ module tb_puppis_evb;
     bus_lead         = 0;
     agent_start      = 1'b0;
     agent_axil_only  = 1'b0;
+    agent_keep       = -1;
+    watching         = 1'b0;
+    watch_after      = 1'b0;
     refused_checked  = 0;
     holdoff_possible = 0;
     holdoff_late     = 0;

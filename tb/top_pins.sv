@@ -22,7 +22,6 @@ module sram_dp_pins (
 
   string scope;
   int    hist;
-  int    reset_edges;
   logic  a_select;
   logic  a_write;
   logic  a_read;
@@ -33,7 +32,6 @@ module sram_dp_pins (
   initial begin
     scope       = $sformatf("%m");
     hist        = sram_pins_pkg::hist_of(scope);
-    reset_edges = 0;
     sram_pins_pkg::dp_checkers++;
   end
 
@@ -51,17 +49,11 @@ module sram_dp_pins (
         $error("%0s: a write on port A with REN high, which also reads", scope);
       if (b_select === 1'b1 && b_write === 1'b1 && b_read !== 1'b0)
         $error("%0s: a write on port B with REN high, which also reads", scope);
-      if ((a_select === 1'b1 || b_select === 1'b1) &&
-          (sram_pins_pkg::reset_n !== 1'b1 || reset_edges > 0))
-        $error("%0s: selected while its logic is in reset", scope);
+      if ((a_select === 1'b1 || b_select === 1'b1) && sram_pins_pkg::core_in_reset())
+        $error("%0s: selected at a clock edge in reset", scope);
     end
     if (sram_pins_pkg::capture && B_BIST_EN !== 1'b1 && b_select === 1'b1 && b_write === 1'b1)
       sram_pins_pkg::captured.push_back('{hist, int'(B_ADDR), B_DIN});
-
-    if (sram_pins_pkg::reset_n !== 1'b1)
-      reset_edges = sram_pins_pkg::release_edges();
-    else if (reset_edges > 0)
-      reset_edges--;
   end
 
   // PRESETS
@@ -78,32 +70,40 @@ endmodule
 
 // The partition's busy port, which the top only uses to gate its clock.
 module beam_busy_pins (
-  input logic clk,
-  input logic rst_n,
-  input logic test_mode,
-  input logic busy
+  input logic       clk,
+  input logic       rst_n,
+  input logic       test_mode,
+  input logic       busy,
+  input logic [7:0] det_ready,
+  input logic       rec_valid
 );
 
   string scope;
-  int    reset_edges;
+  logic  pin_last;
+  logic  pin_before;
+  bit    in_reset;
 
   initial begin
-    scope       = $sformatf("%m");
-    reset_edges = 0;
+    scope      = $sformatf("%m");
+    pin_last   = 1'b1;
+    pin_before = 1'b1;
     sram_pins_pkg::busy_checkers++;
   end
 
+  // Edges are counted on the partition clock, which a stopped partition only
+  // sees again once the top's wake flags open its root gate.
   always @(posedge clk) begin
-    if (sram_pins_pkg::armed && (rst_n !== 1'b1 || reset_edges > 0) && busy !== 1'b1)
-      $error("%0s: busy low while the partition is in reset", scope);
-
-    if (rst_n !== 1'b1)
-      reset_edges = (test_mode === 1'b1) ? 0 : 2;
-    else if (reset_edges > 0)
-      reset_edges--;
+    in_reset = (test_mode === 1'b1) ? (rst_n !== 1'b1) : (pin_before !== 1'b1);
+    if (sram_pins_pkg::armed && in_reset && busy !== 1'b1)
+      $error("%0s: busy low at a clock edge in reset", scope);
+    if (sram_pins_pkg::armed && in_reset && (det_ready !== 8'h00 || rec_valid !== 1'b0))
+      $error("%0s: det_ready %02h, rec_valid %b at a clock edge in reset", scope, det_ready, rec_valid);
+    pin_before = pin_last;
+    pin_last   = rst_n;
   end
 
 endmodule
 
 bind RM_IHPSG13_2P_256x32_c2_bm_bist sram_dp_pins u_pins (.*);
-bind evb_beam beam_busy_pins u_busy_pins (.clk(clk), .rst_n(rst_n), .test_mode(test_mode), .busy(busy));
+bind evb_beam beam_busy_pins u_busy_pins (.clk(clk), .rst_n(rst_n), .test_mode(test_mode), .busy(busy),
+                                          .det_ready(det_ready), .rec_valid(rec_valid));
