@@ -6,6 +6,8 @@ from collections import Counter
 
 FLOP_CELL = re.compile(r"^sg13g2_s?df\w+$")
 BUFFER_CELL = re.compile(r"^sg13g2_buf_\d+$")
+# The top's clock tree builder also drives clock nets with pairs of inverters.
+INVERTER_CELL = re.compile(r"^sg13g2_inv_\d+$")
 
 # Escaped names run to the next white space and may hold any other character.
 PIECE = re.compile(r"\\\S*\s|;|[^;\\]+")
@@ -98,6 +100,8 @@ def flops_by_gates(module, gate_cell):
             drivers[net_name(pins["GCLK"])] = ("gate", net_name(pins["CLK"]) if "CLK" in pins else None)
         elif BUFFER_CELL.match(cell) and "X" in pins and "A" in pins:
             drivers[net_name(pins["X"])] = ("buffer", net_name(pins["A"]))
+        elif INVERTER_CELL.match(cell) and "Y" in pins and "A" in pins:
+            drivers[net_name(pins["Y"])] = ("buffer", net_name(pins["A"]))
     for target, source in module.assigns:
         drivers[target] = ("buffer", source)
 

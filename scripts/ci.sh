@@ -31,10 +31,12 @@ for command in signoff make python3 verilator openroad yosys; do
 done
 
 # BENCHES AND SIGN-OFF OF THE SOURCES
+# The planted faults are RTL changes that the same benches catch at both grades, so CI
+# plants them at 115 MHz only; the release's sign-off runs plant them at both.
 step signoff_evb_beam signoff run signoff/evb_beam.toml -j "$jobs" --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci/evb_beam
 step signoff_puppis_evb signoff run signoff/puppis_evb.toml -j "$jobs" --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci/puppis_evb
-step signoff_evb_beam_125 signoff run signoff/evb_beam_125.toml -j "$jobs" --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci/evb_beam_125
-step signoff_puppis_evb_125 signoff run signoff/puppis_evb_125.toml -j "$jobs" --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci/puppis_evb_125
+step signoff_evb_beam_125 signoff run signoff/evb_beam_125.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/ci/evb_beam_125
+step signoff_puppis_evb_125 signoff run signoff/puppis_evb_125.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff/ci/puppis_evb_125
 
 # CHECKERS AT THE SRAM PINS, UNKNOWN STROBE IN THE BENCH, SIGN-OFF'S SPEF LOOKUP
 step bench_cases make check-macro-pins check-strobe-unknown-case check-signoff-spef-case check-reset-crossings
