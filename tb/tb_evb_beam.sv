@@ -552,7 +552,10 @@ package tb_evb_beam_env_pkg;
 
       reg_read(ADDR_CLAMP_COUNT, clamps);
       jump_start();
-      push_now(3, bus.ts_now + 24'd5_000);
+      // Every input judges the lead of its own records, so each one is offered a
+      // record stamped before the restart.
+      for (int d = 0; d < N_DET; d++)
+        push_now(d, bus.ts_now + 24'(5_000 + d));
       wait_cycles(2);
       jump_after = 1'b1;
       for (int i = 0; i < 3; i++)
