@@ -13,8 +13,9 @@ the plan's 125 MHz speed grade, rows l to o from the review of release 1.0,
 rows 26 to 32 from a review of the plan's spare cells and ECO stage for
 release 1.2, rows 33 to 40 from a review of the plan's functional ECO for
 release 1.3, rows p to r from the review of release 1.2, rows 41 to 44
-from a review of the plan's release 1.3.1, and rows 45 to 49 from a review of
-the plan's release 1.4.
+from a review of the plan's release 1.3.1, rows 45 to 49 from a review of
+the plan's release 1.4, and rows 50 to 53 from faults shown in release 1.4's
+RTL and layouts, which release 1.5 mends.
 
 The recomputed budgets closed: partition and die area, pin pitch on every edge
 (2.6 um on a partition's outer edge), the 512x64 read path (about 7.1 of
@@ -663,6 +664,61 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
      - The plan lists the checks that carry over to a new base, and those of
        the metal-only changes leave main with their releases.
      - The release run's list of steps (``flow/release.mk``)
+   * - 50
+     - With the loop steering beam ``b`` from ``TRANSIT_OFFSET[b]`` = 1000 to
+       997, a host write of V performed in the cycle before the loop's load
+       was answered OKAY but lost: the offset read 997 at the top and in the
+       partition. The loop had formed its value from the offset that the
+       write replaced.
+     - serious
+     - The loop forms the rewrite in the cycle of the load from the offset
+       held then, so the result is V (a write in that cycle wins) or V - 3.
+     - ``tb_puppis_evb`` ``loop`` (64 runs stepping the write one
+       ``axil_clk`` cycle at a time across the rewrite), planted fault
+       ``loop_load_late.patch``
+   * - 51
+     - A backward jump of ``det_time`` by 3,000 while records were held kept
+       them for about the jump's length (3,365 cycles), and every record
+       stamped after it was clamped to the last time before it, with no
+       offset decrease. A record stamped before a reset's restart of the
+       counter blocked its detector for up to 3,740 cycles.
+     - serious
+     - A partition marks every record that it holds at a jump, and every record
+       taken more than 512 cycles ahead, as stale: due and oldest everywhere,
+       never clamped. The clamp applies only after an offset decrease. At the
+       top no time can be ahead of ``ts_now``, so its merge and window order
+       by age (interface specification, Record path).
+     - ``tb_puppis_evb`` ``timejump`` and ``tb_evb_beam`` ``release`` (the
+       restart cases), planted fault ``jump_stale_ignored.patch`` at both
+       levels
+   * - 52
+     - Each reset's asynchronous assertion reached flops of the other clock:
+       ``req`` cleared by the AXI reset into the register block's state and
+       gate enables, and the core reset level, ``ack``, ``ack_error`` and
+       ``ack_rdata`` into the slave's responses, readies and read data. A
+       request could be answered twice or never, OKAY with half-cleared data,
+       or a ready could fall between edges.
+     - serious
+     - Both synchronizers sample their pin in the first stage only, so every
+       flop changes at its own clock's edges. ``req``, ``ack`` and
+       ``ack_error`` take their reset through D, and the slave clears its
+       readies and zeroes read data on the synchronous core reset level. The
+       minimum reset lengths stand (plan, section Resets).
+     - ``make check-reset-crossings`` (71 paths before, none after) with its
+       bad case, the reset checks of both testbenches edge by edge, planted
+       faults ``reset_sync_async.patch``, ``axil_reset_okay.patch`` and
+       ``reset_sync_late.patch``
+   * - 53
+     - The top's timing-driven placement kept the buffers of its virtual
+       repair, 12,130 added and 6,417 left at the end, mostly ``buf_1`` with
+       1.1 to 1.4 ns slews on the partitions' record and busy nets. The top
+       took 5.44 ns of the ``records`` group against the partition's budget
+       of 3.15 ns at 125 MHz and drew the one-beam ratio to 40.8%.
+     - serious
+     - Global placement drops the virtual buffers, and repair after
+       placement buffers the placed wires.
+     - ``make boundary-budgets`` and ``make check-power-final`` on the
+       release 1.5 layouts
    * - l
      - The Liberty views covered the functional mode only, so a chip team
        could not time scan shift across the macro.

@@ -169,8 +169,10 @@ from a ``clk`` register with the same input budget as the detector ports.
   section Registers). A record offered later is passed on and counted late,
   and it can miss its event.
 - A jump of ``det_time`` does not stall the block, but records stamped before
-  it can be counted late or unmatched. We recommend restarting the counter
-  only while ``rst_n`` is low.
+  it can be counted late or unmatched. A partition releases every record that
+  it holds at the jump at once, and records stamped after it keep their own
+  times (interface specification, section Record path). We recommend
+  restarting the counter only while ``rst_n`` is low.
 - Detector ports follow the AXI4-Stream valid/ready rule. ``det_ready`` falls
   under back-pressure and while a partition's clock is stopped, and the pulse
   processor then holds its record.
@@ -230,9 +232,9 @@ Reset          Minimum length                 Effect
 ``axil_rst_n`` 2 ``axil_clk`` cycles          AXI4-Lite slave only
 ============== ============================== ========================================
 
-Both resets are active low, assert asynchronously and are released through
-synchronizers inside the block. The clocks must run while a reset is
-released. At power-up we assert both together with the clocks running and
+Both resets are active low and may change at any time. Each passes through a
+synchronizer on its own clock, which takes it in and out two edges later, so
+the clocks must run while a reset is asserted and while it is released. At power-up we assert both together with the clocks running and
 release them in either order. Later, each can be asserted alone while the
 other domain keeps running. A host access caught by a core reset is answered
 with SLVERR. An access may be presented in the first cycle after either reset
@@ -300,7 +302,8 @@ The Func column gives the tie-off in functional operation.
 - For scan shift, ``test_mode`` and ``scan_en`` are high and ``scan_clk``
   clocks every flop. The top's ten chains hold 415 or 416 flops and each
   partition's eight chains 376, so a shift takes 416 ``scan_clk`` cycles.
-- ``mbist_mode`` may change only while ``rst_n`` is low. To run the BIST, the
+- ``mbist_mode`` may change only between two ``clk`` edges at which the core
+  is in reset (interface specification, section Resets). To run the BIST, the
   chip raises ``mbist_mode`` during a core reset, releases ``rst_n`` with
   ``clk`` running at its functional rate, and waits for ``mbist_done``.
   ``mbist_done`` is first sampled high at ``clk`` cycle 17,927 after the reset

@@ -298,7 +298,7 @@ Inside the partition (seen at R0, with the outer edge to the north):
 .. figure:: images/evb_beam_routed.png
 
    The routed partition at R0, outer edge to the north, SRAMs outlined
-   (run n1, commit 4a19120).
+   (release 1.5, the layout of runs u3 and z8 to z11).
 
 Die outline
 ~~~~~~~~~~~
@@ -1477,6 +1477,36 @@ their test ECOs on the release 1.4 base at both grades. Release 1.4 names the
 commit on which ``make signoff SIGNOFF_FLAGS=--release`` passed whole from a
 clean clone with ``build/`` empty.
 
+Three mends on new base layers (release 1.5)
+---------------------------------------------
+
+Release 1.4's RTL broke three rules of the interface specification with legal
+input, and its layout missed the one-beam power ratio and two of the
+partition's boundary budgets at 125 MHz. Release 1.5 mends all of them in one
+new layout of both levels, at both grades, with the names, clocks, modes,
+partitions, floorplan, outlines, limits and targets of release 1.4.
+
+- The loop forms a transit offset rewrite in the cycle of its load, from the
+  offset held then, so a host write performed while the loop steers is the
+  offset that the rewrite starts from (review row 50).
+- A partition marks the records that it holds at a jump of the time base as
+  stale, and they leave at once with their own times. The transit stage
+  clamps only after an offset decrease, and the top judges every held time by
+  its age (review row 51).
+- Both reset synchronizers sample their pin in the first stage only, so each
+  reset reaches the other clock's flops only at clock edges, through timed
+  paths (section Resets, review row 52).
+- The top's timing-driven placement drops the buffers of its virtual repair,
+  which had drawn the one-beam power over its limit and the top's share of the
+  ``records`` and ``busy`` paths over the partition's budgets (review row 53).
+
+Each mend has a test that failed before it and passes after it, and a
+planted fault that undoes it. Release 1.5 is a new base, so the layout checks
+of release 1.4 run on it at both grades, ``eco/base`` records its layouts, and
+the ECO stage's test ECOs are patches on its sources. Release 1.5 names the
+commit on which ``make signoff SIGNOFF_FLAGS=--release`` passed whole from a
+clean clone with ``build/`` empty.
+
 RTL freeze
 ----------
 
@@ -1487,8 +1517,10 @@ commit gives that reason.
 Release 1.4 lifted the freeze once, with the released patches of releases 1.3
 and 1.3.1 as its reason, to fold them into ``rtl/evb_axil.sv``. Release 1.4's
 RTL is frozen at commit 8b2648c, whose testbenches pass with coverage and
-mutants at both grades on both levels. Later RTL changes again need a reason
-from a report, a review or a failing test.
+mutants at both grades on both levels. Release 1.5 lifted it for the three
+faults of review rows 50 to 52, each with its failing test, and its RTL is
+frozen at commit 155868f. Later RTL changes again need a reason from a report,
+a review or a failing test.
 
 The outlines above were planning figures. At freeze we measured the cell area
 of the frozen RTL through routing and fixed both outlines from it. The

@@ -5,6 +5,20 @@ Puppis-EVB is released as one hard macro, and every release of the block is
 named by its commit. The releases are listed newest first, each with the runs
 behind its figures.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with three faults of its RTL mended and the top's
+placement changed, in one new layout of both levels for both grades (the
+plan, section Three mends on new base layers). A host write of a transit
+offset performed while the loop steers is no longer lost; a jump of
+``det_time`` no longer holds the records stamped before it for the jump's
+length or clamps the records after it; and each reset reaches the other
+clock's flops only at clock edges. The top's placement keeps no buffers of
+its virtual repair, which brings the one-beam power under its limit and the
+top's share of the partition's ``records`` and ``busy`` paths within their
+budgets (run record r11). Release 1.5 changes every mask against release 1.4.
+
 Release 1.4
 -----------
 

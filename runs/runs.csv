@@ -112,3 +112,6 @@ z5,45f0c73,puppis_evb,signoff record 115,0.688,0.000,0.083,,0,517774,30902,signo
 z6,45f0c73,puppis_evb,signoff record 125,0.288,0.000,0.083,,0,517774,30902,signoff run --record of puppis_evb_125 on the partition's views from z4: SIGNOFF PASS; IR 0.507%; power 69.7 mW
 z7,45f0c73,puppis_evb,extra DRC rules,,,,,0,,,signoff run --only drc of signoff/puppis_evb_extra_rules.toml on the top's merged GDS: passed
 m11,45f0c73,both,make signoff release,0.111,0.000,0.057,,0,,,make signoff SIGNOFF_FLAGS=--release on a clean clone of 45f0c73 with build/ empty and an empty HOME in 92 minutes: failed; layouts rebuilt byte for byte as z3 to z6 and matched eco/base; all four configurations SIGNOFF PASS at the release bars; extra DRC rules; correlation (largest 10 ps at detailed route); flat timing +0.511/+0.111 ns setup and +0.057 ns hold; port skew 0.171 ns; IR; gating; scan; BIST; four-state; spares; hand-off (views within 2.5 ps; every input pin 7268 um2 or more) passed; one-beam power 40.8% over 40% and boundary budgets of records and busy at 125 MHz missed; repair-breakdown cell-count and check-floorplan-routed stopped on script faults fixed after; every bad case failed as it must but output-tables-case whose expected message held release 1.3.1's pin load
+u1,659dcab,both,layout and checks,0.211,0.000,0.072,,0,,,release 1.4 rebuilt on a new machine of the same tools: top flow +0.211 ns setup and -0.387 ns hold at placement; make check-power-final at 115 MHz: one beam 40.8% (13.233 / 32.469 mW) as m11; make boundary-budgets at 125 MHz: records 5.437 ns (u_beam0) and busy 4.560 ns (u_beam1) over their budgets of 3.15 and 2.80; worst records path through buf_1 rebuffer and max_length cells with 1.1 to 1.4 ns slews; run record r11
+u2,659dcab + place.tcl,puppis_evb,layout and checks,0.210,0.000,0.072,,0,,,release 1.4's top placed with -keep_resize_below_overflow 0: 3168 rebuffer cells left against 6417; flow final +0.210 ns setup and +0.072 ns hold at 125 MHz; one beam 39.5% (11.953 / 30.277 mW); idle 7.9%; boundary budgets all within (records 2.454 ns and busy 2.011 ns); run record r11
+u3,6f0bf39,both,layout and checks,0.316,0.000,0.074,,0,379908,21816,release 1.5 layouts (three mends and the top's placement change): partition flow +0.374 ns setup and +0.098 ns hold and top +0.316 and +0.074 at 125 MHz; partition placed 57.1% and routed 64.9%; one beam 37.2% at both grades (12.434 / 33.443 mW at 115 MHz); idle 6.8%; boundary budgets within (records 2.726 ns and busy 2.285 ns); every level check passed but clock gating (the check stopped at the top's clock inverters and counted 1.6%; 96.4% once it follows them) and the checks that need sign-off runs; top functional test ECO passed its stage checks; run record r11
