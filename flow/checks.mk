@@ -552,11 +552,11 @@ check-macro-pins-case-mutant_6_write_valid_reset: MACRO_CASE_PATCH = tests/cases
 check-macro-pins-case-mutant_6_write_valid_reset: MACRO_CASE_BENCH = top
 check-macro-pins-case-mutant_6_write_valid_reset: MACRO_CASE_RUN = resets
 check-macro-pins-case-mutant_6_write_valid_reset: MACRO_CASE_SAYS = dut.u_outfifo.g_bank\[[01]\].u_sram.u_macro.u_pins: \
-  selected while its logic is in reset
+  selected at a clock edge in reset
 check-macro-pins-case-mutant_18_busy_reset: MACRO_CASE_PATCH = tests/cases/mutant_18_busy_reset.patch
 check-macro-pins-case-mutant_18_busy_reset: MACRO_CASE_BENCH = top
 check-macro-pins-case-mutant_18_busy_reset: MACRO_CASE_RUN = resets
-check-macro-pins-case-mutant_18_busy_reset: MACRO_CASE_SAYS = dut.u_beam2.u_busy_pins: busy low while the partition is in reset
+check-macro-pins-case-mutant_18_busy_reset: MACRO_CASE_SAYS = dut.u_beam2.u_busy_pins: busy low at a clock edge in reset
 check-macro-pins-case-mutant_18_busy_reset_partition: MACRO_CASE_PATCH = tests/cases/mutant_18_busy_reset.patch
 check-macro-pins-case-mutant_18_busy_reset_partition: MACRO_CASE_BENCH = beam
 check-macro-pins-case-mutant_18_busy_reset_partition: MACRO_CASE_RUN = reset
