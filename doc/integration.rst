@@ -11,9 +11,9 @@ derivations.
 The macro has two speed grades, 115 MHz and 125 MHz, in one layout. It was
 closed at 125 MHz and signed off at both, so the GDS, LEF, Liberty views and
 netlists are the same for both grades, and the chip chooses the grade by the
-clock that it drives. Figures below are those of release 1.4, from its
-release run m11 (``make signoff`` on a clean clone), unless a row names
-another run. Release 1.4 has new base layers, so a chip that used release
+clock that it drives. Figures below are those of release 1.5, from its
+release run m12 (``make signoff`` on a clean clone), unless a row names
+another run. Release 1.5 has new base layers, so a chip that used release
 1.3.1 takes every mask, the GDS and the views again.
 
 Macro
@@ -36,10 +36,7 @@ Pins by edge
 ------------
 
 The table is printed by ``scripts/handoff/pin_map.py`` from the macro's LEF of
-run m3, on release 1.1's layout, and was not printed again from release 1.4's
-LEF. The pin table of section Pin loads and antenna diodes, which is read from
-that LEF, holds the same pins on the same layers, but it gives no positions.
-Positions are pin centres along the edge, from its west or south end.
+run m12. Positions are pin centres along the edge, from its west or south end.
 
 =====  =====================  =========  =========  =====  =========  =======
 Edge   Pins                   Direction  Layer      Count  From (um)  To (um)
@@ -47,46 +44,46 @@ Edge   Pins                   Direction  Layer      Count  From (um)  To (um)
 north  ``det_data``           input      Metal2     1024   45.60      2714.88
 north  ``VDD (supply taps)``  inout      TopMetal2  3      235.02     2065.44
 north  ``VSS (supply taps)``  inout      TopMetal2  3      695.04     2525.46
-north  ``det_valid``          input      Metal2     16     974.88     1785.60
-north  ``det_ready``          output     Metal2     16     979.68     1780.80
-east   ``s_axil_araddr``      input      Metal3     12     725.76     1159.20
-east   ``s_axil_awaddr``      input      Metal3     12     727.44     1160.88
-east   ``s_axil_wstrb``       input      Metal3     4      729.12     1268.40
+north  ``det_ready``          output     Metal2     16     855.84     1904.64
+north  ``det_valid``          input      Metal2     16     867.36     1893.12
+east   ``s_axil_araddr``      input      Metal3     12     725.76     1268.40
+east   ``s_axil_awaddr``      input      Metal3     12     727.44     1269.24
+east   ``s_axil_wdata``       input      Metal3     32     838.32     1108.80
 east   ``m_axis_tdata``       output     Metal3     64     851.76     1151.64
-east   ``s_axil_wdata``       input      Metal3     32     868.56     1126.44
+east   ``m_axis_tlast``       output     Metal3     1      865.20     865.20
 east   ``rst_n``              input      Metal3     1      874.44     874.44
-east   ``m_axis_tvalid``      output     Metal3     1      1008.00    1008.00
-east   ``m_axis_tready``      input      Metal3     1      1008.84    1008.84
-east   ``s_axil_bresp``       output     Metal3     2      1031.52    1265.04
-east   ``s_axil_rresp``       output     Metal3     2      1034.04    1262.52
-east   ``s_axil_rdata``       output     Metal3     32     1063.44    1188.60
-east   ``m_axis_tlast``       output     Metal3     1      1146.60    1146.60
-east   ``s_axil_awvalid``     input      Metal3     1      1254.12    1254.12
-east   ``s_axil_wvalid``      input      Metal3     1      1254.96    1254.96
-east   ``clk``                input      Metal3     1      1255.80    1255.80
+east   ``m_axis_tvalid``      output     Metal3     1      999.60     999.60
+east   ``m_axis_tready``      input      Metal3     1      1000.44    1000.44
+east   ``s_axil_rdata``       output     Metal3     32     1130.64    1201.20
+east   ``s_axil_wstrb``       input      Metal3     4      1240.68    1243.20
+east   ``s_axil_wvalid``      input      Metal3     1      1247.40    1247.40
+east   ``s_axil_wready``      output     Metal3     1      1248.24    1248.24
+east   ``s_axil_awready``     output     Metal3     1      1249.08    1249.08
+east   ``clk``                input      Metal3     1      1256.64    1256.64
 east   ``axil_clk``           input      Metal3     1      1258.32    1258.32
-east   ``s_axil_awready``     output     Metal3     1      1259.16    1259.16
-east   ``s_axil_wready``      output     Metal3     1      1260.00    1260.00
-east   ``s_axil_arvalid``     input      Metal3     1      1260.84    1260.84
-east   ``s_axil_rready``      input      Metal3     1      1261.68    1261.68
-east   ``s_axil_rvalid``      output     Metal3     1      1263.36    1263.36
-east   ``s_axil_bready``      input      Metal3     1      1264.20    1264.20
-east   ``s_axil_bvalid``      output     Metal3     1      1265.88    1265.88
-east   ``s_axil_arready``     output     Metal3     1      1266.72    1266.72
+east   ``s_axil_arready``     output     Metal3     1      1265.04    1265.04
+east   ``s_axil_arvalid``     input      Metal3     1      1265.88    1265.88
+east   ``s_axil_bvalid``      output     Metal3     1      1270.08    1270.08
+east   ``s_axil_awvalid``     input      Metal3     1      1270.92    1270.92
+east   ``s_axil_rvalid``      output     Metal3     1      1271.76    1271.76
+east   ``s_axil_rresp``       output     Metal3     2      1272.60    1273.44
+east   ``s_axil_rready``      input      Metal3     1      1274.28    1274.28
+east   ``s_axil_bready``      input      Metal3     1      1275.12    1275.12
+east   ``s_axil_bresp``       output     Metal3     2      1275.96    1276.80
 east   ``axil_rst_n``         input      Metal3     1      1277.64    1277.64
 south  ``det_data``           input      Metal2     1024   45.60      2714.88
 south  ``VSS (supply taps)``  inout      TopMetal2  3      235.02     2065.44
 south  ``VDD (supply taps)``  inout      TopMetal2  3      695.04     2525.46
-south  ``det_valid``          input      Metal2     16     974.88     1785.60
-south  ``det_ready``          output     Metal2     16     979.68     1780.80
+south  ``det_ready``          output     Metal2     16     855.84     1904.64
+south  ``det_valid``          input      Metal2     16     867.36     1893.12
 west   ``scan_in``            input      Metal3     42     725.76     1277.64
 west   ``scan_out``           output     Metal3     42     739.20     1264.20
-west   ``det_time``           input      Metal3     24     861.84     1229.76
-west   ``mbist_mode``         input      Metal3     1      975.24     975.24
-west   ``scan_en``            input      Metal3     1      1002.12    1002.12
-west   ``mbist_fail``         output     Metal3     1      1070.16    1070.16
-west   ``test_mode``          input      Metal3     1      1097.88    1097.88
-west   ``mbist_done``         output     Metal3     1      1136.52    1136.52
+west   ``det_time``           input      Metal3     24     863.52     1126.44
+west   ``mbist_mode``         input      Metal3     1      986.16     986.16
+west   ``scan_en``            input      Metal3     1      1002.96    1002.96
+west   ``test_mode``          input      Metal3     1      1140.72    1140.72
+west   ``mbist_fail``         output     Metal3     1      1155.00    1155.00
+west   ``mbist_done``         output     Metal3     1      1166.76    1166.76
 west   ``scan_clk``           input      Metal3     1      1250.76    1250.76
 =====  =====================  =========  =========  =====  =========  =======
 
@@ -119,11 +116,11 @@ and its wire does not shrink with the clock.
 ``det_*`` and ``m_axis_*`` are timed against ``clk`` and ``s_axil_*`` against
 ``axil_clk``. Each input pin loads the chip through its antenna diode and one
 buffer at the pin, and each clock pin through its diode and its clock cells.
-The typical view gives 4.2 to 53.4 fF at data inputs (``scan_in`` the most),
-11.8 to 20.4 fF at the strobes, 21.2 fF at ``clk``, 22.2 fF at ``axil_clk`` and
-23.4 fF at ``scan_clk`` (run m11). The unread address bits
+The typical view gives 4.2 to 41.6 fF at data inputs (``scan_in`` the most),
+13.0 to 15.9 fF at the strobes, 17.8 fF at ``clk``, 19.8 fF at ``axil_clk`` and
+23.0 fF at ``scan_clk`` (run m12). The unread address bits
 (``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``) reach no gate and load it
-with 4.1 to 5.6 fF of pin and diode. Section Pin loads and antenna diodes
+with 3.5 to 4.8 fF of pin and diode. Section Pin loads and antenna diodes
 lists every pin. In release 1.0 the longest wire from a pin to its buffer was
 220 um, on the west and east edges where SRAMs fill the rows next to the
 outline. It was not measured again on this layout.
@@ -148,10 +145,13 @@ Nothing in the block checks the phase.
 The block balances its ``axil_clk`` tree against its ``clk`` tree from the
 pins, so the chip must balance the two pins, not the registers. Any skew
 between the pins comes out of the setup and hold margins of the paths between
-the two clocks. These margins, and with them the skew that the chip may
-allow, were not measured on release 1.4's layout. Flat timing of both levels
-in all modes and corners meets with at least +0.111 ns of setup and +0.057 ns
-of hold at either grade (run m11). The clock uncertainties of the sign-off
+the two clocks. In flat timing (run m12) the paths from ``clk`` to
+``axil_clk`` keep at least +3.333 ns of setup and +0.204 ns of hold, and those
+from ``axil_clk`` to ``clk`` +1.254 ns and +0.249 ns, at either grade, so the
+chip may let ``axil_clk`` lag ``clk`` at the pins by up to 0.20 ns and lead it
+by up to 0.24 ns. Flat timing of both levels
+in all modes and corners meets with at least +0.201 ns of setup and +0.073 ns
+of hold at either grade (run m12). The clock uncertainties of the sign-off
 (0.25 ns for setup, 0.05 ns for hold) already hold jitter and are not part of
 this skew.
 
@@ -220,7 +220,7 @@ since no register setting enlarges the FIFO.
 The list stream's format, a header and the event's records in consecutive
 words, is given in the interface specification, section List output. The
 header leaves at most 10 cycles after its window closes when the output is
-idle (7 measured at both grades, runs z5 and z6).
+idle (7 measured at both grades, runs z10 and z11).
 
 Resets
 ------
@@ -258,8 +258,8 @@ layout.
 ==========================================  ==========  ==========
 Static IR drop at the bench workload        115 MHz     125 MHz
 ==========================================  ==========  ==========
-Top (runs z5, z6)                           0.466%      0.507%
-Partition (runs z3, z4)                     0.037%      0.040%
+Top (runs z10, z11)                         0.381%      0.414%
+Partition (runs z8, z9)                     0.061%      0.066%
 ==========================================  ==========  ==========
 
 The two levels added at 1.25 times full load leave the following for the
@@ -268,17 +268,18 @@ chip's grid.
 ==========================================  ==========  ==========  ==========  ==========
 Static IR drop, both levels                 VDD, 115    VSS, 115    VDD, 125    VSS, 125
 ==========================================  ==========  ==========  ==========  ==========
-Added, at 1.25 times full load              0.899%      1.024%      0.977%      1.114%
-Left of the 2% for the chip's grid          1.101%      0.976%      1.023%      0.886%
+Added, at 1.25 times full load              0.884%      0.746%      0.961%      0.812%
+Left of the 2% for the chip's grid          1.116%      1.254%      1.039%      1.188%
 ==========================================  ==========  ==========  ==========  ==========
 
 The added figure takes the worst node of each level and scales it to 1.25
 times full load, so it errs high. Full-load power at the typical corner is
-64.1 mW at 115 MHz and 69.7 mW at 125 MHz (runs z5 and z6). Idle is 7.6% of
-the full-load cell power at both grades and one beam 40.8%, over its 40%
-limit (run m11), from bench activity on the routed netlists with their
-parasitics at each grade's clock. The BIST run's share was not recorded for
-this layout, and the hand-off's power reports hold it.
+70.7 mW at 115 MHz and 76.8 mW at 125 MHz (runs z10 and z11). Idle is 6.8% of
+the full-load cell power at both grades and one beam 37.2% (run m12), from
+bench activity on the routed netlists with their parasitics at each grade's
+clock. The BIST run draws 48.4% of the full-load cell power, and 73.2% with
+the SRAMs, within the 1.25 times full load at which the grids are checked (run
+m12).
 
 Test pins
 ---------
@@ -300,8 +301,8 @@ Pin                  Func      Function
 The Func column gives the tie-off in functional operation.
 
 - For scan shift, ``test_mode`` and ``scan_en`` are high and ``scan_clk``
-  clocks every flop. The top's ten chains hold 415 or 416 flops and each
-  partition's eight chains 376, so a shift takes 416 ``scan_clk`` cycles.
+  clocks every flop. The top's ten chains hold 413 or 414 flops and each
+  partition's eight chains 382, so a shift takes 414 ``scan_clk`` cycles.
 - ``mbist_mode`` may change only between two ``clk`` edges at which the core
   is in reset (interface specification, section Resets). To run the BIST, the
   chip raises ``mbist_mode`` during a core reset, releases ``rst_n`` with
@@ -361,8 +362,8 @@ late, at every clock transition of the view's tables and at loads from the
 pin's own capacitance up to the driver's limit (7 to 15 points, each load
 0.6 of the next), so that a load of a few femtofarads is read between close
 points; the other arcs of the top and every arc of the partition's views are
-the writer's. The top's views were within 2.5 ps of their layout and the
-partition's within 1.8 ps (run m11).
+the writer's. The top's views were within 2.0 ps of their layout and the
+partition's within 2.2 ps (run m12).
 
 Spare cells and ECOs
 --------------------
@@ -405,31 +406,21 @@ An ECO is made on a released routed database, with the project's own stage:
    ports, pins and outline, and run the layout checks on the ECO's folder
    (``make eco-signoff`` does both for the test cases).
 
-The test ECOs made on release 1.4's layouts (``make eco`` for each case,
-beside runs z3 to z6) took the following, with the flow's own timing on
-extracted wires at 125 MHz. They were not signed off in release 1.4's run
+The test ECOs made on release 1.5's layouts (``make eco`` for each case,
+beside runs z8 to z11) took the following, with the flow's own timing on
+extracted wires at 125 MHz. They were not signed off in release 1.5's run
 (``make eco-signoff`` was not run).
 
 ==================  ==================  ========  =====  =======================
 Change              Spares used         Nets      Stage  Flow's slack at 125 MHz
                                         rerouted  time   before and after, setup
 ==================  ==================  ========  =====  =======================
-Partition flag      2 flops, 10 gates   26        184 s  +0.462, +0.094 ns
-Top flag            none: the stage     \-        \-     \-
-                    stopped, no free
-                    spare flop on the
-                    ungated core clock
-                    within 300 um
-Hold fix            3 delay cells, 1    11        195 s  hold +0.097 ns kept
+Partition flag      2 flops, 9 gates    23        179 s  +0.330 ns, unchanged
+Top flag            2 flops, 12 gates   32        155 s  +0.316 ns, unchanged
+Hold fix            3 delay cells, 1    10        157 s  hold +0.098 ns kept
                     diode
-Two input diodes    2 spare diodes      4         216 s  +0.329 ns, unchanged
+Two input diodes    2 spare diodes      4         139 s  +0.316 ns, unchanged
 ==================  ==================  ========  =====  =======================
-
-The top's case needs a spare flop on the ungated core clock near
-``u_regs``; the nearest lies 337.7 um away. A cluster takes the clock of the
-majority of its 16 nearest flops, and around the register block these are
-now on gated roots, so a change to the register block that needs a new
-register on the ungated clock has no spare flop in reach on this base.
 
 Write strobes
 -------------
@@ -437,8 +428,7 @@ Write strobes
 A write whose ``s_axil_wstrb`` is not 0xF in its accepting cycle is refused
 at every address: it changes no register, clears no counter, reaches no
 partition, and is answered SLVERR on B (the interface specification).
-Releases 1.3 and 1.3.1 made this change in metal on release 1.2's base; from
-release 1.4 it is part of the RTL and the base layers. Release 1.2 ignored
+The refusal is part of the RTL and the base layers. Release 1.2 ignored
 the strobes, so a chip built for it may have tied them low or left them open.
 
 The strobes must carry the bus master's strobes, or be tied high where the

@@ -476,7 +476,8 @@ at 0 and 65,535, and increments ``LOOP_REWRITES``. A beam that was rewritten
 waits ``TOP_RELEASE_LAG + new offset + WINDOW`` cycles, and the first scan that
 ends after that wait only clears its histogram. An idle beam never reaches the
 minimum count, so its offset stays put. A rewrite whose value a host write
-overrides still increments ``LOOP_REWRITES``.
+overrides still increments ``LOOP_REWRITES``, and its wait counts the loop's
+value as the new offset.
 
 After every core reset with ``mbist_mode`` low and after ``CTRL.primary``
 changes, a clear-only pass writes zero to every bin of all three histograms.

@@ -8,6 +8,12 @@ behind its figures.
 Release 1.5
 -----------
 
+Release 1.5 is commit c6a1f46, on which ``make signoff
+SIGNOFF_FLAGS=--release`` passed whole from a clean clone with ``build/``
+empty and an empty HOME (run m12, 146 minutes): both layouts rebuilt and held
+to their record, SIGNOFF PASS at the release bars for both levels at both
+grades, every layout check, the correlation, the hand-off and every bad case.
+
 Release 1.5 is release 1.4 with three faults of its RTL mended and the top's
 placement changed, in one new layout of both levels for both grades (the
 plan, section Three mends on new base layers). A host write of a transit
@@ -29,7 +35,7 @@ rules, the correlation and the record comparison, but failed the one-beam
 power ratio (40.8% of full load against 40%) and the partition's boundary
 budgets for ``records`` and ``busy`` at 125 MHz, and stopped on three faults
 of the release's own scripts that main has fixed since (run record r10). The
-signed-off release stays 1.3.1.
+signed-off release stayed 1.3.1, and release 1.5 replaces it.
 
 Release 1.4 is a respin of both levels' base layers, one layout for both
 grades, with the names, clocks, modes, floorplan, outlines, limits and

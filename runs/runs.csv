@@ -115,8 +115,9 @@ m11,45f0c73,both,make signoff release,0.111,0.000,0.057,,0,,,make signoff SIGNOF
 u1,659dcab,both,layout and checks,0.211,0.000,0.072,,0,,,release 1.4 rebuilt on a new machine of the same tools: top flow +0.211 ns setup and -0.387 ns hold at placement; make check-power-final at 115 MHz: one beam 40.8% (13.233 / 32.469 mW) as m11; make boundary-budgets at 125 MHz: records 5.437 ns (u_beam0) and busy 4.560 ns (u_beam1) over their budgets of 3.15 and 2.80; worst records path through buf_1 rebuffer and max_length cells with 1.1 to 1.4 ns slews; run record r11
 u2,659dcab + place.tcl,puppis_evb,layout and checks,0.210,0.000,0.072,,0,,,release 1.4's top placed with -keep_resize_below_overflow 0: 3168 rebuffer cells left against 6417; flow final +0.210 ns setup and +0.072 ns hold at 125 MHz; one beam 39.5% (11.953 / 30.277 mW); idle 7.9%; boundary budgets all within (records 2.454 ns and busy 2.011 ns); run record r11
 u3,6f0bf39,both,layout and checks,0.316,0.000,0.074,,0,379908,21816,release 1.5 layouts (three mends and the top's placement change): partition flow +0.374 ns setup and +0.098 ns hold and top +0.316 and +0.074 at 125 MHz; partition placed 57.1% and routed 64.9%; one beam 37.2% at both grades (12.434 / 33.443 mW at 115 MHz); idle 6.8%; boundary budgets within (records 2.726 ns and busy 2.285 ns); every level check passed but clock gating (the check stopped at the top's clock inverters and counted 1.6%; 96.4% once it follows them) and the checks that need sign-off runs; top functional test ECO passed its stage checks; run record r11
-z8,d8bedab,evb_beam,signoff record 115,0.728,0.000,0.098,,0,379908,21816,signoff run --record of evb_beam: SIGNOFF PASS; coverage 98.8% lines and 98.9% branches; mutants 29 of 30 and 18 of 20 (2 92 107 survive); planted faults jump_stale_ignored and reset_sync_late caught; IR 0.061%; power 13.2 mW
-z9,d8bedab,evb_beam,signoff record 125,0.377,0.000,0.098,,0,379908,21816,signoff run --record of evb_beam_125: SIGNOFF PASS; IR 0.066%; power 14.4 mW
-z10,d8bedab,puppis_evb,signoff record 115,0.877,0.000,0.073,,0,507214,31194,signoff run --record of puppis_evb on the partition's views from z8: every check passed but faults; refused writes 91; coverage 98.9% and 98.5%; mutants 28 of 30 and 18 of 20 (5 28 92 108 survive); IR 0.381%; power 70.7 mW; 4 of 7 planted faults caught and 3 stopped with their bench's compile unfinished after 60 minutes while a CI run beside it had filled the memory (the same three failed the bench in a run on the same sources alone)
-z11,d8bedab,puppis_evb,signoff record 125,0.323,0.000,0.073,,0,507214,31194,signoff run --record of puppis_evb_125 on the partition's views from z9: as z10; IR 0.414%; power 76.8 mW; the same 3 planted faults stopped on the compile time-out
-z12,d8bedab,puppis_evb,extra DRC rules,,,,,0,,,signoff run --only drc of signoff/puppis_evb_extra_rules.toml on the release 1.5 top's merged GDS: passed
+z8,78bd2b6,evb_beam,signoff record 115,0.728,0.000,0.098,,0,379908,21816,signoff run --record of evb_beam: SIGNOFF PASS; coverage 98.8% lines and 98.9% branches; mutants 29 of 30 and 18 of 20 (2 92 107 survive); planted faults jump_stale_ignored and reset_sync_late caught; IR 0.061%; power 13.2 mW
+z9,78bd2b6,evb_beam,signoff record 125,0.377,0.000,0.098,,0,379908,21816,signoff run --record of evb_beam_125: SIGNOFF PASS; IR 0.066%; power 14.4 mW
+z10,78bd2b6,puppis_evb,signoff record 115,0.877,0.000,0.073,,0,507214,31194,signoff run --record of puppis_evb on the partition's views from z8: every check passed but faults; refused writes 91; coverage 98.9% and 98.5%; mutants 28 of 30 and 18 of 20 (5 28 92 108 survive); IR 0.381%; power 70.7 mW; 4 of 7 planted faults caught and 3 stopped with their bench's compile unfinished after 60 minutes while a CI run beside it had filled the memory (the same three failed the bench in a run on the same sources alone)
+z11,78bd2b6,puppis_evb,signoff record 125,0.323,0.000,0.073,,0,507214,31194,signoff run --record of puppis_evb_125 on the partition's views from z9: as z10; IR 0.414%; power 76.8 mW; the same 3 planted faults stopped on the compile time-out
+z12,78bd2b6,puppis_evb,extra DRC rules,,,,,0,,,signoff run --only drc of signoff/puppis_evb_extra_rules.toml on the release 1.5 top's merged GDS: passed
+m12,c6a1f46,both,make signoff release,0.201,0.000,0.073,,0,,,make signoff SIGNOFF_FLAGS=--release on a clean clone of c6a1f46 with build/ empty and an empty HOME in 146 minutes: passed whole; layouts rebuilt and matched eco/base; all four configurations SIGNOFF PASS at the release bars with all planted faults caught (seven at the top and two in the partition); extra DRC rules; every level check at both grades (flat +0.601/+0.201 ns setup and +0.073 ns hold; port skew 0.134 ns; IR VDD 0.884/0.961% VSS 0.746/0.812%; idle 6.8%; one beam 37.2%; gating 95.3/96.4%; records 2.838 ns and busy 2.349 ns within budget); correlation (largest 14.9 ps at detailed route); hand-off (views within 2.2 ps; every input pin 8386.8 um2 or more); every bad case failed as it must; names release 1.5
