@@ -67,7 +67,7 @@ Ports
 Port                      Dir    Function
 ========================  =====  ===================================================
 ``clk``                   in     core clock, from the top's root clock gate
-``rst_n``                 in     core reset, active low, synchronized inside
+``rst_n``                 in     core reset, active low, from the top's synchronizer
 ``det_valid[7:0]``        in     detector ``d`` offers a record
 ``det_ready[7:0]``        out    detector ``d`` record is taken when valid and ready
 ``det_data[511:0]``       in     record of detector ``d`` in bits ``64*d+63:64*d``
@@ -84,7 +84,7 @@ Port                      Dir    Function
 ``transit_offset[15:0]``  in     new transit offset
 ``transit_load``          in     one-cycle strobe that loads ``transit_offset``
 ``busy``                  out    the partition needs its clock
-``test_mode``             in     scan test, bypasses the reset synchronizer
+``test_mode``             in     scan test, not read inside the partition
 ``scan_en``               in     scan shift enable
 ``scan_in[7:0]``          in     scan chain inputs
 ``scan_out[7:0]``         out    scan chain outputs
@@ -208,9 +208,8 @@ Clock stopping and ``busy``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``busy`` is a register output. It is high while the partition is in reset
-(section Resets), whatever ``det_valid`` and ``cfg_req`` do meanwhile. With
-``test_mode`` high the synchronizer is bypassed, and ``busy`` is high while
-``rst_n`` is low. Out of reset it is high while any record is held anywhere in
+(section Resets), whatever ``det_valid`` and ``cfg_req`` do meanwhile. Out of
+reset it is high while any record is held anywhere in
 the partition, while BIST runs, while a ``cfg_`` request is being served, and in
 the cycle after any ``det_valid`` was high. The top stops the
 partition's clock only while ``busy``, every ``det_valid``, ``cfg_req`` and
@@ -463,7 +462,7 @@ another histogram is being scanned. From the next cycle until the scan's last
 clear they are refused and counted in ``HIST_REFUSED_COUNT``. Clearing the
 enable restarts the count. A new ``LOOP_INTERVAL`` applies at once, to a count
 that is running as well. Only one histogram is scanned at a time, the others
-waiting their turn in rising order. A scan reads and clears all 256 bins,
+waiting their turn in rising order after the one scanned last. A scan reads and clears all 256 bins,
 starting one cycle after the write of the last update that was taken. The
 scan finds the peak: the bin with the highest count, the lowest bin on ties.
 ``PEAK[i]`` records its bin and count after every scan, the clear-only scan
@@ -569,6 +568,14 @@ just after the second edge at which the pin is high. The edges between are the
 edges *in reset*. ``rst_n`` must be low for at least 4 ``clk`` cycles, and
 ``axil_rst_n`` for at least 2 ``axil_clk`` cycles.
 
+The partitions take the core reset from the top's synchronizer, which runs on
+``clk`` ahead of the root clock gates, so each partition is in reset at the
+top's edges in reset, whether its clock was stopped or running before.
+At a partition's own ``rst_n`` pin the reset falls and rises just after ``clk``
+edges, the partition's registers take their reset values as it falls, and the
+edges at which it is low are the partition's edges in reset. A record offered
+at an edge in reset waits at its port and is taken after the reset.
+
 =================  =====================================================================
 Reset              Outcome
 =================  =====================================================================
@@ -617,9 +624,8 @@ next reset. ``mbist_fail`` is high when any controller found a fault.
 
 The test time is fixed, as production test needs it. Counting the first
 rising ``clk`` edge at which ``rst_n`` is sampled high as cycle 0,
-``mbist_done`` is first sampled high at cycle 10,247 of a partition with
-``test_mode`` low (10,245 with it high, since the reset synchronizer is then
-bypassed) and at cycle 17,927 of the top.
+``mbist_done`` is first sampled high at cycle 10,245 of a partition, whose
+``rst_n`` comes from the top's synchronizer, and at cycle 17,927 of the top.
 ``mbist_mode`` may change only between two ``clk`` edges in reset (section
 Resets), or while ``rst_n`` is low with ``test_mode`` high. While it is high,
 ``det_ready``, ``m_axis_tvalid`` and ``rec_valid`` stay low. A reset with
@@ -629,6 +635,7 @@ Scan
 ~~~~
 
 With ``test_mode`` high, ``scan_clk`` replaces ``clk`` and ``axil_clk`` and the
-reset synchronizers pass their reset input straight through. With ``scan_en``
+top's reset synchronizers pass their reset pins straight through, to the
+partitions too. With ``scan_en``
 also high, every flop shifts along its chain from ``scan_in`` to ``scan_out``.
 No chain holds more than 500 flops.
