@@ -22,7 +22,7 @@ SYNTH_DIR := $(BUILD)/synth
 BEAM_DIR := $(BUILD)/evb_beam
 
 # RTL
-BEAM_RTL ?= rtl/evb_pkg.sv rtl/evb_clock_gate.sv rtl/evb_reset_sync.sv rtl/evb_sync.sv rtl/evb_sram_sp.sv \
+BEAM_RTL ?= rtl/evb_pkg.sv rtl/evb_clock_gate.sv rtl/evb_sync.sv rtl/evb_sram_sp.sv \
   $(sort $(wildcard rtl/beam_*.sv)) rtl/evb_beam.sv
 TOP_RTL ?= rtl/evb_pkg.sv $(filter-out rtl/evb_pkg.sv rtl/beam_%,$(sort $(wildcard rtl/*.sv)))
 

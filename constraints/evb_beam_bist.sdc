@@ -11,4 +11,7 @@ set_case_analysis 1 [get_ports mbist_mode]
 # Scan stays off while the BIST controller runs.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
+# The top drives rst_n from its core reset synchronizer.
+set reset_from_synchronizer 1
+
 source [file join [file dirname [info script]] evb_beam_io.sdc]

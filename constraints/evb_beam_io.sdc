@@ -28,7 +28,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports det_ready*]
 # The top registers these signals at its merge inputs and in its register slave. At 115 MHz,
 # and in shift, each path is split evenly, half the period on each side of the pin. At
 # 125 MHz each group keeps the top's share of its worst path in flat timing at the slow
-# corner (make boundary-budgets), with 0.5 ns for the spread between top layouts.
+# corner (make boundary-budgets), with 0.5 ns for the spread between top layouts. The
+# reset keeps half the period at both grades, which the same report checks at 125 MHz.
 set boundary_ports {
   record_ready {input rec_ready}
   records {output {rec_valid rec_data*}}
@@ -46,6 +47,7 @@ set flat_share {
   time_base 4.65
   transit 2.75
   busy 2.80
+  reset 4.00
 }
 dict for {group entry} $boundary_ports {
   lassign $entry direction names
@@ -56,6 +58,11 @@ dict for {group entry} $boundary_ports {
   }
   set_${direction}_delay {*}$outside -max $budget [get_ports $names]
   set_${direction}_delay {*}$outside -min 0.0 [get_ports $names]
+}
+if {$speed_grade == 125 && $period == $clk_period} {
+  set reset_budget [dict get $flat_share reset]
+} else {
+  set reset_budget [expr {0.5 * $period}]
 }
 set inner_budget [expr {0.5 * $period}]
 
@@ -70,9 +77,19 @@ set_output_delay {*}$outside -max $inner_budget $test_outputs
 set_output_delay {*}$outside -min 0.0 $test_outputs
 
 # RESET
-# rst_n asserts asynchronously and releases through the partition's synchronizer, so its
-# paths are bounded to one period from the pin instead of being timed against clk, and
-# need no hold.
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
-set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# rst_n is the top's core reset from its synchronizer, which changes just after clk
+# edges, so outside test it is timed against clk with half the period on each side of
+# the pin, recovery and removal included. In shift the top's synchronizer passes the pin
+# straight through, so its paths are bounded to one period from the pin instead and need
+# no hold. Each mode's SDC says which applies.
+if {![info exists reset_from_synchronizer]} {
+  error "the mode's SDC does not say whether rst_n comes from the top's synchronizer"
+}
+if {$reset_from_synchronizer} {
+  set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
+  set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+} else {
+  set_input_delay {*}$outside 0.0 [get_ports rst_n]
+  set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+}

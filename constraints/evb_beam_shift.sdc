@@ -7,7 +7,10 @@ set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # MODE
-# Scan shift: the reset synchronizer is bypassed and every flop takes its scan input.
+# Scan shift: every flop takes its scan input.
 set_case_analysis 1 [get_ports {test_mode scan_en}]
+
+# The top's core reset synchronizer is bypassed, so rst_n is the pin itself.
+set reset_from_synchronizer 0
 
 source [file join [file dirname [info script]] evb_beam_io.sdc]

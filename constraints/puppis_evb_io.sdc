@@ -57,8 +57,8 @@ set_output_delay {*}$core_outside -min 0.0 $test_outputs
 
 # RESETS
 # Both resets assert asynchronously and release through synchronizers of their own
-# clocks (the partitions' included), so their paths are bounded to one period of that
-# clock from the pin instead of being timed against it, and need no hold.
+# clocks, the core one resetting the partitions too, so their paths are bounded to one
+# period of that clock from the pin instead of being timed against it, and need no hold.
 set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
 set_input_delay {*}$bus_outside 0.0 [get_ports axil_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]

@@ -3,7 +3,6 @@
  "files": [
   "rtl/evb_pkg.sv",
   "rtl/evb_clock_gate.sv",
-  "rtl/evb_reset_sync.sv",
   "rtl/evb_sync.sv",
   "rtl/evb_sram_sp.sv",
   "rtl/beam_ingress.sv",

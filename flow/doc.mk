@@ -43,7 +43,7 @@ repair-breakdown-case: scripts/repair_breakdown.py tests/cases/repair_unlisted.d
 # RESET TREES
 # Loads, levels, buffers, insertion delay and recovery and removal slack of each planned
 # reset tree in the final layouts, at the grade that the flow closes.
-RESET_REPORT_evb_beam := $(BEAM_ENV) ODB_FILE=$(BEAM_DIR)/6_final.odb RESET_DRIVERS=u_reset_sync.u_bypass/X
+RESET_REPORT_evb_beam := $(BEAM_ENV) ODB_FILE=$(BEAM_DIR)/6_final.odb RESET_DRIVERS=u_reset_buffer/X
 RESET_REPORT_puppis_evb := $(TOP_ENV) ODB_FILE=$(TOP_DIR)/final.odb \
   RESET_DRIVERS="u_core_reset_sync.u_bypass/X u_axil_reset_sync.u_bypass/X"
 reset-tree-report: $(BEAM_DIR)/6_final.odb $(TOP_DIR)/final.odb scripts/reset_tree_report.tcl flow/common/reset_tree.tcl $(KIT_RC)

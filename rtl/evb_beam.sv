@@ -37,7 +37,7 @@ module evb_beam
   output logic           mbist_fail
 );
 
-  logic                rst_sync_n;
+  logic                rst_buf_n;
   ts_t                 now;
   logic                jump;
   logic                drop_reference;
@@ -92,11 +92,14 @@ module evb_beam
   logic                bist_running;
 
   // RESET AND TIME BASE
-  evb_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_sync_n)
+  // rst_n is the top's core reset, already synchronized on the ungated clock, so
+  // the partition is in reset at the same edges as the top, whether its root gate
+  // was open or closed when the pin fell. In test mode the top's synchronizer
+  // passes the pin straight through, so test_mode has no use here. The kit buffer
+  // gives the reset tree a fixed root.
+  sg13g2_buf_4 u_reset_buffer (
+    .A (rst_n),
+    .X (rst_buf_n)
   );
 
   // A jump is any step of ts_now other than one cycle. Every record held
@@ -105,8 +108,8 @@ module evb_beam
   // a restart of the clock or a reset reads as a jump too. The partition then
   // holds no record, and the merge keeps its late reference, so a record
   // offered after an idle gap is still judged against it.
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
+  always_ff @(posedge clk or negedge rst_buf_n) begin
+    if (!rst_buf_n) begin
       now  <= '0;
       jump <= 1'b0;
     end else begin
@@ -120,7 +123,7 @@ module evb_beam
   // REGISTERS
   beam_regs u_regs (
     .clk            (clk),
-    .rst_n          (rst_sync_n),
+    .rst_n          (rst_buf_n),
     .scan_en        (scan_en),
     .cfg_req        (cfg_req),
     .cfg_we         (cfg_we),
@@ -145,7 +148,7 @@ module evb_beam
   for (genvar d = 0; d < 8; d++) begin : g_ingress
     beam_ingress #(.DETECTOR(3'(d))) u_ingress (
       .clk         (clk),
-      .rst_n       (rst_sync_n),
+      .rst_n       (rst_buf_n),
       .scan_en     (scan_en),
       .det_valid   (det_valid[d]),
       .det_ready   (det_ready[d]),
@@ -166,7 +169,7 @@ module evb_beam
   // MERGE
   beam_merge u_merge (
     .clk            (clk),
-    .rst_n          (rst_sync_n),
+    .rst_n          (rst_buf_n),
     .scan_en        (scan_en),
     .now            (now),
     .holdoff        (holdoff),
@@ -192,7 +195,7 @@ module evb_beam
   // TRANSIT OFFSET
   beam_transit u_transit (
     .clk            (clk),
-    .rst_n          (rst_sync_n),
+    .rst_n          (rst_buf_n),
     .scan_en        (scan_en),
     .now            (now),
     .jump           (jump),
@@ -220,7 +223,7 @@ module evb_beam
 
   beam_fifo u_fifo (
     .clk            (clk),
-    .rst_n          (rst_sync_n),
+    .rst_n          (rst_buf_n),
     .scan_en        (scan_en),
     .mbist_mode     (mbist_mode),
     .jump           (jump),
@@ -247,7 +250,7 @@ module evb_beam
   // RELEASE
   beam_release u_release (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
+    .rst_n       (rst_buf_n),
     .scan_en     (scan_en),
     .now         (now),
     .release_lag (release_lag),
@@ -264,7 +267,7 @@ module evb_beam
   // MEMORY BIST
   beam_mbist u_mbist (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (rst_buf_n),
     .mbist_mode (mbist_mode),
     .select     (bist_select),
     .write      (bist_write),
@@ -286,8 +289,8 @@ module evb_beam
   assign admit     = busy_next && !mbist_mode;
   assign hold      = !busy || jump;
 
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
+  always_ff @(posedge clk or negedge rst_buf_n) begin
+    if (!rst_buf_n) begin
       busy <= 1'b1;
     end else begin
       busy <= busy_next;

@@ -188,7 +188,7 @@ module puppis_evb
 
   // ROOT CLOCK ENABLES
   // Every root gate runs during the core reset and for two cycles after it,
-  // so each unit and each partition's own reset synchronizer see clock edges
+  // so each unit and each partition see clock edges as the reset ends,
   // whatever their busy flags held before the reset.
   // A setting write keeps the top units clocked two cycles beyond the request,
   // so any copy a unit keeps of a setting follows the new value.
@@ -273,10 +273,11 @@ module puppis_evb
   );
 
   // BEAM PARTITIONS
-  // Each partition synchronizes the raw rst_n itself.
+  // Each partition takes the synchronized core reset, so it is in reset at the
+  // same clk edges as the top's units, whatever its root gate did before.
   evb_beam u_beam0 (
     .clk            (beam_clk[0]),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .det_valid      (det_valid[7:0]),
     .det_ready      (det_ready[7:0]),
     .det_data       (det_data[511:0]),
@@ -304,7 +305,7 @@ module puppis_evb
 
   evb_beam u_beam1 (
     .clk            (beam_clk[1]),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .det_valid      (det_valid[15:8]),
     .det_ready      (det_ready[15:8]),
     .det_data       (det_data[1023:512]),
@@ -332,7 +333,7 @@ module puppis_evb
 
   evb_beam u_beam2 (
     .clk            (beam_clk[2]),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .det_valid      (det_valid[23:16]),
     .det_ready      (det_ready[23:16]),
     .det_data       (det_data[1535:1024]),
@@ -360,7 +361,7 @@ module puppis_evb
 
   evb_beam u_beam3 (
     .clk            (beam_clk[3]),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .det_valid      (det_valid[31:24]),
     .det_ready      (det_ready[31:24]),
     .det_data       (det_data[2047:1536]),

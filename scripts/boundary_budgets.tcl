@@ -12,6 +12,7 @@ set budget_groups {
   time_base {input ts_now*}
   transit {input {transit_offset* transit_load}}
   busy {output busy}
+  reset {input rst_n}
 }
 # The budgets that the partition is closed against, from its constraints
 set sdc_text [read [set channel [open $::env(BUDGETS_SDC)]]]

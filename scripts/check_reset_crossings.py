@@ -37,6 +37,7 @@ PER_BIT_ASYNC = {"AD", "SET", "CLR"}
 
 # Kit cells by function. A kit cell missing here stops the check.
 KIT_MUX = {"sg13g2_mux2_2": ("A0", "A1", "S", "X")}
+KIT_BUFFER = {"sg13g2_buf_4": ("A", "X")}
 KIT_CLOCK_GATE = {"sg13g2_slgcp_1": ("CLK", ("GATE", "SCE"), "GCLK")}
 KIT_SRAM = re.compile(r"RM_IHPSG13_[12]P_\w+$")
 KIT_NAME = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(?:#\s*\(|\w+\s*\()", re.M)
@@ -56,7 +57,7 @@ def kit_headers(rtl_files, stdcell_model, sram_models):
         names.update(KIT_NAME.findall(text))
     stubs = []
     for name in sorted(names):
-        if name in KIT_MUX or name in KIT_CLOCK_GATE:
+        if name in KIT_MUX or name in KIT_BUFFER or name in KIT_CLOCK_GATE:
             model = stdcell_model
         elif KIT_SRAM.match(name):
             model = os.path.join(sram_models, name + ".v")
@@ -180,6 +181,8 @@ def trace_clock(netlist, bit, clocks, seen=None):
     connections = cell["connections"]
     if kind in KIT_CLOCK_GATE:
         return trace_clock(netlist, connections[KIT_CLOCK_GATE[kind][0]][0], clocks, seen)
+    if kind in KIT_BUFFER:
+        return trace_clock(netlist, connections[KIT_BUFFER[kind][0]][0], clocks, seen)
     if kind in KIT_MUX:
         first, second, select, _ = KIT_MUX[kind]
         choice = {"0": first, "1": second}.get(str(connections[select][0]))
@@ -244,6 +247,8 @@ def comb_arcs(netlist, cell_name, pin, index):
     cell = netlist.cells[cell_name]
     kind = cell["type"]
     connections = cell["connections"]
+    if kind in KIT_BUFFER:
+        return connections[KIT_BUFFER[kind][1]]
     if kind in KIT_MUX:
         first, second, select, output = KIT_MUX[kind]
         choice = str(connections[select][0])
@@ -314,7 +319,7 @@ def comb_steps(netlist, bit, cell_name):
     label = netlist.bit_label(bit)
     if label:
         steps.append(label)
-    if netlist.cells[cell_name]["type"] in KIT_MUX:
+    if netlist.cells[cell_name]["type"] in KIT_MUX or netlist.cells[cell_name]["type"] in KIT_BUFFER:
         steps.append(netlist.cell_label(cell_name))
     return steps
 

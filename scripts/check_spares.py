@@ -31,14 +31,15 @@ MARGIN_TYPES = ("buf", "inv", "delay")
 
 # CLOCK AND RESET ROOTS
 # At the top a spare's clock must come from a root gate of a unit or from a clock mux,
-# in the partition from the clk port. Resets come from a synchronizer's bypass mux.
+# in the partition from the clk port. Resets come from a synchronizer's bypass mux at the top
+# and from the reset buffer at the partition's rst_n pin.
 ROOT_GATE = re.compile(r"u_gate_(merge|coinc|hist|format)\.")
 CLOCK_MUX = re.compile(r"u_(core|axil)_clock_mux\b")
 CLOCK_GATE_CELL = re.compile(r"sg13g2_s?lgcp_\d+")
 CLOCK_REPEATER = re.compile(r"sg13g2_(buf|inv)_\d+")
 RESET_REPEATER = re.compile(r"sg13g2_buf_\d+")
 RESET_ROOTS = {
-    "partition": {"clk": "u_reset_sync.u_bypass"},
+    "partition": {"clk": "u_reset_buffer"},
     "top": {"clk": "u_core_reset_sync.u_bypass", "axil_clk": "u_axil_reset_sync.u_bypass"},
 }
 DOMAINS = ("clk", "axil_clk")

@@ -14,6 +14,11 @@ reason = "the beam bits of a released record's channel are zero in the partition
 
 [[allow]]
 what = "unread_input"
+names = ["test_mode"]
+reason = "the top's reset synchronizer holds the test-mode bypass for every partition, so the partition has no use for the pin, which its interface keeps"
+
+[[allow]]
+what = "unread_input"
 names = [
   "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]",
   "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
@@ -35,13 +40,7 @@ names = [
 reason = "the channel field of each detector record is overwritten with the input's detector number and a zero beam number"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "bist"]
-reason = "the core reset is asynchronous and released through the partition's own synchronizer"
-
-[[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer so that scan controls every reset pin"
+reason = "in shift the top's reset synchronizer passes its pin straight through, so that scan controls every reset pin; in function and BIST rst_n comes from that synchronizer and is timed against clk"

@@ -16,12 +16,6 @@ names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the slave answers only OKAY or SLVERR, whose low bits are both zero"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_beam0.rst_n", "u_beam1.rst_n", "u_beam2.rst_n", "u_beam3.rst_n"]
-reason = "each partition releases the core reset through a synchronizer of its own, which the partition's own sign-off checks"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func", "bist"]

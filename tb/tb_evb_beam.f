@@ -5,7 +5,6 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bis
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 rtl/evb_pkg.sv
 rtl/evb_clock_gate.sv
-rtl/evb_reset_sync.sv
 rtl/evb_sync.sv
 rtl/evb_sram_sp.sv
 rtl/beam_ingress.sv

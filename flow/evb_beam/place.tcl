@@ -15,7 +15,7 @@ log_new_cells 3_place placement
 # closer grid.
 source flow/common/spares.tcl
 set block [ord::get_db_block]
-set reset_net [[[$block findInst u_reset_sync.u_bypass] findITerm X] getNet]
+set reset_net [[[$block findInst u_reset_buffer] findITerm X] getNet]
 set clock_net [[$block findBTerm clk] getNet]
 set flops [spares::read_flops [list [$clock_net getName]] [list [$reset_net getName]]]
 set rows [spares::read_rows]
@@ -40,7 +40,7 @@ log_new_cells 3_place placement
 # A planned tree from each reset synchronizer, in place of the chains that repair
 # would build. Its buffers are kept from later repair.
 source flow/common/reset_tree.tcl
-build_reset_tree u_reset_sync.u_bypass/X reset_tree
+build_reset_tree u_reset_buffer/X reset_tree
 log_new_cells 3_place reset_tree
 
 # REPAIR

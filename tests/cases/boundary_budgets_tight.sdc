@@ -7,4 +7,5 @@ set flat_share {
   time_base 0.05
   transit 0.05
   busy 0.05
+  reset 0.05
 }
