@@ -719,6 +719,22 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
        placement buffers the placed wires.
      - ``make boundary-budgets`` and ``make check-power-final`` on the
        release 1.5 layouts
+   * - 54
+     - A partition whose root clock gate was closed as ``rst_n`` fell sampled
+       the pin only from l2 or l3, on its own gated clock, and entered reset
+       one or two edges after the top. A ``det_valid`` or ``cfg_req`` seen at
+       the edge before raised ``det_ready`` at l3 or l4, and the record taken
+       there was lost to the partition's reset and counted nowhere.
+     - serious
+     - Each partition takes the top's synchronized core reset, so it is in
+       reset at the top's edges in reset. Its own synchronizer is gone, its
+       ``rst_n`` is timed against ``clk``, and the minimum reset length stands
+       (plan, section Resets).
+     - ``tb_puppis_evb`` ``resets`` (12 resets of idle partitions, failing on
+       release 1.5), the partition bench's reset cases of a stopped
+       partition, the SRAM and ``busy`` pin checkers against the top's edges
+       in reset, planted faults ``partition_reset_raw.patch`` and
+       ``beam_reset_late.patch``
    * - l
      - The Liberty views covered the functional mode only, so a chip team
        could not time scan shift across the macro.

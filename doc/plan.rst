@@ -181,10 +181,15 @@ and the signals between the domains (``req`` one way, ``ack``, ``ack_error``,
 ``ack_rdata`` and the core reset level the other) are timed paths between two
 synchronous clocks. ``req``, ``ack`` and ``ack_error`` take their reset through
 the D input, so the paths that a reset takes into the other domain go through
-data pins that the timing check sees. Each partition has a synchronizer of its
-own on its gated clock, whose root gate is on during reset because the top's
-reset sets the wake flag of every root gate. ``test_mode`` bypasses the
-synchronizers, and no scan chain ends on a synchronizer's first stage.
+data pins that the timing check sees. The partitions have no synchronizer of
+their own. Each takes the top's synchronized core reset, which runs on the
+ungated ``clk``, so a partition enters and leaves reset at the same edges as the
+top's units, whether its root gate was open or closed as the pin fell. Inside
+the partition the reset only passes a buffer, the root of its reset tree, to the
+asynchronous resets of its flops, and its port is timed against ``clk`` with
+half the period on each side, recovery and removal included. ``test_mode``
+bypasses the two synchronizers, which then pass the pins to the partitions as
+well, and no scan chain ends on a synchronizer's first stage.
 ``make check-reset-crossings`` lists every path on which one reset pin reaches
 a flop of the other clock without passing a synchronizer of that clock.
 
@@ -192,11 +197,12 @@ The minimum lengths in the interface specification (section Resets) follow
 from the handshakes that a reset must clear. Call the edges of a clock at which
 the pin is low l1, l2 and so on, and those at which it is high again h1, h2.
 
-- ``rst_n`` low for 4 ``clk`` cycles covers l1 to l4. The top's core is in
-  reset from just after l2 to just after h2, so at l3, l4, h1 and h2. Its wake
-  flags open every root gate for l3, so a partition whose clock was stopped
-  samples the pin at l3 and is in reset from just after l4. The four edges in
-  reset span two ``axil_clk`` edges in either phase. At the first the AXI4-Lite
+- ``rst_n`` low for 4 ``clk`` cycles covers l1 to l4. The core, partitions
+  included, is in reset from just after l2 to just after h2, so at l3, l4, h1
+  and h2, and ``det_ready`` is low at each of them. A record offered at l2 or
+  later waits at its port. The wake flags open every root gate from l3 to two
+  cycles after h2, so every unit and partition takes the edges as the reset
+  ends. The four edges in reset span two ``axil_clk`` edges in either phase. At the first the AXI4-Lite
   slave clears its readies and answers a request that was waiting, and a request
   taken at that edge is answered at the second, both with SLVERR while the core
   is still in reset.
@@ -945,7 +951,7 @@ partition ``clk``              2,976      30           1.06-1.32  0.26
 Insertion delays are late arrivals in ns at the slow corner in function at
 125 MHz, spare flops and spare clock gates included. Spare flops take the
 reset of their domain: the core or bus reset synchronizer at the top, the
-partition's own synchronizer below. They shift with the chains, which hold
+partition's reset buffer below. They shift with the chains, which hold
 375 to 376 flops in the partition and 415 or 416 at the top, and every flop
 of both levels, spares included, shifts clean (``make check-scan``, run n1).
 
@@ -1593,7 +1599,7 @@ on a master or a name that no class takes.
   long-wire buffer counts in the tree when it drives a clock net, as the two on
   ``scan_clk`` do. Every buffer on a clock net must fall in this class.
 - The reset trees are the planned buffer trees below the reset synchronizers
-  (section Speed grade at 125 MHz).
+  and the partition's reset buffer (section Speed grade at 125 MHz).
 - Repair has the buffers and delay cells of setup, electrical and hold repair.
 - Port buffers keep their class after hold repair swaps some of them for delay
   cells.

@@ -1,6 +1,6 @@
 # BASE RECORD
 # A metal-only change is made on a rebuild of the released layouts. The records in
-# eco/base hold the figures of release 1.4's layouts of both levels, so that a rebuild
+# eco/base hold the figures of the released layouts of both levels, so that a rebuild
 # that differs from them, even by one cell, stops before a change is made on it.
 BASE_LEVELS := evb_beam puppis_evb
 BASE_RECORD_DIR := eco/base

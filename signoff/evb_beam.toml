@@ -39,11 +39,11 @@ sdc = ["constraints/evb_beam_bist.sdc"]
 
 
 # The partition testbench must catch a det_time jump that holds the records stamped
-# before it, and a reset synchronizer that acts one edge late.
+# before it, and a partition that enters reset one edge after its rst_n falls.
 [[fault]]
 patch = "tests/cases/jump_stale_ignored.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/reset_sync_late.patch"
+patch = "tests/cases/beam_reset_late.patch"
 fails = "bench"

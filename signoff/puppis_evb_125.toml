@@ -104,12 +104,21 @@ fails = "bench"
 patch = "tests/cases/jump_stale_ignored.patch"
 fails = "bench"
 
-# Each reset asserts at its own clock's edges, and a request cut off by the core reset
-# is answered once, with SLVERR.
+# Each reset asserts at its own clock's edges, two edges after its pin, and a request
+# cut off by the core reset is answered once, with SLVERR.
 [[fault]]
 patch = "tests/cases/reset_sync_async.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/cases/reset_sync_late.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/cases/axil_reset_okay.patch"
+fails = "bench"
+
+# A partition whose clock was stopped is in reset at the top's edges in reset.
+[[fault]]
+patch = "tests/cases/partition_reset_raw.patch"
 fails = "bench"

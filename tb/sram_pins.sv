@@ -13,8 +13,6 @@ module sram_sp_pins (
 
   string scope;
   bit    list_fifo;
-  logic  pin_last;      // rst_n at the last edge of A_CLK
-  logic  pin_before;    // and at the edge before it
   logic  select;
   logic  write;
   logic  read;
@@ -22,8 +20,6 @@ module sram_sp_pins (
   initial begin
     scope       = $sformatf("%m");
     list_fifo   = sram_pins_pkg::contains(scope, "u_outfifo");
-    pin_last    = 1'b1;
-    pin_before  = 1'b1;
     sram_pins_pkg::sp_checkers++;
   end
 
@@ -31,21 +27,15 @@ module sram_sp_pins (
   assign write  = A_BIST_EN ? A_BIST_WEN : A_WEN;
   assign read   = A_BIST_EN ? A_BIST_REN : A_REN;
 
-  // The list FIFO belongs to the top, a record FIFO to its partition, whose
-  // own synchronizer counts the edges of the partition clock.
   always @(posedge A_CLK) begin
     if (sram_pins_pkg::armed) begin
       if (select === 1'b1 && write === 1'b1 && read !== 1'b0)
         $error("%0s: a write with REN high, which also reads", scope);
-      if (select === 1'b1 && (list_fifo ? sram_pins_pkg::core_in_reset() :
-                                          sram_pins_pkg::edge_in_reset(pin_before)))
+      if (select === 1'b1 && sram_pins_pkg::core_in_reset())
         $error("%0s: selected at a clock edge in reset", scope);
     end
     if (list_fifo && select === 1'b1 && write === 1'b1)
       sram_pins_pkg::list_writes++;
-
-    pin_before = pin_last;
-    pin_last   = sram_pins_pkg::reset_n;
   end
 
 endmodule

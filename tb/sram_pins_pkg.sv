@@ -4,9 +4,9 @@ package sram_pins_pkg;
 
   // BENCH STATE
   logic reset_n;          // rst_n as the bench drives it
-  logic bypass;           // test_mode, so the synchronizers pass rst_n straight through
+  logic bypass;           // test_mode, so the top's synchronizers pass rst_n straight through
   bit   armed;            // the first reset has acted
-  bit   core_edge_reset;  // the next rising edge of the top's core clock is in reset
+  bit   core_edge_reset;  // the next rising edge of the top's ungated clk is in reset
 
   // ATTACHED CHECKERS
   // The bound checkers are left out of the bench that sign-off builds, so each
@@ -54,18 +54,10 @@ package sram_pins_pkg;
   endfunction
 
   // RESET EDGES
-  // A synchronizer enters reset just after the second edge of its clock at
-  // which rst_n is low and leaves it just after the second edge at which it is
-  // high, so an edge is in reset when rst_n was low two edges of that clock
-  // before. The test-mode bypass makes the pin act at once.
-  function automatic bit edge_in_reset(logic pin_two_before);
-    if (bypass === 1'b1)
-      return reset_n !== 1'b1;
-    return pin_two_before !== 1'b1;
-  endfunction
-
-  // Logic of the top itself runs on root-gated clocks that may skip the edges
-  // before the reset, so its edges are counted on the ungated clock.
+  // Every SRAM, a partition's too, is in reset at the top's edges in reset. Its
+  // clock comes through a root gate that may skip the edges before the reset,
+  // so each bench marks the edges on the ungated clock. In test mode the pin
+  // acts at once.
   function automatic bit core_in_reset();
     if (bypass === 1'b1)
       return reset_n !== 1'b1;

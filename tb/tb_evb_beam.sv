@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
 interface beam_bus;
+  logic         root_clk;       // the top's clock ahead of the partition's root gate
   logic         clk;
   logic         rst_n;
   logic [7:0]   det_valid;
@@ -82,7 +83,8 @@ package tb_evb_beam_env_pkg;
   localparam int ERROR_LIMIT     = 20;
   localparam int BIST_TIMEOUT    = 80_000;
   localparam int BIST_MIN_CYCLES = 10 * 512 * 2;    // march C- on two 512-word banks, one at a time
-  localparam int BIST_DONE_CYCLES = 10_247;          // specified test time, in cycles from the first edge with rst_n high
+  localparam int BIST_DONE_CYCLES = 10_245;          // specified test time, in cycles from the first edge with rst_n high
+  localparam real RESET_DELAY    = 0.1;       // of a period, from the top's clk edge to a move of rst_n
   localparam int JUMP_MARGIN     = 24;        // clk cycles over a record's normal release
   localparam int JUMP_WAIT_MAX   = 16;        // det_valid high with det_ready low, over a lone record's hold-off
   localparam int CHECK_NONE  = 0;
@@ -100,15 +102,11 @@ package tb_evb_beam_env_pkg;
     int         errors;
 
     bit         reset_seen;
-    logic       pin_last;             // rst_n at the last clock edge
-    logic       pin_before;           // and at the edge before it
-    bit         edge_in_reset;        // the partition is in reset at this edge
+    bit         edge_in_reset;        // rst_n is low at this edge
     bit         prev_in_reset;        // and was at the edge before
     int         reset_age;
-    bit         reset_bypass;
     bit         bist_active;
     bit         bist_done_seen;
-    longint     reset_end_sample;
     longint     release_sample;       // first edge with rst_n high
 
     // detector side
@@ -219,26 +217,21 @@ package tb_evb_beam_env_pkg;
     // MONITOR
     function void on_edge();
       ts_t now;
-      int  window;
       int  held_now;
       bit  active;
       bit  bist_running;
-      int  bist_done_at;
 
       sample++;
       now = bus.ts_now;
 
-      // The synchronizer acts two edges after the pin, and at once in test mode.
+      // The edges in reset are those at which rst_n is low, in test mode too.
       prev_in_reset = edge_in_reset;
-      edge_in_reset = bus.test_mode ? !bus.rst_n : (pin_before !== 1'b1);
-      pin_before    = pin_last;
-      pin_last      = bus.rst_n;
+      edge_in_reset = bus.rst_n !== 1'b1;
       if (model == null || !reset_seen)
         return;
 
-      if (!bus.rst_n) begin
+      if (edge_in_reset) begin
         reset_age = 0;
-        reset_bypass = bus.test_mode;
         bist_active = bus.mbist_mode;
         bist_done_seen = 1'b0;
       end else if (reset_age < 1000) begin
@@ -246,42 +239,24 @@ package tb_evb_beam_env_pkg;
       end
       if (reset_age == 1)
         release_sample = sample;
-      window = reset_bypass ? 1 : 3;
-      if (reset_age == window)
-        reset_end_sample = sample;
 
       if ($isunknown({bus.det_ready, bus.rec_valid, bus.cfg_ack, bus.busy, bus.mbist_done, bus.mbist_fail}))
         fail($sformatf("control output unknown: det_ready %b rec_valid %b cfg_ack %b busy %b mbist_done %b mbist_fail %b",
                        bus.det_ready, bus.rec_valid, bus.cfg_ack, bus.busy, bus.mbist_done, bus.mbist_fail));
 
       // BIST TEST TIME
-      // The synchronizer bypass in test_mode takes its two edges off the count.
-      if (bus.rst_n && bist_active) begin
-        bist_done_at = reset_bypass ? BIST_DONE_CYCLES - 2 : BIST_DONE_CYCLES;
-        if (sample - release_sample < bist_done_at && bus.mbist_done === 1'b1)
+      if (!edge_in_reset && bist_active) begin
+        if (sample - release_sample < BIST_DONE_CYCLES && bus.mbist_done === 1'b1)
           fail($sformatf("mbist_done high %0d cycles after rst_n released, the test time is %0d",
-                         sample - release_sample, bist_done_at));
-        if (sample - release_sample == bist_done_at && bus.mbist_done !== 1'b1)
-          fail($sformatf("mbist_done still low at the test time of %0d cycles", bist_done_at));
-      end
-
-      // BEFORE THE RESET ACTS
-      // The bench drops its model when rst_n falls, but the partition runs on
-      // up to the second edge, so a record on offer must stay there.
-      if (!edge_in_reset && !prev_in_reset && (!bus.rst_n || reset_age < 2)) begin
-        if (rec_shown && (bus.rec_valid !== 1'b1 || bus.rec_data !== rec_shown_data))
-          fail($sformatf("record %016h withdrawn before the partition entered reset", rec_shown_data));
-        rec_shown = bus.rec_valid === 1'b1 && bus.rec_ready !== 1'b1;
-        rec_shown_data = bus.rec_data;
-        ack_prev = 1'b0;
-        valid_prev = 1'b0;
-        idle_run = 0;
-        return;
+                         sample - release_sample, BIST_DONE_CYCLES));
+        if (sample - release_sample == BIST_DONE_CYCLES && bus.mbist_done !== 1'b1)
+          fail($sformatf("mbist_done still low at the test time of %0d cycles", BIST_DONE_CYCLES));
       end
 
       // RESET
-      // Registers show their reset values from the edge after the synchronizer
-      // falls to the edge after the last edge in reset.
+      // Registers took their reset values as rst_n fell, and show them up to
+      // the first edge after the last edge in reset. A record on offer may
+      // vanish with the fall, and the bench drops its model there.
       if (edge_in_reset || prev_in_reset) begin
         if (bus.det_ready !== 8'h00)
           fail($sformatf("det_ready %02h during reset", bus.det_ready));
@@ -319,9 +294,9 @@ package tb_evb_beam_env_pkg;
       if (bist_active && bus.mbist_done === 1'b1 && !bist_done_seen) begin
         bist_done_seen = 1'b1;
         $display("[%0s] mbist_done rose %0d cycles after rst_n released", test_name, sample - release_sample);
-        if (sample - reset_end_sample < BIST_MIN_CYCLES)
+        if (sample - release_sample < BIST_MIN_CYCLES)
           fail($sformatf("mbist_done rose %0d cycles after reset, a march C- of both banks needs %0d",
-                         sample - reset_end_sample, BIST_MIN_CYCLES));
+                         sample - release_sample, BIST_MIN_CYCLES));
       end
       if (bus.mbist_mode === 1'b1 && (bus.det_ready !== 8'h00 || bus.rec_valid !== 1'b0))
         fail("det_ready or rec_valid high while mbist_mode is high");
@@ -529,7 +504,7 @@ package tb_evb_beam_env_pkg;
       $display("[%0s] %0s: %0d records watched, det_ready low for at most %0d cycles", test_name,
                name, jump_records.size(), jump_wait_max);
       jump_on = 1'b0;
-      apply_reset(4, bus.period_ns * 0.3);
+      apply_reset(4);
       wait_cycles(4);
     endtask
 
@@ -942,11 +917,13 @@ package tb_evb_beam_env_pkg;
     endtask
 
     // RESET
-    function void reset_bench();
+    // Records already on offer may stay at their ports through the reset.
+    function void reset_bench(bit keep_ports = 1'b0);
       model.reset();
       offers.delete();
       for (int d = 0; d < N_DET; d++) begin
-        det_queue[d].delete();
+        if (!keep_ports)
+          det_queue[d].delete();
         det_taken[d] = 1'b0;
       end
       shown_rec = null;
@@ -960,19 +937,37 @@ package tb_evb_beam_env_pkg;
       update_detectors();
     endfunction
 
-    // Asserts rst_n at a point inside the current cycle for exactly `cycles` periods.
-    task apply_reset(int cycles, real phase_ns, int bist_mode = -1);
-      #(phase_ns);
-      bus.rst_n = 1'b0;
+    // Outside test mode rst_n comes from the top's synchronizer, which moves it
+    // just after a rising edge of the ungated clock. In test mode the top
+    // passes its pin through, and rst_n moves at test_phase_ns from here.
+    task move_reset(logic value, real test_phase_ns);
+      if (bus.test_mode === 1'b1) begin
+        #(test_phase_ns);
+      end else begin
+        @(posedge bus.root_clk);
+        #(bus.period_ns * RESET_DELAY);
+      end
+      bus.rst_n = value;
       ->bus.commit;
+    endtask
+
+    // Every register takes its reset value as rst_n falls, with or without a clock.
+    function void check_reset_values(string when);
+      if (bus.det_ready !== 8'h00 || bus.rec_valid !== 1'b0 || bus.cfg_ack !== 1'b0)
+        fail($sformatf("outputs did not fall when rst_n was asserted %0s: det_ready %02h rec_valid %b cfg_ack %b",
+                       when, bus.det_ready, bus.rec_valid, bus.cfg_ack));
+      if (bus.busy !== 1'b1)
+        fail($sformatf("busy did not rise when rst_n was asserted %0s", when));
+      if (bus.mbist_done !== 1'b0 || bus.mbist_fail !== 1'b0)
+        fail($sformatf("mbist_done or mbist_fail high after rst_n was asserted %0s", when));
+    endfunction
+
+    // Holds rst_n low for exactly `cycles` edges of the clock.
+    task apply_reset(int cycles, int bist_mode = -1, real test_phase_ns = 0.0);
+      move_reset(1'b0, test_phase_ns);
       reset_bench();
       #(0.01);
-      if (bus.test_mode === 1'b1) begin
-        if (bus.det_ready !== 8'h00 || bus.rec_valid !== 1'b0 || bus.cfg_ack !== 1'b0)
-          fail("outputs did not fall when rst_n was asserted in test mode");
-        if (bus.busy !== 1'b1)
-          fail("busy did not rise when rst_n was asserted in test mode");
-      end
+      check_reset_values(bus.test_mode === 1'b1 ? "in test mode" : "after a clock edge");
       for (int i = 0; i < cycles; i++) begin
         @(negedge bus.clk);
         drive();
@@ -981,13 +976,11 @@ package tb_evb_beam_env_pkg;
           ->bus.commit;
         end
       end
-      #(phase_ns);
-      bus.rst_n = 1'b1;
-      ->bus.commit;
+      move_reset(1'b1, test_phase_ns);
     endtask
 
-    // A scan test may hold its clock while it pulses rst_n. With test_mode high
-    // the synchronizer is bypassed, so every register must clear with no edge.
+    // A scan test may hold its clock while it pulses rst_n, so every register
+    // must clear with no edge.
     task reset_clock_held(int periods);
       if (bus.test_mode !== 1'b1)
         fail("reset with the clock held needs test_mode");
@@ -997,10 +990,7 @@ package tb_evb_beam_env_pkg;
       ->bus.commit;
       reset_bench();
       #(0.01);
-      if (bus.det_ready !== 8'h00 || bus.rec_valid !== 1'b0 || bus.cfg_ack !== 1'b0)
-        fail("outputs did not fall when rst_n was asserted with the clock held");
-      if (bus.busy !== 1'b1)
-        fail("busy did not rise when rst_n was asserted with the clock held");
+      check_reset_values("with the clock held");
       #(bus.period_ns * periods);
       bus.rst_n = 1'b1;
       ->bus.commit;
@@ -1025,9 +1015,8 @@ package tb_evb_beam_env_pkg;
       bus.scan_in = '0;
       bus.mbist_mode = 1'b0;
 
-      // With test_mode high the synchronizer passes rst_n straight through, so
-      // the first assertion gives the internal reset a falling edge whatever
-      // state the synchronizer started in.
+      // The first assertion comes before the first clock edge, which only test
+      // mode allows, and clears whatever state a gate-level run started in.
       bus.test_mode = 1'b1;
       ->bus.commit;
       #1;
@@ -1043,8 +1032,7 @@ package tb_evb_beam_env_pkg;
         @(negedge bus.clk);
         drive();
       end
-      bus.rst_n = 1'b1;
-      ->bus.commit;
+      move_reset(1'b1, 0.0);
       wait_cycles(4);
       sram_pins_pkg::armed = 1'b1;
       $display("[%0s] %0d checkers bound to the SRAM macros", test_name, sram_pins_pkg::sp_checkers);
@@ -1680,11 +1668,33 @@ package tb_evb_beam_env_pkg;
         fail("ports active after BIST in BIST mode");
 
       // back to normal operation
-      apply_reset(4, bus.period_ns / 4.0, 0);
+      apply_reset(4, 0);
       wait_cycles(4);
       check_reg(ADDR_STATUS);
       for (int i = 0; i < 24; i++)
         schedule(i % N_DET, bus.ts_now + 24'd2 + ts_t'(i / 3), $urandom_range(2, 0));
+      wait_drain();
+      check_all_registers();
+
+      // the same test time in test mode, where rst_n moves at any point of a cycle
+      bus.test_mode = 1'b1;
+      ->bus.commit;
+      wait_cycles(2);
+      apply_reset(4, 1, bus.period_ns * 0.35);
+      waited = 0;
+      while (bus.mbist_done !== 1'b1 && waited < BIST_TIMEOUT) begin
+        cycle();
+        waited++;
+      end
+      if (bus.mbist_done !== 1'b1)
+        fail("mbist_done did not rise in test mode");
+      $display("[%0s] BIST in test mode finished after %0d cycles", test_name, waited);
+      wait_cycles(20);
+      apply_reset(4, 0, bus.period_ns * 0.8);
+      bus.test_mode = 1'b0;
+      ->bus.commit;
+      wait_cycles(4);
+      transit_batch(bus.ts_now + 24'd2, 8);
       wait_drain();
       check_all_registers();
     endtask
@@ -1703,6 +1713,52 @@ package tb_evb_beam_env_pkg;
       gen_on = 1'b0;
     endtask
 
+    // A stopped partition is in reset at the first edge at which rst_n is low,
+    // whichever edges its root gate passed before. With wake_first the records
+    // raise det_valid ahead of the edge after which rst_n falls, so that the
+    // partition would take them at the next edge. Otherwise the top's reset
+    // wake restarts the clock. Either way they wait at their ports and are
+    // taken after the reset.
+    task reset_stopped(bit wake_first);
+      longint taken_before [N_DET];
+
+      wait_clock_stoppable();
+      stop_clock(6);
+      jump_time(6);
+      for (int d = 0; d < N_DET; d++)
+        taken_before[d] = acc_total[d];
+      if (wake_first) begin
+        for (int d = 0; d < N_DET; d++)
+          det_queue[d].push_back(make_record(bus.ts_now - ts_t'(d)));
+        update_detectors();
+        restart_clock();
+      end
+      move_reset(1'b0, 0.0);
+      reset_bench(1'b1);
+      #(0.01);
+      check_reset_values(wake_first ? "after det_valid rose" : "with the clock stopped");
+
+      @(negedge bus.root_clk);
+      if (!wake_first) begin
+        for (int d = 0; d < N_DET; d++)
+          det_queue[d].push_back(make_record(bus.ts_now - ts_t'(d)));
+        restart_clock();
+      end
+      drive();
+      repeat (3) begin
+        @(negedge bus.clk);
+        drive();
+      end
+      move_reset(1'b1, 0.0);
+
+      wait_drain();
+      for (int d = 0; d < N_DET; d++)
+        if (acc_total[d] != taken_before[d] + 1)
+          fail($sformatf("detector %0d: %0d records taken after a reset of the stopped partition, 1 was on offer",
+                         d, acc_total[d] - taken_before[d]));
+      check_counters();
+    endtask
+
     task test_reset();
       bit [31:0] value;
 
@@ -1716,7 +1772,7 @@ package tb_evb_beam_env_pkg;
       wait_cycles(150);
       traffic_off();
       cfg_start(1'b0, ADDR_RECORD_COUNT + 1, 32'd0, CHECK_EXACT);
-      apply_reset(4, bus.period_ns * 0.3);
+      apply_reset(4);
       cfg_finish(value);
       ready_permille = 1000;
       check_all_registers();
@@ -1729,7 +1785,7 @@ package tb_evb_beam_env_pkg;
       wait_cycles(120);
       if (bus.rec_valid !== 1'b1)
         fail("no record waiting before the reset");
-      apply_reset(4, bus.period_ns * 0.7);
+      apply_reset(4);
       ready_permille = 1000;
       cfg_start(1'b1, ADDR_FINE_OFFSET + 5, 32'h0000_0021, CHECK_NONE);
       push_now(4, bus.ts_now + 24'd40);
@@ -1743,12 +1799,12 @@ package tb_evb_beam_env_pkg;
       wait_cycles(60);
       traffic_off();
       cfg_start(1'b1, ADDR_RELEASE_LAG, 32'd90, CHECK_NONE);
-      apply_reset(4, bus.period_ns * 0.4);
+      apply_reset(4);
       cfg_finish(value);
       check_reg(ADDR_RELEASE_LAG);
       cfg_start(1'b0, ADDR_STATUS, 32'd0, CHECK_EXACT);
       cfg_finish(value);
-      apply_reset(4, bus.period_ns * 0.2);
+      apply_reset(4);
       cfg_start(1'b0, ADDR_RELEASE_LAG, 32'd0, CHECK_EXACT);
       cfg_finish(value);
       transit_batch(bus.ts_now + 24'd2, 12);
@@ -1756,11 +1812,11 @@ package tb_evb_beam_env_pkg;
       check_all_registers();
 
       // resets while a burst is written into the FIFO
-      for (int offset = 2; offset < 10; offset += 2) begin
+      for (int offset = 1; offset < 12; offset++) begin
         for (int d = 0; d < N_DET; d++)
           push_now(d, bus.ts_now + 24'd1);
         wait_cycles(offset);
-        apply_reset(4, bus.period_ns * 0.3);
+        apply_reset(4);
         wait_cycles(4);
         check_reg(ADDR_STATUS);
         transit_batch(bus.ts_now + 24'd2, 4);
@@ -1768,14 +1824,17 @@ package tb_evb_beam_env_pkg;
       end
       check_counters();
 
-      // with test_mode high the synchronizer is bypassed
+      reset_stopped(1'b1);
+      reset_stopped(1'b0);
+
+      // with test_mode high rst_n acts at once, at any point of a cycle
       bus.test_mode = 1'b1;
       ->bus.commit;
       wait_cycles(2);
       traffic_on(50);
       wait_cycles(100);
       traffic_off();
-      apply_reset(4, bus.period_ns * 0.6);
+      apply_reset(4, -1, bus.period_ns * 0.6);
       cfg_start(1'b0, ADDR_HOLDOFF, 32'd0, CHECK_EXACT);
       cfg_finish(value);
       traffic_on(50);
@@ -1799,11 +1858,11 @@ package tb_evb_beam_env_pkg;
         check_reg(ADDR_STATUS);
       end
       check_counters();
+
+      // test_mode falls during a reset, which then ends as the synchronizer ends it
       @(negedge bus.clk);
       drive();
-      #(bus.period_ns * 0.25);
-      bus.rst_n = 1'b0;
-      ->bus.commit;
+      move_reset(1'b0, bus.period_ns * 0.25);
       reset_bench();
       repeat (2) begin
         @(negedge bus.clk);
@@ -1815,9 +1874,7 @@ package tb_evb_beam_env_pkg;
         @(negedge bus.clk);
         drive();
       end
-      #(bus.period_ns * 0.25);
-      bus.rst_n = 1'b1;
-      ->bus.commit;
+      move_reset(1'b1, 0.0);
       wait_cycles(3);
       transit_batch(bus.ts_now + 24'd2, 8);
       wait_drain();
@@ -1918,15 +1975,11 @@ package tb_evb_beam_env_pkg;
       sample = 0;
       errors = 0;
       reset_seen = 1'b0;
-      pin_last = 1'b1;
-      pin_before = 1'b1;
       edge_in_reset = 1'b0;
       prev_in_reset = 1'b0;
       reset_age = 0;
-      reset_bypass = 1'b0;
       bist_active = 1'b0;
       bist_done_seen = 1'b0;
-      reset_end_sample = 0;
       release_sample = 0;
       for (int d = 0; d < N_DET; d++) begin
         det_taken[d] = 1'b0;
@@ -2008,13 +2061,16 @@ module tb_evb_beam;
 
   // CLOCK
   initial begin
+    bus.root_clk = 1'b0;
     bus.clk = 1'b0;
     wait (bus.period_ns > 0.0);
     forever begin
       #(bus.period_ns / 2.0);
+      bus.root_clk = 1'b1;
       if (bus.clock_enable)
         bus.clk = 1'b1;
       #(bus.period_ns / 2.0);
+      bus.root_clk = 1'b0;
       bus.clk = 1'b0;
     end
   end
@@ -2032,11 +2088,16 @@ module tb_evb_beam;
     if (env != null)
       env.on_edge();
 
-  // The checkers on the SRAM pins take the reset from here.
+  // The checkers on the SRAM pins take the reset from here. Outside test mode
+  // rst_n moves only just after rising edges, so its value at the falling edge
+  // of the ungated clock holds at the next rising one, seen or not.
   always @(bus.rst_n_pin or bus.test_mode_pin) begin
     sram_pins_pkg::reset_n = bus.rst_n_pin;
     sram_pins_pkg::bypass  = bus.test_mode_pin;
   end
+
+  always @(negedge bus.root_clk)
+    sram_pins_pkg::core_edge_reset = (bus.rst_n_pin !== 1'b1);
 
   initial begin
     bus.period_ns = 0.0;

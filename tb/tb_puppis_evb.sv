@@ -252,6 +252,7 @@ module tb_puppis_evb;
   int         core_reset_edges;     // edges in the core reset so far, this one included
   bit         core_reset_near;      // rst_n is low, the core not yet in reset
   bit         axil_edge_core_reset; // the last axil_clk edge was in the core reset
+  longint     ready_reset_edges;    // clk edges in the core reset at which det_ready was judged
   bit         in_axil_reset;        // the AXI4-Lite slave is in reset up to this sample
   bit         bist_run;
   bit         bist_done_seen;
@@ -261,6 +262,7 @@ module tb_puppis_evb;
   offer_t     det_current[32];
   bit         det_offering[32];
   longint     det_offer_cycle[32];  // first sample with the record on offer
+  longint     det_taken_cycle[32];  // sample of the last transfer
   stamp_t     det_last_ts[32];
   bit         det_has_last[32];
   int         beam_delay[N_BEAMS];
@@ -479,13 +481,17 @@ module tb_puppis_evb;
   // The readies fall at the first axil_clk edge in the core reset, so they
   // are judged from the sample after it, as long as the edge before the sample
   // was in the core reset.
-  // A partition samples rst_n on its own clock, which may have been stopped
-  // for the first two edges, so its det_ready is judged from the third edge.
+  // Every partition takes the top's synchronized reset, so det_ready is judged
+  // at every edge in the core reset, whether a root gate was closed or not.
   function automatic void check_reset_outputs(bit axil_edge);
     if (in_core_reset && m_axis_tvalid !== 1'b0)
       fail("m_axis_tvalid high at a clk edge in core reset");
-    if (core_reset_edges >= 3 && det_ready !== '0)
-      fail($sformatf("det_ready %08h at the third or a later clk edge in core reset", det_ready));
+    if (in_core_reset) begin
+      ready_reset_edges++;
+      if (det_ready !== '0)
+        fail($sformatf("det_ready %08h at clk edge %0d of the core reset", det_ready,
+                       core_reset_edges));
+    end
     if (axil_edge && axil_edge_core_reset && !in_axil_reset &&
         (s_axil_awready !== 1'b0 || s_axil_arready !== 1'b0))
       fail("AXI4-Lite address ready after an axil_clk edge in core reset");
@@ -553,6 +559,7 @@ module tb_puppis_evb;
     adjusted_time   = offer.data[63:40] + stamp_t'(model.cfg.fine[beam][det]) +
                       stamp_t'(model.cfg.transit[beam]);
     model.now = ts_now_cur;
+    det_taken_cycle[i] = cycle;
 
     // A late record, or one accepted more than RELEASE_LAG - 8 cycles after
     // its stamp, may reach its FIFO head after it is due, so the close
@@ -1161,14 +1168,7 @@ module tb_puppis_evb;
       axil_rst_n = 1'b0;
       drop_master();
     end
-    drop_detectors(keep);
-    compare_events("before reset", 1'b1);
-    model.reset();
-    accept_cycles.delete();
-    restart_trace();
-    have_adjusted  = 1'b0;
-    bist_done_seen = 1'b0;
-    bist_run       = 1'b0;
+    core_reset_asserted(keep);
     // mbist_mode changes once the core is in reset. The BIST selects are
     // registered on clk, and a change sampled at the first two edges would
     // meet the histograms' clear pass still running.
@@ -1181,10 +1181,26 @@ module tb_puppis_evb;
     bist_run = bist;
     if (with_axil)
       axil_rst_n = 1'b1;
+    core_reset_released();
+  endtask
+
+  // Bench and model forget what was in flight as rst_n falls
+  function automatic void core_reset_asserted(int keep);
+    drop_detectors(keep);
+    compare_events("before reset", 1'b1);
+    model.reset();
+    accept_cycles.delete();
+    restart_trace();
+    have_adjusted  = 1'b0;
+    bist_done_seen = 1'b0;
+    bist_run       = 1'b0;
+  endfunction
+
+  function automatic void core_reset_released();
     output_quiet = 1'b1;
     for (int b = 0; b < N_BEAMS; b++)
       beam_quiet_from[b] = cycle + 16;
-  endtask
+  endfunction
 
   task automatic axil_reset(input int axil_cycles);
     axil_rst_n = 1'b0;
@@ -3177,9 +3193,174 @@ module tb_puppis_evb;
     resets_setup();
   endtask
 
+  // IDLE PARTITIONS THROUGH A CORE RESET
+  // Registers are at their reset values and every partition has been idle
+  // long enough for its root gate to close. rst_n falls just after clk edge
+  // e0 and rises just after the last edge at which it is sampled low, so the
+  // pin is low at l1 = e0 + 1 to l(length) and the core is in reset from l3
+  // to h2. One detector raises det_valid for l2 and another for l3, and most
+  // rounds also have a read of a third partition taken at l1. Both records
+  // must wait at their ports through the reset and then reach the list or the
+  // counters as the model says.
+  localparam int IDLE_ROUNDS = 12;
+  localparam int IDLE_CYCLES = 220;       // idle time before rst_n falls
+  localparam int TAKE_LIMIT  = 64;        // h2 to the transfer of a waiting record
+
+  int idle_offers_taken;
+  int idle_reads;
+
+  task automatic idle_reset_round(input int round);
+    int          length;
+    int          beam_a;
+    int          det_a;
+    int          beam_b;
+    int          det_b;
+    int          beam_c;
+    int          first;
+    int          second;
+    int          input_index;
+    bit          read;
+    longint      edge0;
+    longint      last_edge;               // h2
+    longint      valid_from;
+    int          answers;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    string       name;
+
+    length = CORE_RESET_MIN + round % 5;
+    beam_a = round % N_BEAMS;
+    det_a  = (3 * round) % N_DET;
+    beam_b = (beam_a + round / 4) % N_BEAMS;
+    det_b  = (beam_b == beam_a) ? (det_a + 5) % N_DET : (det_a + 2) % N_DET;
+    beam_c = (beam_a + 3) % N_BEAMS;
+    read   = (round % 3 != 2);
+    first  = 8 * beam_a + det_a;
+    second = 8 * beam_b + det_b;
+    name   = $sformatf("idle reset %0d, %0d cycles, b%0d d%0d from l2, b%0d d%0d from l3%0s", round,
+                       length, beam_a, det_a, beam_b, det_b,
+                       read ? $sformatf(", b%0d read at l1", beam_c) : "");
+
+    wait_clear_pass(name);
+    wait_cycles(IDLE_CYCLES);
+
+    // The slave picks a request at one axil_clk edge and takes it at the
+    // next, so a read raised before edge e0 - 1 is taken at l1. Rounds
+    // without a read put e0 on an axil_clk edge instead.
+    @(posedge clk);
+    while (axil_clk !== 1'b1)
+      @(posedge clk);
+    answers = r_answers;
+    if (read) begin
+      repeat (2) @(negedge clk);
+      partition_access(beam_c, 1'b1);
+      s_axil_araddr  = part_address(beam_c, P_ID);
+      s_axil_arvalid = 1'b1;
+      repeat (2) @(posedge clk);
+    end
+
+    // ASSERT
+    #(period_ns / 10.0);
+    edge0     = cycle;
+    last_edge = edge0 + length + 2;
+    rst_n     = 1'b0;
+    core_reset_asserted(-1);
+    check(offer(beam_a, det_a, det_time + 24'd1 - 24'(round % 3), 1 + round % 3) &&
+          offer(beam_b, det_b, det_time + 24'd2 - 24'(round % 2), 1 + round % 2), name,
+          "records not queued");
+
+    // The histograms' clear pass writes 256 bins through one port, so it
+    // still runs when these records reach the window.
+    model.refuse_updates = 1'b1;
+
+    @(posedge clk);
+    if (read) begin
+      @(negedge clk);
+      s_axil_arvalid = 1'b0;
+      s_axil_araddr  = 12'($urandom);
+    end
+
+    // RELEASE
+    fork
+      if (read)
+        read_response(data, response, done);
+      begin
+        repeat (length - 1) @(posedge clk);
+        #(period_ns / 10.0);
+        rst_n = 1'b1;
+        core_reset_released();
+      end
+    join
+
+    check(det_offer_cycle[first] == edge0 + 2 && det_offer_cycle[second] == edge0 + 3, name,
+          $sformatf("records first offered at cycles %0d and %0d, l2 is cycle %0d",
+                    det_offer_cycle[first], det_offer_cycle[second], edge0 + 2));
+    while (cycle <= last_edge)
+      @(posedge clk);
+    check(core_release_cycle == last_edge, name,
+          $sformatf("last edge in reset at cycle %0d, expected %0d", core_release_cycle, last_edge));
+    while ((det_offering[first] || det_offering[second]) && cycle < last_edge + TAKE_LIMIT)
+      @(posedge clk);
+    for (int k = 0; k < 2; k++) begin
+      input_index = (k == 0) ? first : second;
+      if (det_offering[input_index])
+        fail($sformatf("%0s: record of b%0d d%0d not taken %0d cycles after the reset", name,
+                       input_index / 8, input_index % 8, TAKE_LIMIT));
+      else if (det_taken_cycle[input_index] <= last_edge)
+        fail($sformatf("%0s: record of b%0d d%0d taken at cycle %0d, l1 is cycle %0d and h2 cycle %0d",
+                       name, input_index / 8, input_index % 8, det_taken_cycle[input_index],
+                       edge0 + 1, last_edge));
+      else
+        idle_offers_taken++;
+    end
+
+    if (read) begin
+      wait_cycles(8);
+      partition_access(beam_c, 1'b0);
+      idle_reads++;
+      valid_from = r_valid_from;
+      check(ar_taken_cycle == edge0 + 1, name,
+            $sformatf("read taken at cycle %0d, l1 is cycle %0d", ar_taken_cycle, edge0 + 1));
+      check(r_answers == answers + 1, name, $sformatf("%0d answers", r_answers - answers));
+      if (done && valid_from >= 0 && valid_from <= core_axil_cycle)
+        check(response == OKAY && data == PART_ID, name,
+              $sformatf("answered %0d with %08h before the reset acted", response, data));
+      else
+        check(done && response == SLVERR && data === 32'd0, name,
+              $sformatf("read answered %0b %0d with %08h, valid from cycle %0d, reset at cycle %0d",
+                        done, response, data, valid_from, core_axil_cycle));
+    end
+
+    // DELIVERY
+    drain(name);
+    model.refuse_updates = 1'b0;
+    check_counters(name);
+    part_expect(beam_a, P_RECORD + det_a, 32'(model.record_count[beam_a][det_a]),
+                $sformatf("%0s: RECORD_COUNT[%0d]", name, det_a));
+    part_expect(beam_b, P_RECORD + det_b, 32'(model.record_count[beam_b][det_b]),
+                $sformatf("%0s: RECORD_COUNT[%0d]", name, det_b));
+    if (read)
+      part_expect(beam_c, P_ID, PART_ID, {name, ": partition ID after the reset"});
+  endtask
+
+  task automatic idle_resets();
+    longint edges;
+    idle_offers_taken = 0;
+    idle_reads        = 0;
+    edges             = ready_reset_edges;
+    for (int round = 0; round < IDLE_ROUNDS; round++)
+      idle_reset_round(round);
+    $display("resets: %0d resets of idle partitions, %0d to %0d cycles, %0d of %0d records taken after h2",
+             IDLE_ROUNDS, CORE_RESET_MIN, CORE_RESET_MIN + 4, idle_offers_taken, 2 * IDLE_ROUNDS);
+    $display("resets: %0d partition reads taken at l1, det_ready judged at %0d edges in reset",
+             idle_reads, ready_reset_edges - edges);
+  endtask
+
   task automatic test_resets();
     stamp_t finish;
     int     span;
+    idle_resets();
     resets_setup();
 
     finish = particle_train(ts_now_cur + 24'd48, 4_000, 20, 200);
@@ -4405,13 +4586,15 @@ module tb_puppis_evb;
     core_reset_edges     = 0;
     core_reset_near      = 1'b0;
     axil_edge_core_reset = 1'b1;
+    ready_reset_edges    = 0;
     in_axil_reset        = 1'b1;
     bist_run           = 1'b0;
     bist_done_seen     = 1'b0;
     for (int i = 0; i < 32; i++) begin
-      det_offering[i] = 1'b0;
-      det_has_last[i] = 1'b0;
-      det_last_ts[i]  = '0;
+      det_offering[i]    = 1'b0;
+      det_has_last[i]    = 1'b0;
+      det_last_ts[i]     = '0;
+      det_taken_cycle[i] = -1;
       det_queue[i].delete();
     end
     for (int b = 0; b < N_BEAMS; b++) begin
@@ -4502,8 +4685,8 @@ module tb_puppis_evb;
   // The bench starts in test mode, where the reset synchronizers pass their
   // input straight through, with both resets inactive. The resets assert and
   // test mode ends before the first clock edge, so every reset net falls once,
-  // clock-gated registers and the partitions' own synchronizers included,
-  // while no edge finds the unknown start state out of reset.
+  // clock-gated registers and the partitions included, while no edge finds the
+  // unknown start state out of reset.
   task automatic power_on();
     #1;
     rst_n      = 1'b0;

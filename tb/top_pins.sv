@@ -71,39 +71,30 @@ endmodule
 // The partition's busy port, which the top only uses to gate its clock.
 module beam_busy_pins (
   input logic       clk,
-  input logic       rst_n,
-  input logic       test_mode,
   input logic       busy,
   input logic [7:0] det_ready,
   input logic       rec_valid
 );
 
   string scope;
-  logic  pin_last;
-  logic  pin_before;
   bit    in_reset;
 
   initial begin
     scope      = $sformatf("%m");
-    pin_last   = 1'b1;
-    pin_before = 1'b1;
     sram_pins_pkg::busy_checkers++;
   end
 
-  // Edges are counted on the partition clock, which a stopped partition only
-  // sees again once the top's wake flags open its root gate.
+  // rst_n comes from the top's synchronizer, so the partition is in reset at
+  // the top's edges in reset, whichever of them its root gate passes.
   always @(posedge clk) begin
-    in_reset = (test_mode === 1'b1) ? (rst_n !== 1'b1) : (pin_before !== 1'b1);
+    in_reset = sram_pins_pkg::core_in_reset();
     if (sram_pins_pkg::armed && in_reset && busy !== 1'b1)
       $error("%0s: busy low at a clock edge in reset", scope);
     if (sram_pins_pkg::armed && in_reset && (det_ready !== 8'h00 || rec_valid !== 1'b0))
       $error("%0s: det_ready %02h, rec_valid %b at a clock edge in reset", scope, det_ready, rec_valid);
-    pin_before = pin_last;
-    pin_last   = rst_n;
   end
 
 endmodule
 
 bind RM_IHPSG13_2P_256x32_c2_bm_bist sram_dp_pins u_pins (.*);
-bind evb_beam beam_busy_pins u_busy_pins (.clk(clk), .rst_n(rst_n), .test_mode(test_mode), .busy(busy),
-                                          .det_ready(det_ready), .rec_valid(rec_valid));
+bind evb_beam beam_busy_pins u_busy_pins (.clk(clk), .busy(busy), .det_ready(det_ready), .rec_valid(rec_valid));

@@ -6,6 +6,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # GLOBAL PLACEMENT
+# Timing-driven placement rebuffers through a plain buffer, so the kit buffer that
+# roots the reset tree is kept out of its reach.
+[[ord::get_db_block] findInst u_reset_buffer] setDoNotTouch 1
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 log_new_cells 3_place placement
 
