@@ -234,8 +234,11 @@ Reset          Minimum length                 Effect
 
 Both resets are active low and may change at any time. Each passes through a
 synchronizer on its own clock, which takes it in and out two edges later, so
-the clocks must run while a reset is asserted and while it is released. At power-up we assert both together with the clocks running and
-release them in either order. Later, each can be asserted alone while the
+the clocks must run while a reset is asserted and while it is released. The
+partitions take the core reset from that synchronizer, so they enter and leave
+it at the same edges as the rest of the block, and a record offered during a
+core reset waits at its port until the reset ends. At power-up we assert both
+together with the clocks running and release them in either order. Later, each can be asserted alone while the
 other domain keeps running. A host access caught by a core reset is answered
 with SLVERR. An access may be presented in the first cycle after either reset
 ends, and it waits until the block has left reset.

@@ -37,6 +37,8 @@ GATE_CLASSES = [
     ("clock tree", r"input_scan_clk\d+"),
     ("port buffer", r"output\d+"),
     ("reset tree", r"reset_tree(_core|_axil)?_level\d+_\d+"),
+    # The partition's reset pin buffer, which roots its reset tree
+    ("reset tree", r"u_reset_buffer"),
     ("repair", r"rebuffer\d+"),
     ("repair", r"fanout\d+"),
     ("repair", r"load_slew\d+"),
