@@ -1,4 +1,5 @@
 source flow/common/views.tcl
+source flow/puppis_evb/budgets.tcl
 
 # SCENES
 # Every mode at the slow and the fast corner, so that the tree and the repairs
@@ -478,7 +479,9 @@ puts "[llength $pin_diodes] pin diodes, [llength [lsort -unique $clock_ports]] o
 # Hold repair may also use the delay cells, which placement and setup
 # repair leave alone.
 estimate_parasitics -placement
+budgets::bound
 repair_timing -setup
+budgets::release
 log_new_cells 4_cts setup
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

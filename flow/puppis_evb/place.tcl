@@ -1,5 +1,6 @@
 source flow/common/views.tcl
 source flow/common/scan.tcl
+source flow/puppis_evb/budgets.tcl
 
 open_stage $::env(RESULTS_DIR)/2_pdn.odb
 source flow/common/repair_log.tcl
@@ -16,6 +17,9 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84
 # made a third of the top's cells and most of its combinational power while the top had
 # slack to spare. They are dropped, and the repair after placement buffers what the
 # placed wires need.
+# The partitions' output paths are bounded by their budgets from here to setup repair, so
+# that placement pulls their top logic, the root gates' enables included, towards them.
+budgets::bound
 global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
   -density $::env(PLACE_DENSITY)
 log_new_cells 3_place placement
@@ -108,6 +112,7 @@ log_new_cells 3_place ties
 # logic in its centre, and those wires need sized repeaters.
 estimate_parasitics -placement
 repair_timing -setup
+budgets::release
 log_new_cells 3_place setup
 
 # DETAILED PLACEMENT

@@ -1,4 +1,5 @@
 source flow/common/views.tcl
+source flow/puppis_evb/budgets.tcl
 
 # SCENES
 # Every mode at the slow and the fast corner, behind the tree.
@@ -210,7 +211,9 @@ report_scenes 5_1_grt
 global_route -start_incremental
 repair_design
 log_new_cells 5_route design
+budgets::bound
 repair_timing -setup
+budgets::release
 log_new_cells 5_route setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 log_new_cells 5_route hold

@@ -38,7 +38,7 @@ $(TOP_DIR)/1_floorplan.sha: flow/puppis_evb/floorplan.tcl $(TOP_COMMON) $(TOP_NE
 	$(call stamp,$(TOP_ENV))
 $(TOP_DIR)/2_pdn.sha: flow/puppis_evb/pdn.tcl flow/common/views.tcl $(KIT_RC) $(TOP_DIR)/1_floorplan.odb FORCE
 	$(call stamp,$(TOP_ENV))
-$(TOP_DIR)/3_place.sha: flow/puppis_evb/place.tcl flow/common/spares.tcl $(TOP_COMMON) $(TOP_DIR)/2_pdn.odb FORCE
+$(TOP_DIR)/3_place.sha: flow/puppis_evb/place.tcl flow/puppis_evb/budgets.tcl flow/common/spares.tcl $(TOP_COMMON) $(TOP_DIR)/2_pdn.odb FORCE
 	$(call stamp,$(TOP_ENV))
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/1_floorplan.sha
@@ -65,7 +65,7 @@ TOP_ROUTE := ROUTING_LAYER_ADJUSTMENTS="Metal2 0.55 Metal3 0.3 Metal4 0.15 Metal
   DECAP_CELLS="sg13g2_decap_8 sg13g2_decap_4"
 TOP_FINISH := FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 TOP_LATE_ENV := $(TOP_ENV) $(TOP_CTS) $(TOP_ROUTE) $(TOP_FINISH)
-TOP_LATE_COMMON := $(TOP_COMMON) $(BEAM_FAST_LIB)
+TOP_LATE_COMMON := $(TOP_COMMON) $(BEAM_FAST_LIB) flow/puppis_evb/budgets.tcl
 
 $(TOP_DIR)/4_cts.sha: flow/puppis_evb/cts.tcl $(TOP_LATE_COMMON) $(TOP_DIR)/3_place.odb FORCE
 	$(call stamp,$(TOP_ENV) $(TOP_CTS))
