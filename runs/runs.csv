@@ -121,3 +121,10 @@ z10,78bd2b6,puppis_evb,signoff record 115,0.877,0.000,0.073,,0,507214,31194,sign
 z11,78bd2b6,puppis_evb,signoff record 125,0.323,0.000,0.073,,0,507214,31194,signoff run --record of puppis_evb_125 on the partition's views from z9: as z10; IR 0.414%; power 76.8 mW; the same 3 planted faults stopped on the compile time-out
 z12,78bd2b6,puppis_evb,extra DRC rules,,,,,0,,,signoff run --only drc of signoff/puppis_evb_extra_rules.toml on the release 1.5 top's merged GDS: passed
 m12,c6a1f46,both,make signoff release,0.201,0.000,0.073,,0,,,make signoff SIGNOFF_FLAGS=--release on a clean clone of c6a1f46 with build/ empty and an empty HOME in 146 minutes: passed whole; layouts rebuilt and matched eco/base; all four configurations SIGNOFF PASS at the release bars with all planted faults caught (seven at the top and two in the partition); extra DRC rules; every level check at both grades (flat +0.601/+0.201 ns setup and +0.073 ns hold; port skew 0.134 ns; IR VDD 0.884/0.961% VSS 0.746/0.812%; idle 6.8%; one beam 37.2%; gating 95.3/96.4%; records 2.838 ns and busy 2.349 ns within budget); correlation (largest 14.9 ps at detailed route); hand-off (views within 2.2 ps; every input pin 8386.8 um2 or more); every bad case failed as it must; names release 1.5
+u4,35616b2,both,layout and checks,0.215,0.000,0.074,,0,374374,21186,release 1.6 layouts (partitions reset from the top's synchronizer): partition flow +0.447 ns setup and +0.102 ns hold and top +0.215 and +0.074 at 125 MHz; partition routed 64.0%; partition reset tree 3055 loads (a first build had 6: placement rebuffered through the reset buffer); make boundary-budgets at 125 MHz failed: records 4.013 ns and busy 3.677 ns over 3.15 and 2.80; run record r12
+u5,51b798d,puppis_evb,layout and checks,0.211,0.000,0.071,,0,,,release 1.6 top with its output paths bounded by the partition's budgets in placement and setup repair: flow +0.211 ns setup and +0.071 ns hold at 125 MHz; boundary budgets all within (records 1.923 ns and busy 2.751 ns); one beam 37.4% (12.236 / 32.707 mW) and idle 7.0% at 115 MHz; sign-off slack on the partition's views +0.911 / +0.212 ns; run record r12
+z13,35616b2,evb_beam,signoff record 115,0.673,0.000,0.102,,0,374374,21186,signoff run --record of evb_beam: SIGNOFF PASS; coverage 98.8% lines and 98.9% branches; mutants 29 of 30 and 19 of 20 (2 92 survive); planted faults jump_stale_ignored and beam_reset_late caught; IR 0.087%; power 12.9 mW
+z14,35616b2,evb_beam,signoff record 125,0.445,0.000,0.102,,0,374374,21186,signoff run --record of evb_beam_125: SIGNOFF PASS; IR 0.094%; power 14.1 mW
+z15,0afb473,puppis_evb,signoff record 115,0.911,0.000,0.071,,0,506504,31642,signoff run --record of puppis_evb on the partition's views from z13: SIGNOFF PASS; refused writes 91; coverage 98.9% and 98.5%; mutants 28 of 30 and 18 of 20 (5 28 92 107 survive); 9 of 9 planted faults caught; IR 0.375%; power 69.4 mW
+z16,0afb473,puppis_evb,signoff record 125,0.212,0.000,0.071,,0,506504,31642,signoff run --record of puppis_evb_125 on the partition's views from z14: SIGNOFF PASS; as z15; IR 0.408%; power 75.5 mW
+z17,0afb473,puppis_evb,extra DRC rules,,,,,0,,,signoff run --only drc of signoff/puppis_evb_extra_rules.toml on the release 1.6 top's merged GDS: passed

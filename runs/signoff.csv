@@ -133,34 +133,34 @@ eco_top_125,timed_endpoints,37429
 eco_top_125,wire_length_um,2.10851e+06
 evb_beam,bench_cycles,5143
 evb_beam,bench_records,1140
-evb_beam,cell_area_um2,379908
+evb_beam,cell_area_um2,374374
 evb_beam,core_area_um2,885195
 evb_beam,die_area_um2,911845
-evb_beam,excepted_endpoints,6118
+evb_beam,excepted_endpoints,6110
 evb_beam,exceptions,6
-evb_beam,hold_slack_ns,0.09768
-evb_beam,max_delays_ns,48.7
+evb_beam,hold_slack_ns,0.102356
+evb_beam,max_delays_ns,40
 evb_beam,period_ns,8.7
-evb_beam,power_mw,13.2133
-evb_beam,setup_slack_ns,0.727987
-evb_beam,synth_cells,15503
-evb_beam,timed_endpoints,28342
-evb_beam,wire_length_um,1.08485e+06
+evb_beam,power_mw,12.9385
+evb_beam,setup_slack_ns,0.673005
+evb_beam,synth_cells,15401
+evb_beam,timed_endpoints,28331
+evb_beam,wire_length_um,1.05291e+06
 evb_beam_125,bench_cycles,5143
 evb_beam_125,bench_records,1140
-evb_beam_125,cell_area_um2,379908
+evb_beam_125,cell_area_um2,374374
 evb_beam_125,core_area_um2,885195
 evb_beam_125,die_area_um2,911845
-evb_beam_125,excepted_endpoints,6118
+evb_beam_125,excepted_endpoints,6110
 evb_beam_125,exceptions,6
-evb_beam_125,hold_slack_ns,0.09768
-evb_beam_125,max_delays_ns,48
+evb_beam_125,hold_slack_ns,0.102356
+evb_beam_125,max_delays_ns,40
 evb_beam_125,period_ns,8
-evb_beam_125,power_mw,14.3681
-evb_beam_125,setup_slack_ns,0.376806
-evb_beam_125,synth_cells,15503
-evb_beam_125,timed_endpoints,28342
-evb_beam_125,wire_length_um,1.08485e+06
+evb_beam_125,power_mw,14.0692
+evb_beam_125,setup_slack_ns,0.444993
+evb_beam_125,synth_cells,15401
+evb_beam_125,timed_endpoints,28331
+evb_beam_125,wire_length_um,1.05291e+06
 partial_writes,bench_bist_cycles,17927
 partial_writes,bench_cycles,14694
 partial_writes,bench_header_latency_cycles,7
@@ -205,38 +205,38 @@ puppis_evb,bench_header_latency_cycles,7
 puppis_evb,bench_list_gap_cycles,0
 puppis_evb,bench_list_throughput_permille,986
 puppis_evb,bench_refused_writes,91
-puppis_evb,cell_area_um2,507214
+puppis_evb,cell_area_um2,506504
 puppis_evb,core_area_um2,5.40984e+06
 puppis_evb,die_area_um2,5.53035e+06
-puppis_evb,excepted_endpoints,2745
+puppis_evb,excepted_endpoints,2733
 puppis_evb,exceptions,8
-puppis_evb,hold_slack_ns,0.073306
+puppis_evb,hold_slack_ns,0.070782
 puppis_evb,max_delays_ns,66.1
 puppis_evb,period_ns,8.7
-puppis_evb,power_mw,70.6671
-puppis_evb,setup_slack_ns,0.87674
-puppis_evb,synth_cells,15320
-puppis_evb,timed_endpoints,37215
-puppis_evb,wire_length_um,2.07394e+06
+puppis_evb,power_mw,69.4176
+puppis_evb,setup_slack_ns,0.910866
+puppis_evb,synth_cells,15348
+puppis_evb,timed_endpoints,37230
+puppis_evb,wire_length_um,2.07788e+06
 puppis_evb_125,bench_bist_cycles,17927
 puppis_evb_125,bench_cycles,14694
 puppis_evb_125,bench_header_latency_cycles,7
 puppis_evb_125,bench_list_gap_cycles,0
 puppis_evb_125,bench_list_throughput_permille,986
 puppis_evb_125,bench_refused_writes,91
-puppis_evb_125,cell_area_um2,507214
+puppis_evb_125,cell_area_um2,506504
 puppis_evb_125,core_area_um2,5.40984e+06
 puppis_evb_125,die_area_um2,5.53035e+06
-puppis_evb_125,excepted_endpoints,2745
+puppis_evb_125,excepted_endpoints,2733
 puppis_evb_125,exceptions,8
-puppis_evb_125,hold_slack_ns,0.073306
+puppis_evb_125,hold_slack_ns,0.070782
 puppis_evb_125,max_delays_ns,64
 puppis_evb_125,period_ns,8
-puppis_evb_125,power_mw,76.8425
-puppis_evb_125,setup_slack_ns,0.322518
-puppis_evb_125,synth_cells,15320
-puppis_evb_125,timed_endpoints,37215
-puppis_evb_125,wire_length_um,2.07394e+06
+puppis_evb_125,power_mw,75.4837
+puppis_evb_125,setup_slack_ns,0.212351
+puppis_evb_125,synth_cells,15348
+puppis_evb_125,timed_endpoints,37230
+puppis_evb_125,wire_length_um,2.07788e+06
 release12_new_views,bench_bist_cycles,17927
 release12_new_views,bench_cycles,14672
 release12_new_views,bench_header_latency_cycles,7
