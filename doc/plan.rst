@@ -1513,6 +1513,19 @@ the ECO stage's test ECOs are patches on its sources. Release 1.5 names the
 commit on which ``make signoff SIGNOFF_FLAGS=--release`` passed whole from a
 clean clone with ``build/`` empty.
 
+The partitions' reset (release 1.6)
+-----------------------------------
+
+Release 1.6 is release 1.5 with each partition reset from the top's
+synchronized core reset, in one new layout of both levels at both grades, with
+the names, clocks, modes, partitions, floorplan, outlines, limits and targets of
+release 1.5 (section Resets, review row 54). The partition's ``rst_n`` is timed
+against ``clk`` in function and BIST, with half the period on each side of the
+pin at both grades, and its ``test_mode`` pin is kept in the interface but read
+by nothing inside. The partition's BIST test time counts from its own ``rst_n``
+and falls to 10,245 cycles, two fewer, with the top's unchanged. The checks and
+records of release 1.5 carry over to the new base.
+
 RTL freeze
 ----------
 
@@ -1525,7 +1538,9 @@ and 1.3.1 as its reason, to fold them into ``rtl/evb_axil.sv``. Release 1.4's
 RTL is frozen at commit 8b2648c, whose testbenches pass with coverage and
 mutants at both grades on both levels. Release 1.5 lifted it for the three
 faults of review rows 50 to 52, each with its failing test, and its RTL is
-frozen at commit 155868f. Later RTL changes again need a reason from a report,
+frozen at commit 155868f. Release 1.6 lifted it for review row 54, with the
+top testbench's reset of idle partitions as its failing test, and its RTL is
+frozen at commit c2685c1. Later RTL changes again need a reason from a report,
 a review or a failing test.
 
 The outlines above were planning figures. At freeze we measured the cell area

@@ -5,6 +5,20 @@ Puppis-EVB is released as one hard macro, and every release of the block is
 named by its commit. The releases are listed newest first, each with the runs
 behind its figures.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with every partition reset from the top's
+synchronized core reset, in one new layout of both levels for both grades
+(the plan, section The partitions' reset). A partition whose clock was stopped
+as ``rst_n`` fell is now in reset at the top's edges in reset, so a record
+offered during the reset waits at its port. The top's placement and setup
+repairs bound the partitions' output paths by their boundary budgets. Both
+levels gave SIGNOFF PASS at both grades in runs z13 to z16, and every layout
+check passed in run u6 (run record r12). Its release run has not been run, so
+release 1.6 is not yet named by a commit. Release 1.6 changes every mask
+against release 1.5.
+
 Release 1.5
 -----------
 
