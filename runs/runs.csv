@@ -128,4 +128,4 @@ z14,35616b2,evb_beam,signoff record 125,0.445,0.000,0.102,,0,374374,21186,signof
 z15,0afb473,puppis_evb,signoff record 115,0.911,0.000,0.071,,0,506504,31642,signoff run --record of puppis_evb on the partition's views from z13: SIGNOFF PASS; refused writes 91; coverage 98.9% and 98.5%; mutants 28 of 30 and 18 of 20 (5 28 92 107 survive); 9 of 9 planted faults caught; IR 0.375%; power 69.4 mW
 z16,0afb473,puppis_evb,signoff record 125,0.212,0.000,0.071,,0,506504,31642,signoff run --record of puppis_evb_125 on the partition's views from z14: SIGNOFF PASS; as z15; IR 0.408%; power 75.5 mW
 z17,0afb473,puppis_evb,extra DRC rules,,,,,0,,,signoff run --only drc of signoff/puppis_evb_extra_rules.toml on the release 1.6 top's merged GDS: passed
-u6,57bd242,both,layout checks,0.212,0.000,0.071,,0,,,make signoff-checks in the working build on the layouts of z13 to z16: every level check at both grades passed (flat +0.667/+0.212 ns setup and +0.071 ns hold; IR both levels VDD 0.859/0.934% VSS 0.794/0.863%; idle 7.0%; one beam 37.4%; boundary budgets within, records 1.932 ns and busy 2.781 ns; scan, BIST, x-propagation, clock gating, spares 551 and 1271); correlation within 1% (largest 11.1 ps); layouts match eco/base; run record r12
+u6,57bd242,both,layout checks and hand-off,0.212,0.000,0.071,,0,,,make signoff-checks in the working build on the layouts of z13 to z16: every level check at both grades passed (flat +0.667/+0.212 ns setup and +0.071 ns hold; IR both levels VDD 0.859/0.934% VSS 0.794/0.863%; idle 7.0%; one beam 37.4%; boundary budgets within, records 1.932 ns and busy 2.781 ns; scan, BIST, x-propagation, clock gating, spares 551 and 1271); correlation within 1% (largest 11.1 ps); layouts match eco/base; hand-off passed (views within 1.3 ps of their layouts; every input pin 2000 um2 or more; 2220 pin diodes); run record r12

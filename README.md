@@ -25,8 +25,9 @@ in, drawn from its final GDS (the layout of runs z15 and z16);
 
 The table gives release 1.6: the sign-off figures from its recording runs z13
 and z14 (partition, 115 and 125 MHz) and z15 and z16 (top), and the layout
-checks of run u6, which ran the release's layout checks (`make signoff-checks`)
-on the same layouts and runs in the working build at commit 57bd242. The
+checks of run u6, which ran the release's layout checks and hand-off (`make
+signoff-checks signoff-handoff`) on the same layouts and runs in the working
+build at commit 57bd242. The
 outlines are fixed at RTL freeze (the plan, section RTL freeze), and the
 sign-off limits hold them by goals on die area.
 
@@ -139,11 +140,14 @@ Open:
 
 - The release run of release 1.6, `make signoff SIGNOFF_FLAGS=--release` on a
   clean clone, has not been run: the sign-off runs z13 to z16 used the normal
-  bars, and the hand-off (views, pin table and pin checks) and the release's
-  bad cases were not run on the new layouts to the end. Release 1.6 is not
-  named by a commit, and release 1.5 stays the signed-off release.
+  bars, and the release's bad cases (`make signoff-cases`) were not run on the
+  new layouts to their end. The hand-off and its pin checks passed in the
+  working build (run u6: every view arc within 1.3 ps of its layout, every
+  input pin 2,000 um2 or more, 2,220 pin diodes). Release 1.6 is not named by
+  a commit, and release 1.5 stays the signed-off release.
 - The integration notes still give release 1.5's layout figures (run m12 and
-  runs z8 to z12) where this layout's hand-off has not been written.
+  runs z8 to z12), and the committed pin table (`doc/pin_antenna.rst`) is
+  release 1.5's.
 - The top's functional test ECO (`make eco ECO_CASE=tests/cases/eco_top`)
   stops on the new top: the register block now lies 334 um from the nearest
   free spare flop on the ungated core clock, over the stage's 300 um reach.
