@@ -140,8 +140,10 @@ Open:
 
 - The release run of release 1.6, `make signoff SIGNOFF_FLAGS=--release` on a
   clean clone, has not been run: the sign-off runs z13 to z16 used the normal
-  bars, and the release's bad cases (`make signoff-cases`) were not run on the
-  new layouts to their end. The hand-off and its pin checks passed in the
+  bars. The release's bad cases (`make signoff-cases`) ran in run u6 and all
+  failed as they must but the ECO stage's too-many-spares case, whose patch
+  named the partition's old reset net; its patch is mended and the case
+  fails as it must again, and the other cases were not run again. The hand-off and its pin checks passed in the
   working build (run u6: every view arc within 1.3 ps of its layout, every
   input pin 2,000 um2 or more, 2,220 pin diodes). Release 1.6 is not named by
   a commit, and release 1.5 stays the signed-off release.
