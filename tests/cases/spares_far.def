@@ -52,7 +52,7 @@ COMPONENTS 41 ;
     - spare_c01_tie_2 sg13g2_tielo + FIXED ( 631680 26460 ) FS ;
     - spare_c01_tie_3 sg13g2_tiehi + FIXED ( 633600 26460 ) FS ;
     - clkbuf_0_clk sg13g2_buf_8 + PLACED ( 300000 7560 ) N ;
-    - u_reset_sync.u_bypass sg13g2_mux2_2 + PLACED ( 320160 7560 ) N ;
+    - u_reset_buffer sg13g2_buf_4 + PLACED ( 320160 7560 ) N ;
     - reset_tree_level1_0 sg13g2_buf_4 + PLACED ( 340320 7560 ) N ;
 END COMPONENTS
 PINS 6 ;
@@ -78,9 +78,9 @@ NETS 20 ;
     - spare_c01_high_3 ( spare_c01_tie_3 L_HI ) ( spare_c01_buf A ) ( spare_c01_delay A ) + USE SIGNAL ;
     - spare_c01_gated_clock ( spare_c01_clock_gate GCLK ) ( spare_c01_flop CLK ) + USE CLOCK ;
     - clk ( PIN clk ) ( clkbuf_0_clk A ) + USE CLOCK ;
-    - rst_n ( PIN rst_n ) ( u_reset_sync.u_bypass A0 ) ( u_reset_sync.u_bypass A1 ) + USE SIGNAL ;
-    - test_mode ( PIN test_mode ) ( u_reset_sync.u_bypass S ) + USE SIGNAL ;
-    - reset_root ( u_reset_sync.u_bypass X ) ( reset_tree_level1_0 A ) + USE SIGNAL ;
+    - rst_n ( PIN rst_n ) ( u_reset_buffer A ) + USE SIGNAL ;
+    - test_mode ( PIN test_mode ) + USE SIGNAL ;
+    - reset_root ( u_reset_buffer X ) ( reset_tree_level1_0 A ) + USE SIGNAL ;
     - scan_in ( PIN scan_in ) ( spare_c00_flop SCD ) + USE SIGNAL ;
     - scan_1 ( spare_c00_flop Q ) ( spare_c01_flop SCD ) + USE SIGNAL ;
     - scan_out ( spare_c01_flop Q ) ( PIN scan_out ) + USE SIGNAL ;
