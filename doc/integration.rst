@@ -11,10 +11,11 @@ derivations.
 The macro has two speed grades, 115 MHz and 125 MHz, in one layout. It was
 closed at 125 MHz and signed off at both, so the GDS, LEF, Liberty views and
 netlists are the same for both grades, and the chip chooses the grade by the
-clock that it drives. Figures below are those of release 1.5, from its
-release run m12 (``make signoff`` on a clean clone), unless a row names
-another run. Release 1.5 has new base layers, so a chip that used release
-1.3.1 takes every mask, the GDS and the views again.
+clock that it drives. Figures below are those of release 1.6, from its
+release run m13 (``make signoff`` on a clean clone), unless a row names
+another run. Release 1.6 has new base layers and its pins moved along the
+edges, so a chip that used release 1.5 takes every mask, the GDS and the views
+again and routes to the pins anew.
 
 Macro
 -----
@@ -36,54 +37,54 @@ Pins by edge
 ------------
 
 The table is printed by ``scripts/handoff/pin_map.py`` from the macro's LEF of
-run m12. Positions are pin centres along the edge, from its west or south end.
+run m13. Positions are pin centres along the edge, from its west or south end.
 
 =====  =====================  =========  =========  =====  =========  =======
 Edge   Pins                   Direction  Layer      Count  From (um)  To (um)
 =====  =====================  =========  =========  =====  =========  =======
 north  ``det_data``           input      Metal2     1024   45.60      2714.88
 north  ``VDD (supply taps)``  inout      TopMetal2  3      235.02     2065.44
+north  ``det_ready``          output     Metal2     16     651.36     2109.12
+north  ``det_valid``          input      Metal2     16     683.04     2077.44
 north  ``VSS (supply taps)``  inout      TopMetal2  3      695.04     2525.46
-north  ``det_ready``          output     Metal2     16     855.84     1904.64
-north  ``det_valid``          input      Metal2     16     867.36     1893.12
-east   ``s_axil_araddr``      input      Metal3     12     725.76     1268.40
-east   ``s_axil_awaddr``      input      Metal3     12     727.44     1269.24
-east   ``s_axil_wdata``       input      Metal3     32     838.32     1108.80
+east   ``s_axil_araddr``      input      Metal3     12     725.76     1265.88
+east   ``s_axil_awaddr``      input      Metal3     12     727.44     1264.20
+east   ``s_axil_wdata``       input      Metal3     32     827.40     1162.56
 east   ``m_axis_tdata``       output     Metal3     64     851.76     1151.64
-east   ``m_axis_tlast``       output     Metal3     1      865.20     865.20
-east   ``rst_n``              input      Metal3     1      874.44     874.44
-east   ``m_axis_tvalid``      output     Metal3     1      999.60     999.60
-east   ``m_axis_tready``      input      Metal3     1      1000.44    1000.44
-east   ``s_axil_rdata``       output     Metal3     32     1130.64    1201.20
-east   ``s_axil_wstrb``       input      Metal3     4      1240.68    1243.20
-east   ``s_axil_wvalid``      input      Metal3     1      1247.40    1247.40
-east   ``s_axil_wready``      output     Metal3     1      1248.24    1248.24
-east   ``s_axil_awready``     output     Metal3     1      1249.08    1249.08
-east   ``clk``                input      Metal3     1      1256.64    1256.64
-east   ``axil_clk``           input      Metal3     1      1258.32    1258.32
-east   ``s_axil_arready``     output     Metal3     1      1265.04    1265.04
-east   ``s_axil_arvalid``     input      Metal3     1      1265.88    1265.88
-east   ``s_axil_bvalid``      output     Metal3     1      1270.08    1270.08
-east   ``s_axil_awvalid``     input      Metal3     1      1270.92    1270.92
-east   ``s_axil_rvalid``      output     Metal3     1      1271.76    1271.76
-east   ``s_axil_rresp``       output     Metal3     2      1272.60    1273.44
-east   ``s_axil_rready``      input      Metal3     1      1274.28    1274.28
-east   ``s_axil_bready``      input      Metal3     1      1275.12    1275.12
-east   ``s_axil_bresp``       output     Metal3     2      1275.96    1276.80
-east   ``axil_rst_n``         input      Metal3     1      1277.64    1277.64
+east   ``m_axis_tlast``       output     Metal3     1      963.48     963.48
+east   ``m_axis_tvalid``      output     Metal3     1      970.20     970.20
+east   ``m_axis_tready``      input      Metal3     1      971.04     971.04
+east   ``s_axil_rdata``       output     Metal3     32     1063.44    1159.20
+east   ``rst_n``              input      Metal3     1      1115.52    1115.52
+east   ``s_axil_wstrb``       input      Metal3     4      1201.20    1203.72
+east   ``clk``                input      Metal3     1      1258.32    1258.32
+east   ``axil_clk``           input      Metal3     1      1260.00    1260.00
+east   ``s_axil_wready``      output     Metal3     1      1265.04    1265.04
+east   ``s_axil_awready``     output     Metal3     1      1266.72    1266.72
+east   ``s_axil_arready``     output     Metal3     1      1267.56    1267.56
+east   ``s_axil_awvalid``     input      Metal3     1      1268.40    1268.40
+east   ``s_axil_wvalid``      input      Metal3     1      1269.24    1269.24
+east   ``s_axil_arvalid``     input      Metal3     1      1270.08    1270.08
+east   ``s_axil_bvalid``      output     Metal3     1      1270.92    1270.92
+east   ``s_axil_bresp``       output     Metal3     2      1271.76    1277.64
+east   ``s_axil_bready``      input      Metal3     1      1272.60    1272.60
+east   ``s_axil_rvalid``      output     Metal3     1      1273.44    1273.44
+east   ``s_axil_rresp``       output     Metal3     2      1274.28    1275.96
+east   ``s_axil_rready``      input      Metal3     1      1275.12    1275.12
+east   ``axil_rst_n``         input      Metal3     1      1276.80    1276.80
 south  ``det_data``           input      Metal2     1024   45.60      2714.88
 south  ``VSS (supply taps)``  inout      TopMetal2  3      235.02     2065.44
+south  ``det_ready``          output     Metal2     16     651.36     2109.12
+south  ``det_valid``          input      Metal2     16     683.04     2077.44
 south  ``VDD (supply taps)``  inout      TopMetal2  3      695.04     2525.46
-south  ``det_ready``          output     Metal2     16     855.84     1904.64
-south  ``det_valid``          input      Metal2     16     867.36     1893.12
 west   ``scan_in``            input      Metal3     42     725.76     1277.64
 west   ``scan_out``           output     Metal3     42     739.20     1264.20
-west   ``det_time``           input      Metal3     24     863.52     1126.44
-west   ``mbist_mode``         input      Metal3     1      986.16     986.16
+west   ``det_time``           input      Metal3     24     798.84     1141.56
 west   ``scan_en``            input      Metal3     1      1002.96    1002.96
-west   ``test_mode``          input      Metal3     1      1140.72    1140.72
-west   ``mbist_fail``         output     Metal3     1      1155.00    1155.00
-west   ``mbist_done``         output     Metal3     1      1166.76    1166.76
+west   ``mbist_mode``         input      Metal3     1      1004.64    1004.64
+west   ``mbist_done``         output     Metal3     1      1080.24    1080.24
+west   ``test_mode``          input      Metal3     1      1133.16    1133.16
+west   ``mbist_fail``         output     Metal3     1      1134.84    1134.84
 west   ``scan_clk``           input      Metal3     1      1250.76    1250.76
 =====  =====================  =========  =========  =====  =========  =======
 
@@ -116,9 +117,9 @@ and its wire does not shrink with the clock.
 ``det_*`` and ``m_axis_*`` are timed against ``clk`` and ``s_axil_*`` against
 ``axil_clk``. Each input pin loads the chip through its antenna diode and one
 buffer at the pin, and each clock pin through its diode and its clock cells.
-The typical view gives 4.2 to 41.6 fF at data inputs (``scan_in`` the most),
-13.0 to 15.9 fF at the strobes, 17.8 fF at ``clk``, 19.8 fF at ``axil_clk`` and
-23.0 fF at ``scan_clk`` (run m12). The unread address bits
+The typical view gives 4.2 to 41.2 fF at data inputs (``scan_in`` the most),
+15.3 to 21.0 fF at the strobes, 13.1 fF at ``clk``, 15.3 fF at ``axil_clk`` and
+23.0 fF at ``scan_clk`` (run m13). The unread address bits
 (``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``) reach no gate and load it
 with 3.5 to 4.8 fF of pin and diode. Section Pin loads and antenna diodes
 lists every pin. In release 1.0 the longest wire from a pin to its buffer was
@@ -145,13 +146,13 @@ Nothing in the block checks the phase.
 The block balances its ``axil_clk`` tree against its ``clk`` tree from the
 pins, so the chip must balance the two pins, not the registers. Any skew
 between the pins comes out of the setup and hold margins of the paths between
-the two clocks. In flat timing (run m12) the paths from ``clk`` to
-``axil_clk`` keep at least +3.333 ns of setup and +0.204 ns of hold, and those
-from ``axil_clk`` to ``clk`` +1.254 ns and +0.249 ns, at either grade, so the
-chip may let ``axil_clk`` lag ``clk`` at the pins by up to 0.20 ns and lead it
-by up to 0.24 ns. Flat timing of both levels
-in all modes and corners meets with at least +0.201 ns of setup and +0.073 ns
-of hold at either grade (run m12). The clock uncertainties of the sign-off
+the two clocks. In flat timing (run m13) the paths from ``clk`` to
+``axil_clk`` keep at least +3.481 ns of setup and +0.187 ns of hold, and those
+from ``axil_clk`` to ``clk`` +1.674 ns and +0.252 ns, at either grade, so the
+chip may let ``axil_clk`` lag ``clk`` at the pins by up to 0.18 ns and lead it
+by up to 0.25 ns. Flat timing of both levels
+in all modes and corners meets with at least +0.212 ns of setup and +0.071 ns
+of hold at either grade (run m13). The clock uncertainties of the sign-off
 (0.25 ns for setup, 0.05 ns for hold) already hold jitter and are not part of
 this skew.
 
@@ -220,7 +221,7 @@ since no register setting enlarges the FIFO.
 The list stream's format, a header and the event's records in consecutive
 words, is given in the interface specification, section List output. The
 header leaves at most 10 cycles after its window closes when the output is
-idle (7 measured at both grades, runs z10 and z11).
+idle (7 measured at both grades, run m13).
 
 Resets
 ------
@@ -261,8 +262,8 @@ layout.
 ==========================================  ==========  ==========
 Static IR drop at the bench workload        115 MHz     125 MHz
 ==========================================  ==========  ==========
-Top (runs z10, z11)                         0.381%      0.414%
-Partition (runs z8, z9)                     0.061%      0.066%
+Top (run m13)                               0.375%      0.408%
+Partition (run m13)                         0.087%      0.094%
 ==========================================  ==========  ==========
 
 The two levels added at 1.25 times full load leave the following for the
@@ -271,18 +272,18 @@ chip's grid.
 ==========================================  ==========  ==========  ==========  ==========
 Static IR drop, both levels                 VDD, 115    VSS, 115    VDD, 125    VSS, 125
 ==========================================  ==========  ==========  ==========  ==========
-Added, at 1.25 times full load              0.884%      0.746%      0.961%      0.812%
-Left of the 2% for the chip's grid          1.116%      1.254%      1.039%      1.188%
+Added, at 1.25 times full load              0.859%      0.794%      0.934%      0.863%
+Left of the 2% for the chip's grid          1.141%      1.206%      1.066%      1.137%
 ==========================================  ==========  ==========  ==========  ==========
 
 The added figure takes the worst node of each level and scales it to 1.25
 times full load, so it errs high. Full-load power at the typical corner is
-70.7 mW at 115 MHz and 76.8 mW at 125 MHz (runs z10 and z11). Idle is 6.8% of
-the full-load cell power at both grades and one beam 37.2% (run m12), from
+69.4 mW at 115 MHz and 75.5 mW at 125 MHz (run m13). Idle is 7.0% of
+the full-load cell power at both grades and one beam 37.4% (run m13), from
 bench activity on the routed netlists with their parasitics at each grade's
-clock. The BIST run draws 48.4% of the full-load cell power, and 73.2% with
+clock. The BIST run draws 47.8% of the full-load cell power, and 73.2% with
 the SRAMs, within the 1.25 times full load at which the grids are checked (run
-m12).
+m13).
 
 Test pins
 ---------
@@ -305,7 +306,7 @@ The Func column gives the tie-off in functional operation.
 
 - For scan shift, ``test_mode`` and ``scan_en`` are high and ``scan_clk``
   clocks every flop. The top's ten chains hold 413 or 414 flops and each
-  partition's eight chains 382, so a shift takes 414 ``scan_clk`` cycles.
+  partition's eight chains 381 or 382, so a shift takes 414 ``scan_clk`` cycles.
 - ``mbist_mode`` may change only between two ``clk`` edges at which the core
   is in reset (interface specification, section Resets). To run the BIST, the
   chip raises ``mbist_mode`` during a core reset, releases ``rst_n`` with
@@ -365,8 +366,8 @@ late, at every clock transition of the view's tables and at loads from the
 pin's own capacitance up to the driver's limit (7 to 15 points, each load
 0.6 of the next), so that a load of a few femtofarads is read between close
 points; the other arcs of the top and every arc of the partition's views are
-the writer's. The top's views were within 2.0 ps of their layout and the
-partition's within 2.2 ps (run m12).
+the writer's. The top's views were within 1.8 ps of their layout and the
+partition's within 2.2 ps (run m13).
 
 Spare cells and ECOs
 --------------------
@@ -380,10 +381,10 @@ the clock root and reset.
 =========================================  ==========  ==================
 Spares                                     Partition   Top
 =========================================  ==========  ==================
-Full clusters (15 spares, 4 tie cells)     32          61 (one on
+Full clusters (15 spares, 4 tie cells)     29          59 (one on
                                                        ``axil_clk``)
 Small groups at the edge margins           \-          30 (15 a margin)
-Spare cells, ties included                 608         1,309
+Spare cells, ties included                 551         1,271
 Largest distance from a row site           143.4 um    145.0 um (strip),
                                                        140.1 um (margins)
 =========================================  ==========  ==================
@@ -409,20 +410,26 @@ An ECO is made on a released routed database, with the project's own stage:
    ports, pins and outline, and run the layout checks on the ECO's folder
    (``make eco-signoff`` does both for the test cases).
 
-The test ECOs made on release 1.5's layouts (``make eco`` for each case,
-beside runs z8 to z11) took the following, with the flow's own timing on
-extracted wires at 125 MHz. They were not signed off in release 1.5's run
+The test ECOs made on release 1.6's layouts (``make eco`` for each case, in
+the working build on the layouts of runs z13 to z16) took the following, with
+the flow's own timing on extracted wires at 125 MHz. The top's functional
+change stopped in its edit: the register block lies 334.3 um from the nearest
+free spare flop on the ungated core clock, over the stage's reach of 300 um,
+because each cluster takes the clock of most flops around it and the clusters
+near the register block sit on the units' gated clocks. No ECO was signed off
 (``make eco-signoff`` was not run).
 
 ==================  ==================  ========  =====  =======================
 Change              Spares used         Nets      Stage  Flow's slack at 125 MHz
                                         rerouted  time   before and after, setup
 ==================  ==================  ========  =====  =======================
-Partition flag      2 flops, 9 gates    23        179 s  +0.330 ns, unchanged
-Top flag            2 flops, 12 gates   32        155 s  +0.316 ns, unchanged
-Hold fix            3 delay cells, 1    10        157 s  hold +0.098 ns kept
+Partition flag      2 flops, 9 gates,   28        184 s  +0.447 ns, unchanged
+                    3 buffers
+Top flag            stopped, no spare   \-        \-     \-
+                    flop in reach
+Hold fix            3 delay cells, 1    10        150 s  hold +0.102 ns kept
                     diode
-Two input diodes    2 spare diodes      4         139 s  +0.316 ns, unchanged
+Two input diodes    2 spare diodes      4         176 s  +0.211 ns, unchanged
 ==================  ==================  ========  =====  =======================
 
 Write strobes
