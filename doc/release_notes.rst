@@ -8,16 +8,22 @@ behind its figures.
 Release 1.6
 -----------
 
+Release 1.6 is commit 79734f9, on which ``make signoff
+SIGNOFF_FLAGS=--release`` passed whole from a clean clone with ``build/``
+empty and an empty HOME (run m13, 140 minutes): both layouts rebuilt and held
+to their record, SIGNOFF PASS at the release bars for both levels at both
+grades with every planted fault caught, the extra DRC rules, every layout
+check, the correlation, the hand-off and every bad case.
+
 Release 1.6 is release 1.5 with every partition reset from the top's
 synchronized core reset, in one new layout of both levels for both grades
 (the plan, section The partitions' reset). A partition whose clock was stopped
 as ``rst_n`` fell is now in reset at the top's edges in reset, so a record
 offered during the reset waits at its port. The top's placement and setup
 repairs bound the partitions' output paths by their boundary budgets. Both
-levels gave SIGNOFF PASS at both grades in runs z13 to z16, and every layout
-check passed in run u6 (run record r12). Its release run has not been run, so
-release 1.6 is not yet named by a commit. Release 1.6 changes every mask
-against release 1.5.
+levels gave SIGNOFF PASS at both grades in runs z13 to z16 and m13 (run
+record r12). Release 1.6 changes every mask against release 1.5, and its
+pins moved along the edges (the integration notes, section Pins by edge).
 
 Release 1.5
 -----------

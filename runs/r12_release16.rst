@@ -5,7 +5,7 @@ Release 1.6 is release 1.5 with each partition reset from the top's
 synchronized core reset, laid out again at both levels. This record gives the
 failing case, its cause and fix, the layout runs, and the figures before and
 after. Release 1.5's figures are those of runs z8 to z12 and m12 (run record
-r11). Runs u4 to u6 and z13 to z17 are in ``runs/runs.csv``.
+r11). Runs u4 to u6, z13 to z17 and m13 are in ``runs/runs.csv``.
 
 The failing case
 ----------------
@@ -128,14 +128,43 @@ tree from its pin buffer. The mutant draw shifted by one index: the top's
 survivor 108 of release 1.5 (a merge node forwarding in the cycle after a
 jump) is now 107.
 
+The release run
+---------------
+
+Run m13 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+79734f9, with ``build/`` empty and an empty HOME, and passed whole in 140
+minutes. It rebuilt both layouts, which matched ``eco/base`` (42,162 and
+73,432 cells), and gave the same sign-off, layout check and hand-off figures
+as runs z13 to z16 and u6:
+
+::
+
+    SIGNOFF PASS evb_beam: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS evb_beam_125: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS puppis_evb: 32 passed; not applicable: frozen, rebuilt
+    SIGNOFF PASS puppis_evb_125: 32 passed; not applicable: frozen, rebuilt
+    drc-extra-rules:puppis_evb   PASS
+    checks:levels                PASS
+    checks:correlation           PASS
+    checks:layout-record         PASS
+    handoff                      PASS
+    handoff:pins                 PASS
+    cases                        PASS
+
+The hand-off's views were within 2.2 ps of their layouts in the partition and
+1.8 ps at the top. Run u6's row in ``runs/runs.csv`` had given 1.3 ps, one
+view's figure, and now gives these. The integration notes and the pin table
+carry run m13's figures. Before the run, the spare check's bad case still
+drew the partition's old reset synchronizer and failed on two faults more than
+it plants; its drawing now follows the reset buffer (commit 79734f9), and
+``make ci`` passed whole on a clean clone of that commit.
+
 What failed or went unchecked
 -----------------------------
 
-- The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-  clone, was not run on these layouts, and neither were the hand-off (views
-  and pin checks) and the release's bad cases to their end.
 - The top's functional test ECO stops on the new top for want of a free spare
   flop on the ungated core clock within 300 um of the register block (the
-  nearest is 334 um away). The other three test ECOs pass the stage's checks.
+  nearest is 334.3 um away). The other three test ECOs pass the stage's
+  checks, in the working build. No ECO was signed off.
 - Run u4's ECO tests ran on the first top of the mended sources, before the
   budget bounds.

@@ -13,7 +13,7 @@ p2,1247836,both,3_place power,,,,,,,,idle 5.1% and one beam 35.7% of full-load c
 r2,222a02e,evb_beam,6_final,0.548,0.000,0.215,0,0,327666,17193,relaid out after the merge's late-reference change; extracted
 b3,222a02e,evb_beam,signoff,0.494,0.000,0.074,0,0,327666,17193,SIGNOFF PASS; recorded in runs/signoff.csv; IR drop 0.042%
 t1,49aa584,puppis_evb,final,0.143,0.000,0.060,0,0,427316,22672,routed top; own timing at extraction; TopMetal2 check clean
-c1,49aa584,puppis_evb,signoff,0.105,0.000,0.053,0,0,427316,22672,run 1 on the 20:14 layout: structure, crossings, LVS (diodes), gatesim (bench stall run) and port buffers failed
+c1,49aa584,puppis_evb,signoff,0.105,0.000,0.053,0,0,427316,22672,"run 1 on the 20:14 layout: structure, crossings, LVS (diodes), gatesim (bench stall run) and port buffers failed"
 c2,49aa584,puppis_evb,signoff,0.105,0.000,0.053,0,0,427316,22672,SIGNOFF FAIL on electrical:port_buffers alone (2112 detector ports); LVS and DRC clean; IR drop 0.222%
 t2,fd80bb8,puppis_evb,final,0.565,0.000,0.081,0,0,461046,27837,24.96 um edge margins with rows; every detector port buffered
 c3,fd80bb8,puppis_evb,signoff,0.560,0.000,0.078,0,0,461046,27837,SIGNOFF PASS; recorded in runs/signoff.csv; IR drop 0.336%; levels passed on run b3's GDS
@@ -29,7 +29,7 @@ f2,79655f4,both,flat timing,0.443,0.000,0.055,,,,,flat across the top of c5 and 
 l1,79655f4,both,levels,,,,,,,,on runs b6 and c5: added IR drop VDD 0.726% and VSS 0.633% at 1.25 times full load; worst port-register skew 0.104 ns
 p3,31a2ce5,both,final power,,,,,,,,make checks-final on the layouts of r3 and t3: idle 7.8% and one beam 37.5% of full-load cell power (30.257 mW); BIST run 42.3%
 a1,244a94d,puppis_evb,antenna,,,,,0,,,one-off run of a stricter copy of the kit antenna deck (no diode counted as protection) in KLayout on the merged final.gds of c5: 0 items in 11 minutes; not a project check and not in make
-m1,244a94d,both,make signoff,0.642,0.000,0.055,,0,,,make signoff from a clean clone: synthesis to GDS of both levels, SIGNOFF PASS for both with the record compared, every project check passed; 29 minutes at 8 jobs
+m1,244a94d,both,make signoff,0.642,0.000,0.055,,0,,,"make signoff from a clean clone: synthesis to GDS of both levels, SIGNOFF PASS for both with the record compared, every project check passed; 29 minutes at 8 jobs"
 t4,8986f76,puppis_evb,bench and mutants,,,,,,,,signoff --only bench coverage mutants with the header-latency predictor: latency at most 7 cycles on every measured window of 9 runs (closed by a record or the timeout); mutants 27 of 30 and 20 of 20 (107 caught); coverage 99.2% lines and 98.8% branches
 b7,f958fc0,evb_beam,signoff,0.661,0.000,0.076,,0,327806,17129,SIGNOFF PASS with --record; IR 0.046%; die area goal 911845 of 911900 um2; mutants 30 of 30 and 19 of 20; coverage 98.6% and 98.8%
 c6,f958fc0,puppis_evb,signoff,0.578,0.000,0.078,,0,480979,,SIGNOFF PASS with --record after the port-buffer and slew-repair changes; IR 0.336%; die area goal 5530346 of 5530400 um2; header latency 7; mutants 27 of 30 and 20 of 20; power 61.7 mW
@@ -40,15 +40,15 @@ m2,ff2f3cd,both,make signoff release,0.418,0.000,0.055,,0,,93096,make signoff SI
 a2,ff2f3cd,puppis_evb,antenna,,,,,0,,,one-off run of the stricter copy of the kit antenna deck (no diode counted as protection) on the merged final.gds of m2 (same file as c6): 0 items in 14 minutes; not part of make
 k1,f558577,both,signoff timing at 125 MHz,-0.070,-0.151,,,,,,release 1.0 layouts timed against the 125 MHz configurations: partition -0.039 ns (now[1] to the enable of u_merge.g_level2[0].u_node.u_main_gate; 1 endpoint) and top -0.070 ns (m_axis_tready to u_outfifo.free_words[10]; 3 endpoints); flat timing -0.065 ns (u_regs.primary[0] to u_coinc.stage_place[9])
 k2,before 12bc317,both,route at 125 MHz,0.409,0.000,0.088,0,0,,,first layout closed at 8.00 ns with half-period partition budgets: flow timing partition +0.47 ns and top +0.41 ns; flat +0.159 ns; boundary shares (share 1) 0.697 2.648 3.211 3.349 3.174 2.210 2.250 ns
-k3,before 12bc317,both,route at 125 MHz,0.312,0.000,0.044,0,0,,,partition closed at the share-1 budgets rounded to 50 ps: flat +0.261 ns; shares (share 2) 0.752 2.600 2.998 2.639 3.424 1.780 1.962 ns, two groups over those budgets, so each budget was set 0.25 ns above the larger share
+k3,before 12bc317,both,route at 125 MHz,0.312,0.000,0.044,0,0,,,"partition closed at the share-1 budgets rounded to 50 ps: flat +0.261 ns; shares (share 2) 0.752 2.600 2.998 2.639 3.424 1.780 1.962 ns, two groups over those budgets, so each budget was set 0.25 ns above the larger share"
 k4,2f62fcc,both,route at 125 MHz,0.414,0.000,0.069,0,0,,,planned reset trees and the final budgets: flow timing partition +0.652 ns and top +0.414 ns; every group within its budget; partition reset insertion 1.09 to 1.55 ns against up to 5.3 ns of chains
-d1,2f62fcc,evb_beam,drc with decap,,,,,0,,,one-off kit DRC (main rules) of the partition with sg13g2_decap_8 and _4 placed as fill after routing and again before detailed routing: no M1.b marker either way (2048 metal1_pin_Offgrid markers on the SRAM macros' pin rows and the density rules of an unfilled block in both, as without decap); 16770 decap cells (198563 um2); routing unchanged
+d1,2f62fcc,evb_beam,drc with decap,,,,,0,,,"one-off kit DRC (main rules) of the partition with sg13g2_decap_8 and _4 placed as fill after routing and again before detailed routing: no M1.b marker either way (2048 metal1_pin_Offgrid markers on the SRAM macros' pin rows and the density rules of an unfilled block in both, as without decap); 16770 decap cells (198563 um2); routing unchanged"
 f3,a8d495b,both,flat timing at placement,0.156,0.000,0.057,,,,,flat timing at 125 MHz on the placed databases of both levels (stage 4_cts) with wires estimated from placement: func and bist slow +0.156 ns; hold +0.057 ns (shift fast); 2502 constant nets without estimated wires accepted
 b9,a8d495b,evb_beam,signoff,0.645,0.000,0.059,,0,332852,17430,SIGNOFF PASS with --record at 115 MHz on the release 1.1 layout; IR 0.045%; power 11.1 mW; mutants 30 of 30 and 19 of 20
 g1,a8d495b,evb_beam,signoff 125,0.580,0.000,0.059,,0,332852,17430,SIGNOFF PASS with --record at 125 MHz (evb_beam_125.toml) on the same layout; IR 0.049%; power 12.1 mW at the 8.00 ns bench; mutants 30 of 30 and 19 of 20
 c8,a8d495b,puppis_evb,signoff,1.020,0.000,0.084,,0,461739,,SIGNOFF PASS with --record at 115 MHz on the release 1.1 layout; IR 0.353%; power 61.9 mW; header latency 7; mutants 27 of 30 and 20 of 20
 h1,a8d495b,puppis_evb,signoff 125,0.320,0.000,0.084,,0,461739,,SIGNOFF PASS with --record at 125 MHz (puppis_evb_125.toml) on the same layout; IR 0.384%; power 67.3 mW at the 8.00 ns bench; header latency 7; mutants 27 of 30 and 20 of 20
-k5,96bfa5a,both,boundary budgets,0.330,0.000,0.068,,,,,flat timing of the b9 and c8 layouts at 125 MHz passed (+0.330/+0.068 ns) but make boundary-budgets failed: the top took 4.145 ns of ts_now into u_beam3 against the partition's 3.70 ns budget (shares 0.695 2.419 3.077 3.587 4.145 1.981 2.216 ns); every budget was then set 0.5 ns above the largest share of k2 to k5, and the layout and its sign-off were redone
+k5,96bfa5a,both,boundary budgets,0.330,0.000,0.068,,,,,"flat timing of the b9 and c8 layouts at 125 MHz passed (+0.330/+0.068 ns) but make boundary-budgets failed: the top took 4.145 ns of ts_now into u_beam3 against the partition's 3.70 ns budget (shares 0.695 2.419 3.077 3.587 4.145 1.981 2.216 ns); every budget was then set 0.5 ns above the largest share of k2 to k5, and the layout and its sign-off were redone"
 b10,4941b60,evb_beam,signoff,0.686,0.000,0.083,,0,330243,17100,SIGNOFF PASS with --record at 115 MHz on the release 1.1 layout; IR 0.047%; power 11.15 mW; mutants 30 of 30 and 19 of 20; coverage 98.6% and 98.8%
 g2,4941b60,evb_beam,signoff 125,0.201,0.000,0.083,,0,330243,17100,SIGNOFF PASS with --record at 125 MHz on the same layout; worst setup path on a boundary group at its flat budget; IR 0.051%; power 12.13 mW at the 8.00 ns bench; mutants 30 of 30 and 19 of 20
 c9,4941b60,puppis_evb,signoff,0.645,0.000,0.082,,0,469200,,SIGNOFF PASS with --record at 115 MHz on the release 1.1 layout; IR 0.345%; power 62.3 mW; header latency 7; mutants 27 of 30 and 20 of 20; coverage 99.2% and 98.8%
@@ -59,7 +59,7 @@ c10,fc99563,puppis_evb,signoff release,0.645,0.000,0.082,,0,469200,,signoff run 
 h3,fc99563,puppis_evb,signoff release 125,0.230,0.000,0.082,,0,469200,,signoff run --release of puppis_evb_125.toml with its own --out on the layout of h2: SIGNOFF PASS (record within 2%)
 x2,fc99563,puppis_evb,drc extra rules,,,,,0,,,make signoff-extra-rules on the merged final.gds of c9: the kit's main and extra DRC rules passed with no marker (47 minutes beside other runs)
 f4,fc99563,both,flat timing at placement,0.026,0.000,0.033,,,,,flat timing on the placed databases of the release 1.1 layout (stage 4_cts) with estimated wires: +0.026/+0.033 ns at 125 MHz and +0.473/+0.033 ns at 115 MHz; passes once inverters and delay cells on tie nets count as constant (0a1d202)
-m3,fc99563,both,make signoff release,0.090,0.000,0.053,,0,,92407,make signoff SIGNOFF_FLAGS=--release on a clean clone with build/ empty in 67 minutes at 8 jobs: layouts byte for byte those of b10 and c9; all four configurations SIGNOFF PASS at the release bars; every project check passed at both grades (flat +0.490/+0.053 ns at 115 MHz and +0.090/+0.053 ns at 125 MHz; port skew 0.129 ns; added IR VDD 0.791/0.860% VSS 0.628/0.683%; idle 7.4% one beam 37.2% BIST 43.9% at both grades; boundary groups within budget by 0.43 ns or more); the hand-off's view check failed on the top's shift views at test_mode (0.34 to 0.56 ns), a fault of the check
+m3,fc99563,both,make signoff release,0.090,0.000,0.053,,0,,92407,"make signoff SIGNOFF_FLAGS=--release on a clean clone with build/ empty in 67 minutes at 8 jobs: layouts byte for byte those of b10 and c9; all four configurations SIGNOFF PASS at the release bars; every project check passed at both grades (flat +0.490/+0.053 ns at 115 MHz and +0.090/+0.053 ns at 125 MHz; port skew 0.129 ns; added IR VDD 0.791/0.860% VSS 0.628/0.683%; idle 7.4% one beam 37.2% BIST 43.9% at both grades; boundary groups within budget by 0.43 ns or more); the hand-off's view check failed on the top's shift views at test_mode (0.34 to 0.56 ns), a fault of the check"
 m4,f2c1107,both,handoff,,,,,,,,make handoff in the clone of m3 after the view check counted clock-gating checks: every view within 10 ps (1.3 ps partition; top 5.1 ps functional and 7.7 ps shift); hand-off built
 n1,4a19120,both,layout with spares and checks,0.291,0.000,0.047,,0,,95777,layouts with spare clusters (30 partition; 57 and 30 margin groups top) and top diodes by need (21) built by make top gds abstract; make signoff SIGNOFF_FLAGS=--record then the project checks: flat +0.691/+0.047 ns at 115 MHz and +0.291/+0.047 ns at 125 MHz; port skew 0.211 ns; added IR VDD 0.823/0.895% VSS 0.676/0.735%; idle 7.8% one beam 37.8% BIST 46.5% at both grades; boundary groups within budget by 0.136 ns or more; spares within 143.4 um (partition) 145.0 um (strip) 140.1 um (margins); check-scan and check-power failed first on the spares and passed after their fixes (14141df and 357c0d1; see r6); handoff views within 8.8 ps
 b12,4a19120,evb_beam,signoff record 115,0.852,0.000,0.079,,0,339598,,signoff run --record of evb_beam.toml on the layout of n1: SIGNOFF PASS
@@ -77,7 +77,7 @@ e6,87ab553,puppis_evb,eco signoff 125,0.410,0.000,0.069,,0,,,signoff run --recor
 e7,4a19120,evb_beam,eco signoff 115,0.852,0.000,0.079,,0,,,signoff run --record of eco_hold.toml with the case constraint: SIGNOFF PASS; the three case endpoints +0.094/+0.159/+0.230 ns at the fast corner (-0.178/-0.109/-0.087 ns on the released layout); nets rerouted 11
 e8,4a19120,evb_beam,eco signoff 125,0.355,0.000,0.079,,0,,,signoff run --record of eco_hold_125.toml: SIGNOFF PASS
 e9,87ab553,both,eco layout checks,0.291,0.000,0.047,,,,,make eco-signoff layout checks on each test ECO at both grades: all passed; flat +0.691/+0.291 ns setup and +0.047 ns hold in every case; port skew 0.211 ns (partition and hold cases) and 0.224 ns (top case); added IR VDD 0.823/0.895% VSS 0.676/0.735%; idle 7.8% and one beam 37.8%; boundary budgets within by 0.135 ns or more (the top case moves register_answer from 3.041 to 3.510 ns against 4.10)
-e10,d43ea4c,both,eco benches,,,,,,,,simulator runs (seed 1) of each test change's bench: eco_beam 12 of 12 on the changed RTL and fails fifo_full on the released RTL; eco_top 11 of 11 and fails registers on the released RTL; the released top bench fails stall on the changed partition, so eco_beam carries its own copy of the top bench
+e10,d43ea4c,both,eco benches,,,,,,,,"simulator runs (seed 1) of each test change's bench: eco_beam 12 of 12 on the changed RTL and fails fifo_full on the released RTL; eco_top 11 of 11 and fails registers on the released RTL; the released top bench fails stall on the changed partition, so eco_beam carries its own copy of the top bench"
 m5,e2b38bb,both,make signoff release,0.291,0.000,0.047,,0,,95777,make signoff SIGNOFF_FLAGS=--release on a clean clone of e2b38bb with build/ empty and an empty HOME in 100 minutes at 8 jobs (beside the ECO sign-offs and CI): layouts byte for byte those of n1; all four configurations SIGNOFF PASS at the release bars with every record within 2%; every project check passed at both grades; spare check passed; hand-off built with every view within 8.8 ps
 w0,a6b0578,puppis_evb,eco stage,0.406,0.000,0.087,,0,,,make eco ECO_CASE=eco/partial_writes on the release 1.2 top: 1 changed point (u_axil.word_addr[9]/D); 9 spare gates and 5 spare buf_4 from clusters c17 c28 c29 c32 c40 c41; nets rerouted 35 (21 released; 14 new); 0 cells added removed resized or moved; 0 antenna violations and 0 route DRC markers; changed netlist equal to the patched RTL's; two runs gave the same DEF and GDS byte for byte (an earlier run before the cone order fix mapped 6 buffers and repaired one antenna violation with spare_c28_diode); slack of the stage's own timing at 125 MHz
 w1,fe7388c,puppis_evb,eco signoff 115,0.811,0.000,0.069,,0,,25006,signoff run --record of partial_writes.toml: SIGNOFF PASS; frozen base layers ports pins outline unchanged; cells added removed resized moved 0; nets rerouted 35; refused writes 91; planted refusal-off fault caught; a first run on the bench of e9841d0 failed gatesim (strobes run from all ones)
@@ -99,7 +99,7 @@ x6,f18da4a,both,eco handoff,,,,,,,,make release-131-handoff and release-131-case
 x7,1572017,puppis_evb,eco bench,,,,,,,,simulator runs of the testbench patched for release 1.3.1: the holdoff run passes 40 of 40 seeds in the project's simulator and 40 of 40 in Verilator with 110 and 140 late records in all; all 12 sign-off runs pass in 11.0 s; two RTL copies with late records miscounted or dropped fail it; registers and strobes share one run with 1099 checks
 x8,3b89900,puppis_evb,release 1.3 record,,,,,,,,make release13-record on the release 1.3 top (w0 repeated byte for byte in m6 and m7): 38 layers and 69061 cells; make check-release13-case with spare_c17_nand2_1 moved one site fails in the DEF and the GDS
 m8,3f53174,both,make signoff release,,,,,,,,make signoff SIGNOFF_FLAGS=--release on a clean clone of 3f53174: the changed top's sign-off failed at both grades because the rule that writes the partition's views stood before the list of views was known and wrote none in a clean build; stopped after 68 minutes; fixed in e0c827b
-m9,e0c827b,both,make signoff release,0.291,0.000,0.047,,0,,95777,make signoff SIGNOFF_FLAGS=--release on a clean clone of e0c827b with build/ empty and an empty HOME in 150 minutes (CI beside it for the first 100): rebuilt release 1.2 layouts and the release 1.3 top matched their records; both partition and both release 1.2 top configurations and both release 1.3.1 configurations SIGNOFF PASS at the release bars; the partition's views the same byte for byte as x6's; extra DRC rules passed; checks of both releases passed; the hand-off failed only on the two late arcs of the top's shift views at the slow corner (10.7 and 11.0 ps; both grades; both timers); the bad cases failed only on the spare count by pass, which read release 1.3's inventory that a clean build does not make
+m9,e0c827b,both,make signoff release,0.291,0.000,0.047,,0,,95777,"make signoff SIGNOFF_FLAGS=--release on a clean clone of e0c827b with build/ empty and an empty HOME in 150 minutes (CI beside it for the first 100): rebuilt release 1.2 layouts and the release 1.3 top matched their records; both partition and both release 1.2 top configurations and both release 1.3.1 configurations SIGNOFF PASS at the release bars; the partition's views the same byte for byte as x6's; extra DRC rules passed; checks of both releases passed; the hand-off failed only on the two late arcs of the top's shift views at the slow corner (10.7 and 11.0 ps; both grades; both timers); the bad cases failed only on the spare count by pass, which read release 1.3's inventory that a clean build does not make"
 m9b,6c96ec3,both,release bad cases,,,,,,,,make release-131-cases on m9's build after the spare count's case was changed to read the changed top's inventory: every case failed as it must (17 cases)
 y0,6e76fd5,both,eco handoff,,,,,,,,make release-131-handoff on the build of runs x0 to x8 with the top's output delay tables timed on its layout: every view check session of both levels at both grades passed in both timers (partition 2.1 ps and top 3.6 ps largest difference; optimism 0.7 and 3.4 ps); mbist_done and mbist_fail late rise agree with the layout to 0.0 ps at slew 0; the partition's views byte for byte those of m9; strobe pins unchanged (12630 um2 or more); run record r9
 y1,6e76fd5,both,release bad cases,,,,,,,,make release-131-cases on the same build: every case failed as it must (18 cases) including output-tables-case (one measured point of mbist_fail dropped stops the view)
@@ -128,4 +128,5 @@ z14,35616b2,evb_beam,signoff record 125,0.445,0.000,0.102,,0,374374,21186,signof
 z15,0afb473,puppis_evb,signoff record 115,0.911,0.000,0.071,,0,506504,31642,signoff run --record of puppis_evb on the partition's views from z13: SIGNOFF PASS; refused writes 91; coverage 98.9% and 98.5%; mutants 28 of 30 and 18 of 20 (5 28 92 107 survive); 9 of 9 planted faults caught; IR 0.375%; power 69.4 mW
 z16,0afb473,puppis_evb,signoff record 125,0.212,0.000,0.071,,0,506504,31642,signoff run --record of puppis_evb_125 on the partition's views from z14: SIGNOFF PASS; as z15; IR 0.408%; power 75.5 mW
 z17,0afb473,puppis_evb,extra DRC rules,,,,,0,,,signoff run --only drc of signoff/puppis_evb_extra_rules.toml on the release 1.6 top's merged GDS: passed
-u6,57bd242,both,layout checks and hand-off,0.212,0.000,0.071,,0,,,make signoff-checks in the working build on the layouts of z13 to z16: every level check at both grades passed (flat +0.667/+0.212 ns setup and +0.071 ns hold; IR both levels VDD 0.859/0.934% VSS 0.794/0.863%; idle 7.0%; one beam 37.4%; boundary budgets within, records 1.932 ns and busy 2.781 ns; scan, BIST, x-propagation, clock gating, spares 551 and 1271); correlation within 1% (largest 11.1 ps); layouts match eco/base; hand-off passed (views within 1.3 ps of their layouts; every input pin 2000 um2 or more; 2220 pin diodes); run record r12
+u6,57bd242,both,layout checks and hand-off,0.212,0.000,0.071,,0,,,"make signoff-checks in the working build on the layouts of z13 to z16: every level check at both grades passed (flat +0.667/+0.212 ns setup and +0.071 ns hold; IR both levels VDD 0.859/0.934% VSS 0.794/0.863%; idle 7.0%; one beam 37.4%; boundary budgets within, records 1.932 ns and busy 2.781 ns; scan, BIST, x-propagation, clock gating, spares 551 and 1271); correlation within 1% (largest 11.1 ps); layouts match eco/base; hand-off passed (views within 2.2 ps of their layouts in the partition and 1.8 ps at the top; every input pin 2000 um2 or more; 2220 pin diodes); run record r12"
+m13,79734f9,both,make signoff release,0.212,0.000,0.071,,0,,,make signoff SIGNOFF_FLAGS=--release on a clean clone of 79734f9 with build/ empty and an empty HOME in 140 minutes: passed whole; layouts rebuilt and matched eco/base (42162 and 73432 cells); all four configurations SIGNOFF PASS at the release bars (partition +0.673/+0.445 ns and top +0.911/+0.212 ns setup; hold +0.102 and +0.071 ns) with all planted faults caught (nine at the top and two in the partition); extra DRC rules; every level check at both grades (flat +0.667/+0.212 ns setup and +0.071 ns hold; IR VDD 0.859/0.934% VSS 0.794/0.863%; idle 7.0%; one beam 37.4%; records 1.932 ns and busy 2.781 ns within budget); correlation (largest 11.1 ps at detailed route); hand-off (views within 2.2 ps partition and 1.8 ps top; every input pin 8347.0 um2 or more); every bad case failed as it must; names release 1.6

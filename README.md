@@ -9,25 +9,26 @@ times, and a top, `puppis_evb`. One layout serves two speed grades, 115 MHz
 and 125 MHz. Main builds release 1.6: release 1.5 with every partition reset
 from the top's synchronized core reset, so that a partition whose clock was
 stopped is in reset at the same edges as the top, laid out again at both
-levels (section Release 1.6). Both levels of release 1.6 give SIGNOFF PASS at
-both grades in their recording runs z13 to z16. Its release run, `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone, has not been run, so release 1.6 is
-not named by a commit yet. Release 1.5, commit c6a1f46, is the signed-off
-release (`doc/release_notes.rst`).
+levels (section Release 1.6). Release 1.6 is signed off: it is commit
+79734f9, on which `make signoff SIGNOFF_FLAGS=--release` passed whole from a
+clean clone with `build/` empty and an empty HOME (run m13, 140 minutes). The
+commits after it change documents only (`doc/release_notes.rst`).
 
 ![Routed top: four partitions and their SRAMs outlined, the histogram SRAMs at the west end and the output FIFO SRAMs at the east end of the middle strip](doc/images/puppis_evb_routed.png)
 
 The picture shows release 1.6's routed top with its four partitions merged
-in, drawn from its final GDS (the layout of runs z15 and z16);
+in, drawn from its final GDS (the layout of runs z15, z16 and m13);
 `make readme-image` draws it.
 
 ## Targets and results
 
-The table gives release 1.6: the sign-off figures from its recording runs z13
-and z14 (partition, 115 and 125 MHz) and z15 and z16 (top), and the layout
-checks of run u6, which ran the release's layout checks and hand-off (`make
-signoff-checks signoff-handoff`) on the same layouts and runs in the working
-build at commit 57bd242. The
+The table gives release 1.6. Its release run m13 rebuilt both layouts from a
+clean clone, matched them to their record, and gave SIGNOFF PASS at the
+release bars for all four configurations with the same figures as the
+recording runs z13 and z14 (partition, 115 and 125 MHz) and z15 and z16 (top).
+Its layout checks, correlation and hand-off gave the same figures as run u6,
+which ran them in the working build at commit 57bd242. Rows name the run that
+first gave each figure. The
 outlines are fixed at RTL freeze (the plan, section RTL freeze), and the
 sign-off limits hold them by goals on die area.
 
@@ -40,8 +41,9 @@ sign-off limits hold them by goals on die area.
 |---|---|---|---|---|
 | `evb_beam` sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | z13, z14 |
 | `puppis_evb` sign-off on the partition's views from its runs | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | z15, z16 |
-| Sign-off at the release bars on a clean clone (`make signoff SIGNOFF_FLAGS=--release`) | passes whole | not run | not run | \- |
-| Rebuilt layouts against their record (`eco/base`) | no difference | 42,162 and 73,432 cells match | same layouts | u6, `make check-base` |
+| Sign-off at the release bars on a clean clone (`make signoff SIGNOFF_FLAGS=--release`) | passes whole | passes, 140 minutes | passes | m13, commit 79734f9 |
+| Rebuilt layouts against their record (`eco/base`) | no difference | 42,162 and 73,432 cells match | same layouts | u6, m13 |
+| Hand-off views against their layouts, every arc | within 10 ps | partition 2.2 ps, top 1.8 ps | same views | u6, m13 |
 | Idle partitions through a core reset (`resets` run): `det_ready` low from l3 to h2, offers taken after h2 | 12 resets, 24 records | 24 of 24 after h2, 69 edges judged | same RTL | z15, z16 |
 | Refused writes checked by the testbench | >= 75 | 91 | 91 | z15, z16 |
 | Hold-off lowered under load (`holdoff` run) | every record delivered, late counts as specified | passes | passes | z15, z16 |
@@ -61,7 +63,7 @@ sign-off limits hold them by goals on die area.
 | Partition static IR drop | <= 0.6% | 0.087% | 0.094% | z13, z14 |
 | Top static IR drop | <= 1.0% | 0.375% | 0.408% | z15, z16 |
 | Both levels added, at 1.25 times full load | <= 2% per rail | VDD 0.859%, VSS 0.794% | VDD 0.934%, VSS 0.863% | u6, `make check-ir-levels` |
-| DRC of the top's merged GDS with the kit's extra rules | no marker | none | same layout | z17 |
+| DRC of the top's merged GDS with the kit's extra rules | no marker | none | same layout | z17, m13 |
 | Partition utilization (cells over core less macros) | reported | 64.0% routed | same layout | u4, `scripts/check_floorplan.py --routed` |
 | Header latency from window close, every uncontended window | <= 10 cycles | 7 cycles | 7 cycles | z15, z16 (testbench) |
 | List throughput at full load | one word per cycle | 0.986 | 0.986 | z15, z16 (testbench) |
@@ -108,14 +110,15 @@ plan, section The partitions' reset; run record r12).
   partition output path by its budget (`flow/puppis_evb/budgets.tcl`).
 
 The mend has a testbench check that failed before it and two planted faults
-that undo it. No ECO or metal change was made; the ECO stage's scripts and
-test cases stay as they were.
+that undo it. No ECO or metal change was made. The ECO stage's scripts stay as
+they were; its too-many-spares case names the partition's new reset net.
 
 | Target | Builds |
 |---|---|
 | `make signoff SIGNOFF_FLAGS=--release` | the release: both levels built, their sign-off at both grades with the partition's views from its runs, the kit's extra DRC rules on the top's GDS, every layout check at both grades, the correlation, the layouts against their record, the hand-off in `build/handoff` with the pin checks, and the release's bad cases |
 
-Release 1.5 is commit c6a1f46, and release 1.3.1 commit 6e76fd5. Each is
+Release 1.6 is commit 79734f9, release 1.5 commit c6a1f46, and release 1.3.1
+commit 6e76fd5. Each is
 rebuilt with `git checkout` of its commit and `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone with `build/` empty
 (`doc/release_notes.rst`).
@@ -124,42 +127,36 @@ SIGNOFF_FLAGS=--release` in a clean clone with `build/` empty
 
 Closed:
 
-- Release 1.6's layouts of both levels: SIGNOFF PASS at both grades in the
-  recording runs z13 to z16, and the kit's extra DRC rules on the top's merged
-  GDS (z17).
+- Release 1.6, commit 79734f9: its release run m13 passed whole on a clean
+  clone. Both layouts were rebuilt and matched `eco/base`; all four
+  configurations gave SIGNOFF PASS at the release bars, with every planted
+  fault caught (nine at the top, two in the partition); the kit's extra DRC
+  rules passed on the top's merged GDS; every layout check passed at both
+  grades, and the correlation; the hand-off passed, with its pin checks; and
+  every bad case of the release failed as it must.
 - The fault of release 1.5's partition reset, with a testbench check that
   failed before its mend and two planted faults that undo it.
-- Every layout check of the release at both grades, the correlation and the
-  layouts against their record (run u6, in the working build).
 - The four mutants that survived release 1.3.1 are caught by the project's
   check at the SRAM macros' and partitions' pins.
 - The project's own checks, each seen to fail on a bad input in
-  `tests/cases`.
+  `tests/cases`. `make ci` passed whole (16 of 16 steps) on a clean clone of
+  79734f9 with an empty HOME, at 4 jobs beside run m13 (64 minutes).
+- The integration notes' layout figures and the pin table
+  (`doc/pin_antenna.rst`) are release 1.6's, from run m13.
 
 Open:
 
-- The release run of release 1.6, `make signoff SIGNOFF_FLAGS=--release` on a
-  clean clone, has not been run: the sign-off runs z13 to z16 used the normal
-  bars. The release's bad cases (`make signoff-cases`) ran in run u6 and all
-  failed as they must but the ECO stage's too-many-spares case, whose patch
-  named the partition's old reset net; its patch is mended and the case
-  fails as it must again, and the other cases were not run again. The hand-off and its pin checks passed in the
-  working build (run u6: every view arc within 1.3 ps of its layout, every
-  input pin 2,000 um2 or more, 2,220 pin diodes). Release 1.6 is not named by
-  a commit, and release 1.5 stays the signed-off release.
-- The integration notes still give release 1.5's layout figures (run m12 and
-  runs z8 to z12), and the committed pin table (`doc/pin_antenna.rst`) is
-  release 1.5's.
 - The top's functional test ECO (`make eco ECO_CASE=tests/cases/eco_top`)
-  stops on the new top: the register block now lies 334 um from the nearest
-  free spare flop on the ungated core clock, over the stage's 300 um reach.
-  The partition's test ECO, the hold fix and the diode kind pass the stage's
-  own checks on the new layouts. `make eco-signoff` was not run.
+  stops on the new top: the register block now lies 334.3 um from the
+  nearest free spare flop on the ungated core clock, over the stage's 300 um
+  reach. The partition's test ECO, the hold fix and the diode kind pass the
+  stage's own checks on the new layouts, in the working build. `make
+  eco-signoff` was not run.
 - Mutants 92 in the partition (the SRAM read enable during writes) and 5 and
   28 at the top still count as survivors in sign-off's mutant check, because
   its bench may not reach inside the design, where they differ;
   `signoff/pending` holds them in rows starting `tool:`, tried again in runs
-  z13 to z16, and `make check-macro-pins` with its cases stands in.
+  z13 to z16 and m13, and `make check-macro-pins` with its cases stands in.
 - Two mutants survive sign-off's mutant check within its bars, and no test
   was found for them: 2 in the partition and 92 at the top keep the clamp
   armed after a record has been written unclamped, which differs only after
