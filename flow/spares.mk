@@ -27,8 +27,10 @@ check-spares-case: scripts/check_spares.py tests/cases/spares_far.def
 	@$(PYTHON) scripts/check_spares.py tests/cases/spares_far.def $(foreach lef,$(BEAM_LEFS),--lef $(lef)) \
 	  --inventory $(SPARES_DIR)/spares_far.csv > $(SPARES_DIR)/spares_far.txt 2>&1; \
 	status=$$?; cat $(SPARES_DIR)/spares_far.txt; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL: 14 faults$$' $(SPARES_DIR)/spares_far.txt && \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: 15 faults$$' $(SPARES_DIR)/spares_far.txt && \
 	  grep -q '^fault: spare_c01_buf is sg13g2_buf_2, its role wants sg13g2_buf_4$$' $(SPARES_DIR)/spares_far.txt && \
+	  grep -q '^fault: flop u_far_flop on clock root clk has [0-9.]* um to the nearest spare flop on its root, over 150 um$$' \
+	    $(SPARES_DIR)/spares_far.txt && \
 	  [ "$$(grep -c '^fault: core: the site at ([0-9.]*, [0-9.]*) um is [0-9.]* um from the nearest [a-z0-9_]* spare, over 150 um$$' \
 	    $(SPARES_DIR)/spares_far.txt)" -eq 13 ]; then \
 	  echo "the spare check failed on tests/cases/spares_far.def, as it must"; \

@@ -45,6 +45,9 @@ RESET_ROOTS = {
 DOMAINS = ("clk", "axil_clk")
 INPUT_PIN = {"buf": "A", "inv": "A", "gate": "CLK", "mux": "A0"}
 
+# Every flop of the design has a spare flop on its own clock root within the limit.
+FLOP_CELL = re.compile(r"sg13g2_s?dfrbpq?_\d+")
+
 # Physical cells are left out of the share, antenna diodes are counted.
 PHYSICAL = re.compile(r"sg13g2_(fill|decap)_\d+")
 
@@ -449,6 +452,49 @@ def check_distances(regions, spares, faults):
     return table
 
 
+# SPARE FLOPS BY CLOCK ROOT
+def centre_of(component, macros):
+    width, height = macros[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return component["x"] + width / 2, component["y"] + height / 2
+
+
+def check_flop_reach(design, macros, netlist, spares, roots, faults):
+    """For each clock root, its flops, its spare flops and the largest distance from one of
+    its flops to the nearest spare flop on the same root."""
+    spare_flops = collections.defaultdict(list)
+    for name, spare in spares.items():
+        if spare["role"] == "flop" and spare["x"] is not None and roots.get(name, "-") != "-":
+            spare_flops[roots[name]].append((spare["x"], spare["y"]))
+    worst = {}
+    counts = collections.Counter()
+    for name, component in sorted(design["components"].items()):
+        if name.startswith("spare_") or not FLOP_CELL.fullmatch(component["master"]):
+            continue
+        if component["x"] is None:
+            faults.append(f"flop {name} is not placed")
+            continue
+        root, domain, _ = netlist.trace_clock(netlist.net_of.get((name, "CLK")))
+        if root is None:
+            faults.append(f"flop {name} CLK reaches no clock root: {domain}")
+            continue
+        counts[root] += 1
+        x, y = centre_of(component, macros)
+        distance = min((math.hypot(x - sx, y - sy) for sx, sy in spare_flops.get(root, [])), default=math.inf)
+        if root not in worst or distance > worst[root][0]:
+            worst[root] = (distance, name)
+    table = []
+    for root in sorted(counts):
+        distance, name = worst[root]
+        table.append((root, counts[root], len(spare_flops.get(root, [])), distance, name))
+        if distance > LIMIT_UM:
+            where = "no spare flop" if math.isinf(distance) else f"{distance:.1f} um"
+            faults.append(f"flop {name} on clock root {root} has {where} to the nearest spare flop on its "
+                          f"root, over {LIMIT_UM:g} um")
+    return table
+
+
 # SHARE
 def share(design, macros):
     counted = area = spare_count = spare_area = 0
@@ -489,6 +535,7 @@ def main():
     spares, clusters = read_spares(design, macros, faults)
     flops, roots = check_clocks(netlist, clusters, level, faults)
     table = check_distances(regions, spares, faults)
+    reach = check_flop_reach(design, macros, netlist, spares, roots, faults)
     for name, spare in spares.items():
         spare["state"] = spare_state(name, spare, netlist)
         spare["region"] = region_of(spare, regions)
@@ -511,6 +558,12 @@ def main():
     print(f"{'cluster':12} {'domain':9} {'clock root':32} reset root")
     for cluster, domain, root, reset in flops:
         print(f"{cluster:12} {domain:9} {root:32} {reset}")
+    print("")
+    print(f"Largest distance from a flop's centre to the centre of the nearest spare flop on its clock root, "
+          f"limit {LIMIT_UM:g} um")
+    print(f"{'clock root':32} {'flops':>6} {'spares':>6} {'worst_um':>9}  flop")
+    for root, count, spare_count, distance, name in reach:
+        print(f"{root:32} {count:6} {spare_count:6} {distance:9.1f}  {name}")
     print("")
     print("Spares taken by changes, by region")
     print(f"{'region':14} {'spares':>6} {'used':>5} {'free':>5}  used")

@@ -92,6 +92,57 @@ proc stitch_scan_chains {chains scan_in scan_out first_stage_pattern} {
   return $lengths
 }
 
+# A flop placed after stitching joins the chain of the nearest chain flop, right after it.
+# That flop must not end its chain, so the chain keeps its last flop.
+proc join_scan_chains {names} {
+  set block [ord::get_db_block]
+  set chain_flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_sdfrbpq?_\d+$} [[$inst getMaster] getName]] && [$inst getName] ni $names} {
+      set net [[$inst findITerm Q] getNet]
+      if {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        lassign [$inst getLocation] x y
+        lappend chain_flops [list $inst $x $y]
+      }
+    }
+  }
+  foreach name $names {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set best 1e30
+    foreach flop $chain_flops {
+      set distance [expr {hypot([lindex $flop 1] - $x, [lindex $flop 2] - $y)}]
+      if {$distance < $best} {
+        set nearest [lindex $flop 0]
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} {
+      error "no chain flop for $name to follow"
+    }
+    set previous [[$nearest findITerm Q] getNet]
+    set next {}
+    foreach iterm [$previous getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
+        lappend next $iterm
+      }
+    }
+    if {[llength $next] != 1} {
+      error "[$nearest getName] feeds [llength $next] scan inputs, one expected"
+    }
+    set output [[$inst findITerm Q] getNet]
+    if {$output eq "NULL"} {
+      set output [odb::dbNet_create $block "scan_[$inst getName]"]
+      [$inst findITerm Q] connect $output
+    }
+    [$inst findITerm SCD] connect $previous
+    [lindex $next 0] connect $output
+    lappend chain_flops [list $inst $x $y]
+  }
+  puts "Joined [llength $names] flops to the scan chains"
+}
+
 # The scan output port takes the last flop's net. The tie cell that held the port low in
 # the RTL goes with its net.
 proc connect_scan_output {block port net} {

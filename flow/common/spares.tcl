@@ -533,6 +533,59 @@ proc spares::cover {prefix kind boxes radius rows obstacles_var flops scan_enabl
   return $centres
 }
 
+# CLUSTERS BY CLOCK ROOT
+# A new register can only take a spare flop on its own clock root. Flops farther than
+# the radius from every spare flop on their root get clusters of their own on that root,
+# since the majority rule leaves a unit without any where larger ones crowd it.
+proc spares::cover_roots {prefix radius rows obstacles_var flops scan_enable} {
+  upvar $obstacles_var obstacles
+  variable clusters
+  set block [ord::get_db_block]
+  set names {}
+  foreach root [lsort -unique [lmap flop $flops { lindex $flop 2 }]] {
+    if {$root eq ""} {
+      continue
+    }
+    set spare_flops {}
+    foreach entry $clusters {
+      if {[lindex $entry 3] eq $root} {
+        lassign [[$block findInst [lindex $entry 0]_flop] getLocation] x y
+        lappend spare_flops [list [um $x] [um $y]]
+      }
+    }
+    set boxes {}
+    set resets {}
+    foreach flop $flops {
+      lassign $flop x y clock reset
+      if {$clock ne $root} {
+        continue
+      }
+      if {$reset ne ""} {
+        lappend resets $reset
+      }
+      set covered 0
+      foreach spare $spare_flops {
+        if {hypot($x - [lindex $spare 0], $y - [lindex $spare 1]) <= $radius} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        lappend boxes [list [expr {$x - 10}] [expr {$y - 10}] [expr {$x + 10}] [expr {$y + 10}]]
+      }
+    }
+    if {![llength $boxes]} {
+      continue
+    }
+    set first [llength $clusters]
+    cover $prefix cluster $boxes $radius $rows obstacles $flops $scan_enable {} 0 $root [majority $resets]
+    set added [lmap entry [lrange $clusters $first end] { lindex $entry 0 }]
+    puts "Clock root $root: [llength $boxes] flops beyond $radius um of its spare flops, [llength $added] clusters added"
+    lappend names {*}$added
+  }
+  return $names
+}
+
 # The boxes {x0 y0 x1 y1} that hold the middle four fifths of the named cells' places.
 proc spares::cell_box {patterns} {
   set xs {}

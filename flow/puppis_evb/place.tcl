@@ -78,7 +78,6 @@ spares::cover spare_c cluster [list $strip_box] $::env(SPARE_RADIUS) $rows obsta
   [lmap unit {u_coinc.* u_format.* u_regs.*} { spares::cell_box [list $unit] }] $::env(SPARE_DENSE_RADIUS)
 spares::cover spare_s group [list $south_box] $::env(SPARE_RADIUS) $rows obstacles $flops $scan_enable
 spares::cover spare_n group [list $north_box] $::env(SPARE_RADIUS) $rows obstacles $flops $scan_enable
-spares::report $::env(REPORTS_DIR)/3_place_spares.txt
 log_new_cells 3_place spares
 
 # SCAN CHAINS
@@ -88,6 +87,16 @@ global_placement -timing_driven -routability_driven -incremental -keep_resize_be
   -density $::env(PLACE_DENSITY)
 write_def $::env(RESULTS_DIR)/3_1_global.def
 log_new_cells 3_place placement
+
+# SPARE FLOPS BY CLOCK ROOT
+# Flops can move by over 200 um when the chains are placed, so the clusters by clock root
+# go in after that, and each of their flops joins the chain of the nearest chain flop.
+set flops [spares::read_flops $root_nets $reset_nets]
+set obstacles [spares::read_obstacles 9.6]
+join_scan_chains [lmap cluster [spares::cover_roots spare_c $::env(SPARE_DENSE_RADIUS) $rows obstacles $flops \
+  $scan_enable] { string cat $cluster _flop }]
+spares::report $::env(REPORTS_DIR)/3_place_spares.txt
+log_new_cells 3_place spares_by_root
 
 # RESET TREES
 # A planned tree from each reset synchronizer, in place of the chains that repair

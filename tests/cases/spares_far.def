@@ -12,7 +12,7 @@ ROW ROW_4 CoreSite 4800 22680 N DO 1440 BY 1 STEP 480 0 ;
 ROW ROW_5 CoreSite 4800 26460 FS DO 1440 BY 1 STEP 480 0 ;
 ROW ROW_6 CoreSite 4800 30240 N DO 1440 BY 1 STEP 480 0 ;
 ROW ROW_7 CoreSite 4800 34020 FS DO 1440 BY 1 STEP 480 0 ;
-COMPONENTS 41 ;
+COMPONENTS 42 ;
     - spare_c00_flop sg13g2_sdfrbp_1 + FIXED ( 28800 15120 ) N ;
     - spare_c00_clock_gate sg13g2_slgcp_1 + FIXED ( 47040 15120 ) N ;
     - spare_c00_tie_0 sg13g2_tielo + FIXED ( 55200 15120 ) N ;
@@ -54,6 +54,7 @@ COMPONENTS 41 ;
     - clkbuf_0_clk sg13g2_buf_8 + PLACED ( 300000 7560 ) N ;
     - u_reset_buffer sg13g2_buf_4 + PLACED ( 320160 7560 ) N ;
     - reset_tree_level1_0 sg13g2_buf_4 + PLACED ( 340320 7560 ) N ;
+    - u_far_flop sg13g2_dfrbpq_1 + PLACED ( 320160 30240 ) N ;
 END COMPONENTS
 PINS 6 ;
     - clk + NET clk + DIRECTION INPUT + USE CLOCK ;
@@ -69,9 +70,9 @@ NETS 20 ;
     - spare_c00_low_2 ( spare_c00_tie_2 L_LO ) ( spare_c00_a21oi A1 ) ( spare_c00_a21oi A2 ) ( spare_c00_a21oi B1 ) ( spare_c00_o21ai B1 ) ( spare_c00_o21ai A1 ) ( spare_c00_o21ai A2 ) ( spare_c00_xor2 B ) ( spare_c00_xor2 A ) + USE SIGNAL ;
     - spare_c00_high_3 ( spare_c00_tie_3 L_HI ) ( spare_c00_buf A ) ( spare_c00_delay A ) + USE SIGNAL ;
     - spare_c00_gated_clock ( spare_c00_clock_gate GCLK ) ( spare_c00_flop CLK ) + USE CLOCK ;
-    - clknet_0_clk ( spare_c00_clock_gate CLK ) ( spare_c01_clock_gate CLK ) ( clkbuf_0_clk X ) + USE CLOCK ;
+    - clknet_0_clk ( spare_c00_clock_gate CLK ) ( spare_c01_clock_gate CLK ) ( u_far_flop CLK ) ( clkbuf_0_clk X ) + USE CLOCK ;
     - scan_en ( spare_c00_clock_gate SCE ) ( spare_c00_flop SCE ) ( spare_c01_clock_gate SCE ) ( spare_c01_flop SCE ) ( PIN scan_en ) + USE SIGNAL ;
-    - reset_tree_net_level1_0 ( spare_c00_flop RESET_B ) ( spare_c01_flop RESET_B ) ( reset_tree_level1_0 X ) + USE SIGNAL ;
+    - reset_tree_net_level1_0 ( spare_c00_flop RESET_B ) ( spare_c01_flop RESET_B ) ( u_far_flop RESET_B ) ( reset_tree_level1_0 X ) + USE SIGNAL ;
     - spare_c01_low_0 ( spare_c01_tie_0 L_LO ) ( spare_c01_flop D ) ( spare_c01_clock_gate GATE ) ( spare_c01_diode A ) ( spare_c01_inv_0 A ) ( spare_c01_inv_1 A ) ( spare_c01_nand2_0 A ) ( spare_c01_nand2_0 B ) ( spare_c01_nand2_1 A ) + USE SIGNAL ;
     - spare_c01_low_1 ( spare_c01_tie_1 L_LO ) ( spare_c01_nand2_1 B ) ( spare_c01_nor2_0 A ) ( spare_c01_nor2_0 B ) ( spare_c01_nor2_1 A ) ( spare_c01_nor2_1 B ) ( spare_c01_mux2 A0 ) ( spare_c01_mux2 A1 ) ( spare_c01_mux2 S ) + USE SIGNAL ;
     - spare_c01_low_2 ( spare_c01_tie_2 L_LO ) ( spare_c01_a21oi A1 ) ( spare_c01_a21oi A2 ) ( spare_c01_a21oi B1 ) ( spare_c01_o21ai B1 ) ( spare_c01_o21ai A1 ) ( spare_c01_o21ai A2 ) ( spare_c01_xor2 B ) ( spare_c01_xor2 A ) + USE SIGNAL ;
