@@ -13,14 +13,14 @@ from cell_classes import MASTER_CLASSES, CountError, classify, read_layout  # no
 # repair_<stage>_<cause>.txt, and a level's breakdown needs all of its files.
 STEPS = {
     "puppis_evb": [
-        ("3_place", "placement"), ("3_place", "spares"), ("3_place", "reset_tree"), ("3_place", "design"),
-        ("3_place", "ties"), ("3_place", "setup"),
+        ("3_place", "placement"), ("3_place", "spares"), ("3_place", "spares_by_root"), ("3_place", "reset_tree"),
+        ("3_place", "design"), ("3_place", "ties"), ("3_place", "setup"),
         ("4_cts", "ports"), ("4_cts", "pin_diodes"), ("4_cts", "clock_tree"), ("4_cts", "scan_clock"),
         ("4_cts", "scan_clock_port"), ("4_cts", "sram_clock"), ("4_cts", "clock_balance"), ("4_cts", "setup"),
         ("4_cts", "hold"),
         ("5_route", "partition_pins"), ("5_route", "design"), ("5_route", "setup"), ("5_route", "hold"),
         ("5_route", "slew_margin"), ("5_route", "test_inputs"), ("5_route", "antennas"), ("5_route", "decap"),
-        ("5_route", "route_antennas"),
+        ("5_route", "route_antennas"), ("5_3_repair", "hold_buffers_out"),
     ],
     "evb_beam": [
         ("3_place", "placement"), ("3_place", "spares"), ("3_place", "reset_tree"), ("3_place", "design"),
@@ -40,6 +40,8 @@ NEEDED_BY = {
     "reset_tree": "none (planned reset tree, not repair)",
     "placement": "slack (timing-driven placement buffers) and scan stitching",
     "spares": "none (spare cells for metal-only changes)",
+    "spares_by_root": "none (spare cells on each clock root)",
+    "hold_buffers_out": "slack (setup, hold buffers taken out on extracted wires)",
     "slew_margin": "electrical (slew on extracted wires)",
     "ports": "electrical (port buffers)",
     "clock_tree": "clocks",

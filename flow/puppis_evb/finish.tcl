@@ -5,7 +5,7 @@ source flow/common/views.tcl
 foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/5_3_repair.odb
 set ::clock_tree_built 1
 
 foreach sdc $::env(MODE_SDC_FILES) {

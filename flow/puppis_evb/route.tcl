@@ -208,10 +208,15 @@ estimate_parasitics -global_routing
 report_scenes 5_1_grt
 
 # REPAIR ON GLOBAL ROUTES
+# Global routes read the root gates' enables about half a nanosecond worse than the
+# extracted wires do, and the repair that goes by the worst end stops there, leaving the
+# histogram SRAMs' read-modify-write paths, which then miss on the extracted wires. Every
+# end that is within reach is closed.
 global_route -start_incremental
 repair_design
 log_new_cells 5_route design
 budgets::bound
+set_opt_config -close_reachable 1
 repair_timing -setup
 budgets::release
 log_new_cells 5_route setup

@@ -71,13 +71,17 @@ $(TOP_DIR)/4_cts.sha: flow/puppis_evb/cts.tcl $(TOP_LATE_COMMON) $(TOP_DIR)/3_pl
 	$(call stamp,$(TOP_ENV) $(TOP_CTS))
 $(TOP_DIR)/5_route.sha: flow/puppis_evb/route.tcl flow/common/decap.tcl $(TOP_LATE_COMMON) $(TOP_DIR)/4_cts.odb FORCE
 	$(call stamp,$(TOP_ENV) $(TOP_CTS) $(TOP_ROUTE) $(TOP_FINISH))
-$(TOP_DIR)/final.sha: flow/puppis_evb/finish.tcl $(TOP_LATE_COMMON) $(TOP_DIR)/5_route.odb FORCE
+$(TOP_DIR)/5_3_repair.sha: flow/puppis_evb/repair.tcl $(TOP_LATE_COMMON) $(TOP_DIR)/5_route.odb FORCE
+	$(call stamp,$(TOP_LATE_ENV))
+$(TOP_DIR)/final.sha: flow/puppis_evb/finish.tcl $(TOP_LATE_COMMON) $(TOP_DIR)/5_3_repair.odb FORCE
 	$(call stamp,$(TOP_LATE_ENV))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.sha
 	$(call logged,$(TOP_DIR)/logs/4_cts.log,$(TOP_LATE_ENV) $(PNR_RUN) flow/puppis_evb/cts.tcl)
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.sha
 	$(call logged,$(TOP_DIR)/logs/5_route.log,$(TOP_LATE_ENV) $(PNR_RUN) flow/puppis_evb/route.tcl)
+$(TOP_DIR)/5_3_repair.odb: $(TOP_DIR)/5_3_repair.sha
+	$(call logged,$(TOP_DIR)/logs/5_3_repair.log,$(TOP_LATE_ENV) $(PNR_RUN) flow/puppis_evb/repair.tcl)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.sha
 	$(call logged,$(TOP_DIR)/logs/final.log,$(TOP_LATE_ENV) $(PNR_RUN) flow/puppis_evb/finish.tcl)
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
@@ -85,7 +89,7 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 # Setup and hold of every mode and corner: after the tree, on global routes before and
 # after their repair, and on extracted wires.
 top-layout-timing: $(TOP_DIR)/final.odb
-	@for stage in 4_cts 5_1_grt 5_2_grt final; do echo "$$stage"; cat $(TOP_DIR)/reports/$${stage}_timing.txt; done
+	@for stage in 4_cts 5_1_grt 5_2_grt 5_3_extracted 5_3_repair final; do echo "$$stage"; cat $(TOP_DIR)/reports/$${stage}_timing.txt; done
 
 # GDS
 # The routed DEF takes the kit's cell and SRAM layouts and the routed partition's GDS.
