@@ -462,9 +462,10 @@ another histogram is being scanned. From the next cycle until the scan's last
 clear they are refused and counted in ``HIST_REFUSED_COUNT``. Clearing the
 enable restarts the count. A new ``LOOP_INTERVAL`` applies at once, to a count
 that is running as well. Only one histogram is scanned at a time, the others
-waiting their turn in rising order after the one scanned last. A scan reads and clears all 256 bins,
-starting one cycle after the write of the last update that was taken. The
-scan finds the peak: the bin with the highest count, the lowest bin on ties.
+waiting their turn in rising order after the one scanned last. A scan reads
+and clears all 256 bins, starting one cycle after the write of the last update
+that was taken. The scan finds the peak: the bin with the highest count, the
+lowest bin on ties.
 ``PEAK[i]`` records its bin and count after every scan, the clear-only scan
 after a wait included.
 
