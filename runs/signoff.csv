@@ -205,38 +205,38 @@ puppis_evb,bench_header_latency_cycles,7
 puppis_evb,bench_list_gap_cycles,0
 puppis_evb,bench_list_throughput_permille,986
 puppis_evb,bench_refused_writes,91
-puppis_evb,cell_area_um2,506504
+puppis_evb,cell_area_um2,529527
 puppis_evb,core_area_um2,5.40984e+06
 puppis_evb,die_area_um2,5.53035e+06
-puppis_evb,excepted_endpoints,2733
+puppis_evb,excepted_endpoints,2787
 puppis_evb,exceptions,8
-puppis_evb,hold_slack_ns,0.070782
+puppis_evb,hold_slack_ns,0.080219
 puppis_evb,max_delays_ns,66.1
 puppis_evb,period_ns,8.7
-puppis_evb,power_mw,69.4176
-puppis_evb,setup_slack_ns,0.910866
+puppis_evb,power_mw,69.739
+puppis_evb,setup_slack_ns,0.802415
 puppis_evb,synth_cells,15348
-puppis_evb,timed_endpoints,37230
-puppis_evb,wire_length_um,2.07788e+06
+puppis_evb,timed_endpoints,37473
+puppis_evb,wire_length_um,2.08902e+06
 puppis_evb_125,bench_bist_cycles,17927
 puppis_evb_125,bench_cycles,14694
 puppis_evb_125,bench_header_latency_cycles,7
 puppis_evb_125,bench_list_gap_cycles,0
 puppis_evb_125,bench_list_throughput_permille,986
 puppis_evb_125,bench_refused_writes,91
-puppis_evb_125,cell_area_um2,506504
+puppis_evb_125,cell_area_um2,529527
 puppis_evb_125,core_area_um2,5.40984e+06
 puppis_evb_125,die_area_um2,5.53035e+06
-puppis_evb_125,excepted_endpoints,2733
+puppis_evb_125,excepted_endpoints,2787
 puppis_evb_125,exceptions,8
-puppis_evb_125,hold_slack_ns,0.070782
+puppis_evb_125,hold_slack_ns,0.080219
 puppis_evb_125,max_delays_ns,64
 puppis_evb_125,period_ns,8
-puppis_evb_125,power_mw,75.4837
-puppis_evb_125,setup_slack_ns,0.212351
+puppis_evb_125,power_mw,75.8332
+puppis_evb_125,setup_slack_ns,0.329964
 puppis_evb_125,synth_cells,15348
-puppis_evb_125,timed_endpoints,37230
-puppis_evb_125,wire_length_um,2.07788e+06
+puppis_evb_125,timed_endpoints,37473
+puppis_evb_125,wire_length_um,2.08902e+06
 release12_new_views,bench_bist_cycles,17927
 release12_new_views,bench_cycles,14672
 release12_new_views,bench_header_latency_cycles,7
