@@ -735,6 +735,20 @@ Bench runs are named by testbench and test, ``tb_puppis_evb`` for the top and
        partition, the SRAM and ``busy`` pin checkers against the top's edges
        in reset, planted faults ``partition_reset_raw.patch`` and
        ``beam_reset_late.patch``
+   * - 55
+     - Each top cluster took the clock root of most registers around it, so
+       the core clock's registers of the register block and the BIST lay up
+       to 751 um from a spare flop of their root. The top's functional test
+       ECO, a flag in ``evb_regs``, found none within the ECO stage's 300 um
+       (the nearest at 334.3 um) and stopped.
+     - serious
+     - Once the chains are placed, every top register without a spare flop
+       on its own root within 140 um gets a cluster on that root, whose flop
+       joins the nearest chain (plan, section Spare flops on every clock
+       root).
+     - ``make check-spares`` (every register within 150 um of a spare flop
+       on its root; the far-spares case fails on a register 283 um away),
+       ``make eco ECO_CASE=tests/cases/eco_top`` on the release 1.7 layout
    * - l
      - The Liberty views covered the functional mode only, so a chip team
        could not time scan shift across the macro.

@@ -901,7 +901,10 @@ Sample points lie every 4.8 um along each row. Candidate centres lie on a
 macros, halos, blockages and fixed cells), and the candidate that serves the
 most open sample points goes in first, until none is open. A centre serves a
 point within the radius less half a cluster's width. One extra cluster sits
-at the centre of the ``axil_clk`` registers and takes that clock.
+at the centre of the ``axil_clk`` registers and takes that clock. At the top,
+once the chains are placed, every register that has no spare flop on its own
+clock root within 140 um gets further clusters on that root (section Spare
+flops on every clock root).
 
 ``make check-spares`` measures the final layouts (run n1):
 
@@ -1525,6 +1528,44 @@ pin at both grades, and its ``test_mode`` pin is kept in the interface but read
 by nothing inside. The partition's BIST test time counts from its own ``rst_n``
 and falls to 10,245 cycles, two fewer, with the top's unchanged. The checks and
 records of release 1.5 carry over to the new base.
+
+Spare flops on every clock root (release 1.7)
+---------------------------------------------
+
+The ECO stage maps a new register only onto a spare flop of the register's own
+clock root, and release 1.6 gave each top cluster the root of most registers
+around it. Where a small unit stands among larger ones, its registers had no
+spare flop of their own root in reach. The register block's crossing side and
+the BIST capture registers, on the ungated core clock, lay up to 751 um from
+one, and the top's functional test ECO stopped at 334.3 um against the
+stage's reach of 300 um. Release 1.7 is release 1.6 with further clusters at
+the top, with the partition's layout, the names, clocks, modes, floorplan,
+outlines, limits and targets of release 1.6.
+
+- Once the chains are stitched and placed, every top register that has no
+  spare flop on its own root within 140 um gets a full cluster on that root,
+  placed by the cover of section Placement by region over 20 um squares around
+  such registers. The rule runs after that placement because registers moved
+  by more than 200 um in it.
+- Each new spare flop joins the chain of the nearest chain flop, right after
+  it, so the chains stay stitched by location and keep their last flops.
+- ``make check-spares`` holds every register of both levels within 150 um of
+  a spare flop on its root. The 10 um between the two radii leaves room for
+  legalization. The partition, whose registers all take ``clk``, needs no
+  further cluster, and its worst register lies 131.5 um from one.
+
+The rule added 27 clusters, 10 of them on the core clock and 6 on
+``axil_clk``: 86 clusters and 30 small groups, 1,784 spare cells, 5.6% of the
+top's placed cells against 4.0% before.
+
+The top's routing now closes every setup end in reach on global routes. The
+repair there went by its worst end, a root gate's enable that global routes
+read about half a nanosecond worse than the extracted wires, and stopped,
+leaving the histogram SRAMs' read-modify-write paths. Those missed by up to
+0.11 ns at 125 MHz on the first layout with the new clusters. A stage on the
+routed database also takes out hold buffers where they cost a path that misses
+setup on the extracted wires, while every hold check through them keeps the
+flow's 0.1 ns margin; on the release 1.7 layout it found no such path.
 
 RTL freeze
 ----------

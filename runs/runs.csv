@@ -130,3 +130,12 @@ z16,0afb473,puppis_evb,signoff record 125,0.212,0.000,0.071,,0,506504,31642,sign
 z17,0afb473,puppis_evb,extra DRC rules,,,,,0,,,signoff run --only drc of signoff/puppis_evb_extra_rules.toml on the release 1.6 top's merged GDS: passed
 u6,57bd242,both,layout checks and hand-off,0.212,0.000,0.071,,0,,,"make signoff-checks in the working build on the layouts of z13 to z16: every level check at both grades passed (flat +0.667/+0.212 ns setup and +0.071 ns hold; IR both levels VDD 0.859/0.934% VSS 0.794/0.863%; idle 7.0%; one beam 37.4%; boundary budgets within, records 1.932 ns and busy 2.781 ns; scan, BIST, x-propagation, clock gating, spares 551 and 1271); correlation within 1% (largest 11.1 ps); layouts match eco/base; hand-off passed (views within 2.2 ps of their layouts in the partition and 1.8 ps at the top; every input pin 2000 um2 or more; 2220 pin diodes); run record r12"
 m13,79734f9,both,make signoff release,0.212,0.000,0.071,,0,,,make signoff SIGNOFF_FLAGS=--release on a clean clone of 79734f9 with build/ empty and an empty HOME in 140 minutes: passed whole; layouts rebuilt and matched eco/base (42162 and 73432 cells); all four configurations SIGNOFF PASS at the release bars (partition +0.673/+0.445 ns and top +0.911/+0.212 ns setup; hold +0.102 and +0.071 ns) with all planted faults caught (nine at the top and two in the partition); extra DRC rules; every level check at both grades (flat +0.667/+0.212 ns setup and +0.071 ns hold; IR VDD 0.859/0.934% VSS 0.794/0.863%; idle 7.0%; one beam 37.4%; records 1.932 ns and busy 2.781 ns within budget); correlation (largest 11.1 ps at detailed route); hand-off (views within 2.2 ps partition and 1.8 ps top; every input pin 8347.0 um2 or more); every bad case failed as it must; names release 1.6
+z18,63fd660,evb_beam,signoff mutants,,,,,,,,"signoff run --only mutants of evb_beam with sign-off 1.6d, the tool: rows tried again: 29 of 30 and 19 of 20 caught; survivors 2 and 92 as in z13"
+z19,63fd660,puppis_evb,signoff mutants,,,,,,,,"signoff run --only mutants of puppis_evb with sign-off 1.6d: 28 of 30 and 18 of 20 caught; survivors 5, 28, 92 and 107 as in z15"
+u7,before 9f8942e,puppis_evb,final,-0.026,-0.026,0.070,,0,,,"top with clusters by clock root placed before the chains, 125 MHz on extracted wires: gen_hist[0] B_DIN[2] misses behind three hold buffers; the spare check fails at 363.1 um (u_mbist.captured[2]) after the chains were placed"
+u8,before 9f8942e,puppis_evb,repair on the routed database,0.106,0.000,0.070,,0,,,u7 with two hold buffers of gen_hist[0] B_DIN[2] taken out by the new repair stage
+u9,before 16edc02,puppis_evb,repair on the routed database,-0.084,,0.084,,0,,,"clusters by clock root after the chains are placed: -0.110 ns on extracted wires at gen_hist[1] B_DIN[0], -0.084 after the repair stage; the spare check passes"
+u10,16edc02,puppis_evb,final,0.336,0.000,0.080,,0,529527,32060,"release 1.7 layout in the working build: every setup end within reach closed on global routes; +0.339 ns at finish; 86 clusters and 30 groups, 1784 spare cells; eco/base records 71259 cells"
+u11,16edc02,both,ECO tests,0.336,0.000,0.080,,0,,,"make eco-tests on the release 1.7 layouts: all four test ECOs pass the stage's checks; the top flag takes spare_c60 and spare_c61 flops, 2 flops 9 gates 4 buffers, 36 nets"
+z20,16edc02,puppis_evb,signoff record 115,0.802,0.000,0.080,,0,529527,32060,"signoff run --record --only all but drc, lvs, mutants, coverage, gatesim and faults, of puppis_evb on the partition's views: 25 passed; IR 0.393%; power 69.7 mW"
+z21,16edc02,puppis_evb,signoff record 125,0.330,0.000,0.080,,0,529527,32060,as z20 for puppis_evb_125: 25 passed; IR 0.427%; power 75.8 mW
