@@ -88,7 +88,7 @@ BEAM_PLACE := PLACE_DENSITY=0.68 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopM
 BEAM_ENV := SPEED_GRADE=$(FLOW_GRADE) DESIGN_NAME=evb_beam NETLIST=$(SYNTH_DIR)/evb_beam/evb_beam.v SDC_FILE=constraints/evb_beam_func.sdc \
   RESULTS_DIR=$(BEAM_DIR) REPORTS_DIR=$(BEAM_DIR)/reports $(BEAM_VIEWS) $(BEAM_FLOORPLAN) $(BEAM_PLACE)
 KIT_RC := flow/common/kit_rc.tcl flow/common/kit_rc_values.tcl scripts/kit_extract.tcl
-BEAM_COMMON := flow/common/views.tcl flow/common/repair_log.tcl flow/common/reset_tree.tcl $(BEAM_SDC) $(KIT_RC)
+BEAM_COMMON := flow/common/views.tcl flow/common/repair_log.tcl flow/common/reset_tree.tcl tools/router.tcl $(BEAM_SDC) $(KIT_RC)
 
 .PHONY: floorplan pdn place
 floorplan: $(BEAM_DIR)/1_floorplan.odb

@@ -46,7 +46,7 @@ repair-breakdown-case: scripts/repair_breakdown.py tests/cases/repair_unlisted.d
 RESET_REPORT_evb_beam := $(BEAM_ENV) ODB_FILE=$(BEAM_DIR)/6_final.odb RESET_DRIVERS=u_reset_buffer/X
 RESET_REPORT_puppis_evb := $(TOP_ENV) ODB_FILE=$(TOP_DIR)/final.odb \
   RESET_DRIVERS="u_core_reset_sync.u_bypass/X u_axil_reset_sync.u_bypass/X"
-reset-tree-report: $(BEAM_DIR)/6_final.odb $(TOP_DIR)/final.odb scripts/reset_tree_report.tcl flow/common/reset_tree.tcl $(KIT_RC)
+reset-tree-report: $(BEAM_DIR)/6_final.odb $(TOP_DIR)/final.odb scripts/reset_tree_report.tcl flow/common/reset_tree.tcl tools/router.tcl $(KIT_RC)
 	@mkdir -p $(DOCS_DIR)
 	$(call logged,$(DOCS_DIR)/reset_tree_evb_beam.log,$(RESET_REPORT_evb_beam) REPORT_FILE=$(DOCS_DIR)/reset_tree_evb_beam.txt \
 	  $(PNR_RUN) scripts/reset_tree_report.tcl)

@@ -235,7 +235,7 @@ endif
 # ROUTE
 # The changed nets alone, every other net held; then antennas, repaired with spare
 # diodes and routed again.
-$(ECO_DIR)/2_route.odb: $(ECO_DIR)/1_edit.odb flow/eco/def.tcl flow/eco/route.tcl flow/eco/antenna.tcl \
+$(ECO_DIR)/2_route.odb: $(ECO_DIR)/1_edit.odb flow/eco/def.tcl flow/eco/route.tcl tools/router.tcl flow/eco/antenna.tcl \
     scripts/eco_route.py scripts/eco_splice_def.py
 	$(call logged,$(ECO_DIR)/logs/1_edit_def.log,ECO_DIR=$(ECO_DIR) $(PNR_RUN) flow/eco/def.tcl)
 	$(call logged,$(ECO_DIR)/logs/2_route.log,$(ECO_RUN_ENV) ECO_REACH=$(ECO_REACH) ECO_ROUTE_OPTIONS='$(ECO_ROUTE_OPTIONS)' \

@@ -1,3 +1,5 @@
+source tools/router.tcl
+
 namespace eval reset_tree {
   variable fanout 8       ;# default_max_fanout of the kit's Liberty
   variable max_load 0.5   ;# pF of pins and estimated wire on one buffer
@@ -29,7 +31,7 @@ proc reset_tree::span {points} {
 
 proc reset_tree::load {points} {
   # A Steiner tree over eight pins runs about half as long again as their box.
-  set wire [expr {[span $points] * (1 + ([llength $points] - 2) / 12.0) * [rsz::wire_signal_capacitance [sta::cmd_corner]] * 1e6}]
+  set wire [expr {[span $points] * (1 + ([llength $points] - 2) / 12.0) * [router::wire_capacitance] * 1e6}]
   set pins 0.0
   foreach point $points {
     set pins [expr {$pins + [lindex $point 3]}]

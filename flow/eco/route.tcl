@@ -1,4 +1,5 @@
 source flow/eco/layout.tcl
+source tools/router.tcl
 
 # The change is routed in a scratch session read from the DEF, with every other net held
 # as fixed metal, because the router otherwise moves neighbouring wires and clock trunks
@@ -25,7 +26,7 @@ foreach row [eco::read_table $::env(ECO_ROUTE_NETS)] {
 # whose metal lies on or beside it, on the layers up to Metal2, and they are routed
 # again with the change.
 set shape [odb::dbShape]
-set shapes [odb::dbWireShapeItr]
+set shapes [router::wire_shapes]
 set margin [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
 set boxes {}
 foreach pin [expr {[info exists ::env(ECO_ROUTE_BLOCKED)] ? $::env(ECO_ROUTE_BLOCKED) : {}}] {
@@ -103,7 +104,7 @@ global_route -verbose
 # The router's own antenna cure would add diode cells, which a metal-only change may not.
 # Antennas are left to the spare diodes of the next step.
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -no_timing {*}$::env(ECO_ROUTE_OPTIONS)
+  -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 {*}$::env(ECO_ROUTE_OPTIONS)
 
 set open {}
 foreach net $routed {

@@ -1,6 +1,7 @@
 source flow/common/views.tcl
 open_stage $::env(RESULTS_DIR)/3_place.odb
 source flow/common/repair_log.tcl
+source tools/router.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -43,7 +44,7 @@ foreach inst [$block getInsts] {
 
 # CLOCK TREE
 # The Liberty fanout limit of 8 holds on clock nets too.
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}[router::skew_bound $::env(CTS_MAX_SKEW)] \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
 log_new_cells 4_cts clock_tree
 

@@ -1,5 +1,6 @@
 source flow/common/views.tcl
 source flow/common/scan.tcl
+source tools/router.tcl
 
 read_views
 read_verilog $::env(NETLIST)
@@ -26,7 +27,7 @@ if {abs($rows * $row_height - $core_height) > 0.001 || abs($sites * $site_width 
 }
 set margin_x 4.80
 set margin_y 7.56
-initialize_floorplan -site CoreSite -rows $rows -sites $sites -core_space [list $margin_y $margin_y $margin_x $margin_x]
+initialize_floorplan -site CoreSite {*}[router::core_rows $rows $sites] -core_space [list $margin_y $margin_y $margin_x $margin_x]
 
 set cell_area 0.0
 set macro_area 0.0

@@ -2,6 +2,7 @@ source flow/common/views.tcl
 source flow/common/scan.tcl
 open_stage $::env(RESULTS_DIR)/2_pdn.odb
 source flow/common/repair_log.tcl
+source tools/router.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -48,7 +49,7 @@ log_new_cells 3_place reset_tree
 
 # REPAIR
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[router::held_ports]
 log_new_cells 3_place design
 detailed_placement
 check_placement -verbose

@@ -8,6 +8,7 @@ foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
 }
 read_db $::env(RESULTS_DIR)/4_cts.odb
 source flow/common/repair_log.tcl
+source tools/router.tcl
 set ::clock_tree_built 1
 
 foreach sdc $::env(MODE_SDC_FILES) {
@@ -216,7 +217,7 @@ global_route -start_incremental
 repair_design
 log_new_cells 5_route design
 budgets::bound
-set_opt_config -close_reachable 1
+router::close_every_end
 repair_timing -setup
 budgets::release
 log_new_cells 5_route setup
@@ -266,7 +267,7 @@ log_new_cells 5_route decap
 # detailed wires, and the repair adds bridges and, where they can't help, diodes, which
 # the second call joins.
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 -skip_antennas
+  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}[router::no_antenna_cure]
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_drt_antenna.rpt
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 log_new_cells 5_route route_antennas

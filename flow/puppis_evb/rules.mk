@@ -20,7 +20,7 @@ TOP_PLACE := PLACE_DENSITY=0.55 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMe
   DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*"
 TOP_ENV := SPEED_GRADE=$(FLOW_GRADE) DESIGN_NAME=puppis_evb NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_FUNC_SDC) \
   RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports $(TOP_VIEWS) $(TOP_FLOORPLAN) $(TOP_PLACE)
-TOP_COMMON := flow/common/views.tcl flow/common/scan.tcl flow/common/repair_log.tcl flow/common/reset_tree.tcl $(TOP_SDC) $(BEAM_LEF) $(BEAM_SLOW_LIB) $(KIT_RC)
+TOP_COMMON := flow/common/views.tcl flow/common/scan.tcl flow/common/repair_log.tcl flow/common/reset_tree.tcl tools/router.tcl $(TOP_SDC) $(BEAM_LEF) $(BEAM_SLOW_LIB) $(KIT_RC)
 
 .PHONY: top top-floorplan top-pdn top-place top-cts top-route top-finish top-gds top-layout-timing \
   top-timing top-ir top-image top-tm2-check test-tm2-check
