@@ -11,11 +11,12 @@ derivations.
 The macro has two speed grades, 115 MHz and 125 MHz, in one layout. It was
 closed at 125 MHz and signed off at both, so the GDS, LEF, Liberty views and
 netlists are the same for both grades, and the chip chooses the grade by the
-clock that it drives. Figures below are those of release 1.6, from its
-release run m13 (``make signoff`` on a clean clone), unless a row names
-another run. Release 1.6 has new base layers and its pins moved along the
-edges, so a chip that used release 1.5 takes every mask, the GDS and the views
-again and routes to the pins anew.
+clock that it drives. Figures below are those of release 1.7, from its
+release run m15 (``make signoff`` on a clean clone), unless a row names
+another run. Release 1.7 has new base layers at the top and the partitions of
+release 1.6. Its pins lie where release 1.6 put them, so a chip that used
+release 1.6 takes every mask, the GDS and the views again, and its routing to
+the pins stands.
 
 Macro
 -----
@@ -37,7 +38,7 @@ Pins by edge
 ------------
 
 The table is printed by ``scripts/handoff/pin_map.py`` from the macro's LEF of
-run m13. Positions are pin centres along the edge, from its west or south end.
+run m15. Positions are pin centres along the edge, from its west or south end.
 
 =====  =====================  =========  =========  =====  =========  =======
 Edge   Pins                   Direction  Layer      Count  From (um)  To (um)
@@ -117,9 +118,9 @@ and its wire does not shrink with the clock.
 ``det_*`` and ``m_axis_*`` are timed against ``clk`` and ``s_axil_*`` against
 ``axil_clk``. Each input pin loads the chip through its antenna diode and one
 buffer at the pin, and each clock pin through its diode and its clock cells.
-The typical view gives 4.2 to 41.2 fF at data inputs (``scan_in`` the most),
-15.3 to 21.0 fF at the strobes, 13.1 fF at ``clk``, 15.3 fF at ``axil_clk`` and
-23.0 fF at ``scan_clk`` (run m13). The unread address bits
+The typical view gives 4.2 to 42.6 fF at data inputs (``scan_in`` the most),
+14.4 to 16.6 fF at the strobes, 11.4 fF at ``clk``, 14.1 fF at ``axil_clk`` and
+23.0 fF at ``scan_clk`` (run m15). The unread address bits
 (``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``) reach no gate and load it
 with 3.5 to 4.8 fF of pin and diode. Section Pin loads and antenna diodes
 lists every pin. In release 1.0 the longest wire from a pin to its buffer was
@@ -146,13 +147,13 @@ Nothing in the block checks the phase.
 The block balances its ``axil_clk`` tree against its ``clk`` tree from the
 pins, so the chip must balance the two pins, not the registers. Any skew
 between the pins comes out of the setup and hold margins of the paths between
-the two clocks. In flat timing (run m13) the paths from ``clk`` to
-``axil_clk`` keep at least +3.481 ns of setup and +0.187 ns of hold, and those
-from ``axil_clk`` to ``clk`` +1.674 ns and +0.252 ns, at either grade, so the
-chip may let ``axil_clk`` lag ``clk`` at the pins by up to 0.18 ns and lead it
-by up to 0.25 ns. Flat timing of both levels
-in all modes and corners meets with at least +0.212 ns of setup and +0.071 ns
-of hold at either grade (run m13). The clock uncertainties of the sign-off
+the two clocks. In flat timing (run u12) the paths from ``clk`` to
+``axil_clk`` keep at least +2.929 ns of setup and +0.259 ns of hold, and those
+from ``axil_clk`` to ``clk`` +1.563 ns and +0.210 ns, at either grade, so the
+chip may let ``axil_clk`` lag ``clk`` at the pins by up to 0.25 ns and lead it
+by up to 0.21 ns. Flat timing of both levels
+in all modes and corners meets with at least +0.209 ns of setup and +0.078 ns
+of hold at either grade (run u12). The clock uncertainties of the sign-off
 (0.25 ns for setup, 0.05 ns for hold) already hold jitter and are not part of
 this skew.
 
@@ -221,7 +222,7 @@ since no register setting enlarges the FIFO.
 The list stream's format, a header and the event's records in consecutive
 words, is given in the interface specification, section List output. The
 header leaves at most 10 cycles after its window closes when the output is
-idle (7 measured at both grades, run m13).
+idle (7 measured at both grades, runs z20 and z21).
 
 Resets
 ------
@@ -262,8 +263,8 @@ layout.
 ==========================================  ==========  ==========
 Static IR drop at the bench workload        115 MHz     125 MHz
 ==========================================  ==========  ==========
-Top (run m13)                               0.375%      0.408%
-Partition (run m13)                         0.087%      0.094%
+Top (runs z20, z21)                         0.393%      0.427%
+Partition (runs z13, z14)                   0.087%      0.094%
 ==========================================  ==========  ==========
 
 The two levels added at 1.25 times full load leave the following for the
@@ -272,18 +273,18 @@ chip's grid.
 ==========================================  ==========  ==========  ==========  ==========
 Static IR drop, both levels                 VDD, 115    VSS, 115    VDD, 125    VSS, 125
 ==========================================  ==========  ==========  ==========  ==========
-Added, at 1.25 times full load              0.859%      0.794%      0.934%      0.863%
-Left of the 2% for the chip's grid          1.141%      1.206%      1.066%      1.137%
+Added, at 1.25 times full load              0.897%      0.798%      0.975%      0.868%
+Left of the 2% for the chip's grid          1.103%      1.202%      1.025%      1.132%
 ==========================================  ==========  ==========  ==========  ==========
 
 The added figure takes the worst node of each level and scales it to 1.25
 times full load, so it errs high. Full-load power at the typical corner is
-69.4 mW at 115 MHz and 75.5 mW at 125 MHz (run m13). Idle is 7.0% of
-the full-load cell power at both grades and one beam 37.4% (run m13), from
+69.7 mW at 115 MHz and 75.8 mW at 125 MHz (runs z20 and z21). Idle is 7.1%
+of the full-load cell power at both grades and one beam 37.5% (run u12), from
 bench activity on the routed netlists with their parasitics at each grade's
-clock. The BIST run draws 47.8% of the full-load cell power, and 73.2% with
+clock. The BIST run draws 47.5% of the full-load cell power, and 72.8% with
 the SRAMs, within the 1.25 times full load at which the grids are checked (run
-m13).
+u12).
 
 Test pins
 ---------
@@ -305,8 +306,9 @@ Pin                  Func      Function
 The Func column gives the tie-off in functional operation.
 
 - For scan shift, ``test_mode`` and ``scan_en`` are high and ``scan_clk``
-  clocks every flop. The top's ten chains hold 413 or 414 flops and each
-  partition's eight chains 381 or 382, so a shift takes 414 ``scan_clk`` cycles.
+  clocks every flop. The top's ten chains hold 414 to 419 flops and each
+  partition's eight chains 381 or 382, so a shift takes 419 ``scan_clk`` cycles
+  (run u12).
 - ``mbist_mode`` may change only between two ``clk`` edges at which the core
   is in reset (interface specification, section Resets). To run the BIST, the
   chip raises ``mbist_mode`` during a core reset, releases ``rst_n`` with
@@ -366,8 +368,8 @@ late, at every clock transition of the view's tables and at loads from the
 pin's own capacitance up to the driver's limit (7 to 15 points, each load
 0.6 of the next), so that a load of a few femtofarads is read between close
 points; the other arcs of the top and every arc of the partition's views are
-the writer's. The top's views were within 1.8 ps of their layout and the
-partition's within 2.2 ps (run m13).
+the writer's. The top's views were within 1.6 ps of their layout and the
+partition's within 2.2 ps (run m15).
 
 Spare cells and ECOs
 --------------------
@@ -381,20 +383,24 @@ the clock root and reset.
 =========================================  ==========  ==================
 Spares                                     Partition   Top
 =========================================  ==========  ==================
-Full clusters (15 spares, 4 tie cells)     29          59 (one on
+Full clusters (15 spares, 4 tie cells)     29          86 (seven on
                                                        ``axil_clk``)
 Small groups at the edge margins           \-          30 (15 a margin)
-Spare cells, ties included                 551         1,271
-Largest distance from a row site           143.4 um    145.0 um (strip),
+Spare cells, ties included                 551         1,784
+Largest distance from a row site           143.4 um    138.0 um (strip),
                                                        140.1 um (margins)
+Largest distance from a register to a      131.5 um    135.9 um
+spare flop on its own clock root
 =========================================  ==========  ==================
 
 A full cluster holds two each of ``nand2_2``, ``nor2_2`` and ``inv_2``, one
 each of ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``buf_4`` and
 ``dlygate4sd3_1``, a scan flop with asynchronous reset and its clock gate,
 and an antenna diode. The spare flops are on the scan chains and the reset
-trees, and take no clock edge in function. The plan (section Spare cells and
-the ECO stage) gives the placement rule and the clock roots.
+trees, and take no clock edge in function. Every register has a spare flop on
+its own clock root within 150 um, which a new register of that clock needs.
+The plan (sections Spare cells and the ECO stage, and Spare flops on every
+clock root) gives the placement rules and the clock roots.
 
 An ECO is made on a released routed database, with the project's own stage:
 
@@ -410,26 +416,25 @@ An ECO is made on a released routed database, with the project's own stage:
    ports, pins and outline, and run the layout checks on the ECO's folder
    (``make eco-signoff`` does both for the test cases).
 
-The test ECOs made on release 1.6's layouts (``make eco`` for each case, in
-the working build on the layouts of runs z13 to z16) took the following, with
-the flow's own timing on extracted wires at 125 MHz. The top's functional
-change stopped in its edit: the register block lies 334.3 um from the nearest
-free spare flop on the ungated core clock, over the stage's reach of 300 um,
-because each cluster takes the clock of most flops around it and the clusters
-near the register block sit on the units' gated clocks. No ECO was signed off
+The test ECOs made on release 1.7's layouts (``make eco-tests`` in the
+working build, run u11) took the following, with the flow's own timing on
+extracted wires at 125 MHz. Each passed the stage's checks with no cell added,
+moved, resized or removed. The top's functional change took the flops of two
+clusters on the core clock that release 1.7 added. No ECO was signed off
 (``make eco-signoff`` was not run).
 
 ==================  ==================  ========  =====  =======================
 Change              Spares used         Nets      Stage  Flow's slack at 125 MHz
-                                        rerouted  time   before and after, setup
+                                        rerouted  time   before and after
 ==================  ==================  ========  =====  =======================
-Partition flag      2 flops, 9 gates,   28        184 s  +0.447 ns, unchanged
-                    3 buffers
-Top flag            stopped, no spare   \-        \-     \-
-                    flop in reach
-Hold fix            3 delay cells, 1    10        150 s  hold +0.102 ns kept
+Partition flag      2 flops, 9 gates,   28        120 s  setup +0.447 ns,
+                    3 buffers                            unchanged
+Top flag            2 flops, 9 gates,   36        114 s  setup +0.336 ns,
+                    4 buffers                            unchanged
+Hold fix            3 delay cells, 1    10        106 s  hold +0.102 ns kept
                     diode
-Two input diodes    2 spare diodes      4         176 s  +0.211 ns, unchanged
+Two input diodes    2 spare diodes      4         97 s   setup +0.336 ns,
+                                                         unchanged
 ==================  ==================  ========  =====  =======================
 
 Write strobes

@@ -5,6 +5,29 @@ Puppis-EVB is released as one hard macro, and every release of the block is
 named by its commit. The releases are listed newest first, each with the runs
 behind its figures.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit 12a98d1, on which ``make signoff
+SIGNOFF_FLAGS=--release`` passed whole from a clean clone with ``build/``
+empty and an empty HOME (run m15, 117 minutes): both layouts rebuilt and
+held to their record, SIGNOFF PASS at the release bars for both levels at both
+grades with every planted fault caught, the extra DRC rules, every layout
+check, the correlation, the hand-off and every bad case.
+
+Release 1.7 is release 1.6 with further spare clusters at the top, so that
+every register has a spare flop on its own clock root within 150 um, and with
+the top's routing closing every setup end in reach (the plan, section Spare
+flops on every clock root; run record r13). The partition's layout is release
+1.6's. The top's functional test ECO, which stopped on release 1.6, passes the
+ECO stage's checks. Release 1.7 changes every mask of the top against release
+1.6, and the chip takes its GDS and views again. The pins did not move.
+
+The commits after 12a98d1 change documents, and have the layout scripts take
+the router's own options from ``tools/router.tcl``. The same commands run,
+and both layouts rebuilt from them are release 1.7's, the same DEF byte for
+byte (run u13).
+
 Release 1.6
 -----------
 

@@ -7,7 +7,7 @@ stage, and with the top's routing changed to keep the timing that the new
 cells cost. The partition's layout is release 1.6's, byte for byte. This
 record gives the failing case, the layouts that led to the fix, and the
 figures before and after. Release 1.6's figures are those of runs z13 to z17,
-u6 and m13 (run record r12). Runs u7 to u11, z18 to z21 and m14 are in
+u6 and m13 (run record r12). Runs u7 to u12, z18 to z21, m14 and m15 are in
 ``runs/runs.csv``.
 
 The failing case
@@ -82,13 +82,9 @@ with no hold buffer, whose SRAM output drives 93 fF through a ``buf_1``. The
 stage could take out only two buffers of another path (-0.084 ns). The cause
 lay in the routing stage's setup repair on global routes, which went by its
 worst end, a root gate's enable that global routes read about 0.5 ns worse
-than the extracted wires, and stopped with 24 ends missing:
-
-::
-
-        0 |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.778 |       -4.4 |     16 | gen_beam_gate\[1\].u_gate_beam.u_cell/GATE
-    [WARNING RSZ-0062] Unable to repair all setup violations.
-    [INFO RSZ-9945] The repair goes by the worst end, so some of the 24 ends that miss may be within reach.
+than the extracted wires, and stopped with 24 ends missing, its worst end at
+-0.778 ns (``gen_beam_gate[1].u_gate_beam.u_cell/GATE``). The router's log
+of that repair is quoted in tools/README.rst.
 
 With every end within reach closed there (run u10), the top met setup with
 room on the extracted wires, and the new stage found nothing to take out:
@@ -162,6 +158,56 @@ What failed or went unchecked
 - The repair stage's removal of hold buffers ran on run u7's layout only. On
   the release layout it found no endpoint that misses setup and left the
   database as it was.
-- Runs z20 and z21 left out drc, lvs, mutants, coverage, gatesim and faults,
-  which the release run ran.
-- The test ECOs were not signed off (``make eco-signoff`` was not run).
+- The test ECOs were not signed off. ``make eco-signoff`` for the top's
+  change was started in the working build beside the first release run, m14.
+  With both at work the machine ran out of memory, and m14's run of
+  ``puppis_evb_125`` failed its faults check on one planted fault whose bench
+  compile was killed:
+
+  ::
+
+      FAIL  faults       8 of 9 items passed, 1986 s
+              fail partition_reset_raw: no item of bench went from pass to fail (error run: make
+              exited with 2: c++: fatal error: Killed signal terminated program cc1plus; ...)
+
+  Both runs were stopped. ``make eco-signoff`` has not been run since.
+
+The release run
+---------------
+
+Runs z20 and z21 left out drc, lvs, mutants, coverage, gatesim and faults.
+The release run was repeated alone on commit 12a98d1 as m15 (``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone with ``build/`` empty and an empty
+HOME) and passed whole in 117 minutes:
+
+::
+
+    signoff:evb_beam             PASS
+    views:evb_beam-115           PASS
+    signoff:evb_beam_125         PASS
+    views:evb_beam-125           PASS
+    drc-extra-rules:puppis_evb   PASS
+    signoff:puppis_evb           PASS
+    signoff:puppis_evb_125       PASS
+    checks:levels                PASS
+    checks:correlation           PASS
+    checks:layout-record         PASS
+    handoff                      PASS
+    handoff:pins                 PASS
+    cases                        PASS
+
+Both layouts were rebuilt and matched ``eco/base``. Its sign-off figures equal
+those of the recording runs z13, z14, z20 and z21, and its layout checks those
+of run u12. The top's mutant check left survivors 5, 28, 92 and 107, as in
+runs z18 and z19; the partition's left 2 and 92. The views were within 2.2 ps
+of the partition's layout and 1.6 ps of the top's, and the least input-pin
+allowance is 8,344.4 um2 at ``scan_in[10]``.
+
+After the release
+-----------------
+
+The layout scripts then took the router's own options from procedures in
+``tools/router.tcl`` (commit 39a61da), so that they keep to OpenROAD's
+commands. The same commands run. In the working build every stage of both
+levels ran again and wrote the same final DEF byte for byte, and ``make
+check-base`` matched both layouts to ``eco/base`` (run u13).

@@ -139,3 +139,7 @@ u10,16edc02,puppis_evb,final,0.336,0.000,0.080,,0,529527,32060,"release 1.7 layo
 u11,16edc02,both,ECO tests,0.336,0.000,0.080,,0,,,"make eco-tests on the release 1.7 layouts: all four test ECOs pass the stage's checks; the top flag takes spare_c60 and spare_c61 flops, 2 flops 9 gates 4 buffers, 36 nets"
 z20,16edc02,puppis_evb,signoff record 115,0.802,0.000,0.080,,0,529527,32060,"signoff run --record --only all but drc, lvs, mutants, coverage, gatesim and faults, of puppis_evb on the partition's views: 25 passed; IR 0.393%; power 69.7 mW"
 z21,16edc02,puppis_evb,signoff record 125,0.330,0.000,0.080,,0,529527,32060,as z20 for puppis_evb_125: 25 passed; IR 0.427%; power 75.8 mW
+u12,12a98d1,both,layout checks,0.209,0.000,0.078,,0,,,"make signoff-checks in the working build on the release 1.7 layouts and the runs z13, z14, z20 and z21: every level check at both grades passed (flat +0.609/+0.209 ns setup and +0.078 ns hold; IR both levels VDD 0.897/0.975% VSS 0.798/0.868%; idle 7.1%; one beam 37.5%; budgets records 2.097 ns and busy 2.736 ns; clock gating 96.4% top; scan 10 chains of 414 to 419 at the top; spares 551 and 1784, every register within 135.9 um of a spare flop on its root); correlation within 1% (largest 14.4 ps); layouts match eco/base"
+m14,12a98d1,both,make signoff release,,,,,,,,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 12a98d1 with build/ empty and an empty HOME: partition runs, views and the extra DRC rules passed; puppis_evb_125 failed its faults check when the bench compile of partition_reset_raw was killed for memory while a test ECO sign-off ran beside it; stopped and repeated as m15"
+m15,12a98d1,both,make signoff release,0.330,0.000,0.080,,0,529527,32060,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 12a98d1 with build/ empty and an empty HOME, alone, 117 minutes: passed whole; SIGNOFF PASS for evb_beam and puppis_evb at 115 and 125 MHz at the release bars with every planted fault caught (9 top, 2 partition); extra DRC rules; layout checks at both grades (flat +0.209/+0.078 ns; budgets records 2.097 ns and busy 2.736 ns; row channels 30.24 um); correlation; layouts match eco/base; views within 2.2 ps (partition) and 1.6 ps (top); least input-pin allowance 8,344.4 um2; every bad case failed as it must"
+u13,39a61da,both,rebuild,,,,,,,,"make gds abstract top in the working build after the layout scripts took the router's own options from tools/router.tcl: every stage of both levels ran again (7 minutes) and wrote the same final DEF byte for byte; make check-base: both layouts match eco/base"
