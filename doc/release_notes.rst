@@ -26,7 +26,8 @@ ECO stage's checks. Release 1.7 changes every mask of the top against release
 The commits after 12a98d1 change documents, and have the layout scripts take
 the router's own options from ``tools/router.tcl``. The same commands run,
 and both layouts rebuilt from them are release 1.7's, the same DEF byte for
-byte (run u13).
+byte (run u13). The release run on commit 32a7f1c passed whole with the same
+figures (run m16, 147 minutes).
 
 Release 1.6
 -----------

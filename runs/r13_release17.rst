@@ -211,3 +211,10 @@ The layout scripts then took the router's own options from procedures in
 commands. The same commands run. In the working build every stage of both
 levels ran again and wrote the same final DEF byte for byte, and ``make
 check-base`` matched both layouts to ``eco/base`` (run u13).
+
+The release run on commit 32a7f1c (run m16, beside ``make ci`` at 4 jobs, run
+ci19) passed whole in 147 minutes with m15's figures: the same sign-off slacks,
+views within 2.2 and 1.6 ps, the least input-pin allowance 8,344.4 um2, and
+the mutant survivors 2 and 92 in the partition and 5, 28, 92 and 107 at the
+top, so the ``tool:`` rows stand. ``make ci`` passed 16 of 16 steps in 65
+minutes.

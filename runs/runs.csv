@@ -143,3 +143,5 @@ u12,12a98d1,both,layout checks,0.209,0.000,0.078,,0,,,"make signoff-checks in th
 m14,12a98d1,both,make signoff release,,,,,,,,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 12a98d1 with build/ empty and an empty HOME: partition runs, views and the extra DRC rules passed; puppis_evb_125 failed its faults check when the bench compile of partition_reset_raw was killed for memory while a test ECO sign-off ran beside it; stopped and repeated as m15"
 m15,12a98d1,both,make signoff release,0.330,0.000,0.080,,0,529527,32060,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 12a98d1 with build/ empty and an empty HOME, alone, 117 minutes: passed whole; SIGNOFF PASS for evb_beam and puppis_evb at 115 and 125 MHz at the release bars with every planted fault caught (9 top, 2 partition); extra DRC rules; layout checks at both grades (flat +0.209/+0.078 ns; budgets records 2.097 ns and busy 2.736 ns; row channels 30.24 um); correlation; layouts match eco/base; views within 2.2 ps (partition) and 1.6 ps (top); least input-pin allowance 8,344.4 um2; every bad case failed as it must"
 u13,39a61da,both,rebuild,,,,,,,,"make gds abstract top in the working build after the layout scripts took the router's own options from tools/router.tcl: every stage of both levels ran again (7 minutes) and wrote the same final DEF byte for byte; make check-base: both layouts match eco/base"
+ci19,32a7f1c,both,make ci,,,,,,,,"make ci JOBS=4 on a clean clone of 32a7f1c with an empty HOME, beside m16: 16 passed, 0 failed, 65 minutes"
+m16,32a7f1c,both,make signoff release,0.330,0.000,0.080,,0,529527,32060,"make signoff SIGNOFF_FLAGS=--release on a clean clone of 32a7f1c with build/ empty and an empty HOME, beside ci19, 147 minutes: passed whole with m15's figures; layouts match eco/base (42,162 and 71,259 cells); views within 2.2 ps (partition) and 1.6 ps (top); least input-pin allowance 8,344.4 um2; mutant survivors 2, 92 partition and 5, 28, 92, 107 top"

@@ -12,7 +12,8 @@ clone with `build/` empty and an empty HOME (run m15, 117 minutes). The
 commits after it change documents, and have the layout scripts take the
 router's own options from `tools/router.tcl`; the same commands run, and the
 layouts that main rebuilds are release 1.7's, the same DEF byte for byte (run
-u13).
+u13). The release run passed whole on main's commit 32a7f1c as well (run m16,
+147 minutes), with the same figures.
 
 ![Routed top: four partitions and their SRAMs outlined, the histogram SRAMs at the west end and the output FIFO SRAMs at the east end of the middle strip](doc/images/puppis_evb_routed.png)
 
@@ -139,7 +140,8 @@ Closed:
   (`make check-macro-pins`, whose cases run in CI).
 - The project's own checks, each seen to fail on a bad input in
   `tests/cases`. `make ci` passed whole (16 of 16 steps) on a clean clone of
-  12a98d1 with an empty HOME, at 4 jobs (run ci18, 60 minutes).
+  32a7f1c with an empty HOME, at 4 jobs beside run m16 (run ci19, 65
+  minutes).
 - The integration notes' layout figures and the pin table
   (`doc/pin_antenna.rst`) are release 1.7's, from run m15.
 
@@ -151,7 +153,7 @@ Open:
   28 at the top count as survivors in sign-off's mutant check, because its
   bench may not reach inside the design, where they differ;
   `signoff/pending` holds them in rows starting `tool:`. Sign-off 1.6d drew
-  the same survivors in runs z18, z19 and m15, and `make check-macro-pins`
+  the same survivors in runs z18, z19, m15 and m16, and `make check-macro-pins`
   with its cases stands in.
 - Two mutants survive sign-off's mutant check within its bars, and no test
   was found for them: 2 in the partition and 92 at the top keep the clamp
